@@ -704,25 +704,23 @@ wider than ``sg13g2_dfrbpq_1``, so the floorplan adds 14.5 um² for each such
 register to the synthesised cell area before it sizes the core.
 
 With cell area A_c, macro area A_m, keep-out side K and utilisation U, the
-core is a square of side ``S = sqrt((A_c + A_m) / U + K^2)``. U is 0.52, and
-the planned 0.65 mm² of cells give ``S = sqrt(2.308 mm² / 0.52 + 0.09 mm²)``,
-which is 2,128.0 um and rounds up to 563 rows of 3.78 um, 2,128.14 um. The
-floorplan takes A_c from the netlist, so the core follows each synthesis,
-and the floorplan check accepts a utilisation from 0.51 to 0.53. The core
-never shrinks below the macro plan, whose west column reaches 1,930.48 um,
-plus the 10 um macro halo. That floor of 1,940.48 um binds only below about
-0.25 mm² of cells.
-
-On each side the die adds the 180 um pads, their 140 um offset from the die
-edge and a 35 um core margin to the core, and it rounds up to 10 um. The
-planned core of 2,128.14 um thus gives 2,838.14 um and a die of 2,840 um
-square, 8.07 mm². The core sits in the middle of the die on the row and site
-grid.
-
-The synthesis at RTL freeze gives 0.456 mm² of cells, and the scan swap adds
+core is a square of side ``S = sqrt((A_c + A_m) / U + K^2)``. U is 0.52. The
+synthesis at RTL freeze gives 0.456 mm² of cells, and the scan swap adds
 0.063 mm². With the 1.658 mm² of macros the formula gives a core of
-2,071.44 um, 548 rows, and a die of 2,790 um square (7.78 mm²), which the
-floorplan check measures at a utilisation of 0.518.
+2,071.44 um, 548 rows of 3.78 um. On each side the die adds the 180 um pads,
+their 140 um offset from the die edge and a 35 um core margin to the core,
+and it rounds up to 10 um: a die of 2,790 um square (7.78 mm²).
+
+The outline is fixed at these figures from the freeze on: the floorplan
+settings give the core as 2,071.44 um square (548 rows) and the die as
+2,790 um square, and the floorplan no longer derives them from each
+synthesis. The core sits in the middle of the die on the row and site grid.
+The floorplan stops with an error if the macro plan (west column up to
+1,930.48 um, plus the 10 um macro halo) or the pad ring does not fit. The
+floorplan check holds the layout to this core and die and reports the
+utilisation that results from the current netlist; at the freeze it was
+0.518. The die area is at most 7,784,100 um², the sign-off limit on the
+outline.
 
 Pad ring
 ~~~~~~~~
@@ -730,7 +728,7 @@ Pad ring
 The 79 pads are 80 um wide and 180 um deep, with 180 um corner cells. The
 west and north edges hold 20 pads each, the east edge 18 and the south edge
 21. Each edge's pad row starts 140 um inside the die edge, so it is
-2,840 - 2 x 140 - 2 x 180 = 2,200 um long between the corners. The pads
+2,790 - 2 x 140 - 2 x 180 = 2,150 um long between the corners. The pads
 spread evenly along it, about 108 um apart on the west edge, and pad fillers
 close the gaps. Each pad has a 70 um bond pad directly outside it and
 centred on it, so the bond pads take 70 um of the 140 um offset and leave

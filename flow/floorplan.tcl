@@ -20,29 +20,7 @@ foreach pattern $clock_cells {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size for the utilization, counted after the scan swap and without the keep-out
-set cell_area 0.0
-set macro_area 0.0
-set swap_growth 0.0
-set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
-set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[string match sg13g2_IOPad* [$master getName]]} {
-    continue
-  }
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    if {[is_scan_candidate $inst]} {
-      set swap_growth [expr {$swap_growth + $scan_area - $area}]
-    }
-  }
-}
-set logic_area [expr {$cell_area + $swap_growth}]
-set core_side [expr {sqrt(($logic_area + $macro_area) / $utilization + $keepout_side * $keepout_side)}]
+# the core and die of the RTL freeze; the macro plan has to fit inside the core
 set plan_extent 0.0
 foreach {wrapper orientation x y} $macro_plan {
   set master [[macro_of_wrapper $wrapper] getMaster]
@@ -54,15 +32,14 @@ foreach {wrapper orientation x y} $macro_plan {
   set plan_extent [expr {max($plan_extent, abs($x) + $width, abs($y) + $height)}]
 }
 if {$core_side < $plan_extent + $macro_halo} {
-  puts "floorplan: the macro plan needs [format %.1f [expr {$plan_extent + $macro_halo}]] um, more than the utilization gives"
-  set core_side [expr {$plan_extent + $macro_halo}]
+  error "floorplan: the macro plan needs [format %.1f [expr {$plan_extent + $macro_halo}]] um, more than the fixed core of $core_side um"
 }
-set core_side [expr {ceil($core_side / $row_height) * $row_height}]
 set edge [expr {$pad_depth + $ring_offset + $core_margin}]
-set die_side [expr {ceil(($core_side + 2 * $edge) / 10.0) * 10.0}]
+if {$die_side < $core_side + 2 * $edge} {
+  error "floorplan: the fixed die of $die_side um does not hold the core, pads and ring"
+}
 set core_low_x [expr {ceil((($die_side - $core_side) / 2.0) / $site_width) * $site_width}]
 set core_low_y [expr {ceil((($die_side - $core_side) / 2.0) / $row_height) * $row_height}]
-puts "floorplan: cells [format %.0f $cell_area] um2, scan growth [format %.0f $swap_growth] um2, macros [format %.0f $macro_area] um2"
 puts "floorplan: core [format %.2f $core_side] um, die [format %.2f $die_side] um"
 
 initialize_floorplan -die_area [list 0 0 $die_side $die_side] \

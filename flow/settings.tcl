@@ -29,7 +29,10 @@ foreach macro $sram_macros {
   lappend corner_libs(fast) $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
-# floorplan
+# floorplan: the outline of the RTL freeze, fixed (specification, Floorplan, Core and die); the
+# utilization that results is reported by the floorplan check
+set core_side 2071.44
+set die_side 2790.0
 set utilization 0.52
 set keepout_side 300.0
 set west_channel 40.0

@@ -82,8 +82,15 @@ if {$::env(STAGE) eq "scan"} {
   }
   set free [expr {$core_width * $core_height - $keepout_side * $keepout_side}]
   set utilization [expr {$used / $free}]
-  verdict utilization [expr {abs($utilization - $::utilization) <= 0.01}] \
-    "[format %.4f $utilization] against [format %.2f $::utilization] on a core of [format %.1f $core_width] x [format %.1f $core_height] um"
+  # the outline is fixed at the freeze; the utilization that results is reported, and the core and die
+  # must be the fixed ones, the core's width within the one site that the row grid rounds off
+  set die [$block getDieArea]
+  set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+  set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
+  puts "utilization: [format %.4f $utilization] of a core of [format %.2f $core_width] x [format %.2f $core_height] um less the keep-out (planned [format %.2f $::utilization])"
+  verdict outline [expr {abs($core_width - $::core_side) < $::site_width && abs($core_height - $::core_side) < 0.01 && \
+    abs($die_width - $::die_side) < 0.01 && abs($die_height - $::die_side) < 0.01}] \
+    "core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um, fixed at $::core_side and $::die_side um"
   verdict scan_flops [expr {$plain == 0 && $scanned > 0 && $unconnected == 0}] \
     "$scanned scan flops, $plain registers still plain, $unconnected scan enables not on scan_en"
 }

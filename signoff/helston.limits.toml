@@ -19,8 +19,9 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+# signals route on Metal1 to Metal5 and the grid reaches TopMetal2; the chip's ports are its bond pads on
+# TopMetal2, so the signal layers are held by the signal wire length on the two top metals
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -29,6 +30,19 @@ density = true
 [[goal]]
 figure = "bench_frame_cycles"
 max = 160000
+
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# outline at RTL freeze: 2,790 um square die for 52% utilisation of the core
+[[goal]]
+figure = "die_area_um2"
+max = 7784100
 
 # functional and memory BIST clocks
 [[timing.clock]]

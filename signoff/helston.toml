@@ -2,10 +2,14 @@ include = "signoff/helston.limits.toml"
 design = "design.json"
 patience = 4
 
+# the build folder; another may be given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/helston_chip.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$build/synth/helston_chip.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/final.gds"
 
 # the kit's cells with its pads and bond pads, as the flow platform holds them
 [platform]
