@@ -22,7 +22,7 @@ SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 FLOW_COMMON := flow/settings.tcl flow/procs.tcl tools/pnr_hooks.tcl
 
-.PHONY: signoff all synth floorplan scan pdn gplace stitch place congestion cts repair route eco finish gds prove check-floorplan early bench ci picture clean
+.PHONY: signoff all synth floorplan scan pdn gplace stitch place congestion cts repair route eco finish timing gds prove check-floorplan early bench ci picture clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -90,15 +90,58 @@ route: $(PNR)/8_route.odb
 $(PNR)/8_route.odb: $(PNR)/7_repair.odb $(PNR)/route.stamp
 	$(PNR_ENV) $(call place_route,flow/route.tcl,$(PNR)/8_route.log)
 
-# the last hold misses, mended on the routed database at both corners
+# sign-off's extraction of a routed layout, nominal and scaled to each corner's capacitance; OpenROAD's
+# extraction stands in for the router's here
+EXTRACT := openroad -no_splash -no_init -exit -threads 4
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CAPACITANCE_slow := 1.12
+CAPACITANCE_typical := 1
+CAPACITANCE_fast := 0.88
+$(PNR)/8_route.def: $(PNR)/8_route.odb ;
+$(PNR)/%_nominal.spef: $(PNR)/%.def flow/extract.tcl
+	DEF=$< RCX_RULES=$(RCX_RULES) SPEF=$@ $(EXTRACT) flow/extract.tcl > $(@:.spef=.log) 2>&1 || \
+	  { tail -20 $(@:.spef=.log); exit 1; }
+	test -s $@
+$(PNR)/%_slow.spef: $(PNR)/%_nominal.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $(CAPACITANCE_slow) $@
+$(PNR)/%_typical.spef: $(PNR)/%_nominal.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $(CAPACITANCE_typical) $@
+$(PNR)/%_fast.spef: $(PNR)/%_nominal.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $(CAPACITANCE_fast) $@
+
+# the last hold misses, mended on the routed database at the fast corner, then the slew and capacitance
+# misses at the slow corner, then hold once more
 $(PNR)/eco.stamp: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(PNR)/eco_design.stamp: FORCE
+	@scripts/stamp.sh $@ flow/eco_design.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(PNR)/8_eco_hold.def: $(PNR)/8_eco_hold.odb ;
+$(PNR)/8_eco_hold.odb: $(PNR)/8_route.odb $(PNR)/8_route_slow.spef $(PNR)/8_route_fast.spef $(PNR)/eco.stamp
+	$(PNR_ENV) FROM=8_route TO=8_eco_hold SPEF_slow=$(PNR)/8_route_slow.spef SPEF_fast=$(PNR)/8_route_fast.spef \
+	  $(call place_route,flow/eco.tcl,$(PNR)/8_eco_hold.log)
+$(PNR)/8_eco_design.def: $(PNR)/8_eco_design.odb ;
+$(PNR)/8_eco_design.odb: $(PNR)/8_eco_hold.odb $(PNR)/8_eco_hold_slow.spef $(PNR)/eco_design.stamp
+	$(PNR_ENV) FROM=8_eco_hold TO=8_eco_design SPEF=$(PNR)/8_eco_hold_slow.spef \
+	  $(call place_route,flow/eco_design.tcl,$(PNR)/8_eco_design.log)
 eco: $(PNR)/8_eco.odb
-$(PNR)/8_eco.odb: $(PNR)/8_route.odb $(PNR)/eco.stamp
-	$(PNR_ENV) $(call place_route,flow/eco.tcl,$(PNR)/8_eco.log)
+$(PNR)/8_eco.odb: $(PNR)/8_eco_design.odb $(PNR)/8_eco_design_slow.spef $(PNR)/8_eco_design_fast.spef $(PNR)/eco.stamp
+	$(PNR_ENV) FROM=8_eco_design TO=8_eco SPEF_slow=$(PNR)/8_eco_design_slow.spef SPEF_fast=$(PNR)/8_eco_design_fast.spef \
+	  $(call place_route,flow/eco.tcl,$(PNR)/8_eco.log)
+
 finish: $(PNR)/final.def
 $(PNR)/final.def: $(PNR)/8_eco.odb flow/finish.tcl
 	$(PNR_ENV) $(call place_route,flow/finish.tcl,$(PNR)/9_finish.log)
+
+# the finished layout timed in each mode at the slow and fast corners, one session each, as sign-off times it
+MODE_SDC = $(shell python3 scripts/mode_sdc.py signoff/helston.toml $(1))
+TIMING_REPORTS := $(foreach mode,func bist shift,$(foreach role,slow fast,$(PNR)/timing_$(mode)_$(role).rpt))
+timing: $(TIMING_REPORTS)
+$(PNR)/timing_%_slow.rpt: $(PNR)/final_slow.spef flow/timing_report.tcl $(CONSTRAINTS)
+	OUT=$(PNR) MODE=$* ROLE=slow MODE_SDC="$(call MODE_SDC,$*)" SPEF=$< \
+	  $(call place_route,flow/timing_report.tcl,$(PNR)/timing_$*_slow.log)
+$(PNR)/timing_%_fast.rpt: $(PNR)/final_fast.spef flow/timing_report.tcl $(CONSTRAINTS)
+	OUT=$(PNR) MODE=$* ROLE=fast MODE_SDC="$(call MODE_SDC,$*)" SPEF=$< \
+	  $(call place_route,flow/timing_report.tcl,$(PNR)/timing_$*_fast.log)
 
 # GDS: the routed layout with the cells' own layouts, the seal ring and metal fill
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -3,9 +3,8 @@ set sample_inputs [get_ports {sample_i[*] sample_q[*] sample_valid}]
 set_input_delay -clock sample_clk -max 9.0 $sample_inputs
 set_input_delay -clock sample_clk -min 1.0 $sample_inputs
 
-# output port against the forwarded clock, into the receiver's 10 pF
+# output port against the forwarded clock
 set byte_outputs [get_ports {out_data[*] out_valid out_sof}]
-set_load 10.0 $byte_outputs
 set_output_delay -clock out_clk -max 10.0 $byte_outputs
 set_output_delay -clock out_clk -min 0.0 $byte_outputs
 set_input_delay -clock out_clk -max 9.0 [get_ports out_ready]

@@ -176,8 +176,36 @@ Each clock's setup uncertainty is 3% of its period, which gives 0.30 ns for
 1.20 ns for the shift clocks and 3.0 ns for ``ring_clk``. Hold uncertainty
 is 50 ps on every clock. On-chip variation is covered by derating every cell
 and wire delay by 5%, to 1.05 on late paths and 0.95 on early ones. The
-board loads each output with 10 pF and drives each input with a 0.5 ns
-transition.
+board drives each input with a 0.5 ns transition.
+
+The board loads every output pad with 10 pF in every mode, the load of the
+byte port's receiver. No output has a lighter board, so none is given
+another figure. The constraints of each mode set this load on each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output pins
+     - modes
+     - board load (pF)
+   * - ``out_data``, ``out_valid``, ``out_sof``
+     - func, bist, shift
+     - 10
+   * - ``out_clk``
+     - func, bist, shift
+     - 10
+   * - ``ring_sdo``
+     - func, bist, shift
+     - 10
+   * - ``status[2:0]``
+     - func, bist, shift
+     - 10
+   * - ``bist_done``, ``bist_fail``
+     - func, bist, shift
+     - 10
+   * - ``scan_out[7:0]``
+     - func, bist, shift
+     - 10
 
 Port budgets
 ~~~~~~~~~~~~
@@ -729,7 +757,7 @@ The 79 pads are 80 um wide and 180 um deep, with 180 um corner cells. The
 west and north edges hold 20 pads each, the east edge 18 and the south edge
 21. Each edge's pad row starts 140 um inside the die edge, so it is
 2,790 - 2 x 140 - 2 x 180 = 2,150 um long between the corners. The pads
-spread evenly along it, about 108 um apart on the west edge, and pad fillers
+spread evenly along it, 106 um apart on the west and north edges, 117 um on the east and 101 um on the south, and pad fillers
 close the gaps. Each pad has a 70 um bond pad directly outside it and
 centred on it, so the bond pads take 70 um of the 140 um offset and leave
 70 um for the seal ring at the die edge. The 35 um core margin holds the
@@ -782,9 +810,11 @@ are rounded to the nearest row and site.
        decoder to its south-east reads them
    * - ``u_known``
      - MX
-     - x 850, y 560
+     - x 900, y 520
      - north
-     - the carrier loop above it reads the known symbols
+     - the carrier loop above it reads the known symbols; it stands 50 um
+       east of the sample columns' line and 40 um lower than the first plan
+       (see below)
    * - ``u_surv0``
      - MX
      - 20 from the east edge, y 791
@@ -809,10 +839,20 @@ are rounded to the nearest row and site.
      - the RS output copy writes it and the byte port reads it from the
        logic to its west
 
-In the planned core of 2,128.14 um these places leave a channel of
-119.5 um between the two sample columns and 1,020 um between ``u_known``
-and ``u_soft`` for the carrier loop. The RS decoder has 471 um between
-``u_cw`` and ``u_surv0``, and the survivor banks lie 510.2 um apart.
+In the core of 2,071.44 um these places leave a channel of 119.5 um
+between the two sample columns and 1,060 um between ``u_known`` and
+``u_soft`` for the carrier loop. The RS decoder has 471 um between ``u_cw``
+and ``u_surv0``, and the survivor banks lie 510.2 um apart.
+
+``u_known`` first stood at x 850, y 560, 17.8 um east of ``u_smem2`` and
+with its north-east corner 39 um below the west end of ``u_surv0``. Every
+wire between the logic south and north of the macro row then had to pass
+through the sample channel, that 17.8 um gap or the corner, and the global
+route overflowed there by 294 tracks. At x 900, y 520 the gap is 67.8 um
+and the corner 79 um, and the global route has no overflow. Metal4 and
+Metal5 carry only wires and macro straps in the core, so the router keeps
+no reserve on them, while Metal2 keeps 10% and Metal3 5% for the cells' pin
+access.
 
 Keep-out
 ~~~~~~~~

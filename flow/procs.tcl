@@ -208,7 +208,6 @@ proc bounded {endpoint} {
   return [regexp {max_delay/setup} $text]
 }
 
-
 # tool-specific settings replace the empty hooks above
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)

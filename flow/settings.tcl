@@ -17,16 +17,22 @@ set sram_macros {
   RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 
-# corner files by role
-set corner_libs(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-set corner_libs(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
-foreach macro $sram_macros {
-  lappend corner_libs(slow) $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-  lappend corner_libs(fast) $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+# corner files by role: the flow platform's Liberty of the cells and, where it has one, of each macro, which
+# sign-off times with, and the kit's Liberty of the pads
+set corner_names(slow) {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+set corner_names(fast) {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+foreach role {slow fast} {
+  set corner_libs($role) [list \
+    $platform/lib/sg13g2_stdcell_[dict get $corner_names($role) stdcell].lib \
+    $kit/sg13g2_io/lib/sg13g2_io_[dict get $corner_names($role) io].lib]
+  foreach macro $sram_macros {
+    set view ${macro}_[dict get $corner_names($role) sram].lib
+    if {[file exists $platform/lib/$view]} {
+      lappend corner_libs($role) $platform/lib/$view
+    } else {
+      lappend corner_libs($role) $kit/sg13g2_sram/lib/$view
+    }
+  }
 }
 
 # floorplan: the outline of the RTL freeze, fixed (specification, Floorplan, Core and die); the
@@ -50,7 +56,7 @@ set macro_plan {
   u_smem2  R270  496.0   200.0
   u_smem3  R270  496.0  1146.0
   u_soft   R0    850.0   -20.0
-  u_known  MX    850.0   560.0
+  u_known  MX    900.0   520.0
   u_surv1  R0    -20.0  1420.0
   u_surv0  MX    -20.0   791.0
   u_cw     MX    -40.0   100.0
@@ -103,11 +109,12 @@ set clock_max_skew 0.3
 # inputs missed by 0.05 ns with a margin of 0.1
 set hold_margin 0.25
 
-# routing reserve by layer for the global router
-set route_adjustments {Metal2 0.10 Metal3 0.10 Metal4 0.05 Metal5 0.05}
+# routing reserve by layer for the global router: Metal2 and Metal3 keep some for the cells' pin access,
+# while Metal4 and Metal5 carry only wires and straps
+set route_adjustments {Metal2 0.10 Metal3 0.05 Metal4 0.0 Metal5 0.0}
 
 # filler cells, no decap
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# hold kept in hand by the routed stage's repair, at both corners with extracted wires
+# hold kept in hand by the routed stage's repair, at the fast corner with sign-off's extraction
 set eco_hold_margin 0.10

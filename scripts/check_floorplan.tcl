@@ -189,7 +189,7 @@ if {$::env(STAGE) eq "placed"} {
   }
   verdict signal_wires [expr {[llength $high] == 0}] "[llength $high] signal nets on TopMetal1 or TopMetal2"
 
-  # scan chains: walk each from its output pad back to its input pad through buffers
+  # scan chains: walk each from its output pad back to its input pad through buffers and delay cells
   proc driving_cell {net} {
     set inversions 0
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -205,7 +205,7 @@ if {$::env(STAGE) eq "placed"} {
       set master [[$driver getMaster] getName]
       if {[string match sg13g2_inv* $master]} {
         incr inversions
-      } elseif {![string match sg13g2_buf* $master]} {
+      } elseif {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} {
         return [expr {$inversions % 2 ? "NULL" : $driver}]
       }
       set net [[$driver findITerm A] getNet]

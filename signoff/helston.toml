@@ -77,8 +77,21 @@ sdc = ["constraints/clocks_scan.sdc", "constraints/mode_shift.sdc", "constraints
 
 # the output pads drive the board's 10 pF, beyond their Liberty tables' limits but within the tables' range
 [[timing.macro_pin]]
-name = ["u_pad_east_out_data_*/pad", "u_pad_east_out_valid/pad", "u_pad_east_out_sof/pad", "u_pad_east_out_clk/pad"]
-reason = "board load of 10 pF on the output port, above the pad's 2.1 pF capacitance and 1.2 ns slew limits"
+name = ["u_pad_east_out_data_*/pad", "u_pad_east_out_valid/pad", "u_pad_east_out_sof/pad", "u_pad_east_out_clk/pad",
+        "u_pad_south_ring_sdo/pad", "u_pad_south_status_*/pad", "u_pad_north_bist_done/pad", "u_pad_north_bist_fail/pad",
+        "u_pad_south_scan_out_*/pad"]
+reason = "board load of 10 pF on every output pad, above the pads' 2.1 pF capacitance and 1.2 ns slew limits"
+
+# board loads that the specification gives beyond those of the byte port and out_clk: 10 pF on every other
+# output pad in every mode, and on the byte port in shift mode
+[[timing.port]]
+name = ["out_data*", "out_valid", "out_sof"]
+modes = ["shift"]
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["ring_sdo", "status*", "bist_done", "bist_fail", "scan_out*"]
+load_ff = 10000.0
 
 # the byte port's registers launch on the falling core edge, 5 ns after out_clk rises, to centre the data
 # window at the pins, so their clock arrives through the core_clk pad's slower falling edge
