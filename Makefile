@@ -185,7 +185,7 @@ bench:
 
 # the whole chip from a clean checkout to GDS, the sign-off command, and the project's own checks of what it
 # does not measure; every check runs, and the target fails if any of them failed
-signoff: gds
+signoff: gds handoff
 	status=0; \
 	signoff run signoff/helston.toml --out $(BUILD)/signoff/helston || status=1; \
 	for check in check-floorplan scan-sim bist-sim reset-check check-clocks check-hold-buffers check-ir; do \
@@ -207,3 +207,4 @@ clean:
 
 include tests/tests.mk
 include tests/targets.mk
+include flow/handoff.mk
