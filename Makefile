@@ -143,7 +143,7 @@ $(PNR)/timing_%_fast.rpt: $(PNR)/final_fast.spef flow/timing_report.tcl $(CONSTR
 	OUT=$(PNR) MODE=$* ROLE=fast MODE_SDC="$(call MODE_SDC,$*)" SPEF=$< \
 	  $(call place_route,flow/timing_report.tcl,$(PNR)/timing_$*_fast.log)
 
-# GDS: the routed layout with the cells' own layouts, the seal ring and metal fill
+# GDS: the routed layout with the cells' own layouts, the seal ring and fill
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
   $(PLATFORM)/lef/bondpad_70x70.lef $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
@@ -151,8 +151,10 @@ GDS_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds
   $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 gds: $(PNR)/final.gds
-$(PNR)/final.gds: $(PNR)/final.def scripts/gds_merge.py
-	rm -f $(PNR)/merged.gds $(PNR)/sealed.gds
+# the kit's fill draws the top metals only: its Activ fill ran for over 27 minutes on this die and its metal fill
+# enters the keep-out, so scripts/fill.py draws Activ, GatPoly and Metal1 to Metal5
+$(PNR)/final.gds: $(PNR)/final.def scripts/gds_merge.py scripts/fill.py
+	rm -f $(PNR)/merged.gds $(PNR)/sealed.gds $(PNR)/topfill.gds
 	klayout -zz -r scripts/gds_merge.py -rd def=$(PNR)/final.def -rd output=$(PNR)/merged.gds \
 	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd tech=$(PLATFORM)/sg13g2.lyt
 	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(PNR)/final.def); \
@@ -160,7 +162,8 @@ $(PNR)/final.gds: $(PNR)/final.def scripts/gds_merge.py
 	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die -rd input=$(PNR)/merged.gds \
 	  -rd output=$(PNR)/sealed.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	  -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ $(PNR)/sealed.gds
+	  -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(PNR)/topfill.gds $(PNR)/sealed.gds
+	python3 scripts/fill.py --input $(PNR)/topfill.gds --output $@ --def $(PNR)/final.def --lefs "$(GDS_LEFS)" --jobs 3
 
 # the placed core proved equal to its rtl
 CORE_RTL := $(filter-out rtl/helston_chip.sv,$(RTL))
