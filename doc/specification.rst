@@ -544,8 +544,12 @@ boundary.
 In a pass the decoder emits frame bytes 0 to 517 (4 marker bytes, 510 data
 bytes, the next frame's 4 marker bytes). It reports the polarity of the start
 marker before byte 4 leaves, and at the end the polarity of the next marker
-and the data byte at which the growth of the best path metric over eight
-bytes peaked, which locates a pi slip.
+and the data byte at which a pi slip most likely happened. A byte's score is
+the growth of the best path metric over the byte plus that growth's excess
+over the sum of each step's smallest branch metric. The excess comes only
+from symbols that the best path decodes against their sign, so an abrupt
+slip stands out of it, while a slow one raises the growth. The decoder
+reports the second byte of the four-byte window whose score peaked.
 
 RS decoder
 ----------

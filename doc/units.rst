@@ -194,8 +194,10 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
    * - ``done``, ``end_ok``, ``end_inv``, ``slip_byte[9:0]``
      - out
      - pass finished (byte 517 emitted); next marker matched and its
-       polarity; frame byte index (4 to 513) where the best metric's growth
-       over eight bytes peaked
+       polarity; frame byte index (4 to 513) where the slip score over four
+       bytes peaked, reported at the window's second byte. A byte's score is
+       the best metric's growth plus that growth's excess over the sum of
+       each step's smallest branch metric.
    * - ``busy``
      - out
      - running

@@ -5,8 +5,8 @@ from ccsds import (ENCODER_TABLE, MARKER_BIT_LIST, MARKER_END_STATE, MARKER_END_
 
 STATES = 64
 ACQUIRE_TRIAL_BITS = 4160
-SLIP_WINDOW_BYTES = 8
-SLIP_OFFSET = 4
+SLIP_WINDOW_BYTES = 4
+SLIP_OFFSET = 3
 
 # predecessor x of next state ns is ((ns & 31) << 1) | x, the input bit is ns >> 5
 PREDECESSOR = np.array([[((ns & 31) << 1) | x for x in (0, 1)] for ns in range(STATES)])
@@ -83,11 +83,16 @@ def decode_pass(soft, max_errors):
     start_ok, start_inv = match_marker(bits[:32], max_errors)
     end_ok, end_inv = match_marker(bits[-32:], max_errors)
 
-    # growth of the best metric over eight bytes, sampled at the end of each byte
-    byte_best = best[7::8]
-    growth = byte_best[SLIP_WINDOW_BYTES:] - byte_best[:-SLIP_WINDOW_BYTES]
-    peak_end = int(np.argmax(growth)) + SLIP_WINDOW_BYTES
-    slip_byte = min(max(peak_end - SLIP_OFFSET, 4), 513)
+    # score of the bytes count-4 to count-1: the best metric's growth plus its excess over the sum of each
+    # step's smallest branch metric, which noise alone sets; counts 7 to 516, reported at the second byte
+    floor = np.cumsum(branch_metrics(soft).min(axis=1))
+    byte_best = np.concatenate([[0], best[7::8]])
+    byte_floor = np.concatenate([[0], floor[7::8]])
+    score = 2 * byte_best - byte_floor
+    counts = np.arange(7, 517)
+    growth = score[counts] - score[counts - SLIP_WINDOW_BYTES]
+    peak = int(np.argmax(growth))
+    slip_byte = int(counts[peak]) - SLIP_OFFSET if growth[peak] > 0 else 4
     return {
         "bytes": frame,
         "bits": bits,

@@ -297,13 +297,15 @@ module viterbi_decoder #(
   viterbi_slip #(
     .METRIC_WIDTH (METRIC_WIDTH)
   ) u_slip (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .clear       (clear | start),
-    .sample      (search_done & pass_mode),
-    .best_metric (best_metric),
-    .byte_count  (steps_done[12:3]),
-    .slip_byte   (slip_byte)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear | start),
+    .step           (step_last & pass_mode),
+    .branch_metrics (branch_metrics),
+    .sample         (search_done & pass_mode),
+    .best_metric    (best_metric),
+    .byte_count     (steps_done[12:3]),
+    .slip_byte      (slip_byte)
   );
 
   viterbi_traceback u_traceback (

@@ -132,15 +132,18 @@ module helston_tb;
   // protocol events counted by the macro models, from 2 us after the first reset: before it their state is random
   int      violations_before = -1;
   int      collisions_before = -1;
+  bit      macro_protocol_judged = 1'b1;
 
   function automatic void finish_run();
     if (violations_before < 0) begin
       fail("run ended before the first reset");
+    end else if (!macro_protocol_judged) begin
+      note("macro protocol counters not judged in this run");
     end else if (sram_fault_pkg::bist_enable_violations != violations_before) begin
       fail($sformatf("%0d macro accesses around a change of BIST_EN",
                      sram_fault_pkg::bist_enable_violations - violations_before));
     end
-    if (collisions_before >= 0 && sram_fault_pkg::port_collisions != collisions_before) begin
+    if (macro_protocol_judged && collisions_before >= 0 && sram_fault_pkg::port_collisions != collisions_before) begin
       fail($sformatf("%0d write collisions on the two ports of u_cw", sram_fault_pkg::port_collisions
                      - collisions_before));
     end
@@ -157,6 +160,7 @@ module helston_tb;
   bit      core_clock_running = 1'b1;
   bit      sample_clock_running = 1'b1;
   bit      scan_clock_running = 1'b0;
+  bit      ring_clock_running = 1'b1;
   real     sample_half_period = 10.0;
   realtime last_core_rise = -1000.0;
   realtime last_sample_rise = -1000.0;
@@ -198,7 +202,9 @@ module helston_tb;
     #(phase);
     forever begin
       #(50.0);
-      ring_clk = ~ring_clk;
+      if (ring_clock_running || ring_clk) begin
+        ring_clk = ~ring_clk;
+      end
       if (ring_clk) begin
         last_ring_rise = $realtime;
       end
@@ -791,6 +797,39 @@ module helston_tb;
                          core_edges_after_reset, expected));
         end
       end
+    end
+  end
+
+  // Byte port pins change only in the half period after a falling core_clk edge at which out_clk is high, and
+  // otherwise only when rst_n clears them. Any change counts, a change to 0 included, so a load in the wrong phase
+  // is seen even when it leaves the pins at their reset value. Changes are judged at the next rising edge.
+  realtime last_core_fall = -1000.0;
+  logic    out_clk_at_fall = 1'b0;
+  realtime pins_first_change = -1.0;
+  realtime pins_last_change = -1.0;
+
+  always @(negedge core_clk) begin
+    last_core_fall = $realtime;
+    out_clk_at_fall = out_clk;
+  end
+
+  always @(out_data or out_valid or out_sof) begin
+    if (monitors_on && test_mode === 1'b0 && rst_n === 1'b1) begin
+      if (pins_first_change < 0.0) begin
+        pins_first_change = $realtime;
+      end
+      pins_last_change = $realtime;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (pins_first_change >= 0.0) begin
+      if (out_clk_at_fall !== 1'b1 || pins_first_change < last_core_fall
+          || pins_last_change > last_core_fall + core_period / 2.0 - 1.0) begin
+        fail($sformatf("byte port pins changed %0.1f to %0.1f ns after a falling core_clk edge with out_clk %b",
+                       pins_first_change - last_core_fall, pins_last_change - last_core_fall, out_clk_at_fall));
+      end
+      pins_first_change = -1.0;
     end
   end
 
@@ -1496,7 +1535,9 @@ module helston_tb;
   endtask
 
   // counters after the first count port frames of the reference run of a case, and those of a case before it;
-  // CORRECTED_COUNT within two bytes a frame, since a traceback other than the model's may correct a few others
+  // CORRECTED_COUNT within two bytes of the model's over all the frames counted. A traceback other than the model's
+  // may correct a byte or two more or fewer, but a decoder that lets more raw errors through than the model shows
+  // here, even where RS still corrects them all.
   task automatic expect_counters(input int slot, input int count, input int previous_slot, input int previous_count);
     int frames;
     int flagged;
@@ -1521,7 +1562,7 @@ module helston_tb;
     end
     expect_register_range(ADDRESS_FRAME_COUNT, frames, frames, "FRAME_COUNT");
     expect_register_range(ADDRESS_FLAGGED_COUNT, flagged, flagged, "FLAGGED_COUNT");
-    expect_register_range(ADDRESS_CORRECTED_COUNT, corrected - 2 * frames, corrected + 2 * frames, "CORRECTED_COUNT");
+    expect_register_range(ADDRESS_CORRECTED_COUNT, corrected - 2, corrected + 2, "CORRECTED_COUNT");
     expect_register_range(ADDRESS_SLIP_COUNT, slips, slips, "SLIP_COUNT");
     read_register(ADDRESS_FRAME_CYCLES_MAX, value);
     if (value == 0 || value > FRAME_CYCLES_BOUND) begin
@@ -1685,24 +1726,38 @@ module helston_tb;
     int      lost_window;
     int      restart;
     int      falls;
+    bit      skip_near;
     realtime deadline;
     watchdog_ns = 15.0e6;
     chip_reset(300.0 + $urandom_range(0, 300));
 
-    // With the pairs in step acquisition finds frame 1 and frame 2 is decoded. Out of step it tries 4,160 bits,
-    // skips one symbol and finds the marker of frame 2, so frame 3 is decoded. Offsets stop 500 samples short of
-    // M1, so that the skip comes at least 400 symbols before the marker of frame 2 and the decoder has settled.
+    // With the pairs in step acquisition finds frame 1 and frame 2 is decoded. Out of step it tries 4,160 bits
+    // (symbols 0 to 8,319 of acquisition), skips symbol 8,320 and restarts in step from symbol 8,321, so it finds
+    // the first marker that begins there or later: that of frame 2, and frame 3 is decoded. Random offsets stop 500
+    // samples short of M1, so that the skip comes at least 400 symbols before the marker of frame 2. An offset from
+    // +offset may put that marker just after the skip. The stream then runs one frame longer, so that a receiver
+    // that misses it shows which frame it decodes instead.
     slot = load_case("nominal");
     offset = $urandom_range(1, marker_of(slot, 1) - 500);
     void'($value$plusargs("offset=%d", offset));
-    first_frame = ((marker_of(slot, 1) - offset) % 2 == 0) ? 2 : 3;
-    note($sformatf("acquisition from sample %0d of case nominal, first frame expected %0d", offset, first_frame));
+    first_frame = 2;
+    while (marker_of(slot, first_frame - 1) < offset) begin
+      first_frame++;
+    end
+    if ((marker_of(slot, 1) - offset) % 2 != 0) begin
+      while (marker_of(slot, first_frame - 1) - offset < 8321) begin
+        first_frame++;
+      end
+    end
+    skip_near = ((marker_of(slot, 1) - offset) % 2 != 0) && marker_of(slot, first_frame - 1) - offset < 8321 + 400;
+    note($sformatf("acquisition from sample %0d of case nominal, first frame expected %0d%s", offset, first_frame,
+                   skip_near ? ", its marker within 400 symbols after the skip" : ""));
     session = new_session(slot, offset);
-    start_stream(slot, session, offset, window_end(slot, first_frame) + 1, 2, 1'b1, 1'b0);
-    while (session_window_time[session][first_frame] == 0.0) begin
+    start_stream(slot, session, offset, window_end(slot, first_frame + int'(skip_near)) + 1, 2, 1'b1, 1'b0);
+    while (session_window_time[session][first_frame + int'(skip_near)] == 0.0) begin
       #(1000.0);
     end
-    lock_start(session, session_window_time[session][first_frame], deadline);
+    lock_start(session, session_window_time[session][first_frame + int'(skip_near)], deadline);
     note($sformatf("locked %0.0f ns after the stream started", lock_rise_time - stream_start_time));
     deadline = deadline + (FRAME_CYCLES_BOUND + 5000) * core_period + 20000.0;
     wait_outputs(session, 1, deadline, "acquisition from a random offset");
@@ -2377,7 +2432,9 @@ module helston_tb;
   endtask
 
   // Test mode: status[0] carries shift_clk0. Test mode bypasses the reset synchronisers, so the divider leaves
-  // reset with rst_n and shift_clk0 rises at the first scan_clk edge after rst_n rises, then every 4th edge.
+  // reset with rst_n and shift_clk0 rises at the first scan_clk edge after rst_n rises, then every 4th edge. The
+  // first trial releases the reset that fell at the start of the run, when test_mode was already high and no clock
+  // ran, so every register took that reset straight from rst_n; the core's pins must then show its reset state.
   task automatic test_scan_clock();
     int      edges;
     logic    expected;
@@ -2400,6 +2457,10 @@ module helston_tb;
         if (status[0] !== expected) begin
           fail($sformatf("status[0] %b after scan_clk edge %0d from reset, expected shift_clk0 %b", status[0], edges,
                          expected));
+        end
+        if ({out_valid, out_sof, out_data, status[2:1], bist_done, bist_fail, ring_sdo} !== 14'h0) begin
+          fail($sformatf("edge %0d after a test-mode reset: port %b %b %02h, status %b, bist %b %b, ring_sdo %b",
+                         edges, out_valid, out_sof, out_data, status, bist_done, bist_fail, ring_sdo));
         end
       end
     end
@@ -2436,6 +2497,113 @@ module helston_tb;
     expect_register(ADDRESS_STATUS, 24'h000000, "STATUS");
   endtask
 
+  // Shift workload for power: test_mode and scan_en are high from before the first reset, only scan_clk runs, at
+  // 100 MHz, and random bits enter all eight scan_in pins, each just after the shift edge of its group. The RTL has
+  // no scan chains and ties scan_out, and its registers run their functions on the shift clocks, so the core's state
+  // is not judged. The run checks that status[0] follows shift_clk0 and that each scan_out pin either holds the tied
+  // 0 throughout or repeats its scan_in bits after a fixed number of shifts, the length of its chain, no more than
+  // the shifts that fill the chains. The power window starts once that many shifts have filled every chain.
+  localparam int SHIFT_FILL = 700;
+  localparam int SHIFT_WINDOW = 400;
+  localparam int SHIFT_AFTER = 20;
+  localparam int SHIFT_COUNT = SHIFT_FILL + SHIFT_WINDOW + SHIFT_AFTER;
+
+  logic shift_driven [8][SHIFT_COUNT + 2];
+  logic shift_seen [8][SHIFT_COUNT + 2];
+
+  // bits from the 2nd on, since a chain headed by falling-edge flops takes the 1st before its first shift edge
+  function automatic int shift_mismatches(input int chain, input int delay);
+    int count;
+    count = 0;
+    for (int index = 2; index + delay <= SHIFT_COUNT + 1; index++) begin
+      if (shift_seen[chain][index + delay] !== shift_driven[chain][index]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic test_shift();
+    int      edge_count;
+    int      group;
+    int      shift;
+    int      phase_errors;
+    int      delay;
+    bit      tied;
+    realtime power_from;
+    realtime power_to;
+    watchdog_ns = 1.0e6;
+    macro_protocol_judged = 1'b0;
+    for (int chain = 0; chain < 8; chain++) begin
+      for (int index = 1; index <= SHIFT_COUNT + 1; index++) begin
+        shift_driven[chain][index] = 1'($urandom_range(0, 1));
+      end
+    end
+    scan_clock_running = 1'b1;
+    fork
+      run_scan_clock(10.0 * $urandom_range(0, 999) / 1000.0);
+    join_none
+    pulse_reset(300.0 + $urandom_range(0, 100));
+    #(1.0);
+    for (int chain = 0; chain < 8; chain++) begin
+      shift_seen[chain][1] = scan_out[chain];
+      scan_in[chain] = shift_driven[chain][1];
+    end
+
+    // group g shifts at scan_clk edges 4k + g + 1 from the release of rst_n
+    edge_count = 0;
+    phase_errors = 0;
+    power_from = 0.0;
+    power_to = 0.0;
+    do begin
+      @(posedge scan_clk);
+      edge_count++;
+      group = (edge_count - 1) % 4;
+      shift = (edge_count - 1) / 4 + 1;
+      if (group == 0 && shift == SHIFT_FILL + 1) begin
+        power_from = $realtime;
+      end
+      if (group == 0 && shift == SHIFT_FILL + SHIFT_WINDOW + 1) begin
+        power_to = $realtime;
+      end
+      #(2.0);
+      if (status[0] !== (group < 2)) begin
+        phase_errors++;
+      end
+      for (int chain = 2 * group; chain < 2 * group + 2; chain++) begin
+        shift_seen[chain][shift + 1] = scan_out[chain];
+        scan_in[chain] = shift_driven[chain][shift + 1];
+      end
+    end while (!(group == 3 && shift == SHIFT_COUNT));
+    scan_in = 8'h0;
+
+    if (phase_errors != 0) begin
+      fail($sformatf("status[0] missed shift_clk0 at %0d of %0d scan_clk edges", phase_errors, edge_count));
+    end
+    for (int chain = 0; chain < 8; chain++) begin
+      tied = 1'b1;
+      for (int index = 1; index <= SHIFT_COUNT + 1; index++) begin
+        if (shift_seen[chain][index] !== 1'b0) begin
+          tied = 1'b0;
+        end
+      end
+      delay = 0;
+      while (!tied && delay <= SHIFT_FILL && shift_mismatches(chain, delay) != 0) begin
+        delay++;
+      end
+      if (tied) begin
+        note($sformatf("scan_out[%0d] holds its tied 0 over %0d shifts", chain, SHIFT_COUNT));
+      end else if (delay > SHIFT_FILL) begin
+        fail($sformatf("scan_out[%0d] is neither tied nor scan_in[%0d] delayed by up to %0d shifts", chain, chain,
+                       SHIFT_FILL));
+      end else begin
+        note($sformatf("scan_out[%0d] repeats scan_in[%0d] after %0d shifts", chain, chain, delay));
+      end
+    end
+    $display("FIGURE power_from_ns %0d", longint'(power_from));
+    $display("FIGURE power_to_ns %0d", longint'(power_to));
+  endtask
+
   // main
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2467,10 +2635,17 @@ module helston_tb;
     ring_sdi = 1'b0;
     ring_load = 1'b0;
     scan_in = 8'h0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
     bist_en = 1'b0;
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+
+    // the test-mode runs take their first reset in test mode, and the shift run with only scan_clk running
+    test_mode = (test_name == "scan_clock" || test_name == "shift");
+    scan_en = (test_name == "shift");
+    if (test_name == "shift") begin
+      core_clock_running = 1'b0;
+      sample_clock_running = 1'b0;
+      ring_clock_running = 1'b0;
+    end
 
     #(1.0);
     rst_n = 1'b0;
@@ -2496,6 +2671,7 @@ module helston_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "scan_clock": test_scan_clock();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -66,6 +66,25 @@ unit: $(UNIT_RESULTS)
 	  END { printf "%d passed, %d failed\n", passed, failed; \
 	    if (failed > open) printf "%d of the failures stand in signoff/pending\n", failed - open; exit open > 0 }'
 
+# the Viterbi bench over many seeds, judged on its four slip passes alone; the bench ORs 1 into the seed, so odd
+# seeds are distinct
+SLIP_SEEDS ?= $(shell seq 1 2 59)
+SLIP_OUT := $(BUILD)/tests/slip_seeds
+
+.PHONY: unit-slip-seeds
+
+unit-slip-seeds:
+	@mkdir -p $(SLIP_OUT)
+	@for seed in $(SLIP_SEEDS); do \
+	  log=$(SLIP_OUT)/viterbi_tb.$$seed.log; \
+	  timeout $(UNIT_SECONDS) $(call simulate,tb/unit/viterbi_tb.f,viterbi_tb,$$seed,$$log,+seed=$$seed); \
+	  located=$$(grep -c '^pass .*slip: bytes 518' $$log); \
+	  missed=$$(grep -c '^FAIL: pass .*slip: ' $$log); \
+	  if [ "$$located" -eq 4 ] && [ "$$missed" -eq 0 ]; then echo "seed $$seed: 4 slips located"; \
+	  else echo "seed $$seed: FAIL, $$located of 4 slip passes ran, $$(grep -m1 '^FAIL: pass .*slip: ' $$log | sed 's/^FAIL: //')"; fi; \
+	done | tee $(SLIP_OUT)/summary.txt | awk '{ print } / 4 slips located/ { passed++ } /FAIL/ { failed++ } \
+	  END { printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }'
+
 # reset from the all-unknown state; the control pins must be known once rst_n was low for its minimum length
 RESET_OUT := $(BUILD)/tests/reset_check
 RESET_SECONDS ?= 300

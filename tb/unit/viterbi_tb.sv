@@ -279,13 +279,17 @@ module viterbi_tb;
     start = 1'b0;
   endtask
 
-  // reference trellis on the soft values: peak of the best metric's growth over eight bytes
+  // reference trellis on the soft values: peak over four bytes of the best metric's growth plus its excess
+  // over the sum of each step's smallest branch metric
   function automatic int reference_slip();
     int         metric[64];
     int         next_metric[64];
     int         best[519];
+    int         floor_sum[519];
+    int         score[519];
     int         peak;
     int         slip;
+    int         floor_total;
     logic [6:0] window;
     int         cost;
     int         candidate;
@@ -296,9 +300,12 @@ module viterbi_tb;
       metric[i] = 0;
     end
     best[0] = 0;
+    floor_sum[0] = 0;
+    floor_total = 0;
     for (int step = 0; step < PASS_SYMBOLS / 2; step++) begin
       first = soft_values[2 * step];
       second = soft_values[2 * step + 1];
+      floor_total += ((first < 7 - first) ? first : 7 - first) + ((second < 7 - second) ? second : 7 - second);
       for (int state = 0; state < 64; state++) begin
         next_metric[state] = 1 << 30;
         for (int oldest = 0; oldest < 2; oldest++) begin
@@ -314,14 +321,18 @@ module viterbi_tb;
       metric = next_metric;
       if ((step + 1) % 8 == 0) begin
         best[(step + 1) / 8] = metric.min()[0];
+        floor_sum[(step + 1) / 8] = floor_total;
       end
+    end
+    foreach (score[i]) begin
+      score[i] = 2 * best[i] - floor_sum[i];
     end
     peak = 0;
     slip = 4;
-    for (int i = 8; i <= 517; i++) begin
-      if (best[i] - best[i - 8] > peak) begin
-        peak = best[i] - best[i - 8];
-        slip = i - 4;
+    for (int i = 7; i <= 516; i++) begin
+      if (score[i] - score[i - 4] > peak) begin
+        peak = score[i] - score[i - 4];
+        slip = i - 3;
       end
     end
     return slip;
