@@ -186,12 +186,19 @@ early: $(PNR)/6_place.odb
 bench:
 	signoff run signoff/helston.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# the whole chip from a clean checkout to GDS, the sign-off command, and the project's own checks of what it
-# does not measure; every check runs, and the target fails if any of them failed
+# the whole chip from a clean checkout to GDS and its hand-off views, the sign-off command on the main
+# configuration and on the shift workload's power and IR, the IR maps of both, and the project's own checks of
+# what the command does not measure; every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the main run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/helston.toml --out $(BUILD)/signoff/helston || status=1; \
-	for check in check-floorplan scan-sim bist-sim reset-check check-clocks check-hold-buffers check-ir; do \
+	signoff run signoff/helston.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston || status=1; \
+	signoff run signoff/helston.toml $(SHIFT_WORKLOAD) --only power,ir --out $(BUILD)/signoff/shift || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/shift || status=1; \
+	for check in check-floorplan power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

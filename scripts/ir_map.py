@@ -3,13 +3,14 @@
 
 The table has one row per pin or grid node: Instance, Terminal, Layer, X location, Y location (um) and
 Voltage. Each pixel shows the worst drop among the nodes that fall in it, from blue (no drop) to red (the
-largest drop on the map), on a die-sized square; the scale's end is printed. Any row that cannot be read, an
-empty table or a missing file fails the run.
+largest drop on the map, or RED_MV where given, so that two maps share a scale), on a die-sized square; the
+scale's end is printed. Any row that cannot be read, an empty table or a missing file fails the run.
 
-usage: ir_map.py TABLE NET SUPPLY_V DIE_UM IMAGE
+usage: ir_map.py TABLE NET SUPPLY_V DIE_UM IMAGE [RED_MV]
 """
 
 import csv
+import os
 import struct
 import sys
 import zlib
@@ -40,9 +41,12 @@ def write_png(path, rows):
 
 
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) not in (6, 7):
         sys.exit(__doc__.strip().splitlines()[-1])
     table, net, supply, die, image = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4]), sys.argv[5]
+    red = float(sys.argv[6]) / 1000 if len(sys.argv) == 7 and sys.argv[6] else None
+    if not os.path.isfile(table):
+        sys.exit(f"ir map {net}: FAIL (no table {table})")
     ground = net.upper().startswith("VSS") or net.upper().startswith("GND")
     worst = [[None] * PIXELS for _ in range(PIXELS)]
     nodes = 0
@@ -67,7 +71,7 @@ def main():
     if nodes == 0:
         sys.exit(f"ir map {net}: FAIL (no nodes in {table})")
     largest = max(value for line in worst for value in line if value is not None)
-    scale = largest if largest > 0 else 1.0
+    scale = red if red else largest if largest > 0 else 1.0
     background = b"\xff\xff\xff"
     write_png(image, [[background if value is None else colour(value / scale) for value in line] for line in worst])
     print(f"ir map {net}: {nodes} nodes, worst drop {1000 * largest:.2f} mV ({100 * largest / supply:.3f}% of "

@@ -1,6 +1,5 @@
-# writes the sign-off feed points of VDD and VSS. The power grid joins the core rings to the pad ring's
-# supply buses by straps, which run along every pad; each core supply pad feeds the grid at the strap end in
-# the pad ring nearest to it.
+# writes the sign-off feed points of VDD and VSS, one on each core supply pad: the middle of the widest strap
+# that joins the pad to its ring, within the pad's outline
 # environment: DEF (a routed layout)
 source flow/settings.tcl
 source flow/procs.tcl
@@ -9,60 +8,76 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-# a strap end lies in the pad ring when it passes the ring's inner edge, the core margin away from the core
-set reach [expr {round(($core_margin - 2.0) * $dbu)}]
 
 foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
-  # strap ends inside the pad ring
-  set ends {}
+  # straps of the net on the top layers that leave the core
+  set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE"} {
         continue
       }
       set layer [[$shape getTechLayer] getName]
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {[$shape xMin] < [$core xMin] - $reach} {
-        lappend ends [list $layer [expr {[$shape xMin] + 1000}] $y]
-      } elseif {[$shape xMax] > [$core xMax] + $reach} {
-        lappend ends [list $layer [expr {[$shape xMax] - 1000}] $y]
-      } elseif {[$shape yMin] < [$core yMin] - $reach} {
-        lappend ends [list $layer $x [expr {[$shape yMin] + 1000}]]
-      } elseif {[$shape yMax] > [$core yMax] + $reach} {
-        lappend ends [list $layer $x [expr {[$shape yMax] - 1000}]]
+      if {$layer ni {TopMetal1 TopMetal2}} {
+        continue
+      }
+      if {[$shape xMin] < [$core xMin] || [$shape xMax] > [$core xMax] || [$shape yMin] < [$core yMin] ||
+          [$shape yMax] > [$core yMax]} {
+        lappend straps [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
-  if {[llength $ends] == 0} {
-    error "no $net strap reaches the pad ring"
-  }
+
   set points {}
-  set farthest 0
+  set seen {}
+  set farthest 0.0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
     }
     set box [$inst getBBox]
-    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] px1 py1 px2 py2
+    # the edge decides which way a strap crosses into the pad
+    set across [expr {$py2 <= [$core yMin] || $py1 >= [$core yMax] ? "y" : "x"}]
+
+    # the widest strap that runs out of the pad's outline toward the core
     set best ""
-    set nearest 0
-    foreach end $ends {
-      lassign $end layer x y
-      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$best eq "" || $distance < $nearest} {
-        set best $end
-        set nearest $distance
+    set best_width 0
+    foreach strap $straps {
+      lassign $strap layer x1 y1 x2 y2
+      if {$x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2} {
+        continue
+      }
+      if {$across eq "x"} {
+        set leaves [expr {$x1 < $px1 || $x2 > $px2}]
+        set width [expr {min($y2, $py2) - max($y1, $py1)}]
+      } else {
+        set leaves [expr {$y1 < $py1 || $y2 > $py2}]
+        set width [expr {min($x2, $px2) - max($x1, $px1)}]
+      }
+      if {$leaves && $width > $best_width} {
+        set best $strap
+        set best_width $width
       }
     }
-    set farthest [expr {max($farthest, $nearest)}]
-    lassign $best layer x y
-    lappend points [format {["%s", %.3f, %.3f]} $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$best eq ""} {
+      error "$net: no strap joins [$inst getName] to the grid"
+    }
+    lassign $best layer x1 y1 x2 y2
+    set x [expr {(max($x1, $px1) + min($x2, $px2)) / 2}]
+    set y [expr {(max($y1, $py1) + min($y2, $py2)) / 2}]
+    set distance [expr {hypot(max($px1 - $x, 0, $x - $px2), max($py1 - $y, 0, $y - $py2)) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    set point [format {["%s", %.3f, %.3f]} $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$point in $seen} {
+      error "$net: [$inst getName] shares its feed point $point with another pad"
+    }
+    lappend seen $point
+    lappend points $point
   }
   if {[llength $points] != 6} {
     error "$net: [llength $points] supply pads, the plan has six"
   }
-  puts "# $net: the farthest feed point lies [format %.0f [expr {double($farthest) / $dbu}]] um from its pad"
+  puts "# $net: [llength $points] feed points, one on each supply pad's strap, the farthest [format %.1f $farthest] um outside its pad"
   puts "sources.$net = \[[join $points {, }]\]"
 }

@@ -5,6 +5,10 @@ patience = 4
 # the build folder; another may be given with -D build=FOLDER
 [vars]
 build = "build"
+# The workload of the power and IR checks takes two entries, since the functional mode's bench run is not named
+# after the mode. The shift workload is -D workload=shift -D workload_run="+test=shift +seed=13".
+workload = "func"
+workload_run = "test=workload,seed=1"
 
 [files]
 synth = "$build/synth/helston_chip.v"
@@ -152,12 +156,11 @@ to = ["u_core.u_capture.u_packer.word_data"]
 reason = "FIFO words are read only behind the synchronised Gray write pointer"
 
 [power]
-workload = "test=workload,seed=1"
-# Feed points written by scripts/power_sources.tcl: each core supply pad feeds the grid at the nearest end
-# of the power grid's straps into the pad ring's supply buses.
-# VDD: the farthest feed point lies 255 um from its pad
-sources.VDD = [["TopMetal2", 2509.000, 558.995], ["TopMetal2", 2509.000, 2313.995], ["TopMetal2", 2509.000, 2430.995], ["TopMetal2", 2509.000, 376.995], ["TopMetal2", 281.000, 536.995], ["TopMetal2", 281.000, 2338.995]]
-# VSS: the farthest feed point lies 243 um from its pad
-sources.VSS = [["TopMetal2", 2489.000, 403.655], ["TopMetal2", 2489.000, 2392.655], ["TopMetal2", 301.000, 2406.655], ["TopMetal2", 301.000, 392.655], ["TopMetal2", 301.000, 392.655], ["TopMetal2", 301.000, 2406.655]]
+mode = "$workload"
+workload = "$workload_run"
+# Feed points written by scripts/power_sources.tcl: each core supply pad feeds the grid on its own strap to
+# the ring, inside the pad's outline.
+sources.VDD = [["TopMetal2", 2489.250, 523.040], ["TopMetal2", 2489.250, 2277.500], ["TopMetal2", 2374.525, 2489.250], ["TopMetal2", 2375.275, 300.750], ["TopMetal2", 300.750, 502.125], ["TopMetal2", 300.750, 2304.125]]
+sources.VSS = [["TopMetal2", 2480.000, 423.160], ["TopMetal2", 2480.000, 2392.655], ["TopMetal1", 394.640, 2480.000], ["TopMetal1", 394.640, 310.000], ["TopMetal2", 310.000, 392.655], ["TopMetal2", 310.000, 2426.160]]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

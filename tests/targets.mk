@@ -1,15 +1,15 @@
 # layout targets beyond the sign-off command
 
-.PHONY: check-clocks check-hold-buffers check-ir
+.PHONY: check-clocks check-hold-buffers ir-maps power-sources
 
 TARGETS_DEF ?= $(PNR)/final.def
 TARGETS_OUT := $(BUILD)/targets
-# the clock and IR checks run in OpenROAD, whose timer and heat map they need (see tools/README.rst)
+# the clock check runs in OpenROAD, whose timer it needs (see tools/README.rst)
 TARGETS_RUN := openroad -no_init -exit -threads 2
-ACTIVITY_SCOPE ?=
-SHIFT_ACTIVITY ?=
-# the functional workload's IR maps are drawn from the sign-off run's voltage tables
-SIGNOFF_IR ?= $(BUILD)/signoff/helston/ir
+# the sign-off run whose voltage tables the IR maps are drawn from
+IR_RUN ?= $(BUILD)/signoff/helston
+# the drop drawn red, in mV; empty for each map's own worst
+IR_RED_MV ?=
 CORE_SUPPLY_V := 1.2
 DIE_UM := 2790
 
@@ -17,7 +17,7 @@ DIE_UM := 2790
 # names another session command.
 define targets_session
 	$(2) $(or $(4),$(TARGETS_RUN)) $(3) > $(TARGETS_OUT)/$(1).log 2>&1 || status=1; \
-	grep -E '^(check |parasitics: |power: )' $(TARGETS_OUT)/$(1).log || \
+	grep -E '^(check |parasitics: )' $(TARGETS_OUT)/$(1).log || \
 	  { echo "check $(1): FAIL (no verdict, see $(TARGETS_OUT)/$(1).log)"; status=1; }
 endef
 
@@ -38,14 +38,30 @@ check-hold-buffers:
 	$(call targets_session,hold_buffers,DEF=$(TARGETS_DEF),scripts/check_hold_buffers.tcl,$(LAYOUT_CHECK)); \
 	exit $$status
 
-# the maps go to the targets folder beside the logs: the shift workload's from its own run, the functional
-# workload's from the sign-off run
-check-ir:
+# The maps of one sign-off run go to the targets folder, named after the run's folder, so that the functional
+# and the shift workload's runs (-D workload=shift) keep their own: make ir-maps IR_RUN=build/signoff/shift
+ir-maps:
 	@mkdir -p $(TARGETS_OUT)
 	@status=0; \
-	$(call targets_session,ir_shift,WORKLOAD=shift DEF=$(TARGETS_DEF) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) SHIFT_ACTIVITY=$(SHIFT_ACTIVITY) QT_QPA_PLATFORM=offscreen,scripts/check_ir.tcl); \
 	for net in VDD VSS; do \
-	  python3 scripts/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $$net $(CORE_SUPPLY_V) $(DIE_UM) \
-	    $(TARGETS_OUT)/ir_func_$$net.png || status=1; \
+	  python3 scripts/ir_map.py $(IR_RUN)/ir/$$net.voltage.csv $$net $(CORE_SUPPLY_V) $(DIE_UM) \
+	    $(TARGETS_OUT)/ir_$(notdir $(IR_RUN))_$$net.png $(IR_RED_MV) || status=1; \
 	done; \
 	exit $$status
+
+# the IR feed points of the layout, one on each core supply pad's strap, which the sign-off configuration
+# must list as they are
+power-sources:
+	@mkdir -p $(TARGETS_OUT)
+	DEF=$(TARGETS_DEF) $(LAYOUT_CHECK) scripts/power_sources.tcl > $(TARGETS_OUT)/power_sources.log 2>&1 || \
+	  { tail -5 $(TARGETS_OUT)/power_sources.log; exit 1; }
+	@grep '^sources\.' $(TARGETS_OUT)/power_sources.log > $(TARGETS_OUT)/power_sources.toml
+	@test $$(wc -l < $(TARGETS_OUT)/power_sources.toml) -eq 2 || { echo "check power_sources: FAIL (no feed points)"; exit 1; }
+	@if grep -qxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.toml && \
+	  [ $$(grep -cxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.toml) -eq 2 ]; then \
+	  echo "check power_sources: pass (signoff/helston.toml lists the layout's feed points)"; \
+	else \
+	  echo "check power_sources: FAIL (the layout's feed points differ from signoff/helston.toml:)"; \
+	  cat $(TARGETS_OUT)/power_sources.toml; exit 1; \
+	fi
+
