@@ -536,10 +536,17 @@ better of the two states that the next marker's last six bits give in its two
 polarities. Decoded bits leave in order as bytes.
 
 In acquisition the decoder searches the bit stream for the marker in both
-polarities with at most ``LOCK_CONFIG.marker_errors`` bit errors. It tries
-one symbol-pair alignment and, after 4,160 decoded bits without a match,
-skips one symbol and restarts. In a pass the alignment is fixed by the frame
-boundary.
+polarities with at most ``LOCK_CONFIG.marker_errors`` bit errors. A trial
+takes 8,320 soft symbols from its first symbol S in one symbol-pair alignment
+and decodes them to 4,160 bits, the last 64 of them traced back from the best
+state at the trial's end. A marker is found when all of its 32 bits lie in the
+trial, so it must begin at symbol S + 8,256 or earlier, at an even distance
+from S. When the trial ends without a match, the decoder skips symbol
+S + 8,320 and starts the next trial at symbol S + 8,321 in the other
+alignment, so every symbol after the skip is searched. A marker that begins
+at symbol S + 8,321, right after the skip, is the first one found, and the
+frame that follows it is the first frame decoded after lock. In a pass the
+alignment is fixed by the frame boundary.
 
 In a pass the decoder emits frame bytes 0 to 517 (4 marker bytes, 510 data
 bytes, the next frame's 4 marker bytes). It reports the polarity of the start

@@ -38,6 +38,7 @@ module viterbi_decoder #(
 
   localparam int METRIC_WIDTH = 8;
   localparam logic [12:0] PASS_STEPS = 13'd4144;
+  localparam logic [12:0] TRIAL_STEPS = 13'd4160;
 
   // states of the next marker's last six bits, ...011101 and its inverse
   localparam logic [5:0] END_STATE = 6'b101110;
@@ -61,6 +62,8 @@ module viterbi_decoder #(
   logic           tracing;
   logic           search_start;
   logic           block_end;
+  logic           trial_end;
+  logic           trial_full;
 
   logic           stop_search;
   logic           flush;
@@ -113,6 +116,11 @@ module viterbi_decoder #(
   assign block_end = (steps_done[5:0] == 6'd0) & (tracing | steps_done[7]);
 
   assign acs_go = (control_state == RUN) & branch_valid & acs_ready;
+
+  // an acquisition trial takes 4,160 pairs and decodes its last block without convergence, as the
+  // symbols after it belong to the next alignment
+  assign trial_end = steps_done == TRIAL_STEPS;
+  assign trial_full = trial_end | (branch_valid & (steps_done == TRIAL_STEPS - 13'd1));
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,7 +184,7 @@ module viterbi_decoder #(
         end
         TRACE_WAIT: begin
           if (trace_idle) begin
-            control_state <= RUN;
+            control_state <= trial_end ? FINAL_ONE : RUN;
           end
         end
         FINAL_WAIT: begin
@@ -231,7 +239,7 @@ module viterbi_decoder #(
       end
       FINAL_ONE: begin
         trace_start = trace_idle;
-        trace_state = end_state;
+        trace_state = pass_mode ? end_state : best_state;
         trace_converge = 1'b0;
       end
       default: begin
@@ -248,6 +256,7 @@ module viterbi_decoder #(
     .restart        (start | stop_search),
     .enable         (busy),
     .realign        (realign),
+    .hold           (trial_full),
     .soft_count     (soft_count),
     .soft_rd_req    (soft_rd_req),
     .soft_rd_addr   (soft_rd_addr),

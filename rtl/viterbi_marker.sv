@@ -48,7 +48,7 @@ module viterbi_marker (
   logic        matched;
   logic        inverted;
   logic        search_hit;
-  logic [12:0] miss_count;
+  logic [12:0] trial_bits;
 
   // hamming distance to the marker
   always_comb begin
@@ -71,7 +71,7 @@ module viterbi_marker (
       window_full <= 1'b0;
       shift_valid <= 1'b0;
       check_valid <= 1'b0;
-      miss_count <= '0;
+      trial_bits <= '0;
       realign <= 1'b0;
     end else if (clear | flush) begin
       next_symbol <= base;
@@ -80,7 +80,7 @@ module viterbi_marker (
       window_full <= 1'b0;
       shift_valid <= 1'b0;
       check_valid <= 1'b0;
-      miss_count <= '0;
+      trial_bits <= '0;
       realign <= 1'b0;
     end else begin
       shift_valid <= bit_valid;
@@ -96,14 +96,13 @@ module viterbi_marker (
       end
       check_valid <= shift_valid;
 
+      // a trial ends after its last bit even on a hit, as the decoder holds there
       realign <= 1'b0;
       if (check_valid & ~pass_mode) begin
-        if (search_hit) begin
-          miss_count <= '0;
-        end else if (miss_count == SEARCH_BITS - 13'd1) begin
+        if (trial_bits == SEARCH_BITS - 13'd1) begin
           realign <= 1'b1;
         end else begin
-          miss_count <= miss_count + 13'd1;
+          trial_bits <= trial_bits + 13'd1;
         end
       end
     end

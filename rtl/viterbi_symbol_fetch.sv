@@ -6,6 +6,7 @@ module viterbi_symbol_fetch (
   input  logic           restart,
   input  logic           enable,
   input  logic           realign,
+  input  logic           hold,
   input  logic [15:0]    soft_count,
   output logic           soft_rd_req,
   output logic [9:0]     soft_rd_addr,
@@ -41,10 +42,10 @@ module viterbi_symbol_fetch (
   assign soft_rd_addr = word_address;
 
   assign symbol = word[2:0];
-  assign deliver = enable & word_valid & available & ~realign & (skip | ~half | ~branch_valid);
+  assign deliver = enable & word_valid & available & ~realign & ~hold & (skip | ~half | ~branch_valid);
 
-  // the new alignment starts opposite to the old one
-  assign realign_base = half ? symbol_index : symbol_index + 16'd1;
+  // a trial holds at its last pair, so the symbol after it is skipped
+  assign realign_base = symbol_index + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,9 +97,7 @@ module viterbi_symbol_fetch (
         branch_valid <= 1'b0;
       end
       if (realign) begin
-        half <= 1'b0;
-        skip <= ~half;
-        branch_valid <= 1'b0;
+        skip <= 1'b1;
       end else if (deliver) begin
         if (skip) begin
           skip <= 1'b0;
