@@ -191,11 +191,13 @@ bench:
 # what the command does not measure; every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record writes the main run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 12
 SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/helston.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston || status=1; \
-	signoff run signoff/helston.toml $(SHIFT_WORKLOAD) --only power,ir --out $(BUILD)/signoff/shift || status=1; \
+	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston || status=1; \
+	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) --only power,ir --out $(BUILD)/signoff/shift || \
+	  status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston || status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/shift || status=1; \
 	for check in check-floorplan power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
