@@ -16,7 +16,7 @@ module scan_shift_tb;
   logic       rst_n = 1'b0;
   logic [7:0] scan_in = 8'h00;
   logic       scan_en = 1'b1;
-  logic       test_mode = 1'b1;
+  logic       test_mode = 1'b0;
   logic       bist_en = 1'b0;
   wire  [7:0] scan_out;
   wire  [2:0] status;
@@ -213,8 +213,18 @@ module scan_shift_tb;
       end
     end
 
+    // A four-state simulation starts the clock gates' latches unknown, and in reset the shift clocks stand
+    // high, so a latch that never saw its clock low leaves its gated clock unknown when reset is released, and
+    // the flops behind it turn unknown. The reset therefore starts in functional mode with core_clk running,
+    // which opens every latch, and test mode is entered while rst_n is still low.
+    repeat (4) begin
+      #(5.0) core_clk = 1'b1;
+      #(5.0) core_clk = 1'b0;
+    end
+    test_mode = 1'b1;
+
     // reset in shift mode, released between scan_clk edges
-    #(300.0 + 2.0);
+    #(300.0 + 2.0 - 40.0);
     rst_n = 1'b1;
     #(1.0);
     for (int chain = 0; chain < CHAINS; chain++) begin
