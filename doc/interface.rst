@@ -85,7 +85,8 @@ Pins
      - out
      - south
      - async
-     - lock, flag of the frame on the port, capture overflow
+     - lock (``shift_clk0`` in test mode), flag of the frame on the port,
+       capture overflow
    * - ``scan_out[7:0]``
      - out
      - south
@@ -105,7 +106,7 @@ Pins
      - in
      - north
      - static
-     - scan shift
+     - scan shift, 0 outside test mode
    * - ``test_mode``
      - in
      - north
@@ -126,6 +127,20 @@ Pins
      - north
      - 
      - process monitor bond pads, not connected to the core
+   * - ``VDD``, ``VSS``
+     - supply
+     - all
+     - 
+     - core supply, 1.2 V, six pads each
+   * - ``IOVDD``, ``IOVSS``
+     - supply
+     - all
+     - 
+     - pad supply, 3.3 V, four pads each
+
+The integration notes give each pin's pad, its place in the ring and the
+board's load. Every output pad is timed into 10 pF, and every input is
+driven with a 0.5 ns transition.
 
 Sample port
 -----------
@@ -140,55 +155,70 @@ buffer do not overflow. The receiver expects a signal amplitude of about 16
 LSB on the axis that carries the symbols, with its noise.
 
 A sample that meets a full FIFO is dropped and sets the capture overflow
-flag. A sample is also counted as an overflow when its word would overwrite
-a sample of the frame in process.
+flag. Drops that follow before the flag's handshake between the two clock
+domains has returned to idle count as one overflow event. A sample also
+counts as an overflow when its word overwrites the first sample of the frame
+in process. That word is written, and the frame is abandoned.
 
 Output port
 -----------
 
 The port sends each frame's 446 information bytes, frame data bytes 0 to 445
 (A0 B0 A1 B1 ... A222 B222), in order. ``out_sof`` is high with byte 0.
-``out_clk`` toggles on every rising edge of ``core_clk``. The data, valid and
-start-of-frame pins change 5 ns after a rising edge of ``out_clk``.
+``out_clk`` toggles on every rising edge of ``core_clk`` while the core is
+out of reset. The data, valid and start-of-frame pins change 5 ns after a
+rising edge of ``out_clk``, and outside ``rst_n`` at no other time.
 
 A byte is transferred at a rising edge of ``out_clk`` where ``out_valid``
 and ``out_ready`` are both high. The receiver samples ``out_data``,
 ``out_valid`` and ``out_sof`` at that edge and changes ``out_ready`` after
 it. ``out_ready`` may change from a rising edge of ``out_clk`` on and must
-be stable from 9 ns after it until the next rising edge. After a transfer the chip shows the next byte, or
-drops ``out_valid``, 5 ns after that edge. Without a transfer the pins keep
-their values. ``out_valid`` stays high from the first to the last byte of a
-frame whenever the next byte is ready, which is always within a frame.
+be stable from 9 ns after it until the next rising edge. After a transfer
+the chip shows the next byte, or drops ``out_valid``, 5 ns after that edge.
+While ``out_valid`` is high and no transfer happens, the pins keep their
+values. While ``out_valid`` is low, a byte that becomes ready appears 5 ns
+after the next rising edge, whatever ``out_ready`` is. ``out_valid`` stays high from the
+first to the last byte of a frame whenever the next byte is ready, which is
+always within a frame. When the next frame is already in the output memory,
+its byte 0 follows byte 445 of the frame before it with no gap.
 
-Each output slot keeps its frame's uncorrectable flag. ``status[1]`` shows
-the flag of the frame on the port from the edge 5 ns after the rising edge
-at which its byte 0 is offered until its byte 445 is transferred, and is 0
-while no frame is on the port.
+Each output slot keeps its frame's uncorrectable flag. ``status[1]`` changes
+with the byte pins. It shows the flag of the frame whose byte is on
+``out_data`` while ``out_valid`` is high, and it is 0 while ``out_valid`` is
+low.
 
 Register ring
 -------------
 
-A ring access is a 32-bit frame: bit 31 is 1 for a write, bits 30:24 the
-address, bits 23:0 the data. ``ring_sdi`` and ``ring_load`` are sampled on
-the rising edge of ``ring_clk``; the host changes them from a rising edge on
-and they must be stable 40 ns after it. ``ring_sdo`` changes after a rising
-edge and is valid 60 ns after it, so the host has 40 ns to the next edge.
+A ring access is a 32-bit frame. Bit 31 is 1 for a write, bits 30:24 hold
+the address and bits 23:0 the data. ``ring_sdi`` and ``ring_load`` are
+sampled on the rising edge of ``ring_clk``. The host changes them from a
+rising edge on, and they must be stable 40 ns after it. ``ring_sdo`` changes
+after a rising edge and is valid 60 ns after it, so the host has 40 ns to
+the next edge.
 
 The host shifts a frame MSB first on 32 rising edges with ``ring_load`` low,
 then holds ``ring_load`` high for one rising edge, the load edge L. The
-command is the last 32 bits shifted before L. A write changes the register;
-writes to read-only registers and to unused addresses are ignored. The
-response, ``{1'b0, address, value}``, where value is the register after the
-access (0 at an unused address), is loaded into the output register at edge
-L+8. ``ring_sdo`` shows its bit 31 after edge L+8, bit 30 after L+9, and bit
-0 after L+39, and 0 afterwards until the next response. The host may shift
+command is the last 32 bits shifted before L. An edge with ``ring_load``
+high shifts no bit in, whether or not it loads. A write changes the
+register's fields and ignores the data bits above them. Writes to read-only
+registers and to unused addresses are ignored. The response,
+``{1'b0, address, value}``, where value is the register after the access
+(0 at an unused address), is loaded into the output register at edge L+8.
+``ring_sdo`` shows its bit 31 after edge L+8, bit 30 after L+9, and bit 0
+after L+39, and 0 afterwards until the next response. The host may shift
 the next frame during L+9 to L+40, so that each response returns while the
 next command goes in. The next load edge comes no sooner than L+41. A
-``ring_load`` at any other edge is ignored. ``ring_sdo`` is 0 while the ring
-is in reset.
+``ring_load`` at any other edge is ignored. ``ring_sdo`` is 0 while the
+ring is in reset.
 
-A ring access completes only while ``core_clk`` runs and the core is out of
-``rst_n``, since the registers live in the core domain.
+The registers live in the core domain, and the core answers an access by
+edge L+3 while ``core_clk`` runs at 100 MHz. An access that the core has not
+answered by edge L+8, because ``core_clk`` is stopped or slow, returns a
+response of zeros, address field included. The core carries it out once its
+clock runs, and the ring takes no further load until the core has answered.
+The value of a response is taken one ``core_clk`` cycle after the access
+reaches the core.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +248,15 @@ A ring access completes only while ``core_clk`` runs and the core is out of
      - ``LOCK_CONFIG``
      - RW
      - 0x000024
-     - [3:0] ``lose_frames`` (1 to 15; 0 acts as 1), [7:4]
+     - [3:0] ``lose_frames``, 1 to 15 with 0 acting as 1, [7:4]
        ``marker_errors``
    * - 0x04
      - ``STATUS``
      - RO
      - 0x000000
      - [0] lock, [1] flag of the frame on the port, [2] capture overflow,
-       [3] BIST done, [4] BIST fail, [5] a frame is in process
+       [3] BIST done, [4] BIST fail, [5] a frame is in process, each as its
+       pin or flag shows it
    * - 0x05
      - ``FRAME_COUNT``
      - RO
@@ -270,9 +301,9 @@ A ring access completes only while ``core_clk`` runs and the core is out of
      - ``BIST_RESULT``
      - RO
      - 0
-     - [10:0] fail per port: ``u_smem0`` to ``u_smem3``, ``u_soft``,
-       ``u_surv0``, ``u_surv1``, ``u_known``, ``u_cw`` A, ``u_cw`` B,
-       ``u_out``; [23] done
+     - [10:0] fail per port, in the order ``u_smem0`` to ``u_smem3``,
+       ``u_soft``, ``u_surv0``, ``u_surv1``, ``u_known``, ``u_cw`` A,
+       ``u_cw`` B, ``u_out``, and [23] done
    * - 0x0E
      - ``SCRATCH``
      - RW
@@ -281,9 +312,13 @@ A ring access completes only while ``core_clk`` runs and the core is out of
 
 Counters saturate at 0xFFFFFF. ``frame_cycles`` counts core cycles from the
 start of a frame's pass one to the cycle its byte 445 is written to the
-output memory. The reset value of ``LOOP_GAIN`` holds the reference model's
-nominal gains: KP 5 and KI 13 for pass one, KP 4 and KI 12 for pass two, and
-a soft shift of 11.
+output memory, so a receiver that stalls the port while both output slots
+are full lengthens it. The reset value of ``LOOP_GAIN`` holds the reference
+model's nominal gains, KP 5 and KI 13 for pass one, KP 4 and KI 12 for pass
+two, and a soft shift of 11. ``LOCK_CONFIG`` reads back as written, and a
+``lose_frames`` of 0 acts as 1. ``OVERFLOW_COUNT`` counts the overflow
+events that meet no soft reset, while ``status[2]`` also rises for one that
+meets a datapath reset.
 
 Status pins
 -----------
@@ -291,8 +326,10 @@ Status pins
 ``status[0]`` is lock in functional mode and ``shift_clk0`` when
 ``test_mode`` is 1. ``status[1]`` is the flag of the frame on the output
 port. ``status[2]`` is the capture overflow flag, which stays high until a
-capture reset or ``rst_n``. ``bist_done`` rises when the BIST finishes and
-``bist_fail`` with it when a port failed; both stay until ``bist_en`` falls.
+capture reset, a BIST run or ``rst_n``. ``bist_done`` rises when the BIST
+finishes and ``bist_fail`` with it when a port failed. Both stay until
+``bist_en`` falls and drop about three ``core_clk`` cycles after it. The board
+reads all five pins asynchronously.
 
 Resets
 ------
@@ -309,31 +346,48 @@ Resets
      - core registers act from the 3rd ``core_clk`` rising edge after
        ``rst_n`` rises, the sample port from the 3rd ``sample_clk`` edge,
        the ring from the 3rd ``ring_clk`` edge (a frame's first bit may be
-       sampled there), the scan divider from the 3rd ``scan_clk`` edge
+       sampled there), the scan divider from the 3rd ``scan_clk`` edge, and
+       in test mode every domain from its 1st edge
    * - capture reset
-     - set and cleared by two ring writes; any spacing the ring allows
+     - set and cleared by two ring writes, any spacing the ring allows
      - a write to ``CONTROL`` takes effect in the core by edge L+4 of its
-       access; the sample side then releases within 3 ``sample_clk``
+       access. The sample side then releases within 3 ``sample_clk``
        edges, so samples are taken from the first ``sample_clk`` edge after
-       ring edge L+6, whether or not ``sample_clk`` ran during the reset
+       ring edge L+6, whether or not ``sample_clk`` ran during the reset.
    * - datapath reset
      - set and cleared by two ring writes
      - acquisition starts from the capture write position by edge L+5
 
-A reset of one domain alone has these effects:
+A reset of one domain alone has these effects.
 
-- ``rst_n`` clears every register; memories keep their contents but are
-  treated as empty. The output port drops ``out_valid`` and holds
-  ``out_clk`` low.
-- The capture reset drops every sample in the FIFO and the packer and sets
-  the write position to 0. The scheduler is held idle, so lock drops, any
-  pass in process is abandoned and its frame is not sent. Frames already in
-  the output memory are still sent.
+- ``rst_n`` clears every register. Memories keep their contents but are
+  treated as empty. The byte pins and ``status`` clear at once, and
+  ``out_clk`` stays low.
+- The capture reset drops every sample in the FIFO and the packer, sets the
+  write position to 0 and clears the overflow flag. The scheduler is held
+  idle, so lock drops, and a frame not yet wholly written to the output
+  memory is abandoned and not sent. Frames already in the output memory are
+  still sent. ``OVERFLOW_COUNT`` keeps its value.
 - The datapath reset clears the carrier loop, Viterbi decoder, RS decoder,
-  scheduler, output memory and port. ``out_valid`` drops at once; a frame
-  part-sent is not finished. Capture goes on, and on release acquisition
-  starts from the capture write position.
-- While ``bist_en`` is high both soft resets act, in addition to the ring's.
+  scheduler, output memory and port. ``out_valid``, ``out_sof`` and
+  ``status[1]`` drop 5 ns after the next rising edge of ``out_clk``, and
+  ``out_data`` keeps its last byte. A frame part-sent is not finished, and
+  the frames in the output memory are lost. Capture goes on, and on release
+  acquisition starts from the capture write position.
+- While ``bist_en`` is high both soft resets act, in addition to the ring's,
+  and they hold until the BIST group that runs when ``bist_en`` falls has
+  ended.
+
+Test pins
+---------
+
+``test_mode`` selects the shift clocks at every clock mux and hands
+``rst_n`` to every register directly. It changes only while ``rst_n`` is
+low, where every register stays in reset in either mode. ``scan_en`` is 0
+whenever ``test_mode`` is 0, since at 1 it switches every scan flop to its
+scan input and opens every clock gate. ``scan_clk`` is held low outside
+test mode, and ``bist_en`` is held low in test mode. The integration notes
+give the scan and BIST procedures.
 
 Where requests meet
 -------------------
@@ -344,27 +398,114 @@ Where requests meet
    * - resource
      - requests
      - outcome
-   * - sample macro
-     - capture write and carrier read in one cycle
-     - the write goes first; the read follows one cycle later
-   * - sample word
-     - capture overwrites a sample of the frame in process
-     - counted as an overflow; lock drops and the frame is not sent
-   * - ``u_soft``
-     - carrier write and Viterbi read in one cycle
-     - the write goes first
-   * - ``u_cw``
-     - port A and port B on one address
-     - never happens: the scheduler works on one region with one port
-   * - ``u_out``
-     - frame write and port read
-     - on different slots; a slot is written only when empty
-   * - every macro
-     - BIST and functional access
-     - the datapath is held in reset while ``bist_en`` is high
-   * - ``CONTROL``
-     - both soft resets set together
-     - both act; either release restarts acquisition once both are low
    * - ring
      - ``ring_load`` during the 40 edges after a load
-     - ignored
+     - ignored, and the edge shifts no bit in
+   * - ring
+     - ``ring_load`` while the core has not answered the last access
+     - ignored until the core answers
+   * - ``CONTROL``, ``LOOP_GAIN``, ``LOCK_CONFIG``, ``SCRATCH``
+     - ring write while the core uses the register
+     - only the ring writes these registers. The core takes the new value
+       from the ``core_clk`` edge after the write, also in the middle of a
+       pass, so a pass may run on two sets of gains.
+   * - ``STATUS``, counters, ``BIST_RESULT``
+     - ring write while the core updates the register
+     - the write is ignored and the update goes on
+   * - ``STATUS``, counters, ``BIST_RESULT``
+     - ring read in the cycle the core updates the register
+     - the response holds the whole value of one ``core_clk`` edge, old or
+       new. Two registers are never read at one edge, so two reads may
+       straddle an update.
+   * - ``CONTROL``
+     - both soft resets set together
+     - both act. Decoding starts again once both are low.
+   * - ``CONTROL``
+     - capture reset during a pass
+     - the frame in process is abandoned without an overflow count. Lock
+       drops, and frames already in the output memory are still sent.
+   * - ``CONTROL``
+     - datapath reset during a byte transfer
+     - bytes transferred before ``out_valid`` drops are bytes of the frame.
+       The rest of the frame and the other slot's frame are lost.
+   * - ``CONTROL``
+     - capture reset during a byte transfer
+     - the transfer goes on
+   * - byte port
+     - ``out_ready`` low at byte 445
+     - byte 445 stays on the pins, and its slot stays full until it is
+       transferred. Byte 0 of the next frame follows only after that.
+   * - byte port
+     - ``out_ready`` held low while both slots are full
+     - the next decoded frame waits for a slot and ``frame_cycles`` grows.
+       If capture reaches that frame's first sample first, the frame is
+       abandoned as a capture overflow and the chip acquires again.
+   * - byte port
+     - ``out_ready`` high while ``out_valid`` is low
+     - no transfer. The next byte appears when it is ready.
+   * - sample word
+     - capture overwrites the first sample of the frame in process
+     - counted as an overflow. The frame is abandoned, lock drops, frames
+       already in the output memory are still sent and acquisition starts
+       from the capture write position.
+   * - sample FIFO
+     - a sample arrives while the FIFO is full
+     - the sample is dropped and counted as an overflow, with the effects
+       above
+   * - sample macro
+     - capture write and carrier read in one cycle
+     - the write goes first. A read of the same macro follows one cycle
+       later, and a read of another macro goes in the same cycle.
+   * - ``u_soft``
+     - carrier write and Viterbi read in one cycle
+     - the write goes first and the read waits a cycle
+   * - ``u_surv0``, ``u_surv1``
+     - decision write and traceback read on one bank in one cycle
+     - the write goes first and the read waits a cycle
+   * - ``u_known``
+     - re-encoder write and carrier read
+     - never at once, since re-encoding ends before pass two starts
+   * - ``u_cw``
+     - port A and port B on one address
+     - never happens, since the scheduler works on one region with one
+       port
+   * - ``u_out``
+     - frame write and port read
+     - on different slots, since a slot is written only when empty
+   * - ``u_out``
+     - frame write and the port's prefetch in one cycle
+     - the write goes first and the prefetch waits a cycle
+   * - every macro
+     - BIST and functional access
+     - the datapath and capture are held in their soft resets while the
+       BIST runs
+   * - ``bist_en``
+     - raised while frames are decoded
+     - lock drops, the frame in process, the output memory and the frame
+       on the port are lost and ``status[2]`` clears. The ring keeps
+       working, and ``CONTROL`` and the counters keep their values.
+   * - ``bist_en``
+     - falls before ``bist_done``
+     - the running group finishes, then the soft resets release.
+       ``BIST_RESULT`` holds the new result of each port that ran and the
+       older one of each port that did not.
+   * - ``bist_en``
+     - ring write to ``CONTROL`` during the BIST
+     - the register changes, and a soft reset that it sets stays in force
+       after the BIST has ended
+   * - ``rst_n``
+     - during a BIST run
+     - the BIST stops and its results clear
+   * - ``rst_n``
+     - during a ring access
+     - the access is lost and ``ring_sdo`` is 0
+   * - ``test_mode``
+     - changed while ``rst_n`` is high
+     - not allowed. The clock muxes switch in mid-cycle and the registers'
+       contents are lost.
+   * - ``test_mode``
+     - capture reset in test mode
+     - the sample side does not take it
+   * - ``scan_en``
+     - 1 while ``test_mode`` is 0
+     - not allowed. The functional clocks shift the chains.

@@ -964,4 +964,153 @@ port. The testbench prints the window's bounds as ``power_from_ns`` and
 The shift workload is a continuous shift of random data through all eight
 chains with ``scan_clk`` at 100 MHz. The four shift clocks then run at
 25 MHz, 10 ns apart, so each ``scan_clk`` edge switches the registers of one
-group.
+group. The testbench run ``+test=shift`` fills the chains for 700 shifts and
+prints a window of the next 400 shifts as ``power_from_ns`` and
+``power_to_ns``. The sign-off power and IR checks measure both workloads on
+the final netlist, the shift workload through the shift variant of the
+sign-off configuration.
+
+Supply pads
+~~~~~~~~~~~
+
+The core ring joins the pad ring on the east and west edges, and in
+addition each of the six ``VDD`` and six ``VSS`` pads has straps of its own
+from its core-side pins to its ring, on TopMetal2 or, where a ``VSS`` strap
+crosses the ``VDD`` ring, on TopMetal1. Each strap is at most 20 um wide,
+since wider top metal needs slits, and keeps 4 um from other shapes. The IR
+analysis is fed at one point on each pad's widest strap, inside the pad's
+outline.
+
+Known risks
+-----------
+
+Five parts of the design carry a known risk. Each part below says what
+could fail, how the design meets it and which run or check shows it.
+
+Metric loop of the add-compare-select array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``NUM_ACS`` at 64 the array updates all 64 path metrics of a trellis
+step in one cycle. The new metrics of states j and j + 32 depend on the old
+metrics of states 2j and 2j + 1, so the loop's wires cross the whole array
+in every cycle.
+
+The logic in the loop is short. Each unit adds a registered branch metric
+to each of two 8-bit path metrics, subtracts one sum from the other and
+takes the smaller by the sign of the difference. Path metrics are modulo
+numbers compared by their difference, so no normalisation and no search
+over the 64 metrics lies in the loop. The wires are kept short by the
+floorplan, which fences every cell of the Viterbi decoder into the region
+of 784.48 um by 490.2 um between the survivor banks (Floorplan, Viterbi
+fence). The fence held its cells from run place-6 on, after which every
+register path met at placement with +0.85 ns (Placement record).
+
+In signoff-6 the worst setup slack at a path-metric register was +2.90 ns
+in func mode at the slow corner, on a path from a branch-metric register.
+The worst path of the chip, +0.743 ns, lay elsewhere, at a BIST compare
+behind a sample macro. In the layout of run signoff-7 the worst setup slack
+at a path-metric register is +3.15 ns, against +0.277 ns for the whole
+chip (``scripts/risk_slacks.tcl``, func mode, slow corner).
+Should the loop miss in a later layout, ``NUM_ACS`` at 32 halves the array
+and keeps a frame within its 160,000 cycles (Throughput).
+
+Carrier loop in eight cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop filter is designed for a loop delay of one sample, so the NCO
+phase that rotates sample n + 1 must be ready 8 cycles after sample n is
+rotated. A loop that took longer would change every soft symbol and the
+loop's stability.
+
+The carrier sequencer steps each sample through a one-hot count of eight
+cycles and takes the next sample in step 7 of the current one. The
+rotation, the detector, the loop filter's integral term in step 6, its
+frequency in step 7 and the NCO phase all update within those eight steps,
+so the delay is one sample by construction and each step is a path of one
+cycle. The carrier unit testbench compares the soft symbols of both passes
+with the reference model bit for bit, which fails on any extra cycle of
+loop delay. The chip testbench run ``workload`` counted 136,861 cycles per
+frame in the bench check of signoff-6, in line with 8 cycles per sample.
+
+In signoff-6 the worst setup slack at the loop's registers (NCO, loop
+filter, rotator and sequencer) was +1.69 ns in func mode at the slow
+corner. In the layout of run signoff-7 it is +1.33 ns, and the workload run
+counts 136,861 cycles per frame.
+
+Stagger and skew of the four shift trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four shift clocks rise 10 ns apart. A group whose edge drifted toward
+its neighbour's would take data that the neighbour had just shifted, and a
+wide skew inside one group would break hold along its chains.
+
+The scan-clock divider is a two-bit Johnson counter on ``scan_clk``, and
+the four phases come from two buffers and two inverters on its two
+registers, so the stagger at the divider is one ``scan_clk`` period. Each
+group has a clock mux and a tree of its own. The clock tree holds each
+shift edge at the registers within 1 ns of its nominal time and the skew
+within each group to 0.6 ns (Clocks, Shift clocks), and ``status[0]`` shows
+``shift_clk0`` so that the tester knows the phase.
+
+The clock check (``make check-clocks``) on the route-2 layout measured a
+skew of 0.136 ns to 0.342 ns within the shift groups at the slow corner,
+and edge offsets of 9.820 ns to 10.108 ns at the slow corner and 9.931 ns
+to 10.036 ns at the fast corner. The sign-off clock check passed 36 of 36
+items in signoff-6, and the scan shift simulation of the final netlist
+passed 12 of 12 with ``status[0]`` following ``shift_clk0`` at every edge.
+In the layout of run signoff-7 the clock check measures a skew of 0.094 to
+0.410 ns within the shift groups at the slow corner and 0.045 to 0.156 ns at
+the fast corner, and edge offsets of 9.840 to 10.184 ns (slow) and 9.931 to
+10.076 ns (fast).
+
+Hold on short scan connections at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan connection from one register's output to the next register's scan
+input holds no logic, and a scan input pin may change 0 ns after its
+group's edge. At the fast corner such a path can be shorter than the clock
+skew between its ends plus the hold time.
+
+The chains are stitched after the first placement in a serpentine order
+over bands of rows, so that neighbours in a chain are neighbours on the
+die. The repair stage after the clock trees pads hold with a
+margin of 0.25 ns, and the ECO stage on the routed layout times both
+corners with sign-off's extraction and pads every remaining miss to a
+margin of 0.10 ns. In signoff-3 the scan inputs missed hold by 1.05 ns in
+shift mode and in signoff-4 by 0.395 ns. The ECO then timed with the
+router's own extraction and left +0.015 ns in signoff-6; with sign-off's
+extraction its figures agree with sign-off's within 1 ps (Closure record).
+
+In signoff-6 the worst hold slack in shift mode at the fast corner was
++0.015 ns, from ``scan_in[2]`` to the head of chain 2, and the worst scan
+connection between two registers had +0.078 ns. These are the thinnest
+hold margins of the chip. Hold buffers take 1.76% of the cell area in 823
+cells (hold-buffer check on the route-2 layout), under the limit of 8%. The
+layout of run signoff-7 gives +0.135 ns of worst hold in shift mode at the
+fast corner, +0.148 ns at the worst scan input of a flop, and hold buffers
+take 2.59% of the cell area in 1,360 cells.
+
+Crowding by the keep-out and the tall sample macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out takes the north-east 300 um of the core, and the four sample
+macros stand 784.48 um tall in two columns on the west side. Logic and
+wires crowd into the bands between them, and the wires of the fourteen
+sample pads must pass the west column.
+
+Each macro faces the logic that uses it (Floorplan, Macro plan).
+``u_cw`` sits in the south band below the RS decoder, since the north band
+does not fit beside the keep-out. A 40 um placement blockage between the
+core's west edge and the west column keeps a channel for the pad wires,
+which reach the capture FIFO through the gap between ``u_smem0`` and
+``u_smem1``. ``u_known`` stands 67.8 um east of ``u_smem2`` so that
+north-south wires pass between them. Placement spreads the logic at a
+density of 0.60, and the router keeps a reserve of 0.10 of the tracks on
+Metal2 and 0.05 on Metal3.
+
+The global route of the final layout has no overflow, against 294 tracks
+with the first macro plan (Closure record), and its detailed routing ends
+with no violations. The fill script fills every 800 um window beside the
+keep-out and over the macros past the deck's 25%. Run signoff-7 finds no
+DRC or router violation, and the floorplan check reports a utilisation of
+0.518 at the scan swap.

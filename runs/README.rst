@@ -110,3 +110,34 @@ own record.
      - 0 (router); 8 density rules in the sign-off DRC
      - 576,940 cells and 1.658 mm² macros
      - `Sign-off runs <signoff.rst>`__
+   * - route-3
+     - before 3f0065e
+     - GDS, ECO with sign-off's extraction, first macro plan
+     - +0.313 (flow's timing report, slow corner)
+     - 0
+     - +0.112
+     - 294 tracks over the adjusted capacity
+     - 0 (router)
+     - not kept
+     - `Closure <closure.rst>`__
+   * - eco7
+     - 3f0065e
+     - GDS, ``u_known`` moved, both-corner ECO; sign-off slack, electrical and sdc checks
+     - +0.327 (sign-off)
+     - 0
+     - +0.112
+     - 0
+     - 0 (router)
+     - not kept
+     - `Closure <closure.rst>`__
+   * - signoff-7
+     - 1c18762
+     - GDS, filled, hand-off views; make signoff from a clean checkout, SIGNOFF PASS
+     - +0.277 (sign-off)
+     - 0
+     - +0.135
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 581,813 cells and 1.658 mm² macros
+     - `Sign-off runs <signoff.rst>`__
+

@@ -1,8 +1,9 @@
 Sign-off runs
 =============
 
-The sign-off command ran on the routed chip six times in the first pass.
-Each run below names what it found and the fix that went into the next.
+The sign-off command ran on the routed chip six times in the first pass,
+and then on the closed layout (signoff-7, release-1). Each run below names
+what it found and the fix that went into the next.
 
 signoff-1: the layout's views
 -----------------------------
@@ -147,8 +148,8 @@ Worst slacks of the run, from its timing reports:
      - +2.452
      - +0.015
 
-The functional IR maps in ``runs/ir_func_VDD.png`` and ``runs/ir_func_VSS.png``
-are drawn by ``scripts/ir_map.py`` from this run's voltage tables: worst
+The functional IR maps of this run, drawn by ``scripts/ir_map.py`` from its
+voltage tables and since replaced in ``runs/`` by those of signoff-7, showed a worst
 2.51 mV (0.209%) on VDD and 2.08 mV (0.174%) on VSS, both east of the core's
 centre, farthest from the supply pads' straps.
 
@@ -165,3 +166,90 @@ Commit ``53cafe8``, the same layout, run with ``--record``, which wrote
 
 Every failing item of signoff-5 now stands in the pending list, and the
 record holds the figures that later runs are compared with.
+
+signoff-7: make signoff from a clean checkout
+---------------------------------------------
+
+Commit ``1c18762``, a clean checkout with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` (52 minutes on 12 cores for the sign-off
+command's runs). The layout has the fixed outline, the new supply-pad
+straps, ``u_known`` at x 900, y 520, the ECO stages with sign-off's
+extraction, the own fill, and the RTL with the slip-locator and acquisition
+fixes. The main configuration::
+
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_frame_cycles=1.3686e+05 synth_cells=29969 die_area_um2=7.7841e+06
+        cell_area_um2=5.8181e+05 wire_length_um=2.402e+06 power_mw=60.659 period_ns=10
+        setup_slack_ns=0.27738 hold_slack_ns=0.1349 ...
+    PASS  drc          3 of 3 items passed, 2450 s
+    PASS  lvs          29 of 29 items passed, 1662 s
+    PASS  mutants      2 of 2 items passed (27 of 30, 15 of 20)
+    PASS  goals        4 of 4 items passed (wire_length_TopMetal1_um 0, wire_length_TopMetal2_um 0,
+        die_area_um2 7.7841e+06, bench_frame_cycles 1.3686e+05)
+
+The record check was not applicable, since the run wrote ``runs/signoff.csv``.
+The shift variant (``-D workload=shift -D workload_run="+test=shift +seed=13"
+--only power,ir``)::
+
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+        drop/VDD 0.13683 % (at most 1.6), 1.64 mV
+        drop/VSS 0.12517 % (at most 1.6), 1.5 mV
+    figures: power_mw=61.68 (pad_power_mw=38.51)
+
+The functional run gave 2.09 mV (0.174%) on ``VDD`` and 1.95 mV (0.163%) on
+``VSS`` at 60.66 mW, of which 34.97 mW in the pads. The maps of both runs
+are ``runs/ir_func_*.png`` and ``runs/ir_shift_*.png``. The shift power in
+the core, 23.17 mW, agrees with OpenROAD's 23.26 mW of the earlier project
+check and not with the router's 20.06 mW (tools README, Power).
+
+Worst slacks, and the flow's per-mode timing reports of the same layout
+(``make timing``, ``scripts/timing_correlation.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - hold, flow (ns)
+     - hold, sign-off (ns)
+     - setup, flow (ns)
+     - setup, sign-off (ns)
+   * - func, bist
+     - slow
+     - +0.375
+     - +0.375
+     - +0.264
+     - +0.277
+   * - func, bist
+     - fast
+     - +0.135
+     - +0.135
+     - +3.314
+     - +3.314
+   * - shift
+     - slow
+     - +0.375
+     - +0.375
+     - +2.155
+     - +2.154
+   * - shift
+     - fast
+     - +0.135
+     - +0.135
+     - +2.454
+     - +2.454
+
+Hold agrees within 1 ps; setup at the slow corner in func mode reads 14 ps
+pessimistic in the flow.
+
+The project's checks in the same ``make signoff``: floorplan 32 of 32
+(utilisation 0.518), IR feed points as configured, memory BIST simulation
+14 of 14, reset check, clock skew and shift-edge offsets (all pass, shift
+groups 0.094 to 0.410 ns of skew at the slow corner, offsets 9.840 to
+10.184 ns), hold buffers 2.59%. The scan shift simulation failed on chain 6
+(251 unknown bits, the RS syndromes behind their clock gate), a four-state
+start-up effect of the bench described in its commit ``6ccefae``; with the
+bench fixed it passed 12 of 12 on the same netlist (excerpts in `Gate-level
+simulations <gate_sims.rst>`__).
+

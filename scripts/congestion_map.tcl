@@ -10,5 +10,5 @@ foreach {layer adjustment} $::env(ADJUSTMENTS) {
 }
 global_route -allow_congestion
 gui::set_heatmap Routing rebuild
-save_image -width 900 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Power false} \
+save_image -width 450 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(IMAGE)

@@ -1,0 +1,228 @@
+Closure of the first full pass
+==============================
+
+Run signoff-6 on the first routed, filled and sealed chip ended open. This
+record gives the cause and fix of each class of failure, with figures before
+and after. The final sign-off runs are recorded in `Sign-off runs
+<signoff.rst>`__.
+
+Extraction and hold margin
+--------------------------
+
+The ECO stage timed hold with the router's own extraction at both corners.
+It read +0.100 ns of worst hold, while sign-off read +0.015 ns (shift, fast
+corner, signoff-6). Three causes were found by timing the signoff-6 layout
+in the router one mode and corner at a time:
+
+- The flow platform's wire model had left the vias at a tenth of the
+  technology LEF's cut resistance (2 against 20 ohm on Via1 to Via4).
+- The router's extraction gave each net from a bond pad to its pad about
+  1.6 pF, which slowed every port path, while sign-off's extraction of the
+  DEF leaves those nets to their pins.
+- The flow read the kit's cell Liberty, sign-off the flow platform's copy,
+  whose capacitance ranges differ.
+
+The router's extraction also gave 6% more capacitance than OpenROAD's at
+the median net. The ECO stages and the per-mode timing reports now read
+OpenROAD's extraction of the DEF with sign-off's rules, nominal and scaled
+to 1.12 (slow) and 0.88 (fast) of its capacitance, the same as sign-off's
+files apart from their header. The ECO pads hold at both corners, repairs
+slew at the slow corner, where some hold buffers had left SRAM data inputs
+at 0.70 ns against their 0.595 ns limit, and pads hold again.
+
+Worst slack per mode and corner of the layout of run eco7 (commit
+``3f0065e``), from ``make timing`` beside the sign-off slack check of the
+same layout (``scripts/timing_correlation.py``, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - hold, flow
+     - hold, sign-off
+     - setup, flow
+     - setup, sign-off
+   * - func
+     - slow
+     - +0.370
+     - +0.370
+     - +0.327
+     - +0.327
+   * - func
+     - fast
+     - +0.141
+     - +0.141
+     - +3.356
+     - +3.356
+   * - bist
+     - slow
+     - +0.370
+     - +0.370
+     - +0.327
+     - +0.327
+   * - bist
+     - fast
+     - +0.141
+     - +0.141
+     - +3.356
+     - +3.356
+   * - shift
+     - slow
+     - +0.335
+     - +0.335
+     - +1.946
+     - +1.948
+   * - shift
+     - fast
+     - +0.112
+     - +0.112
+     - +2.523
+     - +2.522
+
+Hold agrees within 1 ps in every mode and corner, and the worst hold rose
+from +0.015 ns to +0.112 ns, above the ECO's 0.10 ns margin. On the final
+layout the same comparison with run signoff-7 again agrees within 1 ps for
+hold, with a worst hold of +0.135 ns (Sign-off runs, signoff-7). Setup at the
+slow corner fell from +0.743 to +0.327 ns: the SRAM read paths now run
+through the flow platform's Liberty and the repaired slews.
+
+Global route
+------------
+
+With the first macro plan, ``u_known`` stood 17.8 um east of ``u_smem2``
+and its north-east corner 39 um below the west end of ``u_surv0``. Every
+north-south wire of the middle of the die had to pass the sample channel,
+that gap or that corner. The global route of the layout before the fix
+(the eco runs' flow at ``3f0065e`` with the first plan) reported 251 gcell
+edges over the adjusted capacity by 294 tracks, 260 of them vertical in the
+sample channel and the gap, and 41 horizontal at the corner.
+
+Global-route trials from one placement, and whole flows, each took 2 to 3
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow (tracks)
+   * - first plan, reserve 0.10 on Metal2 and Metal3, 0.05 above
+     - 294
+   * - first plan, reserve 0.05 on Metal2 and Metal3, none above
+     - 43
+   * - first plan, reserve 0.10 on Metal2, 0.05 on Metal3, none above
+     - 53
+   * - ``u_known`` 40 um lower
+     - 10
+   * - ``u_known`` 40 um east
+     - 28
+   * - ``u_known`` 30 um east and 40 um lower
+     - 3
+   * - the same, with the sample channel at 40% placement density
+     - 34
+   * - the same, with the sample channel blocked
+     - 25
+   * - ``u_known`` 50 um east and 40 um lower
+     - 0
+
+Blocking or thinning the sample channel made it worse, since the logic that
+serves the four sample macros' pins then moved away from them. The plan now
+places ``u_known`` at x 900, y 520, which leaves a 67.8 um gap and a 79 um
+corner, with the reserve of the third row. The global route reports no
+overflow, and detailed routing ends with no violations.
+
+The router's usage drawn by OpenROAD's global route of the same placement
+(``scripts/congestion_map.tcl``), before and after:
+
+.. image:: congestion_before.png
+   :width: 45%
+
+.. image:: congestion_after.png
+   :width: 45%
+
+Fill and density
+----------------
+
+The GDS had no Activ or GatPoly fill, and the kit's metal fill left the
+windows over the macros thin and entered the keep-out. The project's fill
+script now draws all of them (commit ``c7767d6``). Densities of the
+signoff-6 layout with the earlier and the new fill, from a density script
+that takes the deck's windows (its figures matched the deck's on every
+marker of the earlier GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global, earlier (%)
+     - global, new (%)
+     - thinnest 800 um window, earlier (%)
+     - thinnest 800 um window, new (%)
+   * - Activ
+     - 30.51
+     - 38.95
+     - 23.33
+     - 28.46
+   * - GatPoly
+     - 13.66
+     - 19.14
+     - not judged
+     - not judged
+   * - Metal1
+     - 38.74
+     - 48.14
+     - 23.67
+     - 42.05
+   * - Metal2
+     - 38.84
+     - 43.48
+     - 19.81
+     - 39.08
+   * - Metal3
+     - 45.04
+     - 51.99
+     - 20.97
+     - 32.79
+   * - Metal4
+     - 45.63
+     - 53.17
+     - 18.61
+     - 35.41
+   * - Metal5
+     - 41.07
+     - 51.96
+     - 17.71
+     - 38.06
+
+The sign-off drc check on that GDS found no density marker; the eight
+density rows left the pending list. LVS on the filled GDS first ran in
+signoff-7, which passed it (29 of 29) and the whole drc check.
+
+Power delivery
+--------------
+
+Each core supply pad now has its own straps to the ring, and the IR analysis
+is fed at one point on each pad. Functional workload, typical corner, on one
+netlist and floorplan with the earlier and the new grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - core power (mW)
+     - worst ``VDD`` drop
+     - worst ``VSS`` rise
+     - farthest feed point from its pad
+   * - ring joined east and west only
+     - 26.15
+     - 2.79 mV (0.233%)
+     - 2.06 mV (0.171%)
+     - 255 um
+   * - every supply pad strapped
+     - 26.18
+     - 1.95 mV (0.163%)
+     - 1.98 mV (0.165%)
+     - 0 um
+
+The ``VSS`` rise changes less, because the east and west ``VSS`` pads were
+already joined and its worst point lies in the mesh at the core's centre.

@@ -11,69 +11,84 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**: the sign-off command's last run on the
-routed chip (run signoff-6, `runs/signoff.rst`) ends in SIGNOFF OPEN, with
-the open items below. It has
-been taken from RTL to a routed GDS with seal ring and metal fill; the items
-that still fail stand in `signoff/pending` with their figures.
+The chip is **signed off**: run signoff-7, `make signoff` from a clean
+checkout of commit `1c18762`, ends in SIGNOFF PASS with nothing on the
+pending list, the shift-workload variant passes its power and IR checks on
+the same layout, and the project's own checks pass (the scan shift
+simulation after a bench fix, below). The release run on that layout is
+recorded in `runs/signoff.rst`.
 
-RTL freeze: the RTL of commit `44a53b1`. The synthesis at that commit sets the
-core at 2,071.44 um square (548 rows) and the die at 2,790 um square, at 52%
-utilisation of the core by cells and macros (derivation in the specification,
-Floorplan, Core and die). A later RTL change needs a reason from a report, a
-review or a failing test.
+RTL freeze: the RTL of commit `44a53b1`, changed since for two failing tests
+(the slip locator, commit `519ff73`, and acquisition after the decoder's skip,
+commit `ccd01d0`). The outline is fixed at the freeze's 2,071.44 um core (548
+rows) and 2,790 um die (specification, Floorplan, Core and die).
 
 ## Targets
 
-Figures come from the layout that commit `825b5ff` builds (its ECO stage;
-its RTL netlist is that of the freeze), measured by the sign-off command in
-run signoff-6 (commit `53cafe8`, figures recorded in `runs/signoff.csv`) and by the project's checks of commit `81ee98b`, each from the
-run named. The design
-is flat, so no hierarchical timing script applies.
+Figures come from the layout that commit `1c18762` builds, measured by the
+sign-off command in run signoff-7 (`make signoff`, main configuration and its
+shift-workload variant, figures recorded in `runs/signoff.csv`) and by the
+project's checks in the same `make signoff`. The design is flat, so no
+hierarchical timing script applies.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,861 | testbench `test=workload` in the sign-off bench check, signoff-6 |
-| cells | about 31,000 (ceiling 62,000) | 28,394 in the final netlist | sign-off size check, signoff-6 |
-| placed setup, func, slow corner | no worse than -0.5 ns | +0.85 ns on register paths; -0.67 ns at the output pins with an ideal forwarded clock | placement (runs, Placement) |
-| setup and hold, three modes, slow and fast | met | setup +0.743 ns (func and bist, slow), hold +0.015 ns (shift, fast) | sign-off slack check, signoff-6 |
-| utilisation at the floorplan | 52% | 51.8% | floorplan check |
-| scan groups | equal within 10%, pairs within one flop | 1,122, 1,073, 1,085 and 1,082 flops | floorplan check |
-| clock skew per domain and shift group | 0.6 ns | core_clk 0.326 ns, sample_clk 0.026 ns, ring_clk 0.008 ns, shift groups 0.136 to 0.342 ns (slow corner) | clock check |
-| shift-edge offset | within 1 ns of 10 ns | 9.820 to 10.108 ns (slow), 9.931 to 10.036 ns (fast) | clock check |
-| hold buffers | under 8% of cell area | 1.76% (823 cells) | hold-buffer check |
-| static IR drop, functional workload | 1.6% at its own power | 0.209% VDD, 0.174% VSS at 60.8 mW | sign-off IR check, signoff-5; maps in `runs/` |
-| static IR drop, shift workload | 1.6% at its own power | 0.163% VDD, 0.149% VSS at 23.3 mW in the core | IR check |
-| scan chains | every chain shifts | 8 of 8 | scan shift simulation |
-| memory BIST on the final netlist | passes, catches a fault | passes, catches a stuck bit | BIST simulation |
-| coverage | 90% of lines and branches | passed | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 15 of 20 | sign-off mutants check, signoff-6 |
+| frame processing time | at most 160,000 core cycles | 136,861 | bench check, workload run, signoff-7 |
+| cells | about 31,000 (ceiling 62,000) | 28,430 in the final netlist, buffers and ties aside | size check, signoff-7 |
+| die | 2,790 um square, at most 7,784,100 um² | 7,784,100 um² | goals, signoff-7 |
+| utilisation at the floorplan | 52% | 51.8% | floorplan check, signoff-7 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | goals, signoff-7 |
+| setup, three modes, slow and fast | met | +0.277 ns (func and bist, slow) | slack check, signoff-7 |
+| hold, three modes, slow and fast | met | +0.135 ns (func, bist and shift, fast) | slack check, signoff-7 |
+| shift-mode hold, fast corner | met | +0.135 ns | slack check, signoff-7 |
+| flow against sign-off timing | hold within 10 ps | within 1 ps in every mode and corner | `make timing` beside signoff-7 |
+| board load | 10 pF on every output in every mode | set and timed | sdc and slack checks, signoff-7 |
+| static IR drop, functional workload | 1.6% at its own power | 0.174% VDD, 0.163% VSS at 60.66 mW (25.69 mW core) | ir check, signoff-7 |
+| static IR drop, shift workload | 1.6% at its own power | 0.137% VDD, 0.125% VSS at 61.68 mW (23.17 mW core) | ir check, shift variant of signoff-7 |
+| shift charge per `scan_clk` edge | staggered groups | about 193 pC per edge, against 772 pC for one unstaggered edge (estimate from average power) | integration notes, from the shift variant of signoff-7 |
+| clock skew per domain and shift group | 0.6 ns | shift groups 0.094 to 0.410 ns (slow), core_clk 0.109 ns (fast) | clock check, signoff-7 |
+| shift-edge offset | within 1 ns of 10 ns | 9.840 to 10.184 ns (slow), 9.931 to 10.076 ns (fast) | clock check, signoff-7 |
+| hold buffers | under 8% of cell area | 2.59% (1,360 cells) | hold-buffer check, signoff-7 |
+| global route | no overflow before detailed routing | none | router log, signoff-7 |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-7 |
+| scan chains | every chain shifts | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops) | scan shift simulation of the signoff-7 netlist, bench of `6ccefae` |
+| memory BIST on the final netlist | passes, catches a fault | passes, catches a stuck bit | BIST simulation, signoff-7 |
+| coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | coverage check, signoff-7 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | mutants check, signoff-7 |
 
 ## Closed and open
 
-Closed in run signoff-6: lock, design, size, structure, placement, grid,
-antenna, bench, parasitics, crossings, equivalence, electrical, slack in all
-three modes at every corner, corners, clocks, constrained, exceptions,
-coverage, macros, gate-level simulations (24 of 24), power, IR drop, RTL
-comparison, LVS (29 of 29) and goals. The project's own checks pass on the
-final layout: floorplan (32 of 32), scan shift simulation (12 of 12), memory
-BIST simulation (14 of 14), four-state reset check, clock skew and shift-edge
-offsets, hold buffers and shift-workload IR drop.
+Closed in run signoff-7: every check of the sign-off command (29 passed;
+frozen, rebuilt, levels, faults and record not applicable), and the shift
+variant's power and IR. The project's checks in the same `make signoff`:
+floorplan (32 of 32), IR feed points, memory BIST simulation (14 of 14),
+four-state reset check, clock skew and shift-edge offsets, hold buffers. The
+scan shift simulation failed there on chain 6, the RS syndromes behind their
+clock gate, because the four-state bench released reset before the gate's
+latch had ever been open. The bench now starts reset in functional mode
+(commit `6ccefae`), and on the same netlist all 12 of its checks pass.
 
-Open, each in `signoff/pending`:
+Open, not on the pending list but known:
 
-- routing, top layer: the 59 signal ports are the kit's bond pads on
-  TopMetal2, which the check counts as routing above Metal5. No signal wire
-  lies above Metal5. The row starts with `tool:` and the floorplan check's
-  routing-layer item stands in for it.
-- DRC, density: the fill step draws no Activ or GatPoly fill, so the global
-  Activ and GatPoly densities fail, and a few 800 um windows over the macros
-  and the keep-out stay under 25% on Metal1 to Metal5.
-- sdc, board loads: the specification's limits give no load for ring_sdo,
-  status, bist_done, bist_fail and scan_out, so the constraints set none.
-- mutants: 25 of 30 caught over all modules, 26 needed.
-- the Viterbi unit testbench: the slip locator places an abrupt slip within
-  4 bytes in only 20 to 24 of 30 seeds.
+- The acquisition case with a marker right after the decoder's skip
+  (`+test=acquisition +seed=3 +offset=2845`) passes, but it is not among the
+  twelve bench runs that sign-off allows, and the bench runs already take
+  about 40 s together.
+- The path from the `scan_en` pad to the slowest scan enable takes 9.48 ns
+  at the slow corner, so the specification's 10 ns stop point between the
+  last shift and capture has almost no margin; the integration notes ask
+  the tester for 40 ns.
+- Three mutants of the whole draw survive (a best-state bit, the loop
+  filter's carry clear, the carrier's saved pulse on stop), and five of the
+  control draw (the RS writer's clear, the sample fetch's read request, the
+  scheduler's bad-frame count, its hold or overflow term before a carrier
+  start, and the RS unit's command region); no bench run shows them at the
+  pins. Both bars are met with one mutant to spare.
+- Setup at the slow corner is +0.277 ns, down from +0.743 ns before the
+  closure, on an SRAM read path; the flow's own report reads it 14 ps lower.
+
+The design review's last section lists each finding of the closure with its
+fix and covering run.
 
 ## Use
 
@@ -86,11 +101,14 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 | `make ci` | the test command: the sign-off checks of the sources (design, testbench, coverage, mutants), the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
-| `make gds` | clock trees, routing, finishing, and the GDS with seal ring and metal fill |
-| `make signoff` | the whole chip from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make unit`, `make reset-check` | unit testbenches, and the four-state reset simulation of the chip |
+| `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
+| `make timing` | the finished layout timed per mode at the slow and fast corners with sign-off's extraction |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
+| `make signoff` | the whole chip from a clean checkout to GDS and hand-off views, the sign-off command on the main configuration and on the shift workload's power and IR, both workloads' IR maps, and the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make unit`, `make unit-slip-seeds`, `make reset-check` | unit testbenches, the slip locator over 30 seeds, and the four-state reset simulation of the chip |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
-| `make check-clocks`, `make check-hold-buffers`, `make check-ir` | clock skew and shift-edge offsets, hold-buffer share, shift-workload IR drop with its maps, and the functional IR maps drawn from the sign-off run |
+| `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
+| `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
 | `make picture` | the layout picture in `runs/` |
 
 `build/` may be a link to a folder elsewhere; each stage is redone when the
