@@ -253,3 +253,19 @@ start-up effect of the bench described in its commit ``6ccefae``; with the
 bench fixed it passed 12 of 12 on the same netlist (excerpts in `Gate-level
 simulations <gate_sims.rst>`__).
 
+release-1: release bars
+-----------------------
+
+The same checkout and build folder as signoff-7 (commit ``1c18762`` with the
+figures that signoff-7 recorded), ``signoff run signoff/helston.toml
+--release -j 12`` with its own ``--out`` (26 minutes)::
+
+    PASS  record       19 of 19 items passed
+    figures: bench_frame_cycles=1.3686e+05 synth_cells=29969 die_area_um2=7.7841e+06
+        cell_area_um2=5.8181e+05 wire_length_um=2.402e+06 power_mw=60.659 period_ns=10
+        setup_slack_ns=0.27738 hold_slack_ns=0.1349 ...
+    SIGNOFF PASS helston: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of signoff-7 passed again under the release bars, and the
+figures equal those recorded. This is release 1.0.
+

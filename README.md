@@ -11,12 +11,15 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 
 ![routed layout](runs/layout.png)
 
-The chip is **signed off**: run signoff-7, `make signoff` from a clean
-checkout of commit `1c18762`, ends in SIGNOFF PASS with nothing on the
-pending list, the shift-workload variant passes its power and IR checks on
-the same layout, and the project's own checks pass (the scan shift
-simulation after a bench fix, below). The release run on that layout is
-recorded in `runs/signoff.rst`.
+**Release 1.0.** The chip is signed off on the layout that commit
+`1c18762` builds. Run signoff-7 (`make signoff` from a clean checkout with an
+empty build folder) ends in SIGNOFF PASS with nothing on the pending list,
+and its shift-workload variant passes power and IR on the same layout. The
+release run release-1 (`signoff run --release` on that build) ends in
+SIGNOFF PASS, 30 checks passed, its record matching signoff-7's figures
+(`runs/signoff.rst`). The project's own checks pass; the scan shift
+simulation passed after a bench fix (below). The hand-off views are built
+by `make handoff` (integration notes, Hand-off views).
 
 RTL freeze: the RTL of commit `44a53b1`, changed since for two failing tests
 (the slip locator, commit `519ff73`, and acquisition after the decoder's skip,
@@ -27,8 +30,9 @@ rows) and 2,790 um die (specification, Floorplan, Core and die).
 
 Figures come from the layout that commit `1c18762` builds, measured by the
 sign-off command in run signoff-7 (`make signoff`, main configuration and its
-shift-workload variant, figures recorded in `runs/signoff.csv`) and by the
-project's checks in the same `make signoff`. The design is flat, so no
+shift-workload variant, figures recorded in `runs/signoff.csv`), confirmed by
+release-1 under the release bars, and by the project's checks in the same
+`make signoff`. The design is flat, so no
 hierarchical timing script applies.
 
 | target | specification | measured | run |
