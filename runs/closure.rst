@@ -194,6 +194,133 @@ marker of the earlier GDS):
      - 17.71
      - 38.06
 
+Each 800 um window that failed on the earlier GDS (named by its lower-left
+corner in um), with the earlier and the new coverage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - window (um)
+     - earlier (%)
+     - new (%)
+   * - AFil.g2
+     - 1600, 1990
+     - 24.78
+     - 30.87
+   * - AFil.g2
+     - 1990, 1990
+     - 23.33
+     - 35.03
+   * - M1Fil.h
+     - 1200, 1600
+     - 23.89
+     - 50.29
+   * - M1Fil.h
+     - 1600, 1600
+     - 23.67
+     - 47.32
+   * - M2Fil.h
+     - 1200, 800
+     - 20.51
+     - 39.88
+   * - M2Fil.h
+     - 1200, 1200
+     - 19.81
+     - 42.12
+   * - M2Fil.h
+     - 1600, 800
+     - 23.26
+     - 43.61
+   * - M2Fil.h
+     - 1600, 1200
+     - 24.56
+     - 45.20
+   * - M3Fil.h
+     - 1200, 800
+     - 21.62
+     - 32.79
+   * - M3Fil.h
+     - 1200, 1200
+     - 20.97
+     - 33.80
+   * - M3Fil.h
+     - 1600, 800
+     - 23.26
+     - 34.96
+   * - M4Fil.h
+     - 1200, 800
+     - 20.81
+     - 35.44
+   * - M4Fil.h
+     - 1200, 1200
+     - 18.61
+     - 35.41
+   * - M4Fil.h
+     - 1600, 800
+     - 21.91
+     - 37.76
+   * - M4Fil.h
+     - 1600, 1200
+     - 23.63
+     - 39.39
+   * - M5Fil.h
+     - 400, 400
+     - 22.13
+     - 42.09
+   * - M5Fil.h
+     - 400, 800
+     - 18.87
+     - 39.55
+   * - M5Fil.h
+     - 400, 1200
+     - 19.38
+     - 40.38
+   * - M5Fil.h
+     - 400, 1600
+     - 22.18
+     - 42.60
+   * - M5Fil.h
+     - 800, 400
+     - 22.40
+     - 41.14
+   * - M5Fil.h
+     - 800, 800
+     - 17.71
+     - 38.06
+   * - M5Fil.h
+     - 800, 1200
+     - 18.50
+     - 39.51
+   * - M5Fil.h
+     - 800, 1600
+     - 23.69
+     - 45.15
+   * - M5Fil.h
+     - 1200, 400
+     - 22.87
+     - 42.09
+   * - M5Fil.h
+     - 1200, 800
+     - 18.26
+     - 38.42
+   * - M5Fil.h
+     - 1200, 1200
+     - 20.18
+     - 40.01
+   * - M5Fil.h
+     - 1600, 400
+     - 21.96
+     - 43.87
+   * - M5Fil.h
+     - 1600, 800
+     - 19.10
+     - 39.76
+   * - M5Fil.h
+     - 1600, 1200
+     - 22.79
+     - 42.18
+
 The sign-off drc check on that GDS found no density marker; the eight
 density rows left the pending list. LVS on the filled GDS first ran in
 signoff-7, which passed it (29 of 29) and the whole drc check.
@@ -226,3 +353,11 @@ netlist and floorplan with the earlier and the new grid:
 
 The ``VSS`` rise changes less, because the east and west ``VSS`` pads were
 already joined and its worst point lies in the mesh at the core's centre.
+The functional ``VDD`` maps of both grids, drawn on one scale with 3 mV red
+(``make ir-maps IR_RED_MV=3``):
+
+.. image:: ir_grid_before_VDD.png
+   :width: 45%
+
+.. image:: ir_grid_after_VDD.png
+   :width: 45%
