@@ -140,4 +140,24 @@ own record.
      - 0 (router), 0 (sign-off DRC)
      - 581,813 cells and 1.658 mm² macros
      - `Sign-off runs <signoff.rst>`__
+   * - release-1
+     - 1c18762
+     - sign-off under the release bars on the build of signoff-7, SIGNOFF PASS
+     - +0.277 (sign-off)
+     - 0
+     - +0.135
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - as signoff-7
+     - `Sign-off runs <signoff.rst>`__
+   * - signoff-8
+     - 6f4fb0e
+     - make signoff from a clean checkout, layout identical to signoff-7, SIGNOFF PASS, every project check passes
+     - +0.277 (sign-off)
+     - 0
+     - +0.135
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - as signoff-7
+     - `Sign-off runs <signoff.rst>`__
 

@@ -269,3 +269,19 @@ figures that signoff-7 recorded), ``signoff run signoff/helston.toml
 Every check of signoff-7 passed again under the release bars, and the
 figures equal those recorded. This is release 1.0.
 
+signoff-8: make signoff of the release commit
+---------------------------------------------
+
+Commit ``6f4fb0e``, a clean checkout with an empty build folder, ``make
+signoff`` (39 minutes in all). Synthesis and layout came out identical to
+signoff-7's, byte for byte in the netlist and the final DEF. The main
+configuration::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS helston: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The shift variant passed power (61.68 mW) and IR, and every project check
+passed in the same run: floorplan 32 of 32, IR feed points, scan shift
+simulation 12 of 12, memory BIST simulation 14 of 14, reset check, clock
+skew and shift-edge offsets, and hold buffers (2.59%).
+

@@ -16,10 +16,12 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 empty build folder) ends in SIGNOFF PASS with nothing on the pending list,
 and its shift-workload variant passes power and IR on the same layout. The
 release run release-1 (`signoff run --release` on that build) ends in
-SIGNOFF PASS, 30 checks passed, its record matching signoff-7's figures
-(`runs/signoff.rst`). The project's own checks pass; the scan shift
-simulation passed after a bench fix (below). The hand-off views are built
-by `make handoff` (integration notes, Hand-off views).
+SIGNOFF PASS, 30 checks passed, its record matching signoff-7's figures.
+Run signoff-8, `make signoff` from a clean checkout of the release commit
+`6f4fb0e`, rebuilt the same netlist and layout byte for byte and ended in
+SIGNOFF PASS (30 passed, record included), with the shift variant and every
+project check passing (`runs/signoff.rst`). The hand-off views are built by
+`make handoff` (integration notes, Hand-off views).
 
 RTL freeze: the RTL of commit `44a53b1`, changed since for two failing tests
 (the slip locator, commit `519ff73`, and acquisition after the decoder's skip,
@@ -62,15 +64,16 @@ hierarchical timing script applies.
 
 ## Closed and open
 
-Closed in run signoff-7: every check of the sign-off command (29 passed;
-frozen, rebuilt, levels, faults and record not applicable), and the shift
-variant's power and IR. The project's checks in the same `make signoff`:
-floorplan (32 of 32), IR feed points, memory BIST simulation (14 of 14),
-four-state reset check, clock skew and shift-edge offsets, hold buffers. The
-scan shift simulation failed there on chain 6, the RS syndromes behind their
-clock gate, because the four-state bench released reset before the gate's
-latch had ever been open. The bench now starts reset in functional mode
-(commit `6ccefae`), and on the same netlist all 12 of its checks pass.
+Closed in runs signoff-7, release-1 and signoff-8: every check of the
+sign-off command (30 passed under the release bars; frozen, rebuilt, levels
+and faults not applicable), and the shift variant's power and IR. The
+project's checks in signoff-8's `make signoff`: floorplan (32 of 32), IR feed
+points, scan shift simulation (12 of 12), memory BIST simulation (14 of 14),
+four-state reset check, clock skew and shift-edge offsets, hold buffers. In
+signoff-7 the scan shift simulation had failed on chain 6, the RS syndromes
+behind their clock gate, because the four-state bench released reset before
+the gate's latch had ever been open; the bench now starts reset in
+functional mode (commit `6ccefae`).
 
 Open, not on the pending list but known:
 
