@@ -2,7 +2,7 @@
 
 .PHONY: unit reset-check
 
-UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))) chip_acquisition)
 UNIT_OUT := $(BUILD)/tests/unit
 UNIT_RESULTS := $(UNIT_BENCHES:%=$(UNIT_OUT)/%.result)
 UNIT_SEED ?= 1
@@ -17,6 +17,7 @@ PASS_LINE_output_tb := PASS
 PASS_LINE_ring_tb := ring_tb: [0-9]+ passed, 0 failed
 PASS_LINE_rs_tb := PASS [0-9]+ checks
 PASS_LINE_viterbi_tb := PASS viterbi_tb NUM_ACS=[0-9]+
+PASS_LINE_chip_acquisition := BENCH PASS
 
 # the carrier bench writes its soft symbols to a fixed folder, and the reference model recomputes them
 CARRIER_VECTORS := build/carrier/vectors_pass_one.txt build/carrier/vectors_pass_two.txt
@@ -26,6 +27,17 @@ AFTER_carrier_tb := for vectors in $(CARRIER_VECTORS); do \
 	  python3 tb/unit/carrier_ref.py check $$vectors || exit 1; \
 	done
 
+# The chip bench's acquisition from sample 2845 of case nominal puts the marker of frame 2 just after the decoder's
+# skip. Sign-off's bench runs leave this case out, so it runs here, and fails if the offset no longer lands there.
+CHIP_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+FILES_chip_acquisition = $(UNIT_OUT)/chip_acquisition.f
+TOP_chip_acquisition := helston_tb
+PLUSARGS_chip_acquisition := +test=acquisition +seed=3 +offset=2845
+BEFORE_chip_acquisition = printf '%s\n' $(CHIP_BENCH_FILES) $(wildcard tb/models/*.v) $(RTL) $(PAD_MODELS) \
+	  > $(FILES_chip_acquisition)
+AFTER_chip_acquisition := grep -q 'its marker within 400 symbols after the skip' $(UNIT_OUT)/chip_acquisition.log || \
+	  { echo "FAIL: no acquisition in this run has a marker just after the skip"; exit 1; }
+
 # a bench passes on exit 0, its pass line and no line of its own that starts with FAIL
 $(UNIT_OUT)/%.result: FORCE
 	@mkdir -p $(UNIT_OUT)
@@ -33,7 +45,8 @@ $(UNIT_OUT)/%.result: FORCE
 	@$(or $(BEFORE_$*),true)
 	@touch $(UNIT_OUT)/$*.start
 	@start=$$(date +%s%N); \
-	timeout $(UNIT_SECONDS) $(call simulate,tb/unit/$*.f,$*,$(UNIT_SEED),$(UNIT_OUT)/$*.log,+seed=$(UNIT_SEED)); \
+	timeout $(UNIT_SECONDS) $(call simulate,$(or $(FILES_$*),tb/unit/$*.f),$(or $(TOP_$*),$*),$(UNIT_SEED),$(UNIT_OUT)/$*.log, \
+	  $(or $(PLUSARGS_$*),+seed=$(UNIT_SEED))); \
 	status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  ( $(or $(AFTER_$*),true) ) >> $(UNIT_OUT)/$*.log 2>&1; \
@@ -55,11 +68,11 @@ $(UNIT_OUT)/%.result: FORCE
 	else \
 	  verdict="pass"; \
 	fi; \
-	printf '%-12s %6s s  %s\n' $* $$seconds "$$verdict" > $@
+	printf '%-16s %6s s  %s\n' $* $$seconds "$$verdict" > $@
 
 unit: $(UNIT_RESULTS)
 	@for bench in $(UNIT_BENCHES); do \
-	  cat $(UNIT_OUT)/$$bench.result 2>/dev/null || printf '%-12s %6s s  %s\n' $$bench - "fail no result"; \
+	  cat $(UNIT_OUT)/$$bench.result 2>/dev/null || printf '%-16s %6s s  %s\n' $$bench - "fail no result"; \
 	done | awk -v pending="$$(grep -s '^unit_' signoff/pending | cut -d' ' -f1 | sed 's/^unit_//' | tr '\n' ' ')" \
 	  'BEGIN { split(pending, names, " "); for (i in names) listed[names[i]] = 1 } \
 	  { print } $$4 == "pass" { passed++ } $$4 != "pass" { failed++; if (!($$1 in listed)) open++ } \
@@ -117,7 +130,6 @@ GATE_NETLIST ?= $(PNR)/final.v
 GATE_STITCH_LOG ?= $(PNR)/5_stitch.log
 GATE_SEED ?= 1
 GATE_SECONDS ?= 300
-SHIFT_WINDOW ?= 400
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # the macros' models from tb/models and the kit's models for every cell and pad, last since they set their own time scale
@@ -142,16 +154,14 @@ define gate_run
 	echo "$(1):$(GATE_OUT)/$(1).log:$$status:$$seconds" > $(GATE_OUT)/$(1).run
 endef
 
-# scan shift with random data in every chain and alternating bits in chain 0, and the activity of the shift
+# scan shift with random data in every chain and alternating bits in chain 0
 scan-sim:
 	$(call gate_inputs,tests/gate/scan_shift_tb.sv $(GATE_SOURCES) $(GATE_STITCH_LOG))
 	@mkdir -p $(GATE_OUT)
-	@rm -f $(GATE_OUT)/shift_activity.vcd
 	@python3 tests/gate/scan_chains.py $(GATE_STITCH_LOG) $(GATE_NETLIST) $(GATE_OUT)/scan_chains.args || \
 	  { echo "0 passed, 1 failed"; exit 1; }
-	$(call gate_run,scan_shift,scan_shift_tb,-f $(GATE_OUT)/scan_chains.args \
-	  +activity=$(GATE_OUT)/shift_activity.vcd +window_shifts=$(SHIFT_WINDOW))
-	@python3 tests/gate/tally.py --output $(GATE_OUT)/shift_activity.vcd $$(cat $(GATE_OUT)/scan_shift.run)
+	$(call gate_run,scan_shift,scan_shift_tb,-f $(GATE_OUT)/scan_chains.args)
+	@python3 tests/gate/tally.py $$(cat $(GATE_OUT)/scan_shift.run)
 
 # memory BIST in functional mode, clean and with a stuck read-data bit chosen by the seed
 bist-sim:

@@ -5,6 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int MAX_SHIFTS = 4096;
   localparam int MARGIN = 64;
+  localparam int LAST_RANDOM_SHIFTS = 400;
   localparam int ALTERNATING_CHAIN = 0;
   localparam real SCAN_PERIOD = 10.0;
 
@@ -70,10 +71,8 @@ module scan_shift_tb;
   logic seen [CHAINS][MAX_SHIFTS + 2];
   int   first_random [CHAINS];
 
-  int    passed = 0;
-  int    failed = 0;
-  string activity_file;
-  int    window_shifts;
+  int passed = 0;
+  int failed = 0;
 
   function automatic void result(input bit ok, input string message);
     if (ok) begin
@@ -169,8 +168,6 @@ module scan_shift_tb;
     int      group;
     int      shift;
     int      phase_errors;
-    bit      dumping;
-    realtime window_start;
 
     // chain table
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -180,13 +177,6 @@ module scan_shift_tb;
         finish_run();
       end
     end
-    if (!$value$plusargs("activity=%s", activity_file)) begin
-      result(1'b0, "no activity file is named");
-      finish_run();
-    end
-    if (!$value$plusargs("window_shifts=%d", window_shifts)) begin
-      window_shifts = 400;
-    end
 
     // a chain headed by falling-edge flops takes its first bit half a shift early, so it shows one shift less
     longest = 0;
@@ -195,7 +185,9 @@ module scan_shift_tb;
       longest = lengths[chain] > longest ? lengths[chain] : longest;
     end
     alternating_shifts = longest + MARGIN;
-    shifts = alternating_shifts + longest + window_shifts;
+
+    // chain 0 shows random bits only in the shifts after every chain is full of them
+    shifts = alternating_shifts + longest + LAST_RANDOM_SHIFTS;
     if (shifts + 2 > MAX_SHIFTS) begin
       result(1'b0, $sformatf("%0d shifts do not fit the bench", shifts));
       finish_run();
@@ -235,8 +227,6 @@ module scan_shift_tb;
     // shift_clk g makes its shift at every 4th scan_clk edge, the first for group 0 at the first edge after reset
     edge_count = 0;
     phase_errors = 0;
-    dumping = 1'b0;
-    window_start = 0.0;
     while (1) begin
       @(posedge scan_clk);
       edge_count++;
@@ -250,14 +240,6 @@ module scan_shift_tb;
         seen[chain][shift + 1] = scan_out[chain];
         scan_in[chain] = driven[chain][shift + 1];
       end
-
-      // activity of all chains shifting random data, from the point where every flop holds it
-      if (group == 3 && shift == alternating_shifts + longest) begin
-        window_start = $realtime;
-        $dumpfile(activity_file);
-        $dumpvars(1, dut);
-        dumping = 1'b1;
-      end
       if (group == 3 && shift == shifts) begin
         break;
       end
@@ -269,8 +251,6 @@ module scan_shift_tb;
       check_chain(chain, shifts);
     end
     check_alternating(ALTERNATING_CHAIN);
-    result(dumping, $sformatf("activity of %0d random shifts from %0.1f ns to %0.1f ns in %s", window_shifts,
-                              window_start, $realtime, activity_file));
     finish_run();
   end
 

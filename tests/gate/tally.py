@@ -9,7 +9,6 @@ COUNT_LINE = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--output", action="append", default=[], help="a file the runs must have written")
     parser.add_argument("runs", nargs="+", help="NAME:LOG:EXIT:SECONDS")
     arguments = parser.parse_args()
 
@@ -40,14 +39,6 @@ def main():
             failed += 1
         elif status != 0:
             print(f"  FAIL: {name} ended with exit {status}")
-            failed += 1
-
-    for output in arguments.output:
-        if os.path.isfile(output) and os.path.getsize(output) > 0:
-            print(f"PASS: {output} written, {os.path.getsize(output) // 1024} kB")
-            passed += 1
-        else:
-            print(f"FAIL: {output} not written")
             failed += 1
 
     print(f"{passed} passed, {failed} failed")
