@@ -915,8 +915,9 @@ bit one shift early, after 554 shifts.
 #. After the last shift rise of group 3, hold ``scan_clk`` low. Lower
    ``scan_en`` at least 10 ns after that rise, which is longer than the
    shift clocks' latency of at most 3.0 ns at the slow corner (clock check
-   on the signoff-7 layout, 2.441 to 2.995 ns). Leave at least 40 ns from the change of
-   ``scan_en`` to the next ``scan_clk`` rise. This is the stop point.
+   on the signoff-7 layout, 2.441 to 2.995 ns). Leave at least 40 ns from
+   the change of ``scan_en`` to the next ``scan_clk`` rise. This is the
+   stop point.
 #. Apply four capture rises at 25 MHz or slower. They capture groups 0, 1,
    2 and 3 in that order, each at least 40 ns after the one before.
 #. After the capture rise of group 3, hold ``scan_clk`` low, raise
@@ -927,12 +928,8 @@ bit one shift early, after 554 shifts.
 
 The layout bounds the path from the ``scan_en`` pad to every scan flop and
 clock gate by 40 ns, so a tester leaves 40 ns after each change of
-``scan_en``. The specification's modes section asks for one ``scan_clk``
-period, 10 ns, which holds only while that path is shorter than 10 ns less
-the flops' setup and the shift clocks' uncertainty. In the layout of run
-signoff-7 the slowest such path takes 9.48 ns at the slow corner, to a scan
-enable in the RS syndrome unit, so the 10 ns stop point leaves almost no
-margin there and the 40 ns wait is the safe one.
+``scan_en``. In the layout of run signoff-7 the slowest such path takes
+9.48 ns at the slow corner, to a scan enable in the RS syndrome unit.
 
 In test mode the capture reset of the register ring does not reach the
 sample side, whose reset register is itself in a chain.

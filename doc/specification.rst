@@ -332,14 +332,13 @@ Modes
 Capture cycles are applied with the scan clock at 25 MHz or slower, so each
 group's edge lies at least 40 ns from the next and capture paths have four
 times the functional period. Capture is not a sign-off mode. ``scan_en`` is
-constant in every sign-off mode, so a tester must leave at least one full
-``scan_clk`` period (10 ns) between the last shift edge of group 3 and the
-capture edge of group 0, and between the capture edge of group 3 and the
-first shift edge of group 0. The tester changes ``scan_en`` after the first
-of these two edges, and the change must reach every scan flop and clock gate
-before the second. The tester's own delay and the ``scan_en`` pad and buffer
-tree thus share those 10 ns with the flops' setup time and the 1.2 ns
-uncertainty of the shift clocks.
+constant in every sign-off mode and changes only at the stop points, between
+the last shift edge of group 3 and the capture edge of group 0, and between
+the capture edge of group 3 and the first shift edge of group 0. The tester
+changes ``scan_en`` after the first of these two edges and leaves at least
+40 ns, one shift period, from the change to the second. The layout bounds
+the path from the ``scan_en`` pad to every scan flop and clock gate by these
+40 ns.
 
 Resets
 ------
