@@ -316,9 +316,9 @@ output memory, so a receiver that stalls the port while both output slots
 are full lengthens it. The reset value of ``LOOP_GAIN`` holds the reference
 model's nominal gains, KP 5 and KI 13 for pass one, KP 4 and KI 12 for pass
 two, and a soft shift of 11. ``LOCK_CONFIG`` reads back as written, and a
-``lose_frames`` of 0 acts as 1. ``OVERFLOW_COUNT`` counts the overflow
-events that meet no soft reset, while ``status[2]`` also rises for one that
-meets a datapath reset.
+``lose_frames`` of 0 acts as 1. ``OVERFLOW_COUNT`` counts every overflow
+event that raises ``status[2]``, also one that meets a datapath reset. An
+overflow during a capture reset raises neither.
 
 Status pins
 -----------
@@ -452,6 +452,11 @@ Where requests meet
      - a sample arrives while the FIFO is full
      - the sample is dropped and counted as an overflow, with the effects
        above
+   * - sample FIFO
+     - a sample arrives while the FIFO is full and a datapath reset is held
+     - the sample is dropped, ``status[2]`` rises and ``OVERFLOW_COUNT``
+       counts the event. Release 1.0 did not count an overflow that met a
+       datapath reset.
    * - sample macro
      - capture write and carrier read in one cycle
      - the write goes first. A read of the same macro follows one cycle
