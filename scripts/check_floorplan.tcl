@@ -1,5 +1,5 @@
 # holds a layout to the floorplan and scan targets of the specification
-# environment: DEF (the layout), STAGE (scan: after the scan swap, placed: after placement)
+# environment: DEF (the layout), STAGE (scan: after the scan swap, placed: after placement or routing)
 source flow/settings.tcl
 source flow/procs.tcl
 
@@ -179,9 +179,11 @@ if {$::env(STAGE) eq "placed"} {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {$layer in {TopMetal1 TopMetal2}} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] in {TopMetal1 TopMetal2}} {
         lappend high [$net getName]
         break
       }

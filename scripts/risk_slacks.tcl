@@ -1,18 +1,6 @@
 # worst slack of the register groups that the specification's known risks name, on the finished layout with
 # sign-off's extraction; environment: OUT (layout folder), MODE_SDC, SPEF, ROLE
-source flow/settings.tcl
-source flow/procs.tcl
-read_views
-foreach lib $corner_libs($::env(ROLE)) {
-  read_liberty $lib
-}
-read_db $::env(OUT)/9_final.odb
-foreach sdc $::env(MODE_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_spef $::env(SPEF)
+source scripts/finished_layout.tcl
 
 proc worst {label side pins} {
   if {[llength $pins] == 0} {
