@@ -98,15 +98,15 @@ CAPACITANCE_slow := 1.12
 CAPACITANCE_typical := 1
 CAPACITANCE_fast := 0.88
 $(PNR)/8_route.def: $(PNR)/8_route.odb ;
-$(PNR)/%_nominal.spef: $(PNR)/%.def flow/extract.tcl
+%_nominal.spef: %.def flow/extract.tcl
 	DEF=$< RCX_RULES=$(RCX_RULES) SPEF=$@ $(EXTRACT) flow/extract.tcl > $(@:.spef=.log) 2>&1 || \
 	  { tail -20 $(@:.spef=.log); exit 1; }
 	test -s $@
-$(PNR)/%_slow.spef: $(PNR)/%_nominal.spef scripts/scale_spef.py
+%_slow.spef: %_nominal.spef scripts/scale_spef.py
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_slow) $@
-$(PNR)/%_typical.spef: $(PNR)/%_nominal.spef scripts/scale_spef.py
+%_typical.spef: %_nominal.spef scripts/scale_spef.py
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_typical) $@
-$(PNR)/%_fast.spef: $(PNR)/%_nominal.spef scripts/scale_spef.py
+%_fast.spef: %_nominal.spef scripts/scale_spef.py
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_fast) $@
 
 # the last hold misses, mended on the routed database at the fast corner, then the slew and capacitance
@@ -133,15 +133,18 @@ $(PNR)/final.def: $(PNR)/8_eco.odb flow/finish.tcl
 	$(PNR_ENV) $(call place_route,flow/finish.tcl,$(PNR)/9_finish.log)
 
 # the finished layout timed in each mode at the slow and fast corners, one session each, as sign-off times it
-MODE_SDC = $(shell python3 scripts/mode_sdc.py signoff/helston.toml $(1))
+MODE_SDC = $(shell python3 scripts/mode_sdc.py signoff/helston.common.toml $(1))
 TIMING_REPORTS := $(foreach mode,func bist shift,$(foreach role,slow fast,$(PNR)/timing_$(mode)_$(role).rpt))
 timing: $(TIMING_REPORTS)
+# $(call timing_session,layout folder,mode,role)
+define timing_session
+	OUT=$(1) MODE=$(2) ROLE=$(3) MODE_SDC="$(call MODE_SDC,$(2))" SPEF=$(1)/final_$(3).spef \
+	  $(call place_route,flow/timing_report.tcl,$(1)/timing_$(2)_$(3).log)
+endef
 $(PNR)/timing_%_slow.rpt: $(PNR)/final_slow.spef flow/timing_report.tcl $(CONSTRAINTS)
-	OUT=$(PNR) MODE=$* ROLE=slow MODE_SDC="$(call MODE_SDC,$*)" SPEF=$< \
-	  $(call place_route,flow/timing_report.tcl,$(PNR)/timing_$*_slow.log)
+	$(call timing_session,$(PNR),$*,slow)
 $(PNR)/timing_%_fast.rpt: $(PNR)/final_fast.spef flow/timing_report.tcl $(CONSTRAINTS)
-	OUT=$(PNR) MODE=$* ROLE=fast MODE_SDC="$(call MODE_SDC,$*)" SPEF=$< \
-	  $(call place_route,flow/timing_report.tcl,$(PNR)/timing_$*_fast.log)
+	$(call timing_session,$(PNR),$*,fast)
 
 # GDS: the routed layout with the cells' own layouts, the seal ring and fill
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -153,17 +156,21 @@ KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 gds: $(PNR)/final.gds
 # the kit's fill draws the top metals only: its Activ fill ran for over 27 minutes on this die and its metal fill
 # enters the keep-out, so scripts/fill.py draws Activ, GatPoly and Metal1 to Metal5
-$(PNR)/final.gds: $(PNR)/final.def scripts/gds_merge.py scripts/fill.py
-	rm -f $(PNR)/merged.gds $(PNR)/sealed.gds $(PNR)/topfill.gds
-	klayout -zz -r scripts/gds_merge.py -rd def=$(PNR)/final.def -rd output=$(PNR)/merged.gds \
+# $(call layout_gds,layout folder): final.def there to final.gds
+define layout_gds
+	rm -f $(1)/merged.gds $(1)/sealed.gds $(1)/topfill.gds
+	klayout -zz -r scripts/gds_merge.py -rd def=$(1)/final.def -rd output=$(1)/merged.gds \
 	  -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd tech=$(PLATFORM)/sg13g2.lyt
-	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(PNR)/final.def); \
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(1)/final.def); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die -rd input=$(PNR)/merged.gds \
-	  -rd output=$(PNR)/sealed.gds
+	  -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die -rd input=$(1)/merged.gds \
+	  -rd output=$(1)/sealed.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
-	  -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(PNR)/topfill.gds $(PNR)/sealed.gds
-	python3 scripts/fill.py --input $(PNR)/topfill.gds --output $@ --def $(PNR)/final.def --lefs "$(GDS_LEFS)" --jobs 3
+	  -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(1)/topfill.gds $(1)/sealed.gds
+	python3 scripts/fill.py --input $(1)/topfill.gds --output $(1)/final.gds --def $(1)/final.def --lefs "$(GDS_LEFS)" --jobs 3
+endef
+$(PNR)/final.gds: $(PNR)/final.def scripts/gds_merge.py scripts/fill.py
+	$(call layout_gds,$(PNR))
 
 # the placed core proved equal to its rtl
 CORE_RTL := $(filter-out rtl/helston_chip.sv,$(RTL))
@@ -186,14 +193,15 @@ early: $(PNR)/6_place.odb
 bench:
 	signoff run signoff/helston.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# the whole chip from a clean checkout to GDS and its hand-off views, the sign-off command on the main
-# configuration and on the shift workload's power and IR, the IR maps of both, and the project's own checks of
-# what the command does not measure; every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record writes the main run's figures to runs/signoff.csv.
+# The whole chip from a clean checkout: release 1.0's GDS, the sign-off command on its main configuration and on
+# the shift workload's power and IR, both workloads' IR maps and the project's own checks of what the command
+# does not measure; then the same for release 1.1, the ECO of that layout, with its hand-off views. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes both main runs' figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 12
 SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
-signoff: gds handoff
+signoff: gds eco1 handoff
 	status=0; \
 	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston || status=1; \
 	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) --only power,ir --out $(BUILD)/signoff/shift || \
@@ -203,6 +211,13 @@ signoff: gds handoff
 	for check in check-floorplan power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	signoff run signoff/helston_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_eco1 || \
+	  status=1; \
+	signoff run signoff/helston_eco1.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) --only power,ir \
+	  --out $(BUILD)/signoff/eco1_shift || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_eco1 || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/eco1_shift || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 # continuous integration: sources, the flow through placement, equivalence and the layout targets
@@ -219,4 +234,7 @@ clean:
 
 include tests/tests.mk
 include tests/targets.mk
+include eco/sources.mk
+include eco/eco1.mk
 include flow/handoff.mk
+include flow/fill_timing.mk

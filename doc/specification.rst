@@ -1113,3 +1113,80 @@ with no violations. The fill script fills every 800 um window beside the
 keep-out and over the macros past the deck's 25%. Run signoff-7 finds no
 DRC or router violation, and the floorplan check reports a utilisation of
 0.518 at the scan swap.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is an ECO of the release 1.0 layout. In release 1.0,
+``OVERFLOW_COUNT`` counted only the overflows that met no soft reset, while
+``status[2]`` also rose for an overflow during a datapath reset. Capture
+goes on through a datapath reset, so the samples dropped then are lost to
+the frames that follow, and the count, which is the operator's record of
+sample loss, read low. From release 1.1 ``OVERFLOW_COUNT`` counts every
+overflow that raises ``status[2]``. An overflow during a capture reset
+raises neither and stays uncounted.
+
+Change
+~~~~~~
+
+In the frame scheduler the overflow event was ``overflow`` while neither
+soft reset was held. It is now ``overflow`` while no capture reset is held:
+
+.. code-block:: systemverilog
+
+   overflow_event <= overflow && !capture_clear;
+
+The unit abort and the return to acquisition stay as they were. The
+change, its model and its bench case form one patch of the release 1.0
+sources, which the build applies to a copy of them.
+
+Netlist edit
+~~~~~~~~~~~~
+
+In the release 1.0 netlist the gate ``_51030_`` (``sg13g2_and2_1``) forms
+``overflow && !hold``, where ``hold`` is the OR of the two soft resets. Its
+output feeds the overflow event register and the next-state logic of the
+unit abort register, which is
+
+``unit_abort' = capture_clear | (!hold & (unit_abort & x | g))``
+
+with ``g`` the gate's output and ``x`` a term of the scheduler's state. The
+factor ``!hold`` already masks ``g`` there, and ``!hold`` implies
+``!capture_clear``, so ``!hold & overflow & !capture_clear`` equals
+``!hold & overflow``. The unit abort register thus keeps its function when
+the gate forms ``overflow && !capture_clear``. That is the patched event. The net ``net10481`` carries
+``!capture_clear`` beside the gate, where it feeds the overflow flag's
+logic, so the edit moves the gate's input pin A from ``net2519``
+(``!hold``) to ``net10481``. The edit is metal only: no cell is added,
+removed, resized or moved, and the clock tree, pins, pin order, outline,
+power grid, placement and fill cells stay as they are. Only the two nets
+whose pins change are routed again.
+
+ECO targets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added, removed, resized, moved
+     - 0
+     - one input pin moves between two existing nets
+   * - nets rerouted
+     - 2
+     - ``net2519`` loses a load and ``net10481`` gains one
+   * - kept from release 1.0
+     - pins, pin order, outline, clock tree, base layers
+     - a metal-only change
+   * - equivalence
+     - the patched RTL and its synthesis
+     - the edit implements the patch and nothing else
+
+The edited gate's new input comes from the ``capture_clear`` register
+through two buffers and an inverter, and the paths through the gate end at
+the overflow event and unit abort registers, far from the worst paths of
+the chip. The timing of every mode at both corners after the ECO, with the
+slack change on the paths through the gate and the two nets' drivers, is in
+the closure record.

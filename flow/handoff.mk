@@ -1,12 +1,14 @@
-# views of the finished chip for chip assembly, written from the final database
+# views of the finished chip for chip assembly, written from the final database: make handoff gives release
+# 1.1's from the ECO's database, make handoff-1.0 those of release 1.0
 
-.PHONY: handoff
+.PHONY: handoff handoff-1.0
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_PNR := $(ECO1_PNR)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift
-HANDOFF_LAYOUT := $(PNR)/final.def $(FLOW_COMMON)
+HANDOFF_LAYOUT := $(HANDOFF_PNR)/final.def $(FLOW_COMMON)
 
 HANDOFF_GDS := $(HANDOFF)/helston_chip.gds
 HANDOFF_LEF := $(HANDOFF)/helston_chip.lef
@@ -16,6 +18,8 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/helston_chip
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/helston_chip_$(mode).sdc)
 
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_PNR=$(PNR) HANDOFF=$(BUILD)/handoff-1.0
 
 # $(call handoff_session,command,log): a failed session shows the end of its log
 define handoff_session
@@ -28,7 +32,7 @@ define handoff_filled
 endef
 
 # GDS: the merged layout that sign-off judges
-$(HANDOFF_GDS): $(PNR)/final.gds
+$(HANDOFF_GDS): $(HANDOFF_PNR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_filled,$@)
@@ -36,7 +40,7 @@ $(HANDOFF_GDS): $(PNR)/final.gds
 # LEF abstract, read back by the router in a fresh session
 $(HANDOFF_LEF): $(HANDOFF_LAYOUT) flow/handoff_lef.tcl flow/handoff_lef_check.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call handoff_session,PNR=$(PNR) LEF=$@ LEF_RECORD=$(HANDOFF_WORK)/lef_pins.txt \
+	$(call handoff_session,PNR=$(HANDOFF_PNR) LEF=$@ LEF_RECORD=$(HANDOFF_WORK)/lef_pins.txt \
 	  $(call place_route,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log),$(HANDOFF_WORK)/lef.log)
 	$(call handoff_filled,$@ $(HANDOFF_WORK)/lef_pins.txt)
 	$(call handoff_session,TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef LEF=$@ LEF_RECORD=$(HANDOFF_WORK)/lef_pins.txt \
@@ -46,14 +50,14 @@ $(HANDOFF_LEF): $(HANDOFF_LAYOUT) flow/handoff_lef.tcl flow/handoff_lef_check.tc
 # netlists without and with supply pins
 $(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT) flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(call handoff_session,PNR=$(PNR) NETLIST=$(HANDOFF)/helston_chip.v SUPPLY_NETLIST=$(HANDOFF)/helston_chip.pg.v \
+	$(call handoff_session,PNR=$(HANDOFF_PNR) NETLIST=$(HANDOFF)/helston_chip.v SUPPLY_NETLIST=$(HANDOFF)/helston_chip.pg.v \
 	  $(call place_route,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log),$(HANDOFF_WORK)/netlist.log)
 	$(call handoff_filled,$(HANDOFF_NETLISTS))
 
 # SPEF: sign-off's extraction of the finished layout for each corner
-$(HANDOFF)/spef/helston_chip_slow_1p08V_125C.spef: $(PNR)/final_slow.spef
-$(HANDOFF)/spef/helston_chip_typ_1p20V_25C.spef: $(PNR)/final_typical.spef
-$(HANDOFF)/spef/helston_chip_fast_1p32V_m40C.spef: $(PNR)/final_fast.spef
+$(HANDOFF)/spef/helston_chip_slow_1p08V_125C.spef: $(HANDOFF_PNR)/final_slow.spef
+$(HANDOFF)/spef/helston_chip_typ_1p20V_25C.spef: $(HANDOFF_PNR)/final_typical.spef
+$(HANDOFF)/spef/helston_chip_fast_1p32V_m40C.spef: $(HANDOFF_PNR)/final_fast.spef
 $(HANDOFF_SPEF):
 	mkdir -p $(@D)
 	cp $< $@
@@ -61,17 +65,17 @@ $(HANDOFF_SPEF):
 
 # SDC of each mode as sign-off reads it, and the functional one for the timing models without the drivers
 # that name one corner's library
-$(HANDOFF)/sdc/helston_chip_%.sdc: signoff/helston.toml $(CONSTRAINTS) scripts/handoff_sdc.py
+$(HANDOFF)/sdc/helston_chip_%.sdc: signoff/helston.common.toml $(CONSTRAINTS) scripts/handoff_sdc.py
 	mkdir -p $(@D)
-	python3 scripts/handoff_sdc.py signoff/helston.toml $* $@
-$(HANDOFF_WORK)/model.sdc: signoff/helston.toml $(CONSTRAINTS) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py signoff/helston.common.toml $* $@
+$(HANDOFF_WORK)/model.sdc: signoff/helston.common.toml $(CONSTRAINTS) scripts/handoff_sdc.py
 	mkdir -p $(@D)
-	python3 scripts/handoff_sdc.py signoff/helston.toml func $@ --no-library-drivers
+	python3 scripts/handoff_sdc.py signoff/helston.common.toml func $@ --no-library-drivers
 
 # Liberty: each corner's timing model in a session of its own, with that corner's parasitics
 $(HANDOFF)/lib/helston_chip_%.lib: $(HANDOFF)/spef/helston_chip_%.spef $(HANDOFF_WORK)/model.sdc $(HANDOFF_LAYOUT) \
   flow/handoff_timing.tcl
 	mkdir -p $(@D)
-	$(call handoff_session,PNR=$(PNR) CORNER=$* MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
+	$(call handoff_session,PNR=$(HANDOFF_PNR) CORNER=$* MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
 	  SPEF=$< LIBERTY=$@ $(call place_route,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$*.log),$(HANDOFF_WORK)/timing_$*.log)
 	$(call handoff_filled,$@)

@@ -19,6 +19,8 @@ step() {
 }
 
 step bench make bench
+step eco1-bench make eco1-bench
+step eco1-case make eco1-overflow-case
 step unit make unit
 step place make place
 step prove make prove

@@ -57,11 +57,11 @@ power-sources:
 	  { tail -5 $(TARGETS_OUT)/power_sources.log; exit 1; }
 	@grep '^sources\.' $(TARGETS_OUT)/power_sources.log > $(TARGETS_OUT)/power_sources.toml
 	@test $$(wc -l < $(TARGETS_OUT)/power_sources.toml) -eq 2 || { echo "check power_sources: FAIL (no feed points)"; exit 1; }
-	@if grep -qxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.toml && \
-	  [ $$(grep -cxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.toml) -eq 2 ]; then \
-	  echo "check power_sources: pass (signoff/helston.toml lists the layout's feed points)"; \
+	@if grep -qxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.common.toml && \
+	  [ $$(grep -cxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.common.toml) -eq 2 ]; then \
+	  echo "check power_sources: pass (signoff/helston.common.toml lists the layout's feed points)"; \
 	else \
-	  echo "check power_sources: FAIL (the layout's feed points differ from signoff/helston.toml:)"; \
+	  echo "check power_sources: FAIL (the layout's feed points differ from signoff/helston.common.toml:)"; \
 	  cat $(TARGETS_OUT)/power_sources.toml; exit 1; \
 	fi
 
