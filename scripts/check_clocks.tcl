@@ -21,30 +21,13 @@ proc verdict {name ok detail} {
   }
 }
 
-# The sign-off run extracts the layout that its configuration names, so its files serve only that layout and
-# only while they are newer than it. Any other layout is extracted here with the platform's rules, unless
-# SPEF names a file to use instead.
+# the layout's extraction with sign-off's rules, which the make target builds beside it
 proc load_parasitics {corner def tag} {
-  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    return "$::env(SPEF) as given"
+  if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+    error "no parasitics for $def at the $corner corner: SPEF names no file"
   }
-  set signoff_def build/pnr/final.def
-  if {[file normalize $def] eq [file normalize $signoff_def]} {
-    foreach spef [glob -nocomplain build/signoff/helston/parasitics/${corner}_*.spef] {
-      if {[file mtime $spef] >= [file mtime $def]} {
-        read_spef $spef
-        return "sign-off extraction [file tail $spef]"
-      }
-    }
-  }
-  file mkdir build/targets
-  set spef build/targets/$tag.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  return "extracted here with the platform's rules into $spef"
+  read_spef $::env(SPEF)
+  return "$::env(SPEF) as given"
 }
 
 # drivers left without parasitics, other than the ports and the pads' wires to them

@@ -3,6 +3,8 @@
 .PHONY: check-clocks check-hold-buffers ir-maps power-sources
 
 TARGETS_DEF ?= $(PNR)/final.def
+# sign-off's extraction of that layout, made beside it
+TARGETS_LAYOUT = $(patsubst %/,%,$(dir $(TARGETS_DEF)))
 TARGETS_OUT := $(BUILD)/targets
 # the clock check runs in OpenROAD, whose timer it needs (see tools/README.rst)
 TARGETS_RUN := openroad -no_init -exit -threads 2
@@ -22,12 +24,13 @@ define targets_session
 endef
 
 # each mode and corner is timed in a session of its own
-check-clocks:
+check-clocks: $(TARGETS_LAYOUT)/final_slow.spef $(TARGETS_LAYOUT)/final_fast.spef
 	@mkdir -p $(TARGETS_OUT)
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    $(call targets_session,clocks_$${mode}_$${corner},MODE=$$mode CORNER=$$corner DEF=$(TARGETS_DEF),scripts/check_clocks.tcl); \
+	    $(call targets_session,clocks_$${mode}_$${corner},MODE=$$mode CORNER=$$corner DEF=$(TARGETS_DEF) \
+	      SPEF=$(TARGETS_LAYOUT)/final_$${corner}.spef,scripts/check_clocks.tcl); \
 	  done; \
 	done; \
 	exit $$status
