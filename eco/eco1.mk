@@ -8,7 +8,7 @@ ECO1_RTL := $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(RTL))
 ECO1_CHECKS := $(ECO1)/checks
 ECO1_POINTS := _51030_/A _51030_/X rebuffer10481/Y rebuffer2519/Y
 
-eco1: $(ECO1_PNR)/final.gds
+eco1: $(ECO1_PNR)/final.gds $(ECO1_SYNTH)/helston_chip.v $(ECO1)/design.json
 
 # the sign-off command's checks of the patched sources: design, testbench, coverage and mutants
 eco1-bench: $(ECO1)/design.json
@@ -55,9 +55,10 @@ eco1-check-floorplan: $(ECO1_PNR)/final.def
 	DEF=$(ECO1_PNR)/final.def STAGE=placed $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(ECO1_CHECKS)/floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(check |floorplan check)' $(ECO1_CHECKS)/floorplan.log; exit $$status
 
-# the project's checks on the ECO's netlist, layout and patched sources, each in a folder of its own
+# the project's checks on the ECO's netlist, layout and patched sources, each in a folder of its own; RTL itself
+# is never overridden, since the release 1.0 synthesis follows it
 ECO1_CHECK_VARIABLES := GATE_NETLIST=$(ECO1_PNR)/final.v GATE_OUT=$(ECO1)/gate TARGETS_DEF=$(ECO1_PNR)/final.def \
-  TARGETS_OUT=$(ECO1)/targets RESET_OUT=$(ECO1)/reset_check RTL="$(ECO1_RTL)"
+  TARGETS_OUT=$(ECO1)/targets RESET_OUT=$(ECO1)/reset_check RESET_RTL="$(ECO1_RTL)"
 eco1-checks: $(ECO1_PNR)/final.gds $(ECO1)/design.json
 	status=0; \
 	for check in eco1-overflow-case eco1-check-floorplan eco1-timing; do \

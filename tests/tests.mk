@@ -104,11 +104,12 @@ RESET_SECONDS ?= 300
 PAD_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
 # the pad models set their own time scale, so they come last and leave the other files at the default
-RESET_SOURCES = tb/models/sram_fault_pkg.sv $(wildcard tb/models/*.v) $(RTL) tests/reset_check/reset_check_tb.sv \
+RESET_RTL ?= $(RTL)
+RESET_SOURCES = tb/models/sram_fault_pkg.sv $(wildcard tb/models/*.v) $(RESET_RTL) tests/reset_check/reset_check_tb.sv \
   $(PAD_MODELS)
 
 reset-check:
-	@test -n "$(strip $(RTL))" || { echo "reset check: no RTL files are listed"; exit 1; }
+	@test -n "$(strip $(RESET_RTL))" || { echo "reset check: no RTL files are listed"; exit 1; }
 	@mkdir -p $(RESET_OUT)
 	@rm -f $(RESET_OUT)/reset_check.log
 	@printf '%s\n' $(RESET_SOURCES) > $(RESET_OUT)/files.f
