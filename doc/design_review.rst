@@ -176,8 +176,9 @@ First review
      - ``scan_en`` constant in every sign-off mode leaves the shift-to-capture
        gap unspecified.
      - lesser
-     - The specification's modes section gives one ``scan_clk`` period
-       between the last shift edge and a capture edge.
+     - The specification's modes section gives 40 ns, the constraints'
+       bound on the ``scan_en`` path, between a change of ``scan_en`` and
+       the next ``scan_clk`` edge (one period, 10 ns, until finding E2).
      - specification
    * - L8
      - The testbench's runs must fit 40 seconds.
@@ -378,3 +379,95 @@ row gives the failing case, its severity, the fix and the run that covers it.
      - Each CI run builds in a new empty folder, removed at its end.
      - CI
 
+Review of release 1.0 and its ECO
+---------------------------------
+
+The review of release 1.0 found the faults below, and the runs of the
+release 1.1 ECO found E7 to E9. Each row gives the failing case, its severity, the
+fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``OVERFLOW_COUNT`` left out an overflow that met a datapath reset,
+       while ``status[2]`` rose for it, so the operator's record of sample
+       loss read low.
+     - moderate
+     - Release 1.1, an ECO of the 1.0 layout that moves one gate input
+       (specification, Release 1.1 ECO).
+     - the overflow run's new case (``make eco1-overflow-case``: fails on
+       the 1.0 RTL, passes on 1.1), equiv, rtl and frozen in run
+       signoff-10's ECO configuration
+   * - E2
+     - The specification's modes section gave a 10 ns stop point after
+       ``scan_en`` changes, the constraints bound that path by 40 ns, and
+       the slowest path takes 9.48 ns at the slow corner.
+     - lesser
+     - The specification and the integration notes state the 40 ns that
+       the constraints bound.
+     - constrained and slack checks in shift mode, signoff-10
+   * - E3
+     - Setup and hold were signed without the metal fill's capacitance,
+       since sign-off's extraction reads the DEF, which holds no fill.
+     - moderate
+     - ``make fill-timing`` extracts a copy of the DEF with the GDS fill as
+       a grounded net and times every mode at both corners. Grounded fill
+       overstates floating fill, so its figures are an estimate. No slack
+       goes negative.
+     - fill timing of the ECO layout in signoff-10 (closure record, Release
+       1.1 ECO)
+   * - E4
+     - The acquisition case with a marker right after the decoder's skip
+       (``+offset=2845``) ran in nothing automatic.
+     - lesser
+     - ``make unit`` runs it, and fails if the offset no longer lands just
+       after the skip.
+     - ``make unit`` in CI
+   * - E5
+     - The scan shift simulation wrote a shift activity file that nothing
+       read.
+     - lesser
+     - The file and its window are gone. The bench keeps its 400 random
+       shifts, which check chain 0.
+     - scan shift simulation, signoff-10
+   * - E6
+     - The README gave ``core_clk``'s skew at the fast corner, 0.109 ns,
+       while the slow corner's is 0.359 ns.
+     - lesser
+     - The README gives the worst figure of each domain and shift group,
+       with its corner.
+     - clock check, signoff-10
+   * - E7
+     - The floorplan check asked a routed wire for shapes by a method that
+       does not exist, so it could not run on the routed ECO layout.
+     - lesser
+     - It walks each wire with the wire decoder. It fails on a DEF with one
+       signal wire moved to TopMetal1.
+     - floorplan check of the ECO layout, signoff-10
+   * - E8
+     - The clock check used sign-off's parasitics only for the layout in
+       ``build/pnr`` and extracted any other layout with the platform's
+       rules, so on the ECO layout it read 0.333 ns of ``core_clk`` skew
+       where sign-off's extraction gives 0.359 ns.
+     - lesser
+     - The make target hands the check the layout's extraction with
+       sign-off's rules, and the check fails without it.
+     - clock check of both layouts, signoff-10
+   * - E9
+     - In the first clean ``make signoff`` of release 1.1 (signoff-9) the
+       ECO's configuration found no patched design or synthesis, since
+       ``make eco1`` built only the layout, and the ECO checks' override of
+       ``RTL`` reached the release 1.0 synthesis through the clock check's
+       extraction prerequisites and rebuilt it from the patched RTL.
+     - serious
+     - ``make eco1`` builds the patched sources and their synthesis, and the
+       reset check takes its own ``RESET_RTL``, so no check overrides
+       ``RTL``.
+     - signoff-10 from a clean checkout

@@ -9,10 +9,14 @@ margins used here. A figure that comes from a run names the run.
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip assembly takes into
-``build/handoff/``, and ``make signoff`` builds them before it runs the
-sign-off. They all come from the finished layout that the sign-off run
-judges. The parasitics use sign-off's extraction, and the constraints are
+``make handoff`` writes the views of release 1.1 that chip assembly takes
+into ``build/handoff/``, and ``make signoff`` builds them before it runs the
+sign-off. They all come from the finished layout of the release 1.1 ECO that
+the sign-off run judges. ``make handoff-1.0`` writes the same views of
+release 1.0 into ``build/handoff-1.0/``. The two releases differ in two
+routed nets and in the count of ``OVERFLOW_COUNT`` (interface, Register
+ring), so their pins, outline and timing models agree but for those
+nets' delays. The parasitics use sign-off's extraction, and the constraints are
 the files of sign-off's modes. File names below are relative to
 ``build/handoff/``.
 
@@ -1136,6 +1140,9 @@ Open items
 
 Run signoff-7 (``make signoff`` at commit ``1c18762``) ends in SIGNOFF PASS
 with nothing on the pending list, and its shift variant passes power and IR.
-The release run on the same layout is recorded in the README and in the
-sign-off runs record. Weaknesses that stand open are listed in the design
+Release 1.1 changes two nets of that layout, and run signoff-10 (``make
+signoff`` at commit ``7d1c505``) signs off both releases. The figures of
+these notes come from the release 1.0 layout, and the ECO leaves them as
+they are except where the README's ECO table says otherwise. The release
+runs are recorded in the README and in the sign-off runs record. Weaknesses that stand open are listed in the design
 review (Review of the first full pass) and in the README.

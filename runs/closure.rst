@@ -361,3 +361,532 @@ The functional ``VDD`` maps of both grids, drawn on one scale with 3 mV red
 
 .. image:: ir_grid_after_VDD.png
    :width: 45%
+
+
+Release 1.1 ECO
+---------------
+
+The ECO moves input A of ``_51030_`` from ``net2519`` (not hold) to
+``net10481`` (not ``capture_clear``) on the database of release 1.0 and
+routes the two nets again (specification, Release 1.1 ECO). The global
+route is incremental and the detailed route ends with no violation. Only
+the two nets' wires differ between the two DEFs, and the components, pins
+and special nets are equal (run signoff-10's frozen check: 0 cells added,
+removed, resized or moved, 2 nets rerouted).
+
+Slack before and after the ECO (``make eco1-timing`` in run signoff-10, ns,
+OpenROAD's extraction with sign-off's rules, the flow's libraries), overall
+and through the moved pin, the gate's output and the drivers of both nets.
+A path through a point that no constraint times reads ``untimed``. The
+overall setup reads 14 ps below sign-off's, which takes its own copies of
+the SRAM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - through
+     - side
+     - before
+     - after
+     - change
+   * - func
+     - slow
+     - all
+     - setup
+     - 0.264
+     - 0.264
+     - +0.000
+   * - func
+     - slow
+     - all
+     - hold
+     - 0.375
+     - 0.375
+     - +0.000
+   * - func
+     - slow
+     - ``_51030_/A``
+     - setup
+     - 7.317
+     - 7.705
+     - +0.388
+   * - func
+     - slow
+     - ``_51030_/A``
+     - hold
+     - 1.117
+     - 1.311
+     - +0.194
+   * - func
+     - slow
+     - ``_51030_/X``
+     - setup
+     - 7.317
+     - 7.705
+     - +0.388
+   * - func
+     - slow
+     - ``_51030_/X``
+     - hold
+     - 0.614
+     - 0.614
+     - +0.000
+   * - func
+     - slow
+     - ``rebuffer10481/Y``
+     - setup
+     - 5.785
+     - 5.831
+     - +0.046
+   * - func
+     - slow
+     - ``rebuffer10481/Y``
+     - hold
+     - 1.239
+     - 1.242
+     - +0.003
+   * - func
+     - slow
+     - ``rebuffer2519/Y``
+     - setup
+     - 5.785
+     - 5.831
+     - +0.046
+   * - func
+     - slow
+     - ``rebuffer2519/Y``
+     - hold
+     - 1.081
+     - 1.041
+     - -0.040
+   * - func
+     - fast
+     - all
+     - setup
+     - 3.314
+     - 3.314
+     - +0.000
+   * - func
+     - fast
+     - all
+     - hold
+     - 0.135
+     - 0.135
+     - +0.000
+   * - func
+     - fast
+     - ``_51030_/A``
+     - setup
+     - 8.778
+     - 8.922
+     - +0.144
+   * - func
+     - fast
+     - ``_51030_/A``
+     - hold
+     - 0.382
+     - 0.474
+     - +0.092
+   * - func
+     - fast
+     - ``_51030_/X``
+     - setup
+     - 8.778
+     - 8.922
+     - +0.144
+   * - func
+     - fast
+     - ``_51030_/X``
+     - hold
+     - 0.192
+     - 0.192
+     - +0.000
+   * - func
+     - fast
+     - ``rebuffer10481/Y``
+     - setup
+     - 8.182
+     - 8.198
+     - +0.016
+   * - func
+     - fast
+     - ``rebuffer10481/Y``
+     - hold
+     - 0.448
+     - 0.450
+     - +0.002
+   * - func
+     - fast
+     - ``rebuffer2519/Y``
+     - setup
+     - 8.182
+     - 8.198
+     - +0.016
+   * - func
+     - fast
+     - ``rebuffer2519/Y``
+     - hold
+     - 0.374
+     - 0.359
+     - -0.015
+   * - bist
+     - slow
+     - all
+     - setup
+     - 0.264
+     - 0.264
+     - +0.000
+   * - bist
+     - slow
+     - all
+     - hold
+     - 0.375
+     - 0.375
+     - +0.000
+   * - bist
+     - slow
+     - ``_51030_/A``
+     - setup
+     - 7.317
+     - 7.705
+     - +0.388
+   * - bist
+     - slow
+     - ``_51030_/A``
+     - hold
+     - 1.117
+     - 1.311
+     - +0.194
+   * - bist
+     - slow
+     - ``_51030_/X``
+     - setup
+     - 7.317
+     - 7.705
+     - +0.388
+   * - bist
+     - slow
+     - ``_51030_/X``
+     - hold
+     - 0.614
+     - 0.614
+     - +0.000
+   * - bist
+     - slow
+     - ``rebuffer10481/Y``
+     - setup
+     - 5.785
+     - 5.831
+     - +0.046
+   * - bist
+     - slow
+     - ``rebuffer10481/Y``
+     - hold
+     - 1.239
+     - 1.242
+     - +0.003
+   * - bist
+     - slow
+     - ``rebuffer2519/Y``
+     - setup
+     - 5.785
+     - 5.831
+     - +0.046
+   * - bist
+     - slow
+     - ``rebuffer2519/Y``
+     - hold
+     - 1.081
+     - 1.041
+     - -0.040
+   * - bist
+     - fast
+     - all
+     - setup
+     - 3.314
+     - 3.314
+     - +0.000
+   * - bist
+     - fast
+     - all
+     - hold
+     - 0.135
+     - 0.135
+     - +0.000
+   * - bist
+     - fast
+     - ``_51030_/A``
+     - setup
+     - 8.778
+     - 8.922
+     - +0.144
+   * - bist
+     - fast
+     - ``_51030_/A``
+     - hold
+     - 0.382
+     - 0.474
+     - +0.092
+   * - bist
+     - fast
+     - ``_51030_/X``
+     - setup
+     - 8.778
+     - 8.922
+     - +0.144
+   * - bist
+     - fast
+     - ``_51030_/X``
+     - hold
+     - 0.192
+     - 0.192
+     - +0.000
+   * - bist
+     - fast
+     - ``rebuffer10481/Y``
+     - setup
+     - 8.182
+     - 8.198
+     - +0.016
+   * - bist
+     - fast
+     - ``rebuffer10481/Y``
+     - hold
+     - 0.448
+     - 0.450
+     - +0.002
+   * - bist
+     - fast
+     - ``rebuffer2519/Y``
+     - setup
+     - 8.182
+     - 8.198
+     - +0.016
+   * - bist
+     - fast
+     - ``rebuffer2519/Y``
+     - hold
+     - 0.374
+     - 0.359
+     - -0.015
+   * - shift
+     - slow
+     - all
+     - setup
+     - 2.155
+     - 2.155
+     - +0.000
+   * - shift
+     - slow
+     - all
+     - hold
+     - 0.375
+     - 0.375
+     - +0.000
+   * - shift
+     - slow
+     - ``_51030_/A``
+     - setup
+     - 6.809
+     - 36.805
+     - +29.996
+   * - shift
+     - slow
+     - ``_51030_/A``
+     - hold
+     - 1.584
+     - 1.311
+     - -0.273
+   * - shift
+     - slow
+     - ``_51030_/X``
+     - setup
+     - 6.809
+     - 7.407
+     - +0.598
+   * - shift
+     - slow
+     - ``_51030_/X``
+     - hold
+     - 1.584
+     - 1.311
+     - -0.273
+   * - shift
+     - slow
+     - ``rebuffer10481/Y``
+     - setup
+     - 34.885
+     - 34.931
+     - +0.046
+   * - shift
+     - slow
+     - ``rebuffer10481/Y``
+     - hold
+     - 1.239
+     - 1.242
+     - +0.003
+   * - shift
+     - slow
+     - ``rebuffer2519/Y``
+     - setup
+     - 5.254
+     - 5.303
+     - +0.049
+   * - shift
+     - slow
+     - ``rebuffer2519/Y``
+     - hold
+     - 1.584
+     - 1.557
+     - -0.027
+   * - shift
+     - fast
+     - all
+     - setup
+     - 2.454
+     - 2.454
+     - +0.000
+   * - shift
+     - fast
+     - all
+     - hold
+     - 0.135
+     - 0.135
+     - +0.000
+   * - shift
+     - fast
+     - ``_51030_/A``
+     - setup
+     - 8.036
+     - 38.022
+     - +29.986
+   * - shift
+     - fast
+     - ``_51030_/A``
+     - hold
+     - 0.575
+     - 0.474
+     - -0.101
+   * - shift
+     - fast
+     - ``_51030_/X``
+     - setup
+     - 8.036
+     - 8.270
+     - +0.234
+   * - shift
+     - fast
+     - ``_51030_/X``
+     - hold
+     - 0.575
+     - 0.474
+     - -0.101
+   * - shift
+     - fast
+     - ``rebuffer10481/Y``
+     - setup
+     - 37.282
+     - 37.298
+     - +0.016
+   * - shift
+     - fast
+     - ``rebuffer10481/Y``
+     - hold
+     - 0.448
+     - 0.450
+     - +0.002
+   * - shift
+     - fast
+     - ``rebuffer2519/Y``
+     - setup
+     - 7.430
+     - 7.448
+     - +0.018
+   * - shift
+     - fast
+     - ``rebuffer2519/Y``
+     - hold
+     - 0.575
+     - 0.569
+     - -0.006
+
+The edit lengthens no path: setup through the gate's output rises by 0.144
+to 0.598 ns. Hold through the gate falls by up to 0.273 ns (shift mode, slow
+corner) and through ``net2519``'s driver by up to 0.040 ns, and the smallest
+hold through any of these points is +0.192 ns, unchanged, on the gate's
+other input. The chip's worst setup and hold are those of release 1.0.
+
+Setup and hold with the metal fill (``make fill-timing`` on the release 1.1
+layout in run signoff-10, ns). The fill of the GDS on Metal1 to Metal5 and
+the top metals goes into a copy of the DEF as one grounded net, which the
+extraction with sign-off's rules reads; the DEF's own fill section is
+ignored by that extraction. Grounded fill overstates the capacitance of
+floating fill, so the figures with fill are an estimate. Sign-off's slack
+check on such a filled DEF of the release 1.0 layout read +0.205 ns of
+setup and +0.125 ns of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - setup with fill
+     - change
+     - hold
+     - hold with fill
+     - change
+   * - func
+     - slow
+     - 0.2638
+     - 0.1916
+     - -0.0722
+     - 0.3746
+     - 0.3468
+     - -0.0278
+   * - func
+     - fast
+     - 3.3141
+     - 3.2862
+     - -0.0279
+     - 0.1350
+     - 0.1245
+     - -0.0105
+   * - bist
+     - slow
+     - 0.2638
+     - 0.1916
+     - -0.0722
+     - 0.3746
+     - 0.3468
+     - -0.0278
+   * - bist
+     - fast
+     - 3.3141
+     - 3.2862
+     - -0.0279
+     - 0.1350
+     - 0.1245
+     - -0.0105
+   * - shift
+     - slow
+     - 2.1553
+     - 1.7813
+     - -0.3740
+     - 0.3746
+     - 0.3469
+     - -0.0277
+   * - shift
+     - fast
+     - 2.4542
+     - 2.4444
+     - -0.0098
+     - 0.1350
+     - 0.1246
+     - -0.0104
+
+No slack goes negative with the fill. Setup falls most in shift mode at the
+slow corner (0.374 ns, with 1.78 ns left), and the chip's worst setup falls
+from +0.264 to +0.192 ns (func and bist, slow corner).

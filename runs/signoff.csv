@@ -16,3 +16,20 @@ helston,setup_slack_ns,0.277382
 helston,synth_cells,29969
 helston,timed_endpoints,43317
 helston,wire_length_um,2.40203e+06
+helston_eco1,bench_frame_cycles,136861
+helston_eco1,bench_power_from_ns,8.19242e+06
+helston_eco1,bench_power_to_ns,8.20134e+06
+helston_eco1,cell_area_um2,581813
+helston_eco1,core_area_um2,4.29037e+06
+helston_eco1,die_area_um2,7.7841e+06
+helston_eco1,excepted_endpoints,10138
+helston_eco1,exceptions,36
+helston_eco1,hold_slack_ns,0.1349
+helston_eco1,max_delays_ns,50
+helston_eco1,multicycles,3
+helston_eco1,period_ns,10
+helston_eco1,power_mw,60.659
+helston_eco1,setup_slack_ns,0.277382
+helston_eco1,synth_cells,29985
+helston_eco1,timed_endpoints,43317
+helston_eco1,wire_length_um,2.40205e+06

@@ -2,7 +2,8 @@ Sign-off runs
 =============
 
 The sign-off command ran on the routed chip six times in the first pass,
-and then on the closed layout (signoff-7, release-1). Each run below names
+and then on the closed layout (signoff-7, release-1, signoff-8) and on release
+1.1 (signoff-9, signoff-10, release-2). Each run below names
 what it found and the fix that went into the next.
 
 signoff-1: the layout's views
@@ -285,3 +286,64 @@ passed in the same run: floorplan 32 of 32, IR feed points, scan shift
 simulation 12 of 12, memory BIST simulation 14 of 14, reset check, clock
 skew and shift-edge offsets, and hold buffers (2.59%).
 
+
+signoff-9: first make signoff of release 1.1
+--------------------------------------------
+
+Commit ``e8b16ea``, a clean checkout with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record``. Synthesis and the release 1.0 layout came
+out identical to signoff-8's, byte for byte in the netlist and the final
+DEF, and the main configuration passed::
+
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO's configuration failed at once::
+
+    error run: design: there is no file build/eco1/design.json
+    error run: files.synth: there is no file build/eco1/synth/helston_chip.v
+
+``make eco1`` had built only the layout, not the patched sources and their
+synthesis. The ECO checks then overrode ``RTL`` for the reset check, which
+reached the release 1.0 synthesis through the clock check's extraction
+prerequisites and rebuilt 1.0 from the patched RTL, so the ECO stage
+stopped on the changed netlist (design review, E9). ``make eco1`` now
+builds the patched sources and their synthesis, and the reset check takes
+``RESET_RTL``.
+
+signoff-10: make signoff of release 1.1
+---------------------------------------
+
+Commit ``7d1c505``, a clean checkout with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record`` (81 minutes in all). The release 1.0
+netlist and final DEF again equal signoff-8's byte for byte. Release 1.0::
+
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.1, the ECO::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          29 of 29 items passed
+    SIGNOFF PASS helston_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: cells added, removed, resized and moved 0, nets rerouted 2,
+setup +0.277 ns, hold +0.135 ns, power 60.66 mW, IR drop 0.174%. Both shift
+variants passed power (61.68 mW) and IR (0.137%). The project's checks
+passed on both layouts: floorplan, IR feed points, scan shift simulation 10
+of 10, memory BIST simulation 14 of 14, reset check (on the 1.0 and on the
+patched RTL), clock skew and shift-edge offsets, hold buffers (2.59%), and
+on 1.1 also the overflow case (fails on the 1.0 RTL with ``OVERFLOW_COUNT
+... reads 3, expected 4``, passes on 1.1), the ECO slack table and the fill
+timing (closure record, Release 1.1 ECO).
+
+release-2: release bars of release 1.1
+--------------------------------------
+
+``signoff run signoff/helston_eco1.toml --release`` on signoff-10's build
+(26 minutes)::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS helston_eco1: 31 passed; not applicable: rebuilt, levels, faults
