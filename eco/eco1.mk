@@ -30,7 +30,8 @@ $(ECO1_PNR)/9_final.odb: $(PNR)/9_final.odb $(ECO1_PNR)/eco1.stamp
 	  { grep '^eco1:' $(ECO1_PNR)/eco1.log; exit 1; }
 	grep '^eco1:' $(ECO1_PNR)/eco1.log
 $(ECO1_PNR)/final.def $(ECO1_PNR)/final.v: $(ECO1_PNR)/9_final.odb ;
-$(ECO1_PNR)/final.gds: $(ECO1_PNR)/final.def scripts/gds_merge.py scripts/fill.py
+$(eval $(call extraction_stamps,$(ECO1_PNR)/final))
+$(ECO1_PNR)/final.gds: $(ECO1_PNR)/gds.stamp
 	$(call layout_gds,$(ECO1_PNR))
 
 # every mode at both corners with sign-off's extraction, overall and through the edited gate and the drivers

@@ -18,8 +18,18 @@ fill-timing: $(FILL_TIMING_REPORTS)
 $(FILL_TIMING_OUT)/layout.stamp: FORCE
 	@scripts/stamp.sh $@ $(foreach file,final.def final.gds final_slow.spef final_fast.spef,$(FILL_TIMING_LAYOUT)/$(file))
 
+# the scripts of each step, followed by their content
+$(FILL_TIMING_OUT)/fill_def.stamp: FORCE
+	@scripts/stamp.sh $@ scripts/fill_timing.py
+$(FILL_TIMING_OUT)/extract.stamp: FORCE
+	@scripts/stamp.sh $@ flow/extract.tcl $(FLOW_COMMON)
+$(FILL_TIMING_OUT)/scale.stamp: FORCE
+	@scripts/stamp.sh $@ scripts/scale_spef.py
+$(FILL_TIMING_OUT)/sessions.stamp: FORCE
+	@scripts/stamp.sh $@ flow/fill_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(wildcard signoff/*.toml)
+
 # the GDS fill as a grounded special net of a copy of the DEF
-$(FILL_TIMING_OUT)/filled.def: $(FILL_TIMING_OUT)/layout.stamp scripts/fill_timing.py
+$(FILL_TIMING_OUT)/filled.def: $(FILL_TIMING_OUT)/layout.stamp $(FILL_TIMING_OUT)/fill_def.stamp
 	python3 scripts/fill_timing.py def --gds $(FILL_TIMING_LAYOUT)/final.gds --def $(FILL_TIMING_LAYOUT)/final.def \
 	  --map $(PLATFORM)/sg13g2.map --output $@ > $(@:.def=.log) 2>&1 || { cat $(@:.def=.log); exit 1; }
 	cat $(@:.def=.log)
@@ -32,16 +42,17 @@ define fill_timing_extract
 	  { tail -20 $(@:.spef=.log); exit 1; }
 	test -s $@
 endef
-$(FILL_TIMING_OUT)/unfilled_nominal.spef: $(FILL_TIMING_OUT)/layout.stamp flow/extract.tcl | $(FILL_TIMING_OUT)/filled.def
+$(FILL_TIMING_OUT)/unfilled_nominal.spef: $(FILL_TIMING_OUT)/layout.stamp $(FILL_TIMING_OUT)/extract.stamp | \
+  $(FILL_TIMING_OUT)/filled.def
 	$(call fill_timing_extract,$(FILL_TIMING_LAYOUT)/final.def)
-$(FILL_TIMING_OUT)/filled_nominal.spef: $(FILL_TIMING_OUT)/filled.def flow/extract.tcl | \
+$(FILL_TIMING_OUT)/filled_nominal.spef: $(FILL_TIMING_OUT)/filled.def $(FILL_TIMING_OUT)/extract.stamp | \
   $(FILL_TIMING_OUT)/unfilled_nominal.spef
 	$(call fill_timing_extract,$<)
-$(FILL_TIMING_OUT)/filled_%.spef: $(FILL_TIMING_OUT)/filled_nominal.spef scripts/scale_spef.py
+$(FILL_TIMING_OUT)/filled_%.spef: $(FILL_TIMING_OUT)/filled_nominal.spef $(FILL_TIMING_OUT)/scale.stamp
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_$*) $@
 
 # the layout's corner files must be the extraction of its DEF, or the change in slack is not the fill's alone
-$(FILL_TIMING_OUT)/layout_spef.ok: $(FILL_TIMING_OUT)/unfilled_nominal.spef scripts/scale_spef.py
+$(FILL_TIMING_OUT)/layout_spef.ok: $(FILL_TIMING_OUT)/unfilled_nominal.spef $(FILL_TIMING_OUT)/scale.stamp
 	$(foreach corner,$(FILL_TIMING_CORNERS),\
 	  python3 scripts/scale_spef.py $< $(CAPACITANCE_$(corner)) $(@D)/unfilled_$(corner).spef && \
 	  cmp -s <(grep -v '^\*DATE' $(@D)/unfilled_$(corner).spef) \
@@ -58,8 +69,7 @@ define fill_timing_session
 	  $(call place_route,flow/fill_timing.tcl,$(@:.rpt=.log)) || { tail -20 $(@:.rpt=.log); exit 1; }
 	test -s $@
 endef
-FILL_TIMING_SESSION_INPUTS := $(FILL_TIMING_OUT)/layout.stamp flow/fill_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
-  $(wildcard signoff/*.toml)
+FILL_TIMING_SESSION_INPUTS := $(FILL_TIMING_OUT)/layout.stamp $(FILL_TIMING_OUT)/sessions.stamp
 $(FILL_TIMING_OUT)/%.rpt: PNR_THREADS := 1
 $(FILL_TIMING_OUT)/nofill_%_slow.rpt: $(FILL_TIMING_OUT)/layout_spef.ok $(FILL_TIMING_SESSION_INPUTS) | \
   $(FILL_TIMING_OUT)/filled_nominal.spef
