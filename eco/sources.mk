@@ -1,6 +1,6 @@
 # release 1.1: the patched copy of the sources, and the chip bench's case of its functional change
 
-.PHONY: eco1-sources eco1-overflow-case
+.PHONY: eco1-sources eco1-overflow-case eco2-sources eco2-hold-case
 
 ECO1 := $(BUILD)/eco1
 ECO1_SOURCES := $(ECO1)/src
@@ -74,5 +74,86 @@ eco1-overflow-case: $(ECO1)/design.json
 	  echo "eco1 overflow case, 1.1 rtl: FAIL, the run passed without the 1.1 check"; status=1; \
 	else \
 	  echo "eco1 overflow case, 1.1 rtl: passes as expected in $$seconds s ($$check)"; \
+	fi; \
+	exit $$status
+
+# release 1.2: the copy with both releases' patches applied in order, and the chip bench's case of its scan hold
+
+ECO2 := $(BUILD)/eco2
+ECO2_SOURCES := $(ECO2)/src
+ECO2_PATCHES := eco/release-1.1.patch eco/release-1.2.patch
+ECO2_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(ECO2_PATCHES))
+
+# the copy follows the content of both patches, the script and every file it copies
+$(ECO2)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(shell $(ECO2_COPY) --inputs) scripts/eco_sources.py
+$(ECO2)/sources.done: $(ECO2)/sources.stamp
+	$(ECO2_COPY) $(ECO2_SOURCES)
+	touch $@
+$(ECO2)/design.json: $(ECO2)/sources.done
+	@test -s $@ || $(ECO2_COPY) $(ECO2_SOURCES)
+$(ECO2_SOURCES)/%: $(ECO2)/sources.done ;
+
+eco2-sources: $(ECO2)/design.json
+
+# The bench's bist run, which ends with the 1.2 scan hold check, on the 1.1 rtl, where only that check must
+# fail, and on the 1.2 rtl, where the run must pass with the check's line. ECO2_CASE_BENCH=$(ECO1_SOURCES)/tb/helston_tb.sv
+# runs the 1.1 bench instead, which fails the target.
+ECO2_CASE_OUT := $(ECO2)/hold_case
+ECO2_CASE_SECONDS ?= 300
+ECO2_CASE_BENCH ?= $(ECO2_SOURCES)/tb/helston_tb.sv
+ECO2_CASE_MESSAGE := functional outputs or macro reads while scan_en was high
+ECO2_CASE_PASS := scan hold: functional outputs at 0 and no macro read through [0-9]+ core_clk cycles
+ECO2_CASE_RUN = $(shell python3 -c 'import json; \
+  print(*[run for run in json.load(open("design.json"))["bench"]["plusargs"] if "+test=bist" in run.split()])')
+ECO2_CASE_SEED = $(patsubst +seed=%,%,$(filter +seed=%,$(ECO2_CASE_RUN)))
+ECO2_CASE_FILES = $(ECO2_SOURCES)/tb/models/sram_fault_pkg.sv $(ECO2_CASE_BENCH) $(wildcard $(ECO2_SOURCES)/tb/models/*.v)
+ECO2_SOURCE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))')
+
+# $(call eco2_case_run,name,rtl files): the run's exit and seconds go to name.run
+define eco2_case_run
+	@printf '%s\n' $(ECO2_CASE_FILES) $(2) $(PAD_MODELS) > $(ECO2_CASE_OUT)/$(1).f
+	@rm -f $(ECO2_CASE_OUT)/$(1).log $(ECO2_CASE_OUT)/$(1).run
+	@start=$$(date +%s%N); \
+	timeout $(ECO2_CASE_SECONDS) $(call simulate,$(ECO2_CASE_OUT)/$(1).f,helston_tb,$(ECO2_CASE_SEED),$(ECO2_CASE_OUT)/$(1).log,$(ECO2_CASE_RUN)); \
+	status=$$?; \
+	echo "$$status $$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }")" > $(ECO2_CASE_OUT)/$(1).run
+endef
+
+eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
+	@test -n "$(ECO2_CASE_SEED)" || { echo "eco2 hold case: FAIL, design.json lists no bist run with a seed"; exit 1; }
+	@mkdir -p $(ECO2_CASE_OUT)
+	$(call eco2_case_run,release_1.1,$(ECO1_SOURCE_RTL))
+	$(call eco2_case_run,release_1.2,$(ECO2_SOURCE_RTL))
+	@status=0; \
+	read code seconds < $(ECO2_CASE_OUT)/release_1.1.run; \
+	log=$(ECO2_CASE_OUT)/release_1.1.log; \
+	failures=$$(grep -E '^BENCH FAIL [0-9.]+ ns: ' $$log); \
+	if [ $$code -eq 124 ]; then \
+	  echo "eco2 hold case, 1.1 rtl: FAIL, time-out after $(ECO2_CASE_SECONDS) s"; status=1; \
+	elif grep -qx 'BENCH PASS' $$log; then \
+	  echo "eco2 hold case, 1.1 rtl: FAIL, the run passed, so it does not tell 1.1 from 1.2"; status=1; \
+	elif ! grep -Eq '^BENCH FAIL [0-9]+ errors in test bist$$' $$log; then \
+	  echo "eco2 hold case, 1.1 rtl: FAIL, the run ended without a verdict (exit $$code), see $$log"; status=1; \
+	elif ! grep -Eq '^BENCH FAIL [0-9.]+ ns: $(ECO2_CASE_MESSAGE)$$' $$log; then \
+	  echo "eco2 hold case, 1.1 rtl: FAIL, the run failed without the 1.2 check's message, see $$log"; status=1; \
+	elif [ -n "$$(echo "$$failures" | grep -Fv ': $(ECO2_CASE_MESSAGE)')" ]; then \
+	  echo "eco2 hold case, 1.1 rtl: FAIL, other checks failed too: $$(echo "$$failures" | grep -Fv ': $(ECO2_CASE_MESSAGE)' | head -1)"; \
+	  status=1; \
+	else \
+	  echo "eco2 hold case, 1.1 rtl: fails as expected in $$seconds s ($$failures)"; \
+	fi; \
+	read code seconds < $(ECO2_CASE_OUT)/release_1.2.run; \
+	log=$(ECO2_CASE_OUT)/release_1.2.log; \
+	if [ $$code -eq 124 ]; then \
+	  echo "eco2 hold case, 1.2 rtl: FAIL, time-out after $(ECO2_CASE_SECONDS) s"; status=1; \
+	elif grep -q '^BENCH FAIL' $$log; then \
+	  echo "eco2 hold case, 1.2 rtl: FAIL, $$(grep -m1 '^BENCH FAIL' $$log)"; status=1; \
+	elif [ $$code -ne 0 ] || ! grep -qx 'BENCH PASS' $$log; then \
+	  echo "eco2 hold case, 1.2 rtl: FAIL, exit $$code without BENCH PASS, see $$log"; status=1; \
+	elif ! check=$$(grep -E ': $(ECO2_CASE_PASS)$$' $$log); then \
+	  echo "eco2 hold case, 1.2 rtl: FAIL, the run passed without the 1.2 check"; status=1; \
+	else \
+	  echo "eco2 hold case, 1.2 rtl: passes as expected in $$seconds s ($$check)"; \
 	fi; \
 	exit $$status

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copies the sources into a folder, applies the release 1.1 patch there, and writes beside the folder a
-design.json whose source paths point into the copy."""
+"""Copies the sources into a folder, applies there the patches that --patch names in their order, or release 1.1's
+alone, and writes beside the folder a design.json whose source paths point into the copy."""
 import argparse
 import json
 import os
@@ -11,7 +11,7 @@ import sys
 import tempfile
 
 ROOT = pathlib.Path(os.path.abspath(__file__)).parent.parent
-PATCH = "eco/release-1.1.patch"
+PATCHES = ["eco/release-1.1.patch"]
 COPIED = ("rtl", "tb", "model")
 
 
@@ -19,9 +19,9 @@ def wanted(relative):
     return "__pycache__" not in relative.parts and relative.suffix != ".pyc"
 
 
-def inputs():
+def inputs(patches):
     """The files the copy is made of, relative to the root, in a fixed order."""
-    found = ["design.json", PATCH]
+    found = ["design.json", *patches]
     for folder in COPIED:
         for path in sorted((ROOT / folder).rglob("*")):
             relative = path.relative_to(ROOT)
@@ -30,16 +30,20 @@ def inputs():
     return found
 
 
-def apply_patch(folder):
+def apply_patches(folder, patches):
+    """Applies each patch to the result of those before it; returns the files patched."""
     # Kept out of any enclosing repository, so that git applies the patch to this folder alone.
     environment = {key: value for key, value in os.environ.items() if not key.startswith("GIT_")}
     environment["GIT_CEILING_DIRECTORIES"] = str(folder.parent.resolve())
-    for check in (["--check"], []):
-        result = subprocess.run(["git", "apply", "--verbose", *check, str(ROOT / PATCH)], cwd=folder,
-                                env=environment, capture_output=True, text=True)
-        if result.returncode != 0:
-            sys.exit(f"eco_sources: {PATCH} does not apply cleanly:\n{result.stderr.strip()}")
-    return sorted(line.split()[2] for line in result.stderr.splitlines() if line.startswith("Applied patch "))
+    patched = set()
+    for patch in patches:
+        for check in (["--check"], []):
+            result = subprocess.run(["git", "apply", "--verbose", *check, str(ROOT / patch)], cwd=folder,
+                                    env=environment, capture_output=True, text=True)
+            if result.returncode != 0:
+                sys.exit(f"eco_sources: {patch} does not apply cleanly:\n{result.stderr.strip()}")
+        patched.update(line.split()[2] for line in result.stderr.splitlines() if line.startswith("Applied patch "))
+    return sorted(patched)
 
 
 def point_into_copy(value, prefix, copy):
@@ -68,10 +72,16 @@ def write_if_changed(path, data, mode=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", nargs="?", help="the copy's folder, such as build/eco1/src")
+    parser.add_argument("--patch", action="append", dest="patches", metavar="PATCH",
+                        help=f"a patch to apply, relative to the root, in the order given (default {PATCHES[0]})")
     parser.add_argument("--inputs", action="store_true", help="print the files the copy is made of, and stop")
     args = parser.parse_args()
+    patches = args.patches or PATCHES
+    for patch in patches:
+        if not (ROOT / patch).is_file():
+            sys.exit(f"eco_sources: no patch {patch}")
     if args.inputs:
-        print("\n".join(inputs()))
+        print("\n".join(inputs(patches)))
         return
     if not args.folder:
         parser.error("the copy's folder is missing")
@@ -85,11 +95,11 @@ def main():
     # copy and patch in a fresh folder
     with tempfile.TemporaryDirectory(dir=folder.parent, prefix=".eco_sources.") as scratch:
         copy = pathlib.Path(scratch)
-        for name in inputs():
-            if name != PATCH:
+        for name in inputs(patches):
+            if name not in patches:
                 (copy / name).parent.mkdir(parents=True, exist_ok=True)
                 shutil.copy2(ROOT / name, copy / name)
-        patched = apply_patch(copy)
+        patched = apply_patches(copy, patches)
 
         # move changed files only, so that an unchanged source keeps its time
         written = 0
