@@ -155,13 +155,15 @@ define gate_run
 	echo "$(1):$(GATE_OUT)/$(1).log:$$status:$$seconds" > $(GATE_OUT)/$(1).run
 endef
 
-# scan shift with random data in every chain and alternating bits in chain 0
+# scan shift with random data in every chain and alternating bits in chain 0; SCAN_HOLD_CHECKS=1 adds the checks
+# of the pins that release 1.2 holds at 0 while shifting
+SCAN_HOLD_CHECKS ?=
 scan-sim:
 	$(call gate_inputs,tests/gate/scan_shift_tb.sv $(GATE_SOURCES) $(GATE_STITCH_LOG))
 	@mkdir -p $(GATE_OUT)
 	@python3 tests/gate/scan_chains.py $(GATE_STITCH_LOG) $(GATE_NETLIST) $(GATE_OUT)/scan_chains.args || \
 	  { echo "0 passed, 1 failed"; exit 1; }
-	$(call gate_run,scan_shift,scan_shift_tb,-f $(GATE_OUT)/scan_chains.args)
+	$(call gate_run,scan_shift,scan_shift_tb,-f $(GATE_OUT)/scan_chains.args $(if $(SCAN_HOLD_CHECKS),+hold_checks))
 	@python3 tests/gate/tally.py $$(cat $(GATE_OUT)/scan_shift.run)
 
 # memory BIST in functional mode, clean and with a stuck read-data bit chosen by the seed
@@ -171,3 +173,68 @@ bist-sim:
 	$(call gate_run,bist_clean,bist_tb,)
 	$(call gate_run,bist_stuck,bist_tb,+stuck)
 	@python3 tests/gate/tally.py $$(cat $(GATE_OUT)/bist_clean.run) $$(cat $(GATE_OUT)/bist_stuck.run)
+
+# Release 1.2: the scan shift run on the 1.1 netlist, where every old check must pass and every hold check must
+# fail, and on the 1.2 netlist, where every check must pass. The ECO adds no flop, so both take the same stitch log.
+.PHONY: eco2-scan-case
+
+ECO2_SCAN_OLD ?= $(ECO1)/pnr/final.v
+ECO2_SCAN_NEW ?= $(BUILD)/eco2/pnr/final.v
+ECO2_SCAN_OUT ?= $(BUILD)/eco2/scan_case
+
+# status[0], eight chains and the alternating bits; ten macros and nine output groups
+ECO2_SCAN_OLD_CHECKS := 10
+ECO2_SCAN_HOLD_CHECKS := 19
+
+# $(call eco2_scan_run,name,netlist): scan-sim in its own folder, its output kept in name.txt
+define eco2_scan_run
+	@mkdir -p $(ECO2_SCAN_OUT)
+	@rm -f $(ECO2_SCAN_OUT)/$(1)/scan_shift.run $(ECO2_SCAN_OUT)/$(1)/scan_shift.log
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(2) GATE_OUT=$(ECO2_SCAN_OUT)/$(1) SCAN_HOLD_CHECKS=1 \
+	  > $(ECO2_SCAN_OUT)/$(1).txt 2>&1 || true
+endef
+
+eco2-scan-case:
+	$(call eco2_scan_run,release_1.1,$(ECO2_SCAN_OLD))
+	$(call eco2_scan_run,release_1.2,$(ECO2_SCAN_NEW))
+	@status=0; \
+	for release in 1.1 1.2; do \
+	  folder=$(ECO2_SCAN_OUT)/release_$$release; \
+	  log=$$folder/scan_shift.log; \
+	  title="eco2 scan case, $$release netlist"; \
+	  if [ ! -s $$folder/scan_shift.run ]; then \
+	    echo "$$title: FAIL, the simulation did not start, $$(grep -m1 '^FAIL' $$folder.txt || tail -n 1 $$folder.txt)"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  IFS=: read -r _ _ code seconds < $$folder/scan_shift.run; \
+	  count=$$(grep -Ex '[0-9]+ passed, [0-9]+ failed' $$log | tail -n 1); \
+	  old_passed=$$(grep -E '^PASS: ' $$log | grep -Evc '^PASS: (macro|output) '); \
+	  old_failure=$$(grep -E '^FAIL: ' $$log | grep -Ev -m1 '^FAIL: (macro|output) '); \
+	  hold_passed=$$(grep -Ec '^PASS: (macro|output) ' $$log); \
+	  hold_failed=$$(grep -Ec '^FAIL: (macro|output) ' $$log); \
+	  if [ $$code -eq 124 ]; then \
+	    echo "$$title: FAIL, time-out after $(GATE_SECONDS) s"; status=1; \
+	  elif [ $$code -ne 0 ] || [ -z "$$count" ]; then \
+	    echo "$$title: FAIL, exit $$code without a count line, see $$log"; status=1; \
+	  elif [ -n "$$old_failure" ]; then \
+	    echo "$$title: FAIL, an old check failed, $$old_failure"; status=1; \
+	  elif [ $$old_passed -ne $(ECO2_SCAN_OLD_CHECKS) ]; then \
+	    echo "$$title: FAIL, $$old_passed of $(ECO2_SCAN_OLD_CHECKS) old checks passed, see $$log"; status=1; \
+	  elif [ $$release = 1.1 ] && [ $$hold_failed -ne $(ECO2_SCAN_HOLD_CHECKS) ]; then \
+	    echo "$$title: FAIL, $$hold_failed of $(ECO2_SCAN_HOLD_CHECKS) hold checks failed, so the run does not" \
+	      "tell 1.1 from 1.2, $$(grep -Em1 '^PASS: (macro|output) ' $$log || echo 'see' $$log)"; \
+	    status=1; \
+	  elif [ $$release = 1.1 ]; then \
+	    echo "$$title: fails as expected in $$seconds s ($$count, every hold check fails)"; \
+	  elif [ $$hold_failed -ne 0 ]; then \
+	    echo "$$title: FAIL, $$hold_failed of $(ECO2_SCAN_HOLD_CHECKS) hold checks failed," \
+	      "$$(grep -Em1 '^FAIL: (macro|output) ' $$log)"; \
+	    status=1; \
+	  elif [ $$hold_passed -ne $(ECO2_SCAN_HOLD_CHECKS) ]; then \
+	    echo "$$title: FAIL, $$hold_passed of $(ECO2_SCAN_HOLD_CHECKS) hold checks passed, see $$log"; status=1; \
+	  else \
+	    echo "$$title: passes as expected in $$seconds s ($$count)"; \
+	  fi; \
+	done; \
+	exit $$status

@@ -60,6 +60,177 @@ module scan_shift_tb;
 
   always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
 
+  // Pins held in shift, the macros' write and read enables and BIST write data first and then the functional
+  // outputs. Each port's data pins all carry one register, so their OR stands for them.
+  localparam int HELD_PINS = 71;
+  localparam int HOLD_GROUPS = 19;
+  localparam int MACRO_GROUPS = 10;
+  wire [HELD_PINS-1:0] held;
+
+  assign held[0] = dut.\u_core.u_capture.u_buffer.u_smem0.u_macro .A_WEN;
+  assign held[1] = dut.\u_core.u_capture.u_buffer.u_smem0.u_macro .A_REN;
+  assign held[2] = dut.\u_core.u_capture.u_buffer.u_smem0.u_macro .A_BIST_WEN;
+  assign held[3] = dut.\u_core.u_capture.u_buffer.u_smem0.u_macro .A_BIST_REN;
+  assign held[4] = |dut.\u_core.u_capture.u_buffer.u_smem0.u_macro .A_BIST_DIN;
+  assign held[5] = dut.\u_core.u_capture.u_buffer.u_smem1.u_macro .A_WEN;
+  assign held[6] = dut.\u_core.u_capture.u_buffer.u_smem1.u_macro .A_REN;
+  assign held[7] = dut.\u_core.u_capture.u_buffer.u_smem1.u_macro .A_BIST_WEN;
+  assign held[8] = dut.\u_core.u_capture.u_buffer.u_smem1.u_macro .A_BIST_REN;
+  assign held[9] = |dut.\u_core.u_capture.u_buffer.u_smem1.u_macro .A_BIST_DIN;
+  assign held[10] = dut.\u_core.u_capture.u_buffer.u_smem2.u_macro .A_WEN;
+  assign held[11] = dut.\u_core.u_capture.u_buffer.u_smem2.u_macro .A_REN;
+  assign held[12] = dut.\u_core.u_capture.u_buffer.u_smem2.u_macro .A_BIST_WEN;
+  assign held[13] = dut.\u_core.u_capture.u_buffer.u_smem2.u_macro .A_BIST_REN;
+  assign held[14] = |dut.\u_core.u_capture.u_buffer.u_smem2.u_macro .A_BIST_DIN;
+  assign held[15] = dut.\u_core.u_capture.u_buffer.u_smem3.u_macro .A_WEN;
+  assign held[16] = dut.\u_core.u_capture.u_buffer.u_smem3.u_macro .A_REN;
+  assign held[17] = dut.\u_core.u_capture.u_buffer.u_smem3.u_macro .A_BIST_WEN;
+  assign held[18] = dut.\u_core.u_capture.u_buffer.u_smem3.u_macro .A_BIST_REN;
+  assign held[19] = |dut.\u_core.u_capture.u_buffer.u_smem3.u_macro .A_BIST_DIN;
+  assign held[20] = dut.\u_core.u_carrier.u_soft_buffer.u_soft.u_macro .A_WEN;
+  assign held[21] = dut.\u_core.u_carrier.u_soft_buffer.u_soft.u_macro .A_REN;
+  assign held[22] = dut.\u_core.u_carrier.u_soft_buffer.u_soft.u_macro .A_BIST_WEN;
+  assign held[23] = dut.\u_core.u_carrier.u_soft_buffer.u_soft.u_macro .A_BIST_REN;
+  assign held[24] = |dut.\u_core.u_carrier.u_soft_buffer.u_soft.u_macro .A_BIST_DIN;
+  assign held[25] = dut.\u_core.u_output_buffer.u_out.u_macro .A_WEN;
+  assign held[26] = dut.\u_core.u_output_buffer.u_out.u_macro .A_REN;
+  assign held[27] = dut.\u_core.u_output_buffer.u_out.u_macro .A_BIST_WEN;
+  assign held[28] = dut.\u_core.u_output_buffer.u_out.u_macro .A_BIST_REN;
+  assign held[29] = |dut.\u_core.u_output_buffer.u_out.u_macro .A_BIST_DIN;
+  assign held[30] = dut.\u_core.u_rs.u_cw.u_macro .A_WEN;
+  assign held[31] = dut.\u_core.u_rs.u_cw.u_macro .A_REN;
+  assign held[32] = dut.\u_core.u_rs.u_cw.u_macro .A_BIST_WEN;
+  assign held[33] = dut.\u_core.u_rs.u_cw.u_macro .A_BIST_REN;
+  assign held[34] = |dut.\u_core.u_rs.u_cw.u_macro .A_BIST_DIN;
+  assign held[35] = dut.\u_core.u_rs.u_cw.u_macro .B_WEN;
+  assign held[36] = dut.\u_core.u_rs.u_cw.u_macro .B_REN;
+  assign held[37] = dut.\u_core.u_rs.u_cw.u_macro .B_BIST_WEN;
+  assign held[38] = dut.\u_core.u_rs.u_cw.u_macro .B_BIST_REN;
+  assign held[39] = |dut.\u_core.u_rs.u_cw.u_macro .B_BIST_DIN;
+  assign held[40] = dut.\u_core.u_rs.u_known.u_macro .A_WEN;
+  assign held[41] = dut.\u_core.u_rs.u_known.u_macro .A_REN;
+  assign held[42] = dut.\u_core.u_rs.u_known.u_macro .A_BIST_WEN;
+  assign held[43] = dut.\u_core.u_rs.u_known.u_macro .A_BIST_REN;
+  assign held[44] = |dut.\u_core.u_rs.u_known.u_macro .A_BIST_DIN;
+  assign held[45] = dut.\u_core.u_viterbi.u_surv0.u_macro .A_WEN;
+  assign held[46] = dut.\u_core.u_viterbi.u_surv0.u_macro .A_REN;
+  assign held[47] = dut.\u_core.u_viterbi.u_surv0.u_macro .A_BIST_WEN;
+  assign held[48] = dut.\u_core.u_viterbi.u_surv0.u_macro .A_BIST_REN;
+  assign held[49] = |dut.\u_core.u_viterbi.u_surv0.u_macro .A_BIST_DIN;
+  assign held[50] = dut.\u_core.u_viterbi.u_surv1.u_macro .A_WEN;
+  assign held[51] = dut.\u_core.u_viterbi.u_surv1.u_macro .A_REN;
+  assign held[52] = dut.\u_core.u_viterbi.u_surv1.u_macro .A_BIST_WEN;
+  assign held[53] = dut.\u_core.u_viterbi.u_surv1.u_macro .A_BIST_REN;
+  assign held[54] = |dut.\u_core.u_viterbi.u_surv1.u_macro .A_BIST_DIN;
+  assign held[62:55] = out_data;
+  assign held[63] = out_valid;
+  assign held[64] = out_sof;
+  assign held[65] = out_clk;
+  assign held[66] = ring_sdo;
+  assign held[67] = status[1];
+  assign held[68] = status[2];
+  assign held[69] = bist_done;
+  assign held[70] = bist_fail;
+
+  // each group's name, first pin and pin count
+  string hold_group_names [HOLD_GROUPS] = '{
+    "u_core.u_capture.u_buffer.u_smem0.u_macro",
+    "u_core.u_capture.u_buffer.u_smem1.u_macro",
+    "u_core.u_capture.u_buffer.u_smem2.u_macro",
+    "u_core.u_capture.u_buffer.u_smem3.u_macro",
+    "u_core.u_carrier.u_soft_buffer.u_soft.u_macro",
+    "u_core.u_output_buffer.u_out.u_macro",
+    "u_core.u_rs.u_cw.u_macro",
+    "u_core.u_rs.u_known.u_macro",
+    "u_core.u_viterbi.u_surv0.u_macro",
+    "u_core.u_viterbi.u_surv1.u_macro",
+    "out_data", "out_valid", "out_sof", "out_clk", "ring_sdo", "status[1]", "status[2]", "bist_done", "bist_fail"
+  };
+  int hold_group_firsts [HOLD_GROUPS] = '{0, 5, 10, 15, 20, 25, 30, 40, 45, 50, 55, 63, 64, 65, 66, 67, 68, 69, 70};
+  int hold_group_sizes [HOLD_GROUPS] = '{5, 5, 5, 5, 5, 5, 10, 5, 5, 5, 8, 1, 1, 1, 1, 1, 1, 1, 1};
+  string macro_pin_names [10] = '{"A_WEN", "A_REN", "A_BIST_WEN", "A_BIST_REN", "A_BIST_DIN", "B_WEN", "B_REN", "B_BIST_WEN",
+                                  "B_BIST_REN", "B_BIST_DIN"};
+
+  // A shift cycle runs from one scan_clk rising edge to the next, the first from the release of rst_n and the
+  // last to the end of the shift. A pin is active in a cycle when it changed in it or is not 0 at its end, so a
+  // glitch between edges counts too.
+  bit shifting = 1'b0;
+  bit [HELD_PINS-1:0] changed = '0;
+  int active_cycles [HELD_PINS];
+  int hold_cycles = 0;
+  int hold_edges = 0;
+
+  for (genvar pin = 0; pin < HELD_PINS; pin++) begin : hold_monitor
+    always @(held[pin]) begin
+      if (shifting) begin
+        changed[pin] = 1'b1;
+      end
+    end
+  end
+
+  function automatic void close_hold_cycle();
+    for (int pin = 0; pin < HELD_PINS; pin++) begin
+      if (changed[pin] || held[pin] !== 1'b0) begin
+        active_cycles[pin]++;
+      end
+    end
+    changed = '0;
+    hold_cycles++;
+  endfunction
+
+  always @(posedge scan_clk) begin
+    if (shifting) begin
+      if (hold_edges > 0) begin
+        close_hold_cycle();
+      end
+      hold_edges++;
+    end
+  end
+
+  function automatic string held_pin_name(input int group, input int offset);
+    if (group < MACRO_GROUPS) begin
+      return macro_pin_names[offset];
+    end
+    if (hold_group_sizes[group] > 1) begin
+      return $sformatf("%s[%0d]", hold_group_names[group], offset);
+    end
+    return hold_group_names[group];
+  endfunction
+
+  // one line per macro and per output group
+  function automatic void check_held(input int group);
+    string name;
+    string pins;
+    string misses;
+    int    pin;
+    if (group < MACRO_GROUPS) begin
+      name = {"macro ", hold_group_names[group]};
+    end else if (hold_group_sizes[group] > 1) begin
+      name = $sformatf("output %s[%0d:0]", hold_group_names[group], hold_group_sizes[group] - 1);
+    end else begin
+      name = {"output ", hold_group_names[group]};
+    end
+
+    pins = "";
+    misses = "";
+    for (int offset = 0; offset < hold_group_sizes[group]; offset++) begin
+      pin = hold_group_firsts[group] + offset;
+      pins = {pins, offset == 0 ? "" : ", ", held_pin_name(group, offset)};
+      if (active_cycles[pin] > 0) begin
+        misses = {misses, misses == "" ? "" : ", ", $sformatf("%s active at %0d of %0d shift cycles",
+                  held_pin_name(group, offset), active_cycles[pin], hold_cycles)};
+      end
+    end
+
+    if (misses != "") begin
+      result(1'b0, $sformatf("%s: %s", name, misses));
+    end else if (group < MACRO_GROUPS) begin
+      result(1'b1, $sformatf("%s: %s at 0 through %0d shift cycles", name, pins, hold_cycles));
+    end else begin
+      result(1'b1, $sformatf("%s: at 0 through %0d shift cycles", name, hold_cycles));
+    end
+  endfunction
+
   // chain table from the stitch log
   int lengths [CHAINS];
   int falling [CHAINS];
@@ -218,6 +389,7 @@ module scan_shift_tb;
     // reset in shift mode, released between scan_clk edges
     #(300.0 + 2.0 - 40.0);
     rst_n = 1'b1;
+    shifting = 1'b1;
     #(1.0);
     for (int chain = 0; chain < CHAINS; chain++) begin
       seen[chain][1] = scan_out[chain];
@@ -244,6 +416,8 @@ module scan_shift_tb;
         break;
       end
     end
+    shifting = 1'b0;
+    close_hold_cycle();
 
     result(phase_errors == 0, $sformatf("status[0] follows shift_clk0 at %0d scan_clk edges, %0d wrong", edge_count,
                                         phase_errors));
@@ -251,6 +425,12 @@ module scan_shift_tb;
       check_chain(chain, shifts);
     end
     check_alternating(ALTERNATING_CHAIN);
+    // the holds of release 1.2, checked on netlists that have them
+    if ($test$plusargs("hold_checks")) begin
+      for (int group = 0; group < HOLD_GROUPS; group++) begin
+        check_held(group);
+      end
+    end
     finish_run();
   end
 
