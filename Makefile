@@ -42,6 +42,8 @@ $(PNR)/stitch.stamp: FORCE
 	@scripts/stamp.sh $@ flow/scan_stitch.tcl $(FLOW_COMMON)
 $(PNR)/place.stamp: FORCE
 	@scripts/stamp.sh $@ flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(PNR)/congestion.stamp: FORCE
+	@scripts/stamp.sh $@ flow/congestion.tcl $(FLOW_COMMON)
 $(PNR)/route.stamp: FORCE
 	@scripts/stamp.sh $@ flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 $(PNR)/repair.stamp: FORCE
@@ -77,7 +79,7 @@ place: $(PNR)/6_place.odb
 $(PNR)/6_place.odb: $(PNR)/5_stitch.odb $(PNR)/place.stamp
 	$(PNR_ENV) $(call place_route,flow/place.tcl,$(PNR)/6_place.log)
 congestion: $(PNR)/6_congestion.rpt
-$(PNR)/6_congestion.rpt: $(PNR)/6_place.odb flow/congestion.tcl
+$(PNR)/6_congestion.rpt: $(PNR)/6_place.odb $(PNR)/congestion.stamp
 	$(PNR_ENV) $(call place_route,flow/congestion.tcl,$(PNR)/6_congestion.log)
 cts: $(PNR)/7_cts.odb
 $(PNR)/7_cts.odb: $(PNR)/6_place.odb $(PNR)/cts.stamp
@@ -98,15 +100,25 @@ CAPACITANCE_slow := 1.12
 CAPACITANCE_typical := 1
 CAPACITANCE_fast := 0.88
 $(PNR)/8_route.def: $(PNR)/8_route.odb ;
-%_nominal.spef: %.def flow/extract.tcl
-	DEF=$< RCX_RULES=$(RCX_RULES) SPEF=$@ $(EXTRACT) flow/extract.tcl > $(@:.spef=.log) 2>&1 || \
+# $(call extraction_stamps,DEFs without .def): the stamps beside each DEF, which follow its content and the
+# scripts'. Each layout declares its own, since make 4.4 extracts again for the second corner of one run when a
+# pattern rule makes the stamp.
+define extraction_stamps
+$(addsuffix _extract.stamp,$(1)): %_extract.stamp: %.def FORCE
+	@scripts/stamp.sh $$@ $$< flow/extract.tcl $(FLOW_COMMON)
+$(addsuffix _scale.stamp,$(1)): %_scale.stamp: FORCE
+	@scripts/stamp.sh $$@ scripts/scale_spef.py
+endef
+$(eval $(call extraction_stamps,$(addprefix $(PNR)/,8_route 8_eco_hold 8_eco_design final)))
+%_nominal.spef: %_extract.stamp
+	DEF=$*.def RCX_RULES=$(RCX_RULES) SPEF=$@ $(EXTRACT) flow/extract.tcl > $(@:.spef=.log) 2>&1 || \
 	  { tail -20 $(@:.spef=.log); exit 1; }
 	test -s $@
-%_slow.spef: %_nominal.spef scripts/scale_spef.py
+%_slow.spef: %_nominal.spef %_scale.stamp
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_slow) $@
-%_typical.spef: %_nominal.spef scripts/scale_spef.py
+%_typical.spef: %_nominal.spef %_scale.stamp
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_typical) $@
-%_fast.spef: %_nominal.spef scripts/scale_spef.py
+%_fast.spef: %_nominal.spef %_scale.stamp
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_fast) $@
 
 # the last hold misses, mended on the routed database at the fast corner, then the slew and capacitance
@@ -129,7 +141,9 @@ $(PNR)/8_eco.odb: $(PNR)/8_eco_design.odb $(PNR)/8_eco_design_slow.spef $(PNR)/8
 	  $(call place_route,flow/eco.tcl,$(PNR)/8_eco.log)
 
 finish: $(PNR)/final.def
-$(PNR)/final.def: $(PNR)/8_eco.odb flow/finish.tcl
+$(PNR)/finish.stamp: FORCE
+	@scripts/stamp.sh $@ flow/finish.tcl $(FLOW_COMMON)
+$(PNR)/final.def: $(PNR)/8_eco.odb $(PNR)/finish.stamp
 	$(PNR_ENV) $(call place_route,flow/finish.tcl,$(PNR)/9_finish.log)
 
 # the finished layout timed in each mode at the slow and fast corners, one session each, as sign-off times it
@@ -141,9 +155,11 @@ define timing_session
 	OUT=$(1) MODE=$(2) ROLE=$(3) MODE_SDC="$(call MODE_SDC,$(2))" SPEF=$(1)/final_$(3).spef \
 	  $(call place_route,flow/timing_report.tcl,$(1)/timing_$(2)_$(3).log)
 endef
-$(PNR)/timing_%_slow.rpt: $(PNR)/final_slow.spef flow/timing_report.tcl $(CONSTRAINTS)
+$(PNR)/timing.stamp: FORCE
+	@scripts/stamp.sh $@ flow/timing_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(PNR)/timing_%_slow.rpt: $(PNR)/final_slow.spef $(PNR)/timing.stamp
 	$(call timing_session,$(PNR),$*,slow)
-$(PNR)/timing_%_fast.rpt: $(PNR)/final_fast.spef flow/timing_report.tcl $(CONSTRAINTS)
+$(PNR)/timing_%_fast.rpt: $(PNR)/final_fast.spef $(PNR)/timing.stamp
 	$(call timing_session,$(PNR),$*,fast)
 
 # GDS: the routed layout with the cells' own layouts, the seal ring and fill
@@ -156,7 +172,7 @@ KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 gds: $(PNR)/final.gds
 # the kit's fill draws the top metals only: its Activ fill ran for over 27 minutes on this die and its metal fill
 # enters the keep-out, so scripts/fill.py draws Activ, GatPoly and Metal1 to Metal5
-# $(call layout_gds,layout folder): final.def there to final.gds
+# $(call layout_gds,layout folder): final.def there to final.gds, whose rule depends on gds.stamp in that folder
 define layout_gds
 	rm -f $(1)/merged.gds $(1)/sealed.gds $(1)/topfill.gds
 	klayout -zz -r scripts/gds_merge.py -rd def=$(1)/final.def -rd output=$(1)/merged.gds \
@@ -169,7 +185,9 @@ define layout_gds
 	  -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(1)/topfill.gds $(1)/sealed.gds
 	python3 scripts/fill.py --input $(1)/topfill.gds --output $(1)/final.gds --def $(1)/final.def --lefs "$(GDS_LEFS)" --jobs 3
 endef
-$(PNR)/final.gds: $(PNR)/final.def scripts/gds_merge.py scripts/fill.py
+%/gds.stamp: %/final.def FORCE
+	@scripts/stamp.sh $@ $< scripts/gds_merge.py scripts/fill.py
+$(PNR)/final.gds: $(PNR)/gds.stamp
 	$(call layout_gds,$(PNR))
 
 # the placed core proved equal to its rtl
@@ -195,13 +213,17 @@ bench:
 
 # The whole chip from a clean checkout: release 1.0's GDS, the sign-off command on its main configuration and on
 # the shift workload's power and IR, both workloads' IR maps and the project's own checks of what the command
-# does not measure; then the same for release 1.1, the ECO of that layout, with its hand-off views. Every step
-# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes both main runs' figures to
-# runs/signoff.csv.
+# does not measure; then the same for release 1.1, the ECO of that layout, and for release 1.2, the ECO of 1.1,
+# with its hand-off views. Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
+# writes the main runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 12
 SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
-signoff: gds eco1 handoff
+# Release 1.2's shift run takes the bounds of its power goals from the specification's section on release 1.2,
+# and also runs the checks whose figures the locked goals and the ECO's goals read.
+ECO2_SHIFT_BOUNDS := -D power_low_mw=0 -D power_high_mw=1000 -D macro_power_high_mw=1.0 -D pad_power_high_mw=25.42
+ECO2_SHIFT_CHECKS := bench,frozen,placement,routing,power,ir,goals
+signoff: gds eco1 eco2 handoff
 	status=0; \
 	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston || status=1; \
 	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) --only power,ir --out $(BUILD)/signoff/shift || \
@@ -218,6 +240,13 @@ signoff: gds eco1 handoff
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_eco1 || status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/eco1_shift || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	signoff run signoff/helston_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_eco2 || \
+	  status=1; \
+	signoff run signoff/helston_eco2.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) $(ECO2_SHIFT_BOUNDS) \
+	  --only $(ECO2_SHIFT_CHECKS) --out $(BUILD)/signoff/eco2_shift || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_eco2 || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/eco2_shift || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
 # continuous integration: sources, the flow through placement, equivalence and the layout targets
@@ -236,5 +265,6 @@ include tests/tests.mk
 include tests/targets.mk
 include eco/sources.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include flow/handoff.mk
 include flow/fill_timing.mk

@@ -1,14 +1,14 @@
 # views of the finished chip for chip assembly, written from the final database: make handoff gives release
-# 1.1's from the ECO's database, make handoff-1.0 those of release 1.0
+# 1.2's from its ECO's database, make handoff-1.1 and handoff-1.0 those of the earlier releases
 
-.PHONY: handoff handoff-1.0
+.PHONY: handoff handoff-1.1 handoff-1.0
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_PNR := $(ECO1_PNR)
+HANDOFF_PNR := $(ECO2_PNR)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift
-HANDOFF_LAYOUT := $(HANDOFF_PNR)/final.def $(FLOW_COMMON)
+HANDOFF_LAYOUT := $(HANDOFF_PNR)/final.def
 
 HANDOFF_GDS := $(HANDOFF)/helston_chip.gds
 HANDOFF_LEF := $(HANDOFF)/helston_chip.lef
@@ -18,6 +18,8 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/helston_chip
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/helston_chip_$(mode).sdc)
 
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff HANDOFF_PNR=$(ECO1_PNR) HANDOFF=$(BUILD)/handoff-1.1
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff HANDOFF_PNR=$(PNR) HANDOFF=$(BUILD)/handoff-1.0
 
@@ -31,6 +33,16 @@ define handoff_filled
 	for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 endef
 
+# the scripts of each view, followed by their content
+$(HANDOFF_WORK)/lef.stamp: FORCE
+	@scripts/stamp.sh $@ flow/handoff_lef.tcl flow/handoff_lef_check.tcl $(FLOW_COMMON)
+$(HANDOFF_WORK)/netlist.stamp: FORCE
+	@scripts/stamp.sh $@ flow/handoff_netlist.tcl $(FLOW_COMMON)
+$(HANDOFF_WORK)/sdc.stamp: FORCE
+	@scripts/stamp.sh $@ scripts/handoff_sdc.py signoff/helston.common.toml $(CONSTRAINTS)
+$(HANDOFF_WORK)/timing.stamp: FORCE
+	@scripts/stamp.sh $@ flow/handoff_timing.tcl $(FLOW_COMMON)
+
 # GDS: the merged layout that sign-off judges
 $(HANDOFF_GDS): $(HANDOFF_PNR)/final.gds
 	mkdir -p $(@D)
@@ -38,7 +50,7 @@ $(HANDOFF_GDS): $(HANDOFF_PNR)/final.gds
 	$(call handoff_filled,$@)
 
 # LEF abstract, read back by the router in a fresh session
-$(HANDOFF_LEF): $(HANDOFF_LAYOUT) flow/handoff_lef.tcl flow/handoff_lef_check.tcl
+$(HANDOFF_LEF): $(HANDOFF_LAYOUT) $(HANDOFF_WORK)/lef.stamp
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call handoff_session,PNR=$(HANDOFF_PNR) LEF=$@ LEF_RECORD=$(HANDOFF_WORK)/lef_pins.txt \
 	  $(call place_route,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log),$(HANDOFF_WORK)/lef.log)
@@ -48,7 +60,7 @@ $(HANDOFF_LEF): $(HANDOFF_LAYOUT) flow/handoff_lef.tcl flow/handoff_lef_check.tc
 	grep '^abstract:' $(HANDOFF_WORK)/lef_check.log
 
 # netlists without and with supply pins
-$(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT) flow/handoff_netlist.tcl
+$(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT) $(HANDOFF_WORK)/netlist.stamp
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_session,PNR=$(HANDOFF_PNR) NETLIST=$(HANDOFF)/helston_chip.v SUPPLY_NETLIST=$(HANDOFF)/helston_chip.pg.v \
 	  $(call place_route,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log),$(HANDOFF_WORK)/netlist.log)
@@ -65,16 +77,16 @@ $(HANDOFF_SPEF):
 
 # SDC of each mode as sign-off reads it, and the functional one for the timing models without the drivers
 # that name one corner's library
-$(HANDOFF)/sdc/helston_chip_%.sdc: signoff/helston.common.toml $(CONSTRAINTS) scripts/handoff_sdc.py
+$(HANDOFF)/sdc/helston_chip_%.sdc: $(HANDOFF_WORK)/sdc.stamp
 	mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py signoff/helston.common.toml $* $@
-$(HANDOFF_WORK)/model.sdc: signoff/helston.common.toml $(CONSTRAINTS) scripts/handoff_sdc.py
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_WORK)/sdc.stamp
 	mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py signoff/helston.common.toml func $@ --no-library-drivers
 
 # Liberty: each corner's timing model in a session of its own, with that corner's parasitics
 $(HANDOFF)/lib/helston_chip_%.lib: $(HANDOFF)/spef/helston_chip_%.spef $(HANDOFF_WORK)/model.sdc $(HANDOFF_LAYOUT) \
-  flow/handoff_timing.tcl
+  $(HANDOFF_WORK)/timing.stamp
 	mkdir -p $(@D)
 	$(call handoff_session,PNR=$(HANDOFF_PNR) CORNER=$* MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
 	  SPEF=$< LIBERTY=$@ $(call place_route,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$*.log),$(HANDOFF_WORK)/timing_$*.log)

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Tabulates the worst slack of each mode and corner before and after an ECO, overall and through its edits.
 
-Reads eco1_slack_MODE_ROLE.txt from both layout folders. Fails on a missing or unread file, and on a negative
-slack after the ECO.
+Reads NAME_MODE_ROLE.txt from both layout folders. Fails on a missing or unread file, and on a negative
+slack after the ECO. With --keep-margin it also fails where a mode's worst setup or hold slack at a corner
+falls below its value before the ECO, and where a path through an edit is that mode's worst after it.
 """
 import argparse
 import pathlib
@@ -14,8 +15,8 @@ ROLES = ("slow", "fast")
 LINE = re.compile(r"^slack (\w+) (\w+) (\S+) (setup|hold) (-?\d+\.\d+|untimed)$")
 
 
-def read(folder, mode, role, points):
-    path = pathlib.Path(folder) / f"eco1_slack_{mode}_{role}.txt"
+def read(folder, name, mode, role, points):
+    path = pathlib.Path(folder) / f"{name}_{mode}_{role}.txt"
     if not path.is_file():
         sys.exit(f"eco slack table: no file {path}")
     found = {}
@@ -42,25 +43,39 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--points", required=True, help="the pins, separated by spaces")
+    parser.add_argument("--name", default="eco1_slack", help="the files' name before _MODE_ROLE.txt")
+    parser.add_argument("--keep-margin", action="store_true",
+                        help="fail where a worst slack drops, or where a path through an edit is the worst")
     options = parser.parse_args()
     points = options.points.split()
+    width = max(len(point) for point in ["through"] + points)
 
-    negative = []
-    print(f"{'mode':6} {'corner':6} {'through':16} {'side':5} {'before':>8} {'after':>8} {'change':>7}")
+    failures = []
+    print(f"{'mode':6} {'corner':6} {'through':{width}} {'side':5} {'before':>8} {'after':>8} {'change':>7}")
     for mode in MODES:
         for role in ROLES:
-            before = read(options.before, mode, role, points)
-            after = read(options.after, mode, role, points)
+            before = read(options.before, options.name, mode, role, points)
+            after = read(options.after, options.name, mode, role, points)
             for point in ["all"] + points:
                 for side in ("setup", "hold"):
                     old, new = before[(point, side)], after[(point, side)]
-                    print(f"{mode:6} {role:6} {point:16} {side:5} {old:>8} {new:>8} {change(old, new):>7}")
+                    print(f"{mode:6} {role:6} {point:{width}} {side:5} {old:>8} {new:>8} {change(old, new):>7}")
                     if new != "untimed" and float(new) < 0:
-                        negative.append(f"{mode} {role} {point} {side} {new}")
-    if negative:
-        print("eco slack table: FAIL, negative slack after the ECO: " + "; ".join(negative))
+                        failures.append(f"negative slack {mode} {role} {point} {side} {new}")
+                    if not options.keep_margin:
+                        continue
+                    if point == "all" and "untimed" not in (old, new) and float(new) < float(old):
+                        failures.append(f"worst {side} slack of {mode} at {role} fell from {old} to {new}")
+                    if point != "all" and new != "untimed" and new == after[("all", side)]:
+                        failures.append(f"the path through {point} is the worst {side} path of {mode} at {role}")
+    if failures:
+        print("eco slack table: FAIL, " + "; ".join(failures))
         sys.exit(1)
-    print("eco slack table: pass, no negative slack after the ECO")
+    if options.keep_margin:
+        print("eco slack table: pass, no negative slack, no worst slack lower than before the ECO, and no path "
+              "through an edit the worst")
+    else:
+        print("eco slack table: pass, no negative slack after the ECO")
 
 
 if __name__ == "__main__":
