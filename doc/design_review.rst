@@ -471,3 +471,91 @@ fix and the run that covers it.
        reset check takes its own ``RESET_RTL``, so no check overrides
        ``RTL``.
      - signoff-10 from a clean checkout
+
+Review of release 1.1 and the release 1.2 ECO
+---------------------------------------------
+
+The review of release 1.1 found F1 to F3, and the runs of the release 1.2
+ECO found F4 to F9. Each row gives the failing case, its severity, the fix
+and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - In scan shift the macros drew 7.12 mW and the pads 38.51 mW, since
+       the macros' enables and data and the functional outputs follow the
+       chain data.
+     - moderate
+     - Release 1.2 holds the macros' write and read enables, their BIST
+       write data and the functional outputs at 0 while ``scan_en`` is 1
+       (specification, Release 1.2 ECO).
+     - the shift variant of the 1.2 configuration, ``make eco2-scan-case``
+       and ``make eco2-hold-case``
+   * - F2
+     - The README's size row said it counted the final netlist, but the
+       size check counts the netlist that ``files.synth`` names. For 1.1
+       that is the synthesis of the patched RTL, which the layout does not
+       use, so it read 28,438 cells against 1.0's 28,430 while the layout
+       kept the same instances.
+     - lesser
+     - The README's row names the synthesis netlist and gives each
+       release's figure beside the layout's placed cells.
+     - size check of each configuration
+   * - F3
+     - The extraction and GDS rules compared file dates, so a new checkout
+       with a kept build folder redid release 1.0's ECO extractions and
+       both GDS files.
+     - lesser
+     - Each layout declares stamps of its DEF and scripts, and the GDS,
+       finish, timing, fill-timing and hand-off rules follow content.
+     - a fresh clone over a kept build folder reran none of them
+   * - F4
+     - The first ECO netlist named each new net after its gate, and the
+       frozen check could not read it, since a Verilog module may not hold a
+       cell and a net of one name.
+     - lesser
+     - The output nets take the suffix ``_y``.
+     - frozen, in a partial run of the development layout
+   * - F5
+     - The first gate placement took the fillers nearest to each pin, and
+       the router moved 18 neighbouring nets to reach the new gates' pins.
+     - moderate
+     - Gates go only where no Metal1 or Metal2 wiring covers their first
+       width (``scripts/eco_clear_sites.py``). The router then moved none
+       for the 38-gate version of the ECO and two for the final one.
+     - nets rerouted in the frozen check
+   * - F6
+     - The BIST write data chains also feed scan inputs of other flops, so
+       a gate at the chain's register would have held those scan inputs in
+       shift and broken the chains.
+     - serious
+     - The ECO cuts each chain only on branches that lead to data pins
+       alone, and fails if anything else lies behind a cut.
+     - the ECO's own check, ``make eco2-scan-case`` (all chains shift)
+   * - F7
+     - One branch of ``u_smem0``'s data chain lies behind an odd number of
+       inverters, so a gate forcing 0 there held 62 data pins at 1.
+     - lesser
+     - That branch takes a gate that forces 1.
+     - the hold checks of the scan shift simulation
+   * - F8
+     - With strength-1 gates on the data branches, 11 data pins of
+       ``u_smem2`` broke the macro's slew limit at the slow corner.
+     - moderate
+     - Branches that drive several pins take strength-2 gates.
+     - electrical, in a partial run of the development layout
+   * - F9
+     - No choice of held enables brings the macros under 1.0 mW in shift,
+       since the data pins draw 1.88 mW whatever the enables are.
+     - moderate
+     - The BIST write data is held too, one gate for each chain branch.
+       The functional write data has a register for each bit and stays
+       unheld.
+     - macro power in the shift variant

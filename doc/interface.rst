@@ -389,6 +389,44 @@ scan input and opens every clock gate. ``scan_clk`` is held low outside
 test mode, and ``bist_en`` is held low in test mode. The integration notes
 give the scan and BIST procedures.
 
+Outputs during scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``scan_en`` is 1 the functional outputs hold still, and the memories
+do no access. Before release 1.2 these outputs showed the contents of the
+scan chains as they shifted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - while ``scan_en`` is 1
+     - release 1.1
+   * - ``out_data[7:0]``, ``out_valid``, ``out_sof``
+     - 0
+     - followed the chains
+   * - ``out_clk``
+     - 0
+     - followed the chains
+   * - ``ring_sdo``
+     - 0
+     - followed the chains
+   * - ``status[0]``
+     - ``shift_clk0`` (test mode)
+     - the same
+   * - ``status[1]``, ``status[2]``
+     - 0
+     - followed the chains
+   * - ``bist_done``, ``bist_fail``
+     - 0
+     - followed the chains
+   * - ``scan_out[7:0]``
+     - the chains' outputs
+     - the same
+
+The outputs take their functional values again once ``scan_en`` falls, so a
+capture cycle sees them as release 1.1 did.
+
 Where requests meet
 -------------------
 

@@ -1190,3 +1190,166 @@ the overflow event and unit abort registers, far from the worst paths of
 the chip. The timing of every mode at both corners after the ECO, with the
 slack change on the paths through the gate and the two nets' drivers, is in
 the closure record.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is an ECO of the release 1.1 layout. During scan shift the
+enables and data of the SRAM macros and the functional outputs are driven by
+scan flops, so they follow the random chain data. In the shift workload of
+run signoff-10 the ten macros drew 7.12 mW, against 0.37 mW in the
+functional workload, and the pads 38.51 mW, against 34.97 mW. From release
+1.2 the macros stay idle and the functional outputs stay at 0 while
+``scan_en`` is 1. The functional and BIST modes and the capture cycles,
+where ``scan_en`` is 0, are unchanged.
+
+Cause
+~~~~~
+
+The record "Shift power of the macros and pads" splits the macros' power
+by pin, from the macros' Liberty and the run's activity, and its sums agree
+with the power check's within 0.001%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins of all ten macros
+     - mW in shift
+   * - ``A_CLK`` and ``B_CLK``
+     - 2.833
+   * - ``A_BIST_CLK`` and ``B_BIST_CLK``
+     - 2.356
+   * - BIST write data ``A_BIST_DIN``, ``B_BIST_DIN``
+     - 0.959
+   * - write data ``A_DIN``, ``B_DIN``
+     - 0.921
+   * - enables and addresses
+     - 0.042
+   * - output switching and leakage
+     - 0.009
+
+The Liberty charges a clock edge only when the port's ``MEN`` is 1 with
+``WEN`` or ``REN``, on each side of the port, and 5.13 of the 5.19 mW of the
+clock pins come from such edges. A data pin draws about the same energy per
+toggle whatever the enables are. Holding the enables alone leaves the data
+pins' 1.88 mW, so no choice of enables reaches 1.0 mW. The BIST write data of
+each port is one register, ``write_value`` of its BIST engine, buffered out
+to every data pin, so holding it takes a gate for each branch of that
+register's repeater chain rather than one for each pin. The functional write
+data has a register for each bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - held at 0 on every port
+     - gates
+     - macro mW in shift, from the record
+   * - nothing
+     - 0
+     - 7.12
+   * - ``MEN``, ``BIST_MEN``
+     - 22
+     - 2.02
+   * - all six enables
+     - 66
+     - 1.91
+   * - ``WEN``, ``REN``, ``BIST_WEN``, ``BIST_REN``
+     - 44
+     - 1.93
+   * - those four and the BIST write data
+     - 44 and 27
+     - 0.97
+
+Release 1.2 holds the four write and read enables and the BIST write data
+of every port. ``MEN`` then still toggles, but with ``WEN`` and ``REN`` at 0
+a clock edge draws nothing and the port does no access.
+
+Change
+~~~~~~
+
+Each SRAM wrapper takes ``scan_en`` and drives its macro as
+
+.. code-block:: systemverilog
+
+   .A_WEN      (wen && !scan_en),
+   .A_REN      (ren && !scan_en),
+   .A_BIST_WEN (bist_wen && !scan_en),
+   .A_BIST_REN (bist_ren && !scan_en),
+   .A_BIST_DIN (bist_din & {64{!scan_en}}),
+
+and the same on port B of the two-port macro. The core holds ``out_data``,
+``out_valid``, ``out_sof``, ``out_clk``, ``ring_sdo``, ``status[1]``,
+``status[2]``, ``bist_done`` and ``bist_fail`` at 0 while ``scan_en`` is 1.
+``scan_out`` and ``status[0]``, which carries ``shift_clk0`` in test mode,
+keep their behaviour. The change, with its bench check, is one patch of the
+release 1.1 sources, applied after release 1.1's patch to a copy of them.
+The chip bench's BIST run ends with 800 core cycles of ``scan_en`` at 1,
+where every held output must stay at 0 and no macro port may be read.
+
+Netlist edit
+~~~~~~~~~~~~
+
+Every held pin, or every branch of a BIST data chain, gets one gate that
+forms the old signal AND NOT ``scan_en``: an ``sg13g2_nor2b`` with
+``scan_en`` on A and the old signal on B_N. One branch of ``u_smem0``'s data
+chain lies behind an odd number of inverters, so its gate is an
+``sg13g2_or2`` that forces the branch to 1 and the pins to 0. A gate that
+drives a single pin has drive strength 1. A branch that drives several pins
+and their wires, as a buffer did, takes strength 2, since the first
+layout with strength 1 there broke the macros' slew limit on 11 data pins
+of ``u_smem2``. The BIST data
+chains also feed scan inputs of other flops, and those keep the unheld
+value, so a chain is cut only on branches that lead to data pins alone: 27
+gates for the eleven ports. In all, 44 enable gates, 27 data gates and 16
+output gates, 87 cells.
+
+Each gate takes the fillers nearest to the pins that it drives whose first
+gate width no Metal1 or Metal2 wiring covers, so that its pins reach
+Metal2 without moving another net, and each fill cell that a longer run of
+fillers needs again counts as 20 um of distance. Its ``scan_en`` comes from
+the nearest net of the scan-enable tree that drives fewer than eight loads.
+The start cells stay locked through legalisation, and only the nets whose
+pins change are routed again, by incremental global and detailed routing.
+The clock tree, pins, pin order, outline and power grid are untouched.
+
+ECO targets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - 87
+     - one gate for each held pin or data branch, fill cells aside
+   * - cells removed, resized, moved
+     - 0
+     - the frozen check leaves fill cells out
+   * - nets rerouted
+     - 230
+     - 143 existing nets change pins (the held signals and the
+       scan-enable nets that gain a load) and 87 are new
+   * - kept from release 1.1
+     - pins, pin order, outline, clock tree, placement
+     - only new cells
+   * - macro power in shift
+     - at most 1.0 mW
+     - 0.97 mW from the record
+   * - pad power in shift
+     - at most 25.42 mW
+     - 38.51 mW less the 13.10 mW that the 16 held pads drew with their
+       10 pF loads, 3.3 V swing and toggle rates, rounded up
+   * - functional power
+     - 60.05 to 61.27 mW
+     - within 1% of release 1.1's 60.66 mW
+   * - worst setup and hold of each mode and corner
+     - at least release 1.1's
+     - no margin given away, and no path through a new gate the worst
+   * - equivalence
+     - the patched RTL and its synthesis, ``scan_en`` held at 0
+     - the functional and BIST modes are unchanged
+
+Equivalence holds ``scan_en`` at 0 and so does not see the holds. The scan
+shift simulation of the netlist checks them through every shift cycle.
