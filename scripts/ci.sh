@@ -21,7 +21,7 @@ step() {
 step bench make bench
 step eco1-bench make eco1-bench
 step eco1-case make eco1-overflow-case
-step eco2-bench make eco2-bench
+step eco2-bench make eco2-bench ECO2_BENCH_CHECKS=lock,design,bench
 step eco2-case make eco2-hold-case
 step unit make unit
 step place make place

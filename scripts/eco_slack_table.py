@@ -38,18 +38,44 @@ def change(before, after):
     return f"{float(after) - float(before):+.3f}"
 
 
+def summarise(options, points):
+    """Per mode and corner: the worst slacks before and after, and the lowest slack and largest loss through an
+    edit after it, as rows of a reStructuredText list table."""
+    print("   * - mode\n     - corner\n     - worst setup, before and after\n     - worst hold, before and after"
+          "\n     - lowest setup and hold through an edit\n     - largest setup loss through an edit")
+    for mode in MODES:
+        for role in ROLES:
+            before = read(options.before, options.name, mode, role, points)
+            after = read(options.after, options.name, mode, role, points)
+            timed = {side: [(float(after[(point, side)]), point) for point in points
+                            if "untimed" not in (after[(point, side)], before[(point, side)])]
+                     for side in ("setup", "hold")}
+            losses = [(float(after[(point, "setup")]) - float(before[(point, "setup")]), point)
+                      for _, point in timed["setup"]]
+            lowest = [f"{min(timed[side])[0]:.3f}" if timed[side] else "untimed" for side in ("setup", "hold")]
+            loss = f"{min(losses)[0]:+.3f} at ``{min(losses)[1]}``" if losses else "none timed"
+            print(f"   * - {mode}\n     - {role}\n     - {before[('all', 'setup')]}, {after[('all', 'setup')]}"
+                  f"\n     - {before[('all', 'hold')]}, {after[('all', 'hold')]}\n     - {lowest[0]}, {lowest[1]}"
+                  f"\n     - {loss}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--points", required=True, help="the pins, separated by spaces")
     parser.add_argument("--name", default="eco1_slack", help="the files' name before _MODE_ROLE.txt")
+    parser.add_argument("--summary", action="store_true",
+                        help="print one reStructuredText row per mode and corner instead of every point")
     parser.add_argument("--keep-margin", action="store_true",
                         help="fail where a worst slack drops, or where a path through an edit is the worst")
     options = parser.parse_args()
     points = options.points.split()
     width = max(len(point) for point in ["through"] + points)
 
+    if options.summary:
+        summarise(options, points)
+        return
     failures = []
     print(f"{'mode':6} {'corner':6} {'through':{width}} {'side':5} {'before':>8} {'after':>8} {'change':>7}")
     for mode in MODES:
