@@ -26,14 +26,26 @@ $(ECO2)/clear_sites.stamp: $(ECO1_PNR)/final.def FORCE
 $(ECO2)/clear_sites.txt: $(ECO2)/clear_sites.stamp
 	mkdir -p $(ECO2)
 	python3 scripts/eco_clear_sites.py $(ECO1_PNR)/final.def $@
+
+# placed in one session; the changed nets routed in a second with every other net held, and spliced into the
+# placed DEF; the database, DEF and netlist written from that in a third
 $(ECO2_PNR)/eco2.stamp: FORCE
-	@scripts/stamp.sh $@ flow/eco2.tcl $(FLOW_COMMON)
+	@scripts/stamp.sh $@ flow/eco2.tcl flow/eco2_route.tcl flow/eco2_finish.tcl scripts/eco_splice_def.py \
+	  scripts/eco_route_violations.py $(FLOW_COMMON)
 $(ECO2_PNR)/9_final.odb: $(ECO1_PNR)/9_final.odb $(ECO2)/clear_sites.txt $(ECO2_PNR)/eco2.stamp
 	mkdir -p $(ECO2_PNR)
 	OUT=$(ECO2_PNR) START=$(ECO1_PNR) CLEAR_SITES=$(ECO2)/clear_sites.txt \
 	  $(call place_route,flow/eco2.tcl,$(ECO2_PNR)/eco2.log) || \
 	  { grep '^eco2:' $(ECO2_PNR)/eco2.log; exit 1; }
-	grep '^eco2: [0-9]' $(ECO2_PNR)/eco2.log
+	OUT=$(ECO2_PNR) $(call place_route,flow/eco2_route.tcl,$(ECO2_PNR)/eco2_route.log) || \
+	  { grep '^eco2 route:' $(ECO2_PNR)/eco2_route.log; exit 1; }
+	python3 scripts/eco_route_violations.py $(ECO2_PNR)/eco2_drc.rpt $(ECO2_PNR)/eco2_nets.txt
+	python3 scripts/eco_splice_def.py $(ECO2_PNR)/eco2_placed.def $(ECO2_PNR)/eco2_routed.def $(ECO2_PNR)/eco2_nets.txt \
+	  $(ECO2_PNR)/eco2_spliced.def
+	OUT=$(ECO2_PNR) $(call place_route,flow/eco2_finish.tcl,$(ECO2_PNR)/eco2_finish.log) || \
+	  { grep '^eco2 finish:' $(ECO2_PNR)/eco2_finish.log; exit 1; }
+	grep -h -e '^eco2: [0-9]' -e '^eco2 route: ' -e '^eco2 finish: ' $(ECO2_PNR)/eco2.log $(ECO2_PNR)/eco2_route.log \
+	  $(ECO2_PNR)/eco2_finish.log
 $(ECO2_PNR)/final.def $(ECO2_PNR)/final.v: $(ECO2_PNR)/9_final.odb ;
 $(ECO2_PNR)/final.gds: $(ECO2_PNR)/gds.stamp
 	$(call layout_gds,$(ECO2_PNR))

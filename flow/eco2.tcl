@@ -386,7 +386,6 @@ set removed {}
 set refills {}
 # a fill cell that a split run needs counts as this much further from the pins
 set refill_cost [microns_to_dbu 20]
-global_route -start_incremental
 foreach item $held {
   lassign $item label signal moved inverted
   set x 0
@@ -478,29 +477,25 @@ foreach {inst status} $start_cells {
 }
 check_placement
 
-# the changed nets routed again, everything else kept
+set cells_after [llength [$block getInsts]]
+if {$cells_after != $cells_before + [llength $added] + [llength $refills] - [llength $removed]} {
+  eco_fail "$cells_after cells, expected $cells_before + [llength $added] + [llength $refills] - [llength $removed]"
+}
+
+# The changed nets lose their wires. The router's own session routes them with every other net held as fixed
+# shapes (flow/eco2_route.tcl), since a router free to move neighbours moved two of them by a jog each.
 foreach name $touched_nets {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+set list [open $out/eco2_nets.txt w]
+foreach name [concat $touched_nets [lmap gate $added {string cat $gate _y}]] {
+  puts $list $name
 }
-set_routing_layers -signal $signal_layers
-global_route -end_incremental
-detailed_route -output_drc $out/eco2_drc.rpt -verbose 1
-
-set cells_after [llength [$block getInsts]]
-if {$cells_after != $cells_before + [llength $added] + [llength $refills] - [llength $removed]} {
-  eco_fail "$cells_after cells, expected $cells_before + [llength $added] + [llength $refills] - [llength $removed]"
-}
-set violations [check_antennas -report_file $out/9_final_antenna.rpt]
+close $list
 puts "eco2: [llength $added] gates and [llength $refills] fill cells added, [llength $removed] fillers removed, [llength $touched_nets] nets rewired\
-  and [llength $added] nets new, antenna violations $violations"
+  and [llength $added] nets new"
 puts "eco2: removed fillers [join $removed { }]"
-
-write_db $out/9_final.odb
-write_def $out/final.def
-write_verilog $out/final.v
+write_def $out/eco2_placed.def
