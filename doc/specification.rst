@@ -1294,10 +1294,13 @@ forms the old signal AND NOT ``scan_en``: an ``sg13g2_nor2b`` with
 ``scan_en`` on A and the old signal on B_N. One branch of ``u_smem0``'s data
 chain lies behind an odd number of inverters, so its gate is an
 ``sg13g2_or2`` that forces the branch to 1 and the pins to 0. A gate that
-drives a single pin has drive strength 1. A branch that drives several pins
-and their wires, as a buffer did, takes strength 2, since the first
-layout with strength 1 there broke the macros' slew limit on 11 data pins
-of ``u_smem2``. The BIST data
+drives a single pin near it has drive strength 1. A branch that drives
+several pins and their wires, as a buffer did, takes strength 2, since the
+first layout with strength 1 there broke the macros' slew limit on 11 data
+pins of ``u_smem2``, and so does a gate that stands more than 50 um from
+its pins, since a strength-1 gate 82.8 um from ``u_smem3``'s ``A_BIST_REN``
+gave that pin 0.623 ns of slew at the slow corner, over the macro's 0.595 ns
+limit. The BIST data
 chains also feed scan inputs of other flops, and those keep the unheld
 value, so a chain is cut only on branches that lead to data pins alone: 27
 gates for the eleven ports. In all, 44 enable gates, 27 data gates and 16
@@ -1309,8 +1312,15 @@ Metal2 without moving another net, and each fill cell that a longer run of
 fillers needs again counts as 20 um of distance. Its ``scan_en`` comes from
 the nearest net of the scan-enable tree that drives fewer than eight loads.
 The start cells stay locked through legalisation, and only the nets whose
-pins change are routed again, by incremental global and detailed routing.
-The clock tree, pins, pin order, outline and power grid are untouched.
+pins change are routed again. They are routed, globally and in detail, in
+a router session of their own in which every other net is held as fixed
+shapes, and their new wiring is then spliced into the placed layout, so
+that no other net can move: a router free to move neighbours had moved two
+of them by a jog each. In that session each clock net's shapes on Metal3
+to Metal5 stand 0.22 um wider on each side than its wires, so that no new
+wire takes the track beside a clock wire, where its coupling would add to
+a macro's clock latency. The clock tree, pins, pin order, outline and
+power grid are untouched.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1328,9 +1338,9 @@ ECO targets
      - 0
      - the frozen check leaves fill cells out
    * - nets rerouted
-     - 230
-     - 143 existing nets change pins (the held signals and the
-       scan-enable nets that gain a load) and 87 are new
+     - 229
+     - 142 existing nets change pins (the 87 held signals and the 55
+       scan-enable nets that gain loads) and 87 are new
    * - kept from release 1.1
      - pins, pin order, outline, clock tree, placement
      - only new cells

@@ -10,11 +10,15 @@ read_db $::env(START)/9_final.odb
 set block [ord::get_db_block]
 # The gate that holds a net at 0, or at 1 behind an odd number of inverters, where the data pins are then held
 # at 0. A branch of a data chain drives several pins and wires as a buffer did, so it takes the stronger size.
-proc hold_master {inverted pins} {
-  set size [expr {$pins > 1 ? 2 : 1}]
+# A gate that stands far from its pin drives a long wire too, and takes the stronger size as well: at 82.8 um
+# from u_smem3's A_BIST_REN, a strength-1 gate gave the pin 0.623 ns of slew at the slow corner, over the macro's
+# limit of 0.595 ns.
+proc hold_master {inverted pins {far 0}} {
+  set size [expr {$pins > 1 || $far ? 2 : 1}]
   set name [expr {$inverted ? "sg13g2_or2_$size" : "sg13g2_nor2b_$size"}]
   return [[ord::get_db] findMaster $name]
 }
+set far_distance [microns_to_dbu 50]
 set max_fanout 8
 
 proc eco_fail {message} {
@@ -402,6 +406,16 @@ foreach item $held {
     eco_fail "no filler space for $label"
   }
   lassign $space start row end run
+  set distance [expr {abs($start + $width / 2 - $x) + abs($row + $row_height / 2 - $y)}]
+  if {$distance > $far_distance && [$master getName] ne [[hold_master $inverted [llength $moved] 1] getName]} {
+    set master [hold_master $inverted [llength $moved] 1]
+    set width [$master getWidth]
+    set space [nearest_space $x $y $width]
+    if {$space eq ""} {
+      eco_fail "no filler space for $label"
+    }
+    lassign $space start row end run
+  }
   set orient [[lindex $run 0] getOrient]
   set name "eco2_hold_[regsub -all {[^A-Za-z0-9]} $label _]"
   set fillers {}

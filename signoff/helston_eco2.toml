@@ -48,8 +48,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 230
-max = 230
+min = 229
+max = 229
 
 [[goal]]
 figure = "power_low_margin_mw"
