@@ -476,7 +476,7 @@ Review of release 1.1 and the release 1.2 ECO
 ---------------------------------------------
 
 The review of release 1.1 found F1 to F3, and the runs of the release 1.2
-ECO found F4 to F9. Each row gives the failing case, its severity, the fix
+ECO found F4 to F12. Each row gives the failing case, its severity, the fix
 and the run that covers it.
 
 .. list-table::
@@ -559,3 +559,31 @@ and the run that covers it.
        The functional write data has a register for each bit and stays
        unheld.
      - macro power in the shift variant
+   * - F10
+     - Routed with its neighbours free, the 87-gate ECO moved two nets that
+       it does not change (``_00987_`` and ``net3723``) by a jog each, so
+       the frozen check counted 232 rerouted nets against the 230 whose
+       pins change; three gate placements all moved some.
+     - lesser
+     - The changed nets are routed in a router session of their own with
+       every other net held as fixed shapes, and their wiring is spliced
+       into the placed layout (``flow/eco2_route.tcl``,
+       ``scripts/eco_splice_def.py``).
+     - nets rerouted in the frozen check, signoff-12
+   * - F11
+     - Routed with every other net held, the new wires took tracks beside
+       the clock leaf of ``u_smem1``, and the chip's worst setup path,
+       which launches from that macro, lost 3.6 ps in the flow's timing with
+       sign-off's extraction.
+     - moderate
+     - In the routing session each clock net's shapes on Metal3 to Metal5
+       stand 0.22 um wider than its wires. The loss fell to about 1 ps,
+       which stays open (Release 1.2 ECO in the closure record).
+     - ``make eco2-timing`` and the slack check, signoff-12
+   * - F12
+     - With the changed nets routed around held wiring, the strength-1 gate
+       82.8 um from ``u_smem3``'s ``A_BIST_REN`` gave that pin 0.623 ns of
+       slew at the slow corner, over the macro's 0.595 ns limit.
+     - moderate
+     - A gate more than 50 um from its pins takes strength 2.
+     - electrical, signoff-12

@@ -9,15 +9,18 @@ margins used here. A figure that comes from a run names the run.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 that chip assembly takes
+``make handoff`` writes the views of release 1.2 that chip assembly takes
 into ``build/handoff/``, and ``make signoff`` builds them before it runs the
-sign-off. They all come from the finished layout of the release 1.1 ECO that
-the sign-off run judges. ``make handoff-1.0`` writes the same views of
-release 1.0 into ``build/handoff-1.0/``. The two releases differ in two
-routed nets and in the count of ``OVERFLOW_COUNT`` (interface, Register
-ring), so their pins, outline and timing models agree but for those
-nets' delays. The parasitics use sign-off's extraction, and the constraints are
-the files of sign-off's modes. File names below are relative to
+sign-off. They all come from the finished layout of the release 1.2 ECO that
+the sign-off run judges. ``make handoff-1.1`` and ``make handoff-1.0`` write
+the same views of the earlier releases into ``build/handoff-1.1/`` and
+``build/handoff-1.0/``. The releases share their pins and outline. Release
+1.1 differs from 1.0 in two routed nets and in the count of
+``OVERFLOW_COUNT`` (interface, Register ring), and release 1.2 from 1.1 in 87
+added gates that hold the macros and the functional outputs still during
+scan shift (interface, Outputs during scan shift). The parasitics use
+sign-off's extraction, and the constraints are the files of sign-off's
+modes. File names below are relative to
 ``build/handoff/``.
 
 .. list-table::
@@ -914,8 +917,10 @@ bit one shift early, after 554 shifts.
 #. Drive ``scan_in[2g]`` and ``scan_in[2g+1]`` from the ``scan_clk`` rise
    that shifts group g on, stable by 16 ns after it. Sample
    ``scan_out[2g]`` and ``scan_out[2g+1]`` no sooner than 24 ns after that
-   rise and before the group's next shift rise 40 ns after it. Mask every
-   other output, since they show the shifted contents.
+   rise and before the group's next shift rise 40 ns after it. From
+   release 1.2 the functional outputs hold at 0 while ``scan_en`` is 1
+   (interface, Outputs during scan shift), and ``status[0]`` shows
+   ``shift_clk0``.
 #. After the last shift rise of group 3, hold ``scan_clk`` low. Lower
    ``scan_en`` at least 10 ns after that rise, which is longer than the
    shift clocks' latency of at most 3.0 ns at the slow corner (clock check
@@ -1082,26 +1087,30 @@ workload's from the shift variant of the sign-off configuration.
      - 2.09 mV (0.174%)
      - 1.95 mV (0.163%)
    * - shift, all chains at 100 MHz ``scan_clk``
-     - 23.17 mW
-     - 38.51 mW
-     - 1.64 mV (0.137%)
-     - 1.50 mV (0.125%)
+     - 16.95 mW
+     - 25.41 mW
+     - 1.34 mV (0.112%)
+     - 1.20 mV (0.100%)
 
-The figures come from run signoff-7 (functional) and its shift variant
-(power and IR checks of ``make signoff``), at the typical corner. The grid
-is fed at one point on the strap of each of the six ``VDD`` and six ``VSS``
-pads. The worst drop lies near the core's centre, farthest from the pads.
-The maps are ``runs/ir_func_VDD.png``, ``runs/ir_func_VSS.png``,
-``runs/ir_shift_VDD.png`` and ``runs/ir_shift_VSS.png``.
+The functional figures come from run signoff-7 and the shift figures from
+the shift variant of release 1.2's configuration in run signoff-12 (power and
+IR checks of ``make signoff``), at the typical corner. Before release 1.2 the
+shift workload drew 23.17 mW in the core and 38.51 mW in the pads, since the
+macros and the functional outputs followed the chain data. The grid is fed
+at one point on the strap of each of the six ``VDD`` and six ``VSS`` pads.
+The worst drop lies near the core's centre, farthest from the pads. The maps
+are ``runs/ir_func_VDD.png``, ``runs/ir_func_VSS.png``,
+``runs/ir_shift_VDD.png`` and ``runs/ir_shift_VSS.png``, the shift maps from
+release 1.2.
 
 Shift current per edge
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The four groups shift on separate ``scan_clk`` edges, 10 ns apart. The
-estimate below spreads the shift workload's core power (23.17 mW, clock
-trees, macros and logic included) over one 40 ns shift cycle and shares each
-cycle's charge among the groups by their flop counts. It is an estimate from
-average power, not a transient analysis.
+estimate below spreads release 1.2's shift workload core power (16.95 mW,
+clock trees, macros and logic included) over one 40 ns shift cycle and
+shares each cycle's charge among the groups by their flop counts. It is an
+estimate from average power, not a transient analysis.
 
 .. list-table::
    :header-rows: 1
@@ -1112,37 +1121,38 @@ average power, not a transient analysis.
      - mean current over its 10 ns (mA)
    * - ``shift_clk0``
      - 1,109
-     - 197
-     - 19.7
+     - 144
+     - 14.4
    * - ``shift_clk1``
      - 1,073
-     - 191
-     - 19.1
+     - 139
+     - 13.9
    * - ``shift_clk2``
      - 1,085
-     - 193
-     - 19.3
+     - 141
+     - 14.1
    * - ``shift_clk3``
      - 1,082
-     - 192
-     - 19.2
+     - 141
+     - 14.1
    * - all four on one edge, unstaggered
      - 4,349
-     - 772
-     - 77.2
+     - 565
+     - 56.5
 
-One 40 ns cycle draws 23.17 mW x 40 ns / 1.2 V = 772 pC. With the stagger
-each edge draws about a quarter of it, so the supply sees a quarter of the
-charge per edge that one unstaggered edge would draw.
+One 40 ns cycle draws 16.95 mW x 40 ns / 1.2 V = 565 pC, against 772 pC
+before release 1.2. With the stagger each edge draws about a quarter of it.
 
 Open items
 ----------
 
-Run signoff-7 (``make signoff`` at commit ``1c18762``) ends in SIGNOFF PASS
-with nothing on the pending list, and its shift variant passes power and IR.
-Release 1.1 changes two nets of that layout, and run signoff-10 (``make
-signoff`` at commit ``7d1c505``) signs off both releases. The figures of
-these notes come from the release 1.0 layout, and the ECO leaves them as
-they are except where the README's ECO table says otherwise. The release
-runs are recorded in the README and in the sign-off runs record. Weaknesses that stand open are listed in the design
+Run signoff-7 (``make signoff`` at commit ``1c18762``) signed off release
+1.0, run signoff-10 (commit ``7d1c505``) release 1.1, and runs signoff-12
+and release-3 (commit ``357dbbe``) release 1.2. The figures of these notes
+come from the release 1.0 layout, and the ECOs leave them as they are
+except where the README's ECO tables say otherwise and for the shift
+workload's power above, which is release 1.2's. The release runs are
+recorded in the README and in the sign-off runs record, and the pending list
+of the sign-off configuration names what release 1.2 leaves open: about
+1 ps of setup at the slow corner. Weaknesses that stand open are listed in the design
 review (Review of the first full pass) and in the README.

@@ -161,3 +161,53 @@ own record.
      - as signoff-7
      - `Sign-off runs <signoff.rst>`__
 
+   * - signoff-10
+     - 7d1c505
+     - make signoff from a clean checkout of releases 1.0 and 1.1 (ECO), SIGNOFF PASS for both
+     - +0.277 (sign-off)
+     - 0
+     - +0.135
+     - 0
+     - 0 (sign-off DRC)
+     - 581,813 cells and 1.658 mm² macros
+     - `Sign-off runs <signoff.rst>`__
+   * - release-2
+     - 7d1c505
+     - release 1.1 under the release bars on the build of signoff-10, SIGNOFF PASS
+     - +0.277 (sign-off)
+     - 0
+     - +0.135
+     - 0
+     - 0 (sign-off DRC)
+     - as signoff-10
+     - `Sign-off runs <signoff.rst>`__
+   * - signoff-11
+     - a1dec87
+     - make signoff from a clean checkout, stopped after release 1.0's SIGNOFF PASS
+     - +0.277 (sign-off, 1.0)
+     - 0
+     - +0.135
+     - 0
+     - 0 (sign-off DRC, 1.0)
+     - as signoff-7
+     - `Sign-off runs <signoff.rst>`__
+   * - signoff-12
+     - 357dbbe
+     - release 1.2 (ECO) on signoff-11's build: recorded figures, shift variant, project checks
+     - +0.276 (sign-off)
+     - 0
+     - +0.135
+     - not reported by the ECO route
+     - not run (see release-3)
+     - 582,843 cells and 1.658 mm² macros
+     - `Sign-off runs <signoff.rst>`__
+   * - release-3
+     - 357dbbe
+     - release 1.2 under the release bars on the build of signoff-12: 30 checks pass, SIGNOFF FAIL on record (four goal margins not recorded)
+     - +0.276 (sign-off)
+     - 0
+     - +0.135
+     - not reported by the ECO route
+     - 0 (sign-off DRC)
+     - as signoff-12
+     - `Sign-off runs <signoff.rst>`__

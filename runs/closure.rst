@@ -890,3 +890,92 @@ setup and +0.125 ns of hold.
 No slack goes negative with the fill. Setup falls most in shift mode at the
 slow corner (0.374 ns, with 1.78 ns left), and the chip's worst setup falls
 from +0.264 to +0.192 ns (func and bist, slow corner).
+
+Release 1.2 ECO
+---------------
+
+The ECO adds 87 gates on the database of release 1.1 (specification,
+Release 1.2 ECO): 44 on the macros' write and read enables, 27 on the
+branches of the BIST write data chains and 16 on the functional output pads.
+Each takes fillers that no Metal1 or Metal2 wiring covers. Only the 229
+nets whose pins change (87 held signals, 55 scan-enable nets that gain
+loads, 87 new outputs) are routed again, globally and in detail, in a router
+session in which every other net is held as fixed shapes; their wiring is
+then spliced into the placed DEF, and the router's report names no violation
+on a changed net. The frozen check counts 229 rerouted nets. Routed with its
+neighbours free, the ECO had moved two more nets by one jog each
+(``_00987_`` and ``net3723``), and the first layout, with 38 gates in the
+nearest fillers, had moved 18.
+
+Held wiring alone put new wires on the tracks beside the clock leaf of
+``u_smem1``, and the chip's worst setup path, ``u_smem1``'s read path into
+its BIST comparator, lost 3.6 ps in the flow's timing with sign-off's
+extraction. In the routing session each clock net's shapes on Metal3 to
+Metal5 stand 0.22 um wider on each side, and the loss fell to 0.7 ps: the
+leaf and the read net still gain crossing capacitance from the wires that
+reach the macro's held pins. Keeping the new wires off the tracks beside the
+nets of the 34 worst setup paths as well lost 1.4 ps, and was dropped. That
+layout then failed sign-off's electrical check on one pin: the strength-1
+gate 82.8 um from ``u_smem3``'s ``A_BIST_REN`` gave it 0.623 ns of slew at
+the slow corner, over the macro's 0.595 ns limit. Gates more than 50 um from
+their pins now take strength 2, as do the branches that drive several data
+pins: 67 of the 87 gates are strength 2 and 20 strength 1. The electrical
+check then passes.
+
+Slack before and after the ECO (``make eco2-timing`` on the development
+build, whose 1.1 and 1.2 layouts equal signoff-12's byte for byte, ns,
+OpenROAD's extraction with sign-off's rules, the flow's libraries), overall
+and through the first moved pin of each of the 87 gates, summarised per mode
+and corner by ``scripts/eco_slack_table.py --summary``. The paths through
+the output pads lose up to 0.75 ns of setup, with more than 1.3 ns left,
+and no path through a gate is a mode's worst. The overall setup at the slow
+corner falls by about 1 ps in func and bist, on ``u_smem1``'s read path into
+its BIST comparator (above); sign-off reads +0.27738 ns before (signoff-10)
+and +0.27641 ns after (signoff-12). This stays open as a project row of the
+pending list. Hold rises or stays in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup, before and after
+     - worst hold, before and after
+     - lowest setup and hold through an edit
+     - largest setup loss through an edit
+   * - func
+     - slow
+     - 0.264, 0.263
+     - 0.375, 0.375
+     - 1.395, 0.543
+     - -0.748 at ``u_pad_east_out_valid/c2p``
+   * - func
+     - fast
+     - 3.314, 3.314
+     - 0.135, 0.135
+     - 3.667, 0.175
+     - -0.294 at ``u_pad_east_out_valid/c2p``
+   * - bist
+     - slow
+     - 0.264, 0.263
+     - 0.375, 0.375
+     - 1.395, 0.543
+     - -0.748 at ``u_pad_east_out_valid/c2p``
+   * - bist
+     - fast
+     - 3.314, 3.314
+     - 0.135, 0.135
+     - 3.667, 0.175
+     - -0.294 at ``u_pad_east_out_valid/c2p``
+   * - shift
+     - slow
+     - 2.155, 2.157
+     - 0.375, 0.375
+     - untimed, untimed
+     - none timed
+   * - shift
+     - fast
+     - 2.454, 2.454
+     - 0.135, 0.135
+     - untimed, untimed
+     - none timed

@@ -33,3 +33,20 @@ helston_eco1,setup_slack_ns,0.277382
 helston_eco1,synth_cells,29985
 helston_eco1,timed_endpoints,43317
 helston_eco1,wire_length_um,2.40205e+06
+helston_eco2-func,bench_frame_cycles,136861
+helston_eco2-func,bench_power_from_ns,8.19242e+06
+helston_eco2-func,bench_power_to_ns,8.20134e+06
+helston_eco2-func,cell_area_um2,582843
+helston_eco2-func,core_area_um2,4.29037e+06
+helston_eco2-func,die_area_um2,7.7841e+06
+helston_eco2-func,excepted_endpoints,10106
+helston_eco2-func,exceptions,36
+helston_eco2-func,hold_slack_ns,0.134912
+helston_eco2-func,max_delays_ns,50
+helston_eco2-func,multicycles,3
+helston_eco2-func,period_ns,10
+helston_eco2-func,power_mw,60.6577
+helston_eco2-func,setup_slack_ns,0.276407
+helston_eco2-func,synth_cells,30011
+helston_eco2-func,timed_endpoints,42017
+helston_eco2-func,wire_length_um,2.41296e+06

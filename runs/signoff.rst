@@ -2,8 +2,9 @@ Sign-off runs
 =============
 
 The sign-off command ran on the routed chip six times in the first pass,
-and then on the closed layout (signoff-7, release-1, signoff-8) and on release
-1.1 (signoff-9, signoff-10, release-2). Each run below names
+and then on the closed layout (signoff-7, release-1, signoff-8), on release
+1.1 (signoff-9, signoff-10, release-2) and on release 1.2 (signoff-11,
+signoff-12, release-3). Each run below names
 what it found and the fix that went into the next.
 
 signoff-1: the layout's views
@@ -347,3 +348,76 @@ release-2: release bars of release 1.1
 
     PASS  record       19 of 19 items passed
     SIGNOFF PASS helston_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+signoff-11: make signoff of the three releases, stopped after 1.0
+-----------------------------------------------------------------
+
+Commit ``a1dec87``, a clean checkout with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--record``. It built the three layouts (1.0, 1.1 and
+1.2), each equal byte for byte to the development build's final DEF, and
+judged release 1.0::
+
+    PASS  drc          3 of 3 items passed, 4596 s
+    SIGNOFF PASS helston: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` was not applicable since that checkout had no lock folder beside
+it; the runs below had one. The drc check alone took 77 minutes, so the run
+was stopped by hand after this verdict, before the 1.0 shift variant, the
+1.0 project checks and the whole release 1.1 part, which were not run in
+this build. A whole run of ``helston_eco2`` then started on the same build
+failed electrical on one pin (design review, F12); it was stopped, and the
+gates far from their pins took strength 2 (commit ``357dbbe``).
+
+signoff-12: release 1.2 on signoff-11's build
+---------------------------------------------
+
+Commit ``357dbbe`` pulled into signoff-11's checkout, then ``make eco2``,
+which rebuilt only the 1.2 layout (equal byte for byte to the development
+build's). On that build:
+
+- ``signoff run signoff/helston_eco2.toml --record --only
+  bench,size,placement,sdc,constrained,exceptions,slack,power,routing``
+  recorded the figures that release-3's record check reads (9 passed,
+  ``runs/signoff.csv``): power 60.66 mW, setup +0.2764 ns, hold +0.1349 ns,
+  136,861 frame cycles.
+- ``make eco2-checks``: the hold case fails on the 1.1 RTL (``BENCH FAIL
+  ... functional outputs or macro reads while scan_en was high``) and passes
+  on 1.2's; the scan case fails on the 1.1 netlist (10 passed, 19 failed,
+  every hold check fails) and passes on 1.2's (29 passed); floorplan 32 of
+  32; IR feed points; scan shift simulation 29 of 29 with hold checks;
+  memory BIST simulation 14 of 14; reset check on the patched RTL; clock
+  skew and shift-edge offsets as in release 1.1; hold buffers 2.59%; fill
+  timing with no negative slack (+0.191 ns setup, +0.125 ns hold). The ECO
+  slack table fails, as listed: the worst setup of func and bist at the
+  slow corner falls from 0.264 to 0.263 ns.
+- the shift variant (``ECO2_SHIFT_CHECKS`` with the specification's
+  bounds): bench, frozen, placement, routing, power, IR and goals all pass
+  (7 passed): 42.37 mW, of which the macros draw 0.9653 mW (at most 1.0)
+  and the pads 25.4144 mW (at most 25.42); IR drop 0.112% on ``VDD`` and
+  0.100% on ``VSS``; 229 nets rerouted.
+- release 1.1's shift variant again (``--only power,ir``, both pass), as
+  the "before" of the shift power record.
+
+release-3: release bars of release 1.2
+--------------------------------------
+
+``signoff run signoff/helston_eco2.toml --release`` on signoff-12's build::
+
+    PASS  frozen       5 of 5 items passed, 503 s
+    PASS  coverage     3 of 3 items passed, 758 s
+    PASS  mutants      2 of 2 items passed, 2970 s
+    PASS  drc          3 of 3 items passed, 3359 s
+    PASS  lvs          29 of 29 items passed, 3400 s
+    PASS  goals        15 of 15 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): macro_power_margin_mw, pad_power_margin_mw, power_high_margin_mw, power_low_margin_mw
+    SIGNOFF FAIL helston_eco2-func (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+57 minutes. Every other check passed: lock, electrical (the slew fix of
+F12 holds), slack (+0.27641 ns setup, +0.13491 ns hold), equiv and rtl with
+``scan_en`` at 0, IR 0.174%, coverage 98.8% of lines and 98.1% of branches,
+mutants 27 of 30 and 15 of 20. The record check failed because signoff-12's
+recording run left out the goals check, whose four margin figures the
+record reads. A recording run of ``bench,power,goals`` and a second release
+run were started on the same build.
+

@@ -9,31 +9,63 @@ are re-encoded into known symbols, and a data-aided second pass retracks the
 buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 79-pad ring, and scan shifts in four groups on staggered clocks.
 
-![routed layout of release 1.0, which release 1.1 keeps but for two nets](runs/layout.png)
+![routed layout of release 1.0, which releases 1.1 and 1.2 keep but for their ECOs](runs/layout.png)
 
-**Release 1.1.** The chip is release 1.1, an ECO of release 1.0. It
-counts in `OVERFLOW_COUNT` every overflow that raises `status[2]`, including
-one that meets a datapath reset, which release 1.0 left out (interface, Register
-ring; specification, Release 1.1 ECO). `make eco1` makes the change on
-the database that release 1.0 was signed off on, as a metal-only edit: one
-input pin of one gate moves to the inverted `capture_clear` net beside it,
-and the two nets are routed again. Run signoff-10 (`make signoff` from a
-clean checkout of commit `7d1c505` with an empty build folder) ends in
-SIGNOFF PASS for release 1.0 (`helston`, unchanged) and for release 1.1
-(`helston_eco1`, 30 passed, with `frozen` passing), their shift variants
-pass power and IR, and every project check passes on both. The release run
-release-2 (`signoff run signoff/helston_eco1.toml --release` on that build)
-ends in SIGNOFF PASS, 31 passed, record 19 of 19. `make handoff` builds the 1.1 views and `make handoff-1.0`
-those of 1.0 (integration notes, Hand-off views).
+**Release 1.2.** The chip is release 1.2, an ECO of release 1.1. While
+`scan_en` is 1 the SRAM macros do no access and their BIST write data holds
+still, and the functional outputs hold at 0 (interface, Outputs during scan
+shift; specification, Release 1.2 ECO). In release 1.1's shift workload the
+macros drew 7.12 mW and the pads 38.51 mW, since the macros' enables and
+data and the outputs followed the chain data. `make eco2` adds 87 gates in
+filler space on the database that release 1.1 was signed off on and routes
+only the nets whose pins change, with every other net held in place.
+Release 1.2's figures come from commit `357dbbe`: run signoff-12 on the
+build of signoff-11 (`make signoff` from a clean checkout of `a1dec87` with
+an empty build folder, stopped after release 1.0 for time) and the release
+run release-3 on the same build, which ends in SIGNOFF FAIL on its record check alone: 30 checks pass, drc,
+lvs, frozen and goals among them, and the recorded figures lacked the four
+goal margins that the partial recording run of signoff-12 left out (runs
+record, release-3). Release 1.1 was
+not signed off again in that build; its layout equals the development
+build's byte for byte, and its sign-off stands from signoff-10
+(runs record, signoff-11 and signoff-12).
+`make handoff` builds the 1.2 views, and `make handoff-1.1` and
+`make handoff-1.0` those of the earlier releases (integration notes,
+Hand-off views).
 
-Release 1.0 is signed off on the layout that commit `1c18762` builds (runs
-signoff-7 and release-1), and run signoff-8 rebuilt it byte for byte from
-the release commit `6f4fb0e`. The 1.0 RTL, chip testbench, constraints and
-layout scripts are unchanged since, and signoff-10 rebuilt the same 1.0
-database (`runs/signoff.rst`). The 1.1 change lives as a patch of the
-sources (`eco/release-1.1.patch`) that the build applies to a copy of them.
-The outline is fixed at the RTL freeze's 2,071.44 um core (548 rows) and
-2,790 um die (specification, Floorplan, Core and die).
+Release 1.1 (runs signoff-10 and release-2, commit `7d1c505`) counts in
+`OVERFLOW_COUNT` every overflow that raises `status[2]`, as a metal-only ECO
+of release 1.0 (specification, Release 1.1 ECO). Release 1.0 is signed off
+on the layout that commit `1c18762` builds (runs signoff-7 and release-1).
+The 1.0 RTL, chip testbench, constraints and layout scripts are unchanged
+since release 1.0, and each later release's change lives as a patch of the
+sources (`eco/release-1.1.patch`, `eco/release-1.2.patch`) that the build
+applies to a copy of them. The outline is fixed at the RTL freeze's
+2,071.44 um core (548 rows) and 2,790 um die (specification, Floorplan, Core
+and die).
+
+## Release 1.2 ECO
+
+![the 87 added gates (red) with lines to the cells that they drive, macros grey, pads blue](runs/eco2_cells.png)
+
+| figure | release 1.1 | release 1.2 | run |
+|---|---|---|---|
+| cells added, removed, resized, moved | | 87, 0, 0, 0 (fill cells aside: 76 added, 128 removed) | frozen check, release-3 |
+| nets rerouted | | 229, the nets whose pins change (87 held signals, 55 scan-enable nets, 87 new) | frozen check and goals, release-3 |
+| kept | | pins, pin order, outline, clock tree, placement | frozen check, release-3 |
+| macro power in shift | 7.12 mW | 0.965 mW (at most 1.0) | power check, shift variants of signoff-10 and signoff-12 |
+| pad power in shift | 38.51 mW | 25.41 mW (at most 25.42) | power check, shift variants of signoff-10 and signoff-12 |
+| power, functional workload | 60.66 mW | 60.66 mW (60.05 to 61.27) | power check, signoff-10 and signoff-12 |
+| worst setup | +0.27738 ns (func and bist, slow) | +0.27641 ns (func and bist, slow); open, about 1 ps lost | slack check, signoff-10 and signoff-12 |
+| worst hold | +0.1349 ns (fast) | +0.1349 ns (fast) | slack check, signoff-10 and signoff-12 |
+| DRC | 0 | 0 (591 rules, density included) | drc check, signoff-10 and release-3 |
+| LVS | 29 of 29 | 29 of 29 | lvs check, signoff-10 and release-3 |
+| equivalence | | with the patched RTL and its synthesis, `scan_en` at 0 | rtl and equiv checks, release-3 |
+| scan shift hold | every held pin active in shift | every held pin at 0 through the shift, all chains shifting | `make eco2-scan-case`, signoff-12 |
+
+The slack of every mode and corner before and after, and the lowest slack
+through the added gates, are in the closure record (Release 1.2 ECO). The
+macro and pad power breakdown is in the shift power record.
 
 ## Release 1.1 ECO
 
@@ -55,54 +87,74 @@ mode and corner, is in the closure record (Release 1.1 ECO).
 
 ## Targets
 
-Figures come from release 1.1's layout, built by commit `7d1c505` and measured
-by the sign-off command in run signoff-10 (`make signoff`, configuration
-`helston_eco1` and its shift-workload variant, figures recorded in
-`runs/signoff.csv`), confirmed by release-2 under the release bars, and by the
-project's checks in the same `make signoff`. The design is flat, so no
-hierarchical timing script applies.
+Figures come from release 1.2's layout, built by commit `357dbbe` and
+measured by the sign-off command in run signoff-12 (configuration
+`helston_eco2`, figures recorded in `runs/signoff.csv`) and its shift
+variant, in the release run release-3, and by the project's checks in
+signoff-12 (`make eco2-checks`). The design is flat, so no hierarchical
+timing script applies.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,861 | bench check, workload run, signoff-10 |
-| cells | about 31,000 (ceiling 62,000) | 28,438 in the final netlist, buffers and ties aside (28,430 in release 1.0, with the same instances) | size check, signoff-10 |
-| die | 2,790 um square, at most 7,784,100 um² | 7,784,100 um² | goals, signoff-10 |
-| utilisation at the floorplan | 52% | 51.8% | floorplan check, signoff-10 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | goals, signoff-10 |
-| setup, three modes, slow and fast | met | +0.277 ns (func and bist, slow) | slack check, signoff-10 |
-| hold, three modes, slow and fast | met | +0.135 ns (func, bist and shift, fast) | slack check, signoff-10 |
-| setup and hold with the metal fill | met | +0.192 ns setup (func and bist, slow), +0.125 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the 1.1 layout, signoff-10 |
-| flow against sign-off timing | hold within 10 ps | within 1 ps in every mode and corner | `make eco1-timing` beside signoff-10 |
-| board load | 10 pF on every output in every mode | set and timed | sdc and slack checks, signoff-10 |
-| static IR drop, functional workload | 1.6% at its own power | 0.174% VDD at 60.66 mW | ir check, signoff-10 |
-| static IR drop, shift workload | 1.6% at its own power | 0.137% VDD at 61.68 mW | ir check, shift variant of signoff-10 |
-| shift charge per `scan_clk` edge | staggered groups | about 193 pC per edge, against 772 pC for one unstaggered edge (estimate from average power) | integration notes, from the shift variant of signoff-7 |
-| clock skew, `core_clk` | 0.6 ns | 0.359 ns (slow), 4,052 sinks, latency 2.097 to 2.456 ns | clock check, signoff-10 |
-| clock skew, `sample_clk` | 0.6 ns | 0.020 ns (slow), 230 sinks | clock check, signoff-10 |
-| clock skew, `ring_clk` | 0.6 ns | 0.007 ns (slow), 107 sinks | clock check, signoff-10 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.304, 0.188, 0.094 and 0.410 ns (all slow) | clock check, signoff-10 |
-| shift-edge offset | within 1 ns of 10 ns | 9.840 to 10.184 ns (slow), 9.931 to 10.076 ns (fast) | clock check, signoff-10 |
-| hold buffers | under 8% of cell area | 2.59% (1,360 cells) | hold-buffer check, signoff-10 |
-| global route | no overflow before detailed routing | none | router log of release 1.0, whose routing the ECO keeps but for two nets |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-10 |
-| scan chains | every chain shifts | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops) | scan shift simulation of the 1.1 netlist, signoff-10 |
-| memory BIST on the final netlist | passes, catches a fault | passes, catches a stuck bit | BIST simulation of the 1.1 netlist, signoff-10 |
-| coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | coverage check, signoff-10 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | mutants check, signoff-10 |
+| frame processing time | at most 160,000 core cycles | 136,861 | bench check, workload run, signoff-12 |
+| cells | about 31,000 (ceiling 62,000) | 28,464 logic cells in the synthesis of the 1.2 patched sources that the size check reads, buffers and ties aside (28,430 for 1.0 and 28,438 for 1.1, each its own synthesis); the 1.2 layout places 37,074 cells | size check, signoff-12 |
+| die | 2,790 um square, at most 7,784,100 um² | 7,784,100 um² | goals, release-3 |
+| utilisation at the floorplan | 52% | 51.8% | floorplan check of the shared floorplan, signoff-10 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-12 |
+| setup, three modes, slow and fast | met | +0.276 ns (func and bist, slow) | slack check, signoff-12 and release-3 |
+| hold, three modes, slow and fast | met | +0.135 ns (func, bist and shift, fast) | slack check, signoff-12 and release-3 |
+| setup and hold with the metal fill | met | +0.191 ns setup (func and bist, slow), +0.125 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the 1.2 layout, signoff-12 |
+| board load | 10 pF on every output in every mode | set and timed | sdc and slack checks, release-3 |
+| static IR drop, functional workload | 1.6% at its own power | 0.174% VDD at 60.66 mW | ir check, release-3 |
+| static IR drop, shift workload | 1.6% at its own power | 0.112% VDD, 0.100% VSS at 42.37 mW | ir check, shift variant of signoff-12 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW (specification, Release 1.2 ECO) | macros 0.965 mW, pads 25.41 mW (core and pads 42.37 mW; 7.12 and 38.51 mW in release 1.1) | power check and goals, shift variant of signoff-12 |
+| shift charge per `scan_clk` edge | staggered groups | about 141 pC per edge, against 565 pC for one unstaggered edge (estimate from average power) | integration notes, from the shift variant of signoff-12 |
+| clock skew, `core_clk` | 0.6 ns | 0.359 ns (slow), 4,052 sinks, latency 2.097 to 2.455 ns | clock check, signoff-12 |
+| clock skew, `sample_clk` | 0.6 ns | 0.020 ns (slow), 230 sinks | clock check, signoff-12 |
+| clock skew, `ring_clk` | 0.6 ns | 0.007 ns (slow), 107 sinks | clock check, signoff-12 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.303, 0.188, 0.094 and 0.410 ns (all slow) | clock check, signoff-12 |
+| shift-edge offset | within 1 ns of 10 ns | 9.840 to 10.184 ns (slow), 9.931 to 10.076 ns (fast) | clock check, signoff-12 |
+| hold buffers | under 8% of cell area | 2.59% (1,360 cells) | hold-buffer check, signoff-12 |
+| global route | no overflow before detailed routing | none | router log of release 1.0, whose routing the ECOs keep but for their changed nets |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, release-3 |
+| scan chains | every chain shifts | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops), and every held pin holds through the shift | scan shift simulation of the 1.2 netlist, signoff-12 |
+| memory BIST on the final netlist | passes, catches a fault | passes, catches a stuck bit | BIST simulation of the 1.2 netlist, signoff-12 |
+| coverage | 90% of lines and branches | 98.8% lines, 98.1% branches, of the 1.2 patched sources | coverage check, release-3 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | mutants check, release-3 |
 
 ## Closed and open
 
-Closed in runs signoff-10 and release-2: every check of the sign-off command
-on release 1.0 and on release 1.1 (frozen included for 1.1; rebuilt, levels
-and faults not applicable), both shift variants' power and IR, and on both
-layouts the project's checks: floorplan (2 of 2 at the scan swap and 32
-of 32 at placement of the shared floorplan, 32 of 32 on the routed 1.1
-layout),
-IR feed points, scan shift simulation (10 of 10), memory BIST simulation (14
-of 14), four-state reset check (on the 1.0 and on the patched RTL), clock
-skew and shift-edge offsets, hold buffers. The overflow case fails on the
-1.0 RTL and passes on 1.1's (`make eco1-overflow-case`), and the slack
-through the edit and with fill is positive in every mode and corner.
+Closed for release 1.2 in runs signoff-12 and release-3 (commit
+`357dbbe`): every check of the sign-off command on `helston_eco2` but
+record (release-3: 30 passed; rebuilt, levels and faults not applicable), the shift variant's power, IR and goals (macro
+power at most 1.0 mW, pad power at most 25.42 mW), frozen with every kept
+item and 87 cells added, none removed, resized or moved, and 229 nets
+rerouted, and on the 1.2 netlist and layout the project's checks:
+floorplan 32 of 32, IR feed points, scan shift simulation 29 of 29 with the
+hold checks, memory BIST simulation 14 of 14, four-state reset check on the
+patched RTL, clock skew and shift-edge offsets, hold buffers, and fill
+timing with no negative slack. The scan hold case fails on the 1.1 RTL and
+passes on 1.2's (`make eco2-hold-case`), and the scan shift case with hold
+checks fails on the 1.1 netlist (every hold check) and passes on 1.2's
+(`make eco2-scan-case`). Release 1.0 passed again in signoff-11 (28 passed).
+
+Open:
+
+- Release 1.2 has no SIGNOFF PASS yet, so it is not signed off. Its release
+  run release-3 passed every check but record, which failed because the
+  recorded figures lacked the goals check's four margins; the figures are
+  recorded again and the release run repeated on the same build.
+- The ECO gives away about 1 ps of setup: sign-off's worst setup of func
+  and bist at the slow corner reads +0.27641 ns against release 1.1's
+  +0.27738 ns, on `u_smem1`'s read path, whose clock leaf and read net gain
+  crossing capacitance from the wires that reach the macro's held pins.
+  Four ECO layouts lost 1 to 2 ps; it stays listed in `signoff/pending` as a
+  project row, and `make eco2-checks` fails on the ECO slack table for it.
+- One whole `make signoff` of the three releases from a clean checkout has
+  not run to its end: signoff-11 was stopped after release 1.0 (its drc
+  check took 77 minutes), so release 1.1's sign-off and the 1.0 and 1.1
+  shift variants and project checks were not rerun in that build, and
+  release 1.2 was judged by hand on the same build after a fix (signoff-12).
 
 Open, not on the pending list but known:
 
@@ -112,10 +164,10 @@ Open, not on the pending list but known:
   scheduler's bad-frame count, its hold or overflow term before a carrier
   start, and the RS unit's command region); no bench run shows them at the
   pins. Both bars are met with one mutant to spare.
-- Setup at the slow corner is +0.277 ns on an SRAM read path, and the
-  metal fill's capacitance takes it to about +0.20 ns (grounded-fill
-  estimate; sign-off's timing check on the filled DEF read +0.205 ns on the
-  1.0 layout). The flow's own reports read setup 14 ps lower, since they
+- Setup at the slow corner is +0.276 ns on an SRAM read path, and the
+  metal fill's capacitance takes it to about +0.19 ns (grounded-fill
+  estimate on the 1.2 layout; sign-off's timing check on the filled DEF read
+  +0.205 ns on the 1.0 layout). The flow's own reports read setup 14 ps lower, since they
   take the platform's SRAM views.
 - The fill-timing figures count the fill as grounded metal, which overstates
   the capacitance of floating fill; Activ and GatPoly fill are not in the
@@ -123,9 +175,14 @@ Open, not on the pending list but known:
 - The overflow case expects the 1.0 RTL to read exactly 3 overflows at its
   end; a change to the overflow run's earlier steps needs the expected
   message changed too.
+- The chip bench's scan-enable window of the 1.2 patch (800 cycles at the
+  end of the BIST run) catches only 7 of 23 single-hold removals; the scan
+  shift case on the netlist checks every held pin.
+- The ECO's new wires keep off the tracks beside clock wires only on Metal3
+  to Metal5; Metal2 and crossings still couple, which is the 1 ps above.
 
-The design review's last section lists each finding of the review of
-release 1.0 and of the ECO's runs, with its fix and covering run.
+The design review's last two sections list each finding of the reviews of
+releases 1.0 and 1.1 and of the ECOs' runs, with its fix and covering run.
 
 ## Use
 
@@ -135,16 +192,18 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off checks of the 1.0 and of the patched sources (design, testbench, coverage, mutants), the overflow case on both, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check |
+| `make ci` | the test command: the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same) and of the 1.2 patched sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
 | `make timing` | the finished layout timed per mode at the slow and fast corners with sign-off's extraction |
 | `make eco1` | release 1.1: the patched sources and their synthesis, the ECO on the 1.0 database into `build/eco1/pnr/`, and its GDS |
 | `make eco1-timing`, `make eco1-overflow-case`, `make eco1-checks` | every mode and corner before and after the ECO, overall and through the edit; the overflow case on the 1.0 and 1.1 RTL; all the project's checks on the 1.1 netlist and layout |
+| `make eco2` | release 1.2: the patched sources and their synthesis, the hold gates placed on the 1.1 database and the changed nets routed with every other net held into `build/eco2/pnr/`, and its GDS |
+| `make eco2-timing`, `make eco2-hold-case`, `make eco2-scan-case`, `make eco2-checks`, `make eco2-picture` | every mode and corner before and after the ECO, overall and through each added gate; the RTL case that shift holds the macros and outputs, on the 1.1 and 1.2 RTL; the scan shift simulation with hold checks on the 1.1 and 1.2 netlists; all the project's checks on the 1.2 netlist and layout; the picture of the added gates |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
-| `make handoff`, `make handoff-1.0` | the hand-off views of release 1.1 in `build/handoff/` or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | both releases from a clean checkout to GDS and hand-off views, the sign-off command on `helston` and `helston_eco1` and on each one's shift workload for power and IR, the IR maps, and the project's own checks on both layouts; `SIGNOFF_FLAGS=--record` records the figures |
+| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/`, or of release 1.1 or 1.0 in `build/handoff-1.1/` or `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
+| `make signoff` | the three releases from a clean checkout to GDS and the 1.2 hand-off views, the sign-off command on `helston`, `helston_eco1` and `helston_eco2` and on each one's shift workload (power and IR; for 1.2 also the bench, frozen, placement, routing and goals checks with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures |
 | `make unit`, `make unit-slip-seeds`, `make reset-check` | unit testbenches, the slip locator over 30 seeds, and the four-state reset simulation of the chip |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
