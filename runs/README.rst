@@ -211,3 +211,13 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-12
      - `Sign-off runs <signoff.rst>`__
+   * - release-4
+     - 357dbbe
+     - release 1.2 under the release bars on the same build, goal margins recorded, SIGNOFF PASS
+     - +0.276 (sign-off)
+     - 0
+     - +0.135
+     - not reported by the ECO route
+     - 0 (sign-off DRC)
+     - as signoff-12
+     - `Sign-off runs <signoff.rst>`__

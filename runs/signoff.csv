@@ -42,9 +42,13 @@ helston_eco2-func,die_area_um2,7.7841e+06
 helston_eco2-func,excepted_endpoints,10106
 helston_eco2-func,exceptions,36
 helston_eco2-func,hold_slack_ns,0.134912
+helston_eco2-func,macro_power_margin_mw,999.628
 helston_eco2-func,max_delays_ns,50
 helston_eco2-func,multicycles,3
+helston_eco2-func,pad_power_margin_mw,965.038
 helston_eco2-func,period_ns,10
+helston_eco2-func,power_high_margin_mw,0.6123
+helston_eco2-func,power_low_margin_mw,0.6077
 helston_eco2-func,power_mw,60.6577
 helston_eco2-func,setup_slack_ns,0.276407
 helston_eco2-func,synth_cells,30011

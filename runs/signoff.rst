@@ -4,7 +4,7 @@ Sign-off runs
 The sign-off command ran on the routed chip six times in the first pass,
 and then on the closed layout (signoff-7, release-1, signoff-8), on release
 1.1 (signoff-9, signoff-10, release-2) and on release 1.2 (signoff-11,
-signoff-12, release-3). Each run below names
+signoff-12, release-3, release-4). Each run below names
 what it found and the fix that went into the next.
 
 signoff-1: the layout's views
@@ -418,6 +418,19 @@ F12 holds), slack (+0.27641 ns setup, +0.13491 ns hold), equiv and rtl with
 ``scan_en`` at 0, IR 0.174%, coverage 98.8% of lines and 98.1% of branches,
 mutants 27 of 30 and 15 of 20. The record check failed because signoff-12's
 recording run left out the goals check, whose four margin figures the
-record reads. A recording run of ``bench,power,goals`` and a second release
-run were started on the same build.
+record reads. A recording run of ``bench,power,goals`` then recorded them
+(``runs/signoff.csv``); it ends in FAIL on goals, whose other figures come
+from checks that it left out.
+
+release-4: release bars of release 1.2, again
+---------------------------------------------
+
+``signoff run signoff/helston_eco2.toml --release`` on the same build, with
+the goal margins recorded (49 minutes)::
+
+    PASS  lvs          29 of 29 items passed, 2911 s
+    PASS  drc          3 of 3 items passed, 2927 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS helston_eco2-func: 31 passed; not applicable: rebuilt, levels, faults
 

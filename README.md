@@ -22,10 +22,11 @@ only the nets whose pins change, with every other net held in place.
 Release 1.2's figures come from commit `357dbbe`: run signoff-12 on the
 build of signoff-11 (`make signoff` from a clean checkout of `a1dec87` with
 an empty build folder, stopped after release 1.0 for time) and the release
-run release-3 on the same build, which ends in SIGNOFF FAIL on its record check alone: 30 checks pass, drc,
-lvs, frozen and goals among them, and the recorded figures lacked the four
-goal margins that the partial recording run of signoff-12 left out (runs
-record, release-3). Release 1.1 was
+runs release-3 and release-4 on the same build. Release-3 failed its record
+check alone, since the recorded figures lacked four goal margins; once they
+were recorded, release-4 (`signoff run signoff/helston_eco2.toml --release`)
+ends in SIGNOFF PASS, 31 passed, with frozen, drc, lvs, goals and record
+passing. Release 1.1 was
 not signed off again in that build; its layout equals the development
 build's byte for byte, and its sign-off stands from signoff-10
 (runs record, signoff-11 and signoff-12).
@@ -124,9 +125,10 @@ timing script applies.
 
 ## Closed and open
 
-Closed for release 1.2 in runs signoff-12 and release-3 (commit
-`357dbbe`): every check of the sign-off command on `helston_eco2` but
-record (release-3: 30 passed; rebuilt, levels and faults not applicable), the shift variant's power, IR and goals (macro
+Closed for release 1.2 in runs signoff-12 and release-4 (commit
+`357dbbe`): every check of the sign-off command on `helston_eco2` under the
+release bars (release-4: SIGNOFF PASS, 31 passed; rebuilt, levels and faults
+not applicable), the shift variant's power, IR and goals (macro
 power at most 1.0 mW, pad power at most 25.42 mW), frozen with every kept
 item and 87 cells added, none removed, resized or moved, and 229 nets
 rerouted, and on the 1.2 netlist and layout the project's checks:
@@ -140,10 +142,6 @@ checks fails on the 1.1 netlist (every hold check) and passes on 1.2's
 
 Open:
 
-- Release 1.2 has no SIGNOFF PASS yet, so it is not signed off. Its release
-  run release-3 passed every check but record, which failed because the
-  recorded figures lacked the goals check's four margins; the figures are
-  recorded again and the release run repeated on the same build.
 - The ECO gives away about 1 ps of setup: sign-off's worst setup of func
   and bist at the slow corner reads +0.27641 ns against release 1.1's
   +0.27738 ns, on `u_smem1`'s read path, whose clock leaf and read net gain
