@@ -1,36 +1,82 @@
 #!/bin/bash
-# runs each continuous-integration step, goes on past a failure, and closes with the count
+# Runs each continuous-integration step, goes on past a failure, and closes with the count. The patched
+# sources are made first; then four lanes of independent steps run side by side, each lane in order, with
+# its output in a log of its own that is printed, lane by lane, when all have ended.
 set -u
-passed=0
-failed=0
-failures=()
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+# step LANE NAME COMMAND...: runs the command, and writes the step's result and seconds to the lane's file
 step() {
-  local name=$1
-  shift
+  local lane=$1 name=$2
+  shift 2
+  local start=$SECONDS
   echo "== $name: $*"
   if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: passed"
+    echo "== $name: passed ($((SECONDS - start)) s)"
+    echo "$name passed $((SECONDS - start))" >> "$out/$lane.results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name: FAILED"
+    echo "== $name: FAILED ($((SECONDS - start)) s)"
+    echo "$name FAILED $((SECONDS - start))" >> "$out/$lane.results"
   fi
 }
 
-step bench make bench
-step eco1-bench make eco1-bench
-step eco1-case make eco1-overflow-case
-step eco2-bench make eco2-bench ECO2_BENCH_CHECKS=lock,design,bench
-step eco2-case make eco2-hold-case
-step unit make unit
-step place make place
-step prove make prove
-step early make early
-step floorplan make check-floorplan
+lane_sources() { step sources sources make eco1-sources eco2-sources; }
+lane_bench() { step bench bench make bench; }
+lane_eco1() {
+  step eco1 eco1-bench make eco1-bench
+  step eco1 eco1-case make eco1-overflow-case
+}
+lane_eco2() {
+  step eco2 eco2-bench make eco2-bench ECO2_BENCH_CHECKS=lock,design,bench
+  step eco2 eco2-case make eco2-hold-case
+}
+lane_layout() {
+  step layout unit make unit
+  step layout place make place
+  step layout prove make prove
+  step layout early make early
+  step layout floorplan make check-floorplan
+}
 
+lanes=(bench eco1 eco2 layout)
+lane_sources > "$out/sources.log" 2>&1
+cat "$out/sources.log"
+for lane in "${lanes[@]}"; do
+  "lane_$lane" > "$out/$lane.log" 2>&1 &
+done
+wait
+for lane in "${lanes[@]}"; do
+  echo "==== lane $lane"
+  cat "$out/$lane.log"
+done
+
+# every step must have written its line: a lane that died part way fails
+expected=11
+passed=0
+failed=0
+failures=()
+results=("$out/sources.results")
+for lane in "${lanes[@]}"; do
+  results+=("$out/$lane.results")
+done
+while read -r name result seconds; do
+  echo "step $name: $result, $seconds s"
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done < <(cat "${results[@]}")
+reported=$((passed + failed))
+if ((reported != expected)); then
+  failed=$((failed + expected - reported))
+  failures+=("missing results: $reported of $expected steps reported")
+fi
 if ((failed)); then
   echo "failed steps: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $SECONDS s"
 ((failed == 0))
