@@ -221,3 +221,23 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-12
      - `Sign-off runs <signoff.rst>`__
+   * - signoff-13
+     - b255891
+     - make signoff of releases 1.0, 1.1 and 1.2 from a clean checkout: SIGNOFF PASS for each, shift variants and project checks pass, the ECO slack table fails as listed
+     - +0.276 (sign-off)
+     - 0
+     - +0.135
+     - not reported by the ECO route
+     - 0 (sign-off DRC)
+     - as signoff-12
+     - `Sign-off runs <signoff.rst>`__
+   * - release-5
+     - b255891
+     - release 1.2 under the release bars on the build of signoff-13, SIGNOFF PASS
+     - +0.276 (sign-off)
+     - 0
+     - +0.135
+     - not reported by the ECO route
+     - 0 (sign-off DRC)
+     - as signoff-12
+     - `Sign-off runs <signoff.rst>`__

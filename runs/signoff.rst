@@ -4,7 +4,8 @@ Sign-off runs
 The sign-off command ran on the routed chip six times in the first pass,
 and then on the closed layout (signoff-7, release-1, signoff-8), on release
 1.1 (signoff-9, signoff-10, release-2) and on release 1.2 (signoff-11,
-signoff-12, release-3, release-4). Each run below names
+signoff-12, release-3, release-4), and again on all three from a clean
+checkout (signoff-13, release-5). Each run below names
 what it found and the fix that went into the next.
 
 signoff-1: the layout's views
@@ -434,3 +435,65 @@ the goal margins recorded (49 minutes)::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS helston_eco2-func: 31 passed; not applicable: rebuilt, levels, faults
 
+
+signoff-13: make signoff of the three releases from a clean checkout
+--------------------------------------------------------------------
+
+Commit ``b255891``, a clean checkout with an empty build folder and the
+lock folder beside it, ``make signoff SIGNOFF_FLAGS=--record`` (152
+minutes). It built the three layouts, whose final DEFs equal signoff-11's
+and the development build's byte for byte, and ran every step of the
+target. Release 1.0::
+
+    PASS  lvs          29 of 29 items passed, 1544 s
+    PASS  drc          3 of 3 items passed, 2323 s
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.1::
+
+    PASS  frozen       5 of 5 items passed, 269 s
+    PASS  lvs          29 of 29 items passed, 1598 s
+    PASS  drc          3 of 3 items passed, 2460 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS helston_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.2::
+
+    PASS  frozen       5 of 5 items passed, 232 s
+    PASS  gatesim      24 of 24 items passed, 1244 s
+    PASS  rtl          7 of 7 items passed, 1550 s
+    PASS  lvs          29 of 29 items passed, 1797 s
+    PASS  drc          3 of 3 items passed, 2322 s
+    PASS  goals        15 of 15 items passed, 0 s
+    SIGNOFF PASS helston_eco2-func: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The shift variants of 1.0 and 1.1 passed power and IR (2 passed each);
+1.2's passed bench, frozen, placement, routing, power, IR and goals (7
+passed): 42.37 mW, macros 0.9653 mW, pads 25.4144 mW, IR drop 0.112%, 229
+nets rerouted. The figures that ``--record`` wrote to ``runs/signoff.csv``
+equal the committed ones (setup +0.27641 ns, hold +0.13491 ns, power 60.66
+mW, 136,861 frame cycles). The project's checks passed on each layout:
+floorplan 32 of 32, IR feed points, scan shift simulation (10 of 10 on 1.0
+and 1.1, 29 of 29 with hold checks on 1.2), memory BIST simulation 14 of
+14, reset check, clock skew (``core_clk`` 0.359 ns slow) and shift-edge
+offsets (9.840 to 10.184 ns slow), hold buffers 2.59%, and on the ECOs
+the overflow case (fails on the 1.0 RTL, passes on 1.1), the hold case
+(fails on the 1.1 RTL, passes on 1.2), the scan case (fails on the 1.1
+netlist with 10 passed and 19 failed, passes on 1.2's with 29 passed), the
+fill timing with no negative slack (1.2: +0.191 ns setup, +0.125 ns hold)
+and 1.1's ECO slack table. The target ended with exit 2 on one step alone,
+1.2's ECO slack table, the listed miss: the worst setup of func and bist
+at the slow corner falls from 0.264 to 0.263 ns in the flow's timing.
+
+release-5: release bars of release 1.2 on signoff-13's build
+------------------------------------------------------------
+
+``signoff run signoff/helston_eco2.toml --release`` on signoff-13's build
+(30 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1550 s
+    PASS  drc          3 of 3 items passed, 1636 s
+    PASS  lvs          29 of 29 items passed, 1798 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS helston_eco2-func: 31 passed; not applicable: rebuilt, levels, faults

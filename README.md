@@ -19,17 +19,13 @@ macros drew 7.12 mW and the pads 38.51 mW, since the macros' enables and
 data and the outputs followed the chain data. `make eco2` adds 87 gates in
 filler space on the database that release 1.1 was signed off on and routes
 only the nets whose pins change, with every other net held in place.
-Release 1.2's figures come from commit `357dbbe`: run signoff-12 on the
-build of signoff-11 (`make signoff` from a clean checkout of `a1dec87` with
-an empty build folder, stopped after release 1.0 for time) and the release
-runs release-3 and release-4 on the same build. Release-3 failed its record
-check alone, since the recorded figures lacked four goal margins; once they
-were recorded, release-4 (`signoff run signoff/helston_eco2.toml --release`)
-ends in SIGNOFF PASS, 31 passed, with frozen, drc, lvs, goals and record
-passing. Release 1.1 was
-not signed off again in that build; its layout equals the development
-build's byte for byte, and its sign-off stands from signoff-10
-(runs record, signoff-11 and signoff-12).
+Release 1.2's figures come from commit `b255891`, whose layouts equal
+those of `357dbbe` byte for byte: run signoff-13 (`make signoff` of the
+three releases from a clean checkout with an empty build folder) gives
+SIGNOFF PASS for releases 1.0, 1.1 and 1.2, and the release run release-5
+(`signoff run signoff/helston_eco2.toml --release`) on the same build
+ends in SIGNOFF PASS, 31 passed. Runs signoff-12, release-3 and release-4
+on an earlier build of the same layouts read the same figures.
 `make handoff` builds the 1.2 views, and `make handoff-1.1` and
 `make handoff-1.0` those of the earlier releases (integration notes,
 Hand-off views).
@@ -92,8 +88,10 @@ Figures come from release 1.2's layout, built by commit `357dbbe` and
 measured by the sign-off command in run signoff-12 (configuration
 `helston_eco2`, figures recorded in `runs/signoff.csv`) and its shift
 variant, in the release run release-3, and by the project's checks in
-signoff-12 (`make eco2-checks`). The design is flat, so no hierarchical
-timing script applies.
+signoff-12 (`make eco2-checks`). Run signoff-13 rebuilt the same layout
+byte for byte from a clean checkout of commit `b255891` and read the same
+figures for every row below that names signoff-12 or release-3. The design
+is flat, so no hierarchical timing script applies.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -125,9 +123,12 @@ timing script applies.
 
 ## Closed and open
 
-Closed for release 1.2 in runs signoff-12 and release-4 (commit
-`357dbbe`): every check of the sign-off command on `helston_eco2` under the
-release bars (release-4: SIGNOFF PASS, 31 passed; rebuilt, levels and faults
+Closed for release 1.2 in runs signoff-13 and release-5 (commit
+`b255891`; the same figures in signoff-12 and release-4 at `357dbbe`):
+`make signoff` from a clean checkout gives SIGNOFF PASS for `helston`
+(29 passed), `helston_eco1` (30 passed) and `helston_eco2` (30 passed),
+with every shift variant passing power and IR; every check of the
+sign-off command on `helston_eco2` under the release bars (release-5: SIGNOFF PASS, 31 passed; rebuilt, levels and faults
 not applicable), the shift variant's power, IR and goals (macro
 power at most 1.0 mW, pad power at most 25.42 mW), frozen with every kept
 item and 87 cells added, none removed, resized or moved, and 229 nets
@@ -138,7 +139,8 @@ patched RTL, clock skew and shift-edge offsets, hold buffers, and fill
 timing with no negative slack. The scan hold case fails on the 1.1 RTL and
 passes on 1.2's (`make eco2-hold-case`), and the scan shift case with hold
 checks fails on the 1.1 netlist (every hold check) and passes on 1.2's
-(`make eco2-scan-case`). Release 1.0 passed again in signoff-11 (28 passed).
+(`make eco2-scan-case`). On releases 1.0 and 1.1 the project's checks
+passed again in signoff-13.
 
 Open:
 
@@ -148,11 +150,6 @@ Open:
   crossing capacitance from the wires that reach the macro's held pins.
   Four ECO layouts lost 1 to 2 ps; it stays listed in `signoff/pending` as a
   project row, and `make eco2-checks` fails on the ECO slack table for it.
-- One whole `make signoff` of the three releases from a clean checkout has
-  not run to its end: signoff-11 was stopped after release 1.0 (its drc
-  check took 77 minutes), so release 1.1's sign-off and the 1.0 and 1.1
-  shift variants and project checks were not rerun in that build, and
-  release 1.2 was judged by hand on the same build after a fix (signoff-12).
 
 Open, not on the pending list but known:
 
