@@ -30,26 +30,6 @@ all: place
 # stamps follow the content of each stage's inputs, so a fresh checkout reuses a kept build folder
 $(SYNTH)/inputs.stamp: FORCE
 	@scripts/stamp.sh $@ $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-$(PNR)/floorplan.stamp: FORCE
-	@scripts/stamp.sh $@ flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(PNR)/scan.stamp: FORCE
-	@scripts/stamp.sh $@ flow/scan_swap.tcl $(FLOW_COMMON)
-$(PNR)/pdn.stamp: FORCE
-	@scripts/stamp.sh $@ flow/pdn.tcl $(FLOW_COMMON)
-$(PNR)/gplace.stamp: FORCE
-	@scripts/stamp.sh $@ flow/gplace.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(PNR)/stitch.stamp: FORCE
-	@scripts/stamp.sh $@ flow/scan_stitch.tcl $(FLOW_COMMON)
-$(PNR)/place.stamp: FORCE
-	@scripts/stamp.sh $@ flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(PNR)/congestion.stamp: FORCE
-	@scripts/stamp.sh $@ flow/congestion.tcl $(FLOW_COMMON)
-$(PNR)/route.stamp: FORCE
-	@scripts/stamp.sh $@ flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(PNR)/repair.stamp: FORCE
-	@scripts/stamp.sh $@ flow/repair.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(PNR)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 FORCE:
 
 # synthesis
@@ -59,38 +39,16 @@ $(SYNTH)/helston_chip.v: $(SYNTH)/inputs.stamp
 	python3 scripts/cell_count.py $(SYNTH)/cells.rpt > $(SYNTH)/cell_count.txt
 
 # layout stages, each saving its database
-PNR_ENV := OUT=$(PNR) NETLIST=$(SYNTH)/helston_chip.v FLOW_SDC=constraints/flow.sdc
 floorplan: $(PNR)/1_floorplan.odb
-$(PNR)/1_floorplan.odb: $(SYNTH)/helston_chip.v $(PNR)/floorplan.stamp
-	$(PNR_ENV) $(call place_route,flow/floorplan.tcl,$(PNR)/1_floorplan.log)
 scan: $(PNR)/2_scan.odb
-$(PNR)/2_scan.odb: $(PNR)/1_floorplan.odb $(PNR)/scan.stamp
-	$(PNR_ENV) $(call place_route,flow/scan_swap.tcl,$(PNR)/2_scan.log)
 pdn: $(PNR)/3_pdn.odb
-$(PNR)/3_pdn.odb: $(PNR)/2_scan.odb $(PNR)/pdn.stamp
-	$(PNR_ENV) $(call place_route,flow/pdn.tcl,$(PNR)/3_pdn.log)
 gplace: $(PNR)/4_gplace.odb
-$(PNR)/4_gplace.odb: $(PNR)/3_pdn.odb $(PNR)/gplace.stamp
-	$(PNR_ENV) $(call place_route,flow/gplace.tcl,$(PNR)/4_gplace.log)
 stitch: $(PNR)/5_stitch.odb
-$(PNR)/5_stitch.odb: $(PNR)/4_gplace.odb $(PNR)/stitch.stamp
-	$(PNR_ENV) $(call place_route,flow/scan_stitch.tcl,$(PNR)/5_stitch.log)
 place: $(PNR)/6_place.odb
-$(PNR)/6_place.odb: $(PNR)/5_stitch.odb $(PNR)/place.stamp
-	$(PNR_ENV) $(call place_route,flow/place.tcl,$(PNR)/6_place.log)
 congestion: $(PNR)/6_congestion.rpt
-$(PNR)/6_congestion.rpt: $(PNR)/6_place.odb $(PNR)/congestion.stamp
-	$(PNR_ENV) $(call place_route,flow/congestion.tcl,$(PNR)/6_congestion.log)
 cts: $(PNR)/7_cts.odb
-$(PNR)/7_cts.odb: $(PNR)/6_place.odb $(PNR)/cts.stamp
-	$(PNR_ENV) $(call place_route,flow/cts.tcl,$(PNR)/7_cts.log)
-
 repair: $(PNR)/7_repair.odb
-$(PNR)/7_repair.odb: $(PNR)/7_cts.odb $(PNR)/repair.stamp
-	$(PNR_ENV) $(call place_route,flow/repair.tcl,$(PNR)/7_repair.log)
 route: $(PNR)/8_route.odb
-$(PNR)/8_route.odb: $(PNR)/7_repair.odb $(PNR)/route.stamp
-	$(PNR_ENV) $(call place_route,flow/route.tcl,$(PNR)/8_route.log)
 
 # sign-off's extraction of a routed layout, nominal and scaled to each corner's capacitance; OpenROAD's
 # extraction stands in for the router's here
@@ -99,7 +57,6 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 CAPACITANCE_slow := 1.12
 CAPACITANCE_typical := 1
 CAPACITANCE_fast := 0.88
-$(PNR)/8_route.def: $(PNR)/8_route.odb ;
 # $(call extraction_stamps,DEFs without .def): the stamps beside each DEF, which follow its content and the
 # scripts'. Each layout declares its own, since make 4.4 extracts again for the second corner of one run when a
 # pattern rule makes the stamp.
@@ -109,7 +66,6 @@ $(addsuffix _extract.stamp,$(1)): %_extract.stamp: %.def FORCE
 $(addsuffix _scale.stamp,$(1)): %_scale.stamp: FORCE
 	@scripts/stamp.sh $$@ scripts/scale_spef.py
 endef
-$(eval $(call extraction_stamps,$(addprefix $(PNR)/,8_route 8_eco_hold 8_eco_design final)))
 %_nominal.spef: %_extract.stamp
 	DEF=$*.def RCX_RULES=$(RCX_RULES) SPEF=$@ $(EXTRACT) flow/extract.tcl > $(@:.spef=.log) 2>&1 || \
 	  { tail -20 $(@:.spef=.log); exit 1; }
@@ -121,30 +77,8 @@ $(eval $(call extraction_stamps,$(addprefix $(PNR)/,8_route 8_eco_hold 8_eco_des
 %_fast.spef: %_nominal.spef %_scale.stamp
 	python3 scripts/scale_spef.py $< $(CAPACITANCE_fast) $@
 
-# the last hold misses, mended on the routed database at the fast corner, then the slew and capacitance
-# misses at the slow corner, then hold once more
-$(PNR)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(PNR)/eco_design.stamp: FORCE
-	@scripts/stamp.sh $@ flow/eco_design.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-$(PNR)/8_eco_hold.def: $(PNR)/8_eco_hold.odb ;
-$(PNR)/8_eco_hold.odb: $(PNR)/8_route.odb $(PNR)/8_route_slow.spef $(PNR)/8_route_fast.spef $(PNR)/eco.stamp
-	$(PNR_ENV) FROM=8_route TO=8_eco_hold SPEF_slow=$(PNR)/8_route_slow.spef SPEF_fast=$(PNR)/8_route_fast.spef \
-	  $(call place_route,flow/eco.tcl,$(PNR)/8_eco_hold.log)
-$(PNR)/8_eco_design.def: $(PNR)/8_eco_design.odb ;
-$(PNR)/8_eco_design.odb: $(PNR)/8_eco_hold.odb $(PNR)/8_eco_hold_slow.spef $(PNR)/eco_design.stamp
-	$(PNR_ENV) FROM=8_eco_hold TO=8_eco_design SPEF=$(PNR)/8_eco_hold_slow.spef \
-	  $(call place_route,flow/eco_design.tcl,$(PNR)/8_eco_design.log)
 eco: $(PNR)/8_eco.odb
-$(PNR)/8_eco.odb: $(PNR)/8_eco_design.odb $(PNR)/8_eco_design_slow.spef $(PNR)/8_eco_design_fast.spef $(PNR)/eco.stamp
-	$(PNR_ENV) FROM=8_eco_design TO=8_eco SPEF_slow=$(PNR)/8_eco_design_slow.spef SPEF_fast=$(PNR)/8_eco_design_fast.spef \
-	  $(call place_route,flow/eco.tcl,$(PNR)/8_eco.log)
-
 finish: $(PNR)/final.def
-$(PNR)/finish.stamp: FORCE
-	@scripts/stamp.sh $@ flow/finish.tcl $(FLOW_COMMON)
-$(PNR)/final.def: $(PNR)/8_eco.odb $(PNR)/finish.stamp
-	$(PNR_ENV) $(call place_route,flow/finish.tcl,$(PNR)/9_finish.log)
 
 # the finished layout timed in each mode at the slow and fast corners, one session each, as sign-off times it
 MODE_SDC = $(shell python3 scripts/mode_sdc.py signoff/helston.common.toml $(1))
@@ -187,8 +121,10 @@ define layout_gds
 endef
 %/gds.stamp: %/final.def FORCE
 	@scripts/stamp.sh $@ $< scripts/gds_merge.py scripts/fill.py
-$(PNR)/final.gds: $(PNR)/gds.stamp
-	$(call layout_gds,$(PNR))
+
+# release 1.0's layout
+include flow/layout.mk
+$(eval $(call layout_stages,$(PNR),$(SYNTH)/helston_chip.v,,6_place,constraints/flow.sdc))
 
 # the placed core proved equal to its rtl
 CORE_RTL := $(filter-out rtl/helston_chip.sv,$(RTL))
@@ -211,19 +147,39 @@ early: $(PNR)/6_place.odb
 bench:
 	signoff run signoff/helston.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# The whole chip from a clean checkout: release 1.0's GDS, the sign-off command on its main configuration and on
-# the shift workload's power and IR, both workloads' IR maps and the project's own checks of what the command
-# does not measure; then the same for release 1.1, the ECO of that layout, and for release 1.2, the ECO of 1.1,
-# with its hand-off views. Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
-# writes the main runs' figures to runs/signoff.csv.
+# The whole chip from a clean checkout: the layouts of releases 1.0, 1.1 and 1.2 and of the compact derivative,
+# and for each of the four levels the sign-off command on its main configuration and on the shift workload, both
+# workloads' IR maps and the project's own checks of what the command does not measure. The levels run side by
+# side, each with a share of the cores and a log of its own. Every step runs, and the target fails if any of them
+# failed. SIGNOFF_FLAGS=--record writes the main runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= 4
+SIGNOFF_LEVELS := 1.0 1.1 1.2 compact
+SIGNOFF_LOGS := $(BUILD)/signoff/levels
 SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
-# Release 1.2's shift run takes the bounds of its power goals from the specification's section on release 1.2,
-# and also runs the checks whose figures the locked goals and the ECO's goals read.
-ECO2_SHIFT_BOUNDS := -D power_low_mw=0 -D power_high_mw=1000 -D macro_power_high_mw=1.0 -D pad_power_high_mw=25.42
-ECO2_SHIFT_CHECKS := bench,frozen,placement,routing,power,ir,goals
-signoff: gds eco1 eco2 handoff
+# the shift runs of releases 1.2 and 2.0 have configurations of their own with the specification's shift power
+# bounds, and also run the checks whose figures the goals read
+SHIFT_CHECKS := bench,frozen,placement,routing,power,ir,goals
+COMPACT_SHIFT_CHECKS := bench,placement,routing,power,ir,goals
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff: gds eco1 eco2 handoff compact handoff-compact
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
+	@for level in $(SIGNOFF_LEVELS); do \
+	  ( $(MAKE) --no-print-directory signoff-$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== level $$level"; cat $(SIGNOFF_LOGS)/$$level.log; \
+	  code=$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null || echo missing); \
+	  echo "== level $$level: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+signoff-1.0:
 	status=0; \
 	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston || status=1; \
 	signoff run signoff/helston.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) --only power,ir --out $(BUILD)/signoff/shift || \
@@ -233,6 +189,10 @@ signoff: gds eco1 eco2 handoff
 	for check in check-floorplan power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	exit $$status
+
+signoff-1.1:
+	status=0; \
 	signoff run signoff/helston_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_eco1 || \
 	  status=1; \
 	signoff run signoff/helston_eco1.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) --only power,ir \
@@ -240,13 +200,28 @@ signoff: gds eco1 eco2 handoff
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_eco1 || status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/eco1_shift || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+signoff-1.2:
+	status=0; \
 	signoff run signoff/helston_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_eco2 || \
 	  status=1; \
-	signoff run signoff/helston_eco2.toml -j $(SIGNOFF_CORES) $(SHIFT_WORKLOAD) $(ECO2_SHIFT_BOUNDS) \
-	  --only $(ECO2_SHIFT_CHECKS) --out $(BUILD)/signoff/eco2_shift || status=1; \
+	signoff run signoff/helston_eco2_shift.toml -j $(SIGNOFF_CORES) --only $(SHIFT_CHECKS) \
+	  --out $(BUILD)/signoff/eco2_shift || status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_eco2 || status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/eco2_shift || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	exit $$status
+
+signoff-compact:
+	status=0; \
+	signoff run signoff/helston_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_compact || \
+	  status=1; \
+	signoff run signoff/helston_compact_shift.toml -j $(SIGNOFF_CORES) --only $(COMPACT_SHIFT_CHECKS) \
+	  --out $(BUILD)/signoff/compact_shift || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_compact DIE_UM=2570 || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/compact_shift DIE_UM=2570 || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	exit $$status
 
 # continuous integration: sources, the flow through placement, equivalence and the layout targets
@@ -268,3 +243,4 @@ include eco/eco1.mk
 include eco/eco2.mk
 include flow/handoff.mk
 include flow/fill_timing.mk
+include flow/compact.mk

@@ -21,7 +21,6 @@ $(ECO1_SYNTH)/helston_chip.v: $(ECO1_SYNTH)/inputs.stamp $(ECO1)/design.json
 	$(call synthesize,$(ECO1_SYNTH),$(ECO1_RTL))
 
 # the netlist edit on the database that release 1.0 was signed off on, its two nets routed again
-$(PNR)/9_final.odb: $(PNR)/final.def ;
 $(ECO1_PNR)/eco1.stamp: FORCE
 	@scripts/stamp.sh $@ flow/eco1.tcl $(FLOW_COMMON)
 $(ECO1_PNR)/9_final.odb: $(PNR)/9_final.odb $(ECO1_PNR)/eco1.stamp

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/procs.tcl
 set out $::env(OUT)
 
-open_stage 6_place.odb 1
+open_stage $placed_stage.odb 1
 hook_before_place
 estimate_parasitics -placement
 

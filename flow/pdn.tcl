@@ -24,8 +24,8 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {
 
 # rails and the top-metal mesh
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.48 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.48 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $grid_pitch -offset $grid_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $grid_pitch -offset $grid_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 hook_after_tree
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

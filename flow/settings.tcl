@@ -64,18 +64,25 @@ set macro_plan {
 }
 set macro_halo 10.0
 
+# power grid: top-metal stripes every sixteen rows
+set grid_pitch 60.48
+set grid_offset 20.0
+
 # routing
 set signal_layers Metal2-Metal5
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
-# placement
+# placement, and the stage whose database the clock trees start from
 set place_density 0.60
+set placed_stage 6_place
 
 # instances fenced between the survivor banks
 set acs_pattern {u_core.u_viterbi.*}
 
 # registers left out of scan: synchroniser first stages and clock dividers
 set scan_exclude {*stage1* *u_scan_clock_divider.* *u_out_clock_divider.* *u_scan_reset_sync.*}
+# spare flops, which no chain takes; none in release 1.0
+set spare_pattern {}
 
 # pads by side, in placement order (west and east bottom to top, north and south left to right)
 set pad_order(west) {
@@ -108,6 +115,8 @@ set clock_max_skew 0.3
 # the flow times the slow corner alone, so hold keeps a margin for the fast one, where the SRAMs' data
 # inputs missed by 0.05 ns with a margin of 0.1
 set hold_margin 0.25
+# further options of the setup repair behind the tree
+set setup_repair_options {}
 
 # routing reserve by layer for the global router: Metal2 and Metal3 keep some for the cells' pin access,
 # while Metal4 and Metal5 carry only wires and straps
@@ -118,3 +127,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # hold kept in hand by the routed stage's repair, at the fast corner with sign-off's extraction
 set eco_hold_margin 0.10
+
+# a derivative's own settings, by stage, over these
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  foreach file $::env(LAYOUT_SETTINGS) {
+    source $file
+  }
+}
