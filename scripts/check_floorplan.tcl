@@ -88,6 +88,8 @@ if {$::env(STAGE) eq "scan"} {
   set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
   set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
   puts "utilization: [format %.4f $utilization] of a core of [format %.2f $core_width] x [format %.2f $core_height] um less the keep-out (planned [format %.2f $::utilization])"
+  verdict utilization [expr {abs($utilization - $::utilization) <= 0.01}] \
+    "[format %.4f $utilization] against the planned [format %.2f $::utilization], within 0.01"
   verdict outline [expr {abs($core_width - $::core_side) < $::site_width && abs($core_height - $::core_side) < 0.01 && \
     abs($die_width - $::die_side) < 0.01 && abs($die_height - $::die_side) < 0.01}] \
     "core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um, fixed at $::core_side and $::die_side um"
@@ -143,6 +145,34 @@ if {$::env(STAGE) eq "placed"} {
     verdict macro_$wrapper [expr {$placed && $turned && $legal && ![overlaps [list $x1 $y1 $x2 $y2] $keepout]}] \
       "[$inst getOrient] at [format %.2f [expr {$x1 - $core_low_x}]], [format %.2f [expr {$y1 - $core_low_y}]] in the core, planned $orientation at $x, $y"
   }
+
+  # macros: no two closer than the halo
+  set close {}
+  set macros [lmap {wrapper orientation x y} $macro_plan {set wrapper}]
+  foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
+      lassign [box_microns [[macro_of_wrapper $first] getBBox]] ax1 ay1 ax2 ay2
+      set grown [list [expr {$ax1 - $macro_halo + 0.01}] [expr {$ay1 - $macro_halo + 0.01}] \
+        [expr {$ax2 + $macro_halo - 0.01}] [expr {$ay2 + $macro_halo - 0.01}]]
+      if {[overlaps $grown [box_microns [[macro_of_wrapper $second] getBBox]]]} {
+        lappend close "$first-$second"
+      }
+    }
+  }
+  verdict macro_spacing [expr {[llength $close] == 0}] "macro pairs closer than the $macro_halo um halo: [list $close]"
+
+  # the gap between the west sample macros faces the sample_clk and sample_valid pads
+  set gap_low [lindex [box_microns [[macro_of_wrapper u_smem0] getBBox]] 3]
+  set gap_high [lindex [box_microns [[macro_of_wrapper u_smem1] getBBox]] 1]
+  set outside {}
+  foreach name {sample_clk sample_valid} {
+    lassign [box_microns [[$block findInst u_pad_west_$name] getBBox]] x1 y1 x2 y2
+    if {$y2 <= $gap_low || $y1 >= $gap_high} {
+      lappend outside "$name from [format %.1f $y1] to [format %.1f $y2]"
+    }
+  }
+  verdict sample_gap [expr {[llength $outside] == 0}] \
+    "gap from [format %.1f $gap_low] to [format %.1f $gap_high] um, pads that do not face it: [list $outside]"
 
   # pads: each on the side that the plan gives it
   set die [box_microns [$block getDieArea]]
@@ -214,10 +244,16 @@ if {$::env(STAGE) eq "placed"} {
     }
     return NULL
   }
+  # spare flops stay off the chains, under their own name pattern
   set scan_total 0
+  set spares 0
   foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      incr scan_total
+      if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+        incr spares
+      } else {
+        incr scan_total
+      }
     }
   }
   set stitched 0
@@ -243,7 +279,8 @@ if {$::env(STAGE) eq "placed"} {
     verdict scan_chain_$number [expr {$ends eq "u_pad_north_scan_in_$number" && $length > 0}] \
       "$length flops from scan_out\[$number\] back to $ends"
   }
-  verdict scan_coverage [expr {$stitched == $scan_total}] "$stitched of $scan_total scan flops on the chains"
+  verdict scan_coverage [expr {$stitched == $scan_total}] \
+    "$stitched of $scan_total scan flops on the chains, $spares spare flops named $spare_pattern left off"
   set groups {}
   foreach group {0 1 2 3} {
     set first $length_of([expr {2 * $group}])

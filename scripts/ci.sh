@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs each continuous-integration step, goes on past a failure, and closes with the count. The patched
-# sources are made first; then four lanes of independent steps run side by side, each lane in order, with
+# sources are made first; then five lanes of independent steps run side by side, each lane in order, with
 # its output in a log of its own that is printed, lane by lane, when all have ended.
 set -u
 out=build/ci
@@ -40,7 +40,13 @@ lane_layout() {
   step layout floorplan make check-floorplan
 }
 
-lanes=(bench eco1 eco2 layout)
+lane_compact() {
+  step compact compact-place make compact-place
+  step compact compact-early make compact-early
+  step compact compact-floorplan make compact-check-floorplan COMPACT_PLACED_DEF=build/compact/pnr/6_spares.def
+}
+
+lanes=(bench eco1 eco2 layout compact)
 lane_sources > "$out/sources.log" 2>&1
 cat "$out/sources.log"
 for lane in "${lanes[@]}"; do
@@ -53,7 +59,7 @@ for lane in "${lanes[@]}"; do
 done
 
 # every step must have written its line: a lane that died part way fails
-expected=11
+expected=14
 passed=0
 failed=0
 failures=()

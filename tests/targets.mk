@@ -13,7 +13,7 @@ IR_RUN ?= $(BUILD)/signoff/helston
 # the drop drawn red, in mV; empty for each map's own worst
 IR_RED_MV ?=
 CORE_SUPPLY_V := 1.2
-DIE_UM := 2790
+DIE_UM ?= 2790
 
 # A session that ends without a verdict has crashed, so it fails under its own name. The fourth argument
 # names another session command.
@@ -54,17 +54,18 @@ ir-maps:
 
 # the IR feed points of the layout, one on each core supply pad's strap, which the sign-off configuration
 # must list as they are
+POWER_SOURCES_CONFIG ?= signoff/helston.power.toml
 power-sources:
 	@mkdir -p $(TARGETS_OUT)
 	DEF=$(TARGETS_DEF) $(LAYOUT_CHECK) scripts/power_sources.tcl > $(TARGETS_OUT)/power_sources.log 2>&1 || \
 	  { tail -5 $(TARGETS_OUT)/power_sources.log; exit 1; }
 	@grep '^sources\.' $(TARGETS_OUT)/power_sources.log > $(TARGETS_OUT)/power_sources.toml
 	@test $$(wc -l < $(TARGETS_OUT)/power_sources.toml) -eq 2 || { echo "check power_sources: FAIL (no feed points)"; exit 1; }
-	@if grep -qxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.common.toml && \
-	  [ $$(grep -cxFf $(TARGETS_OUT)/power_sources.toml signoff/helston.common.toml) -eq 2 ]; then \
-	  echo "check power_sources: pass (signoff/helston.common.toml lists the layout's feed points)"; \
+	@if grep -qxFf $(TARGETS_OUT)/power_sources.toml $(POWER_SOURCES_CONFIG) && \
+	  [ $$(grep -cxFf $(TARGETS_OUT)/power_sources.toml $(POWER_SOURCES_CONFIG)) -eq 2 ]; then \
+	  echo "check power_sources: pass ($(POWER_SOURCES_CONFIG) lists the layout's feed points)"; \
 	else \
-	  echo "check power_sources: FAIL (the layout's feed points differ from signoff/helston.common.toml:)"; \
+	  echo "check power_sources: FAIL (the layout's feed points differ from $(POWER_SOURCES_CONFIG):)"; \
 	  cat $(TARGETS_OUT)/power_sources.toml; exit 1; \
 	fi
 

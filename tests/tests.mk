@@ -158,10 +158,13 @@ endef
 # scan shift with random data in every chain and alternating bits in chain 0; SCAN_HOLD_CHECKS=1 adds the checks
 # of the pins that release 1.2 holds at 0 while shifting
 SCAN_HOLD_CHECKS ?=
+# spare flops left off the chains, by name
+SCAN_LEAVE_OUT ?=
 scan-sim:
 	$(call gate_inputs,tests/gate/scan_shift_tb.sv $(GATE_SOURCES) $(GATE_STITCH_LOG))
 	@mkdir -p $(GATE_OUT)
-	@python3 tests/gate/scan_chains.py $(GATE_STITCH_LOG) $(GATE_NETLIST) $(GATE_OUT)/scan_chains.args || \
+	@python3 tests/gate/scan_chains.py $(GATE_STITCH_LOG) $(GATE_NETLIST) $(GATE_OUT)/scan_chains.args \
+	  $(if $(SCAN_LEAVE_OUT),--leave-out '$(SCAN_LEAVE_OUT)') || \
 	  { echo "0 passed, 1 failed"; exit 1; }
 	$(call gate_run,scan_shift,scan_shift_tb,-f $(GATE_OUT)/scan_chains.args $(if $(SCAN_HOLD_CHECKS),+hold_checks))
 	@python3 tests/gate/tally.py $$(cat $(GATE_OUT)/scan_shift.run)

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
 CHAINS = 8
 CHAIN_LINE = re.compile(r"^chain (\d+): shift_clk(\d), (\d+) flops, (\d+) falling-edge flops in the group$")
-SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbpq_\d+\s")
+SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbpq_\d+\s+(\S+)")
 
 
 def read_log(path):
@@ -19,11 +20,12 @@ def read_log(path):
     return chains
 
 
-def count_scan_flops(path):
+def count_scan_flops(path, leave_out):
     count = 0
     with open(path) as netlist:
         for line in netlist:
-            if SCAN_FLOP.match(line):
+            match = SCAN_FLOP.match(line)
+            if match and not (leave_out and fnmatch.fnmatchcase(match.group(1).lstrip("\\"), leave_out)):
                 count += 1
     return count
 
@@ -33,6 +35,8 @@ def main():
     parser.add_argument("log")
     parser.add_argument("netlist")
     parser.add_argument("output")
+    # spare flops, which no chain takes
+    parser.add_argument("--leave-out", default="")
     arguments = parser.parse_args()
 
     chains = read_log(arguments.log)
@@ -44,7 +48,7 @@ def main():
             sys.exit(f"FAIL: chain {chain} shifts on shift_clk{chains[chain][0]}")
 
     total = sum(length for _, length, _ in chains.values())
-    flops = count_scan_flops(arguments.netlist)
+    flops = count_scan_flops(arguments.netlist, arguments.leave_out)
     if flops != total:
         sys.exit(f"FAIL: {flops} scan flops in {arguments.netlist}, {total} in the chains of {arguments.log}")
 

@@ -1,0 +1,18 @@
+# outline of the compact derivative (specification, Compact derivative, Core and die)
+set core_side 1855.98
+set die_side 2570.0
+set utilization 0.65
+
+# macro plan of the compact derivative (specification, Compact derivative, Macro plan)
+set macro_plan {
+  u_smem0  R90    40.0    60.48
+  u_smem1  R90    40.0  1005.48
+  u_smem2  R270  516.0    60.48
+  u_smem3  R270  516.0  1005.48
+  u_known  R90   863.0    20.0
+  u_cw     MX    -40.0    20.0
+  u_out    R270  -40.0   250.0
+  u_surv0  R90 -668.98   497.0
+  u_surv1  R270  -40.0   497.0
+  u_soft   R0   -310.0   -20.0
+}

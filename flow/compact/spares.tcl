@@ -1,0 +1,38 @@
+# spare cells, placed after the placement stage; the clock trees start from their database
+set placed_stage 6_spares
+
+# one group of spare gates
+set spare_cells {
+  sg13g2_and2_1 sg13g2_and2_2 sg13g2_nor2b_1 sg13g2_nor2b_2 sg13g2_or2_1 sg13g2_or2_2
+  sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_mux2_1 sg13g2_sdfrbpq_1
+}
+
+# tie cells of the group; inputs not listed high are tied low
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+
+# names
+set spare_prefix spare_
+# Spare flops are scan flops that the chains leave out, since their scan inputs are tied. A metal ECO that uses
+# one can stitch it into a chain.
+set spare_pattern ${spare_prefix}*
+
+# groups along each macro's pin edge, one per this much of its pin span, rounded up
+set spare_macro_pitch 200.0
+set spare_macro_offset 12.0
+set spare_macro_reach 50.0
+
+# groups beside the pad edges of the core
+set spare_edge_sides {east south north}
+set spare_edge_pitch 600.0
+set spare_edge_inset 5.0
+set spare_edge_reach 60.0
+set spare_edge_depth 25.0
+
+# grid over the logic
+set spare_grid_pitch 500.0
+set spare_grid_reach 60.0
+
+# spare report: a held pin is served by a spare this near, and the field passes at this share of held pins
+set spare_served_distance 100.0
+set spare_served_share 0.80

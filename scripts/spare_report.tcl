@@ -1,0 +1,156 @@
+# spare cells of a compact layout, and how near the unused ones stand to the pins that release 1.2's ECO held
+# environment: DEF (the layout), HELD_DEF (release 1.2's routed layout), LAYOUT_SETTINGS (the compact settings)
+source flow/settings.tcl
+source flow/procs.tcl
+
+proc report_fail {message} {
+  puts "check spares: FAIL ($message)"
+  exit 1
+}
+
+foreach variable {DEF HELD_DEF} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    report_fail "no readable $variable"
+  }
+}
+if {![info exists spare_pattern]} {
+  report_fail "the settings have no spare_pattern; LAYOUT_SETTINGS must name the compact settings"
+}
+
+# held pins by the names that the compact layout keeps
+if {[catch {exec python3 scripts/eco_held_pins.py $::env(HELD_DEF)} listing]} {
+  report_fail "the held pins of $::env(HELD_DEF) could not be read: $listing"
+}
+if {[string trim $listing] eq ""} {
+  report_fail "no held pins in $::env(HELD_DEF)"
+}
+set held {}
+foreach line [split $listing \n] {
+  if {[llength $line] != 3} {
+    report_fail "unread held pin line: $line"
+  }
+  lappend held $line
+}
+
+read_views
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# spare gates, their ties left out; an unused one still has its output open
+set spares {}
+set functions [dict create]
+set strengths [dict create]
+set unused 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match $spare_pattern [$inst getName]] || [string match sg13g2_tie* $master]} {
+    continue
+  }
+  if {![regexp {^sg13g2_(.+)_([0-9]+)$} $master -> function strength]} {
+    report_fail "spare [$inst getName] is a $master"
+  }
+  dict incr functions $function
+  dict incr strengths $strength
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set open 0
+    }
+  }
+  if {$open} {
+    set box [$inst getBBox]
+    lappend spares [list $function [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$inst getName]]
+    incr unused
+  }
+}
+
+# logic cells: standard cells other than buffers and delay cells (the clock trees' among them), ties, fill,
+# decap and antenna cells, and the spares
+set logic 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match $spare_pattern [$inst getName]] || \
+    [regexp {^sg13g2_(buf|dlygate|tiehi|tielo|fill|decap|antenna)} [$master getName]]} {
+    continue
+  }
+  incr logic
+}
+set total [tcl::mathop::+ 0 {*}[dict values $functions]]
+puts "spares: $total gates, $unused of them unused, in $::env(DEF)"
+puts "spares: by function [join [lmap {name count} $functions {string cat $name " " $count}] {, }]"
+puts "spares: by strength [join [lmap {name count} [lsort -stride 2 -index 0 $strengths] {string cat $name " " $count}] {, }]"
+if {$logic > 0} {
+  puts [format "spares: %.2f%% of %d logic cells (standard cells other than buffers, delay cells, ties, fill, decap,\
+    antenna cells and spares)" [expr {100.0 * $total / $logic}] $logic]
+}
+
+# Functions that can hold a pin as its ECO gate did. An and2 holds at 0 as a nor2b does when it takes scan_en's
+# complement, which the scan-enable tree's inverters carry and every group's own inverter can make.
+set holders {nor2b {nor2b and2} or2 {or2}}
+set limit [microns_to_dbu $spare_served_distance]
+set served 0
+set missing {}
+set distances {}
+foreach item $held {
+  lassign $item pin function gate
+  if {![regexp {^(.*)/([^/]+)$} $pin -> name term]} {
+    report_fail "unread held pin $pin"
+  }
+  set inst [$block findInst $name]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+  if {$iterm eq "NULL"} {
+    lappend missing $pin
+    puts "held $pin: not in the layout"
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set nearest ""
+  foreach spare $spares {
+    lassign $spare kind spare_x spare_y spare_name
+    if {$kind ni [dict get $holders $function]} {
+      continue
+    }
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $spare_name
+    }
+  }
+  if {$best eq ""} {
+    puts "held $pin ($function): no unused spare that can hold it"
+    lappend distances ""
+    continue
+  }
+  lappend distances $best
+  if {$best <= $limit} {
+    incr served
+  }
+  puts [format "held %s (%s, %s): %.1f um to %s" $pin $function $gate [expr {$best / double($dbu)}] $nearest]
+}
+
+set count [llength $held]
+set measured [lsort -integer [lsearch -all -inline -not -exact $distances ""]]
+if {[llength $measured] > 0} {
+  set median [lindex $measured [expr {[llength $measured] / 2}]]
+  set worst [lindex $measured end]
+  puts [format "spares: distance to held pins, median %.1f um, largest %.1f um" [expr {$median / double($dbu)}] \
+    [expr {$worst / double($dbu)}]]
+}
+set share [expr {$count > 0 ? double($served) / $count : 0.0}]
+set detail [format "%d of %d held pins with a suitable unused spare within %.0f um, %.1f%%, target %.0f%%; %d spares" \
+  $served $count $spare_served_distance [expr {100.0 * $share}] [expr {100.0 * $spare_served_share}] $total]
+if {$count == 0 || $total == 0 || [llength $missing] > 0 || $share < $spare_served_share} {
+  if {[llength $missing] > 0} {
+    append detail "; [llength $missing] held pins not in the layout"
+  }
+  if {$total == 0} {
+    append detail "; no spares named $spare_pattern"
+  }
+  report_fail $detail
+}
+puts "check spares: pass ($detail)"
