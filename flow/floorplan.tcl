@@ -126,11 +126,16 @@ foreach wrapper {u_smem0 u_smem1} {
   blockage_box [list $core_low_x $low [expr {$core_low_x + $west_channel}] $high]
 }
 
-# add-compare-select array between the survivor banks
+# add-compare-select array between the survivor banks, stacked with u_surv0 below or side by side with it west
 set lower [[[macro_of_wrapper u_surv0] getBBox] getBox]
 set upper [[[macro_of_wrapper u_surv1] getBBox] getBox]
-set fence [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) + $macro_halo}] \
-  [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) - $macro_halo}]]
+if {[$lower xMax] > [$upper xMin] && [$upper xMax] > [$lower xMin]} {
+  set fence [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) + $macro_halo}] \
+    [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) - $macro_halo}]]
+} else {
+  set fence [list [expr {[$lower xMax] / double($dbu) + $macro_halo}] [expr {[$lower yMin] / double($dbu)}] \
+    [expr {[$upper xMin] / double($dbu) - $macro_halo}] [expr {[$lower yMax] / double($dbu)}]]
+}
 fence_instances acs_array $fence [instances_matching $acs_pattern]
 
 write_db $out/1_floorplan.odb
