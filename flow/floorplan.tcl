@@ -126,6 +126,13 @@ foreach wrapper {u_smem0 u_smem1} {
   blockage_box [list $core_low_x $low [expr {$core_low_x + $west_channel}] $high]
 }
 
+# partial placement blockages, core boxes that cells may fill only up to a share of their area
+foreach {x1 y1 x2 y2 percent} $partial_blockages {
+  set blockage [blockage_box [list [expr {$core_low_x + $x1}] [expr {$core_low_y + $y1}] \
+    [expr {$core_low_x + $x2}] [expr {$core_low_y + $y2}]]]
+  $blockage setMaxDensity $percent
+}
+
 # add-compare-select array between the survivor banks, stacked with u_surv0 below or side by side with it west
 set lower [[[macro_of_wrapper u_surv0] getBBox] getBox]
 set upper [[[macro_of_wrapper u_surv1] getBBox] getBox]

@@ -63,6 +63,8 @@ set macro_plan {
   u_out    R270  -20.0   400.0
 }
 set macro_halo 10.0
+# partial placement blockages: x1 y1 x2 y2 in the core and the highest cell density in percent
+set partial_blockages {}
 
 # power grid: top-metal stripes every sixteen rows
 set grid_pitch 60.48

@@ -1,4 +1,4 @@
-include = ["signoff/helston.limits.toml", "signoff/helston.common.toml"]
+include = ["signoff/helston.limits.toml", "signoff/helston.common.toml", "signoff/helston.power.toml"]
 design = "design.json"
 
 # the build folder; another may be given with -D build=FOLDER

@@ -1,4 +1,4 @@
-include = ["signoff/helston.limits.toml", "signoff/helston.common.toml"]
+include = ["signoff/helston.limits.toml", "signoff/helston.common.toml", "signoff/helston.power.toml"]
 # the patched sources of release 1.1, copied and patched by make into the build folder
 design = "$build/eco1/design.json"
 

@@ -7,12 +7,16 @@ set utilization 0.65
 set macro_plan {
   u_smem0  R90    40.0    60.48
   u_smem1  R90    40.0  1005.48
-  u_smem2  R270  516.0    60.48
-  u_smem3  R270  516.0  1005.48
-  u_known  R90   863.0    20.0
+  u_smem2  R270  506.0    60.48
+  u_smem3  R270  506.0  1005.48
+  u_known  R90   853.0    20.0
   u_cw     MX    -40.0    20.0
   u_out    R270  -40.0   250.0
   u_surv0  R90 -668.98   497.0
   u_surv1  R270  -40.0   497.0
   u_soft   R0   -310.0   -20.0
 }
+
+# The sample channel beside the gap: the stacked vias of the rails under each TopMetal1 stripe leave 9
+# vertical tracks a gcell there, and the sample buffer's logic converging on the gap asked for 10.
+set partial_blockages {386.5 700.0 496.0 1150.0 40.0}

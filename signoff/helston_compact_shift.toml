@@ -1,0 +1,19 @@
+include = ["signoff/helston_compact.limits.toml", "signoff/helston.common.toml", "signoff/helston_compact.common.toml"]
+name = "helston_compact-shift"
+
+# the shift workload: continuous shift of random data through every chain
+[vars]
+build = "build"
+workload = "shift"
+workload_run = "+test=shift +seed=13"
+
+# Shift power of the macros and of the pads, as for release 1.2 (specification, Release 1.2 ECO).
+[[goal]]
+figure = "macro_power_margin_mw"
+value = "1.0 - macro_power_mw"
+min = 0
+
+[[goal]]
+figure = "pad_power_margin_mw"
+value = "25.42 - pad_power_mw"
+min = 0
