@@ -587,3 +587,113 @@ and the run that covers it.
      - moderate
      - A gate more than 50 um from its pins takes strength 2.
      - electrical, signoff-12
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative (specification, Compact derivative) was
+reviewed before its layout, and found C1 to C5. The derivative's runs found
+C6 to C10. Each row gives the failing case, its severity, the fix and the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - In the first sketch the carrier loop and its macros stand west of
+       the Viterbi block, as in release 1.0. East of the west block the
+       core is about 1,013 um wide and the Viterbi block 784 um, which
+       leaves under 230 um for ``u_soft`` (417 um wide), ``u_known`` and
+       the carrier logic.
+     - serious
+     - The east region is stacked: the RS band at the bottom with
+       ``u_cw``, ``u_known`` beside it and ``u_out`` at its east end, the
+       Viterbi block above, and the carrier loop in the 205 um column
+       west of the Viterbi block and the band above it, with ``u_soft`` at
+       the top west of the keep-out.
+     - the floorplan's fit check, the floorplan check's macro spacing, and
+       the density and global-route overflow of each placement
+       (compact plans in the placement record)
+   * - C2
+     - Moving the west block to the bottom of the smaller core would put its
+       gap between the sample macros 250 um below the ``sample_clk`` and
+       ``sample_valid`` pads, so their wires would run along the pad
+       channel into the sample logic.
+     - moderate
+     - The west block is centred in height, and its 160.5 um gap faces
+       both pads.
+     - the floorplan check's sample gap
+   * - C3
+     - Spare flops are scan flops outside every chain, which the scan
+       coverage check and the scan shift simulation count as unstitched.
+     - moderate
+     - Spare cells are named ``spare_*``, and the floorplan check and the
+       scan chain script leave that pattern out, each saying how many it
+       left out.
+     - the floorplan check and the scan shift simulation of the compact
+       netlist
+   * - C4
+     - Spare groups placed only on a grid over the logic stand up to
+       250 um from the macros' pin edges and the pads, where the release
+       1.2 ECO's held pins are, and a strength-1 gate that far away breaks
+       the macros' 0.595 ns slew limit (F12).
+     - moderate
+     - Groups stand within 50 um of every macro's pin edge and along the
+       east, south and north edges of the core, besides the grid.
+     - the spare report
+   * - C5
+     - 490 rows give a core of 1,852.20 um, where the cells and macros
+       after the scan swap fill 65.2%, above the plan.
+     - lesser
+     - The core has 491 rows, 1,855.98 um (64.9%).
+     - the floorplan check's utilisation
+   * - C6
+     - With the survivor banks stacked, the 784 um wide bank ``u_surv1``
+       stood between the fenced decoder and ``u_soft``, and the fetch and
+       metric wires ran round its ends: the global route was 136 edges
+       over capacity with ``u_surv1`` 20 um from the east edge, and 50 at
+       40 um.
+     - moderate
+     - The banks stand side by side with the fence between them, so that
+       its top and bottom face ``u_soft`` and the RS band. The global
+       route came down to 3 edges, and the wire length from 3.00 to
+       2.49 m.
+     - the global route of each plan (placement record)
+   * - C7
+     - A 19.5 um channel between ``u_smem2`` and ``u_known`` took RS and
+       carrier wires and overflowed.
+     - lesser
+     - ``u_known`` stands one halo from the west block.
+     - global route
+   * - C8
+     - Under each TopMetal1 stripe the stacked rail vias leave the sample
+       channel 9 vertical tracks a gcell, and the logic converging on the
+       gap asked for 10 at one to six of them, with the channel 119.5 to
+       139.5 um wide.
+     - lesser
+     - A partial placement blockage caps the channel beside the gap at 40%
+       cell density. The global route then had no overflow.
+     - global route
+   * - C9
+     - Rounded to the row grid, the banks at y 497 stood 8.9 um above
+       ``u_out``, less than the 10 um halo.
+     - lesser
+     - The banks stand at y 500 (498.96 after rounding).
+     - the floorplan check's macro spacing
+   * - C10
+     - The flow's repair merged the synthesis's tie cells and buffered the
+       constant through inverters, and an ``sg13g2_inv_1`` at the end of
+       one tree gave ``u_cw``'s mask pins 0.667 ns of slew at the slow
+       corner, over the macro's 0.595 ns limit. The flow's own timing
+       does not judge constant nets, so only sign-off saw it.
+     - moderate
+     - Before the placement stage's repairs, every load behind repeaters
+       on a tie gets a tie cell of its own beside it and the 665 repeaters
+       are removed, and each tie keeps one load.
+     - electrical, in a partial run of the development layout

@@ -1363,3 +1363,228 @@ ECO targets
 
 Equivalence holds ``scan_en`` at 0 and so does not see the holds. The scan
 shift simulation of the netlist checks them through every shift cycle.
+
+Compact derivative
+------------------
+
+Release 2.0 is a second part with exactly release 1.2's function: the 1.0
+sources with both releases' patches, their synthesis and release 1.2's chip
+testbench. It is laid out anew on a smaller die, and it carries a field of
+spare cells so that its next logic ECO can be made in metal alone. Clocks,
+modes, pads and their edges, the north-east keep-out, the routing layers,
+clock uncertainty, OCV and every target of this specification apply to it
+unchanged, apart from the outline.
+
+Core and die
+~~~~~~~~~~~~
+
+The core follows the rule of Floorplan, Core and die, at U = 0.65. The
+synthesis of the 1.2 patched sources gives 0.4558 mm² of cells, the scan
+swap adds 4,349 x 14.5 um² = 0.0631 mm², and the macros take 1.658 mm², so
+S = sqrt(2.1769 / 0.65 + 0.09) = 1,854.4 um, or 490.6 rows. With 490 rows
+(1,852.20 um) the utilisation would be 65.2%, above the plan, so the core has
+491 rows, 1,855.98 um (64.9%). The pads, their offset and the core margin
+add 2 x 355 um, and the die rounds up to 2,570 um square, 6,604,900 um².
+That is 15% less area than release 1.2's 7,784,100 um². The floorplan check
+holds the layout to this core and die and reports the utilisation after the
+scan swap, which must lie within 0.01 of 0.65.
+
+Pad ring
+~~~~~~~~
+
+The pad rows are 2,570 - 2 x 140 - 2 x 180 = 1,930 um long between the
+corner cells. Each edge keeps release 1.2's pads in the same order, with the
+same supply pads, spread evenly along its row, and each bond pad stands
+directly outside its pad as before. The integration notes give the bond-pad
+centres of the compact part.
+
+Macro plan
+~~~~~~~~~~
+
+The west block of release 1.0 (the four sample macros, the sample channel
+between their columns and the 40 um pad channel) keeps its shape and is
+centred in height, so that its 160.5 um gap faces the ``sample_clk`` and
+``sample_valid`` pads. East of it the core is 1,013 um wide, too narrow for
+the carrier loop and its macros beside the 784 um Viterbi block, as release
+1.0 had them. The east region is therefore stacked: the RS decoder's band at
+the bottom, the Viterbi block above it, and the carrier loop in the column
+west of the Viterbi block and in the band above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - place (um)
+     - pins face
+     - reason
+   * - ``u_smem0``, ``u_smem1``
+     - R90
+     - x 40, y 60.48 and 1,005.48
+     - east
+     - as in release 1.0, with the west block centred in height
+   * - ``u_smem2``, ``u_smem3``
+     - R270
+     - x 506, y 60.48 and 1,005.48
+     - west
+     - as ``u_smem0``, 10 um further east than in release 1.0 to widen the
+       sample channel to 129.5 um
+   * - ``u_known``
+     - R90
+     - x 853, y 20
+     - east
+     - the RS re-encoder in the band to its east writes it and the carrier
+       loop in the column above reads it; it stands one halo from the west
+       block, so that no narrow channel is left between them
+   * - ``u_cw``
+     - MX
+     - 40 from the east edge, y 20
+     - north
+     - the RS decoder in the band above it reads and writes both ports
+   * - ``u_out``
+     - R270
+     - 40 from the east edge, y 250
+     - west
+     - the RS output copy in the band writes it, and the byte port reads it
+       next to its pads on the east edge
+   * - ``u_surv0``
+     - R90
+     - 668.98 from the east edge to its east side, y 500
+     - east
+     - the survivor banks stand on either side of the fenced Viterbi
+       decoder and face it
+   * - ``u_surv1``
+     - R270
+     - 40 from the east edge, y 500
+     - west
+     - as ``u_surv0``
+   * - ``u_soft``
+     - R0
+     - 310 from the east edge, 20 below the north edge
+     - south
+     - the carrier loop in the band below writes it, and the Viterbi
+       decoder's symbol fetch below reads it; it ends one halo west of the
+       keep-out
+
+Places are rounded to the nearest row and site, as in release 1.0. The RS
+band between ``u_cw`` and the Viterbi block is 260 um high and runs 580 um
+from ``u_known`` to ``u_out``. The carrier column between the west block and
+``u_surv0`` is 205 um wide, and the band between the Viterbi block and
+``u_soft`` is 217 um high. The 40 um strip east of ``u_out`` and ``u_surv1``
+carries the byte port's wires to its pads. The survivor banks stand side by
+side, so the fence between them is 490.5 um wide and 784.48 um high, the
+same area as release 1.0's, and its top and bottom edges face ``u_soft`` and
+the RS band. The floorplan check holds every pair of macros at least one
+halo apart and requires each of the two pads to face the gap.
+
+The sample channel beside the gap, from 386.5 to 496 um across and 700 to
+1,150 um up the core, is a partial placement blockage that cells may fill
+to 40%. Under each TopMetal1 stripe the stacked rail vias leave that channel
+9 vertical routing tracks a gcell, and the sample buffer's logic that
+converges on the gap asked for 10 at up to six of them.
+
+Power grid
+~~~~~~~~~~
+
+The grid has release 1.0's structure (Power grid): the core ring, the Metal1
+rails, TopMetal1 and TopMetal2 stripes 60.48 um apart with the same offset,
+and the macro straps by orientation. On the 1,856 um core that gives 30
+stripes a layer for each supply, against 34 on release 1.0's core, so each
+stripe feeds the same share of a smaller area. The static drop scales with
+the current and with the distance from the ring to the core's centre, which
+is 10% shorter than release 1.0's. Release 1.0 dropped 0.174% at 60.66 mW,
+so the compact part is expected well below the 1.6% limit, and the IR check
+of its sign-off run measures it. The six ``VDD`` and six ``VSS`` pads keep
+their straps to the ring, and the IR analysis is fed at one point on each,
+as the sign-off configuration of the compact part lists them.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO needs gates already placed near the logic that it changes.
+The spares cover the functions that the ECOs of releases 1.1 and 1.2 used,
+and the usual small set beside them. One group holds the twelve gates below,
+four tie-low cells for the gates' inputs (at most eight inputs on a tie) and
+one tie-high cell for the flop's reset. Outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a group
+     - count
+   * - ``sg13g2_and2_1``, ``sg13g2_and2_2``
+     - 1 each
+   * - ``sg13g2_nor2b_1``, ``sg13g2_nor2b_2``
+     - 1 each
+   * - ``sg13g2_or2_1``, ``sg13g2_or2_2``
+     - 1 each
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1``, with D, SCD, SCE and CLK tied low
+     - 1
+
+The field should hold 1% to 2% of the about 28,500 logic cells, 285 to 570
+gates, which 24 to 47 groups give. Groups stand within 50 um of each
+macro's pin edge, one for each 200 um of the edge or part of it, along the
+east, south and north edges of the core beside the pads, one for each
+600 um, and on a 500 um grid over the remaining logic. The macros and the
+keep-out cover most of the core, so the edges give 35 groups, the core edges
+7 and the grid 3: 45 groups of 540 gates. The spares are placed in free row
+sites after placement, and no placed cell moves.
+
+A spare flop is a scan flop that no chain takes, since its scan inputs are
+tied. The floorplan check and the scan shift simulation leave out flops
+named ``spare_*``. An ECO that uses one stitches it into a chain in metal.
+
+The spare report measures the field against release 1.2's ECO. For each pin
+that one of its 87 gates drives, followed through repeaters to the macro or
+pad pin, it finds the nearest unused spare of the gate's function (nor2b or
+or2, either strength; and2 also serves a nor2b with ``scan_en`` inverted). At
+least 80% of those pins must have one within 100 um.
+
+Compact targets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - die
+     - 2,570 um square, at most 6,604,900 um²
+     - the outline above
+   * - utilisation after the scan swap
+     - 0.65, within 0.01
+     - the outline above
+   * - spare gates
+     - 1% to 2% of the logic cells
+     - the field above
+   * - held pins of release 1.2 with a suitable spare within 100 um
+     - at least 80%
+     - the field above
+   * - every other target
+     - as release 1.2
+     - the function is release 1.2's
+   * - worst setup with the metal fill estimate
+     - positive
+     - as release 1.0
+
+The setup repair behind the clock trees keeps a margin of 0.2 ns on the
+compact part. Without it, the slowest SRAM read path (``u_smem1`` into the
+carrier's sample fetch) left routing with 64 ps in the flow's timing, less
+than the metal fill takes.
+
+Every constant load of the compact part has a tie cell of its own beside
+it. The timing-driven placement hangs repeaters on the synthesis's ties, and
+the repairs size them for timing alone, since a constant net has no path,
+which left a mask pin of ``u_cw`` over its slew limit. Before the placement
+stage's repairs, the loads behind such repeaters are tied directly and the
+repeaters removed.
+
+The layout flow leaves ``scan_en`` free, and release 1.2's gates let it reach
+the functional outputs that they hold. Every sign-off mode holds ``scan_en``
+by case analysis, so that path is never timed there, and the flow's
+constraints of the compact part cut it from those outputs' setup checks.

@@ -1,6 +1,6 @@
 # the compact derivative: release 1.2's patched sources and their synthesis, laid out anew on the smaller die
 
-.PHONY: compact compact-place compact-congestion compact-early
+.PHONY: compact compact-place compact-congestion compact-early compact-picture
 
 COMPACT := $(BUILD)/compact
 COMPACT_PNR := $(COMPACT)/pnr
@@ -54,7 +54,7 @@ COMPACT_CHECK_VARIABLES := LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" SCAN_HOLD_CHECK
   GATE_NETLIST=$(COMPACT_PNR)/final.v GATE_STITCH_LOG=$(COMPACT_PNR)/5_stitch.log GATE_OUT=$(COMPACT)/gate \
   TARGETS_DEF=$(COMPACT_PNR)/final.def TARGETS_OUT=$(COMPACT)/targets POWER_SOURCES_CONFIG=signoff/helston_compact.common.toml \
   RESET_OUT=$(COMPACT)/reset_check RESET_RTL="$(ECO2_RTL)"
-compact-checks: $(COMPACT_PNR)/final.gds $(ECO2)/design.json
+compact-checks: $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final_slow.spef $(COMPACT_PNR)/final_fast.spef $(ECO2)/design.json
 	status=0; \
 	for check in compact-check-floorplan compact-spares; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
@@ -74,3 +74,8 @@ compact-early: $(COMPACT_PNR)/6_spares.def
 .PHONY: handoff-compact
 handoff-compact:
 	$(MAKE) --no-print-directory handoff HANDOFF_PNR=$(COMPACT_PNR) HANDOFF=$(BUILD)/handoff-compact
+
+# the compact layout's picture in runs/, half the width of release 1.0's
+compact-picture: runs/compact_layout.png
+runs/compact_layout.png: $(COMPACT_PNR)/final.def
+	WIDTH=450 scripts/picture.sh $< $@

@@ -8,6 +8,84 @@ hook_before_place
 # the chains moved a few pins, so placement goes on from the first one
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
+
+# Each tie load with a tie cell of its own beside it, where a part sets a separation. The timing-driven
+# placement can hang repeaters on a tie, and the repairs size them for timing alone, since a constant net
+# has none; so the loads behind such repeaters are tied directly and the repeaters removed first.
+proc constant_loads {net value} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$inst isDoNotTouch]} {
+      set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      set next [expr {[string match sg13g2_inv_* $master] ? 1 - $value : $value}]
+      lappend ::constant_repeaters $inst
+      lappend loads {*}[constant_loads [$output getNet] $next]
+    } else {
+      lappend loads [list $iterm $value]
+    }
+  }
+  return $loads
+}
+if {$tie_separation ne ""} {
+  set block [ord::get_db_block]
+  set ::constant_repeaters {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+      set output [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+      lappend loads {*}[constant_loads [$output getNet] [expr {$master eq "sg13g2_tiehi"}]]
+    }
+  }
+  set index 0
+  foreach load $loads {
+    lassign $load iterm value
+    set net [$iterm getNet]
+    set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0]
+    if {$driver eq "" || [lsearch -exact $::constant_repeaters $driver] < 0} {
+      continue
+    }
+    $iterm disconnect
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
+      constant_tie_$index]
+    set tie_net [odb::dbNet_create $block constant_tie_net_$index]
+    [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $tie_net
+    $iterm connect $tie_net
+    $tie setLocation {*}[[$iterm getInst] getLocation]
+    $tie setPlacementStatus PLACED
+    incr index
+  }
+  foreach inst [lsort -unique $::constant_repeaters] {
+    set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+      set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  global_connect
+  puts "constant loads: [llength [lsort -unique $::constant_repeaters]] repeaters behind ties removed, $index loads tied directly"
+  foreach port {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+    repair_tie_fanout -separation $tie_separation $port
+  }
+}
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement

@@ -77,6 +77,8 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # placement, and the stage whose database the clock trees start from
 set place_density 0.60
 set placed_stage 6_place
+# gap from a tie cell to its load, where each load gets a tie of its own; empty keeps the synthesis's ties
+set tie_separation {}
 
 # instances fenced between the survivor banks
 set acs_pattern {u_core.u_viterbi.*}

@@ -30,7 +30,8 @@ proc load_parasitics {corner def tag} {
   return "$::env(SPEF) as given"
 }
 
-# drivers left without parasitics, other than the ports and the pads' wires to them
+# drivers left without parasitics, other than the ports, the pads' wires to them and open outputs, such as
+# those of spare cells
 proc unannotated_drivers {} {
   sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $report -> count] ||
@@ -43,6 +44,9 @@ proc unannotated_drivers {} {
       continue
     }
     if {[llength [get_ports -quiet $name]] || [regexp {/(pad|padres)$} $name]} {
+      continue
+    }
+    if {[llength [get_pins -quiet $name]] && ![llength [get_nets -quiet -of_objects [get_pins $name]]]} {
       continue
     }
     incr missing

@@ -12,8 +12,8 @@ set macro_plan {
   u_known  R90   853.0    20.0
   u_cw     MX    -40.0    20.0
   u_out    R270  -40.0   250.0
-  u_surv0  R90 -668.98   497.0
-  u_surv1  R270  -40.0   497.0
+  u_surv0  R90 -668.98   500.0
+  u_surv1  R270  -40.0   500.0
   u_soft   R0   -310.0   -20.0
 }
 

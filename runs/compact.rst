@@ -1,0 +1,155 @@
+Compact derivative
+==================
+
+The compact derivative places release 1.2's patched netlist on the 2,570 um
+die (specification, Compact derivative). Each plan below ran the whole flow
+to GDS in two to six minutes, and was judged at global route: the router's
+edges over the adjusted capacity, wire length, and the flow's worst setup
+and hold after the routed ECO stages (slow and fast corners with sign-off's
+extraction; the flow reads setup about 14 ps lower than sign-off). Release
+1.0 routed with no edge over capacity and 2.39 m of wire. The runs used the
+scripts of commit ``320e149`` with the settings given, and only the last
+plan's are committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - plan
+     - edges over capacity (tracks)
+     - wire (m)
+     - setup (ns)
+     - hold (ns)
+   * - compact-1
+     - first cut: survivor banks stacked 20 um from the east edge, ``u_out``
+       20 um from it, ``u_known`` at x 852
+     - 136 (165)
+     - 3.18
+     - +0.197
+     - +0.127
+   * - compact-2
+     - banks and ``u_out`` 40 um from the east edge, ``u_known`` at x 843
+     - 50 (61)
+     - 3.00
+     - +0.519
+     - +0.118
+   * - compact-3
+     - banks side by side around the fence
+     - 3 (3)
+     - 2.49
+     - +0.064
+     - +0.091
+   * - compact-4
+     - sample channel 129.5 um, ``u_known`` at x 853, setup repair margin
+       0.2 ns
+     - 1 (1)
+     - 2.43
+     - +0.489
+     - +0.123
+   * - compact-5
+     - sample channel 139.5 um
+     - 6 (6)
+     - 2.47
+     - +0.155
+     - +0.130
+   * - compact-6
+     - channel 129.5 um, capped at 40% density beside the gap
+     - 0
+     - 2.38
+     - +0.365
+     - +0.105
+   * - compact-7
+     - banks at y 500
+     - 0
+     - not read
+     - +0.166
+     - +0.110
+   * - compact-8
+     - a tie cell for each load on a tie
+     - 0
+     - 2.42
+     - +0.430
+     - +0.103
+   * - compact-9
+     - the loads behind repeaters on ties tied directly
+     - 0
+     - 2.40
+     - +0.227
+     - +0.116
+
+First cut
+---------
+
+The first placement read -0.79 ns with ideal clocks, on the byte port's
+outputs, as release 1.0's -0.65 ns did before its clock tree. The global
+route of the placement stage's judgement (reserves of 0.65, 0.5 and 0.15)
+had 10,806 tracks over on 5,214 edges, against 2,886 for release 1.0, and the
+route stage 165 tracks on 136 edges. The edges lay in three places: the
+20 um strip east of ``u_out`` and the banks, where the byte port's and the
+Viterbi decoder's wires ran north and south; the corner above ``u_known``;
+and the 19.5 um channel between ``u_smem2`` and ``u_known``::
+
+    Vertical congestion  capacity:22 usage:24  u_core.u_output_buffer.even_byte[3] ...
+    Vertical congestion  capacity:26 usage:28  u_core.u_rs.u_decoder.u_berlekamp.product_locator[5] ...
+
+Moving the banks and ``u_out`` to 40 um from the edge and ``u_known`` against
+the west block halved the edges (compact-2). What was left ran up the east
+strip beside ``u_surv1``: the bank stood as a 784 um wall between the fenced
+decoder and ``u_soft``, and the decoder's fetch and metric wires went round
+its ends::
+
+    Vertical congestion  capacity:22 usage:24  u_core.u_viterbi.u_fetch.symbol_index[10] ...
+
+Survivor banks side by side
+---------------------------
+
+With the banks on either side of the fence (compact-3) the decoder's top
+faces ``u_soft`` and its bottom the RS band. The wire length fell from 3.00
+to 2.49 m and three edges stayed over, all in the sample channel. Setup fell
+to +0.064 ns, on the read path from ``u_smem1`` into the carrier's sample
+fetch, where a strength-1 buffer drove 125 fF::
+
+    u_core.u_capture.u_buffer.u_smem1.u_macro/A_DOUT[59]  7.724  10.032
+    rebuffer465/X (sg13g2_buf_1)                          0.661  10.693
+    slack (MET)                                                    0.064
+
+The setup repair behind the clock trees then kept a margin of 0.2 ns.
+
+Sample channel
+--------------
+
+The channel's edges over capacity stayed at the same columns in every plan.
+Under each TopMetal1 stripe the stacked rail vias leave 9 vertical tracks a
+gcell, and the sample buffer's logic near the gap needs 10. Widening the
+channel by 10 um left one edge (compact-4), and by 20 um six (compact-5), so
+width was not the cause. A partial placement blockage that caps the channel
+beside the gap at 40% density moved that logic above and below the gap, and
+the route had no edge over (compact-6).
+
+Development sign-off
+--------------------
+
+The sign-off command's run on compact-6 (compact-dev-1, every check)
+passed lock, design, size, structure, placement, antenna, equivalence,
+crossings, bench, grid, parasitics, corners, slack, clocks, constraints,
+coverage, power, IR, LVS, routing and macros, and failed electrical. Three
+of its pins were mask pins of ``u_cw``, at 0.667 ns of slew against the
+macro's 0.595 ns at the slow corner::
+
+    u_core.u_rs.u_cw.u_macro/A_BM[25]       0.595200    0.666567   -0.071367 (VIOLATED)
+
+An ``sg13g2_inv_1`` drove eleven mask pins at the end of a tree of
+inverters on a tie cell. The timing-driven placement had hung repeaters on
+the synthesis's ties, and the repairs sized them for timing, which a constant
+does not have, so the flow's own reports never showed the slew. Giving each
+tie load its own tie (compact-8) did not reach the loads behind the
+repeaters and read 0.710 ns. In compact-9 the placement stage ties every
+load behind such repeaters directly and removes the 665 repeaters, and the
+partial sign-off run on it (electrical, parasitics and slack) passed, with
+setup +0.233 ns and hold +0.116 ns.
+
+The same project checks on compact-6 found that the floorplan check's
+macro spacing failed between ``u_out`` and ``u_surv1``, 8.9 um apart once
+rounded to the row grid, so compact-7 moved the banks to y 500; and that the
+clock check counted the spare cells' 540 open outputs as nets without
+parasitics, so that check now leaves out driver pins with no net.
