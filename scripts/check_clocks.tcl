@@ -46,7 +46,7 @@ proc unannotated_drivers {} {
     if {[llength [get_ports -quiet $name]] || [regexp {/(pad|padres)$} $name]} {
       continue
     }
-    if {[llength [get_pins -quiet $name]] && ![llength [get_nets -quiet -of_objects [get_pins $name]]]} {
+    if {[llength [get_pins -quiet $name]] && [get_nets -quiet -of_objects [get_pins $name]] in {{} NULL}} {
       continue
     }
     incr missing
