@@ -475,9 +475,10 @@ fix and the run that covers it.
 Review of release 1.1 and the release 1.2 ECO
 ---------------------------------------------
 
-The review of release 1.1 found F1 to F3, and the runs of the release 1.2
-ECO found F4 to F12. Each row gives the failing case, its severity, the fix
-and the run that covers it.
+The review of release 1.1 found F1 to F3, the runs of the release 1.2
+ECO found F4 to F12, and the review of release 1.2 found F13 and F14. Each
+row gives the failing case, its severity, the fix and the run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +588,22 @@ and the run that covers it.
      - moderate
      - A gate more than 50 um from its pins takes strength 2.
      - electrical, signoff-12
+   * - F13
+     - Release 1.2's configuration held its shift power bounds as
+       variables that default to 1,000 mW, and only the Makefile's ``-D``
+       gave the specification's 1.0 and 25.42 mW, so a shift run started by
+       hand from the configuration held no bound.
+     - moderate
+     - The shift workloads of release 1.2 and of the compact part have
+       configurations of their own that state the bounds, and the
+       functional configuration states its own power bounds.
+     - goals of the shift runs of ``make signoff``
+   * - F14
+     - The README's only layout picture was release 1.0's.
+     - lesser
+     - The compact part's picture stands beside it, drawn by
+       ``make compact-picture``.
+     - the README
 
 Review of the compact derivative
 --------------------------------

@@ -241,3 +241,113 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-12
      - `Sign-off runs <signoff.rst>`__
+   * - compact-1
+     - 23f90b8
+     - GDS, first cut
+     - +0.197 (flow)
+     - 0
+     - +0.127
+     - 165 tracks on 136 edges
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-2
+     - 23f90b8
+     - GDS
+     - +0.519 (flow)
+     - 0
+     - +0.118
+     - 61 on 50 edges
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-3
+     - 23f90b8
+     - GDS, banks side by side
+     - +0.064 (flow)
+     - 0
+     - +0.091
+     - 3 on 3 edges
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-4
+     - 23f90b8
+     - GDS
+     - +0.489 (flow)
+     - 0
+     - +0.123
+     - 1 on 1 edge
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-5
+     - 23f90b8
+     - GDS
+     - +0.155 (flow)
+     - 0
+     - +0.130
+     - 6 on 6 edges
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-6
+     - 320e149
+     - GDS
+     - +0.365 (flow)
+     - 0
+     - +0.105
+     - none
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-7
+     - 320e149 and settings
+     - GDS
+     - +0.166 (flow)
+     - 0
+     - +0.110
+     - none
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-8
+     - 320e149 and settings
+     - GDS
+     - +0.430 (flow)
+     - 0
+     - +0.103
+     - none
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-9
+     - 45e76cb
+     - GDS
+     - +0.227 (flow), +0.233 (sign-off)
+     - 0
+     - +0.116
+     - none
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-dev-1
+     - 320e149
+     - every sign-off check on compact-6's layout, SIGNOFF FAIL (electrical, and record with no row yet)
+     - +0.379 (sign-off)
+     - 0
+     - +0.105
+     - none
+     - 0 (sign-off DRC)
+     - 592,944 (cells)
+     - `Compact derivative <compact.rst>`__
+   * - signoff-14
+     - 45e76cb
+     - make signoff of the four levels from a clean checkout; SIGNOFF PASS for 1.0, 1.1 and 1.2, SIGNOFF FAIL for the compact part on one gate-level item
+     - +0.233 (compact, sign-off)
+     - 0
+     - +0.116 (compact)
+     - none
+     - 0 (sign-off DRC)
+     - 594,035 (compact cells)
+     - `Sign-off runs <signoff.rst>`__

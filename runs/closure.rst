@@ -979,3 +979,72 @@ pending list. Hold rises or stays in every mode and corner.
      - 0.135, 0.135
      - untimed, untimed
      - none timed
+
+Compact derivative
+------------------
+
+The compact part (commit ``45e76cb``) was closed by the flow's own stages,
+with the plan changes and the two repair settings recorded in the compact
+derivative's record. Sign-off's slack check in signoff-14 gives, against
+release 1.2's layout measured in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, 1.2 (ns)
+     - setup, 2.0 (ns)
+     - hold, 1.2 (ns)
+     - hold, 2.0 (ns)
+   * - func and bist
+     - slow
+     - +0.276
+     - +0.233
+     - +0.375
+     - +0.381
+   * - func and bist
+     - typical
+     - +2.742
+     - +2.605
+     - +0.225
+     - +0.210
+   * - func and bist
+     - fast
+     - +3.314
+     - +3.226
+     - +0.135
+     - +0.116
+   * - shift
+     - slow
+     - +2.156
+     - +2.307
+     - +0.375
+     - +0.394
+   * - shift
+     - typical
+     - +2.420
+     - +2.364
+     - +0.225
+     - +0.243
+   * - shift
+     - fast
+     - +2.453
+     - +2.412
+     - +0.135
+     - +0.140
+
+Worst setup falls by 43 ps at the slow corner, on the read path from
+``u_smem0`` into its own BIST comparator::
+
+    u_core.u_capture.u_buffer.u_smem0.u_macro -> u_smem0.u_march.group_mismatch[1]   0.2329 (MET)
+    u_core.u_capture.u_buffer.u_smem0.u_macro -> u_carrier.u_fetch.word[11]          0.2926 (MET)
+
+The sample macros' read data take 7.7 ns from the clock at the slow corner,
+and the logic that reads them stands further from their pins than in
+release 1.2, since the sample channel beside the gap is capped at 40% cell
+density (compact-6). Worst hold falls by 19 ps at the fast corner, on the
+capture data into the sample macros (``u_capture.u_packer.word_data[55]``
+into ``u_smem3``), which the routed hold stage repairs to its 0.10 ns
+margin. With the fill estimate (``make fill-timing``), setup is +0.189 ns
+and hold +0.128 ns.

@@ -8,8 +8,9 @@ edges over the adjusted capacity, wire length, and the flow's worst setup
 and hold after the routed ECO stages (slow and fast corners with sign-off's
 extraction; the flow reads setup about 14 ps lower than sign-off). Release
 1.0 routed with no edge over capacity and 2.39 m of wire. The runs used the
-scripts of commit ``320e149`` with the settings given, and only the last
-plan's are committed.
+flow as it stood between commits ``23f90b8`` and ``45e76cb`` with the
+settings given. compact-9 is the plan of commit ``45e76cb``, and the clean
+build of signoff-14 gave the same final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -130,11 +131,12 @@ Development sign-off
 --------------------
 
 The sign-off command's run on compact-6 (compact-dev-1, every check)
-passed lock, design, size, structure, placement, antenna, equivalence,
-crossings, bench, grid, parasitics, corners, slack, clocks, constraints,
-coverage, power, IR, LVS, routing and macros, and failed electrical. Three
-of its pins were mask pins of ``u_cw``, at 0.667 ns of slew against the
-macro's 0.595 ns at the slow corner::
+passed 28 checks, among them slack (setup +0.379 ns, hold +0.105 ns),
+power (61.81 mW), IR, gate-level simulation, RTL equivalence, mutants, LVS
+and DRC. It failed record, since ``runs/signoff.csv`` had no row for the part
+yet, and electrical. Three of the electrical items were mask pins of
+``u_cw``, at 0.667 ns of slew against the macro's 0.595 ns at the slow
+corner::
 
     u_core.u_rs.u_cw.u_macro/A_BM[25]       0.595200    0.666567   -0.071367 (VIOLATED)
 

@@ -16,6 +16,23 @@ helston,setup_slack_ns,0.277382
 helston,synth_cells,29969
 helston,timed_endpoints,43317
 helston,wire_length_um,2.40203e+06
+helston_compact,bench_frame_cycles,136861
+helston_compact,bench_power_from_ns,8.19242e+06
+helston_compact,bench_power_to_ns,8.20134e+06
+helston_compact,cell_area_um2,594035
+helston_compact,core_area_um2,3.4441e+06
+helston_compact,die_area_um2,6.6049e+06
+helston_compact,excepted_endpoints,10056
+helston_compact,exceptions,36
+helston_compact,hold_slack_ns,0.116025
+helston_compact,max_delays_ns,50
+helston_compact,multicycles,3
+helston_compact,period_ns,10
+helston_compact,power_mw,62.1591
+helston_compact,setup_slack_ns,0.232879
+helston_compact,synth_cells,30011
+helston_compact,timed_endpoints,42012
+helston_compact,wire_length_um,2.41793e+06
 helston_eco1,bench_frame_cycles,136861
 helston_eco1,bench_power_from_ns,8.19242e+06
 helston_eco1,bench_power_to_ns,8.20134e+06
@@ -42,10 +59,8 @@ helston_eco2-func,die_area_um2,7.7841e+06
 helston_eco2-func,excepted_endpoints,10106
 helston_eco2-func,exceptions,36
 helston_eco2-func,hold_slack_ns,0.134912
-helston_eco2-func,macro_power_margin_mw,999.628
 helston_eco2-func,max_delays_ns,50
 helston_eco2-func,multicycles,3
-helston_eco2-func,pad_power_margin_mw,965.038
 helston_eco2-func,period_ns,10
 helston_eco2-func,power_high_margin_mw,0.6123
 helston_eco2-func,power_low_margin_mw,0.6077

@@ -497,3 +497,54 @@ release-5: release bars of release 1.2 on signoff-13's build
     PASS  goals        15 of 15 items passed, 0 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS helston_eco2-func: 31 passed; not applicable: rebuilt, levels, faults
+
+signoff-14: make signoff of the four levels from a clean checkout
+-----------------------------------------------------------------
+
+Commit ``45e76cb``, a clean checkout with an empty build folder and the
+lock folder beside it, ``make signoff SIGNOFF_FLAGS=--record`` (111 minutes,
+the four levels side by side after 17 minutes of builds). The final DEFs of
+releases 1.0, 1.1 and 1.2 equal signoff-13's byte for byte (``165621b9dd80``,
+``ecf51daa7c00``, ``f55960007c08``), and the compact part's equals the
+development build of compact-9 (``c4a65816346c``)::
+
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS helston_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS helston_eco2-func: 30 passed; not applicable: rebuilt, levels, faults, record
+    FAIL  gatesim      23 of 24 items passed, 3665 s
+            fail final/test=bist,seed=10: fails from seed1, seed2, seed3, ones: BENCH FAIL 2451640.1 ns: 18 macro accesses around a change of BIST_EN
+    SIGNOFF FAIL helston_compact (not signed off): 28 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+Every shift variant passed: power and IR on 1.0 and 1.1, bench, frozen,
+placement, routing, power, IR and goals on 1.2 (7 passed, goals 13 of 13,
+from its own shift configuration), and bench, placement, routing, power, IR
+and goals on the compact part (6 passed; macros 0.964 mW, pads 25.416 mW,
+42.61 mW in all, IR drop 0.123%). The figures of 1.0, 1.1 and 1.2 that
+``--record`` wrote equal the committed ones; release 1.2's functional run no
+longer records the shift margins, which its shift configuration now holds,
+and the compact part's rows are new.
+
+The project's checks passed on 1.0 and 1.1, and on 1.2 but for its listed
+ECO slack table (the 1 ps setup loss). On the compact layout the floorplan
+check (3 of 3 after the scan swap, 34 of 34 routed), the spare report (501
+of 588 held pins within 100 um), fill timing (setup +0.189 ns, hold
++0.128 ns with fill), IR feed points, scan shift simulation 29 of 29, BIST
+simulation 14 of 14, the reset check and the hold-buffer check (2.51%)
+passed. The clock check's skew and offset items passed, and its four
+parasitics items failed on the spares' 540 open outputs. Commit ``65cc133``
+mends that check, and the fixed check run on signoff-14's compact layout
+passes all 28 items.
+
+The compact part's gate-level failure is the chip bench's scan window at the
+end of the BIST run on the final netlist. Its gate-level runs on the
+synthesis netlist, which has no chains, pass, and the same run on the
+development layout compact-6 passed. Each of the 18 reports is a macro clock
+edge with ``MEN`` or ``BIST_MEN`` at 1 while ``BIST_EN`` changes, from the
+first cycles of the window on::
+
+    helston_tb.dut.u_u_core.u_capture.u_buffer.u_smem0.u_macro: access around a change of A_BIST_EN at 2443668000
+
+``BIST_EN`` is decoded from the BIST engine's state flops, which shift in
+the window, and release 1.2 holds neither ``BIST_EN`` nor ``MEN`` in shift.
+The compact chains, stitched by its own placement, bring changing data into
+those flops. The row in ``signoff/pending`` gives the cause and the fix.

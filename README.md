@@ -10,8 +10,120 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 79-pad ring, and scan shifts in four groups on staggered clocks.
 
 ![routed layout of release 1.0, which releases 1.1 and 1.2 keep but for their ECOs](runs/layout.png)
+![routed layout of release 2.0, the compact derivative, drawn at half the width](runs/compact_layout.png)
 
-**Release 1.2.** The chip is release 1.2, an ECO of release 1.1. While
+The chip comes as two parts with the same function and pins:
+
+- **Release 1.2** on the 2,790 um die, an ECO of release 1.1, which is an
+  ECO of release 1.0 (left; `make gds eco1 eco2`).
+- **Release 2.0, the compact derivative**, release 1.2's function laid out
+  anew on a 2,570 um die at 65% utilisation, 15% less area, with a field of
+  spare cells for a metal-only ECO (right, drawn by `make compact-picture`;
+  `make compact`; specification, Compact derivative).
+
+## Release 2.0, the compact derivative
+
+Release 2.0 takes release 1.2's patched sources, their synthesis and release
+1.2's chip testbench, and places them on a 2,570 um die: a core of 491 rows
+(1,855.98 um), release 1.0's west block centred in height, and east of it the
+RS band, the Viterbi block with a survivor bank on either side of its fence,
+and the carrier loop. Clocks, modes, pads and their edges, the keep-out,
+layers, uncertainty, OCV and every target are release 1.2's
+(specification, Compact derivative). A field of 540 spare gates in 45 groups
+lets its next logic ECO be made in metal. The nine plans tried on the way,
+judged at global route, are in [runs/compact.rst](runs/compact.rst).
+`make compact` builds it into `build/compact/` and `make handoff-compact`
+its views (integration notes, Compact derivative).
+
+Release 2.0's figures come from commit `45e76cb`, measured in run
+signoff-14: `make signoff` of all four levels from a clean checkout with an
+empty build folder, which rebuilt release 1.0's, 1.1's and 1.2's final DEFs
+byte for byte. **Release 2.0 is not signed off.** Its sign-off run ends in
+SIGNOFF FAIL on one item of 24 of the gate-level simulation, now listed in
+`signoff/pending`, and every other check passes (28 passed), with the shift
+variant passing bench, placement, routing, power, IR and goals. The failing
+item is the chip bench's scan window at the end of the BIST run on the final
+netlist: release 1.2's function holds the macros' write and read enables in
+shift but not `MEN`, `BIST_MEN` or `BIST_EN`, and the compact layout's own
+chain order carries changing data into the BIST engines' state flops, so 18
+macro clock edges see `BIST_EN` change with `MEN` at 1.
+
+### Targets of release 2.0
+
+| target | specification | measured | run |
+|---|---|---|---|
+| frame processing time | at most 160,000 core cycles | 136,861 | bench check, signoff-14 |
+| cells | about 31,000 (ceiling 62,000) | 28,464 logic cells in the synthesis of the 1.2 patched sources, buffers and ties aside; 594,035 um² of cells in the layout | size check, signoff-14 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-14 |
+| utilisation at the floorplan | 65%, within 1 point | 64.91% | floorplan check, signoff-14 |
+| spare gates | 1% to 2% of the logic cells | 540 (1.78% of the layout's 30,298 logic cells), 45 flops among them off the chains | spare report and floorplan check, signoff-14 |
+| held pins of release 1.2 with a suitable spare within 100 um | at least 80% | 501 of 588 (85.2%), median 57.0 um | spare report, signoff-14 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-14 |
+| setup, three modes, slow and fast | met | +0.233 ns (func and bist, slow) | slack check, signoff-14 |
+| hold, three modes, slow and fast | met | +0.116 ns (func and bist, fast) | slack check, signoff-14 |
+| setup and hold with the metal fill | setup positive | +0.189 ns setup (func and bist, slow), +0.128 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-14 |
+| static IR drop, functional workload | 1.6% at its own power | 0.179% VDD at 62.16 mW | ir check, signoff-14 |
+| static IR drop, shift workload | 1.6% at its own power | 0.123% VDD, 0.100% VSS at 42.61 mW | ir check, shift variant of signoff-14 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.964 mW, pads 25.416 mW | power check and goals, shift variant of signoff-14 |
+| clock skew, `core_clk` | 0.6 ns | 0.185 ns (slow), 4,052 sinks, latency 2.069 to 2.254 ns | clock check, signoff-14 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.009 and 0.011 ns (slow) | clock check, signoff-14 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.185, 0.123, 0.092 and 0.262 ns (all slow) | clock check, signoff-14 |
+| shift-edge offset | within 1 ns of 10 ns | 9.740 to 10.168 ns (slow), 9.916 to 10.065 ns (fast) | clock check, signoff-14 |
+| hold buffers | under 8% of cell area | 2.51% (1,413 cells) | hold-buffer check, signoff-14 |
+| global route | no overflow before detailed routing | none | router log of signoff-14's build (compact-9) |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-14 |
+| scan chains | every chain shifts | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops), 29 of 29 with the hold checks | scan shift simulation of the compact netlist, signoff-14 |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-14 |
+| gate-level bench | passes | 23 of 24: the BIST run's scan window fails on the final netlist (open, above) | gatesim check, signoff-14 |
+| coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | coverage check, signoff-14 |
+| mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | mutants check, signoff-14 |
+
+### The two parts
+
+| figure | release 1.2 | release 2.0 | run |
+|---|---|---|---|
+| die | 2,790 um, 7,784,100 um² | 2,570 um, 6,604,900 um² (-15.2%) | goals, signoff-14 |
+| utilisation at the floorplan | 51.8% | 64.9% | floorplan checks, signoff-14 |
+| cells | 582,843 um², no spares | 594,035 um², 540 spare gates and 225 ties | recorded figures and spare report, signoff-14 |
+| worst setup | +0.276 ns | +0.233 ns | slack check, signoff-14 |
+| worst hold | +0.135 ns | +0.116 ns | slack check, signoff-14 |
+| power, functional workload | 60.66 mW | 62.16 mW | power check, signoff-14 |
+| power, shift workload | 42.37 mW | 42.61 mW | power check, shift variants of signoff-14 |
+| IR drop, functional and shift | 0.174%, 0.112% | 0.179%, 0.123% | ir checks, signoff-14 |
+| signal wire | 2.41 m | 2.42 m | routing check, signoff-14 |
+
+The setup loss is on the sample macros' read paths into their own BIST
+comparators and the carrier's sample fetch, which stand further from the
+macros since the sample channel beside the gap is capped at 40% density; the
+hold loss is on the capture data into the sample macros, which the routed
+hold repair brings to its 0.1 ns margin. The closure record (Compact
+derivative) gives every mode and corner.
+
+### Closed and open, release 2.0
+
+Closed in signoff-14: every check of the sign-off command on
+`helston_compact` but the one gate-level item, the shift variant's power,
+IR and goals, the floorplan check (3 of 3 after the scan swap, 34 of 34 on
+the routed layout), IR feed points, scan shift simulation 29 of 29 with the
+hold checks, memory BIST simulation 14 of 14, the four-state reset check,
+clock skew and shift-edge offsets, hold buffers, fill timing and the spare
+report. The clock check's four parasitics items failed in signoff-14,
+since they counted the spares' 540 open outputs as nets without parasitics;
+the check now leaves out driver pins with no net, and on signoff-14's
+compact layout it passes (it still fails with a SPEF of the layout before
+its ECO stages, on 2,458 nets).
+
+Open:
+
+- The gate-level bench's BIST run fails on the compact netlist (above and
+  `signoff/pending`). The fix, holding `BIST_EN` or `MEN` while `scan_en` is
+  1, changes the function and is a metal ECO for the spare field.
+- Shift pad power is 25.416 mW against the bound of 25.42 mW, a margin of
+  4 uW.
+
+## Release 1.2
+
+Release 1.2 is an ECO of release 1.1. While
 `scan_en` is 1 the SRAM macros do no access and their BIST write data holds
 still, and the functional outputs hold at 0 (interface, Outputs during scan
 shift; specification, Release 1.2 ECO). In release 1.1's shift workload the
@@ -25,7 +137,9 @@ three releases from a clean checkout with an empty build folder) gives
 SIGNOFF PASS for releases 1.0, 1.1 and 1.2, and the release run release-5
 (`signoff run signoff/helston_eco2.toml --release`) on the same build
 ends in SIGNOFF PASS, 31 passed. Runs signoff-12, release-3 and release-4
-on an earlier build of the same layouts read the same figures.
+on an earlier build of the same layouts read the same figures, and run
+signoff-14 at commit `45e76cb` rebuilt all three layouts byte for byte and
+gave SIGNOFF PASS for each again.
 `make handoff` builds the 1.2 views, and `make handoff-1.1` and
 `make handoff-1.0` those of the earlier releases (integration notes,
 Hand-off views).
@@ -82,7 +196,7 @@ macro and pad power breakdown is in the shift power record.
 The slack through the edited gate and through the drivers of both nets, per
 mode and corner, is in the closure record (Release 1.1 ECO).
 
-## Targets
+## Targets of release 1.2
 
 Figures come from release 1.2's layout, built by commit `357dbbe` and
 measured by the sign-off command in run signoff-12 (configuration
@@ -121,7 +235,7 @@ is flat, so no hierarchical timing script applies.
 | coverage | 90% of lines and branches | 98.8% lines, 98.1% branches, of the 1.2 patched sources | coverage check, release-3 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | mutants check, release-3 |
 
-## Closed and open
+## Closed and open, release 1.2
 
 Closed for release 1.2 in runs signoff-13 and release-5 (commit
 `b255891`; the same figures in signoff-12 and release-4 at `357dbbe`):
@@ -187,7 +301,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side after the patched sources are made (on this machine a clean run of commit `58632a5` took 447 s, and 724 s beside a whole sign-off run; the same steps one after another took 1,363 s in the CI run of commit `b255891`): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same) and of the 1.2 patched sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check |
+| `make ci` | the test command, in five lanes side by side after the patched sources are made (a clean run of commit `45e76cb` took 478 s beside a whole sign-off run): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same) and of the 1.2 patched sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
@@ -198,11 +312,12 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 | `make eco2-timing`, `make eco2-hold-case`, `make eco2-scan-case`, `make eco2-checks`, `make eco2-picture` | every mode and corner before and after the ECO, overall and through each added gate; the RTL case that shift holds the macros and outputs, on the 1.1 and 1.2 RTL; the scan shift simulation with hold checks on the 1.1 and 1.2 netlists; all the project's checks on the 1.2 netlist and layout; the picture of the added gates |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/`, or of release 1.1 or 1.0 in `build/handoff-1.1/` or `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | the three releases from a clean checkout to GDS and the 1.2 hand-off views, the sign-off command on `helston`, `helston_eco1` and `helston_eco2` and on each one's shift workload (power and IR; for 1.2 also the bench, frozen, placement, routing and goals checks with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels side by side (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-14 took 111 minutes |
 | `make unit`, `make unit-slip-seeds`, `make reset-check` | unit testbenches, the slip locator over 30 seeds, and the four-state reset simulation of the chip |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
+| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture`, `make handoff-compact` | release 2.0: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report, its picture in `runs/`, and its hand-off views in `build/handoff-compact/` |
 | `make picture` | the layout picture in `runs/` |
 
 `build/` may be a link to a folder elsewhere; each stage is redone when the
