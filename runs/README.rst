@@ -351,3 +351,13 @@ own record.
      - 0 (sign-off DRC)
      - 594,035 (compact cells)
      - `Sign-off runs <signoff.rst>`__
+   * - release-6
+     - 45e76cb
+     - the compact part under the release bars on signoff-14's build, SIGNOFF FAIL on the same gate-level item, 29 passed
+     - +0.233 (sign-off)
+     - 0
+     - +0.116
+     - none
+     - 0 (sign-off DRC)
+     - as signoff-14
+     - `Sign-off runs <signoff.rst>`__

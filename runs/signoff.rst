@@ -548,3 +548,21 @@ first cycles of the window on::
 the window, and release 1.2 holds neither ``BIST_EN`` nor ``MEN`` in shift.
 The compact chains, stitched by its own placement, bring changing data into
 those flops. The row in ``signoff/pending`` gives the cause and the fix.
+
+release-6: release bars of the compact part on signoff-14's build
+-----------------------------------------------------------------
+
+``signoff run signoff/helston_compact.toml --release`` on signoff-14's build
+at commit ``45e76cb`` (35 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1459 s
+    PASS  lvs          29 of 29 items passed, 1697 s
+    PASS  drc          3 of 3 items passed, 1845 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL helston_compact (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults
+
+Every check but the gate-level one passed under the release bars, and the
+recorded figures equal signoff-14's. The gate-level item fails as in
+signoff-14, since the release bars allow nothing open, and the part is not
+signed off.
