@@ -46,7 +46,9 @@ item is the chip bench's scan window at the end of the BIST run on the final
 netlist: release 1.2's function holds the macros' write and read enables in
 shift but not `MEN`, `BIST_MEN` or `BIST_EN`, and the compact layout's own
 chain order carries changing data into the BIST engines' state flops, so 18
-macro clock edges see `BIST_EN` change with `MEN` at 1.
+macro clock edges see `BIST_EN` change with `MEN` at 1. The release run
+release-6 (`signoff run signoff/helston_compact.toml --release`) on the same
+build passes every other check, 29 of them, and fails on the same item.
 
 ### Targets of release 2.0
 
@@ -301,7 +303,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in five lanes side by side after the patched sources are made (a clean run of commit `45e76cb` took 478 s beside a whole sign-off run): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same) and of the 1.2 patched sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
+| `make ci` | the test command, in five lanes side by side after the patched sources are made (clean runs of commits `45e76cb` and `67791ed` took 478 s and 789 s beside whole sign-off runs): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same) and of the 1.2 patched sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
