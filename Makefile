@@ -241,6 +241,7 @@ include tests/targets.mk
 include eco/sources.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/compact.mk
 include flow/handoff.mk
 include flow/fill_timing.mk
 include flow/compact.mk

@@ -1,6 +1,6 @@
 # release 1.1: the patched copy of the sources, and the chip bench's case of its functional change
 
-.PHONY: eco1-sources eco1-overflow-case eco2-sources eco2-hold-case
+.PHONY: eco1-sources eco1-overflow-case eco2-sources eco2-hold-case compact-sources
 
 ECO1 := $(BUILD)/eco1
 ECO1_SOURCES := $(ECO1)/src
@@ -157,3 +157,21 @@ eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
 	  echo "eco2 hold case, 1.2 rtl: passes as expected in $$seconds s ($$check)"; \
 	fi; \
 	exit $$status
+
+# release 2.0: the copy with the three patches applied in order
+
+COMPACT := $(BUILD)/compact
+COMPACT_SOURCES := $(COMPACT)/src
+COMPACT_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch
+COMPACT_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(COMPACT_PATCHES))
+
+$(COMPACT)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(shell $(COMPACT_COPY) --inputs) scripts/eco_sources.py
+$(COMPACT)/sources.done: $(COMPACT)/sources.stamp
+	$(COMPACT_COPY) $(COMPACT_SOURCES)
+	touch $@
+$(COMPACT)/design.json: $(COMPACT)/sources.done
+	@test -s $@ || $(COMPACT_COPY) $(COMPACT_SOURCES)
+$(COMPACT_SOURCES)/%: $(COMPACT)/sources.done ;
+
+compact-sources: $(COMPACT)/design.json

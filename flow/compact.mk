@@ -1,11 +1,11 @@
-# the compact derivative: release 1.2's patched sources and their synthesis, laid out anew on the smaller die
+# the compact derivative: release 2.0's sources and their synthesis, laid out anew on the smaller die
 
 .PHONY: compact compact-place compact-congestion compact-early compact-picture
 
 COMPACT := $(BUILD)/compact
 COMPACT_PNR := $(COMPACT)/pnr
 COMPACT_SETTINGS := flow/compact/floorplan.tcl flow/compact/spares.tcl flow/compact/repair.tcl
-COMPACT_NETLIST := $(ECO2_SYNTH)/helston_chip.v
+COMPACT_NETLIST := $(COMPACT_SYNTH)/helston_chip.v
 
 # the flow's constraints, and the held outputs' exception that release 1.2's gates need once they are placed by the flow
 COMPACT_FLOW_SDC := constraints/flow.sdc constraints/flow_held_outputs.sdc
@@ -50,13 +50,13 @@ compact-check-floorplan: $(COMPACT_PLACED_DEF)
 
 # the project's checks on the compact netlist and layout, each in a folder of its own; spare flops stay off the chains
 COMPACT_SPARE_PATTERN := $(shell sed -n 's/^set spare_prefix //p' flow/compact/spares.tcl)*
-COMPACT_CHECK_VARIABLES := LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" SCAN_HOLD_CHECKS=1 SCAN_LEAVE_OUT='$(COMPACT_SPARE_PATTERN)' \
+COMPACT_CHECK_VARIABLES := LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" SCAN_HOLD_CHECKS=1 SCAN_DESELECT_CHECKS=1 SCAN_LEAVE_OUT='$(COMPACT_SPARE_PATTERN)' \
   GATE_NETLIST=$(COMPACT_PNR)/final.v GATE_STITCH_LOG=$(COMPACT_PNR)/5_stitch.log GATE_OUT=$(COMPACT)/gate \
   TARGETS_DEF=$(COMPACT_PNR)/final.def TARGETS_OUT=$(COMPACT)/targets POWER_SOURCES_CONFIG=signoff/helston_compact.common.toml \
-  RESET_OUT=$(COMPACT)/reset_check RESET_RTL="$(ECO2_RTL)"
-compact-checks: $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final_slow.spef $(COMPACT_PNR)/final_fast.spef $(ECO2)/design.json
+  RESET_OUT=$(COMPACT)/reset_check RESET_RTL="$(COMPACT_RTL)"
+compact-checks: $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final_slow.spef $(COMPACT_PNR)/final_fast.spef $(COMPACT)/design.json
 	status=0; \
-	for check in compact-check-floorplan compact-spares; do \
+	for check in compact-check-floorplan compact-spares compact-scan-case compact-prove; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING_LAYOUT=$(COMPACT_PNR) FILL_TIMING_OUT=$(COMPACT)/fill_timing \

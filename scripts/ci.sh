@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs each continuous-integration step, goes on past a failure, and closes with the count. The patched
-# sources are made first; then five lanes of independent steps run side by side, each lane in order, with
+# sources are made first; then six lanes of independent steps run side by side, each lane in order, with
 # its output in a log of its own that is printed, lane by lane, when all have ended.
 set -u
 out=build/ci
@@ -22,7 +22,7 @@ step() {
   fi
 }
 
-lane_sources() { step sources sources make eco1-sources eco2-sources; }
+lane_sources() { step sources sources make eco1-sources eco2-sources compact-sources; }
 lane_bench() { step bench bench make bench; }
 lane_eco1() {
   step eco1 eco1-bench make eco1-bench
@@ -32,6 +32,7 @@ lane_eco2() {
   step eco2 eco2-bench make eco2-bench ECO2_BENCH_CHECKS=lock,design,bench
   step eco2 eco2-case make eco2-hold-case
 }
+lane_release2() { step release2 compact-bench make compact-bench; }
 lane_layout() {
   step layout unit make unit
   step layout place make place
@@ -46,7 +47,7 @@ lane_compact() {
   step compact compact-floorplan make compact-check-floorplan COMPACT_PLACED_DEF=build/compact/pnr/6_spares.def
 }
 
-lanes=(bench eco1 eco2 layout compact)
+lanes=(bench eco1 eco2 release2 layout compact)
 lane_sources > "$out/sources.log" 2>&1
 cat "$out/sources.log"
 for lane in "${lanes[@]}"; do
@@ -59,7 +60,7 @@ for lane in "${lanes[@]}"; do
 done
 
 # every step must have written its line: a lane that died part way fails
-expected=14
+expected=15
 passed=0
 failed=0
 failures=()

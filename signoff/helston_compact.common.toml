@@ -1,8 +1,8 @@
-# Release 1.2's patched sources and their synthesis, laid out anew on the 2,570 um die
-design = "$build/eco2/design.json"
+# Release 2.0's sources (release 1.2's with every macro port deselected in shift) and their synthesis
+design = "$build/compact/design.json"
 
 [files]
-synth = "$build/eco2/synth/helston_chip.v"
+synth = "$build/compact/synth/helston_chip.v"
 def = "$build/compact/pnr/final.def"
 gds = "$build/compact/pnr/final.gds"
 

@@ -158,6 +158,9 @@ endef
 # scan shift with random data in every chain and alternating bits in chain 0; SCAN_HOLD_CHECKS=1 adds the checks
 # of the pins that release 1.2 holds at 0 while shifting
 SCAN_HOLD_CHECKS ?=
+# SCAN_DESELECT_CHECKS=1 adds those of the macro selects that release 2.0 holds at 0
+SCAN_DESELECT_CHECKS ?=
+SCAN_CHECKS = $(if $(SCAN_HOLD_CHECKS),+hold_checks) $(if $(SCAN_DESELECT_CHECKS),+deselect_checks)
 # spare flops left off the chains, by name
 SCAN_LEAVE_OUT ?=
 scan-sim:
@@ -166,7 +169,7 @@ scan-sim:
 	@python3 tests/gate/scan_chains.py $(GATE_STITCH_LOG) $(GATE_NETLIST) $(GATE_OUT)/scan_chains.args \
 	  $(if $(SCAN_LEAVE_OUT),--leave-out '$(SCAN_LEAVE_OUT)') || \
 	  { echo "0 passed, 1 failed"; exit 1; }
-	$(call gate_run,scan_shift,scan_shift_tb,-f $(GATE_OUT)/scan_chains.args $(if $(SCAN_HOLD_CHECKS),+hold_checks))
+	$(call gate_run,scan_shift,scan_shift_tb,-f $(GATE_OUT)/scan_chains.args $(SCAN_CHECKS))
 	@python3 tests/gate/tally.py $$(cat $(GATE_OUT)/scan_shift.run)
 
 # memory BIST in functional mode, clean and with a stuck read-data bit chosen by the seed

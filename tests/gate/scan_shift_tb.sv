@@ -60,9 +60,9 @@ module scan_shift_tb;
 
   always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
 
-  // Pins held in shift, the macros' write and read enables and BIST write data first and then the functional
-  // outputs. Each port's data pins all carry one register, so their OR stands for them.
-  localparam int HELD_PINS = 71;
+  // Pins held in shift, the macros' write and read enables and BIST write data first, then the functional outputs
+  // and last the macros' selects. Each port's data pins all carry one register, so their OR stands for them.
+  localparam int HELD_PINS = 93;
   localparam int HOLD_GROUPS = 19;
   localparam int MACRO_GROUPS = 10;
   wire [HELD_PINS-1:0] held;
@@ -132,6 +132,30 @@ module scan_shift_tb;
   assign held[69] = bist_done;
   assign held[70] = bist_fail;
 
+  // release 2.0 deselects every macro port in shift
+  assign held[71] = dut.\u_core.u_capture.u_buffer.u_smem0.u_macro .A_MEN;
+  assign held[72] = dut.\u_core.u_capture.u_buffer.u_smem0.u_macro .A_BIST_MEN;
+  assign held[73] = dut.\u_core.u_capture.u_buffer.u_smem1.u_macro .A_MEN;
+  assign held[74] = dut.\u_core.u_capture.u_buffer.u_smem1.u_macro .A_BIST_MEN;
+  assign held[75] = dut.\u_core.u_capture.u_buffer.u_smem2.u_macro .A_MEN;
+  assign held[76] = dut.\u_core.u_capture.u_buffer.u_smem2.u_macro .A_BIST_MEN;
+  assign held[77] = dut.\u_core.u_capture.u_buffer.u_smem3.u_macro .A_MEN;
+  assign held[78] = dut.\u_core.u_capture.u_buffer.u_smem3.u_macro .A_BIST_MEN;
+  assign held[79] = dut.\u_core.u_carrier.u_soft_buffer.u_soft.u_macro .A_MEN;
+  assign held[80] = dut.\u_core.u_carrier.u_soft_buffer.u_soft.u_macro .A_BIST_MEN;
+  assign held[81] = dut.\u_core.u_output_buffer.u_out.u_macro .A_MEN;
+  assign held[82] = dut.\u_core.u_output_buffer.u_out.u_macro .A_BIST_MEN;
+  assign held[83] = dut.\u_core.u_rs.u_cw.u_macro .A_MEN;
+  assign held[84] = dut.\u_core.u_rs.u_cw.u_macro .A_BIST_MEN;
+  assign held[85] = dut.\u_core.u_rs.u_cw.u_macro .B_MEN;
+  assign held[86] = dut.\u_core.u_rs.u_cw.u_macro .B_BIST_MEN;
+  assign held[87] = dut.\u_core.u_rs.u_known.u_macro .A_MEN;
+  assign held[88] = dut.\u_core.u_rs.u_known.u_macro .A_BIST_MEN;
+  assign held[89] = dut.\u_core.u_viterbi.u_surv0.u_macro .A_MEN;
+  assign held[90] = dut.\u_core.u_viterbi.u_surv0.u_macro .A_BIST_MEN;
+  assign held[91] = dut.\u_core.u_viterbi.u_surv1.u_macro .A_MEN;
+  assign held[92] = dut.\u_core.u_viterbi.u_surv1.u_macro .A_BIST_MEN;
+
   // each group's name, first pin and pin count
   string hold_group_names [HOLD_GROUPS] = '{
     "u_core.u_capture.u_buffer.u_smem0.u_macro",
@@ -150,6 +174,9 @@ module scan_shift_tb;
   int hold_group_sizes [HOLD_GROUPS] = '{5, 5, 5, 5, 5, 5, 10, 5, 5, 5, 8, 1, 1, 1, 1, 1, 1, 1, 1};
   string macro_pin_names [10] = '{"A_WEN", "A_REN", "A_BIST_WEN", "A_BIST_REN", "A_BIST_DIN", "B_WEN", "B_REN", "B_BIST_WEN",
                                   "B_BIST_REN", "B_BIST_DIN"};
+  int deselect_firsts [MACRO_GROUPS] = '{71, 73, 75, 77, 79, 81, 83, 87, 89, 91};
+  int deselect_sizes [MACRO_GROUPS] = '{2, 2, 2, 2, 2, 2, 4, 2, 2, 2};
+  string deselect_pin_names [4] = '{"A_MEN", "A_BIST_MEN", "B_MEN", "B_BIST_MEN"};
 
   // A shift cycle runs from one scan_clk rising edge to the next, the first from the release of rst_n and the
   // last to the end of the shift. A pin is active in a cycle when it changed in it or is not 0 at its end, so a
@@ -228,6 +255,29 @@ module scan_shift_tb;
       result(1'b1, $sformatf("%s: %s at 0 through %0d shift cycles", name, pins, hold_cycles));
     end else begin
       result(1'b1, $sformatf("%s: at 0 through %0d shift cycles", name, hold_cycles));
+    end
+  endfunction
+
+  // one line per macro for its select pins
+  function automatic void check_deselected(input int macro);
+    string pins;
+    string misses;
+    int    pin;
+    pins = "";
+    misses = "";
+    for (int offset = 0; offset < deselect_sizes[macro]; offset++) begin
+      pin = deselect_firsts[macro] + offset;
+      pins = {pins, offset == 0 ? "" : ", ", deselect_pin_names[offset]};
+      if (active_cycles[pin] > 0) begin
+        misses = {misses, misses == "" ? "" : ", ", $sformatf("%s active at %0d of %0d shift cycles",
+                  deselect_pin_names[offset], active_cycles[pin], hold_cycles)};
+      end
+    end
+    if (misses != "") begin
+      result(1'b0, $sformatf("deselect %s: %s", hold_group_names[macro], misses));
+    end else begin
+      result(1'b1, $sformatf("deselect %s: %s at 0 through %0d shift cycles", hold_group_names[macro], pins,
+                             hold_cycles));
     end
   endfunction
 
@@ -429,6 +479,12 @@ module scan_shift_tb;
     if ($test$plusargs("hold_checks")) begin
       for (int group = 0; group < HOLD_GROUPS; group++) begin
         check_held(group);
+      end
+    end
+    // and the macro selects of release 2.0
+    if ($test$plusargs("deselect_checks")) begin
+      for (int macro = 0; macro < MACRO_GROUPS; macro++) begin
+        check_deselected(macro);
       end
     end
     finish_run();

@@ -1,0 +1,90 @@
+# release 2.0: the synthesis of its sources, the chip bench's scan case on both functions, and its equivalence
+
+.PHONY: compact-synth compact-bench compact-scan-case compact-prove
+
+COMPACT_SYNTH := $(COMPACT)/synth
+COMPACT_RTL := $(patsubst rtl/%,$(COMPACT_SOURCES)/rtl/%,$(RTL))
+
+$(COMPACT_SYNTH)/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ $(COMPACT_PATCHES) $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+$(COMPACT_SYNTH)/helston_chip.v: $(COMPACT_SYNTH)/inputs.stamp $(COMPACT)/design.json
+	$(call synthesize,$(COMPACT_SYNTH),$(COMPACT_RTL))
+compact-synth: $(COMPACT_SYNTH)/helston_chip.v
+
+# the sign-off command's checks of the 2.0 sources for CI; make signoff runs every check
+COMPACT_BENCH_CHECKS ?= lock,design,bench
+compact-bench: $(COMPACT)/design.json
+	signoff run signoff/helston_compact.toml --only $(COMPACT_BENCH_CHECKS) --out $(BUILD)/signoff/compact_bench
+
+# The chip bench's scan case of release 2.0 on netlists: it must fail on release 1.2's function, whose macro
+# selects follow the chain data, and pass on release 2.0's. Each netlist is simulated with the chip bench of the
+# 2.0 sources, the macros' models and the kit's cell and pad models.
+SCAN_CASE_FAILING ?= $(ECO2_PNR)/final.v
+SCAN_CASE_PASSING ?= $(COMPACT)/pnr/final.v
+SCAN_CASE_OUT ?= $(COMPACT)/scan_case
+SCAN_CASE_SECONDS ?= 1200
+SCAN_CASE_MESSAGE := scan macros: [0-9]+ macro accesses around a change of BIST_EN, [0-9]+ write collisions
+SCAN_CASE_PASS := scan macros: no macro access around a change of BIST_EN through [0-9]+ shifts of toggling data
+SCAN_CASE_RUN = $(shell python3 -c 'import json; \
+  print(*[run for run in json.load(open("$(COMPACT)/design.json"))["bench"]["plusargs"] if "+test=scan_macros" in run.split()])')
+SCAN_CASE_SEED = $(patsubst +seed=%,%,$(filter +seed=%,$(SCAN_CASE_RUN)))
+SCAN_CASE_FILES = $(COMPACT_SOURCES)/tb/models/sram_fault_pkg.sv $(COMPACT_SOURCES)/tb/helston_tb.sv \
+  $(wildcard $(COMPACT_SOURCES)/tb/models/RM_IHPSG13_*.v) tests/gate/bondpad_70x70.v
+
+# $(call scan_case_run,name,netlist): the run's exit and seconds go to name.run
+define scan_case_run
+	@test -s $(2) || { echo "compact scan case: FAIL, no netlist $(2)"; exit 1; }
+	@printf '%s\n' $(SCAN_CASE_FILES) $(2) $(CELL_MODELS) $(PAD_MODELS) > $(SCAN_CASE_OUT)/$(1).f
+	@rm -f $(SCAN_CASE_OUT)/$(1).log $(SCAN_CASE_OUT)/$(1).run
+	@start=$$(date +%s%N); \
+	timeout $(SCAN_CASE_SECONDS) $(call simulate,$(SCAN_CASE_OUT)/$(1).f,helston_tb,$(SCAN_CASE_SEED),$(SCAN_CASE_OUT)/$(1).log,$(SCAN_CASE_RUN)); \
+	status=$$?; \
+	echo "$$status $$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }")" > $(SCAN_CASE_OUT)/$(1).run
+endef
+
+compact-scan-case: $(COMPACT)/design.json
+	@test -n "$(SCAN_CASE_SEED)" || { echo "compact scan case: FAIL, the 2.0 design lists no scan_macros run"; exit 1; }
+	@mkdir -p $(SCAN_CASE_OUT)
+	$(call scan_case_run,failing,$(SCAN_CASE_FAILING))
+	$(call scan_case_run,passing,$(SCAN_CASE_PASSING))
+	@status=0; \
+	read code seconds < $(SCAN_CASE_OUT)/failing.run; \
+	log=$(SCAN_CASE_OUT)/failing.log; \
+	title="compact scan case, $(SCAN_CASE_FAILING)"; \
+	failures=$$(grep -E '^BENCH FAIL [0-9.]+ ns: ' $$log | grep -Ev ': $(SCAN_CASE_MESSAGE)$$' | \
+	  grep -Ev ': [0-9]+ macro accesses around a change of BIST_EN$$'); \
+	if [ $$code -eq 124 ]; then \
+	  echo "$$title: FAIL, time-out after $(SCAN_CASE_SECONDS) s"; status=1; \
+	elif grep -qx 'BENCH PASS' $$log; then \
+	  echo "$$title: FAIL, the run passed, so it does not tell release 1.2's function from 2.0's"; status=1; \
+	elif ! line=$$(grep -Em1 '^BENCH FAIL [0-9.]+ ns: $(SCAN_CASE_MESSAGE)$$' $$log); then \
+	  echo "$$title: FAIL, the run failed without the scan case's message, see $$log"; status=1; \
+	elif [ -n "$$failures" ]; then \
+	  echo "$$title: FAIL, other checks failed too: $$(echo "$$failures" | head -1)"; status=1; \
+	else \
+	  echo "$$title: fails as expected in $$seconds s ($${line#*ns: })"; \
+	fi; \
+	read code seconds < $(SCAN_CASE_OUT)/passing.run; \
+	log=$(SCAN_CASE_OUT)/passing.log; \
+	title="compact scan case, $(SCAN_CASE_PASSING)"; \
+	if [ $$code -eq 124 ]; then \
+	  echo "$$title: FAIL, time-out after $(SCAN_CASE_SECONDS) s"; status=1; \
+	elif grep -q '^BENCH FAIL' $$log; then \
+	  echo "$$title: FAIL, $$(grep -m1 '^BENCH FAIL' $$log)"; status=1; \
+	elif [ $$code -ne 0 ] || ! grep -qx 'BENCH PASS' $$log; then \
+	  echo "$$title: FAIL, exit $$code without BENCH PASS, see $$log"; status=1; \
+	elif ! line=$$(grep -E ': $(SCAN_CASE_PASS)$$' $$log); then \
+	  echo "$$title: FAIL, the run passed without the scan case's line"; status=1; \
+	else \
+	  echo "$$title: passes as expected in $$seconds s ($${line#*ns: })"; \
+	fi; \
+	exit $$status
+
+# The routed compact core proved equal to release 2.0's RTL, and to release 1.2's patched RTL, with scan_en and
+# test_mode held at 0 in both proofs: release 2.0 changes nothing while scan_en is 0.
+COMPACT_PROVE := $(COMPACT)/prove
+compact-prove: $(COMPACT)/pnr/final.v $(COMPACT_SYNTH)/helston_chip.v $(ECO2)/design.json
+	@mkdir -p $(COMPACT_PROVE)
+	python3 scripts/core_netlist.py $(COMPACT_PNR)/final.v $(COMPACT_PROVE)/core.v --top helston_core --drop scan_out
+	$(call prove_core,$(COMPACT_PROVE)/release_2.0,$(COMPACT_PROVE)/core.v,$(filter-out %/helston_chip.sv,$(COMPACT_RTL)),$(realpath $(COMPACT_SYNTH))/stages)
+	$(call prove_core,$(COMPACT_PROVE)/release_1.2,$(COMPACT_PROVE)/core.v,$(filter-out %/helston_chip.sv,$(ECO2_RTL)),$(realpath $(COMPACT_SYNTH))/stages)
