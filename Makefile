@@ -149,12 +149,15 @@ bench:
 
 # The whole chip from a clean checkout: the layouts of releases 1.0, 1.1 and 1.2 and of the compact derivative,
 # and for each of the four levels the sign-off command on its main configuration and on the shift workload, both
-# workloads' IR maps and the project's own checks of what the command does not measure. The levels run side by
-# side, each with a share of the cores and a log of its own. Every step runs, and the target fails if any of them
-# failed. SIGNOFF_FLAGS=--record writes the main runs' figures to runs/signoff.csv.
+# workloads' IR maps and the project's own checks of what the command does not measure. Two levels run side by
+# side, the compact part and release 1.2 first, each with half the cores and a log of its own; four at once held
+# 44 GB of the machine's 47 GB. The peak of the machine's used memory goes to memory.txt beside the logs. Every
+# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the main runs' figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 4
-SIGNOFF_LEVELS := 1.0 1.1 1.2 compact
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= 7
+SIGNOFF_LEVELS := compact 1.2 1.0 1.1
 SIGNOFF_LOGS := $(BUILD)/signoff/levels
 SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
 # the shift runs of releases 1.2 and 2.0 have configurations of their own with the specification's shift power
@@ -164,12 +167,13 @@ COMPACT_SHIFT_CHECKS := bench,placement,routing,power,ir,goals
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: gds eco1 eco2 handoff compact handoff-compact
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status
-	@for level in $(SIGNOFF_LEVELS); do \
-	  ( $(MAKE) --no-print-directory signoff-$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/$$level.status ) & \
-	done; \
-	wait; \
+	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/memory.txt
+	@scripts/memory_peak.sh $(SIGNOFF_LOGS)/memory.txt & sampler=$$!; \
+	start=$$(date +%s); \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
+	  '$(MAKE) --no-print-directory signoff-LEVEL > $(SIGNOFF_LOGS)/LEVEL.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/LEVEL.status'; \
+	kill $$sampler; \
+	wait $$sampler 2>/dev/null; \
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== level $$level"; cat $(SIGNOFF_LOGS)/$$level.log; \
@@ -177,6 +181,7 @@ signoff: gds eco1 eco2 handoff compact handoff-compact
 	  echo "== level $$level: exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; \
+	echo "== sign-off levels: $$(( ($$(date +%s) - start) / 60 )) minutes, $$(cat $(SIGNOFF_LOGS)/memory.txt)"; \
 	exit $$status
 
 signoff-1.0:
