@@ -943,6 +943,20 @@ clock gate by 40 ns, so a tester leaves 40 ns after each change of
 In test mode the capture reset of the register ring does not reach the
 sample side, whose reset register is itself in a chain.
 
+What a test program sees of the memories differs between the parts. In
+releases 1.0 to 1.2 the macros' selects and each port's ``BIST_EN`` follow
+the chain data in shift, so a port can be selected around a change of
+``BIST_EN`` on any shift, which the macro's rules forbid. The contents of
+every macro are then undefined after a shift. In release 2.0 every port is
+deselected while ``scan_en`` is 1 and the contents survive a shift, but the
+capture cycles run the function from the loaded state, so a pattern that
+loads a BIST engine or a unit that writes its memory can change a macro's
+contents, or select it around a change of ``BIST_EN`` at the first capture
+edge (specification, Macro selects in shift). In both parts, read nothing
+from a memory after scan, and run BIST only after leaving test mode through
+a reset (step 8), since BIST's result is judged against the march's own
+writes and its engines must start from their reset state.
+
 Memory BIST
 -----------
 
@@ -1146,13 +1160,14 @@ before release 1.2. With the stagger each edge draws about a quarter of it.
 Compact derivative (release 2.0)
 --------------------------------
 
-Release 2.0 is a second part with exactly release 1.2's function, laid out
-anew on a smaller die (specification, Compact derivative). It has release
-1.2's pins, pad cells and supply pads, with every pad on the same edge and
-in the same place in its edge's order. Its modes, clocks, reset sequence,
-scan procedure and memory BIST are those of release 1.2, and the sections
-above apply to it except for the positions, views and power figures given
-here. The figures come from run signoff-14 (``make signoff`` from a clean
+Release 2.0 is a second part with release 1.2's function while ``scan_en``
+is 0, laid out anew on a smaller die (specification, Compact derivative).
+While ``scan_en`` is 1 it also deselects every macro port (Scan procedure).
+It has release 1.2's pins, pad cells and supply pads, with every pad on the
+same edge and in the same place in its edge's order. Its modes, clocks,
+reset sequence, scan procedure and memory BIST are those of release 1.2,
+and the sections above apply to it except for the positions, views and
+power figures given here. The figures come from run signoff-14 (``make signoff`` from a clean
 checkout of commit ``45e76cb``): its run of the compact part's
 configuration and of its shift configuration. Power and IR
 drop are taken at the typical corner (typ_1p20V_25C).

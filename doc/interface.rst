@@ -427,6 +427,13 @@ scan chains as they shifted.
 The outputs take their functional values again once ``scan_en`` falls, so a
 capture cycle sees them as release 1.1 did.
 
+In releases 1.2 and earlier the macros' selects ``MEN`` and ``BIST_MEN``
+and their ``BIST_EN`` still follow the chain data in shift, so their
+contents are undefined after a shift. Release 2.0 also holds ``MEN`` and
+``BIST_MEN`` of every port at 0 while ``scan_en`` is 1, and the macros keep
+their contents through a shift (specification, Macro selects in shift).
+Nothing else differs between the two parts at the pins.
+
 Where requests meet
 -------------------
 

@@ -1367,13 +1367,72 @@ shift simulation of the netlist checks them through every shift cycle.
 Compact derivative
 ------------------
 
-Release 2.0 is a second part with exactly release 1.2's function: the 1.0
-sources with both releases' patches, their synthesis and release 1.2's chip
-testbench. It is laid out anew on a smaller die, and it carries a field of
-spare cells so that its next logic ECO can be made in metal alone. Clocks,
-modes, pads and their edges, the north-east keep-out, the routing layers,
-clock uncertainty, OCV and every target of this specification apply to it
-unchanged, apart from the outline.
+Release 2.0 is a second part with release 1.2's function while ``scan_en``
+is 0, and with every port of the ten macros deselected while ``scan_en`` is
+1 (Macro selects in shift, below). Its sources are the 1.0 sources with the
+patches of releases 1.1, 1.2 and 2.0 (``eco/release-2.0.patch``), and its
+chip testbench is release 1.2's with one more scan case. It is laid out anew
+on a smaller die, and it carries a field of spare cells so that its next
+logic ECO can be made in metal alone. Clocks, modes, pads and their edges,
+the north-east keep-out, the routing layers, clock uncertainty, OCV and
+every target of this specification apply to it unchanged, apart from the
+outline.
+
+Macro selects in shift
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macro model of the chip testbench allows no access on either port in
+the cycle before or the cycle after a change of ``BIST_EN``. At each rising
+edge of its ``A_CLK`` it compares ``BIST_EN`` with its value at the edge
+before, and counts a fault when they differ and ``MEN`` or ``BIST_MEN`` was
+1 at either edge. Release 1.2 holds ``WEN``, ``REN``, ``BIST_WEN``,
+``BIST_REN`` and the BIST write data while ``scan_en`` is 1, but neither
+``MEN`` nor ``BIST_MEN``. ``BIST_EN`` and ``BIST_MEN`` are decoded from the
+step register of the port's BIST engine, and ``MEN`` from the functional
+unit's registers, so in shift all three follow the chain data and the rule
+breaks on many shifts of pattern data, on any chain order. The chip
+testbench's window at the end of its BIST run shifts the chains' own
+contents and then zeros, so whether it sees a fault depends on the chain
+order. Release 1.2's layout passes it, and the compact layout of release
+1.2's function failed it with 18 faults (run signoff-14).
+
+Release 2.0 holds ``MEN`` and ``BIST_MEN`` of every port at 0 while
+``scan_en`` is 1, beside the enables and data that release 1.2 holds, with
+a gate in each SRAM wrapper (22 pins in all). The two ``scan_en`` edges need
+the following, from the model's rule.
+
+* Rising edge. ``scan_en`` reaches the selects before the first shift edge
+  of any group, which the scan procedure's 40 ns from the change of
+  ``scan_en`` to the next ``scan_clk`` rise gives. A macro's ``BIST_EN``
+  comes from its own BIST engine, which shifts on the macro's group clock,
+  so its first change lands after the macro's first shift edge, where
+  ``MEN`` and ``BIST_MEN`` are already 0. Nothing more is needed.
+* Falling edge. The change of ``BIST_EN`` made by the last shift edge is
+  seen at the group's first capture edge, where ``scan_en`` is 0 and the
+  selects take the values that the loaded state gives. Since the function
+  does not change while ``scan_en`` is 0, no gate can hold them there. The
+  rule holds at that edge when the last shift leaves each BIST engine's step
+  register at the value that it had, or loads a state that selects no
+  port. The capture cycles run the function from the loaded state, so a
+  pattern that loads a running BIST engine can break the rule in capture
+  too, as in release 1.2.
+
+While ``scan_en`` is 1 the macros keep their contents. After a capture of
+pattern data their contents are undefined, and a BIST run after scan needs
+a reset first (integration notes, Scan procedure). The routed compact core
+is proved equal to release 1.2's patched RTL with ``scan_en`` and
+``test_mode`` held at 0 (``make compact-prove``).
+
+The chip testbench's scan case (``+test=scan_macros``) runs in test mode.
+After a reset the chip idles on the shift clocks, ``scan_en`` rises, random
+bits enter every ``scan_in`` pin for 1,200 shifts, longer than the longest
+chain, and zeros flush the chains for 700 more before ``scan_en`` falls. The
+macro models' counts of accesses around a change of ``BIST_EN`` and of write
+collisions must not grow in the window. The RTL has no chains, so the case
+fails only on netlists of release 1.2's function, and ``make
+compact-scan-case`` shows it failing there and passing on the compact
+netlist. The scan shift simulation also checks that ``MEN`` and
+``BIST_MEN`` of every port stay at 0 through the shift.
 
 Core and die
 ~~~~~~~~~~~~

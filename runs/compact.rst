@@ -155,3 +155,59 @@ macro spacing failed between ``u_out`` and ``u_surv1``, 8.9 um apart once
 rounded to the row grid, so compact-7 moved the banks to y 500; and that the
 clock check counted the spare cells' 540 open outputs as nets without
 parasitics, so that check now leaves out driver pins with no net.
+
+Macro selects in shift
+----------------------
+
+signoff-14 failed one gate-level item of the compact part: the chip
+testbench's scan window at the end of its BIST run found 18 macro clock
+edges with ``MEN`` or ``BIST_MEN`` at 1 while ``BIST_EN`` changed, in the
+run that starts every register at 1::
+
+    helston_tb.dut.u_u_core.u_capture.u_buffer.u_smem2.u_macro: access around a change of A_BIST_EN at 2443658000
+
+Release 1.2 holds neither select in shift, and ``BIST_EN`` is decoded from
+the BIST engines' step registers, which are in the chains. The window shifts
+the chains' own contents, so whether a fault shows depends on the chain
+order (specification, Macro selects in shift). Release 2.0 holds both
+selects at 0 while ``scan_en`` is 1, and its chip testbench gains a scan
+case that shifts random data through every chain in test mode.
+
+A first form of the case shifted in functional mode, as the BIST run's
+window does, and passed on release 1.2's netlist. The chain data reach the
+core's reset synchroniser, whose output then holds every register in reset
+while the data shift. A probe of that run showed the synchroniser's output
+at 0 from the 50th shift on, and ``u_smem0``'s step register and every
+``scan_out`` at 0 through the 1,200 shifts. Test mode takes the reset past
+the synchronisers, and the case runs there.
+
+The runs below used the development build of commit ``f9c8e45``: release
+1.2's netlist, the compact netlist of signoff-14 (release 1.2's function),
+and the compact netlist of the 2.0 synthesis laid out on plan compact-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - scan case (``make compact-scan-case``)
+     - selects in the scan shift simulation
+   * - release 1.2
+     - fails, 1,644 accesses around a change of ``BIST_EN``
+     - not run
+   * - compact, release 1.2's function (signoff-14)
+     - fails, 1,726 accesses
+     - fail at all ten macros, ``A_MEN`` of ``u_smem0`` active at 1,462 of
+       6,296 shift cycles
+   * - compact, release 2.0
+     - passes, no access
+     - pass, 39 of 39 checks
+   * - RTL of releases 1.2 and 2.0
+     - passes (no chains)
+     - not applicable
+
+``make compact-prove`` proved the routed compact core of release 2.0 equal
+to its RTL and to release 1.2's patched RTL, with ``scan_en`` and
+``test_mode`` at 0, in about a minute each. Against the 1.0 RTL, whose
+overflow count differs, the second proof ended without a verdict (exit 2)
+and the target failed, as it must. Against the 1.1 RTL it passed, since
+releases 1.1 and 1.2 differ only while ``scan_en`` is 1.
