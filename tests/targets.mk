@@ -69,3 +69,21 @@ power-sources:
 	  cat $(TARGETS_OUT)/power_sources.toml; exit 1; \
 	fi
 
+
+# A sign-off run's power by cell group and wire, and its pads by pin; with POWER_BEFORE and POWER_BEFORE_DEF
+# side by side with another run:
+#   make power-groups POWER_BEFORE=build/signoff/helston_eco2 POWER_BEFORE_DEF=build/eco2/pnr/final.def
+.PHONY: power-groups
+POWER_RUN ?= $(BUILD)/signoff/helston_compact
+POWER_DEF ?= $(COMPACT_PNR)/final.def
+POWER_NAME ?= $(notdir $(POWER_RUN))
+POWER_BEFORE ?=
+POWER_BEFORE_DEF ?=
+POWER_BEFORE_NAME ?= $(notdir $(POWER_BEFORE))
+POWER_GROUPS_OUT = $(TARGETS_OUT)/power_groups_$(notdir $(POWER_RUN)).txt
+power-groups:
+	@mkdir -p $(TARGETS_OUT)
+	@python3 scripts/power_groups.py $(POWER_RUN) $(POWER_DEF) --name "$(POWER_NAME)" \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-def $(POWER_BEFORE_DEF) \
+	  --before-name "$(POWER_BEFORE_NAME)") > $(POWER_GROUPS_OUT); \
+	  status=$$?; cat $(POWER_GROUPS_OUT); exit $$status
