@@ -27,6 +27,7 @@ FLOP = re.compile(r"^sg13g2_(s?df|dl(?!ygate))")
 # the synthesis's cells, and the gates of release 1.2's ECO
 SYNTHESIS = re.compile(r"^(_\d+_$|u_|eco\d+_hold_)")
 PAD_CORE_PINS = ("c2p", "p2c")
+REPEATER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 FIGURE_TOLERANCE_MW = 0.0005
 
 
@@ -59,10 +60,13 @@ def unescape(name):
 STATEMENT = re.compile(r"^\s*-\s+(\S+)(.*)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 COMPONENT = re.compile(r"^(\S+)\s*(?:\+.*)?;$")
+PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def read_def(path):
     components = {}
+    places = {}
+    units = None
     pins = {}
     nets = {}
     section = None
@@ -82,6 +86,8 @@ def read_def(path):
         for number, line in enumerate(file, 1):
             stripped = line.strip()
             if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(stripped.split()[3])
                 head = stripped.split(" ", 1)[0]
                 if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = head
@@ -99,7 +105,11 @@ def read_def(path):
                 master = COMPONENT.match(statement.group(2).strip())
                 if not master:
                     raise Failure(f"unparsed line {path}:{number}: {stripped}")
-                components[unescape(statement.group(1))] = master.group(1)
+                name = unescape(statement.group(1))
+                components[name] = master.group(1)
+                place = PLACEMENT.search(statement.group(2))
+                if place and units:
+                    places[name] = (int(place.group(1)) / units, int(place.group(2)) / units)
             elif section == "PINS":
                 if statement:
                     if pending is not None:
@@ -133,7 +143,7 @@ def read_def(path):
         raise Failure(f"{path} ends inside its {section} section, so it may be truncated")
     if not components or not nets:
         raise Failure(f"{path} has no components or no nets")
-    return components, pins, nets
+    return components, places, pins, nets
 
 
 # run
@@ -171,6 +181,7 @@ def read_power_script(run):
 def read_spef(path):
     names = {}
     nets = {}
+    loads = {}
     unit = None
     section = None
     net = None
@@ -221,11 +232,12 @@ def read_spef(path):
                     instance = unescape(names.get(instance, instance))
                     if parts[2] == "I":
                         nets[net][2] += 1
+                        loads[(instance, pin)] = net
                     else:
                         nets[net][1].append((instance, pin))
     if not nets:
         raise Failure(f"{path} holds no net")
-    return nets
+    return nets, loads
 
 
 class Run:
@@ -241,10 +253,10 @@ class Run:
             self.pad_power_mw = float(self.figures["pad_power_mw"])
         except (ValueError, KeyError, TypeError):
             raise Failure(f"{report} gives no power_mw and pad_power_mw") from None
-        self.components, self.pins, self.def_nets = read_def(layout)
+        self.components, self.places, self.pins, self.def_nets = read_def(layout)
         # Tcl quoting leaves \$ in the names as well as \[ and \]
         self.activity = {unescape(name): value for name, value in read_activity(annotate).items()}
-        self.spef = read_spef(spef)
+        self.spef, self.loads = read_spef(spef)
         self.check_layout(layout)
         self.wire = self.wire_by_instance(spef)
         self.groups = self.by_group()
@@ -308,6 +320,10 @@ class Run:
                           f"reports {self.power_mw:.4f} mW")
         return groups
 
+    def unclassed(self):
+        names = sorted(name for name, row in self.instances.items() if group_of(name, row["cell"]) == "other")
+        return f"{len(names)}" + (f" ({', '.join(names[:5])}{', ...' if len(names) > 5 else ''})" if names else "")
+
     def pads_by_pin(self):
         pads = {}
         by_pad_pin = {}
@@ -338,6 +354,8 @@ class Run:
                 "leakage": row["leakage"], "total": row["total"], "core_pin": core_pin,
                 "core_capacitance": parasitics[0] if parasitics else None,
                 "core_driver": self.core_driver(parasitics, instance),
+                "source": self.source(core_net) if core_pin == "c2p" else None,
+                "reach": self.reach(instance, core_net),
                 "core_loads": parasitics[2] if parasitics else None,
                 "density": self.activity.get(f"{instance}.pad", (None,))[0],
             }
@@ -346,6 +364,26 @@ class Run:
             raise Failure(f"{self.name}: the pads add up to {total * 1e3:.4f} mW, the power check reports "
                           f"{self.pad_power_mw:.4f} mW")
         return pads
+
+    def reach(self, pad, net):
+        # farthest cell origin on the pad's core-side net from the pad's own, in um
+        if net is None or pad not in self.places:
+            return None
+        x, y = self.places[pad]
+        cells = [self.places[owner] for owner, _ in self.def_nets[net] if owner != pad and owner in self.places]
+        return max((abs(cx - x) + abs(cy - y) for cx, cy in cells), default=None)
+
+    def source(self, net):
+        # the cell behind the repeaters that drive an output pad
+        for _ in range(64):
+            drivers = self.spef[net][1] if net in self.spef else []
+            if not drivers:
+                return None
+            instance = drivers[0][0]
+            if not REPEATER_CELL.match(self.instances[instance]["cell"]):
+                return instance
+            net = self.loads.get((instance, "A"))
+        return None
 
     def core_driver(self, parasitics, pad):
         if not parasitics:
@@ -363,7 +401,7 @@ def table(headers, rows, title=None):
     lines = [title, ""] if title else []
     lines.append(rule)
     for index, row in enumerate(cells):
-        lines.append("  ".join(item.ljust(width) if column == 0 or not re.match(r"^[-+0-9.]+$", item)
+        lines.append("  ".join(item.ljust(width) if column == 0 or not re.match(r"^[-+]?\d+(\.\d+)?$", item)
                                else item.rjust(width) for column, (item, width) in enumerate(zip(row, widths))))
         if index == 0:
             lines.append(rule)
@@ -459,9 +497,17 @@ def core_side(pad):
     if pad["core_capacitance"] is None:
         return "-"
     if pad["core_pin"] == "c2p":
-        return f"{pad['core_driver'] or 'no driver'}, {pad['core_capacitance'] * 1e15:.1f} fF"
-    loads = pad["core_loads"]
-    return f"{loads} load{'' if loads == 1 else 's'}, {pad['core_capacitance'] * 1e15:.1f} fF"
+        text = f"{pad['core_driver'] or 'no driver'}, {pad['core_capacitance'] * 1e15:.1f} fF"
+    else:
+        loads = pad["core_loads"]
+        text = f"{loads} load{'' if loads == 1 else 's'}, {pad['core_capacitance'] * 1e15:.1f} fF"
+    return text + ("" if pad["reach"] is None else f", {pad['reach']:,.0f} um")
+
+
+def short(instance):
+    if instance is None:
+        return "-"
+    return re.sub(r"\$_.*$", "", instance.replace("u_core.", ""))
 
 
 def density(pad):
@@ -469,21 +515,26 @@ def density(pad):
 
 
 def pad_causes(before, after, threshold):
-    rows = []
+    changes = []
+    sides = []
     for instance, old in before.pads.items():
         new = after.pads[instance]
         change = new["total"] - old["total"]
         if abs(change) < threshold:
             continue
-        rows.append([instance, uw(change, sign=True), uw(new["internal"] - old["internal"], sign=True),
-                     uw(new["switching"] - new["wire"] - old["switching"] + old["wire"], sign=True),
-                     uw(new["wire"] - old["wire"], sign=True), density(old), density(new), old["core_pin"] or "-",
-                     core_side(old), core_side(new)])
-    if not rows:
+        changes.append([instance, uw(change, sign=True), uw(new["internal"] - old["internal"], sign=True),
+                        uw(new["switching"] - new["wire"] - old["switching"] + old["wire"], sign=True),
+                        uw(new["wire"] - old["wire"], sign=True), uw(new["leakage"] - old["leakage"], sign=True),
+                        density(old), density(new)])
+        sides.append([instance, old["core_pin"] or "-", core_side(old), core_side(new), short(old["source"]),
+                      short(new["source"])])
+    if not changes:
         return f"No pad differs by {threshold * 1e6:.3f} uW or more."
-    return table(["pad", "change uW", "internal uW", "switching into pins uW", "wire uW",
-                  f"Mtr/s, {before.name}", f"Mtr/s, {after.name}", "core pin", f"core side, {before.name}",
-                  f"core side, {after.name}"], rows)
+    return "\n\n".join([
+        table(["pad", "change uW", "internal uW", "switching into pins uW", "wire uW", "leakage uW",
+               f"Mtr/s, {before.name}", f"Mtr/s, {after.name}"], changes),
+        table(["pad", "core pin", f"core side, {before.name}", f"core side, {after.name}", f"source, {before.name}",
+               f"source, {after.name}"], sides)])
 
 
 def compare_wire(before, after):
@@ -538,7 +589,7 @@ def main():
         print(f"power groups: pass, {run.name}: {len(run.instances)} instances in {len(GROUPS)} groups and wire add "
               f"up to {sum(entry['total'] for entry in run.groups.values()) * 1e3:.4f} mW (power check "
               f"{run.power_mw:.4f} mW), {len(run.pads)} pads to {sum(p['total'] for p in run.pads.values()) * 1e3:.4f} "
-              f"mW (power check {run.pad_power_mw:.4f} mW), {run.groups['other']['cells']} cells in no class")
+              f"mW (power check {run.pad_power_mw:.4f} mW), cells in no class: {run.unclassed()}")
 
 
 if __name__ == "__main__":
