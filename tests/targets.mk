@@ -80,10 +80,12 @@ POWER_NAME ?= $(notdir $(POWER_RUN))
 POWER_BEFORE ?=
 POWER_BEFORE_DEF ?=
 POWER_BEFORE_NAME ?= $(notdir $(POWER_BEFORE))
+# pads whose power changes by this many uW or more are listed with their core side
+POWER_PAD_UW ?= 0.01
 POWER_GROUPS_OUT = $(TARGETS_OUT)/power_groups_$(notdir $(POWER_RUN)).txt
 power-groups:
 	@mkdir -p $(TARGETS_OUT)
-	@python3 scripts/power_groups.py $(POWER_RUN) $(POWER_DEF) --name "$(POWER_NAME)" \
+	@python3 scripts/power_groups.py $(POWER_RUN) $(POWER_DEF) --name "$(POWER_NAME)" --pad-threshold $(POWER_PAD_UW) \
 	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-def $(POWER_BEFORE_DEF) \
 	  --before-name "$(POWER_BEFORE_NAME)") > $(POWER_GROUPS_OUT); \
 	  status=$$?; cat $(POWER_GROUPS_OUT); exit $$status
