@@ -1048,3 +1048,272 @@ capture data into the sample macros (``u_capture.u_packer.word_data[55]``
 into ``u_smem3``), which the routed hold stage repairs to its 0.10 ns
 margin. With the fill estimate (``make fill-timing``), setup is +0.189 ns
 and hold +0.128 ns.
+
+Functional power of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power check of signoff-14 (commit ``45e76cb``, functional workload,
+typical corner) reads 62.16 mW for the compact part against 60.66 mW for
+release 1.2, 1.50 mW more on the smaller die. The specification keeps
+release 1.2's targets for the compact part (specification, Compact
+derivative, Compact targets), and release 1.2's functional power target is
+60.05 to 61.27 mW (specification, Release 1.2 ECO, ECO targets). The
+compact part is 0.89 mW above it. Its sign-off configuration has no goal
+for that figure, while release 1.2's has.
+
+The tables below were written by ``scripts/power_groups.py`` from
+signoff-14's power tables, extraction, activity and final layouts of both
+parts, whose hashes are those that the run's reports list. The same tables
+come again from a build with::
+
+    make power-groups POWER_RUN=build/signoff/helston_compact POWER_DEF=build/compact/pnr/final.def \
+      POWER_NAME=2.0 POWER_BEFORE=build/signoff/helston_eco2 POWER_BEFORE_DEF=build/eco2/pnr/final.def \
+      POWER_BEFORE_NAME=1.2 POWER_PAD_UW=0.1
+
+The script groups every instance of the power table by the name and cell
+that the layout stages give it. The clock tree holds the tree's buffers and
+its copies of clock gates, the repeaters are the repair stages' buffers and
+inverters, and the hold buffers are the cells that the hold repairs
+name. Spares and ties are the spare field and every tie cell. Logic
+and flops are the synthesis's cells, release 1.2's 87 ECO gates among the
+logic. A cell in no class would be counted as other, and there is none.
+The timer's switching power of a cell is that of the nets it drives, wire
+and load pins together. The script takes the wire out as 0.5 C V² times
+the transition density at the driving pin, with C the net's capacitance to
+ground and to its neighbours in the typical extraction and V 1.2 V, and
+leaves the switching into the load pins with the cell. No net's wire comes
+out above its driver's switching, and the groups and the wire add up to the
+power check's total. The pads' 10 pF board loads count as load pins, since
+the extraction leaves the nets from the pads to the bond pads to their pins.
+
+Power of each group in signoff-14, release 1.2 (1.2) and the compact part
+(2.0), in mW:
+
+===============  ==========  ==========  =======  =======  =========
+group            cells, 1.2  cells, 2.0  mW, 1.2  mW, 2.0  change mW
+===============  ==========  ==========  =======  =======  =========
+clock tree              772         819   5.6453   6.5514    +0.9061
+repeaters              5602        5571   0.1552   0.1502    -0.0050
+hold buffers           1296        1339   0.0228   0.0199    -0.0030
+spares and ties        1088        1856   0.0001   0.0002    +0.0001
+logic                 23929       23909   0.5901   0.5805    -0.0096
+flops                  4372        4372  16.7522  16.7827    +0.0304
+macros                   10          10   0.3695   0.3694    -0.0001
+pads                     79          79  34.9599  35.5116    +0.5518
+physical             136857       74260   0.0000   0.0000    -0.0000
+other                     0           0   0.0000   0.0000    +0.0000
+wire                                      2.1626   2.1932    +0.0306
+total                174005      112215  60.6577  62.1591    +1.5014
+===============  ==========  ==========  =======  =======  =========
+
+Each run by group, with the wire that each group drives. The switching
+column is the switching into load pins, and the wire row holds every
+extracted net's own capacitance. Release 1.2:
+
+===============  ======  ===========  ============  ==========  ========  ==============  ==============
+group            cells   internal mW  switching mW  leakage uW  total mW  wire driven mW  wire driven pF
+===============  ======  ===========  ============  ==========  ========  ==============  ==============
+clock tree          772       3.3300        2.3149       0.346    5.6453          1.6635           12.29
+repeaters          5602       0.0440        0.1105       0.678    0.1552          0.1519          128.08
+hold buffers       1296       0.0187        0.0039       0.274    0.0228          0.0024            3.70
+spares and ties    1088       0.0000        0.0000       0.063    0.0001          0.0000            1.98
+logic             23929       0.2643        0.3229       2.885    0.5901          0.2256           95.42
+flops              4372      16.6928        0.0563       3.048   16.7522          0.1144          118.07
+macros               10       0.3634        0.0015       4.576    0.3695          0.0027            5.62
+pads                 79       2.2284       32.7314       0.042   34.9599          0.0022            1.85
+physical         136857       0.0000        0.0000       0.000    0.0000          0.0000            0.00
+other                 0       0.0000        0.0000       0.000    0.0000          0.0000            0.00
+wire                                        2.1626                2.1626
+total            174005      22.9416       37.7042      11.912   60.6577          2.1626          367.01
+===============  ======  ===========  ============  ==========  ========  ==============  ==============
+
+The compact part:
+
+===============  ======  ===========  ============  ==========  ========  ==============  ==============
+group            cells   internal mW  switching mW  leakage uW  total mW  wire driven mW  wire driven pF
+===============  ======  ===========  ============  ==========  ========  ==============  ==============
+clock tree          819       4.0966        2.4543       0.434    6.5514          1.6949           12.65
+repeaters          5571       0.0413        0.1082       0.689    0.1502          0.1763          133.28
+hold buffers       1339       0.0159        0.0037       0.261    0.0199          0.0048            5.55
+spares and ties    1856       0.0000        0.0000       0.172    0.0002          0.0000            5.35
+logic             23909       0.2557        0.3220       2.883    0.5805          0.1931           96.86
+flops              4372      16.7238        0.0558       3.048   16.7827          0.1192          109.56
+macros               10       0.3634        0.0014       4.576    0.3694          0.0027            4.10
+pads                 79       2.2980       33.2136       0.042   35.5116          0.0021            1.96
+physical          74260       0.0000        0.0000       0.000    0.0000          0.0000            0.00
+other                 0       0.0000        0.0000       0.000    0.0000          0.0000            0.00
+wire                                        2.1932                2.1932
+total            112215      23.7947       38.3523      12.106   62.1591          2.1932          369.30
+===============  ======  ===========  ============  ==========  ========  ==============  ==============
+
+The clock tree and four scan-out pads make 1.454 mW of the 1.501 mW. The
+rest is 0.030 mW in the flops, 0.031 mW of wire and 0.004 mW in the other
+pads, less 0.018 mW in the repeaters, hold buffers and logic.
+
+The clock tree draws 0.906 mW more, 0.767 mW of it internal power. It has
+819 cells against 772, and its leaves are larger at the same loads. Of the
+leaves of ``core_clk`` that drive eight register clock pins, 129 of 416 are
+``sg13g2_buf_8`` or ``sg13g2_buf_16`` in the compact part against 30 of 476
+in release 1.2, while the leaf nets carry 11.5 fF of wire on average in
+both. The tree stage chose these cells itself. Its database holds the same
+leaf cells as the final layout, and no repair or ECO stage of the compact
+part resized a tree cell. The leaves aim at the tree stage's default slew of 83.6 ps at the
+register clock pins, where release 1.0's tree reaches 97.0 ps at its
+slowest register.
+
+The tree stage was run again alone on the database of signoff-14's
+compact tree stage, whose tree it builds anew, once with the flow's
+settings and once with the leaves aiming at 100 ps. Clock tree and
+flop power of each tree were estimated in OpenROAD at the typical corner
+from the placement's wire estimate and the clocks' own activity, with the
+data pins idle. That estimate puts the final compact part 1.055 mW above
+release 1.2, where the power check reads 0.968 mW for the tree, its wire
+and the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree
+     - tree buffers
+     - leaves of strength 8 and 16
+     - tree and flops, estimate (mW)
+   * - release 1.2, final layout
+     - 771
+     - 55
+     - 24.153
+   * - compact part, final layout
+     - 815
+     - 184
+     - 25.208
+   * - compact part, tree stage again with the flow's settings
+     - 806
+     - 191
+     - 25.174
+   * - compact part, tree stage again with leaves aiming at 100 ps
+     - 812
+     - 45
+     - 24.311
+
+With the leaves at 100 ps the estimate falls by 0.863 mW, 0.79 mW at the
+power check's scale. The tree's skew at the tree stage falls from 785 to
+682 ps, its latency from 2.18 to 2.96 ns to 2.13 to 2.81 ns, and the
+slowest register clock pin sees 100 ps. The flops' 0.030 mW follows the
+tree, since the estimate with idle data pins gives the same rise on their
+clock pins alone, and the 100 ps leaves take it back. The routed timing of
+such a tree was not measured.
+
+The pads draw 0.552 mW more, 0.548 mW of it on ``scan_out[2]``,
+``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]``. In the functional
+workload a scan-out pad carries its chain's last flop, and the compact
+layout's own chain order ends these four chains on busier registers. They
+switch 0.56 to 5.60 Mtr/s into the 10 pF board loads against 0.22 to 1.23
+Mtr/s, and the four pads draw 0.714 mW against 0.166 mW. Chains 0, 4 and 5
+end on registers that hold still in the workload, and their pads draw
+nothing. The other pads that change are the byte port's, whose ``c2p`` pins
+are driven by the synthesis's gates in the compact part and by the ECO
+gates in release 1.2, with another input slew into the pad, and
+``sample_valid``, whose core-side net is longer. The pads that change by
+0.1 uW or more (uW, Mtr/s at the pin):
+
+=======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+pad                      change uW  internal uW  switching into pins uW  wire uW  leakage uW  Mtr/s, 1.2  Mtr/s, 2.0
+=======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+u_pad_east_out_clk          +0.138       +0.138                  +0.000   +0.000      +0.000     100.090     100.090
+u_pad_east_out_data_0       +0.281       +0.281                  +0.000   +0.000      +0.000      24.546      24.546
+u_pad_east_out_data_1       +0.550       +0.550                  +0.000   +0.000      +0.000      24.658      24.658
+u_pad_east_out_data_2       +0.442       +0.442                  +0.000   +0.000      +0.000      24.994      24.994
+u_pad_east_out_data_3       +0.461       +0.461                  +0.000   +0.000      +0.000      25.331      25.331
+u_pad_east_out_data_4       +0.781       +0.781                  +0.000   +0.000      +0.000      24.994      24.994
+u_pad_east_out_data_5       +0.526       +0.526                  +0.000   +0.000      +0.000      25.779      25.779
+u_pad_east_out_data_6       +0.472       +0.472                  +0.000   +0.000      +0.000      23.313      23.313
+u_pad_east_out_data_7       +0.497       +0.497                  +0.000   +0.000      +0.000      24.434      24.434
+u_pad_south_scan_out_2    +270.368      +32.356                +238.012   +0.000      +0.000       1.233       5.604
+u_pad_south_scan_out_3    +145.530      +17.369                +128.161   +0.000      +0.000       0.897       3.250
+u_pad_south_scan_out_6    +117.874      +14.125                +103.749   +0.000      -0.000       0.224       2.130
+u_pad_south_scan_out_7     +13.866       +1.660                 +12.206   +0.000      -0.000       0.336       0.560
+u_pad_west_sample_valid     +0.158       -0.002                  +0.006   +0.154      +0.000       9.975       9.975
+=======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+
+=======================  ========  =========================  =========================  ===================================  ================================
+pad                      core pin  core side, 1.2             core side, 2.0             source, 1.2                          source, 2.0
+=======================  ========  =========================  =========================  ===================================  ================================
+u_pad_east_out_clk       c2p       nor2b_2, 3.6 fF, 76 um     nor2_2, 21.0 fF, 314 um    eco2_hold_u_pad_east_out_clk_c2p     _27688_
+u_pad_east_out_data_0    c2p       nor2b_2, 23.6 fF, 165 um   and2_2, 3.8 fF, 75 um      eco2_hold_u_pad_east_out_data_0_c2p  _27665_
+u_pad_east_out_data_1    c2p       nor2b_2, 3.7 fF, 84 um     and2_2, 3.7 fF, 75 um      eco2_hold_u_pad_east_out_data_1_c2p  _27666_
+u_pad_east_out_data_2    c2p       nor2b_2, 5.0 fF, 61 um     and2_2, 3.6 fF, 76 um      eco2_hold_u_pad_east_out_data_2_c2p  _27667_
+u_pad_east_out_data_3    c2p       nor2b_2, 5.3 fF, 103 um    and2_2, 3.5 fF, 82 um      eco2_hold_u_pad_east_out_data_3_c2p  _27668_
+u_pad_east_out_data_4    c2p       nor2b_2, 3.3 fF, 82 um     inv_8, 5.6 fF, 109 um      eco2_hold_u_pad_east_out_data_4_c2p  _27669_
+u_pad_east_out_data_5    c2p       nor2b_2, 3.6 fF, 83 um     and2_2, 3.4 fF, 84 um      eco2_hold_u_pad_east_out_data_5_c2p  _27670_
+u_pad_east_out_data_6    c2p       nor2b_2, 3.5 fF, 85 um     and2_2, 3.7 fF, 76 um      eco2_hold_u_pad_east_out_data_6_c2p  _27671_
+u_pad_east_out_data_7    c2p       nor2b_2, 3.3 fF, 82 um     and2_2, 3.7 fF, 85 um      eco2_hold_u_pad_east_out_data_7_c2p  _27672_
+u_pad_south_scan_out_2   c2p       buf_2, 116.8 fF, 1,265 um  buf_2, 136.7 fF, 1,129 um  u_carrier.u_fetch.word[19]           u_carrier.u_rotator.sample_i[4]
+u_pad_south_scan_out_3   c2p       inv_2, 92.9 fF, 953 um     inv_2, 91.2 fF, 795 um     u_viterbi.u_acs.metrics[237]         u_viterbi.u_acs.decision_word[3]
+u_pad_south_scan_out_6   c2p       inv_8, 133.7 fF, 1,336 um  buf_2, 144.5 fF, 1,354 um  u_capture.u_fifo.storage[11][9]      u_capture.pad_i[4]
+u_pad_south_scan_out_7   c2p       buf_2, 71.0 fF, 727 um     buf_2, 101.6 fF, 944 um    u_rs.u_syndrome.previous[26][3]      u_rs.u_syndrome.upcoming[6][6]
+u_pad_west_sample_valid  p2c       1 load, 14.3 fF, 337 um    1 load, 35.8 fF, 533 um    -                                    -
+=======================  ========  =========================  =========================  ===================================  ================================
+
+The wire draws 0.031 mW more. The extraction holds 369.30 pF of wire
+against 367.01 pF, and the routing check of signoff-14 reads 2.42 m of
+signal wire against 2.41 m. The smaller die does not shorten the wire,
+since the macros keep their area and the logic stands between them at 65%
+utilisation rather than 52%. By the group that drives it:
+
+===============  =======  =======  =======  =======  =========
+driven by        pF, 1.2  pF, 2.0  mW, 1.2  mW, 2.0  change mW
+===============  =======  =======  =======  =======  =========
+clock tree         12.29    12.65   1.6635   1.6949    +0.0314
+repeaters         128.08   133.28   0.1519   0.1763    +0.0245
+hold buffers        3.70     5.55   0.0024   0.0048    +0.0024
+spares and ties     1.98     5.35   0.0000   0.0000    +0.0000
+logic              95.42    96.86   0.2256   0.1931    -0.0325
+flops             118.07   109.56   0.1144   0.1192    +0.0049
+macros              5.62     4.10   0.0027   0.0027    +0.0000
+pads                1.85     1.96   0.0022   0.0021    -0.0001
+physical            0.00     0.00   0.0000   0.0000    +0.0000
+other               0.00     0.00   0.0000   0.0000    +0.0000
+all               367.01   369.30   2.1626   2.1932    +0.0306
+===============  =======  =======  =======  =======  =========
+
+The repeaters draw 0.005 mW less. The compact part has 5,571 of them
+against 5,602. The placement stage's tie change of compact-9 removed 665
+repeaters behind ties, which drew leakage alone, since a constant net does
+not switch. The hold buffers, 1,339 against 1,296, draw 0.003 mW less, and
+the logic 0.010 mW less. The spare field's 540 gates and 225 ties and the
+1,091 other ties draw 0.17 uW of leakage against 0.06 uW for release 1.2's
+1,088 ties, and nothing else, since their inputs are tied and the spares'
+outputs open.
+
+Two layout settings of the compact part would take back most of the rise.
+Neither is in the flow yet, and a sign-off run has to measure their effect
+on timing, the scan shift simulation and the gate-level bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - groups
+     - estimated saving (mW)
+     - basis
+   * - the clock tree's leaves aim at 100 ps at the register clock pins
+     - clock tree, flops
+     - 0.79
+     - the tree stage trial above, at the power check's scale
+   * - each chain ends on a flop that holds still in functional
+       operation, such as a register of the register file or a memory
+       BIST engine, as the stitch already keeps synchroniser stages off
+       the chain ends
+     - pads
+     - 0.55 to 0.71
+     - the four scan-out pads in signoff-14, back to release 1.2's
+       tails or to none switching
+   * - both
+     - clock tree, flops, pads
+     - 1.34 to 1.50
+     - 62.16 mW would become about 60.7 to 60.8 mW, inside the
+       specification's 60.05 to 61.27 mW
+
+Repeaters, hold buffers, logic, spares and ties and the wire are no part
+of what these settings recover. The first three draw less than in release
+1.2, the spares and ties draw 0.17 uW, and the wire follows from the
+plan.
