@@ -13,8 +13,8 @@ from shift_power import Failure, need, read_activity, read_instances
 GROUPS = ("clock tree", "repeaters", "hold buffers", "spares and ties", "logic", "flops", "macros", "pads",
           "physical", "other")
 SPARE_PREFIX = "spare_"
-# names that the layout stages give the cells they add; the tree stage also names its copies of
-# clock-network gates clone_N_; the repairs of these layouts clone none
+# Names that the layout stages give the cells they add. The tree stage also names its copies of
+# clock-network gates clone_N_, and the repairs of these layouts clone none.
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload\d|clone_\d+_)")
 HOLD = re.compile(r"^hold\d+$")
 REPEATER = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|input|output)\d+$")
@@ -149,7 +149,8 @@ def read_def(path):
 # run
 
 def run_file(run, here, named):
-    # power.tcl names the files that the timer read; those inside the run are taken from the run folder given
+    # power.tcl names the files that the timer read. Those inside the run are taken from the folder given, so
+    # that a copied run reads its own.
     relative = os.path.relpath(named, os.path.dirname(here))
     if relative.startswith(".."):
         return pathlib.Path(named)
