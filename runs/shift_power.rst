@@ -1,8 +1,9 @@
 Shift power of the macros and pads
 ==================================
 
-Every table in this record was written by ``scripts/shift_power.py`` with
-the commands below, run from the checkout of each run's build. The first
+Every table in this record up to the section on release 2.0 was written by
+``scripts/shift_power.py`` with the commands below, run from the checkout
+of each run's build. The first
 two ran on signoff-10's build. The last ran on signoff-12's build, where
 release 1.1's shift variant was run again into ``build/signoff/eco1_shift``
 (``--only power,ir``, both passed); its figures equal signoff-10's to the
@@ -240,3 +241,256 @@ an activity line without its duty                       fail, unparsed activity 
 activity.tcl removed                                    fail, missing file
 ``--before`` given signoff-10's functional run          fail, workloads of 8922 ns and 16000 ns
 ======================================================  ================================================
+
+Release 2.0, the compact part
+-----------------------------
+
+The shift variant of signoff-14 (commit ``45e76cb``) reads 25.4157 mW of
+pad power for the compact part, 4.3 uW under the bound of 25.42 mW
+(specification, Release 1.2 ECO, ECO targets), and 25.4144 mW for release
+1.2 in the same run, 5.6 uW under it. Both ran ``+test=shift +seed=13`` at
+the typical corner with activity counted over 16 us.
+
+The tables of this section were written by ``scripts/power_groups.py`` from
+signoff-14's shift variants and the final layouts of both parts, and come
+again from a build with::
+
+    make power-groups POWER_RUN=build/signoff/compact_shift POWER_DEF=build/compact/pnr/final.def \
+      POWER_NAME=2.0 POWER_BEFORE=build/signoff/eco2_shift POWER_BEFORE_DEF=build/eco2/pnr/final.def \
+      POWER_BEFORE_NAME=1.2
+
+A pad's internal, switching and leakage power are the power check's figures
+for its instance, and the pads add up to the check's pad power in both
+runs. The pin is the chip pin that the pad serves in the layout, with the
+layout's direction. An output pad's switching is its 10 pF board load at
+3.3 V. An input pad's switching is its core-side net at 1.2 V, wire and
+load pins together, and the script splits the two with the run's
+extraction. Pads by pin in signoff-14's shift variants, release 1.2 (1.2)
+and the compact part (2.0):
+
+=======================  ============  ============  ================  ================  =================  =================  ===============  ===============  =========
+pad                      pin           direction     internal mW, 1.2  internal mW, 2.0  switching mW, 1.2  switching mW, 2.0  leakage nW, 1.2  leakage nW, 2.0  change uW
+=======================  ============  ============  ================  ================  =================  =================  ===============  ===============  =========
+u_pad_east_iovdd_0       IOVDD         inout power            0.00000           0.00000            0.00000            0.00000            4.853            4.853     +0.000
+u_pad_east_iovss_0       IOVSS         inout ground           0.00000           0.00000            0.00000            0.00000            0.002            0.002     +0.000
+u_pad_east_out_clk       out_clk       output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_0    out_data[0]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_1    out_data[1]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_2    out_data[2]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_3    out_data[3]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_4    out_data[4]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_5    out_data[5]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_6    out_data[6]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_data_7    out_data[7]   output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_ready     out_ready     input                  0.00000           0.00000            0.00000            0.00000            0.209            0.209     +0.000
+u_pad_east_out_sof       out_sof       output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_out_valid     out_valid     output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_east_vdd_0         VDD           inout power            0.00000           0.00000            0.00000            0.00000            0.000            0.000     +0.000
+u_pad_east_vdd_1         VDD           inout power            0.00000           0.00000            0.00000            0.00000            0.000            0.000     +0.000
+u_pad_east_vss_0         VSS           inout ground           0.00000           0.00000            0.00000            0.00000            0.001            0.001     +0.000
+u_pad_east_vss_1         VSS           inout ground           0.00000           0.00000            0.00000            0.00000            0.001            0.001     +0.000
+u_pad_north_bist_done    bist_done     output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_north_bist_en      bist_en       input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_north_bist_fail    bist_fail     output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_north_iovdd_0      IOVDD         inout power            0.00000           0.00000            0.00000            0.00000            4.853            4.853     +0.000
+u_pad_north_iovss_0      IOVSS         inout ground           0.00000           0.00000            0.00000            0.00000            0.002            0.002     +0.000
+u_pad_north_pm_0         pm_0          inout                  0.00000           0.00000            8.16750            8.16750            0.000            0.000     +0.000
+u_pad_north_pm_1         pm_1          inout                  0.00000           0.00000            8.16750            8.16750            0.000            0.000     +0.000
+u_pad_north_scan_clk     scan_clk      input                  0.00493           0.00496            0.00521            0.00296            0.129            0.129     -2.215
+u_pad_north_scan_en      scan_en       input                  0.00000           0.00000            0.00000            0.00000            0.209            0.209     +0.000
+u_pad_north_scan_in_0    scan_in[0]    input                  0.00032           0.00031            0.00024            0.00086            0.127            0.127     +0.622
+u_pad_north_scan_in_1    scan_in[1]    input                  0.00028           0.00028            0.00035            0.00174            0.130            0.130     +1.391
+u_pad_north_scan_in_2    scan_in[2]    input                  0.00030           0.00030            0.00052            0.00066            0.131            0.131     +0.135
+u_pad_north_scan_in_3    scan_in[3]    input                  0.00031           0.00031            0.00203            0.00174            0.129            0.129     -0.286
+u_pad_north_scan_in_4    scan_in[4]    input                  0.00028           0.00029            0.00059            0.00112            0.127            0.127     +0.533
+u_pad_north_scan_in_5    scan_in[5]    input                  0.00032           0.00032            0.00121            0.00133            0.127            0.127     +0.118
+u_pad_north_scan_in_6    scan_in[6]    input                  0.00029           0.00029            0.00068            0.00103            0.130            0.130     +0.351
+u_pad_north_scan_in_7    scan_in[7]    input                  0.00030           0.00031            0.00040            0.00110            0.130            0.130     +0.701
+u_pad_north_test_mode    test_mode     input                  0.00000           0.00000            0.00000            0.00000            0.209            0.209     +0.000
+u_pad_north_vdd_0        VDD           inout power            0.00000           0.00000            0.00000            0.00000            0.000            0.000     +0.000
+u_pad_north_vss_0        VSS           inout ground           0.00000           0.00000            0.00000            0.00000            0.001            0.001     +0.000
+u_pad_south_core_clk     core_clk      input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_south_iovdd_0      IOVDD         inout power            0.00000           0.00000            0.00000            0.00000            4.853            4.853     +0.000
+u_pad_south_iovss_0      IOVSS         inout ground           0.00000           0.00000            0.00000            0.00000            0.002            0.002     +0.000
+u_pad_south_ring_clk     ring_clk      input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_south_ring_load    ring_load     input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_south_ring_sdi     ring_sdi      input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_south_ring_sdo     ring_sdo      output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_south_rst_n        rst_n         input                  0.00000           0.00000            0.00000            0.00000            0.209            0.209     +0.000
+u_pad_south_scan_out_0   scan_out[0]   output                 0.08525           0.08477            0.62617            0.62617            0.415            0.415     -0.473
+u_pad_south_scan_out_1   scan_out[1]   output                 0.08465           0.08435            0.62277            0.62277            0.415            0.415     -0.305
+u_pad_south_scan_out_2   scan_out[2]   output                 0.09285           0.09296            0.68403            0.68403            0.417            0.417     +0.110
+u_pad_south_scan_out_3   scan_out[3]   output                 0.08821           0.08812            0.65000            0.65000            0.416            0.416     -0.083
+u_pad_south_scan_out_4   scan_out[4]   output                 0.08898           0.08951            0.65680            0.65680            0.417            0.417     +0.532
+u_pad_south_scan_out_5   scan_out[5]   output                 0.08440           0.08453            0.62277            0.62277            0.415            0.415     +0.134
+u_pad_south_scan_out_6   scan_out[6]   output                 0.09587           0.09632            0.70785            0.70785            0.415            0.415     +0.443
+u_pad_south_scan_out_7   scan_out[7]   output                 0.09259           0.09276            0.68403            0.68403            0.415            0.415     +0.175
+u_pad_south_status_0     status[0]     output                 0.37109           0.37050            2.72250            2.72250            0.415            0.415     -0.588
+u_pad_south_status_1     status[1]     output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_south_status_2     status[2]     output                 0.00000           0.00000            0.00000            0.00000            0.853            0.853     +0.000
+u_pad_south_vdd_0        VDD           inout power            0.00000           0.00000            0.00000            0.00000            0.000            0.000     +0.000
+u_pad_south_vss_0        VSS           inout ground           0.00000           0.00000            0.00000            0.00000            0.001            0.001     +0.000
+u_pad_west_iovdd_0       IOVDD         inout power            0.00000           0.00000            0.00000            0.00000            4.853            4.853     +0.000
+u_pad_west_iovss_0       IOVSS         inout ground           0.00000           0.00000            0.00000            0.00000            0.002            0.002     +0.000
+u_pad_west_sample_clk    sample_clk    input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_i_0    sample_i[0]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_i_1    sample_i[1]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_i_2    sample_i[2]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_i_3    sample_i[3]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_i_4    sample_i[4]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_i_5    sample_i[5]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_q_0    sample_q[0]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_q_1    sample_q[1]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_q_2    sample_q[2]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_q_3    sample_q[3]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_q_4    sample_q[4]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_q_5    sample_q[5]   input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_sample_valid  sample_valid  input                  0.00000           0.00000            0.00000            0.00000            0.306            0.306     +0.000
+u_pad_west_vdd_0         VDD           inout power            0.00000           0.00000            0.00000            0.00000            0.000            0.000     +0.000
+u_pad_west_vdd_1         VDD           inout power            0.00000           0.00000            0.00000            0.00000            0.000            0.000     +0.000
+u_pad_west_vss_0         VSS           inout ground           0.00000           0.00000            0.00000            0.00000            0.001            0.001     +0.000
+u_pad_west_vss_1         VSS           inout ground           0.00000           0.00000            0.00000            0.00000            0.001            0.001     +0.000
+all pads                                                      1.09121           1.09118           24.32313           24.32445           44.623           44.623     +1.293
+=======================  ============  ============  ================  ================  =================  =================  ===============  ===============  =========
+
+The activity at every pad is the same in both runs, since both ran the
+same bench. The 1.29 uW that the compact part loses lie in the core-side
+wire of nine input pads and in the input slew of nine output pads. The
+pads that change by 0.01 uW or more (uW, Mtr/s at the pin):
+
+======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+pad                     change uW  internal uW  switching into pins uW  wire uW  leakage uW  Mtr/s, 1.2  Mtr/s, 2.0
+======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+u_pad_north_scan_clk       -2.215       +0.030                  -0.000   -2.245      +0.000     200.000     200.000
+u_pad_north_scan_in_0      +0.622       -0.002                  -0.130   +0.753      +0.000      12.750      12.750
+u_pad_north_scan_in_1      +1.391       +0.000                  -0.000   +1.391      +0.000      11.250      11.250
+u_pad_north_scan_in_2      +0.135       +0.000                  -0.028   +0.162      +0.000      12.250      12.250
+u_pad_north_scan_in_3      -0.286       +0.001                  -0.010   -0.276      +0.000      12.438      12.438
+u_pad_north_scan_in_4      +0.533       +0.002                  -0.005   +0.537      +0.000      11.562      11.562
+u_pad_north_scan_in_5      +0.118       +0.000                  -0.010   +0.128      +0.000      12.750      12.750
+u_pad_north_scan_in_6      +0.351       +0.001                  -0.006   +0.356      +0.000      11.625      11.625
+u_pad_north_scan_in_7      +0.701       +0.001                  -0.006   +0.706      +0.000      12.375      12.375
+u_pad_south_scan_out_0     -0.473       -0.473                  +0.000   +0.000      +0.000      11.500      11.500
+u_pad_south_scan_out_1     -0.305       -0.305                  +0.000   +0.000      +0.000      11.438      11.438
+u_pad_south_scan_out_2     +0.110       +0.110                  +0.000   +0.000      +0.000      12.562      12.562
+u_pad_south_scan_out_3     -0.083       -0.083                  +0.000   +0.000      +0.000      11.938      11.938
+u_pad_south_scan_out_4     +0.532       +0.532                  +0.000   +0.000      +0.000      12.062      12.062
+u_pad_south_scan_out_5     +0.134       +0.134                  +0.000   +0.000      +0.000      11.438      11.438
+u_pad_south_scan_out_6     +0.443       +0.443                  +0.000   +0.000      +0.000      13.000      13.000
+u_pad_south_scan_out_7     +0.175       +0.175                  +0.000   +0.000      +0.000      12.562      12.562
+u_pad_south_status_0       -0.588       -0.588                  +0.000   +0.000      +0.000      50.000      50.000
+======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+
+Their core side, with the driver or the loads, the extracted wire and the
+farthest cell from the pad, and the register behind an output pad's
+repeaters:
+
+======================  ========  ===========================  ===========================  ===============================  =====================================
+pad                     core pin  core side, 1.2               core side, 2.0               source, 1.2                      source, 2.0
+======================  ========  ===========================  ===========================  ===============================  =====================================
+u_pad_north_scan_clk    p2c       1 load, 18.8 fF, 270 um      1 load, 3.2 fF, 73 um        -                                -
+u_pad_north_scan_in_0   p2c       1 load, 2.9 fF, 78 um        1 load, 84.9 fF, 1,017 um    -                                -
+u_pad_north_scan_in_1   p2c       2 loads, 40.3 fF, 546 um     2 loads, 211.9 fF, 1,478 um  -                                -
+u_pad_north_scan_in_2   p2c       1 load, 53.7 fF, 542 um      2 loads, 72.1 fF, 946 um     -                                -
+u_pad_north_scan_in_3   p2c       2 loads, 223.5 fF, 1,252 um  1 load, 192.6 fF, 1,070 um   -                                -
+u_pad_north_scan_in_4   p2c       2 loads, 66.4 fF, 826 um     2 loads, 130.9 fF, 1,232 um  -                                -
+u_pad_north_scan_in_5   p2c       2 loads, 127.9 fF, 1,361 um  2 loads, 141.8 fF, 1,142 um  -                                -
+u_pad_north_scan_in_6   p2c       2 loads, 77.4 fF, 994 um     2 loads, 119.9 fF, 1,078 um  -                                -
+u_pad_north_scan_in_7   p2c       2 loads, 41.0 fF, 489 um     2 loads, 120.3 fF, 1,047 um  -                                -
+u_pad_south_scan_out_0  c2p       buf_2, 157.3 fF, 1,135 um    buf_2, 77.0 fF, 842 um       u_scheduler.boundary[1]          u_scheduler.cycle_count[17]
+u_pad_south_scan_out_1  c2p       buf_2, 135.7 fF, 1,448 um    buf_2, 83.2 fF, 1,245 um     u_output_port.ready_sampled      u_output_port.ready_sampled
+u_pad_south_scan_out_2  c2p       buf_2, 116.8 fF, 1,265 um    buf_2, 136.7 fF, 1,129 um    u_carrier.u_fetch.word[19]       u_carrier.u_rotator.sample_i[4]
+u_pad_south_scan_out_3  c2p       inv_2, 92.9 fF, 953 um       inv_2, 91.2 fF, 795 um       u_viterbi.u_acs.metrics[237]     u_viterbi.u_acs.decision_word[3]
+u_pad_south_scan_out_4  c2p       buf_4, 111.1 fF, 1,160 um    buf_2, 171.0 fF, 1,342 um    u_register_file.lock_count[16]   u_register_file.loop_gain[13]
+u_pad_south_scan_out_5  c2p       buf_2, 91.3 fF, 665 um       buf_1, 43.4 fF, 771 um       u_rs.u_cw.u_march_a.address[8]   u_rs.u_cw.u_march_a.group_mismatch[3]
+u_pad_south_scan_out_6  c2p       inv_8, 133.7 fF, 1,336 um    buf_2, 144.5 fF, 1,354 um    u_capture.u_fifo.storage[11][9]  u_capture.pad_i[4]
+u_pad_south_scan_out_7  c2p       buf_2, 71.0 fF, 727 um       buf_2, 101.6 fF, 944 um      u_rs.u_syndrome.previous[26][3]  u_rs.u_syndrome.upcoming[6][6]
+u_pad_south_status_0    c2p       mux2_2, 172.1 fF, 1,760 um   mux2_2, 151.0 fF, 1,480 um   u_status_mux.u_mux               u_status_mux.u_mux
+======================  ========  ===========================  ===========================  ===============================  =====================================
+
+The eight scan-in pads draw 3.57 uW more, their wire 3.76 uW more and
+their load pins 0.19 uW less. Their core-side nets carry 1,074 fF of wire
+in the compact part against 633 fF, and reach 946 to 1,478 um from the pad
+against 78 to 1,361 um. The stitch orders each shift group's flops from the
+bottom of the core, and a query of both final layouts finds each chain's
+first flop 1,018 to 2,949 um from its scan-in pad on the north edge. In
+release 1.2 the repair stages put an ``sg13g2_inv_8`` 78 um from
+``scan_in[0]``'s pad, which then drives the long wire from the core's
+supply. In the compact part every cell on a scan-in net, a delay cell or
+repeater near the chain's first flop and in places an antenna diode, stands
+712 um or more from the pad, so each pad drives its long wire itself.
+Together the scan-in nets' wire draws 9.32 uW in the compact part against
+5.57 uW.
+
+``scan_clk`` draws 2.22 uW less. Its core-side net reaches the clock tree's
+first buffer 73 um away in the compact part against 270 um, with 3.2 fF of
+wire against 18.8 fF.
+
+The internal power of the scan-out pads and ``status[0]`` moves by -0.59
+to +0.53 uW with the input slew that the driver and wire on their ``c2p``
+pins give, -0.055 uW together. ``scan_out[4]`` is driven by an
+``sg13g2_buf_2`` over 171 fF of wire in the compact part against an
+``sg13g2_buf_4`` over 111 fF (+0.53 uW), and the ``status[0]`` mux drives
+151 fF against 172 fF (-0.59 uW).
+
+The pad margin of both parts thus rests on the scan-in nets. Their wire
+draws about as much as release 1.2's margin (5.57 against 5.6 uW) and
+twice the compact part's (9.32 against 4.3 uW). Two layout settings would
+give it back. Neither is in the flow yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - pad power saved, estimate (uW)
+     - basis
+   * - a repeater beside each scan-in pad, so that the pad drives a few fF
+     - about 9
+     - the scan-in pads' 9.58 uW of switching in signoff-14 against about
+       0.5 uW for 5 fF of wire and an ``sg13g2_buf_2`` input at each pad.
+       The wire's power moves to the core, and the chip's power does not
+       fall.
+   * - each chain starts at the flop of its group nearest its scan-in pad
+     - up to 8
+     - 8.64 nW for each fF of wire at the scan-in pads' 12 Mtr/s, for
+       scan-in nets of 20 fF. The wire itself is saved, and how much a
+       layout gets depends on the stitch's order.
+
+Either keeps the bound of 25.42 mW with 12 to 13 uW of margin on
+signoff-14's figures. The shift workload's total power rises 0.239 mW from
+release 1.2 to the compact part, 0.296 mW of it in the clock tree, for the
+reason that the closure record gives (Closure of the first full pass,
+Compact derivative, Functional power of the compact part). The macros draw
+0.9644 mW against 0.9653 mW.
+
+Checks of the grouping script
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_groups.py`` stops with exit status 1 on a missing file, an
+unparsed line of the power table, activity, layout or extraction, a layout
+or extraction that does not belong to the power table, or groups or pads
+that do not add up to the power check's figures. A cell that no class
+takes is counted as other and named. Each input below was run once on
+signoff-14's compact part, the copies made in a scratch folder.
+
+=========================================================  ===============================================
+input                                                      result
+=========================================================  ===============================================
+instances.tsv cut at 3 MB, in the middle of a line         fail, the table may be truncated
+a power figure of instances.tsv replaced by ``n/a``        fail, unparsed line 5000 of instances.tsv
+report.json's ``power_mw`` raised by 0.01 mW               fail, the table adds up to 62.1591 mW, the
+                                                           power check reports 62.1691 mW
+release 1.2's final DEF with the compact part's run        fail, 73,883 instances not in the layout and
+                                                           135,673 cells not in the table
+the final DEF cut at 40 MB                                 fail, the DEF ends inside its NETS section
+a component line without its cell                          fail, unparsed line 3000 of the DEF
+no DEF                                                     fail, missing file
+release 1.2's extraction with the compact part's run       fail, net ``_00583_`` is driven by ``_26117_``,
+                                                           which the power table lacks
+activity.tcl removed                                       fail, missing file
+an activity line without its duty                          fail, unparsed activity line 200
+one repeater renamed in every input                        pass, one cell counted as other and named,
+                                                           the sums unchanged
+``make power-groups`` with a run folder that is not there  fail, missing power.tcl, make stops with
+                                                           status 2
+=========================================================  ===============================================
