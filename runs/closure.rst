@@ -1073,18 +1073,18 @@ come again from a build with::
 The script groups every instance of the power table by the name and cell
 that the layout stages give it. The clock tree holds the tree's buffers and
 its copies of clock gates, the repeaters are the repair stages' buffers and
-inverters, and the hold buffers are the cells that the hold repairs
-name. Spares and ties are the spare field and every tie cell. Logic
-and flops are the synthesis's cells, release 1.2's 87 ECO gates among the
-logic. A cell in no class would be counted as other, and there is none.
-The timer's switching power of a cell is that of the nets it drives, wire
-and load pins together. The script takes the wire out as 0.5 C V² times
-the transition density at the driving pin, with C the net's capacitance to
-ground and to its neighbours in the typical extraction and V 1.2 V, and
-leaves the switching into the load pins with the cell. No net's wire comes
-out above its driver's switching, and the groups and the wire add up to the
-power check's total. The pads' 10 pF board loads count as load pins, since
-the extraction leaves the nets from the pads to the bond pads to their pins.
+inverters, and the hold buffers are the cells that the hold repairs name.
+Spares and ties are the spare field and every tie cell. Logic and flops are
+the synthesis's cells, release 1.2's 87 ECO gates among the logic. A cell
+in no class would be counted as other, and there is none. The timer's
+switching power of a cell is that of the nets it drives, wire and load pins
+together. The script takes the wire out as 0.5 C V² times the transition
+density at the driving pin, with C the net's capacitance to ground and to
+its neighbours in the typical extraction and V 1.2 V, and leaves the
+switching into the load pins with the cell. No net's wire comes out above
+its driver's switching, and the groups and the wire add up to the power
+check's total. The pads' 10 pF board loads count as load pins, since the
+extraction leaves the nets from the pads to the bond pads to their pins.
 
 Power of each group in signoff-14, release 1.2 (1.2) and the compact part
 (2.0), in mW:
@@ -1157,18 +1157,17 @@ leaves of ``core_clk`` that drive eight register clock pins, 129 of 416 are
 in release 1.2, while the leaf nets carry 11.5 fF of wire on average in
 both. The tree stage chose these cells itself. Its database holds the same
 leaf cells as the final layout, and no repair or ECO stage of the compact
-part resized a tree cell. The leaves aim at the tree stage's default slew of 83.6 ps at the
-register clock pins, where release 1.0's tree reaches 97.0 ps at its
-slowest register.
+part resized a tree cell. The leaves aim at the tree stage's default slew
+of 83.6 ps at the register clock pins, where release 1.0's tree reaches
+97.0 ps at its slowest register.
 
-The tree stage was run again alone on the database of signoff-14's
-compact tree stage, whose tree it builds anew, once with the flow's
-settings and once with the leaves aiming at 100 ps. Clock tree and
-flop power of each tree were estimated in OpenROAD at the typical corner
-from the placement's wire estimate and the clocks' own activity, with the
-data pins idle. That estimate puts the final compact part 1.055 mW above
-release 1.2, where the power check reads 0.968 mW for the tree, its wire
-and the flops.
+The tree stage was run again alone on the database of signoff-14's compact
+tree stage, whose tree it builds anew, once with the flow's settings and
+once with the leaves aiming at 100 ps. Clock tree and flop power of each
+tree were estimated in OpenROAD at the typical corner from the placement's
+wire estimate and the clocks' own activity, with the data pins idle. That
+estimate puts the final compact part 1.055 mW above release 1.2, where the
+power check reads 0.968 mW for the tree, its wire and the flops.
 
 .. list-table::
    :header-rows: 1
