@@ -121,7 +121,17 @@ Open:
   `signoff/pending`). The fix, holding `BIST_EN` or `MEN` while `scan_en` is
   1, changes the function and is a metal ECO for the spare field.
 - Shift pad power is 25.416 mW against the bound of 25.42 mW, a margin of
-  4 uW.
+  4 uW. The scan-in pads drive 1,074 fF of core-side wire against release
+  1.2's 633 fF, and a repeater beside each of them would give about 9 uW
+  back (Shift power of the macros and pads, Release 2.0, the compact part).
+- Functional power in signoff-14 is 62.16 mW against release 1.2's 60.66 mW,
+  0.89 mW over the specification's 61.27 mW, which the compact targets keep
+  from release 1.2 and the compact sign-off configuration does not check.
+  The clock tree's larger leaves give 0.91 mW of the rise and four scan-out
+  pads on busier chain ends 0.55 mW. Leaves aiming at 100 ps and chains
+  ending on quiet registers would take back an estimated 1.3 to 1.5 mW
+  (Closure of the first full pass, Compact derivative). `make power-groups`
+  makes the tables again from a sign-off run.
 
 ## Release 1.2
 
