@@ -1406,7 +1406,8 @@ the following, from the model's rule.
   ``scan_en`` to the next ``scan_clk`` rise gives. A macro's ``BIST_EN``
   comes from its own BIST engine, which shifts on the macro's group clock,
   so its first change lands after the macro's first shift edge, where
-  ``MEN`` and ``BIST_MEN`` are already 0. Nothing more is needed.
+  ``MEN`` and ``BIST_MEN`` are already 0. The hold check on the macro's
+  ``BIST_EN`` pin keeps it there. Nothing more is needed.
 * Falling edge. The change of ``BIST_EN`` made by the last shift edge is
   seen at the group's first capture edge, where ``scan_en`` is 0 and the
   selects take the values that the loaded state gives. Since the function
@@ -1424,11 +1425,11 @@ is proved equal to release 1.2's patched RTL with ``scan_en`` and
 ``test_mode`` held at 0 (``make compact-prove``).
 
 The chip testbench's scan case (``+test=scan_macros``) runs in test mode.
-After a reset the chip idles on the shift clocks, ``scan_en`` rises, random
-bits enter every ``scan_in`` pin for 1,200 shifts, longer than the longest
-chain, and zeros flush the chains for 700 more before ``scan_en`` falls. The
-macro models' counts of accesses around a change of ``BIST_EN`` and of write
-collisions must not grow in the window. The RTL has no chains, so the case
+``scan_en`` rises while ``rst_n`` is low, as in a tester's first load,
+random bits enter every ``scan_in`` pin for 1,200 shifts, longer than the
+longest chain, and zeros flush the chains for 700 more before ``scan_en``
+falls. The macro models' counts of accesses around a change of ``BIST_EN``
+and of write collisions must not grow from the reset to the end. The RTL has no chains, so the case
 fails only on netlists of release 1.2's function, and ``make
 compact-scan-case`` shows it failing there and passing on the compact
 netlist. The scan shift simulation also checks that ``MEN`` and

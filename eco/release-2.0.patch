@@ -186,19 +186,20 @@ index 62f0962..6c1303e 100644
      .A_BIST_REN  (bist_ren && !scan_en),
      .A_BIST_ADDR (bist_addr),
 diff --git a/tb/helston_tb.sv b/tb/helston_tb.sv
-index ffbc10e..a62498c 100644
+index ffbc10e..3f4fa32 100644
 --- a/tb/helston_tb.sv
 +++ b/tb/helston_tb.sv
-@@ -2705,6 +2705,57 @@ module helston_tb;
+@@ -2705,6 +2705,55 @@ module helston_tb;
      end
    endtask
  
-+  // Scan shift with toggling data in test mode. The chip idles on the shift clocks after a reset, then scan_en rises
-+  // and random bits enter every scan_in pin at each scan_clk edge for longer than the longest chain, so that they pass
-+  // through the BIST engines' state flops and the sources of the macro selects whatever the chain order. Zeros then
-+  // flush every chain before scan_en falls. The macro models count each access around a change of BIST_EN and each
-+  // write collision, and neither count may grow in the window. The RTL has no chains, so there the window checks the
-+  // selects' hold alone.
++  // Scan shift with toggling data in test mode. As in a tester's first load, scan_en rises while rst_n is low, so
++  // the shift starts from the reset state with no clock edge before it. Random bits then enter every scan_in pin at
++  // each scan_clk edge for longer than the longest chain, so that they pass through the BIST engines' state flops
++  // and the sources of the macro selects whatever the chain order. Zeros flush every chain before scan_en falls.
++  // The macro models count each access around a change of BIST_EN and each write collision, and neither count may
++  // grow from the reset's release to the end. The RTL has no chains, so there the window checks the selects' hold
++  // alone.
 +  localparam int SCAN_TOGGLE_SHIFTS = 1200;
 +  localparam int SCAN_FLUSH_SHIFTS = 700;
 +
@@ -212,17 +213,14 @@ index ffbc10e..a62498c 100644
 +    fork
 +      run_scan_clock(10.0 * $urandom_range(0, 999) / 1000.0);
 +    join_none
++    scan_en = 1'b1;
++    violations_start = sram_fault_pkg::bist_enable_violations;
++    collisions_start = sram_fault_pkg::port_collisions;
 +    pulse_reset(300.0 + $urandom_range(0, 100));
-+    #(3000.0);
 +    monitors_on = 1'b0;
 +    port_checking = 1'b0;
 +    port_discard();
 +
-+    @(posedge scan_clk);
-+    #(2.0);
-+    violations_start = sram_fault_pkg::bist_enable_violations;
-+    collisions_start = sram_fault_pkg::port_collisions;
-+    scan_en = 1'b1;
 +    for (int edge_number = 0; edge_number < 4 * (SCAN_TOGGLE_SHIFTS + SCAN_FLUSH_SHIFTS); edge_number++) begin
 +      scan_in = (edge_number < 4 * SCAN_TOGGLE_SHIFTS) ? 8'($urandom()) : 8'h0;
 +      @(posedge scan_clk);
@@ -247,7 +245,7 @@ index ffbc10e..a62498c 100644
    // main
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2740,7 +2791,7 @@ module helston_tb;
+@@ -2740,7 +2789,7 @@ module helston_tb;
      $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
  
      // the test-mode runs take their first reset in test mode, and the shift run with only scan_clk running
@@ -256,7 +254,7 @@ index ffbc10e..a62498c 100644
      scan_en = (test_name == "shift");
      if (test_name == "shift") begin
        core_clock_running = 1'b0;
-@@ -2773,6 +2824,7 @@ module helston_tb;
+@@ -2773,6 +2822,7 @@ module helston_tb;
        "bist_fault": test_bist_fault();
        "scan_clock": test_scan_clock();
        "shift": test_shift();

@@ -181,9 +181,26 @@ at 0 from the 50th shift on, and ``u_smem0``'s step register and every
 ``scan_out`` at 0 through the 1,200 shifts. Test mode takes the reset past
 the synchronisers, and the case runs there.
 
-The runs below used the development build of commit ``f9c8e45``: release
-1.2's netlist, the compact netlist of signoff-14 (release 1.2's function),
-and the compact netlist of the 2.0 synthesis laid out on plan compact-9.
+A second form raised ``scan_en`` in test mode 3 us after the reset, with the
+chip meant to be idle. The sign-off command's gate-level runs on the 2.0
+compact netlist passed it from the all-ones start and two random starts,
+and failed it from the third with 2 accesses at the rise of ``scan_en``
+(3,384 ns), on ``u_known`` and port B of ``u_cw``::
+
+    helston_tb.dut.u_u_core.u_rs.u_cw.u_macro: access around a change of B_BIST_EN at 3384000
+
+From that random start the RS unit was still accessing both macros at the
+edge before the rise. A gate-level simulation without delays can show the
+first shift's change of ``BIST_EN`` at the first shift edge itself, where
+the macro would see it one edge later behind its hold check, so the model
+joins the access before the rise to the change. The case now raises
+``scan_en`` with ``rst_n`` low, as the scan procedure's first load does, and
+a rise after a capture stays outside it.
+
+The runs below took the case in its final form, on release 1.2's netlist,
+the compact netlist of signoff-14 (release 1.2's function), and the compact
+netlist of the 2.0 synthesis laid out on plan compact-9 in a development
+build.
 
 .. list-table::
    :header-rows: 1
@@ -192,10 +209,10 @@ and the compact netlist of the 2.0 synthesis laid out on plan compact-9.
      - scan case (``make compact-scan-case``)
      - selects in the scan shift simulation
    * - release 1.2
-     - fails, 1,644 accesses around a change of ``BIST_EN``
+     - fails, 1,490 accesses around a change of ``BIST_EN``
      - not run
    * - compact, release 1.2's function (signoff-14)
-     - fails, 1,726 accesses
+     - fails, 1,808 accesses
      - fail at all ten macros, ``A_MEN`` of ``u_smem0`` active at 1,462 of
        6,296 shift cycles
    * - compact, release 2.0
