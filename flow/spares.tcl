@@ -267,9 +267,9 @@ for {set x [expr {[$core xMin] + $grid_step / 2}]} {$x < [$core xMax]} {incr x $
   incr column
 }
 
-# inputs of one group, low and high
-set low_pins {}
-set high_pins {}
+# inputs of one group by level, and the tie cells that each level takes
+set tie_masters {low sg13g2_tielo high sg13g2_tiehi}
+set tie_pins {low {} high {}}
 foreach name $spare_cells {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -279,15 +279,11 @@ foreach name $spare_cells {
     if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$mterm getName] in $spare_high_pins} {
-      lappend high_pins [list $name [$mterm getName]]
-    } else {
-      lappend low_pins [list $name [$mterm getName]]
-    }
+    set level [expr {[$mterm getName] in $spare_high_pins ? "high" : "low"}]
+    dict lappend tie_pins $level [list $name [$mterm getName]]
   }
 }
-set low_ties [expr {([llength $low_pins] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-set high_ties [expr {([llength $high_pins] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set tie_counts [dict map {level pins} $tie_pins {expr {([llength $pins] + $spare_tie_fanout - 1) / $spare_tie_fanout}}]
 
 proc output_of {master} {
   foreach mterm [$master getMTerms] {
@@ -315,11 +311,11 @@ foreach group $groups {
   foreach name $spare_cells {
     lappend cells [list ${prefix}_[string map {sg13g2_ ""} $name] $name]
   }
-  for {set index 0} {$index < $low_ties} {incr index} {
-    lappend cells [list ${prefix}_tielo_$index sg13g2_tielo]
-  }
-  for {set index 0} {$index < $high_ties} {incr index} {
-    lappend cells [list ${prefix}_tiehi_$index sg13g2_tiehi]
+  dict for {level count} $tie_counts {
+    set master [dict get $tie_masters $level]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [list ${prefix}_[string map {sg13g2_ ""} $master]_$index $master]
+    }
   }
   set sized {}
   foreach cell $cells {
@@ -344,23 +340,17 @@ foreach group $groups {
   }
 
   # inputs tied, outputs open
-  set ties_low {}
-  for {set index 0} {$index < $low_ties} {incr index} {
-    set tie [$block findInst ${prefix}_tielo_$index]
-    set net [odb::dbNet_create $block ${prefix}_low_$index]
-    [$tie findITerm [output_of [$tie getMaster]]] connect $net
-    lappend ties_low $net
-    lappend ties $tie
-  }
-  set ties_high {}
-  for {set index 0} {$index < $high_ties} {incr index} {
-    set tie [$block findInst ${prefix}_tiehi_$index]
-    set net [odb::dbNet_create $block ${prefix}_high_$index]
-    [$tie findITerm [output_of [$tie getMaster]]] connect $net
-    lappend ties_high $net
-    lappend ties $tie
-  }
-  foreach {pins nets} [list $low_pins $ties_low $high_pins $ties_high] {
+  set tie_nets {}
+  dict for {level pins} $tie_pins {
+    set master [dict get $tie_masters $level]
+    set nets {}
+    for {set index 0} {$index < [dict get $tie_counts $level]} {incr index} {
+      set tie [$block findInst ${prefix}_[string map {sg13g2_ ""} $master]_$index]
+      set net [odb::dbNet_create $block ${prefix}_${level}_$index]
+      [$tie findITerm [output_of [$tie getMaster]]] connect $net
+      lappend nets $net
+      lappend ties $tie
+    }
     set index 0
     foreach pin $pins {
       lassign $pin name mterm
@@ -368,11 +358,12 @@ foreach group $groups {
       [$inst findITerm $mterm] connect [lindex $nets [expr {$index / $spare_tie_fanout}]]
       incr index
     }
+    lappend tie_nets {*}$nets
   }
   foreach name $spare_cells {
     lappend spares [$block findInst ${prefix}_[string map {sg13g2_ ""} $name]]
   }
-  foreach net [concat $ties_low $ties_high] {
+  foreach net $tie_nets {
     $net setDoNotTouch 1
   }
   dict incr counts $kind
