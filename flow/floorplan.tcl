@@ -143,7 +143,11 @@ if {[$lower xMax] > [$upper xMin] && [$upper xMax] > [$lower xMin]} {
   set fence [list [expr {[$lower xMax] / double($dbu) + $macro_halo}] [expr {[$lower yMin] / double($dbu)}] \
     [expr {[$upper xMin] / double($dbu) - $macro_halo}] [expr {[$lower yMax] / double($dbu)}]]
 }
-fence_instances acs_array $fence [instances_matching $acs_pattern]
+set members {}
+if {$fence_stage eq "floorplan"} {
+  set members [instances_matching $acs_pattern]
+}
+fence_instances acs_array $fence $members
 
 write_db $out/1_floorplan.odb
 write_def $out/1_floorplan.def

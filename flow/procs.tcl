@@ -128,6 +128,11 @@ proc fence_instances {name box insts} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x1 $y1 $x2 $y2
+  add_to_fence $name $insts
+}
+
+proc add_to_fence {name insts} {
+  set region [[ord::get_db_block] findRegion $name]
   foreach inst $insts {
     if {![[$inst getMaster] isBlock]} {
       $region addInst $inst

@@ -80,8 +80,12 @@ set placed_stage 6_place
 # gap from a tie cell to its load, where each load gets a tie of its own; empty keeps the synthesis's ties
 set tie_separation {}
 
-# instances fenced between the survivor banks
+# instances fenced between the survivor banks, and the stage whose netlist the fence takes them from. The
+# synthesis names only registers by their hierarchy, and the scan swap replaces every one, so a fence taken at
+# the floorplan, as release 1.0's is, holds no instance after the swap; scan takes the registers after it, with
+# the logic that feeds them.
 set acs_pattern {u_core.u_viterbi.*}
+set fence_stage floorplan
 
 # registers left out of scan: synchroniser first stages and clock dividers
 set scan_exclude {*stage1* *u_scan_clock_divider.* *u_out_clock_divider.* *u_scan_reset_sync.*}

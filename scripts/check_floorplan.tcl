@@ -293,6 +293,51 @@ if {$::env(STAGE) eq "placed"} {
   verdict scan_groups [expr {$smallest > 0 && $largest <= 1.1 * $smallest}] "groups hold $groups flops"
 }
 
+# Viterbi fence: every register that the pattern names is a member, and once placed every member stands inside.
+# Release 1.0's fence, taken at the floorplan, lost its registers at the scan swap; its layout stays as it is.
+set region [$block findRegion acs_array]
+if {$fence_stage eq "floorplan"} {
+  puts "fence acs_array: taken at the floorplan, [expr {$region eq "NULL" ? 0 : [llength [$region getRegionInsts]]}] members, not checked"
+} elseif {$region eq "NULL"} {
+  verdict fence_members 0 "no region acs_array"
+} else {
+  set registers 0
+  set strays {}
+  foreach inst [instances_matching $acs_pattern] {
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      incr registers
+      if {[$inst getRegion] ne $region} {
+        lappend strays [$inst getName]
+      }
+    }
+  }
+  verdict fence_members [expr {$registers > 0 && [llength $strays] == 0}] \
+    "[expr {$registers - [llength $strays]}] of $registers registers named $acs_pattern in the fence, [llength [$region getRegionInsts]] members"
+  if {$::env(STAGE) eq "placed"} {
+    set fences [lmap boundary [$region getBoundaries] {box_microns $boundary}]
+    set outside {}
+    foreach inst [$region getRegionInsts] {
+      lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+      set within 0
+      foreach fence $fences {
+        lassign $fence fx1 fy1 fx2 fy2
+        if {$x1 >= $fx1 && $y1 >= $fy1 && $x2 <= $fx2 && $y2 <= $fy2} {
+          set within 1
+        }
+      }
+      if {!$within || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+        lappend outside [$inst getName]
+      }
+    }
+    set detail "[llength $outside] of [llength [$region getRegionInsts]] members outside\
+      [join [lmap fence $fences {format "(%.2f, %.2f) to (%.2f, %.2f)" {*}$fence}]]"
+    if {[llength $outside] > 0} {
+      append detail ", such as [lindex $outside 0]"
+    }
+    verdict fence_inside [expr {[llength $outside] == 0}] $detail
+  }
+}
+
 puts "floorplan check: $checks checks, $failures failed"
 if {$checks == 0 || $failures > 0} {
   exit 1

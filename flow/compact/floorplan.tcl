@@ -20,3 +20,6 @@ set macro_plan {
 # The sample channel beside the gap: the stacked vias of the rails under each TopMetal1 stripe leave 9
 # vertical tracks a gcell there, and the sample buffer's logic converging on the gap asked for 10.
 set partial_blockages {386.5 700.0 496.0 1150.0 40.0}
+
+# the Viterbi fence takes its members after the scan swap
+set fence_stage scan
