@@ -137,11 +137,11 @@ foreach {x1 y1 x2 y2 percent} $partial_blockages {
 set lower [[[macro_of_wrapper u_surv0] getBBox] getBox]
 set upper [[[macro_of_wrapper u_surv1] getBBox] getBox]
 if {[$lower xMax] > [$upper xMin] && [$upper xMax] > [$lower xMin]} {
-  set fence [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) + $macro_halo}] \
-    [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) - $macro_halo}]]
+  set fence [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) + $macro_halo + $fence_clearance}] \
+    [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) - $macro_halo - $fence_clearance}]]
 } else {
-  set fence [list [expr {[$lower xMax] / double($dbu) + $macro_halo}] [expr {[$lower yMin] / double($dbu)}] \
-    [expr {[$upper xMin] / double($dbu) - $macro_halo}] [expr {[$lower yMax] / double($dbu)}]]
+  set fence [list [expr {[$lower xMax] / double($dbu) + $macro_halo + $fence_clearance}] [expr {[$lower yMin] / double($dbu)}] \
+    [expr {[$upper xMin] / double($dbu) - $macro_halo - $fence_clearance}] [expr {[$lower yMax] / double($dbu)}]]
 }
 set members {}
 if {$fence_stage eq "floorplan"} {

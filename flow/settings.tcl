@@ -86,6 +86,8 @@ set tie_separation {}
 # the logic that feeds them.
 set acs_pattern {u_core.u_viterbi.*}
 set fence_stage floorplan
+# room between the fence and the survivor banks' halos
+set fence_clearance 0.0
 
 # registers left out of scan: synchroniser first stages and clock dividers
 set scan_exclude {*stage1* *u_scan_clock_divider.* *u_out_clock_divider.* *u_scan_reset_sync.*}

@@ -21,5 +21,8 @@ set macro_plan {
 # vertical tracks a gcell there, and the sample buffer's logic converging on the gap asked for 10.
 set partial_blockages {386.5 700.0 496.0 1150.0 40.0}
 
-# the Viterbi fence takes its members after the scan swap
+# The Viterbi fence takes its members after the scan swap, and keeps clear of the survivor banks' pin edges.
+# Fenced up to the banks' halos, the buffers that repairs put on the banks' read data, which the fence does not
+# take, stood across the banks, and 26 read data pins of u_surv0 drove up to 144 fF against the macro's 64 fF.
 set fence_stage scan
+set fence_clearance 40.0
