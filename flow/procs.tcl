@@ -16,6 +16,21 @@ proc instances_matching {pattern} {
   return $found
 }
 
+# standard cells other than buffers and delay cells (the clock trees' among them), ties, fill, decap and antenna
+# cells, and spares
+proc logic_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match $::spare_pattern [$inst getName]] || \
+      [regexp {^sg13g2_(buf|dlygate|tiehi|tielo|fill|decap|antenna)} [$master getName]]} {
+      continue
+    }
+    incr count
+  }
+  return $count
+}
+
 proc is_scan_candidate {inst} {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_dfrbp* $master]} {

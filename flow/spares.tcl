@@ -232,39 +232,49 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   lappend groups {*}$places
 }
 
-# core edges beside the pads
+# groups at the core edge facing the chosen output pads, one for each pad, for an ECO that holds its output
 set core [$block getCoreArea]
-set edge_inset [microns_to_dbu $spare_edge_inset]
-set edge_depth [microns_to_dbu $spare_edge_depth]
-set edge_probes {}
-for {set across $edge_inset} {$across <= $edge_depth} {incr across [microns_to_dbu 5.0]} {
-  lappend edge_probes $across
-}
-foreach side $spare_edge_sides {
-  switch $side {
-    west {set edge [$core xMin]; set direction 1; set low [$core yMin]; set high [$core yMax]}
-    east {set edge [$core xMax]; set direction -1; set low [$core yMin]; set high [$core yMax]}
-    south {set edge [$core yMin]; set direction 1; set low [$core xMin]; set high [$core xMax]}
-    north {set edge [$core yMax]; set direction -1; set low [$core xMin]; set high [$core xMax]}
-  }
-  lappend groups {*}[groups_along $side edge $side $edge $direction $low $high \
-    [microns_to_dbu $spare_edge_pitch] $edge_probes $edge_inset $edge_depth [microns_to_dbu $spare_edge_reach]]
-}
-
-# grid over the logic
-set grid_step [microns_to_dbu $spare_grid_pitch]
-set grid_reach [microns_to_dbu $spare_grid_reach]
-set column 0
-for {set x [expr {[$core xMin] + $grid_step / 2}]} {$x < [$core xMax]} {incr x $grid_step} {
-  set line 0
-  for {set y [expr {[$core yMin] + $grid_step / 2}]} {$y < [$core yMax]} {incr y $grid_step} {
-    if {![is_blocked $x $y]} {
-      set area [list [expr {$x - $grid_reach}] [expr {$y - $grid_reach}] [expr {$x + $grid_reach}] [expr {$y + $grid_reach}]]
-      lappend groups [list grid_${column}_$line grid [list $x $y] $area]
+set pad_inset [microns_to_dbu $spare_pad_inset]
+set pad_depth [microns_to_dbu $spare_pad_depth]
+set pad_reach [microns_to_dbu $spare_pad_reach]
+foreach pattern $spare_pad_patterns {
+  foreach inst [instances_matching $pattern] {
+    set pin [$inst findITerm c2p]
+    if {![string match sg13g2_IOPad*Out* [[$inst getMaster] getName]] || $pin eq "NULL"} {
+      continue
     }
-    incr line
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < [$core yMin]} {
+      lassign [list south [$core yMin] 1 $x] side edge direction along
+    } elseif {$y > [$core yMax]} {
+      lassign [list north [$core yMax] -1 $x] side edge direction along
+    } elseif {$x > [$core xMax]} {
+      lassign [list east [$core xMax] -1 $y] side edge direction along
+    } else {
+      lassign [list west [$core xMin] 1 $y] side edge direction along
+    }
+    lassign [edge_point $side $edge $direction [expr {$along - $pad_reach}] 0] x1 y1
+    lassign [edge_point $side $edge $direction [expr {$along + $pad_reach}] $pad_depth] x2 y2
+    set area [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+
+    # a macro's halo can reach the core edge, and then no row faces the pad
+    lassign $area x1 y1 x2 y2
+    set facing 0
+    foreach row $rows {
+      lassign $row row_y row_x1 row_x2
+      if {$row_y >= $y1 && $row_y + $row_height <= $y2 && $row_x1 < $x2 && $row_x2 > $x1} {
+        set facing 1
+      }
+    }
+    if {!$facing} {
+      puts "spares: no row at the core edge facing [$inst getName], no group"
+      continue
+    }
+    set point [edge_point $side $edge $direction $along $pad_inset]
+    lappend groups [list [string map [list u_pad_${side}_ ""] [$inst getName]] pad $point $area]
   }
-  incr column
 }
 
 # inputs of one group by level, and the tie cells that each level takes
@@ -303,7 +313,7 @@ foreach inst [$block getInsts] {
 # each group's cells, widest first, in the free sites nearest to its point
 set spares {}
 set ties {}
-set counts [dict create macro 0 edge 0 grid 0]
+set counts [dict create macro 0 pad 0]
 foreach group $groups {
   lassign $group label kind point area
   set prefix $spare_prefix$label
@@ -388,8 +398,7 @@ foreach inst [concat $spares $ties] {
   }
 }
 
-# A fence with members keeps other cells out, so a spare inside it joins it. The placed database's fence can
-# have no members, and then it bounds nothing.
+# a fence with members keeps other cells out, so a spare inside it joins it
 foreach region [$block getRegions] {
   set members [llength [$region getRegionInsts]]
   set inside 0
@@ -447,17 +456,9 @@ foreach inst $spares {
   dict incr functions $function
   dict incr strengths $strength
 }
-set logic 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [string match $spare_pattern [$inst getName]] || \
-    [regexp {^sg13g2_(buf|dlygate|tiehi|tielo|fill|decap|antenna)} [$master getName]]} {
-    continue
-  }
-  incr logic
-}
-puts "spares: [llength $groups] groups ([dict get $counts macro] at macro pin edges, [dict get $counts edge] at core edges,\
-  [dict get $counts grid] on the grid), [llength $spares] gates and [llength $ties] ties"
+set logic [logic_cell_count]
+puts "spares: [llength $groups] groups ([dict get $counts macro] at macro pin edges, [dict get $counts pad] facing pads),\
+  [llength $spares] gates and [llength $ties] ties"
 puts "spares: by function [join [lmap {name count} $functions {string cat $name " " $count}] {, }]"
 puts "spares: by strength [join [lmap {name count} [lsort -stride 2 -index 0 $strengths] {string cat $name " " $count}] {, }]"
 puts [format "spares: %d gates are %.2f%% of %d logic cells (standard cells other than buffers, delay cells, ties, fill,\

@@ -291,6 +291,21 @@ if {$::env(STAGE) eq "placed"} {
   set largest [tcl::mathfunc::max {*}$groups]
   set smallest [tcl::mathfunc::min {*}$groups]
   verdict scan_groups [expr {$smallest > 0 && $largest <= 1.1 * $smallest}] "groups hold $groups flops"
+
+  # spare gates, their ties left out, as a share of the logic cells
+  if {$spare_pattern ne ""} {
+    set gates 0
+    foreach inst [instances_matching $spare_pattern] {
+      if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        incr gates
+      }
+    }
+    set logic [logic_cell_count]
+    set share [expr {$logic > 0 ? double($gates) / $logic : 0.0}]
+    lassign $spare_share low high
+    verdict spare_share [expr {$share >= $low && $share <= $high}] [format "%d spare gates, %.2f%% of %d logic cells,\
+      from %.0f%% to %.0f%%" $gates [expr {100.0 * $share}] $logic [expr {100.0 * $low}] [expr {100.0 * $high}]]
+  }
 }
 
 # Viterbi fence: every register that the pattern names is a member, and once placed every member stands inside.

@@ -66,17 +66,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# logic cells: standard cells other than buffers and delay cells (the clock trees' among them), ties, fill,
-# decap and antenna cells, and the spares
-set logic 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [string match $spare_pattern [$inst getName]] || \
-    [regexp {^sg13g2_(buf|dlygate|tiehi|tielo|fill|decap|antenna)} [$master getName]]} {
-    continue
-  }
-  incr logic
-}
+set logic [logic_cell_count]
 set total [tcl::mathop::+ 0 {*}[dict values $functions]]
 puts "spares: $total gates, $unused of them unused, in $::env(DEF)"
 puts "spares: by function [join [lmap {name count} $functions {string cat $name " " $count}] {, }]"
@@ -90,7 +80,8 @@ if {$logic > 0} {
 # complement, which the scan-enable tree's inverters carry and every group's own inverter can make.
 set holders {nor2b {nor2b and2} or2 {or2}}
 set limit [microns_to_dbu $spare_served_distance]
-set served 0
+set served [dict create pad 0 macro 0]
+set held_by_kind [dict create pad 0 macro 0]
 set missing {}
 set distances {}
 foreach item $held {
@@ -105,6 +96,8 @@ foreach item $held {
     puts "held $pin: not in the layout"
     continue
   }
+  set pin_kind [expr {[string match PAD* [[$inst getMaster] getType]] ? "pad" : "macro"}]
+  dict incr held_by_kind $pin_kind
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -128,7 +121,7 @@ foreach item $held {
   }
   lappend distances $best
   if {$best <= $limit} {
-    incr served
+    dict incr served $pin_kind
   }
   puts [format "held %s (%s, %s): %.1f um to %s" $pin $function $gate [expr {$best / double($dbu)}] $nearest]
 }
@@ -141,10 +134,23 @@ if {[llength $measured] > 0} {
   puts [format "spares: distance to held pins, median %.1f um, largest %.1f um" [expr {$median / double($dbu)}] \
     [expr {$worst / double($dbu)}]]
 }
-set share [expr {$count > 0 ? double($served) / $count : 0.0}]
-set detail [format "%d of %d held pins with a suitable unused spare within %.0f um, %.1f%%, target %.0f%%; %d spares" \
-  $served $count $spare_served_distance [expr {100.0 * $share}] [expr {100.0 * $spare_served_share}] $total]
-if {$count == 0 || $total == 0 || [llength $missing] > 0 || $share < $spare_served_share} {
+
+# pad pins and macro pins, each held to the share
+set shares {}
+set short {}
+foreach kind {pad macro} {
+  set pins [dict get $held_by_kind $kind]
+  set share [expr {$pins > 0 ? double([dict get $served $kind]) / $pins : 0.0}]
+  set figure [format "%s pins %d of %d, %.1f%%" $kind [dict get $served $kind] $pins [expr {100.0 * $share}]]
+  puts [format "spares: %s with a suitable unused spare within %.0f um" $figure $spare_served_distance]
+  lappend shares $figure
+  if {$share < $spare_served_share} {
+    lappend short $kind
+  }
+}
+set detail [format "%s within %.0f um, target %.0f%% each; %d spares" [join $shares ", "] $spare_served_distance \
+  [expr {100.0 * $spare_served_share}] $total]
+if {$count == 0 || $total == 0 || [llength $missing] > 0 || [llength $short] > 0} {
   if {[llength $missing] > 0} {
     append detail "; [llength $missing] held pins not in the layout"
   }

@@ -22,17 +22,16 @@ set spare_macro_pitch 200.0
 set spare_macro_offset 12.0
 set spare_macro_reach 50.0
 
-# groups beside the pad edges of the core
-set spare_edge_sides {east south north}
-set spare_edge_pitch 600.0
-set spare_edge_inset 5.0
-set spare_edge_reach 60.0
-set spare_edge_depth 25.0
+# groups at the core edge facing the output pads whose outputs release 1.2's ECO held
+set spare_pad_patterns {u_pad_east_* u_pad_south_status_* u_pad_north_bist_done u_pad_north_bist_fail}
+set spare_pad_inset 5.0
+set spare_pad_depth 25.0
+set spare_pad_reach 60.0
 
-# grid over the logic
-set spare_grid_pitch 500.0
-set spare_grid_reach 60.0
+# the floorplan check holds the spare gates to this share of the logic cells
+set spare_share {0.01 0.02}
 
-# spare report: a held pin is served by a spare this near, and the field passes at this share of held pins
+# spare report: a held pin is served by a spare this near, and the field passes where the pad pins and the macro
+# pins each reach this share
 set spare_served_distance 100.0
 set spare_served_share 0.80
