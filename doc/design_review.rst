@@ -714,3 +714,42 @@ run that covers it.
        on a tie gets a tie cell of its own beside it and the 665 repeaters
        are removed, and each tie keeps one load.
      - electrical, in a partial run of the development layout
+
+Review of release 2.0
+---------------------
+
+The review of release 2.0 found F15 and F16 on the compact part. Each row
+gives the failing case, its severity, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F15
+     - The Viterbi fence bounds nothing. The synthesis names only registers
+       by their hierarchy, so the fence's members at the floorplan were all
+       registers, and the scan swap replaced every one of them, in release
+       1.0 as well. In signoff-14's compact layout 605 of the 1,272 Viterbi
+       registers stood outside it.
+     - moderate
+     - The compact part takes the fence's members after the swap, the
+       registers and the logic that feeds their data inputs, and the fence
+       keeps 40 um clear of the banks' halos. The floorplan check requires
+       every Viterbi register in the fence and every member inside it.
+       Release 1.0's layout stays as it is (placement record).
+     - the floorplan check, compact-12 (compact record)
+   * - F16
+     - Of the 16 pad pins that release 1.2's ECO held, 2 had a suitable
+       spare within 100 um, and the spare report passed on all held pins
+       together, 501 of 588.
+     - moderate
+     - A spare group stands at the core edge facing each of the east output
+       pads, the south status pads and the north BIST done and fail pads
+       that a row reaches, and the report holds pad pins and macro pins to
+       80% each: 13 of 16 and 487 of 572.
+     - the spare report and the floorplan check's spare share, compact-12

@@ -1472,10 +1472,15 @@ from ``u_known`` to ``u_out``. The carrier column between the west block and
 ``u_surv0`` is 205 um wide, and the band between the Viterbi block and
 ``u_soft`` is 217 um high. The 40 um strip east of ``u_out`` and ``u_surv1``
 carries the byte port's wires to its pads. The survivor banks stand side by
-side, so the fence between them is 490.5 um wide and 784.48 um high, the
-same area as release 1.0's, and its top and bottom edges face ``u_soft`` and
-the RS band. The floorplan check holds every pair of macros at least one
-halo apart and requires each of the two pads to face the gap.
+side, and the fence between them keeps 40 um clear of their halos, so that
+the buffers on the banks' read data, which the fence does not take, can
+stand beside the pins. It is 410.5 um wide and 784.48 um high, and its top
+and bottom edges face ``u_soft`` and the RS band. The scan swap replaces
+every register, so the fence takes its members after it: the Viterbi
+decoder's registers and the logic that feeds their data inputs. The
+floorplan check holds every pair of macros at least one halo apart, requires
+each of the two pads to face the gap, and requires every Viterbi register in
+the fence and every member inside it.
 
 The sample channel beside the gap, from 386.5 to 496 um across and 700 to
 1,150 um up the core, is a partial placement blockage that cells may fill
@@ -1525,14 +1530,15 @@ one tie-high cell for the flop's reset. Outputs are left open.
    * - ``sg13g2_sdfrbpq_1``, with D, SCD, SCE and CLK tied low
      - 1
 
-The field should hold 1% to 2% of the about 28,500 logic cells, 285 to 570
-gates, which 24 to 47 groups give. Groups stand within 50 um of each
-macro's pin edge, one for each 200 um of the edge or part of it, along the
-east, south and north edges of the core beside the pads, one for each
-600 um, and on a 500 um grid over the remaining logic. The macros and the
-keep-out cover most of the core, so the edges give 35 groups, the core edges
-7 and the grid 3: 45 groups of 540 gates. The spares are placed in free row
-sites after placement, and no placed cell moves.
+The field should hold 1% to 2% of the logic cells, about 30,300 in the
+layout, 303 to 606 gates, which 26 to 50 groups give. Groups stand within
+50 um of each macro's pin edge, one for each 200 um of the edge or part of
+it, and at the core edge facing each of the east output pads, the south
+status pads and the north BIST done and fail pads. The macro edges give 35
+groups and the pads 14: 49 groups of 588 gates. The BIST done and fail pads
+face ``u_soft``'s halo, where no row reaches the core edge, and have no
+group. The spares are placed in free row sites after placement, and no
+placed cell moves. The floorplan check holds the field to its share.
 
 A spare flop is a scan flop that no chain takes, since its scan inputs are
 tied. The floorplan check and the scan shift simulation leave out flops
@@ -1542,7 +1548,8 @@ The spare report measures the field against release 1.2's ECO. For each pin
 that one of its 87 gates drives, followed through repeaters to the macro or
 pad pin, it finds the nearest unused spare of the gate's function (nor2b or
 or2, either strength; and2 also serves a nor2b with ``scan_en`` inverted). At
-least 80% of those pins must have one within 100 um.
+least 80% of the pad pins and 80% of the macro pins must each have one
+within 100 um.
 
 Compact targets
 ~~~~~~~~~~~~~~~
@@ -1563,7 +1570,7 @@ Compact targets
      - 1% to 2% of the logic cells
      - the field above
    * - held pins of release 1.2 with a suitable spare within 100 um
-     - at least 80%
+     - at least 80% of the pad pins and of the macro pins
      - the field above
    * - every other target
      - as release 1.2

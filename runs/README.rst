@@ -361,3 +361,33 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-14
      - `Sign-off runs <signoff.rst>`__
+   * - compact-10
+     - before 8684efc
+     - detailed routing, stopped after 30 minutes; fence of the Viterbi registers alone
+     - not read
+     - not read
+     - not run
+     - 356 on 310 edges
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-11
+     - 8684efc
+     - GDS; slack and electrical checks, electrical FAIL on 26 read data pins of ``u_surv0``
+     - +0.387 (flow), +0.395 (sign-off)
+     - 0
+     - +0.100
+     - 2 on 2 edges
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-12
+     - f37839c
+     - GDS; slack and electrical checks pass
+     - +0.240 (flow), +0.248 (sign-off)
+     - 0
+     - +0.101
+     - 1 on 1 edge
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__

@@ -10,7 +10,9 @@ extraction; the flow reads setup about 14 ps lower than sign-off). Release
 1.0 routed with no edge over capacity and 2.39 m of wire. The runs used the
 flow as it stood between commits ``23f90b8`` and ``45e76cb`` with the
 settings given. compact-9 is the plan of commit ``45e76cb``, and the clean
-build of signoff-14 gave the same final DEF.
+build of signoff-14 gave the same final DEF. compact-10 to compact-12 ran
+on the flow of commits ``8684efc`` to ``f37839c``, after the review of
+release 2.0 (design review, F15 and F16).
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +79,26 @@ build of signoff-14 gave the same final DEF.
      - 2.40
      - +0.227
      - +0.116
+   * - compact-10
+     - the Viterbi fence taken after the scan swap, registers alone
+     - 310 (356)
+     - not routed
+     - not run
+     - not run
+   * - compact-11
+     - the fence taken after the scan swap, registers and the logic that
+       feeds them
+     - 2 (2)
+     - 3.44
+     - +0.387
+     - +0.101
+   * - compact-12
+     - the fence 40 um clear of the banks' halos, spare groups facing the
+       held output pads
+     - 1 (1)
+     - 2.99
+     - +0.240
+     - +0.101
 
 First cut
 ---------
@@ -155,3 +177,143 @@ macro spacing failed between ``u_out`` and ``u_surv1``, 8.9 um apart once
 rounded to the row grid, so compact-7 moved the banks to y 500; and that the
 clock check counted the spare cells' 540 open outputs as nets without
 parasitics, so that check now leaves out driver pins with no net.
+
+Viterbi fence
+-------------
+
+The fence between the survivor banks bounded nothing. The synthesis names
+only registers by their hierarchy, so the fence's 1,272 members at the
+floorplan were all registers, and the scan swap replaced every one of them.
+In signoff-14's layout 605 of the Viterbi decoder's 1,272 registers stood
+outside the fence's box and 10,662 other cells inside it. The compact part
+now takes the fence's members after the swap (``fence_stage``), and its
+floorplan check requires every Viterbi register in the fence at the scan and
+placed stages and every member inside the fence once placed::
+
+    check fence_members: FAIL (0 of 1272 registers named u_core.u_viterbi.* in the fence, 0 members)
+
+The router's placement keeps every cell that is not a member out of a fence.
+Taken with the registers alone (compact-10), the fence kept out the logic
+between them: the placed wire rose from 2.16 to 3.61 m, the global route of
+the placement had 17,671 edges over capacity against 785, and the detailed
+route was stopped after 30 minutes. With the 9,302 cells of logic that feed
+the registers' data inputs (compact-11) the layout routed, but the repairs'
+buffers on the banks' read data are not members, and with the fence filling
+the space in front of both banks' pins they stood across the banks::
+
+    fail capacitance/func/slow_1p08V_125C: 26 pins over; worst u_core.u_viterbi.u_surv0.u_macro/A_DOUT[35] 144.2 fF (at most 64)
+
+In compact-12 the fence keeps 40 um clear of the banks' halos
+(``fence_clearance``), the depth of the spare groups at their pin edges, and
+the slack and electrical checks pass. Against signoff-14's layout the working
+fence costs 0.59 m of routed wire, a quarter more, and gains 15 ps of setup.
+The setup and hold figures are the sign-off command's slack check on each
+final layout (compact-11 in ``build/signoff/h_flow_slack_fence``, compact-12
+in ``build/signoff/h_flow_slack``). compact-12 also carries the new spare
+field below, which adds four groups of unconnected cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - where measured
+     - signoff-14
+     - compact-11
+     - compact-12
+   * - Viterbi registers inside the fence's box
+     - placement stage
+     - 667 of 1,272
+     - 1,272
+     - 1,272
+   * - placed wire, legalised
+     - placement stage
+     - 2.16 m
+     - 3.06 m
+     - 2.76 m
+   * - wire, global route of the placement
+     - ``make compact-congestion``
+     - 3.09 m
+     - 4.25 m
+     - 3.89 m
+   * - edges over capacity (tracks), global route of the placement
+     - ``make compact-congestion``
+     - 785 (1,201)
+     - 4,522 (6,686)
+     - 3,749 (6,571)
+   * - edges over capacity (tracks), global route before detailed routing
+     - route stage
+     - 0
+     - 2 (2)
+     - 1 (1)
+   * - routed wire
+     - route stage
+     - 2.40 m
+     - 3.44 m
+     - 2.99 m
+   * - worst setup, func and bist, slow
+     - slack check
+     - +0.233 ns
+     - +0.395 ns
+     - +0.248 ns
+   * - worst hold, fast
+     - slack check
+     - +0.116 ns
+     - +0.100 ns
+     - +0.101 ns
+   * - electrical
+     - electrical check
+     - pass
+     - 26 pins over their capacitance limit
+     - pass
+
+The worst setup path is still a sample macro's read data into its own BIST
+comparator (``u_smem2``'s ``A_DOUT[34]``), and the worst hold, held at the
+repair's 0.1 ns margin, a scan input of the add-compare-select metrics.
+The global route of the placement uses the reserves of the placement stage's
+judgement (0.65 on Metal2, 0.5 on Metal3, 0.15 above). Its overflow lies in
+the sample channel, the carrier column and the fence's west half. The
+one edge over before detailed routing in compact-12 lies at the south-east
+corner of ``u_out``, one track over, and the detailed route ended with no
+violation.
+
+Spares facing the pads
+----------------------
+
+Release 1.2's ECO held 16 pad pins, and signoff-14's field served 2 of them
+within 100 um, since its groups along the core edges stood every 600 um
+wherever the edge was clear. The spare stage now finds the east output pads,
+the south status pads and the north BIST done and fail pads in the layout
+and puts a group at the core edge facing each pad's core pin, about 50 um
+from it. ``bist_done`` and ``bist_fail`` face ``u_soft``'s halo, where no row
+reaches the core edge, and get none; ``ring_sdo``, which the review did not
+name, has none either. These 14 groups replace the 7 along the core edges
+and the 3 on the grid. The spare report gives pad and macro pins apart, and
+passes only when each reaches 80%; on signoff-14's layout it now fails::
+
+    check spares: FAIL (pad pins 2 of 16, 12.5%, macro pins 499 of 572, 87.2% within 100 um, target 80% each; 540 spares)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-14
+     - compact-12
+   * - groups
+     - 45: 35 at macro pin edges, 7 along core edges, 3 on the grid
+     - 49: 35 at macro pin edges, 14 facing pads
+   * - spare gates
+     - 540, 1.78% of 30,298 logic cells
+     - 588, 1.94% of 30,296 logic cells
+   * - held pad pins with a suitable spare within 100 um
+     - 2 of 16 (12.5%)
+     - 13 of 16 (81.2%)
+   * - held macro pins with a suitable spare within 100 um
+     - 499 of 572 (87.2%)
+     - 487 of 572 (85.1%)
+   * - median distance to a held pin
+     - 57.0 um
+     - 55.2 um
+
+On the placed layout without the grid's groups the report read the same
+macro pins served, 493 of 572. The floorplan check now holds the spare gates
+to 1% to 2% of the logic cells, which it had not checked before.

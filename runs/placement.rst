@@ -56,6 +56,16 @@ cells were in a group of the region but not in the region itself. With the
 cells added to the region (place-6) the Viterbi decoder sits between its
 survivor banks and every register path meets with +0.85 ns.
 
+A later review found that the fence bounds nothing. It holds the Viterbi
+decoder's registers, the only cells that the synthesis names by their
+hierarchy, and the scan swap, which runs after the floorplan, replaces every
+register, so release 1.0's fence has no member after the swap. In release
+1.0's placed layout 225 of the 1,272 Viterbi registers stand outside its
+box, and 10,969 other cells inside it.
+Release 1.0's layout, and with it those of releases 1.1 and 1.2, stays as it
+is. The compact part takes its fence after the swap (compact record, Viterbi
+fence).
+
 The output pins still read -0.67 ns::
 
     out_data[0] (output)                                   19.40   20.07   -0.67 (VIOLATED)

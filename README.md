@@ -29,8 +29,9 @@ Release 2.0 takes release 1.2's patched sources, their synthesis and release
 RS band, the Viterbi block with a survivor bank on either side of its fence,
 and the carrier loop. Clocks, modes, pads and their edges, the keep-out,
 layers, uncertainty, OCV and every target are release 1.2's
-(specification, Compact derivative). A field of 540 spare gates in 45 groups
-lets its next logic ECO be made in metal. The nine plans tried on the way,
+(specification, Compact derivative). A field of 588 spare gates in 49 groups,
+at the macros' pin edges and facing the held output pads, lets its next
+logic ECO be made in metal. The nine plans tried on the way,
 judged at global route, are in [runs/compact.rst](runs/compact.rst).
 `make compact` builds it into `build/compact/` and `make handoff-compact`
 its views (integration notes, Compact derivative).
@@ -49,6 +50,25 @@ chain order carries changing data into the BIST engines' state flops, so 18
 macro clock edges see `BIST_EN` change with `MEN` at 1. The release run
 release-6 (`signoff run signoff/helston_compact.toml --release`) on the same
 build passes every other check, 29 of them, and fails on the same item.
+
+Since signoff-14 the Viterbi fence holds its members on the compact part, and
+the spare field has a group facing each held output pad (design review, F15
+and F16; commits `8684efc` to `f37839c`). The layout of run compact-12 and the
+sign-off command's slack and electrical checks on it change the rows below;
+the tables further down are signoff-14's, of the earlier layout, and the
+compact record compares the two.
+
+| figure | signoff-14 | compact-12 | run |
+|---|---|---|---|
+| spare gates | 540, 1.78% of 30,298 logic cells | 588, 1.94% of 30,296 logic cells | spare report and floorplan check, compact-12 |
+| held pad pins with a suitable spare within 100 um (at least 80%) | 2 of 16 | 13 of 16 (81.2%) | spare report, compact-12 |
+| held macro pins with a suitable spare within 100 um (at least 80%) | 499 of 572 | 487 of 572 (85.1%) | spare report, compact-12 |
+| Viterbi registers in the fence | none | 1,272 of 1,272 | floorplan check, compact-12 |
+| routed wire, route stage | 2.40 m | 2.99 m | router log |
+| global route before detailed routing | no edge over | 1 edge over by 1 track | router log |
+| setup, three modes, slow and fast | +0.233 ns | +0.248 ns (func and bist, slow) | slack check on compact-12 |
+| hold, three modes, slow and fast | +0.116 ns | +0.101 ns (fast) | slack check on compact-12 |
+| electrical | pass | pass | electrical check on compact-12 |
 
 ### Targets of release 2.0
 
@@ -122,6 +142,14 @@ Open:
   1, changes the function and is a metal ECO for the spare field.
 - Shift pad power is 25.416 mW against the bound of 25.42 mW, a margin of
   4 uW.
+- The working Viterbi fence costs 0.59 m of routed wire against signoff-14's
+  layout, and the global route before detailed routing has one edge one
+  track over capacity at the south-east corner of `u_out`.
+- `bist_done` and `bist_fail` face `u_soft`'s halo, where no row reaches the
+  core edge, and `ring_sdo` was not named, so 3 of the 16 held pad pins have
+  no spare within 100 um; a fourth miss fails the 80% bar.
+- compact-12 has had the slack and electrical checks only, not a sign-off
+  run.
 
 ## Release 1.2
 
