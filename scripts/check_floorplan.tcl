@@ -312,7 +312,8 @@ if {$::env(STAGE) eq "placed"} {
 # Release 1.0's fence, taken at the floorplan, lost its registers at the scan swap; its layout stays as it is.
 set region [$block findRegion acs_array]
 if {$fence_stage eq "floorplan"} {
-  puts "fence acs_array: taken at the floorplan, [expr {$region eq "NULL" ? 0 : [llength [$region getRegionInsts]]}] members, not checked"
+  set members [expr {$region eq "NULL" ? 0 : [llength [$region getRegionInsts]]}]
+  puts "fence acs_array: taken at the floorplan, $members members, not checked"
 } elseif {$region eq "NULL"} {
   verdict fence_members 0 "no region acs_array"
 } else {
