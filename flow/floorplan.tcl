@@ -137,13 +137,17 @@ foreach {x1 y1 x2 y2 percent} $partial_blockages {
 set lower [[[macro_of_wrapper u_surv0] getBBox] getBox]
 set upper [[[macro_of_wrapper u_surv1] getBBox] getBox]
 if {[$lower xMax] > [$upper xMin] && [$upper xMax] > [$lower xMin]} {
-  set fence [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) + $macro_halo}] \
-    [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) - $macro_halo}]]
+  set fence [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu) + $macro_halo + $fence_clearance}] \
+    [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu) - $macro_halo - $fence_clearance}]]
 } else {
-  set fence [list [expr {[$lower xMax] / double($dbu) + $macro_halo}] [expr {[$lower yMin] / double($dbu)}] \
-    [expr {[$upper xMin] / double($dbu) - $macro_halo}] [expr {[$lower yMax] / double($dbu)}]]
+  set fence [list [expr {[$lower xMax] / double($dbu) + $macro_halo + $fence_clearance}] [expr {[$lower yMin] / double($dbu)}] \
+    [expr {[$upper xMin] / double($dbu) - $macro_halo - $fence_clearance}] [expr {[$lower yMax] / double($dbu)}]]
 }
-fence_instances acs_array $fence [instances_matching $acs_pattern]
+set members {}
+if {$fence_stage eq "floorplan"} {
+  set members [instances_matching $acs_pattern]
+}
+fence_instances acs_array $fence $members
 
 write_db $out/1_floorplan.odb
 write_def $out/1_floorplan.def
