@@ -186,10 +186,10 @@ index 62f0962..6c1303e 100644
      .A_BIST_REN  (bist_ren && !scan_en),
      .A_BIST_ADDR (bist_addr),
 diff --git a/tb/helston_tb.sv b/tb/helston_tb.sv
-index ffbc10e..3f4fa32 100644
+index ffbc10e..4279cc0 100644
 --- a/tb/helston_tb.sv
 +++ b/tb/helston_tb.sv
-@@ -2705,6 +2705,55 @@ module helston_tb;
+@@ -2705,6 +2705,60 @@ module helston_tb;
      end
    endtask
  
@@ -198,7 +198,7 @@ index ffbc10e..3f4fa32 100644
 +  // each scan_clk edge for longer than the longest chain, so that they pass through the BIST engines' state flops
 +  // and the sources of the macro selects whatever the chain order. Zeros flush every chain before scan_en falls.
 +  // The macro models count each access around a change of BIST_EN and each write collision, and neither count may
-+  // grow from the reset's release to the end. The RTL has no chains, so there the window checks the selects' hold
++  // grow from the second shift to the end. The RTL has no chains, so there the window checks the selects' hold
 +  // alone.
 +  localparam int SCAN_TOGGLE_SHIFTS = 1200;
 +  localparam int SCAN_FLUSH_SHIFTS = 700;
@@ -214,13 +214,18 @@ index ffbc10e..3f4fa32 100644
 +      run_scan_clock(10.0 * $urandom_range(0, 999) / 1000.0);
 +    join_none
 +    scan_en = 1'b1;
-+    violations_start = sram_fault_pkg::bist_enable_violations;
-+    collisions_start = sram_fault_pkg::port_collisions;
 +    pulse_reset(300.0 + $urandom_range(0, 100));
 +    monitors_on = 1'b0;
 +    port_checking = 1'b0;
 +    port_discard();
 +
++    // the models' first two edges compare with their random start, as in every run
++    repeat (8) begin
++      @(posedge scan_clk);
++    end
++    #(2.0);
++    violations_start = sram_fault_pkg::bist_enable_violations;
++    collisions_start = sram_fault_pkg::port_collisions;
 +    for (int edge_number = 0; edge_number < 4 * (SCAN_TOGGLE_SHIFTS + SCAN_FLUSH_SHIFTS); edge_number++) begin
 +      scan_in = (edge_number < 4 * SCAN_TOGGLE_SHIFTS) ? 8'($urandom()) : 8'h0;
 +      @(posedge scan_clk);
@@ -245,7 +250,7 @@ index ffbc10e..3f4fa32 100644
    // main
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2740,7 +2789,7 @@ module helston_tb;
+@@ -2740,7 +2794,7 @@ module helston_tb;
      $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
  
      // the test-mode runs take their first reset in test mode, and the shift run with only scan_clk running
@@ -254,7 +259,7 @@ index ffbc10e..3f4fa32 100644
      scan_en = (test_name == "shift");
      if (test_name == "shift") begin
        core_clock_running = 1'b0;
-@@ -2773,6 +2822,7 @@ module helston_tb;
+@@ -2773,6 +2827,7 @@ module helston_tb;
        "bist_fault": test_bist_fault();
        "scan_clock": test_scan_clock();
        "shift": test_shift();
