@@ -116,6 +116,10 @@ set analog_ports {pm_0 pm_1 out_clk}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.3
+
+# slew that the tree's leaves aim at on the register clock pins, in ns; empty keeps the router's own aim
+set clock_leaf_slew {}
+
 # the flow times the slow corner alone, so hold keeps a margin for the fast one, where the SRAMs' data
 # inputs missed by 0.05 ns with a margin of 0.1
 set hold_margin 0.25
