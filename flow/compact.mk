@@ -4,7 +4,7 @@
 
 COMPACT := $(BUILD)/compact
 COMPACT_PNR := $(COMPACT)/pnr
-COMPACT_SETTINGS := flow/compact/floorplan.tcl flow/compact/spares.tcl flow/compact/repair.tcl flow/compact/tree.tcl
+COMPACT_SETTINGS := flow/compact/floorplan.tcl flow/compact/spares.tcl flow/compact/repair.tcl flow/compact/tree.tcl flow/compact/scan.tcl
 COMPACT_NETLIST := $(COMPACT_SYNTH)/helston_chip.v
 
 # the flow's constraints, and the held outputs' exception that release 1.2's gates need once they are placed by the flow

@@ -114,20 +114,34 @@ proc is_synchroniser {inst} {
   return [string match *stage2* [$inst getName]]
 }
 
+# a flop that may end a chain under the quiet pattern: a rising-edge flop and no synchroniser stage
+proc is_quiet {inst} {
+  if {[is_synchroniser $inst] || [info exists ::falling_edge([$inst getName])]} {
+    return 0
+  }
+  foreach pattern $::scan_quiet_pattern {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set report {}
 foreach group {0 1 2 3} {
   set order {}
   foreach entry [lsort -integer -index 1 $falling($group)] {
     lappend order [lindex $entry 0]
+    set falling_edge([[lindex $entry 0] getName]) 1
   }
   set order [concat $order [serpentine $rising($group)]]
   set count [llength $order]
   set half [expr {($count + 1) / 2}]
   set chains [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
-  foreach chain $chains index {0 1} {
-    set number [expr {2 * $group + $index}]
 
-    # a chain must not end on a synchroniser stage
+  # a chain must not end on a synchroniser stage
+  foreach index {0 1} {
+    set chain [lindex $chains $index]
     set last [expr {[llength $chain] - 1}]
     set swap $last
     while {$swap > 0 && [is_synchroniser [lindex $chain $swap]]} {
@@ -138,7 +152,52 @@ foreach group {0 1 2 3} {
       lset chain $last [lindex $chain $swap]
       lset chain $swap $tail
     }
+    lset chains $index $chain
+  }
 
+  # A chain ends on a flop that holds still in functional operation, where a part names such flops, since the
+  # scan-out pad follows the last flop into its board load. The nearest one to the chain's end in the group's
+  # order is taken, from the other chain of the group where the chain has none.
+  if {$scan_quiet_pattern ne ""} {
+    foreach index {0 1} {
+      set other [expr {1 - $index}]
+      set last [expr {[llength [lindex $chains $index]] - 1}]
+      set other_last [expr {[llength [lindex $chains $other]] - 1}]
+      set places {}
+      for {set place $last} {$place >= 0} {incr place -1} {
+        lappend places [list $index $place]
+      }
+      if {$index == 0} {
+        for {set place 0} {$place < $other_last} {incr place} {
+          lappend places [list $other $place]
+        }
+      } else {
+        for {set place [expr {$other_last - 1}]} {$place >= 0} {incr place -1} {
+          lappend places [list $other $place]
+        }
+      }
+      set found {}
+      foreach place $places {
+        if {[is_quiet [lindex $chains {*}$place]]} {
+          set found $place
+          break
+        }
+      }
+      set number [expr {2 * $group + $index}]
+      if {$found eq ""} {
+        error "chain $number: no flop of shift group $group matches the quiet pattern {$scan_quiet_pattern}"
+      }
+      set tail [lindex $chains $index $last]
+      lset chains $index $last [lindex $chains {*}$found]
+      lset chains {*}$found $tail
+      lassign $found from place
+      lappend report "chain $number ends on [[lindex $chains $index $last] getName],\
+        taken from place [expr {$place + 1}] of chain [expr {2 * $group + $from}]"
+    }
+  }
+
+  foreach chain $chains index {0 1} {
+    set number [expr {2 * $group + $index}]
     set previous [[pad_net u_pad_north_scan_in_$number p2c] getNet]
     foreach inst $chain {
       set data [$inst findITerm SCD]

@@ -88,6 +88,9 @@ set scan_exclude {*stage1* *u_scan_clock_divider.* *u_out_clock_divider.* *u_sca
 # spare flops, which no chain takes; none in release 1.0
 set spare_pattern {}
 
+# flops that hold still in functional operation, by name; where set, each chain ends on one of them
+set scan_quiet_pattern {}
+
 # pads by side, in placement order (west and east bottom to top, north and south left to right)
 set pad_order(west) {
   vss_0 vdd_0 iovss_0 sample_q_0 sample_q_1 sample_q_2 sample_q_3 sample_q_4 sample_q_5 sample_clk
