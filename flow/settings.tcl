@@ -94,6 +94,9 @@ set scan_exclude {*stage1* *u_scan_clock_divider.* *u_out_clock_divider.* *u_sca
 # spare flops, which no chain takes; none in release 1.0
 set spare_pattern {}
 
+# flops that hold still in functional operation, by name; where set, each chain ends on one of them
+set scan_quiet_pattern {}
+
 # pads by side, in placement order (west and east bottom to top, north and south left to right)
 set pad_order(west) {
   vss_0 vdd_0 iovss_0 sample_q_0 sample_q_1 sample_q_2 sample_q_3 sample_q_4 sample_q_5 sample_clk
@@ -122,6 +125,10 @@ set analog_ports {pm_0 pm_1 out_clk}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.3
+
+# slew that the tree's leaves aim at on the register clock pins, in ns; empty keeps the router's own aim
+set clock_leaf_slew {}
+
 # the flow times the slow corner alone, so hold keeps a margin for the fast one, where the SRAMs' data
 # inputs missed by 0.05 ns with a margin of 0.1
 set hold_margin 0.25
