@@ -22,8 +22,8 @@ set spare_macro_pitch 200.0
 set spare_macro_offset 12.0
 set spare_macro_reach 50.0
 
-# groups at the core edge facing the output pads whose outputs release 1.2's ECO held
-set spare_pad_patterns {u_pad_east_* u_pad_south_status_* u_pad_north_bist_done u_pad_north_bist_fail}
+# groups at the core edge facing the output pads that release 1.2's ECO held
+set spare_pad_patterns {u_pad_east_* u_pad_south_status_* u_pad_south_ring_sdo u_pad_north_bist_done u_pad_north_bist_fail}
 set spare_pad_inset 5.0
 set spare_pad_depth 25.0
 set spare_pad_reach 60.0
