@@ -1316,3 +1316,88 @@ Repeaters, hold buffers, logic, spares and ties and the wire are no part
 of what these settings recover. The first three draw less than in release
 1.2, the spares and ties draw 0.17 uW, and the wire follows from the
 plan.
+
+Both settings are now in the flow of the compact part, with a third for
+the shift pads (Shift power of the macros and pads, Release 2.0, the
+compact part), each a setting of the compact part's own files whose default
+leaves releases 1.0, 1.1 and 1.2 as they were. Commits ``6ecd4ff``,
+``fb7b903`` and ``db5326a`` add them in that order. ``make gds eco1 eco2``
+rebuilt the three releases at ``db5326a`` with every layout stage run again,
+and their final DEFs equal those of signoff-14 byte for byte.
+
+They were measured on layouts of release 2.0's synthesis, which the compact
+part now lays out in place of signoff-14's netlist. Each layout was built by
+``make compact`` with four threads and read by the sign-off command's slack,
+electrical and power checks alone, and each row below adds one setting to
+the row above. The first row is the plan before them, rebuilt with four
+threads into the same DEF as the earlier eight-thread build, whose slack run
+dev_slack_a gives its setup and hold. Skew is the project's clock check's
+``core_clk`` skew at the slow corner, and the scan-out pads are the eight
+pads together in ``scripts/power_groups.py``'s tables.
+
+=====================  =================  ==============  ==========  =======  ================  ========  ========  =======  =======
+layout                 power run          slack run       tree cells  tree mW  scan-out pads mW  total mW  setup ns  hold ns  skew ns
+=====================  =================  ==============  ==========  =======  ================  ========  ========  =======  =======
+before                 h_tree_base_power  dev_slack_a            916   6.2651            0.1594   61.3529    +0.231   +0.113    0.431
+leaves at 100 ps       h_tree_A_power     h_tree_A_slack         793   5.8003            0.1594   60.8946    +0.414   +0.105    0.382
+and quiet chain ends   h_tree_B_power     h_tree_B_slack         898   5.7798            0.0000   60.7612    +0.237   +0.078    0.359
+and scan-in repeaters  h_tree_power       h_tree_slack           791   5.8963            0.0000   60.8742    +0.181   +0.033    0.353
+=====================  =================  ==============  ==========  =======  ================  ========  ========  =======  =======
+
+Functional power of the compact part is 60.874 mW with all three, inside
+the specification's 60.05 to 61.27 mW, against 61.353 mW before them. The
+leaves at 100 ps take 0.37 to 0.49 mW off the tree in the three layouts
+that have them, and the flops draw 0.02 to 0.03 mW less. The tree still
+draws 0.25 mW more than release 1.2's 5.645 mW. The tree stage trial above
+estimated 0.79 mW on signoff-14's database, whose tree stood 0.91 mW above
+release 1.2's against 0.62 mW for this synthesis. The tree's wire draws
+0.07 mW more in the last row than in the first. The eight scan-in
+repeaters draw leakage alone in the functional workload, where the scan
+inputs hold still.
+
+In the layout before them the scan-out pads drew 0.159 mW, not signoff-14's
+0.714 mW, since this synthesis's layout ended its chains on other registers.
+With the quiet pattern every chain ends on a step or address register of a
+memory BIST engine. These hold still while their engine is idle, and the
+engines' read comparators (``group_mismatch``) are left out, since they take
+the read data every cycle. The eight pads then draw nothing in the
+functional workload, 0.162 mW less. Chain 2 holds no engine register, so it
+takes one from chain 3, the other chain of its shift group. The chains end
+on these registers, each taken from the place given, counted from the
+chain's head:
+
+=====  =====================================================  ====================================  ================
+chain  ends on                                                ended on before                       taken from place
+=====  =====================================================  ====================================  ================
+0      ``u_viterbi.u_surv0.u_march.address[1]``               ``u_scheduler.count_seen[14]``        374 of chain 0
+1      ``u_viterbi.u_surv1.u_march.address[1]``               ``u_output_port.last_sampled``        548 of chain 1
+2      ``u_carrier.u_soft_buffer.u_soft.u_march.step[2]``     ``u_carrier.u_nco.sine[4]``           226 of chain 3
+3      ``u_carrier.u_soft_buffer.u_soft.u_march.address[4]``  ``u_viterbi.u_acs.metrics[493]``      285 of chain 3
+4      ``u_rs.u_known.u_march.address[0]``                    ``u_register_file.scratch[15]``       348 of chain 4
+5      ``u_rs.u_cw.u_march_a.step[3]``                        ``u_rs.u_writer.held[2][7]``          532 of chain 5
+6      ``u_capture.u_buffer.u_smem1.u_march.address[9]``      ``u_capture.u_fifo.storage[11][10]``  415 of chain 6
+7      ``u_capture.u_buffer.u_smem2.u_march.address[2]``      ``u_rs.u_syndrome.previous[23][3]``   217 of chain 7
+=====  =====================================================  ====================================  ================
+
+Run on the build's placed database with a pattern that matches no
+register, the stitch stage stopped with exit status 1 before it wrote its
+database (``chain 0: no flop of shift group 0 matches the quiet
+pattern``). On the last layout the scan shift simulation passes 39 of 39
+with the hold and deselect checks, the floorplan check 3 of 3 after the scan
+swap and 34 of 34 on the routed layout, the spare report 506 of 588 held
+pins (86.1%), and the compact scan case fails on release 1.2's netlist and
+passes on this one as expected. The gate-level bench, the BIST simulation
+and the other sign-off checks were not run on it.
+
+Setup and hold move from layout to layout on paths that none of the
+settings touch. Worst setup is a sample macro's read path into the carrier's
+sample fetch or its own BIST comparator in every row. Worst hold is shift
+mode at the fast corner on the scan clock divider, ``phase0`` into
+``phase1``, in every row but the second, where it is the scan reset
+synchroniser's. That path reads +0.147, +0.158, +0.078 and +0.033 ns in
+the four rows. Its data net is ``phase0``'s output, which roots the shift
+clocks' tree, and its slack follows the tree levels that the tree stage
+puts on that net before ``phase1``'s data pin and on ``phase1``'s clock.
+The routed hold stages left it below their 0.10 ns margin in the last
+layout. It is met, and stays open. With the fill estimate (``make
+fill-timing`` on the last layout) setup is +0.110 ns and hold is unchanged.

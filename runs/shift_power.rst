@@ -463,6 +463,58 @@ reason that the closure record gives (Closure of the first full pass,
 Compact derivative, Functional power of the compact part). The macros draw
 0.9644 mW against 0.9653 mW.
 
+Commit ``db5326a`` makes the repeater beside each scan-in pad a setting of
+the compact part. The closure record (Closure of the first full pass,
+Compact derivative, Functional power of the compact part) gives the two
+other settings and the layouts measured. The placement stage puts an
+``sg13g2_buf_2`` 38.7 to 39.9 um from each pad's core pin in the core's top
+row, legalises it, and holds its cell and place against the later repairs.
+Without that hold, the setup repair behind the tree took out the repeater
+of ``scan_in[0]``, whose chain starts on a falling-edge flop, and the hold
+repair turned five others into delay cells and one into an
+``sg13g2_buf_1``. The shift variant was run on the layout before the three
+settings and on the layout with all three, and not on the layouts between
+them.
+
+=====================  ===========  =======================  ===========================================
+figure                 before       with the three settings  run
+=====================  ===========  =======================  ===========================================
+pad power              25.41143 mW  25.40514 mW              h_tree_base_shift_power, h_tree_shift_power
+margin to 25.42 mW     8.6 uW       14.9 uW                  as above
+macro power            0.94397 mW   0.94396 mW               as above
+power, shift workload  42.529 mW    42.483 mW                as above
+=====================  ===========  =======================  ===========================================
+
+The scan-in pads draw 8.35 uW less, against the estimate of about 9 uW.
+Each now drives 3.1 to 3.4 fF of wire and one ``sg13g2_buf_2`` input, with
+the farthest cell 78 to 80 um from the pad, and the long wire moves to the
+repeater in the core. The eight scan-out pads draw 1.98 uW more internal
+power, since their ``c2p`` pins now see the slower edges of the new chain
+ends' drivers (``sg13g2_inv_2``, ``sg13g2_buf_1`` and ``sg13g2_buf_2`` over
+44 to 174 fF). Pads by pin, core side from the run's extraction, uW:
+
+=====================  ================================  =================  =========
+pad                    core-side wire and reach, before  with the repeater  change uW
+=====================  ================================  =================  =========
+u_pad_north_scan_in_0  42.7 fF, 546 um                   3.4 fF, 80 um         -0.359
+u_pad_north_scan_in_1  136.8 fF, 1,333 um                3.3 fF, 79 um         -1.079
+u_pad_north_scan_in_2  60.2 fF, 822 um                   3.3 fF, 79 um         -0.496
+u_pad_north_scan_in_3  158.2 fF, 1,039 um                3.3 fF, 79 um         -1.374
+u_pad_north_scan_in_4  122.9 fF, 1,239 um                3.1 fF, 79 um         -0.994
+u_pad_north_scan_in_5  154.6 fF, 1,260 um                3.4 fF, 79 um         -1.395
+u_pad_north_scan_in_6  126.8 fF, 1,151 um                3.4 fF, 79 um         -1.036
+u_pad_north_scan_in_7  184.7 fF, 1,170 um                3.3 fF, 78 um         -1.613
+eight scan-out pads                                                            +1.976
+``status[0]``                                                                  +0.075
+all pads                                                                       -6.298
+=====================  ================================  =================  =========
+
+The pad margin thus no longer rests on the stitch's order at the chain
+heads. The chains' first flops still stand far from their pads, and the
+second setting of the table above, each chain starting at the flop of its
+group nearest its pad, would shorten the repeaters' wires in the core. It
+was not tried.
+
 Checks of the grouping script
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
