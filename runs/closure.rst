@@ -1317,13 +1317,14 @@ of what these settings recover. The first three draw less than in release
 1.2, the spares and ties draw 0.17 uW, and the wire follows from the
 plan.
 
-Both settings are now in the flow of the compact part, with a third for
-the shift pads (Shift power of the macros and pads, Release 2.0, the
-compact part), each a setting of the compact part's own files whose default
-leaves releases 1.0, 1.1 and 1.2 as they were. Commits ``6ecd4ff``,
-``fb7b903`` and ``db5326a`` add them in that order. ``make gds eco1 eco2``
-rebuilt the three releases at ``db5326a`` with every layout stage run again,
-and their final DEFs equal those of signoff-14 byte for byte.
+Both settings are now in the flow of the compact part, each a setting of
+the compact part's own files whose default leaves releases 1.0, 1.1 and 1.2
+as they were (commits ``6ecd4ff`` and ``fb7b903``). A third, a repeater
+beside each scan-in pad for the shift pads (Shift power of the macros and
+pads, Release 2.0, the compact part), was measured on a branch and not
+taken. ``make gds eco1 eco2`` rebuilt the three releases with every layout
+stage run again, and their final DEFs equal those of signoff-14 byte for
+byte.
 
 They were measured on layouts of release 2.0's synthesis, which the compact
 part now lays out in place of signoff-14's netlist. Each layout was built by
@@ -1344,8 +1345,11 @@ and quiet chain ends   h_tree_B_power     h_tree_B_slack         898   5.7798   
 and scan-in repeaters  h_tree_power       h_tree_slack           791   5.8963            0.0000   60.8742    +0.181   +0.033    0.353
 =====================  =================  ==============  ==========  =======  ================  ========  ========  =======  =======
 
-Functional power of the compact part is 60.874 mW with all three, inside
-the specification's 60.05 to 61.27 mW, against 61.353 mW before them. The
+Functional power of the compact part is 60.761 mW with the two settings
+that it takes, inside the specification's 60.05 to 61.27 mW, against 61.353
+mW before them. These layouts have no working Viterbi fence yet, and the
+layout that takes the fence as well is signoff-15's (Compact derivative,
+Release 2.0's closure). The
 leaves at 100 ps take 0.37 to 0.49 mW off the tree in the three layouts
 that have them, and the flops draw 0.02 to 0.03 mW less. The tree still
 draws 0.25 mW more than release 1.2's 5.645 mW. The tree stage trial above
@@ -1399,5 +1403,5 @@ the four rows. Its data net is ``phase0``'s output, which roots the shift
 clocks' tree, and its slack follows the tree levels that the tree stage
 puts on that net before ``phase1``'s data pin and on ``phase1``'s clock.
 The routed hold stages left it below their 0.10 ns margin in the last
-layout. It is met, and stays open. With the fill estimate (``make
+row, the layout with the repeaters. It is met, and stays open. With the fill estimate (``make
 fill-timing`` on the last layout) setup is +0.110 ns and hold is unchanged.

@@ -463,12 +463,13 @@ reason that the closure record gives (Closure of the first full pass,
 Compact derivative, Functional power of the compact part). The macros draw
 0.9644 mW against 0.9653 mW.
 
-Commit ``db5326a`` makes the repeater beside each scan-in pad a setting of
-the compact part. The closure record (Closure of the first full pass,
-Compact derivative, Functional power of the compact part) gives the two
-other settings and the layouts measured. The placement stage puts an
+A repeater beside each scan-in pad was tried as a setting of the compact
+part, on a branch that did not land. The closure record (Closure of the
+first full pass, Compact derivative, Functional power of the compact part)
+gives the two other settings, which did land, and the layouts measured. In
+the trial the placement stage put an
 ``sg13g2_buf_2`` 38.7 to 39.9 um from each pad's core pin in the core's top
-row, legalises it, and holds its cell and place against the later repairs.
+row, legalised it, and held its cell and place against the later repairs.
 Without that hold, the setup repair behind the tree took out the repeater
 of ``scan_in[0]``, whose chain starts on a falling-edge flop, and the hold
 repair turned five others into delay cells and one into an
@@ -509,11 +510,14 @@ eight scan-out pads                                                            +
 all pads                                                                       -6.298
 =====================  ================================  =================  =========
 
-The pad margin thus no longer rests on the stitch's order at the chain
-heads. The chains' first flops still stand far from their pads, and the
-second setting of the table above, each chain starting at the flop of its
-group nearest its pad, would shorten the repeaters' wires in the core. It
-was not tried.
+The repeaters were not taken. In that layout the worst hold, on the scan
+clock divider's ``phase0`` into ``phase1`` in shift mode at the fast
+corner, fell to +0.033 ns, below the hold repair's 0.10 ns margin, and the
+layout with the working Viterbi fence had to be settled before the clean
+sign-off run. Without them the pad margin rests on the scan-in pads' wire,
+which the stitch's order at the chain heads sets: signoff-15's figure is in
+Release 2.0's closure below. Each chain starting at the flop of its group
+nearest its pad would shorten that wire. It was not tried.
 
 Checks of the grouping script
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
