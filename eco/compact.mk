@@ -16,9 +16,9 @@ COMPACT_BENCH_CHECKS ?= lock,design,bench
 compact-bench: $(COMPACT)/design.json
 	signoff run signoff/helston_compact.toml --only $(COMPACT_BENCH_CHECKS) --out $(BUILD)/signoff/compact_bench
 
-# The chip bench's scan case of release 2.0 on netlists: it must fail on release 1.2's function, whose macro
-# selects follow the chain data, and pass on release 2.0's. Each netlist is simulated with the chip bench of the
-# 2.0 sources, the macros' models and the kit's cell and pad models.
+# The chip bench's scan case of release 2.0, which ends the test-mode part of its scan_clock run, on netlists: it
+# must fail on release 1.2's function, whose macro selects follow the chain data, and pass on release 2.0's. Each
+# netlist is simulated with the chip bench of the 2.0 sources, the macros' models and the kit's cell and pad models.
 SCAN_CASE_FAILING ?= $(ECO2_PNR)/final.v
 SCAN_CASE_PASSING ?= $(COMPACT)/pnr/final.v
 SCAN_CASE_OUT ?= $(COMPACT)/scan_case
@@ -26,7 +26,7 @@ SCAN_CASE_SECONDS ?= 1200
 SCAN_CASE_MESSAGE := scan macros: [0-9]+ macro accesses around a change of BIST_EN, [0-9]+ write collisions
 SCAN_CASE_PASS := scan macros: no macro access around a change of BIST_EN through [0-9]+ shifts of toggling data
 SCAN_CASE_RUN = $(shell python3 -c 'import json; \
-  print(*[run for run in json.load(open("$(COMPACT)/design.json"))["bench"]["plusargs"] if "+test=scan_macros" in run.split()])')
+  print(*[run for run in json.load(open("$(COMPACT)/design.json"))["bench"]["plusargs"] if "+test=scan_clock" in run.split()])')
 SCAN_CASE_SEED = $(patsubst +seed=%,%,$(filter +seed=%,$(SCAN_CASE_RUN)))
 SCAN_CASE_FILES = $(COMPACT_SOURCES)/tb/models/sram_fault_pkg.sv $(COMPACT_SOURCES)/tb/helston_tb.sv \
   $(wildcard $(COMPACT_SOURCES)/tb/models/RM_IHPSG13_*.v) tests/gate/bondpad_70x70.v
@@ -43,7 +43,7 @@ define scan_case_run
 endef
 
 compact-scan-case: $(COMPACT)/design.json
-	@test -n "$(SCAN_CASE_SEED)" || { echo "compact scan case: FAIL, the 2.0 design lists no scan_macros run"; exit 1; }
+	@test -n "$(SCAN_CASE_SEED)" || { echo "compact scan case: FAIL, the 2.0 design lists no scan_clock run"; exit 1; }
 	@mkdir -p $(SCAN_CASE_OUT)
 	$(call scan_case_run,failing,$(SCAN_CASE_FAILING))
 	$(call scan_case_run,passing,$(SCAN_CASE_PASSING))

@@ -1,17 +1,3 @@
-diff --git a/design.json b/design.json
-index a0af6b8..708c0ee 100644
---- a/design.json
-+++ b/design.json
-@@ -114,7 +114,8 @@
-       "+test=ring +seed=9",
-       "+test=bist +seed=10",
-       "+test=bist_fault +seed=11",
--      "+test=scan_clock +seed=12"
-+      "+test=scan_clock +seed=12",
-+      "+test=scan_macros +seed=14"
-     ],
-     "timescale": "1ns/1ps"
-   },
 diff --git a/rtl/sram_dp_512x32.sv b/rtl/sram_dp_512x32.sv
 index ec60ac6..7a9692e 100644
 --- a/rtl/sram_dp_512x32.sv
@@ -186,40 +172,46 @@ index 62f0962..6c1303e 100644
      .A_BIST_REN  (bist_ren && !scan_en),
      .A_BIST_ADDR (bist_addr),
 diff --git a/tb/helston_tb.sv b/tb/helston_tb.sv
-index ffbc10e..4279cc0 100644
+index ffbc10e..0239656 100644
 --- a/tb/helston_tb.sv
 +++ b/tb/helston_tb.sv
-@@ -2705,6 +2705,60 @@ module helston_tb;
+@@ -2507,6 +2507,8 @@ module helston_tb;
+       fail("bist_done or bist_fail held 1 us after bist_en fell in test mode");
+     end
+ 
++    check_scan_macros();
++
+     // back to functional mode
+     rst_n = 1'b0;
+     #(50.0);
+@@ -2705,6 +2707,58 @@ module helston_tb;
      end
    endtask
  
-+  // Scan shift with toggling data in test mode. As in a tester's first load, scan_en rises while rst_n is low, so
-+  // the shift starts from the reset state with no clock edge before it. Random bits then enter every scan_in pin at
-+  // each scan_clk edge for longer than the longest chain, so that they pass through the BIST engines' state flops
-+  // and the sources of the macro selects whatever the chain order. Zeros flush every chain before scan_en falls.
-+  // The macro models count each access around a change of BIST_EN and each write collision, and neither count may
-+  // grow from the second shift to the end. The RTL has no chains, so there the window checks the selects' hold
-+  // alone.
++  // Scan shift with toggling data, at the end of the test-mode part of the scan_clock run. As in a tester's first
++  // load, scan_en rises while rst_n is low, so the shift starts from the reset state with no clock edge before it.
++  // Random bits then enter every scan_in pin at each scan_clk edge for longer than the longest chain, so that they
++  // pass through the BIST engines' state flops and the sources of the macro selects whatever the chain order. Zeros
++  // flush every chain before scan_en falls. The macro models count each access around a change of BIST_EN and each
++  // write collision, and neither count may grow from the second shift to the end. The RTL has no chains, so there
++  // the window checks the selects' hold alone.
 +  localparam int SCAN_TOGGLE_SHIFTS = 1200;
 +  localparam int SCAN_FLUSH_SHIFTS = 700;
 +
-+  task automatic test_scan_macros();
++  task automatic check_scan_macros();
 +    int violations_start;
 +    int collisions_start;
 +    int violations;
 +    int collisions;
-+    watchdog_ns = 1.0e6;
-+    scan_clock_running = 1'b1;
-+    fork
-+      run_scan_clock(10.0 * $urandom_range(0, 999) / 1000.0);
-+    join_none
++    rst_n = 1'b0;
++    #(50.0);
 +    scan_en = 1'b1;
 +    pulse_reset(300.0 + $urandom_range(0, 100));
 +    monitors_on = 1'b0;
 +    port_checking = 1'b0;
 +    port_discard();
 +
-+    // the models' first two edges compare with their random start, as in every run
++    // the models' first two edges after the reset compare with the state before it
 +    repeat (8) begin
 +      @(posedge scan_clk);
 +    end
@@ -245,25 +237,9 @@ index ffbc10e..4279cc0 100644
 +      note($sformatf("scan macros: no macro access around a change of BIST_EN through %0d shifts of toggling data",
 +                     SCAN_TOGGLE_SHIFTS));
 +    end
++    monitors_on = 1'b1;
 +  endtask
 +
    // main
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2740,7 +2794,7 @@ module helston_tb;
-     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
- 
-     // the test-mode runs take their first reset in test mode, and the shift run with only scan_clk running
--    test_mode = (test_name == "scan_clock" || test_name == "shift");
-+    test_mode = (test_name == "scan_clock" || test_name == "shift" || test_name == "scan_macros");
-     scan_en = (test_name == "shift");
-     if (test_name == "shift") begin
-       core_clock_running = 1'b0;
-@@ -2773,6 +2827,7 @@ module helston_tb;
-       "bist_fault": test_bist_fault();
-       "scan_clock": test_scan_clock();
-       "shift": test_shift();
-+      "scan_macros": test_scan_macros();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
- 
