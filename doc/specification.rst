@@ -1424,8 +1424,10 @@ a reset first (integration notes, Scan procedure). The routed compact core
 is proved equal to release 1.2's patched RTL with ``scan_en`` and
 ``test_mode`` held at 0 (``make compact-prove``).
 
-The chip testbench's scan case (``+test=scan_macros``) runs in test mode.
-``scan_en`` rises while ``rst_n`` is low, as in a tester's first load,
+The chip testbench's scan case closes the test-mode part of its
+``scan_clock`` run, after the BIST run in test mode, since the
+specification's limits allow the testbench twelve runs. ``scan_en`` rises
+while ``rst_n`` is low, as in a tester's first load,
 random bits enter every ``scan_in`` pin for 1,200 shifts, longer than the
 longest chain, and zeros flush the chains for 700 more before ``scan_en``
 falls. The macro models' counts of accesses around a change of ``BIST_EN``

@@ -359,6 +359,17 @@ joins the access before the rise to the change. The case now raises
 ``scan_en`` with ``rst_n`` low, as the scan procedure's first load does, and
 a rise after a capture stays outside it.
 
+In signoff-15 the case stood as a thirteenth run of the chip testbench
+(``+test=scan_macros``), and the sign-off command's design check failed the
+compact part on it::
+
+    fail bench/runs: 13 runs (at most 12)
+
+The case now closes the test-mode part of the ``scan_clock`` run, after its
+BIST run in test mode, with ``rst_n`` falling before ``scan_en`` rises
+(commit ``ea38485``). In signoff-15's form it found 1,619 accesses on
+release 1.2's netlist.
+
 The runs below took the case in its final form, on release 1.2's netlist,
 the compact netlist of signoff-14 (release 1.2's function), and the compact
 netlist of the 2.0 synthesis laid out on plan compact-9 in a development
@@ -371,10 +382,10 @@ build.
      - scan case (``make compact-scan-case``)
      - selects in the scan shift simulation
    * - release 1.2
-     - fails, 1,490 accesses around a change of ``BIST_EN``
+     - fails, 1,494 accesses around a change of ``BIST_EN``
      - not run
    * - compact, release 1.2's function (signoff-14)
-     - fails, 1,808 accesses
+     - fails, 1,666 accesses
      - fail at all ten macros, ``A_MEN`` of ``u_smem0`` active at 1,462 of
        6,296 shift cycles
    * - compact, release 2.0
