@@ -718,7 +718,8 @@ run that covers it.
 Review of release 2.0
 ---------------------
 
-The review of release 2.0 found F15 and F16 on the compact part. Each row
+The review of the compact part's sign-off runs signoff-14 and release-6
+found F15 to F19, and the item that those runs failed is F20. Each row
 gives the failing case, its severity, the fix and the run that covers it.
 
 .. list-table::
@@ -742,7 +743,8 @@ gives the failing case, its severity, the fix and the run that covers it.
        keeps 40 um clear of the banks' halos. The floorplan check requires
        every Viterbi register in the fence and every member inside it.
        Release 1.0's layout stays as it is (placement record).
-     - the floorplan check, compact-12 (compact record)
+     - the floorplan check, signoff-15 (compact record); its wire cost
+       is open (F17)
    * - F16
      - Of the 16 pad pins that release 1.2's ECO held, 2 had a suitable
        spare within 100 um, and the spare report passed on all held pins
@@ -751,5 +753,53 @@ gives the failing case, its severity, the fix and the run that covers it.
      - A spare group stands at the core edge facing each of the east output
        pads, the south status pads and the north BIST done and fail pads
        that a row reaches, and the report holds pad pins and macro pins to
-       80% each: 13 of 16 and 487 of 572.
-     - the spare report and the floorplan check's spare share, compact-12
+       80% each: 13 of 16 and 496 of 572 in signoff-15.
+     - the spare report and the floorplan check's spare share, signoff-15
+   * - F17
+     - Functional power of the compact part rose to 62.16 mW from release
+       1.2's 60.66 mW on a smaller die, over the specification's 61.27 mW,
+       which the compact part keeps. The clock tree took larger leaves for
+       the same loads (+0.91 mW), and four scan-out pads followed busier
+       chain ends into their board loads (+0.55 mW).
+     - moderate
+     - The compact part's tree leaves aim at 100 ps, and every chain ends on
+       a memory BIST engine's step or address register, which holds still
+       in functional operation. ``make power-groups`` splits a run's power
+       by group and its pads by pin.
+     - the power check of signoff-15, closure record (Compact derivative)
+   * - F18
+     - Shift pad power stood 4 uW under its bound of 25.42 mW, with no
+       account by pin.
+     - lesser
+     - The shift power record gives every pad by pin. The scan-in pads
+       drive 1,074 fF of core-side wire against release 1.2's 633 fF, which
+       is the loss. A repeater beside each pad gave 6.3 uW back in a trial
+       and was not taken (shift power record). The bound stays.
+     - the shift variant of signoff-15
+   * - F19
+     - The four sign-off levels of ``make signoff`` ran side by side and held
+       up to 44 GB of the machine's 47 GB, and signoff-14 needed a swap
+       file to finish.
+     - moderate
+     - ``make signoff`` runs two levels at a time, the compact part and
+       release 1.2 first, each with half the cores, and records the peak of
+       the machine's used memory beside the level logs.
+     - signoff-15: two levels at a time, peak 33.0 GiB, no swap
+   * - F20
+     - In shift the macros' selects ``MEN`` and ``BIST_MEN`` and each port's
+       ``BIST_EN`` follow the chain data in releases 1.0 to 1.2, so a port is
+       selected around a change of ``BIST_EN``, which the macro model forbids.
+       The chip testbench's scan window at the end of its BIST run found 18
+       such edges on signoff-14's compact netlist, and release 2.0's scan
+       case (random data through every chain in test mode, at the end of
+       the ``scan_clock`` run) finds 1,494 on release 1.2's netlist.
+       Releases 1.0 to 1.2 keep it: a test program must take their
+       memories' contents as undefined after a shift.
+     - major
+     - Release 2.0 holds ``MEN`` and ``BIST_MEN`` of every port at 0 while
+       ``scan_en`` is 1 (specification, Macro selects in shift), proved
+       equal to release 1.2 with ``scan_en`` at 0. The capture cycles still
+       run the function from the loaded state (integration notes, Scan
+       procedure).
+     - ``make compact-scan-case``, the gate-level runs of signoff-15 and release-7, the scan
+       shift simulation's select checks, ``make compact-prove``

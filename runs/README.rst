@@ -391,3 +391,23 @@ own record.
      - 0 (router)
      - not read
      - `Compact derivative <compact.rst>`__
+   * - signoff-15
+     - ff8529d
+     - make signoff of the four levels from a clean checkout; SIGNOFF PASS for 1.0, 1.1 and 1.2, SIGNOFF FAIL for the compact part on the chip testbench's run count
+     - +0.261 (compact, sign-off)
+     - 0
+     - +0.103 (compact)
+     - 2 edges 2 tracks over the adjusted capacity, with free tracks
+     - 0 (sign-off DRC)
+     - 598,941 (compact cells)
+     - `Sign-off runs <signoff.rst>`__
+   * - release-7
+     - ea38485 on signoff-15's build
+     - the compact part under the release bars, with the scan case in the scan_clock run; SIGNOFF PASS, 30 passed
+     - +0.261 (sign-off)
+     - 0
+     - +0.103
+     - as signoff-15
+     - 0 (sign-off DRC)
+     - as signoff-15
+     - `Sign-off runs <signoff.rst>`__

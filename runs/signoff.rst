@@ -566,3 +566,70 @@ Every check but the gate-level one passed under the release bars, and the
 recorded figures equal signoff-14's. The gate-level item fails as in
 signoff-14, since the release bars allow nothing open, and the part is not
 signed off.
+
+signoff-15: make signoff of the four levels from a clean checkout
+-----------------------------------------------------------------
+
+Commit ``ff8529d``, a clean checkout with an empty build folder and the
+lock folder beside it, ``make signoff SIGNOFF_FLAGS=--record`` (131
+minutes: 15 of builds, then 116 with the levels two at a time, the compact
+part and release 1.2 first). The machine's used memory peaked at 33.0 GiB
+without swap, development runs of the compact part beside it in its second
+hour included. The final DEFs of releases 1.0, 1.1 and 1.2 equal
+signoff-14's byte for byte (``165621b9dd80``, ``ecf51daa7c00``,
+``f55960007c08``), and the compact part's equals the development build of
+the same commit (``b27219c7f9f6``)::
+
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS helston_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS helston_eco2-func: 30 passed; not applicable: rebuilt, levels, faults, record
+    FAIL  design       13 of 14 items passed, 3 s
+            fail bench/runs: 13 runs (at most 12)
+    PASS  gatesim      26 of 26 items passed, 2006 s
+    SIGNOFF FAIL helston_compact (not signed off): 28 passed; failed: design; not applicable: frozen, rebuilt, levels, faults, record
+
+The compact part is release 2.0's synthesis on plan compact-9 with the
+working Viterbi fence, the spares facing the pads, the tree leaves at
+100 ps and the quiet chain ends. Its one failure is the chip testbench's
+run count: the scan case stood as a thirteenth run, over the
+specification's twelve. Every gate-level run passed, the BIST run's scan
+window among them, so the pending row of signoff-14's item asked to go.
+Commit ``ea38485`` moves the case into the ``scan_clock`` run.
+
+Every shift variant passed, the compact part's with macros at 0.933 mW and
+pads at 25.415 mW (43.58 mW in all, IR drop 0.110%). The project's checks
+passed on 1.0, 1.1 and the compact part, and on 1.2 but for its listed ECO
+slack table (the 1 ps setup loss). On the compact layout: the floorplan
+check (4 of 4 after the scan swap, 37 of 37 routed), the spare report (13
+of 16 pad pins, 496 of 572 macro pins), the scan case (fails on release
+1.2's netlist with 1,619 accesses in its form of that commit, passes on the
+compact netlist), both proofs, fill timing (setup +0.166 ns, hold
++0.098 ns with fill), IR feed points, the scan shift simulation 39 of 39,
+the BIST simulation 14 of 14, the reset check, the clock check and the
+hold-buffer check (2.63%). Functional power is 61.40 mW, over the 61.27 mW
+that the part keeps from release 1.2 (closure record, Release 2.0's
+closure). The figures of 1.0, 1.1 and 1.2 that ``--record`` wrote equal the
+committed ones, and the compact part's rows are new.
+
+release-7: release bars of the compact part on signoff-15's build
+-----------------------------------------------------------------
+
+signoff-15's build, brought to commit ``ea38485``'s patch and case target:
+``make compact`` made the 2.0 sources, their synthesis and the layout again,
+and the final DEF came out equal (``b27219c7f9f6``). Then
+``signoff run signoff/helston_compact.toml --release`` (30 minutes)::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  gatesim      24 of 24 items passed, 1066 s
+    PASS  mutants      2 of 2 items passed, 1371 s
+    PASS  drc          3 of 3 items passed, 1763 s
+    PASS  lvs          29 of 29 items passed, 1786 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS helston_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The chip testbench has twelve runs again, the scan case closing the
+``scan_clock`` run, and every gate-level run passes on the synthesis and the
+final netlist from every start state. The recorded figures equal
+signoff-15's. The project's checks were not run again on this build; the
+scan case in its final form was run on the same netlists in the
+development build (compact record, Macro selects in shift).

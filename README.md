@@ -12,154 +12,166 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 ![routed layout of release 1.0, which releases 1.1 and 1.2 keep but for their ECOs](runs/layout.png)
 ![routed layout of release 2.0, the compact derivative, drawn at half the width](runs/compact_layout.png)
 
-The chip comes as two parts with the same function and pins:
+The chip comes as two parts with the same pins:
 
 - **Release 1.2** on the 2,790 um die, an ECO of release 1.1, which is an
   ECO of release 1.0 (left; `make gds eco1 eco2`).
-- **Release 2.0, the compact derivative**, release 1.2's function laid out
-  anew on a 2,570 um die at 65% utilisation, 15% less area, with a field of
-  spare cells for a metal-only ECO (right, drawn by `make compact-picture`;
-  `make compact`; specification, Compact derivative).
+- **Release 2.0, the compact derivative**, release 1.2's function with every
+  macro port deselected while `scan_en` is 1, laid out anew on a 2,570 um
+  die at 65% utilisation, 15% less area, with a field of spare cells for a
+  metal-only ECO (right, drawn by `make compact-picture`; `make compact`;
+  specification, Compact derivative).
 
 ## Release 2.0, the compact derivative
 
-Release 2.0 takes release 1.2's patched sources, their synthesis and release
-1.2's chip testbench, and places them on a 2,570 um die: a core of 491 rows
-(1,855.98 um), release 1.0's west block centred in height, and east of it the
-RS band, the Viterbi block with a survivor bank on either side of its fence,
-and the carrier loop. Clocks, modes, pads and their edges, the keep-out,
-layers, uncertainty, OCV and every target are release 1.2's
-(specification, Compact derivative). A field of 588 spare gates in 49 groups,
-at the macros' pin edges and facing the held output pads, lets its next
-logic ECO be made in metal. The nine plans tried on the way,
-judged at global route, are in [runs/compact.rst](runs/compact.rst).
+Release 2.0's sources are release 1.2's patched sources with one more patch,
+`eco/release-2.0.patch`. While `scan_en` is 1 it holds `MEN` and `BIST_MEN`
+of all ten macros at 0, beside the enables and data that release 1.2 holds,
+so no port is selected around a change of `BIST_EN` in shift; nothing
+changes while `scan_en` is 0 (specification, Macro selects in shift). The
+routed core is proved equal to release 1.2's patched RTL with `scan_en` and
+`test_mode` at 0, and to its own RTL (`make compact-prove`). The chip
+testbench is release 1.2's with one scan case more, at the end of the
+test-mode part of its `scan_clock` run: random data through every chain
+with the macro models' counts judged, which fails on release 1.2's function
+on any chain order and passes on release 2.0's (`make compact-scan-case`).
+
+Its synthesis is placed on a 2,570 um die: a core of 491 rows (1,855.98 um),
+release 1.0's west block centred in height, and east of it the RS band, the
+Viterbi block with a survivor bank on either side of its fence, and the
+carrier loop. The fence holds every Viterbi register and the logic that
+feeds them, taken after the scan swap, and keeps 40 um clear of the banks'
+halos. The clock tree's leaves aim at 100 ps, and each scan chain ends on a
+memory BIST engine's step or address register, which holds still in
+functional operation. Clocks, modes, pads and their edges, the keep-out,
+layers, uncertainty, OCV and every target are release 1.2's. A field of 588
+spare gates in 49 groups, at the macros' pin edges and facing the held
+output pads, lets its next logic ECO be made in metal. The plans tried on
+the way, judged at global route, are in [runs/compact.rst](runs/compact.rst).
 `make compact` builds it into `build/compact/` and `make handoff-compact`
 its views (integration notes, Compact derivative).
 
-Release 2.0's figures come from commit `45e76cb`, measured in run
-signoff-14: `make signoff` of all four levels from a clean checkout with an
-empty build folder, which rebuilt release 1.0's, 1.1's and 1.2's final DEFs
-byte for byte. **Release 2.0 is not signed off.** Its sign-off run ends in
-SIGNOFF FAIL on one item of 24 of the gate-level simulation, now listed in
-`signoff/pending`, and every other check passes (28 passed), with the shift
-variant passing bench, placement, routing, power, IR and goals. The failing
-item is the chip bench's scan window at the end of the BIST run on the final
-netlist: release 1.2's function holds the macros' write and read enables in
-shift but not `MEN`, `BIST_MEN` or `BIST_EN`, and the compact layout's own
-chain order carries changing data into the BIST engines' state flops, so 18
-macro clock edges see `BIST_EN` change with `MEN` at 1. The release run
-release-6 (`signoff run signoff/helston_compact.toml --release`) on the same
-build passes every other check, 29 of them, and fails on the same item.
-
-Since signoff-14 the Viterbi fence holds its members on the compact part, and
-the spare field has a group facing each held output pad (design review, F15
-and F16; commits `8684efc` to `f37839c`). The layout of run compact-12 and the
-sign-off command's slack and electrical checks on it change the rows below;
-the tables further down are signoff-14's, of the earlier layout, and the
-compact record compares the two.
-
-| figure | signoff-14 | compact-12 | run |
-|---|---|---|---|
-| spare gates | 540, 1.78% of 30,298 logic cells | 588, 1.94% of 30,296 logic cells | spare report and floorplan check, compact-12 |
-| held pad pins with a suitable spare within 100 um (at least 80%) | 2 of 16 | 13 of 16 (81.2%) | spare report, compact-12 |
-| held macro pins with a suitable spare within 100 um (at least 80%) | 499 of 572 | 487 of 572 (85.1%) | spare report, compact-12 |
-| Viterbi registers in the fence | none | 1,272 of 1,272 | floorplan check, compact-12 |
-| routed wire, route stage | 2.40 m | 2.99 m | router log |
-| global route before detailed routing | no edge over | 1 edge over by 1 track | router log |
-| setup, three modes, slow and fast | +0.233 ns | +0.248 ns (func and bist, slow) | slack check on compact-12 |
-| hold, three modes, slow and fast | +0.116 ns | +0.101 ns (fast) | slack check on compact-12 |
-| electrical | pass | pass | electrical check on compact-12 |
+Release 2.0's figures come from run signoff-15, `make signoff` of all four
+levels from a clean checkout of commit `ff8529d` with an empty build folder,
+which rebuilt release 1.0's, 1.1's and 1.2's final DEFs byte for byte.
+signoff-15 gave SIGNOFF PASS for `helston`, `helston_eco1` and
+`helston_eco2`, and every shift variant passed. On `helston_compact` it
+ended in SIGNOFF FAIL on one item of the design check, `bench/runs: 13 runs
+(at most 12)`: the scan case stood as a thirteenth run of the chip
+testbench, over the specification's limit of twelve, and every other check
+passed (28 passed), with the shift variant passing bench, placement,
+routing, power, IR and goals and every project check passing. Commit
+`ea38485` moves the case into the `scan_clock` run. The release run release-7 (`signoff run
+signoff/helston_compact.toml --release`) on signoff-15's build, updated to
+that commit (the synthesis and layout made again gave the same final DEF,
+`b27219c7f9f6`), ends in **SIGNOFF PASS, 30 passed**, with DRC, LVS,
+mutants, record and the gate-level bench (24 of 24) among them. **The
+chip is not yet signed off as a whole**: one `make signoff` from a clean
+checkout with SIGNOFF PASS at all four levels has not been run at commit
+`ea38485` or later, and the compact part's functional power stands over its
+target (open, below).
 
 ### Targets of release 2.0
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,861 | bench check, signoff-14 |
-| cells | about 31,000 (ceiling 62,000) | 28,464 logic cells in the synthesis of the 1.2 patched sources, buffers and ties aside; 594,035 um² of cells in the layout | size check, signoff-14 |
-| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-14 |
-| utilisation at the floorplan | 65%, within 1 point | 64.91% | floorplan check, signoff-14 |
-| spare gates | 1% to 2% of the logic cells | 540 (1.78% of the layout's 30,298 logic cells), 45 flops among them off the chains | spare report and floorplan check, signoff-14 |
-| held pins of release 1.2 with a suitable spare within 100 um | at least 80% | 501 of 588 (85.2%), median 57.0 um | spare report, signoff-14 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-14 |
-| setup, three modes, slow and fast | met | +0.233 ns (func and bist, slow) | slack check, signoff-14 |
-| hold, three modes, slow and fast | met | +0.116 ns (func and bist, fast) | slack check, signoff-14 |
-| setup and hold with the metal fill | setup positive | +0.189 ns setup (func and bist, slow), +0.128 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-14 |
-| static IR drop, functional workload | 1.6% at its own power | 0.179% VDD at 62.16 mW | ir check, signoff-14 |
-| static IR drop, shift workload | 1.6% at its own power | 0.123% VDD, 0.100% VSS at 42.61 mW | ir check, shift variant of signoff-14 |
-| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.964 mW, pads 25.416 mW | power check and goals, shift variant of signoff-14 |
-| clock skew, `core_clk` | 0.6 ns | 0.185 ns (slow), 4,052 sinks, latency 2.069 to 2.254 ns | clock check, signoff-14 |
-| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.009 and 0.011 ns (slow) | clock check, signoff-14 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.185, 0.123, 0.092 and 0.262 ns (all slow) | clock check, signoff-14 |
-| shift-edge offset | within 1 ns of 10 ns | 9.740 to 10.168 ns (slow), 9.916 to 10.065 ns (fast) | clock check, signoff-14 |
-| hold buffers | under 8% of cell area | 2.51% (1,413 cells) | hold-buffer check, signoff-14 |
-| global route | no overflow before detailed routing | none | router log of signoff-14's build (compact-9) |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-14 |
-| scan chains | every chain shifts | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops), 29 of 29 with the hold checks | scan shift simulation of the compact netlist, signoff-14 |
-| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-14 |
-| gate-level bench | passes | 23 of 24: the BIST run's scan window fails on the final netlist (open, above) | gatesim check, signoff-14 |
-| coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | coverage check, signoff-14 |
-| mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | mutants check, signoff-14 |
+| frame processing time | at most 160,000 core cycles | 136,861 | bench check, signoff-15 |
+| cells | about 31,000 (ceiling 62,000) | 28,503 logic cells in the synthesis of the 2.0 sources, buffers and ties aside; 598,941 um² of cells in the layout | size check, signoff-15 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-15 |
+| utilisation at the floorplan | 65%, within 1 point | 64.92% | floorplan check, signoff-15 |
+| spare gates | 1% to 2% of the logic cells | 588 (1.93% of the layout's 30,456 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-15 |
+| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-15 |
+| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 496 of 572 (86.7%), median of all 55.1 um | spare report, signoff-15 |
+| Viterbi fence | every member inside | 1,272 of 1,272 registers and 11,616 members in all inside | floorplan check, signoff-15 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-15 |
+| setup, three modes, slow and fast | met | +0.261 ns (func and bist, slow) | slack check, signoff-15 |
+| hold, three modes, slow and fast | met | +0.103 ns (shift, fast) | slack check, signoff-15 |
+| setup and hold with the metal fill | setup positive | +0.166 ns setup (func and bist, slow), +0.098 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-15 |
+| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.40 mW, 0.13 mW over (open) | power check, signoff-15 |
+| static IR drop, functional workload | 1.6% at its own power | 0.219% at 61.40 mW (2.63 mV on `VSS`, 2.29 mV on `VDD`) | ir check, signoff-15 |
+| static IR drop, shift workload | 1.6% at its own power | 0.110% at 43.58 mW | ir check, shift variant of signoff-15 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.933 mW, pads 25.415 mW | power check and goals, shift variant of signoff-15 |
+| clock skew, `core_clk` | 0.6 ns | 0.300 ns (slow), 4,052 sinks, latency 2.278 to 2.577 ns | clock check, signoff-15 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.031 and 0.012 ns (slow) | clock check, signoff-15 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.300, 0.173, 0.174 and 0.419 ns (all slow) | clock check, signoff-15 |
+| shift-edge offset | within 1 ns of 10 ns | 9.864 to 10.144 ns (slow), 9.953 to 10.046 ns (fast) | clock check, signoff-15 |
+| hold buffers | under 8% of cell area | 2.63% (1,494 cells) | hold-buffer check, signoff-15 |
+| global route | no overflow before detailed routing | 2 gcell edges 2 tracks over the adjusted capacity, with free tracks on each (open) | router log of signoff-15's build |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-15 |
+| scan chains | every chain shifts, the selects held | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-15 |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-15 |
+| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case among them | gatesim check, release-7 |
+| equivalence with release 1.2, `scan_en` at 0 | equal | equal, and equal to the 2.0 RTL | `make compact-prove`, signoff-15 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | coverage check, signoff-15 |
+| mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | mutants check, signoff-15 |
 
 ### The two parts
 
 | figure | release 1.2 | release 2.0 | run |
 |---|---|---|---|
-| die | 2,790 um, 7,784,100 um² | 2,570 um, 6,604,900 um² (-15.2%) | goals, signoff-14 |
-| utilisation at the floorplan | 51.8% | 64.9% | floorplan checks, signoff-14 |
-| cells | 582,843 um², no spares | 594,035 um², 540 spare gates and 225 ties | recorded figures and spare report, signoff-14 |
-| worst setup | +0.276 ns | +0.233 ns | slack check, signoff-14 |
-| worst hold | +0.135 ns | +0.116 ns | slack check, signoff-14 |
-| power, functional workload | 60.66 mW | 62.16 mW | power check, signoff-14 |
-| power, shift workload | 42.37 mW | 42.61 mW | power check, shift variants of signoff-14 |
-| IR drop, functional and shift | 0.174%, 0.112% | 0.179%, 0.123% | ir checks, signoff-14 |
-| signal wire | 2.41 m | 2.42 m | routing check, signoff-14 |
+| function while `scan_en` is 1 | write and read enables, BIST write data and functional outputs held; `MEN`, `BIST_MEN` and `BIST_EN` follow the chain data | every port deselected as well (`MEN`, `BIST_MEN` at 0) | specification, Macro selects in shift |
+| memory contents after a shift | undefined | kept | scan case, `make compact-scan-case` |
+| die | 2,790 um, 7,784,100 um² | 2,570 um, 6,604,900 um² (-15.2%) | goals, signoff-15 |
+| utilisation at the floorplan | 51.8% | 64.9% | floorplan checks, signoff-15 |
+| cells | 582,843 um², no spares | 598,941 um², 588 spare gates | recorded figures and spare report, signoff-15 |
+| worst setup | +0.276 ns | +0.261 ns | slack check, signoff-15 |
+| worst hold | +0.135 ns | +0.103 ns | slack check, signoff-15 |
+| power, functional workload | 60.66 mW | 61.40 mW | power check, signoff-15 |
+| power, shift workload | 42.37 mW | 43.58 mW | power check, shift variants of signoff-15 |
+| IR drop, functional and shift | 0.174%, 0.112% | 0.219%, 0.110% | ir checks, signoff-15 |
+| signal wire | 2.41 m | 3.03 m | routing check, signoff-15 |
 
-The setup loss is on the sample macros' read paths into their own BIST
-comparators and the carrier's sample fetch, which stand further from the
-macros since the sample channel beside the gap is capped at 40% density; the
-hold loss is on the capture data into the sample macros, which the routed
-hold repair brings to its 0.1 ns margin. The closure record (Compact
-derivative) gives every mode and corner.
+The working Viterbi fence takes the logic of the decoder into the region
+between the banks, and the wire from it to the rest rose by a quarter against
+signoff-14's layout of the same plan, where the fence had lost its members.
+That wire draws most of the functional power above release 1.2's, after the
+tree's leaves and the chain ends took back about 0.6 mW (design review, F15
+and F17). The hold loss is in shift mode at the fast corner and on the
+capture data into the sample macros, both held at the routed hold repair's
+0.1 ns margin. The closure record (Compact derivative, Release 2.0's
+closure) gives every mode and corner.
 
 ### Closed and open, release 2.0
 
-Closed in signoff-14: every check of the sign-off command on
-`helston_compact` but the one gate-level item, the shift variant's power,
-IR and goals, the floorplan check (3 of 3 after the scan swap, 34 of 34 on
-the routed layout), IR feed points, scan shift simulation 29 of 29 with the
-hold checks, memory BIST simulation 14 of 14, the four-state reset check,
-clock skew and shift-edge offsets, hold buffers, fill timing and the spare
-report. The clock check's four parasitics items failed in signoff-14,
-since they counted the spares' 540 open outputs as nets without parasitics;
-the check now leaves out driver pins with no net, and on signoff-14's
-compact layout it passes (it still fails with a SPEF of the layout before
-its ECO stages, on 2,458 nets).
+Closed in signoff-15 on the compact part: every check of the sign-off
+command on `helston_compact` but the design check's run count (28 passed),
+which the moved case answers (release-7 above, SIGNOFF PASS), the shift variant's bench,
+placement, routing, power, IR and goals (macros 0.933 mW, pads 25.415 mW),
+and the project's checks on the compact netlist and layout: the floorplan
+check (4 of 4 after the scan swap, 37 of 37 routed, the fence's members
+among them), the spare report, the scan case on both functions, both
+proofs, fill timing, IR feed points, the scan shift simulation 39 of 39
+with the hold and select checks, the memory BIST simulation 14 of 14, the
+four-state reset check, clock skew and shift-edge offsets, and hold
+buffers. The gate-level item of signoff-14, the BIST run's scan window,
+passes, and its row has left `signoff/pending`. One `make signoff` from a
+clean checkout of the release commit with SIGNOFF PASS at all four levels
+was not run again after the case moved.
 
 Open:
 
-- The gate-level bench's BIST run fails on the compact netlist (above and
-  `signoff/pending`). The fix, holding `BIST_EN` or `MEN` while `scan_en` is
-  1, changes the function and is a metal ECO for the spare field.
-- Shift pad power is 25.416 mW against the bound of 25.42 mW, a margin of
-  4 uW. The scan-in pads drive 1,074 fF of core-side wire against release
-  1.2's 633 fF, and a repeater beside each of them would give about 9 uW
-  back (Shift power of the macros and pads, Release 2.0, the compact part).
-- Functional power in signoff-14 is 62.16 mW against release 1.2's 60.66 mW,
-  0.89 mW over the specification's 61.27 mW, which the compact targets keep
-  from release 1.2 and the compact sign-off configuration does not check.
-  The clock tree's larger leaves give 0.91 mW of the rise and four scan-out
-  pads on busier chain ends 0.55 mW. Leaves aiming at 100 ps and chains
-  ending on quiet registers would take back an estimated 1.3 to 1.5 mW
-  (Closure of the first full pass, Compact derivative). `make power-groups`
-  makes the tables again from a sign-off run.
-- The working Viterbi fence costs 0.59 m of routed wire against signoff-14's
-  layout, and the global route before detailed routing has one edge one
-  track over capacity at the south-east corner of `u_out`.
-- `bist_done` and `bist_fail` face `u_soft`'s halo, where no row reaches the
-  core edge, and `ring_sdo` was not named, so 3 of the 16 held pad pins have
-  no spare within 100 um; a fourth miss fails the 80% bar.
-- compact-12 has had the slack and electrical checks only, not a sign-off
-  run.
+- Functional power is 61.40 mW against the specification's 60.05 to 61.27
+  mW, which the compact part keeps from release 1.2 and its sign-off
+  configuration does not check. It is listed in `signoff/pending` with its
+  cause, the working fence's wire (closure record, Release 2.0's closure).
+- The global route before detailed routing has 2 gcell edges 2 tracks over
+  the router's adjusted capacity, each with free tracks, against the
+  target of no overflow. The detailed route ends with no violation.
+- Shift pad power is 25.415 mW against its bound of 25.42 mW, 5.0 uW of
+  margin. The scan-in pads' core-side wire is the cause; a repeater beside
+  each gave 6.3 uW back in a trial and was not taken (shift power record).
+- 3 of the 16 held pad pins have no spare within 100 um, since no row
+  reaches the core edge facing `ring_sdo`, `bist_done` and `bist_fail`; a
+  fourth miss would fail the 80% bar.
+- The scan case raises `scan_en` with `rst_n` low. A rise after a capture
+  is not exercised, and a simulation without delays can join an access
+  before such a rise to the first shift's change of `BIST_EN`.
+- The capture cycles run the function from the loaded state, so a pattern
+  can still select a macro around a change of `BIST_EN` at the first
+  capture edge (integration notes, Scan procedure).
+- The worst hold of the shift mode, on the scan clock divider, follows the
+  tree built on its data net and moved between +0.03 and +0.16 ns over the
+  development layouts.
 
 ## Release 1.2
 
@@ -177,9 +189,9 @@ three releases from a clean checkout with an empty build folder) gives
 SIGNOFF PASS for releases 1.0, 1.1 and 1.2, and the release run release-5
 (`signoff run signoff/helston_eco2.toml --release`) on the same build
 ends in SIGNOFF PASS, 31 passed. Runs signoff-12, release-3 and release-4
-on an earlier build of the same layouts read the same figures, and run
-signoff-14 at commit `45e76cb` rebuilt all three layouts byte for byte and
-gave SIGNOFF PASS for each again.
+on an earlier build of the same layouts read the same figures, and runs
+signoff-14 at commit `45e76cb` and signoff-15 at commit `ff8529d` rebuilt
+all three layouts byte for byte and gave SIGNOFF PASS for each again.
 `make handoff` builds the 1.2 views, and `make handoff-1.1` and
 `make handoff-1.0` those of the earlier releases (integration notes,
 Hand-off views).
@@ -307,6 +319,16 @@ Open:
 
 Open, not on the pending list but known:
 
+- In shift the macros' selects `MEN` and `BIST_MEN` and each port's
+  `BIST_EN` follow the chain data, since release 1.2 holds only the write
+  and read enables and the BIST write data. A port is then selected around
+  a change of `BIST_EN`, which the macro model forbids, and a test program
+  must take every memory's contents as undefined after a shift and run
+  BIST only after a reset (integration notes, Scan procedure). Release
+  2.0's scan case finds 1,494 such edges on the 1.2 netlist
+  (`make compact-scan-case`; design review, F20). Releases 1.0 to 1.2 keep
+  their layouts, and the compact part's release 2.0 fixes it.
+
 - Three mutants of the whole draw survive (a best-state bit, the loop
   filter's carry clear, the carrier's saved pulse on stop), and five of the
   control draw (the RS writer's clear, the sample fetch's read request, the
@@ -341,7 +363,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in five lanes side by side after the patched sources are made (clean runs of commits `45e76cb` and `67791ed` took 478 s and 789 s beside whole sign-off runs): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same) and of the 1.2 patched sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
+| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `6efe029` took 598 s beside a release run): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same), of the 1.2 patched sources and of the 2.0 sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
@@ -352,12 +374,14 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 | `make eco2-timing`, `make eco2-hold-case`, `make eco2-scan-case`, `make eco2-checks`, `make eco2-picture` | every mode and corner before and after the ECO, overall and through each added gate; the RTL case that shift holds the macros and outputs, on the 1.1 and 1.2 RTL; the scan shift simulation with hold checks on the 1.1 and 1.2 netlists; all the project's checks on the 1.2 netlist and layout; the picture of the added gates |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/`, or of release 1.1 or 1.0 in `build/handoff-1.1/` or `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels side by side (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-14 took 111 minutes, and its four sign-off runs together held up to 44 GB of memory |
+| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels two at a time, the compact part and 1.2 first, each with 7 cores (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-15 took 131 minutes, 15 of them building, and the machine's used memory peaked at 33.0 GiB without swap, development runs of the compact part beside it in its second hour included (`build/signoff/levels/memory.txt`) |
 | `make unit`, `make unit-slip-seeds`, `make reset-check` | unit testbenches, the slip locator over 30 seeds, and the four-state reset simulation of the chip |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
 | `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture`, `make handoff-compact` | release 2.0: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report, its picture in `runs/`, and its hand-off views in `build/handoff-compact/` |
+| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-prove` | release 2.0's sources and synthesis in `build/compact/`, the sign-off command's design and bench checks of them, the scan case on release 1.2's and the compact netlist, and the routed compact core proved equal to release 2.0's and release 1.2's RTL with `scan_en` at 0 |
+| `make power-groups` | a sign-off run's power by cell group and wire, and its pads by pin (`POWER_RUN`, `POWER_DEF`, and `POWER_BEFORE` for a second run beside it) |
 | `make picture` | the layout picture in `runs/` |
 
 `build/` may be a link to a folder elsewhere; each stage is redone when the
