@@ -38,10 +38,11 @@ compact-spares: $(SPARES_DEF)
 .PHONY: compact-check-floorplan compact-checks
 COMPACT_CHECKS := $(COMPACT)/checks
 COMPACT_PLACED_DEF ?= $(COMPACT_PNR)/final.def
+COMPACT_PLACED_STAGE ?= routed
 compact-check-floorplan: $(COMPACT_PLACED_DEF)
 	@mkdir -p $(COMPACT_CHECKS)
 	@status=0; \
-	for stage in scan:$(COMPACT_PNR)/2_scan.def placed:$(COMPACT_PLACED_DEF); do \
+	for stage in scan:$(COMPACT_PNR)/2_scan.def $(COMPACT_PLACED_STAGE):$(COMPACT_PLACED_DEF); do \
 	  DEF=$${stage#*:} STAGE=$${stage%%:*} LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" \
 	    $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(COMPACT_CHECKS)/floorplan_$${stage%%:*}.log 2>&1 || status=1; \
 	  grep -E '^(utilization|check |floorplan check)' $(COMPACT_CHECKS)/floorplan_$${stage%%:*}.log || status=1; \

@@ -12,6 +12,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size 8 \
   -max_skew $clock_max_skew {*}[hook_tree_options]
 set_propagated_clock [all_clocks]
+fence_drivers 1
 
 write_db $out/7_cts.odb
 report_clock_skew > $out/7_cts_skew.rpt

@@ -29,6 +29,7 @@ report_worst_slack -min -digits 3
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
+fence_drivers
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/$::env(TO)_drc.rpt -verbose 1

@@ -22,6 +22,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 global_route -start_incremental
 repair_design
+fence_drivers
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/$::env(TO)_drc.rpt -verbose 1

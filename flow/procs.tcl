@@ -156,6 +156,101 @@ proc add_to_fence {name insts} {
   puts "fence $name: [llength [$region getRegionInsts]] instances"
 }
 
+# A cell that drives only a fence's members joins the fence, since the legaliser keeps every other cell out. The
+# tree stage legalises its own buffers, and left the leaves of the fenced registers at the fence's edge, so after
+# it such a cell moves to the middle of its loads; later repairs' buffers join where they stand inside.
+proc fence_drivers {{move 0}} {
+  if {!$::fence_drivers} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set members [$region getRegionInsts]
+    if {[llength $members] == 0} {
+      continue
+    }
+    array unset member
+    foreach inst $members {
+      set member([$inst getName]) 1
+    }
+    set boundaries [$region getBoundaries]
+    set added 0
+    set moved 0
+    set pass 0
+    set changed 1
+    while {$changed} {
+      set changed 0
+      incr pass
+      set joining {}
+      foreach inst [$block getInsts] {
+        if {[info exists member([$inst getName])] || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+          continue
+        }
+        set loads {}
+        set outside 0
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          set net [$output getNet]
+          if {[llength [$net getBTerms]] > 0} {
+            incr outside
+          }
+          foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+              continue
+            }
+            lappend loads [$load getInst]
+            if {![info exists member([[$load getInst] getName])]} {
+              incr outside
+            }
+          }
+        }
+        if {[llength $loads] == 0 || $outside > 0} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {$move && $pass == 1 && ![box_within $box $boundaries]} {
+          set x 0.0
+          set y 0.0
+          foreach load $loads {
+            set load_box [$load getBBox]
+            set x [expr {$x + ([$load_box xMin] + [$load_box xMax]) / 2.0}]
+            set y [expr {$y + ([$load_box yMin] + [$load_box yMax]) / 2.0}]
+          }
+          set x [expr {round($x / [llength $loads] - [$box getDX] / 2.0)}]
+          set y [expr {round($y / [llength $loads] - [$box getDY] / 2.0)}]
+          $inst setLocation $x $y
+          set box [$inst getBBox]
+          if {[box_within $box $boundaries]} {
+            incr moved
+          }
+        }
+        if {[box_within $box $boundaries]} {
+          lappend joining $inst
+        }
+      }
+      foreach inst $joining {
+        $region addInst $inst
+        set member([$inst getName]) 1
+        incr added
+        set changed 1
+      }
+    }
+    puts "fence [$region getName]: $added cells that drive only its members joined it, $moved of them moved into it"
+  }
+}
+
+proc box_within {box boundaries} {
+  foreach boundary $boundaries {
+    if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && \
+      [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc read_views {} {
   read_lef -tech $::tech_lef
   foreach lef $::cell_lefs {

@@ -12,6 +12,7 @@ hook_after_tree
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
+fence_drivers
 detailed_placement
 check_placement -verbose
 

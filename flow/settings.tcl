@@ -88,6 +88,8 @@ set acs_pattern {u_core.u_viterbi.*}
 set fence_stage floorplan
 # room between the fence and the survivor banks' halos
 set fence_clearance 0.0
+# cells standing in the fence that drive only its members join it before each legalisation
+set fence_drivers 0
 
 # registers left out of scan: synchroniser first stages and clock dividers
 set scan_exclude {*stage1* *u_scan_clock_divider.* *u_out_clock_divider.* *u_scan_reset_sync.*}

@@ -1,5 +1,6 @@
 # holds a layout to the floorplan and scan targets of the specification
-# environment: DEF (the layout), STAGE (scan: after the scan swap, placed: after placement or routing)
+# environment: DEF (the layout), STAGE (scan: after the scan swap, placed: after placement, routed: with the clock
+# trees as well)
 source flow/settings.tcl
 source flow/procs.tcl
 
@@ -25,6 +26,11 @@ proc verdict {name ok detail} {
     puts "check $name: FAIL ($detail)"
     incr ::failures
   }
+}
+
+if {![info exists ::env(STAGE)] || $::env(STAGE) ni {scan placed routed}} {
+  puts "floorplan check: FAIL (STAGE must be scan, placed or routed)"
+  exit 1
 }
 
 read_views
@@ -97,7 +103,7 @@ if {$::env(STAGE) eq "scan"} {
     "$scanned scan flops, $plain registers still plain, $unconnected scan enables not on scan_en"
 }
 
-if {$::env(STAGE) eq "placed"} {
+if {$::env(STAGE) in {placed routed}} {
   # keep-out: no rows, cells or macros, and obstructions on Metal1 to Metal5
   set inside {}
   foreach inst [$block getInsts] {
@@ -329,7 +335,7 @@ if {$fence_stage eq "floorplan"} {
   }
   verdict fence_members [expr {$registers > 0 && [llength $strays] == 0}] \
     "[expr {$registers - [llength $strays]}] of $registers registers named $acs_pattern in the fence, [llength [$region getRegionInsts]] members"
-  if {$::env(STAGE) eq "placed"} {
+  if {$::env(STAGE) in {placed routed}} {
     set fences [lmap boundary [$region getBoundaries] {box_microns $boundary}]
     set outside {}
     foreach inst [$region getRegionInsts] {
@@ -351,6 +357,47 @@ if {$fence_stage eq "floorplan"} {
       append detail ", such as [lindex $outside 0]"
     }
     verdict fence_inside [expr {[llength $outside] == 0}] $detail
+  }
+  if {$::env(STAGE) eq "routed"} {
+    # the tree's leaves of the fenced registers stand inside with them
+    set leaves 0
+    set strays {}
+    set wire 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver NULL
+      set sinks 0
+      set fenced 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr sinks
+          set sink [$iterm getInst]
+          if {[$sink getRegion] eq $region && [regexp {^sg13g2_s?df} [[$sink getMaster] getName]]} {
+            incr fenced
+          }
+        }
+      }
+      if {$driver eq "NULL" || $sinks == 0 || $fenced < $sinks} {
+        continue
+      }
+      incr leaves
+      if {[$driver getRegion] ne $region} {
+        lappend strays [$driver getName]
+      }
+      if {[$net getWire] ne "NULL"} {
+        incr wire [[$net getWire] getLength]
+      }
+    }
+    set detail [format "%d of %d leaf nets of fenced registers driven from inside the fence, %.0f um of wire on average" \
+      [expr {$leaves - [llength $strays]}] $leaves [expr {$leaves > 0 ? $wire / double($dbu) / $leaves : 0.0}]]
+    if {[llength $strays] > 0} {
+      append detail ", such as [lindex $strays 0]"
+    }
+    verdict fence_leaves [expr {$leaves > 0 && [llength $strays] == 0}] $detail
   }
 }
 

@@ -44,7 +44,7 @@ lane_layout() {
 lane_compact() {
   step compact compact-place make compact-place
   step compact compact-early make compact-early
-  step compact compact-floorplan make compact-check-floorplan COMPACT_PLACED_DEF=build/compact/pnr/6_spares.def
+  step compact compact-floorplan make compact-check-floorplan COMPACT_PLACED_DEF=build/compact/pnr/6_spares.def COMPACT_PLACED_STAGE=placed
 }
 
 lanes=(bench eco1 eco2 release2 layout compact)

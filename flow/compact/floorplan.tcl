@@ -26,3 +26,5 @@ set partial_blockages {386.5 700.0 496.0 1150.0 40.0}
 # take, stood across the banks, and 26 read data pins of u_surv0 drove up to 144 fF against the macro's 64 fF.
 set fence_stage scan
 set fence_clearance 40.0
+# Kept out of the fence, the leaves of its registers ran 161 um of wire on average against 95 um elsewhere.
+set fence_drivers 1
