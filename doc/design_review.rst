@@ -743,8 +743,8 @@ gives the failing case, its severity, the fix and the run that covers it.
        keeps 40 um clear of the banks' halos. The floorplan check requires
        every Viterbi register in the fence and every member inside it.
        Release 1.0's layout stays as it is (placement record).
-     - the floorplan check, signoff-15 (compact record); its wire cost
-       is open (F17)
+     - the floorplan check, signoff-16 (compact record); its wire cost,
+       F17
    * - F16
      - Of the 16 pad pins that release 1.2's ECO held, 2 had a suitable
        spare within 100 um, and the spare report passed on all held pins
@@ -753,8 +753,8 @@ gives the failing case, its severity, the fix and the run that covers it.
      - A spare group stands at the core edge facing each of the east output
        pads, the south status pads and the north BIST done and fail pads
        that a row reaches, and the report holds pad pins and macro pins to
-       80% each: 13 of 16 and 496 of 572 in signoff-15.
-     - the spare report and the floorplan check's spare share, signoff-15
+       80% each: 13 of 16 and 497 of 572 in signoff-16.
+     - the spare report and the floorplan check's spare share, signoff-16
    * - F17
      - Functional power of the compact part rose to 62.16 mW from release
        1.2's 60.66 mW on a smaller die, over the specification's 61.27 mW,
@@ -764,9 +764,14 @@ gives the failing case, its severity, the fix and the run that covers it.
      - moderate
      - The compact part's tree leaves aim at 100 ps, and every chain ends on
        a memory BIST engine's step or address register, which holds still
-       in functional operation. ``make power-groups`` splits a run's power
-       by group and its pads by pin.
-     - the power check of signoff-15, closure record (Compact derivative)
+       in functional operation. Once the fence held its members (F15), the
+       leaves of the fenced registers stood at its edges with 162 um of
+       wire each on average, and the power was 61.40 mW in signoff-15:
+       after the tree they now move to the middle of their loads inside
+       the fence, and the floorplan check requires it. ``make
+       power-groups`` splits a run's power by group and its pads by pin.
+     - the power check of signoff-16 (61.27 mW), closure record (Compact
+       derivative)
    * - F18
      - Shift pad power stood 4 uW under its bound of 25.42 mW, with no
        account by pin.
@@ -775,7 +780,7 @@ gives the failing case, its severity, the fix and the run that covers it.
        drive 1,074 fF of core-side wire against release 1.2's 633 fF, which
        is the loss. A repeater beside each pad gave 6.3 uW back in a trial
        and was not taken (shift power record). The bound stays.
-     - the shift variant of signoff-15
+     - the shift variant of signoff-16
    * - F19
      - The four sign-off levels of ``make signoff`` ran side by side and held
        up to 44 GB of the machine's 47 GB, and signoff-14 needed a swap
@@ -784,7 +789,8 @@ gives the failing case, its severity, the fix and the run that covers it.
      - ``make signoff`` runs two levels at a time, the compact part and
        release 1.2 first, each with half the cores, and records the peak of
        the machine's used memory beside the level logs.
-     - signoff-15: two levels at a time, peak 33.0 GiB, no swap
+     - signoff-15 and signoff-16: two levels at a time, peak 33.0 and
+       32.3 GiB, no swap
    * - F20
      - In shift the macros' selects ``MEN`` and ``BIST_MEN`` and each port's
        ``BIST_EN`` follow the chain data in releases 1.0 to 1.2, so a port is
@@ -801,5 +807,5 @@ gives the failing case, its severity, the fix and the run that covers it.
        equal to release 1.2 with ``scan_en`` at 0. The capture cycles still
        run the function from the loaded state (integration notes, Scan
        procedure).
-     - ``make compact-scan-case``, the gate-level runs of signoff-15 and release-7, the scan
+     - ``make compact-scan-case``, the gate-level runs of signoff-16 and release-8, the scan
        shift simulation's select checks, ``make compact-prove``

@@ -1539,10 +1539,15 @@ the buffers on the banks' read data, which the fence does not take, can
 stand beside the pins. It is 410.5 um wide and 784.48 um high, and its top
 and bottom edges face ``u_soft`` and the RS band. The scan swap replaces
 every register, so the fence takes its members after it: the Viterbi
-decoder's registers and the logic that feeds their data inputs. The
-floorplan check holds every pair of macros at least one halo apart, requires
-each of the two pads to face the gap, and requires every Viterbi register in
-the fence and every member inside it.
+decoder's registers and the logic that feeds their data inputs. After the
+clock tree is built, every buffer that drives only members, the leaves of
+the fenced registers among them, is moved to the middle of its loads and
+joins the fence, and a buffer that a later repair places inside the fence
+joins it where it drives only members. The floorplan check holds every pair
+of macros at least one halo apart, requires each of the two pads to face the
+gap, requires every Viterbi register in the fence and every member inside
+it, and on the routed layout requires every leaf net of the fenced registers
+to be driven from inside the fence.
 
 The sample channel beside the gap, from 386.5 to 496 um across and 700 to
 1,150 um up the core, is a partial placement blockage that cells may fill

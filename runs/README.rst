@@ -391,6 +391,26 @@ own record.
      - 0 (router)
      - not read
      - `Compact derivative <compact.rst>`__
+   * - compact-13
+     - before a78d691
+     - GDS; slack and power checks, 61.359 mW; the placement's repair buffers joined the fence before the tree
+     - +0.112 (sign-off)
+     - 0
+     - +0.116
+     - 1 on 1 edge
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-14
+     - a78d691
+     - GDS; every sign-off check but the record of excepted endpoints, 61.267 mW; the leaves of the fenced registers in the fence
+     - +0.252 (sign-off)
+     - 0
+     - +0.128
+     - 2 on 2 edges
+     - 0 (sign-off DRC)
+     - 600,253 (cells)
+     - `Compact derivative <compact.rst>`__
    * - signoff-15
      - ff8529d
      - make signoff of the four levels from a clean checkout; SIGNOFF PASS for 1.0, 1.1 and 1.2, SIGNOFF FAIL for the compact part on the chip testbench's run count
@@ -410,4 +430,24 @@ own record.
      - as signoff-15
      - 0 (sign-off DRC)
      - as signoff-15
+     - `Sign-off runs <signoff.rst>`__
+   * - signoff-16
+     - a78d691
+     - make signoff of the four levels from a clean checkout; SIGNOFF PASS for 1.0, 1.1, 1.2 and the compact part
+     - +0.252 (compact, sign-off)
+     - 0
+     - +0.128 (compact)
+     - 2 edges 2 tracks over the adjusted capacity, with free tracks
+     - 0 (sign-off DRC)
+     - 600,253 (compact cells)
+     - `Sign-off runs <signoff.rst>`__
+   * - release-8
+     - a78d691 on signoff-16's build
+     - the compact part under the release bars; SIGNOFF PASS, 30 passed
+     - as signoff-16
+     - 0
+     - as signoff-16
+     - as signoff-16
+     - 0 (sign-off DRC)
+     - as signoff-16
      - `Sign-off runs <signoff.rst>`__

@@ -276,6 +276,85 @@ one edge over before detailed routing in compact-12 lies at the south-east
 corner of ``u_out``, one track over, and the detailed route ended with no
 violation.
 
+Tree leaves in the fence
+------------------------
+
+The router's legaliser keeps every cell that is not a member out of the
+fence, and the tree stage legalises its own buffers. In signoff-15's layout
+each of the 168 leaf buffers of the fenced registers stood at the fence's
+west or east edge, and the floorplan check reads 162 um of wire on their
+nets on average (``fence_leaves``, run on signoff-15's final DEF), against
+95 um for the other 459 leaves (a query of the routed database's clock nets,
+not part of the project's scripts). The tree's nets drove 16.02 pF of wire,
+2.17 mW of the functional workload, 0.51 mW more than release 1.2's.
+
+After the tree stage a cell that drives only members now moves to the
+middle of its loads and joins the fence, and a cell that a later repair puts
+inside the fence and that drives only members joins it where it stands
+(``fence_drivers``, compact part only). Two forms were laid out with four
+threads and read by the sign-off command's slack and power checks (runs
+f23_a and f23_b), each against signoff-15 by ``make power-groups``. In
+compact-13 the placement stage's repair buffers joined as well, before the
+tree. compact-14 takes them with the leaves after the tree and is the flow
+of commit ``a78d691``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-15
+     - compact-13
+     - compact-14
+   * - cells that joined the fence
+     - none
+     - 339 at placement, 340 moved in after the tree, 41 at repair
+     - 495 moved in after the tree, 184 at repair
+   * - clock tree cells, mW
+     - 850, 5.917
+     - 862, 6.002
+     - 850, 5.920
+   * - wire that the tree drives
+     - 16.02 pF
+     - 15.06 pF
+     - 14.99 pF
+   * - wire, mW
+     - 2.796
+     - 2.661
+     - 2.652
+   * - functional power
+     - 61.396 mW
+     - 61.359 mW
+     - 61.267 mW
+   * - worst setup, func and bist, slow
+     - +0.261 ns
+     - +0.112 ns
+     - +0.252 ns
+   * - worst hold, fast
+     - +0.103 ns
+     - +0.116 ns
+     - +0.128 ns
+
+Joined before the tree, the placement's buffers changed the whole
+placement. The tree took 12 more cells and 0.085 mW, and setup fell to a
+strength-1 repair buffer that drove 163 fF on ``u_smem0``'s read data into
+its BIST comparator::
+
+    u_core.u_capture.u_buffer.u_smem0.u_macro/A_DOUT[38]  7.693  10.101
+    rebuffer432/X (sg13g2_buf_1)                          0.807  10.908
+    slack (MET)                                                   0.112
+
+In compact-14 the placement and the tree are signoff-15's until the cells move,
+and the tree's wire falls by 1.03 pF, 0.148 mW, with its cells unchanged.
+The leaves' nets carry 96 um on average. Every sign-off check of
+``helston_compact`` on compact-14's layout passed but the record of excepted
+endpoints (10,310 against 10,316 recorded), and the project's checks passed
+on it. A build with eight threads gave the same final DEF
+(``d4ddf957f29f``). The floorplan check's ``fence_leaves`` item, judged on
+the routed layout, requires every leaf net of the fenced registers to be
+driven from inside the fence, and fails on signoff-15's layout::
+
+    check fence_leaves: FAIL (0 of 168 leaf nets of fenced registers driven from inside the fence, 162 um of wire on average, such as clkbuf_leaf_0__00548_)
+
 Spares facing the pads
 ----------------------
 

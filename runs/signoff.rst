@@ -633,3 +633,62 @@ final netlist from every start state. The recorded figures equal
 signoff-15's. The project's checks were not run again on this build; the
 scan case in its final form was run on the same netlists in the
 development build (compact record, Macro selects in shift).
+
+signoff-16: make signoff of the four levels from a clean checkout
+-----------------------------------------------------------------
+
+Commit ``a78d691``, a clean checkout with an empty build folder and the
+lock folder beside it, ``make signoff SIGNOFF_FLAGS=--record`` (113
+minutes: 13 of builds, then 100 with the levels two at a time, the compact
+part and release 1.2 first). The machine's used memory peaked at 32.3 GiB
+without swap, with a clean CI run of the same commit beside the builds
+(420 s, 15 of 15 steps passed). The final DEFs of releases 1.0, 1.1 and 1.2
+equal signoff-15's byte for byte (``165621b9dd80``, ``ecf51daa7c00``,
+``f55960007c08``, MD5), and the compact part's equals the development
+build compact-14 of the same flow (``68160a67dd41``; ``d4ddf957f29f`` by
+SHA-256)::
+
+    SIGNOFF PASS helston_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS helston_eco2-func: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS helston_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    == sign-off levels: 100 minutes, peak memory 32.3 GiB
+
+The compact part is release 2.0's synthesis on plan compact-9 with the
+working Viterbi fence and the leaves of its registers inside it, the spares
+facing the pads, the tree leaves at 100 ps and the quiet chain ends. Its
+gate-level runs passed 24 of 24, DRC 3 of 3 and LVS 29 of 29. Every shift
+variant passed, the compact part's with macros at 0.933 mW and pads at
+25.415 mW (43.56 mW in all, IR drop 0.110%). The project's checks passed on
+1.0, 1.1 and the compact part, and on 1.2 but for its listed ECO slack
+table (the 1 ps setup loss), so ``make signoff`` ended with exit status 2
+on that level alone, as in signoff-15. On the compact layout: the floorplan
+check (4 of 4 after the scan swap, 38 of 38 routed, ``fence_leaves``
+among them), the spare report (13 of 16 pad pins, 497 of 572 macro pins),
+the scan case (fails on release 1.2's netlist with 1,494 accesses, passes
+on the compact netlist), both proofs, fill timing (setup +0.190 ns, hold
++0.129 ns with fill), IR feed points, the scan shift simulation 39 of 39,
+the BIST simulation 14 of 14, the reset check, the clock check and the
+hold-buffer check (2.67%). Functional power is 61.27 mW (61.267), inside
+the 60.05 to 61.27 mW that the part keeps from release 1.2. The figures of
+1.0, 1.1 and 1.2 that ``--record`` wrote equal the committed ones, and the
+compact part's rows moved with the new layout (setup 0.261 to 0.252 ns,
+hold 0.103 to 0.128 ns, power 61.396 to 61.267 mW, wire 3.03 to 2.99 m,
+excepted endpoints 10,316 to 10,310).
+
+release-8: release bars of the compact part on signoff-16's build
+-----------------------------------------------------------------
+
+signoff-16's build as it stood, ``signoff run signoff/helston_compact.toml
+--release -j 14`` (25 minutes)::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  gatesim      24 of 24 items passed, 817 s
+    PASS  mutants      2 of 2 items passed, 1042 s
+    PASS  lvs          29 of 29 items passed, 1243 s
+    PASS  drc          3 of 3 items passed, 1472 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS helston_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passes under the release bars, and the figures equal those
+that signoff-16 recorded. Release 2.0 is signed off on commit ``a78d691``.

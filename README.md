@@ -40,8 +40,9 @@ Its synthesis is placed on a 2,570 um die: a core of 491 rows (1,855.98 um),
 release 1.0's west block centred in height, and east of it the RS band, the
 Viterbi block with a survivor bank on either side of its fence, and the
 carrier loop. The fence holds every Viterbi register and the logic that
-feeds them, taken after the scan swap, and keeps 40 um clear of the banks'
-halos. The clock tree's leaves aim at 100 ps, and each scan chain ends on a
+feeds them, taken after the scan swap, and the tree's leaf buffers of those
+registers, moved into it after the tree, and it keeps 40 um clear of the
+banks' halos. The clock tree's leaves aim at 100 ps, and each scan chain ends on a
 memory BIST engine's step or address register, which holds still in
 functional operation. Clocks, modes, pads and their edges, the keep-out,
 layers, uncertainty, OCV and every target are release 1.2's. A field of 588
@@ -51,59 +52,52 @@ the way, judged at global route, are in [runs/compact.rst](runs/compact.rst).
 `make compact` builds it into `build/compact/` and `make handoff-compact`
 its views (integration notes, Compact derivative).
 
-Release 2.0's figures come from run signoff-15, `make signoff` of all four
-levels from a clean checkout of commit `ff8529d` with an empty build folder,
-which rebuilt release 1.0's, 1.1's and 1.2's final DEFs byte for byte.
-signoff-15 gave SIGNOFF PASS for `helston`, `helston_eco1` and
-`helston_eco2`, and every shift variant passed. On `helston_compact` it
-ended in SIGNOFF FAIL on one item of the design check, `bench/runs: 13 runs
-(at most 12)`: the scan case stood as a thirteenth run of the chip
-testbench, over the specification's limit of twelve, and every other check
-passed (28 passed), with the shift variant passing bench, placement,
-routing, power, IR and goals and every project check passing. Commit
-`ea38485` moves the case into the `scan_clock` run. The release run release-7 (`signoff run
-signoff/helston_compact.toml --release`) on signoff-15's build, updated to
-that commit (the synthesis and layout made again gave the same final DEF,
-`b27219c7f9f6`), ends in **SIGNOFF PASS, 30 passed**, with DRC, LVS,
-mutants, record and the gate-level bench (24 of 24) among them. **The
-chip is not yet signed off as a whole**: one `make signoff` from a clean
-checkout with SIGNOFF PASS at all four levels has not been run at commit
-`ea38485` or later, and the compact part's functional power stands over its
-target (open, below).
+Release 2.0's figures come from run signoff-16, `make signoff` of all four
+levels from a clean checkout of commit `a78d691` with an empty build folder,
+which rebuilt release 1.0's, 1.1's and 1.2's final DEFs byte for byte and
+gave **SIGNOFF PASS for `helston`, `helston_eco1`, `helston_eco2` and
+`helston_compact`**, with every shift variant passing power and IR and every
+project check passing on each layout but release 1.2's ECO slack table,
+whose listed 1 ps setup loss makes `make signoff` end with exit status 2
+(Closed and open, release 1.2). The release run release-8 (`signoff
+run signoff/helston_compact.toml --release`) on signoff-16's build ends in
+**SIGNOFF PASS, 30 passed**, with DRC, LVS, mutants, record and the
+gate-level bench among them. Release 2.0 is signed off; what stays open is
+listed below.
 
 ### Targets of release 2.0
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,861 | bench check, signoff-15 |
-| cells | about 31,000 (ceiling 62,000) | 28,503 logic cells in the synthesis of the 2.0 sources, buffers and ties aside; 598,941 um² of cells in the layout | size check, signoff-15 |
-| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-15 |
-| utilisation at the floorplan | 65%, within 1 point | 64.92% | floorplan check, signoff-15 |
-| spare gates | 1% to 2% of the logic cells | 588 (1.93% of the layout's 30,456 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-15 |
-| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-15 |
-| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 496 of 572 (86.7%), median of all 55.1 um | spare report, signoff-15 |
-| Viterbi fence | every member inside | 1,272 of 1,272 registers and 11,616 members in all inside | floorplan check, signoff-15 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-15 |
-| setup, three modes, slow and fast | met | +0.261 ns (func and bist, slow) | slack check, signoff-15 |
-| hold, three modes, slow and fast | met | +0.103 ns (shift, fast) | slack check, signoff-15 |
-| setup and hold with the metal fill | setup positive | +0.166 ns setup (func and bist, slow), +0.098 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-15 |
-| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.40 mW, 0.13 mW over (open) | power check, signoff-15 |
-| static IR drop, functional workload | 1.6% at its own power | 0.219% at 61.40 mW (2.63 mV on `VSS`, 2.29 mV on `VDD`) | ir check, signoff-15 |
-| static IR drop, shift workload | 1.6% at its own power | 0.110% at 43.58 mW | ir check, shift variant of signoff-15 |
-| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.933 mW, pads 25.415 mW | power check and goals, shift variant of signoff-15 |
-| clock skew, `core_clk` | 0.6 ns | 0.300 ns (slow), 4,052 sinks, latency 2.278 to 2.577 ns | clock check, signoff-15 |
-| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.031 and 0.012 ns (slow) | clock check, signoff-15 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.300, 0.173, 0.174 and 0.419 ns (all slow) | clock check, signoff-15 |
-| shift-edge offset | within 1 ns of 10 ns | 9.864 to 10.144 ns (slow), 9.953 to 10.046 ns (fast) | clock check, signoff-15 |
-| hold buffers | under 8% of cell area | 2.63% (1,494 cells) | hold-buffer check, signoff-15 |
-| global route | no overflow before detailed routing | 2 gcell edges 2 tracks over the adjusted capacity, with free tracks on each (open) | router log of signoff-15's build |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-15 |
-| scan chains | every chain shifts, the selects held | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-15 |
-| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-15 |
-| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case among them | gatesim check, release-7 |
-| equivalence with release 1.2, `scan_en` at 0 | equal | equal, and equal to the 2.0 RTL | `make compact-prove`, signoff-15 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | coverage check, signoff-15 |
-| mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | mutants check, signoff-15 |
+| frame processing time | at most 160,000 core cycles | 136,861 | bench check, signoff-16 |
+| cells | about 31,000 (ceiling 62,000) | 28,503 logic cells in the synthesis of the 2.0 sources, buffers and ties aside; 600,253 um² of cells in the layout | size check, signoff-16 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-16 |
+| utilisation at the floorplan | 65%, within 1 point | 64.92% | floorplan check, signoff-16 |
+| spare gates | 1% to 2% of the logic cells | 588 (1.93% of the layout's 30,408 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-16 |
+| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-16 |
+| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 497 of 572 (86.9%), median of all 55.2 um | spare report, signoff-16 |
+| Viterbi fence | every member inside, the registers' tree leaves too | 1,272 of 1,272 registers and 12,293 members in all inside; 168 of 168 leaf nets of the fenced registers driven from inside | floorplan check, signoff-16 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-16 |
+| setup, three modes, slow and fast | met | +0.252 ns (func and bist, slow) | slack check, signoff-16 |
+| hold, three modes, slow and fast | met | +0.128 ns (func, bist and shift, fast) | slack check, signoff-16 |
+| setup and hold with the metal fill | setup positive | +0.190 ns setup (func and bist, slow), +0.129 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-16 |
+| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.27 mW (61.267), 3 uW inside | power check, signoff-16 |
+| static IR drop, functional workload | 1.6% at its own power | 0.219% at 61.27 mW (2.62 mV on `VSS`, 2.27 mV on `VDD`) | ir check, signoff-16 |
+| static IR drop, shift workload | 1.6% at its own power | 0.110% at 43.56 mW | ir check, shift variant of signoff-16 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.933 mW, pads 25.415 mW | power check and goals, shift variant of signoff-16 |
+| clock skew, `core_clk` | 0.6 ns | 0.276 ns (slow), 4,052 sinks, latency 2.283 to 2.559 ns | clock check, signoff-16 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.029 and 0.010 ns (slow) | clock check, signoff-16 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.239, 0.205, 0.163 and 0.421 ns (all slow) | clock check, signoff-16 |
+| shift-edge offset | within 1 ns of 10 ns | 9.876 to 10.149 ns (slow), 9.942 to 10.049 ns (fast) | clock check, signoff-16 |
+| hold buffers | under 8% of cell area | 2.67% (1,513 cells) | hold-buffer check, signoff-16 |
+| global route | no overflow before detailed routing | 2 gcell edges 2 tracks over the adjusted capacity, with free tracks on each (open) | router log of signoff-16's build |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-16 |
+| scan chains | every chain shifts, the selects held | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-16 |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-16 |
+| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case among them | gatesim check, signoff-16 and release-8 |
+| equivalence with release 1.2, `scan_en` at 0 | equal | equal, and equal to the 2.0 RTL | `make compact-prove`, signoff-16 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | coverage check, signoff-16 |
+| mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | mutants check, signoff-16 |
 
 ### The two parts
 
@@ -111,53 +105,52 @@ target (open, below).
 |---|---|---|---|
 | function while `scan_en` is 1 | write and read enables, BIST write data and functional outputs held; `MEN`, `BIST_MEN` and `BIST_EN` follow the chain data | every port deselected as well (`MEN`, `BIST_MEN` at 0) | specification, Macro selects in shift |
 | memory contents after a shift | undefined | kept | scan case, `make compact-scan-case` |
-| die | 2,790 um, 7,784,100 um² | 2,570 um, 6,604,900 um² (-15.2%) | goals, signoff-15 |
-| utilisation at the floorplan | 51.8% | 64.9% | floorplan checks, signoff-15 |
-| cells | 582,843 um², no spares | 598,941 um², 588 spare gates | recorded figures and spare report, signoff-15 |
-| worst setup | +0.276 ns | +0.261 ns | slack check, signoff-15 |
-| worst hold | +0.135 ns | +0.103 ns | slack check, signoff-15 |
-| power, functional workload | 60.66 mW | 61.40 mW | power check, signoff-15 |
-| power, shift workload | 42.37 mW | 43.58 mW | power check, shift variants of signoff-15 |
-| IR drop, functional and shift | 0.174%, 0.112% | 0.219%, 0.110% | ir checks, signoff-15 |
-| signal wire | 2.41 m | 3.03 m | routing check, signoff-15 |
+| die | 2,790 um, 7,784,100 um² | 2,570 um, 6,604,900 um² (-15.2%) | goals, signoff-16 |
+| utilisation at the floorplan | 51.8% | 64.9% | floorplan checks, signoff-16 |
+| cells | 582,843 um², no spares | 600,253 um², 588 spare gates | recorded figures and spare report, signoff-16 |
+| worst setup | +0.276 ns | +0.252 ns | slack check, signoff-16 |
+| worst hold | +0.135 ns | +0.128 ns | slack check, signoff-16 |
+| power, functional workload | 60.66 mW | 61.27 mW | power check, signoff-16 |
+| power, shift workload | 42.37 mW | 43.56 mW | power check, shift variants of signoff-16 |
+| IR drop, functional and shift | 0.174%, 0.112% | 0.219%, 0.110% | ir checks, signoff-16 |
+| signal wire | 2.41 m | 2.99 m | routing check, signoff-16 |
 
 The working Viterbi fence takes the logic of the decoder into the region
 between the banks, and the wire from it to the rest rose by a quarter against
 signoff-14's layout of the same plan, where the fence had lost its members.
-That wire draws most of the functional power above release 1.2's, after the
-tree's leaves and the chain ends took back about 0.6 mW (design review, F15
-and F17). The hold loss is in shift mode at the fast corner and on the
-capture data into the sample macros, both held at the routed hold repair's
-0.1 ns margin. The closure record (Compact derivative, Release 2.0's
-closure) gives every mode and corner.
+With the tree's leaves of the fenced registers moved into the fence, the
+tree's wire draws 0.15 mW less than in signoff-15, and functional power ends
+0.61 mW above release 1.2's, at the top of the specification's range
+(design review, F15 and F17). The worst setup is a sample macro's read path
+as in release 1.2, and the worst hold a scan input inside the Viterbi
+decoder at the fast corner. The closure record (Compact derivative, Release
+2.0's closure) gives every mode and corner.
 
 ### Closed and open, release 2.0
 
-Closed in signoff-15 on the compact part: every check of the sign-off
-command on `helston_compact` but the design check's run count (28 passed),
-which the moved case answers (release-7 above, SIGNOFF PASS), the shift variant's bench,
-placement, routing, power, IR and goals (macros 0.933 mW, pads 25.415 mW),
-and the project's checks on the compact netlist and layout: the floorplan
-check (4 of 4 after the scan swap, 37 of 37 routed, the fence's members
+Closed in signoff-16 and release-8 (commit `a78d691`): every check of the
+sign-off command on `helston_compact` (29 passed in signoff-16, 30 under
+the release bars in release-8), the shift variant's bench, placement,
+routing, power, IR and goals (macros 0.933 mW, pads 25.415 mW), and the
+project's checks on the compact netlist and layout: the floorplan check (4
+of 4 after the scan swap, 38 of 38 routed, the fence's members and leaves
 among them), the spare report, the scan case on both functions, both
 proofs, fill timing, IR feed points, the scan shift simulation 39 of 39
 with the hold and select checks, the memory BIST simulation 14 of 14, the
 four-state reset check, clock skew and shift-edge offsets, and hold
-buffers. The gate-level item of signoff-14, the BIST run's scan window,
-passes, and its row has left `signoff/pending`. One `make signoff` from a
-clean checkout of the release commit with SIGNOFF PASS at all four levels
-was not run again after the case moved.
+buffers. Functional power, 61.27 mW, is inside the specification's 60.05 to
+61.27 mW, and its row has left `signoff/pending`.
 
 Open:
 
-- Functional power is 61.40 mW against the specification's 60.05 to 61.27
-  mW, which the compact part keeps from release 1.2 and its sign-off
-  configuration does not check. It is listed in `signoff/pending` with its
-  cause, the working fence's wire (closure record, Release 2.0's closure).
+- Functional power stands 3 uW under the top of its range. Any layout
+  change that adds wire near the fence or the tree can take it over.
 - The global route before detailed routing has 2 gcell edges 2 tracks over
   the router's adjusted capacity, each with free tracks, against the
-  target of no overflow. The detailed route ends with no violation.
-- Shift pad power is 25.415 mW against its bound of 25.42 mW, 5.0 uW of
+  target of no overflow: one at the mouth of the sample channel, one
+  between `u_cw` and `u_out` at the core's east edge. The detailed route
+  ends with no violation.
+- Shift pad power is 25.415 mW against its bound of 25.42 mW, 4.9 uW of
   margin. The scan-in pads' core-side wire is the cause; a repeater beside
   each gave 6.3 uW back in a trial and was not taken (shift power record).
 - 3 of the 16 held pad pins have no spare within 100 um, since no row
@@ -169,9 +162,9 @@ Open:
 - The capture cycles run the function from the loaded state, so a pattern
   can still select a macro around a change of `BIST_EN` at the first
   capture edge (integration notes, Scan procedure).
-- The worst hold of the shift mode, on the scan clock divider, follows the
-  tree built on its data net and moved between +0.03 and +0.16 ns over the
-  development layouts.
+- Shift setup at the slow corner is +1.08 ns against release 1.2's
+  +2.16 ns, on a Viterbi path between two shift groups inside the fence,
+  not traced further.
 
 ## Release 1.2
 
@@ -190,7 +183,7 @@ SIGNOFF PASS for releases 1.0, 1.1 and 1.2, and the release run release-5
 (`signoff run signoff/helston_eco2.toml --release`) on the same build
 ends in SIGNOFF PASS, 31 passed. Runs signoff-12, release-3 and release-4
 on an earlier build of the same layouts read the same figures, and runs
-signoff-14 at commit `45e76cb` and signoff-15 at commit `ff8529d` rebuilt
+signoff-14 at commit `45e76cb`, signoff-15 at commit `ff8529d` and signoff-16 at commit `a78d691` rebuilt
 all three layouts byte for byte and gave SIGNOFF PASS for each again.
 `make handoff` builds the 1.2 views, and `make handoff-1.1` and
 `make handoff-1.0` those of the earlier releases (integration notes,
@@ -363,7 +356,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `6efe029` took 598 s beside a release run): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same), of the 1.2 patched sources and of the 2.0 sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
+| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `a78d691` took 420 s beside a `make signoff`): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same), of the 1.2 patched sources and of the 2.0 sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
@@ -374,7 +367,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 | `make eco2-timing`, `make eco2-hold-case`, `make eco2-scan-case`, `make eco2-checks`, `make eco2-picture` | every mode and corner before and after the ECO, overall and through each added gate; the RTL case that shift holds the macros and outputs, on the 1.1 and 1.2 RTL; the scan shift simulation with hold checks on the 1.1 and 1.2 netlists; all the project's checks on the 1.2 netlist and layout; the picture of the added gates |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/`, or of release 1.1 or 1.0 in `build/handoff-1.1/` or `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels two at a time, the compact part and 1.2 first, each with 7 cores (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-15 took 131 minutes, 15 of them building, and the machine's used memory peaked at 33.0 GiB without swap, development runs of the compact part beside it in its second hour included (`build/signoff/levels/memory.txt`) |
+| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels two at a time, the compact part and 1.2 first, each with 7 cores (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-16 took 113 minutes, 13 of them building, and the machine's used memory peaked at 32.3 GiB without swap, a CI run beside its builds included (`build/signoff/levels/memory.txt`) |
 | `make unit`, `make unit-slip-seeds`, `make reset-check` | unit testbenches, the slip locator over 30 seeds, and the four-state reset simulation of the chip |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
