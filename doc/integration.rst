@@ -969,9 +969,10 @@ Memory BIST
    frames in the output memory are lost. The overflow flag on
    ``status[2]`` clears.
 #. After eight settle cycles the March C- engines run in four groups and
-   overwrite every macro. ``bist_done`` rises 30,746 ``core_clk`` cycles
-   after the synchronised ``bist_en``, 307.5 us at 100 MHz (BIST
-   simulation of the signoff-7 netlist, 307,504 ns from ``bist_en``).
+   overwrite every macro. ``bist_done`` rises 30,750 ``core_clk`` cycles
+   after the first ``core_clk`` rising edge at which ``bist_en`` is high,
+   307.5 us at 100 MHz (BIST simulation of the signoff-7 netlist,
+   307,504 ns from ``bist_en``).
 #. ``bist_fail`` rises with ``bist_done`` when a port failed and never
    before it. Read ``BIST_RESULT`` through the ring for the failing ports.
 #. Lower ``bist_en`` for at least 20 ns. ``bist_done`` and ``bist_fail``

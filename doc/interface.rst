@@ -151,20 +151,26 @@ later than 9 ns after a rising edge.
 Each edge with ``sample_valid`` high delivers one symbol-rate sample. The
 front end sends one sample every ten ``sample_clk`` cycles at 5 Msym/s.
 Faster bursts are taken as long as the 16-entry FIFO and the 20,480-sample
-buffer do not overflow. The receiver expects a signal amplitude of about 16
-LSB on the axis that carries the symbols, with its noise.
+buffer do not overflow. The core takes a sample from the FIFO in every
+``core_clk`` cycle, so with ``core_clk`` at 100 MHz the FIFO does not fill
+and only the buffer bounds a burst. The receiver expects a signal amplitude
+of about 16 LSB on the axis that carries the symbols, with its noise.
 
 A sample that meets a full FIFO is dropped and sets the capture overflow
 flag. Drops that follow before the flag's handshake between the two clock
 domains has returned to idle count as one overflow event. A sample also
 counts as an overflow when its word overwrites the first sample of the frame
-in process. That word is written, and the frame is abandoned.
+in process. That word is written, and the frame is abandoned. In
+acquisition no frame is in process, so capture that overtakes the read
+position raises no overflow, and acquisition goes on over the samples that
+it then reads.
 
 Output port
 -----------
 
 The port sends each frame's 446 information bytes, frame data bytes 0 to 445
-(A0 B0 A1 B1 ... A222 B222), in order. ``out_sof`` is high with byte 0.
+(A0 B0 A1 B1 ... A222 B222), in order. ``out_sof`` is high with byte 0,
+and 0 at every other time.
 ``out_clk`` toggles on every rising edge of ``core_clk`` while the core is
 out of reset. The data, valid and start-of-frame pins change 5 ns after a
 rising edge of ``out_clk``, and outside ``rst_n`` at no other time.
@@ -249,14 +255,17 @@ reaches the core.
      - RW
      - 0x000024
      - [3:0] ``lose_frames``, 1 to 15 with 0 acting as 1, [7:4]
-       ``marker_errors``
+       ``marker_errors``, of use from 0 to 4, since from 5 up acquisition
+       often locks on data
    * - 0x04
      - ``STATUS``
      - RO
      - 0x000000
      - [0] lock, [1] flag of the frame on the port, [2] capture overflow,
-       [3] BIST done, [4] BIST fail, [5] a frame is in process, each as its
-       pin or flag shows it
+       [3] BIST done, [4] BIST fail, each as its pin or flag shows it, and
+       [5] a frame is in process, from the start of its pass one to the
+       write of its byte 445 to the output memory (the span that
+       ``frame_cycles`` counts)
    * - 0x05
      - ``FRAME_COUNT``
      - RO
@@ -286,7 +295,8 @@ reaches the core.
      - ``SLIP_COUNT``
      - RO
      - 0
-     - frames whose decode used a slip repair
+     - frames written for which a slip repair was tried in either pass,
+       whether or not it corrected them
    * - 0x0B
      - ``OVERFLOW_COUNT``
      - RO
@@ -351,9 +361,12 @@ Resets
    * - capture reset
      - set and cleared by two ring writes, any spacing the ring allows
      - a write to ``CONTROL`` takes effect in the core by edge L+4 of its
-       access. The sample side then releases within 3 ``sample_clk``
-       edges, so samples are taken from the first ``sample_clk`` edge after
-       ring edge L+6, whether or not ``sample_clk`` ran during the reset.
+       access. The sample side releases at the 2nd ``sample_clk`` rising
+       edge after that and takes samples from the 3rd. With ``sample_clk``
+       running from ring edge L+4, samples are therefore taken from the
+       first edge after ring edge L+6, whether or not it ran during the
+       reset. A ``sample_clk`` that starts later takes its first sample at
+       its 3rd rising edge.
    * - datapath reset
      - set and cleared by two ring writes
      - acquisition starts from the capture write position by edge L+5
@@ -538,14 +551,19 @@ Where requests meet
      - falls before ``bist_done``
      - the running group finishes, then the soft resets release.
        ``BIST_RESULT`` holds the new result of each port that ran and the
-       older one of each port that did not.
+       older one of each port that did not. ``bist_done`` and ``bist_fail``
+       rise only when ``bist_en``, after its two-stage synchroniser, is
+       still high as the last group ends. Otherwise they stay low.
    * - ``bist_en``
      - ring write to ``CONTROL`` during the BIST
      - the register changes, and a soft reset that it sets stays in force
        after the BIST has ended
    * - ``rst_n``
      - during a BIST run
-     - the BIST stops and its results clear
+     - the BIST stops, its results clear and the running group's
+       ``BIST_EN`` drops. The macros of that group may be selected around
+       that change of ``BIST_EN``, so their contents are undefined.
+       Memories are treated as empty after ``rst_n`` in any case.
    * - ``rst_n``
      - during a ring access
      - the access is lost and ``ring_sdo`` is 0

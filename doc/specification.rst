@@ -501,8 +501,9 @@ The loop works on one sample every 8 cycles in fixed point. The model in
 
 The shifts are arithmetic and round toward minus infinity. KP, KI and SOFT
 come from the register ring (``LOOP_GAIN``), with separate KP and KI for pass
-two. The gains assume samples of about 16 LSB amplitude, which the
-down-converter's gain control delivers.
+two. Acquisition uses pass one's ``kp1`` and ``ki1``. The gains assume
+samples of about 16 LSB amplitude, which the down-converter's gain control
+delivers.
 
 In pass two the detector is data-aided on every symbol whose encoder window
 lies in the marker and in codewords that pass one corrected, and Costas on
@@ -618,7 +619,8 @@ Frame scheduler
 Lock is lost, and the scheduler returns to acquisition, after
 ``LOCK_CONFIG.lose_frames`` consecutive frames in which neither pass found
 the start marker and no codeword was corrected, and at once on a capture
-overflow or a soft reset.
+overflow or a soft reset. The frame that completes the count is still
+written and sent.
 
 Test
 ----
@@ -676,9 +678,10 @@ macro does not resolve two accesses to one address.
      - 
      - 30,720
 
-Eight settle cycles before the first group and the hand-over between groups
-add 26 cycles. The BIST unit testbench counts 30,746 cycles from the
-synchronised ``bist_en`` to ``bist_done``, which is 307 us at 100 MHz.
+The two stages of the ``bist_en`` synchroniser, eight settle cycles before
+the first group and five hand-over cycles in each group add 30 cycles.
+``bist_done`` therefore rises 30,750 ``core_clk`` cycles after the first
+``core_clk`` rising edge at which ``bist_en`` is high, 307.5 us at 100 MHz.
 
 Floorplan
 ---------
