@@ -144,8 +144,9 @@ early: $(PNR)/6_place.odb
 	signoff run signoff/helston.toml --early $(PNR)/6_place.def --out $(BUILD)/signoff/early
 
 # the sign-off command's checks of the sources: design, testbench, coverage and mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
-	signoff run signoff/helston.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/helston.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # The whole chip from a clean checkout: the layouts of releases 1.0, 1.1 and 1.2 and of the compact derivative,
 # and for each of the four levels the sign-off command on its main configuration and on the shift workload, both

@@ -11,8 +11,8 @@ $(COMPACT_SYNTH)/helston_chip.v: $(COMPACT_SYNTH)/inputs.stamp $(COMPACT)/design
 	$(call synthesize,$(COMPACT_SYNTH),$(COMPACT_RTL))
 compact-synth: $(COMPACT_SYNTH)/helston_chip.v
 
-# the sign-off command's checks of the 2.0 sources for CI; make signoff runs every check
-COMPACT_BENCH_CHECKS ?= lock,design,bench
+# the sign-off command's checks of the compact sources: design, testbench, coverage and mutants
+COMPACT_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 compact-bench: $(COMPACT)/design.json
 	signoff run signoff/helston_compact.toml --only $(COMPACT_BENCH_CHECKS) --out $(BUILD)/signoff/compact_bench
 

@@ -11,8 +11,9 @@ ECO1_POINTS := _51030_/A _51030_/X rebuffer10481/Y rebuffer2519/Y
 eco1: $(ECO1_PNR)/final.gds $(ECO1_SYNTH)/helston_chip.v $(ECO1)/design.json
 
 # the sign-off command's checks of the patched sources: design, testbench, coverage and mutants
+ECO1_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 eco1-bench: $(ECO1)/design.json
-	signoff run signoff/helston_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_bench
+	signoff run signoff/helston_eco1.toml --only $(ECO1_BENCH_CHECKS) --out $(BUILD)/signoff/eco1_bench
 
 # the synthesis of the patched sources, which the ECO's netlist is proved equal to
 $(ECO1_SYNTH)/inputs.stamp: FORCE

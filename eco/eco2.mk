@@ -8,8 +8,7 @@ ECO2_RTL := $(patsubst rtl/%,$(ECO2)/src/rtl/%,$(RTL))
 ECO2_CHECKS := $(ECO2)/checks
 eco2: $(ECO2_PNR)/final.gds $(ECO2_SYNTH)/helston_chip.v $(ECO2)/design.json
 
-# the sign-off command's checks of the patched sources: design, testbench, coverage and mutants; CI takes the
-# first three, since the whole sign-off run of make signoff has the rest
+# the sign-off command's checks of the patched sources: design, testbench, coverage and mutants
 ECO2_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 eco2-bench: $(ECO2)/design.json
 	signoff run signoff/helston_eco2.toml --only $(ECO2_BENCH_CHECKS) --out $(BUILD)/signoff/eco2_bench

@@ -23,13 +23,17 @@ step() {
 }
 
 lane_sources() { step sources sources make eco1-sources eco2-sources compact-sources; }
-lane_bench() { step bench bench make bench; }
+
+# Coverage and mutants run on the compact sources alone. The sources of releases 1.0 to 1.2 no longer change, so
+# they take the design and testbench checks here, and make signoff runs the rest.
+superseded_checks=lock,design,bench
+lane_bench() { step bench bench make bench BENCH_CHECKS=$superseded_checks; }
 lane_eco1() {
-  step eco1 eco1-bench make eco1-bench
+  step eco1 eco1-bench make eco1-bench ECO1_BENCH_CHECKS=$superseded_checks
   step eco1 eco1-case make eco1-overflow-case
 }
 lane_eco2() {
-  step eco2 eco2-bench make eco2-bench ECO2_BENCH_CHECKS=lock,design,bench
+  step eco2 eco2-bench make eco2-bench ECO2_BENCH_CHECKS=$superseded_checks
   step eco2 eco2-case make eco2-hold-case
 }
 lane_release2() { step release2 compact-bench make compact-bench; }

@@ -356,7 +356,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `a78d691` took 420 s beside a `make signoff`): the sign-off checks of the 1.0 sources (design, testbench, coverage, mutants), of the 1.1 patched sources (the same), of the 1.2 patched sources and of the 2.0 sources (design and testbench), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
+| `make ci` | the test command, in six lanes side by side after the patched sources are made: the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources and the 1.1 and 1.2 patched sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
@@ -373,7 +373,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
 | `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture`, `make handoff-compact` | release 2.0: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report, its picture in `runs/`, and its hand-off views in `build/handoff-compact/` |
-| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-prove` | release 2.0's sources and synthesis in `build/compact/`, the sign-off command's design and bench checks of them, the scan case on release 1.2's and the compact netlist, and the routed compact core proved equal to release 2.0's and release 1.2's RTL with `scan_en` at 0 |
+| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-prove` | release 2.0's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.2's and the compact netlist, and the routed compact core proved equal to release 2.0's and release 1.2's RTL with `scan_en` at 0 |
 | `make power-groups` | a sign-off run's power by cell group and wire, and its pads by pin (`POWER_RUN`, `POWER_DEF`, and `POWER_BEFORE` for a second run beside it) |
 | `make picture` | the layout picture in `runs/` |
 
