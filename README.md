@@ -356,7 +356,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in six lanes side by side after the patched sources are made: the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources and the 1.1 and 1.2 patched sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
+| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `488068b` took 453 s beside other simulation and layout runs on the machine, the compact sources' checks its longest step at 450 s): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources and the 1.1 and 1.2 patched sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
