@@ -16,6 +16,29 @@ proc instances_matching {pattern} {
   return $found
 }
 
+# serpentine order over bands of rows, so that neighbours in a chain are neighbours on the die
+proc serpentine {entries} {
+  set band [microns_to_dbu 60.0]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  # lsort is stable, so the outer sort decides and the inner one only breaks its ties
+  if {$::scan_serpentine} {
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  } else {
+    set sorted [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  }
+  set ordered {}
+  foreach item $sorted {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
 # standard cells other than buffers and delay cells (the clock trees' among them), ties, fill, decap and antenna
 # cells, and spares
 proc logic_cell_count {} {

@@ -85,23 +85,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# serpentine order over bands of rows, so that neighbours in a chain are neighbours on the die
-proc serpentine {entries} {
-  set band [microns_to_dbu 60.0]
-  set keyed {}
-  foreach entry $entries {
-    lassign $entry inst x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
-}
-
 proc pad_net {name pin} {
   set pad [[ord::get_db_block] findInst $name]
   if {$pad eq "NULL"} {

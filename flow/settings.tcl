@@ -99,6 +99,9 @@ set spare_pattern {}
 # flops that hold still in functional operation, by name; where set, each chain ends on one of them
 set scan_quiet_pattern {}
 
+# Release 1.0's chains, kept by releases 1.1 and 1.2, were stitched along the bands, the band breaking ties only.
+set scan_serpentine 0
+
 # pads by side, in placement order (west and east bottom to top, north and south left to right)
 set pad_order(west) {
   vss_0 vdd_0 iovss_0 sample_q_0 sample_q_1 sample_q_2 sample_q_3 sample_q_4 sample_q_5 sample_clk

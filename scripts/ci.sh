@@ -35,6 +35,7 @@ lane_eco2() {
 lane_release2() { step release2 compact-bench make compact-bench; }
 lane_layout() {
   step layout unit make unit
+  step layout scan-order make scan-order-test
   step layout place make place
   step layout prove make prove
   step layout early make early
@@ -60,7 +61,7 @@ for lane in "${lanes[@]}"; do
 done
 
 # every step must have written its line: a lane that died part way fails
-expected=15
+expected=16
 passed=0
 failed=0
 failures=()

@@ -98,6 +98,11 @@ unit-slip-seeds:
 	done | tee $(SLIP_OUT)/summary.txt | awk '{ print } / 4 slips located/ { passed++ } /FAIL/ { failed++ } \
 	  END { printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }'
 
+# the scan stitch's chain order on six flops, by band and along each band in turn, and release 1.0's order
+.PHONY: scan-order-test
+scan-order-test:
+	tclsh tests/flow/serpentine.tcl
+
 # reset from the all-unknown state; the control pins must be known once rst_n was low for its minimum length
 RESET_OUT := $(BUILD)/tests/reset_check
 RESET_SECONDS ?= 300

@@ -28,3 +28,5 @@ set fence_stage scan
 set fence_clearance 40.0
 # Kept out of the fence, the leaves of its registers ran 161 um of wire on average against 95 um elsewhere.
 set fence_drivers 1
+# Ordered along the bands alone, the chains' links crossed the group's height, 198 um on average against 39 um.
+set scan_serpentine 1
