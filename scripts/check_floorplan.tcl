@@ -265,6 +265,7 @@ if {$::env(STAGE) in {placed routed}} {
   set stitched 0
   foreach number {0 1 2 3 4 5 6 7} {
     set length 0
+    set flops_of($number) {}
     set ends "open"
     set cell [driving_cell [[[$block findInst u_pad_south_scan_out_$number] findITerm c2p] getNet]]
     while {$cell ne "NULL" && $length <= $scan_total} {
@@ -278,6 +279,7 @@ if {$::env(STAGE) in {placed routed}} {
         break
       }
       incr length
+      lappend flops_of($number) $cell
       set cell [driving_cell [[$cell findITerm SCD] getNet]]
     }
     set length_of($number) $length
@@ -297,6 +299,62 @@ if {$::env(STAGE) in {placed routed}} {
   set largest [tcl::mathfunc::max {*}$groups]
   set smallest [tcl::mathfunc::min {*}$groups]
   verdict scan_groups [expr {$smallest > 0 && $largest <= 1.1 * $smallest}] "groups hold $groups flops"
+
+  # Chain order. In serpentine order a link inside a band of rows (60 um, as the stitch takes them) steps less than
+  # the band's height in y, and the links from band to band step at most two heights for each band that the chain
+  # spans. Leaving out its 32 longest steps, more than the falling-edge flops at a chain's head and the links around
+  # its end swaps need, a chain's mean step in y is then under the height times 1 + 2 bands / links. That holds
+  # where the stitch found the flops, and the placement after it moves them, mostly with their neighbours. Ordered
+  # along the bands alone, successive flops lie anywhere in the chain's height.
+  if {$scan_serpentine} {
+    set band 60.0
+    set longest 32
+    set wire 0.0
+    set links 0
+    set worst {}
+    set short {}
+    foreach number {0 1 2 3 4 5 6 7} {
+      set steps {}
+      set heights {}
+      set previous {}
+      foreach inst $flops_of($number) {
+        lassign [$inst getLocation] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        if {$previous ne ""} {
+          lassign $previous previous_x previous_y
+          lappend steps [expr {abs($y - $previous_y)}]
+          set wire [expr {$wire + abs($x - $previous_x) + abs($y - $previous_y)}]
+          incr links
+        }
+        set previous [list $x $y]
+        lappend heights $y
+      }
+      set kept [lrange [lsort -real $steps] 0 end-$longest]
+      if {[llength $kept] == 0} {
+        lappend short $number
+        continue
+      }
+      set lowest [tcl::mathfunc::min {*}$heights]
+      set highest [tcl::mathfunc::max {*}$heights]
+      set bands [expr {int($highest / $band) - int($lowest / $band) + 1}]
+      set mean [expr {[tcl::mathop::+ {*}$kept] / [llength $kept]}]
+      set limit [expr {$band * (1.0 + 2.0 * $bands / [llength $kept])}]
+      if {$worst eq "" || $mean / $limit > [lindex $worst 0]} {
+        set worst [list [expr {$mean / $limit}] $number $mean $limit]
+      }
+    }
+    if {[llength $short] > 0} {
+      verdict scan_order 0 "chains [join $short {, }] have $longest links or fewer to judge"
+    } else {
+      lassign $worst ratio number mean limit
+      verdict scan_order [expr {$ratio < 1.0}] [format "worst chain %d steps %.1f um in y on average without its %d\
+        longest steps, %.1f um at most in serpentine order; %.1f um a link over all chains" $number $mean $longest \
+        $limit [expr {$wire / $links}]]
+    }
+  } else {
+    puts "scan order: along the bands, as release 1.0 was stitched, not checked"
+  }
 
   # spare gates, their ties left out, as a share of the logic cells
   if {$spare_pattern ne ""} {
