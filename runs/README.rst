@@ -451,3 +451,13 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-16
      - `Sign-off runs <signoff.rst>`__
+   * - compact-15
+     - aea3220
+     - final DEF, no GDS; slack and power checks, 61.035 mW; the chains in serpentine order
+     - +0.192 (sign-off)
+     - 0
+     - +0.108
+     - none
+     - 0 (router)
+     - 597,052 (cells)
+     - `Compact derivative <compact.rst>`__

@@ -355,6 +355,133 @@ driven from inside the fence, and fails on signoff-15's layout::
 
     check fence_leaves: FAIL (0 of 168 leaf nets of fenced registers driven from inside the fence, 162 um of wire on average, such as clkbuf_leaf_0__00548_)
 
+Serpentine chains
+-----------------
+
+The stitch sorted a shift group's flops by their position along a band of
+rows and then by band. Tcl's ``lsort`` is stable, so the outer sort decided
+and the band only broke ties. Each chain ran along the die taking flops from
+every band in turn, and in compact-14's routed layout a link between two
+flops stepped 172 um in y on average, against 17 um in serpentine order.
+The stitch now sorts by band, then along the band, every other band the
+other way, where ``scan_serpentine`` is set, and the compact part sets it.
+Release 1.0's placement, which releases 1.1 and 1.2 keep, was stitched in
+the old order and keeps it. With the flow of commit ``aea3220`` the 1.0
+stitch database, placed DEF and final DEF, and the final DEFs of releases
+1.1 and 1.2 rebuilt byte for byte (``165621b9dd80``, ``ecf51daa7c00``,
+``f55960007c08``, MD5).
+
+compact-15 is the compact part built by the flow of commit ``aea3220`` with
+eight threads, on the synthesis of the 2.0 sources, twice from the
+floorplan with the same final DEF (``18c8e71e1e33``, MD5). For compact-14
+the flow of commit ``1294edf`` was rebuilt in the same build folder. It gave
+signoff-16's final DEF (``d4ddf957f29f`` by SHA-256), and the sign-off
+command's slack and power checks on it gave signoff-16's figures. Both
+layouts were read by those two checks (``--only slack,power``), by ``make
+power-groups`` and by the project's floorplan and hold-buffer checks. The
+floorplan check's ``scan_order`` item fails on compact-14's layout::
+
+    check scan_order: FAIL (worst chain 1 steps 215.6 um in y on average without its 32 longest steps, 64.1 um at most in serpentine order; 198.2 um a link over all chains)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - where measured
+     - compact-14
+     - compact-15
+   * - flop-to-flop scan link, mean
+     - floorplan check, placed
+     - 198.1 um
+     - 39.1 um
+   * - placed wire, legalised
+     - placement stage
+     - 2.69 m
+     - 2.00 m
+   * - wire, global route of the placement
+     - ``make compact-congestion``
+     - 3.78 m
+     - 2.89 m
+   * - edges over capacity (tracks), global route of the placement
+     - ``make compact-congestion``
+     - 3,669 (5,948)
+     - 294 (373)
+   * - edges over capacity (tracks), global route before detailed routing
+     - route stage
+     - 2 (2)
+     - 0
+   * - routed wire
+     - last routed ECO stage
+     - 2.99 m
+     - 2.25 m
+   * - routed wire of the nets into scan inputs
+     - a query of the final DEF, not part of the project's scripts
+     - 1.15 m
+     - 0.50 m
+   * - worst setup, func and bist, slow
+     - slack check
+     - +0.252 ns
+     - +0.192 ns
+   * - worst setup, shift, slow
+     - slack check
+     - +1.079 ns
+     - +1.641 ns
+   * - worst hold, fast
+     - slack check
+     - +0.128 ns (func, bist and shift)
+     - +0.108 ns (func and bist), +0.112 ns (shift)
+   * - hold buffers
+     - hold-buffer check
+     - 2.67% (1,513 cells)
+     - 2.90% (1,647 cells)
+   * - clock skew, ``core_clk``, slow
+     - clock check
+     - 0.276 ns (signoff-16)
+     - 0.350 ns
+   * - wire that the flops drive, and the tree
+     - ``make power-groups``
+     - 190.86 pF, 14.99 pF
+     - 69.18 pF, 14.07 pF
+   * - wire, mW
+     - ``make power-groups``
+     - 2.652
+     - 2.380
+   * - functional power
+     - power check
+     - 61.267 mW
+     - 61.035 mW
+
+Functional power falls by 0.232 mW, 0.272 mW of it in wire, 0.107 mW of
+that on the flops' outputs and 0.111 mW on the tree's nets. The tree has 37
+cells fewer and draws 0.038 mW more in its cells. The route before detailed
+routing has no edge over capacity, and the detailed route ends with no
+violation. The route stage writes its congestion report only where an
+edge is over, so a report left from an earlier build is stale.
+
+Setup falls by 60 ps, and the worst path stays on ``u_smem1``'s read data,
+now into its BIST comparator::
+
+    setup/func/slow_1p08V_125C  0.19243 ns  u_core.u_capture.u_buffer.u_smem1.u_macro/A_DOUT[29] to u_core.u_capture.u_buffer.u_smem1.u_march.group_mismatch[3]$_DFF_PN0_/D
+
+The hold repair adds 134 cells in all, while the hold cells in front of
+scan inputs fall from 112 to 72 (a query of the final DEFs, not part of the
+project's scripts). Where the others went was not traced. The core clock's
+skew rose from 0.276 to 0.350 ns at the slow corner. Hold at the fast corner
+ends above the routed stage's margin of 0.10 ns, in func and bist on the
+sample packer into ``u_smem1``'s data input and in shift on a Viterbi scan
+input::
+
+    hold/func/fast_1p32V_m40C   0.10836 ns  u_core.u_capture.u_packer.word_data[1]$_DFFE_PN0P_/Q to u_core.u_capture.u_buffer.u_smem1.u_macro/A_DIN[1]
+    hold/shift/fast_1p32V_m40C  0.11168 ns  u_core.u_viterbi.u_acs.decision_word[44]$_DFFE_PN0P_/Q to u_core.u_viterbi.u_acs.metrics[463]$_DFFE_PN0P_/SCD
+
+On compact-15 the floorplan check passed 4 of 4 after the scan swap and 39
+of 39 routed, the scan shift simulation 39 of 39 with the hold and select
+checks, the spare report (pad pins 13 of 16, macro pins 491 of 572), both
+proofs of ``make compact-prove``, and the clock check, with shift skews of
+0.350, 0.237, 0.161 and 0.155 ns at the slow corner. The sign-off command's
+other checks, the shift workload, the GDS, fill timing, the scan case and
+the BIST and reset simulations were not run on it.
+
 Spares facing the pads
 ----------------------
 
