@@ -13,17 +13,28 @@ class Stream:
     markers: list
 
 
-def build_stream(frame_count, lead, tail, rng):
+def build_stream(frame_count, lead, tail, rng, byte_errors=None, marker_errors=None):
     """Encode frame_count frames plus the frames around them.
 
     The stream starts lead symbols before the first marker and ends tail symbols after the
     marker that follows the last frame begins. A frame before the first and one after the last
     give those symbols real encoded data.
+    byte_errors: {frame: {frame data byte: value}} XORed into the codeword bytes before encoding.
+    marker_errors: {frame: marker bit numbers} flipped before encoding. Frames count from 1, and
+    frame_count + 1 is the frame whose marker ends the stream.
     """
     info = [[int(value) for value in rng.integers(0, 256, INFO_BYTES)] for _ in range(frame_count + 2)]
+    byte_errors = byte_errors or {}
+    marker_errors = marker_errors or {}
     bits = []
-    for frame in info:
-        bits += MARKER_BIT_LIST + bytes_to_bits(frame_data(frame))
+    for number, frame in enumerate(info):
+        marker = list(MARKER_BIT_LIST)
+        for position in marker_errors.get(number, ()):
+            marker[position] ^= 1
+        data = frame_data(frame)
+        for position, value in byte_errors.get(number, {}).items():
+            data[position] ^= value
+        bits += marker + bytes_to_bits(data)
     symbols, _ = conv_encode(bits, 0)
     symbols = np.array(symbols, dtype=np.int8)
     first = FRAME_SYMBOLS - lead
@@ -40,6 +51,7 @@ class Channel:
     phase: float = 0.0
     frequency: float = 0.0
     esn0_db: float = 3.0
+    noise: float = None
     jumps: list = field(default_factory=list)
     jump_ramp: int = 0
     bursts: list = field(default_factory=list)
@@ -48,6 +60,13 @@ class Channel:
 
 def sigma(amplitude, esn0_db):
     return amplitude / np.sqrt(2.0 * 10.0 ** (esn0_db / 10.0))
+
+
+def channel_sigma(channel):
+    """Noise of I and of Q in LSB: channel.noise where given, else from Es/N0."""
+    if channel.noise is not None:
+        return channel.noise
+    return sigma(channel.amplitude, channel.esn0_db)
 
 
 def apply_channel(symbols, channel, rng):
@@ -61,7 +80,7 @@ def apply_channel(symbols, channel, rng):
     """
     data = 1.0 - 2.0 * np.asarray(symbols, dtype=np.float64)
     count = len(data)
-    noise_sigma = np.full(count, sigma(channel.amplitude, channel.esn0_db))
+    noise_sigma = np.full(count, channel_sigma(channel))
     for first, length, esn0_db in channel.bursts:
         noise_sigma[first:first + length] = sigma(channel.amplitude, esn0_db)
     jump_phase = np.zeros(count)
@@ -82,7 +101,7 @@ def apply_channel(symbols, channel, rng):
         pieces_sigma.append(noise_sigma[previous:before])
         sample_of_symbol[previous:before] = position[previous:before] + shift
         pieces_signal.append(np.zeros(length, dtype=np.complex128))
-        pieces_sigma.append(np.full(length, sigma(channel.amplitude, channel.esn0_db)))
+        pieces_sigma.append(np.full(length, channel_sigma(channel)))
         shift += length
         previous = before
     pieces_signal.append(signal[previous:])

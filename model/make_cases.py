@@ -12,12 +12,23 @@ import numpy as np
 import carrier
 import channel
 import receiver
+import viterbi
 from ccsds import FRAME_SYMBOLS, PASS_SYMBOLS
 
 COMMAND = "python3 model/make_cases.py tests/cases"
 WORKLOAD_ESN0 = -0.5
 REACQUIRE_DELAYS = range(5000, 9001, 125)
 NOMINAL_REACQUIRE_DELAY = 7000
+MARKER_FLIPS = [3, 8, 13, 18, 23]
+EDGE_BYTES = [0, 1, 2, 3, 506, 507, 508, 509]
+SLIP_BYTES = [138, 212, 323, 434, 471]
+# 5e-5 rad a symbol
+SMALL_OFFSET = 5e-5 / (2 * np.pi)
+POLARITY_NOTE = ("The decoder of release 2.0 sends {frames} unflagged as their complements. It takes a start marker "
+                 "that is not found in the polarity of most of its bits, where the model's rules of release 2.0 take "
+                 "it as upright, so these rules send {start}.")
+MENDED_RULES = "release 2.1"
+OLD_RULES = "release 2.0"
 
 
 @dataclass
@@ -26,7 +37,9 @@ class Case:
     summary: str
     frames: int
     lead: int
-    esn0_db: float
+    esn0_db: float = None
+    amplitude: float = 16.0
+    noise: float = None
     phase: float = 0.4
     frequency: float = 1e-4
     tail: int = 64
@@ -35,12 +48,31 @@ class Case:
     jump_ramp: int = 0
     bursts: list = field(default_factory=list)
     insertions: list = field(default_factory=list)
+    byte_errors: dict = field(default_factory=dict)
+    marker_errors: dict = field(default_factory=dict)
+    mended: bool = False
     notes: list = field(default_factory=list)
+
+
+@dataclass
+class Outcome:
+    run: receiver.Run
+    sequence: list
+    markers: list
+    truth: list
+    outputs: dict
+    always: set
+    sometimes: set
 
 
 def frame_symbol(frame, offset, lead):
     """Stream symbol index of a symbol offset from the marker of frame (counted from 1)."""
     return lead + (frame - 1) * FRAME_SYMBOLS + offset
+
+
+def data_bit_symbol(frame, data_byte, bit, lead):
+    """Stream symbol index of the first symbol of a bit of a frame data byte (bit 0 the first sent)."""
+    return frame_symbol(frame, 2 * (32 + 8 * data_byte + bit), lead)
 
 
 def case_list():
@@ -72,15 +104,38 @@ def case_list():
              "could not", frames=3, lead=200, esn0_db=-1.25, seed=4,
              notes=["Frame 3 is marginal by design: pass one corrects 15 bytes in codeword B and fails codeword A. "
                     "A Viterbi decoder whose traceback differs from the model's can change that outcome."]),
+        Case("turn_markers", "pi turns in data byte 1 of frame 2 and data byte 2 of frame 4, each followed by a "
+             "marker with 5 bit errors", frames=4, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=21,
+             jumps=[data_bit_symbol(2, 1, 4, 200), data_bit_symbol(4, 2, 4, 200)],
+             marker_errors={3: MARKER_FLIPS, 5: MARKER_FLIPS}, mended=True,
+             notes=[POLARITY_NOTE.format(frames="frames 2 and 4", start="frame 3 correct")]),
+        Case("turn_ends", "pi turns in data byte 0 of frame 2 and data byte 508 of frame 3, both markers of each "
+             "frame intact", frames=4, lead=200, noise=0.0, phase=1.7, frequency=SMALL_OFFSET, seed=22,
+             jumps=[data_bit_symbol(2, 0, 6, 200), data_bit_symbol(3, 508, 4, 200)], mended=True),
+        Case("lowsnr_polarity", "three frames at amplitude 17.3 with 14 LSB of noise, where start markers that "
+             "are not found lie nearer the inverted marker", frames=4, lead=200, amplitude=17.3, noise=14.0,
+             seed=7111, mended=True,
+             notes=[POLARITY_NOTE.format(frames="frames 3 and 4", start="all three correct"),
+                    "In that decoder the inverted last six bits of frame 3 are known symbols at the start of "
+                    "pass two of frame 4, which then does not find its start marker either."]),
+        Case("edge_bytes", "0xFF byte errors next to both markers of frame 2, next to the end marker of frame 3 "
+             "and in A0 and A1 of frame 4", frames=4, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=23,
+             byte_errors={2: {byte: 0xFF for byte in EDGE_BYTES}, 3: {byte: 0xFF for byte in EDGE_BYTES[4:]},
+                          4: {0: 0xFF, 2: 0xFF}}, mended=True),
+        Case("slip_clean", "abrupt pi turns in data bytes 138, 212, 323, 434 and 471 of frames 2 to 6",
+             frames=6, lead=200, noise=0.0, phase=0.8, frequency=SMALL_OFFSET, seed=24,
+             jumps=[data_bit_symbol(number, byte, 4, 200) for number, byte in enumerate(SLIP_BYTES, 2)],
+             mended=True),
     ]
 
 
 def make_stream(case):
     rng = np.random.default_rng(case.seed)
-    stream = channel.build_stream(case.frames, case.lead, case.tail, rng)
-    link = channel.Channel(amplitude=16.0, phase=case.phase, frequency=case.frequency, esn0_db=case.esn0_db,
-                           jumps=case.jumps, jump_ramp=case.jump_ramp, bursts=case.bursts,
-                           insertions=case.insertions)
+    stream = channel.build_stream(case.frames, case.lead, case.tail, rng, byte_errors=case.byte_errors,
+                                  marker_errors=case.marker_errors)
+    link = channel.Channel(amplitude=case.amplitude, phase=case.phase, frequency=case.frequency,
+                           esn0_db=case.esn0_db, noise=case.noise, jumps=case.jumps, jump_ramp=case.jump_ramp,
+                           bursts=case.bursts, insertions=case.insertions)
     samples, sample_of_symbol = channel.apply_channel(stream.symbols, link, rng)
     samples_i, samples_q = channel.quantise(samples)
     markers = [int(sample_of_symbol[marker]) for marker in stream.markers]
@@ -97,9 +152,17 @@ def port_sequence(run, markers, truth):
     return sequence
 
 
-def describe_frame(frame):
-    polarity = ["-", "+"]
+def frame_state(number, flagged, matches, frame, truth):
+    if flagged:
+        return "flagged"
+    if matches:
+        return "ok"
+    if number is not None and frame.info == [value ^ 0xFF for value in truth[number - 1]]:
+        return "complement"
+    return "wrong"
 
+
+def describe_frame(frame, mended=False):
     def marker(ok, inverted):
         return "inv" if ok and inverted else "ok" if ok else "miss"
 
@@ -107,20 +170,22 @@ def describe_frame(frame):
     for index in range(2):
         text.append(f"pass {index + 1}: start {marker(frame.start_ok[index], frame.start_inv[index])} "
                     f"end {marker(frame.end_ok[index], frame.end_inv[index])} "
-                    f"codewords {''.join(polarity[ok] for ok in frame.cw_ok[index])} "
+                    f"codewords {''.join('+' if ok else '-' for ok in frame.cw_ok[index])} "
                     f"bytes corrected {frame.errors[index][0]}+{frame.errors[index][1]}"
-                    + (" complement check failed" if frame.conflict[index] else ""))
+                    + (" complement check failed" if frame.conflict[index] else "")
+                    + (" polarity open" if mended and not frame.decided[index] else ""))
     repair = f"slip repair from frame byte {frame.slip_byte}" if frame.slip_en else "no slip repair"
+    if mended and frame.slip_en:
+        passes = [f"{byte} in pass {index + 1}" for index, (slip, byte) in enumerate(zip(frame.slips, frame.slip_bytes))
+                  if slip]
+        repair = f"slip repair from frame byte {' and '.join(passes)}"
     source = "".join("-12"[value] for value in frame.source)
     return ("; ".join(text) + f"; {repair}; sources A B {source}; known pairs {frame.known_pairs}; "
             f"loop state at the boundary theta {frame.state[0]} F {frame.state[1]}")
 
 
-def write_case(case, directory):
-    stream, samples_i, samples_q, markers = make_stream(case)
-    truth = stream.info
-
-    run = receiver.receive(samples_i, samples_q, reacquire_delay=NOMINAL_REACQUIRE_DELAY)
+def simulate(samples_i, samples_q, markers, truth, mended):
+    run = receiver.receive(samples_i, samples_q, reacquire_delay=NOMINAL_REACQUIRE_DELAY, mended=mended)
     sequence = port_sequence(run, markers, truth)
 
     def unflagged(frames):
@@ -133,31 +198,46 @@ def write_case(case, directory):
         before = [item for item in sequence if item[3].boundary <= loss]
         for delay in REACQUIRE_DELAYS:
             position = (loss + PASS_SYMBOLS + delay) // 5 * 5
-            after = receiver.receive(samples_i, samples_q, start=position)
+            after = receiver.receive(samples_i, samples_q, start=position, mended=mended)
             outputs[delay] = unflagged(before + port_sequence(after, markers, truth))
     always = set.intersection(*outputs.values())
     sometimes = set.union(*outputs.values()) - always
+    return Outcome(run=run, sequence=sequence, markers=markers, truth=truth, outputs=outputs, always=always,
+                   sometimes=sometimes)
 
-    base = os.path.join(directory, case.name)
-    with open(base + ".samples.hex", "w") as handle:
-        for word in channel.sample_words(samples_i, samples_q):
-            handle.write(f"{word:03x}\n")
-    with open(base + ".bytes.hex", "w") as handle:
-        for info in truth:
-            for value in info:
-                handle.write(f"{value:02x}\n")
-    with open(base + ".frames.hex", "w") as handle:
-        for number, marker in enumerate(markers, start=1):
-            expected = number in always
-            handle.write(f"{(0 if expected else 1 << 31) | marker:08x}\n")
 
+def frame_lines(outcome):
+    return [f"{(0 if number in outcome.always else 1 << 31) | marker:08x}"
+            for number, marker in enumerate(outcome.markers, start=1)]
+
+
+def bench_view(outcome):
+    """What the testbench reads of an expectation: frames sent, port frames and their counts, locks."""
+    port = [(number, flagged, matches, frame.corrected, frame.slip_en)
+            for number, flagged, matches, frame in outcome.sequence]
+    return frame_lines(outcome), port, len(outcome.run.acquisitions)
+
+
+def channel_text(case):
+    if case.noise == 0.0:
+        noise = "no noise"
+    elif case.noise is not None:
+        esn0_db = 10.0 * np.log10(case.amplitude ** 2 / (2.0 * case.noise ** 2))
+        noise = f"noise {case.noise:g} LSB rms in I and in Q (Es/N0 {esn0_db:.2f} dB)"
+    else:
+        noise = f"Es/N0 {case.esn0_db:g} dB"
+    return (f"channel: amplitude {case.amplitude:g}, {noise}, frequency {case.frequency:g} cycles/symbol, "
+            f"phase {case.phase:.4f} rad, seed {case.seed}")
+
+
+def expect_lines(case, outcome, sample_count, mended, old=None):
+    run, sequence, markers = outcome.run, outcome.sequence, outcome.markers
     lines = [
         f"case {case.name}: {case.summary}",
         f"generated by {COMMAND}",
         "",
-        f"stream: {len(samples_i)} samples, {case.frames} frames, first marker at sample {markers[0]}",
-        f"channel: amplitude 16, Es/N0 {case.esn0_db:g} dB, frequency {case.frequency:g} cycles/symbol, "
-        f"phase {case.phase:.4f} rad, seed {case.seed}",
+        f"stream: {sample_count} samples, {case.frames} frames, first marker at sample {markers[0]}",
+        channel_text(case),
     ]
     for index in case.jumps:
         shape = f"spread over {case.jump_ramp} symbols" if case.jump_ramp else "abrupt"
@@ -166,10 +246,17 @@ def write_case(case, directory):
         lines.append(f"noise burst at symbols {first} to {first + length - 1}, Es/N0 {esn0_db:g} dB")
     for before, length in case.insertions:
         lines.append(f"{length} noise-only samples inserted before symbol {before}")
+    for number, bits in sorted(case.marker_errors.items()):
+        lines.append(f"marker of frame {number} sent with bits {', '.join(map(str, bits))} inverted")
+    for number, errors in sorted(case.byte_errors.items()):
+        values = ", ".join(f"{position} ^ {value:02x}" for position, value in sorted(errors.items()))
+        lines.append(f"frame {number} sent with data bytes {values}")
     gains = receiver.Gains()
     lines.append(f"receiver: LOOP_GAIN 0x{carrier.loop_gain_value():06x} (kp1 {gains.kp1} ki1 {gains.ki1} "
                  f"kp2 {gains.kp2} ki2 {gains.ki2} soft_shift {gains.soft_shift}), lose_frames "
                  f"{receiver.LOSE_FRAMES}, marker_errors {receiver.MARKER_ERRORS}")
+    if mended:
+        lines.append(f"rules: {MENDED_RULES}")
     lines.append("")
     for index, (start, marker, inverted) in enumerate(run.acquisitions):
         if index > 0:
@@ -185,7 +272,7 @@ def write_case(case, directory):
         name = f"frame {number}" if number is not None else f"window at sample {frame.boundary} (no frame)"
         state = "flagged" if flagged else "ok" if matches else "WRONG BYTES"
         lines.append(f"  port {index}: {name} {state}, {frame.corrected} bytes corrected")
-        lines.append(f"    {describe_frame(frame)}")
+        lines.append(f"    {describe_frame(frame, mended)}")
         corrected += frame.corrected
     lines.append("")
     flagged_count = sum(1 for item in sequence if item[1])
@@ -196,36 +283,89 @@ def write_case(case, directory):
     lines.append("")
     lines.append("frames sent (frames.hex):")
     for number, marker in enumerate(markers, start=1):
-        if number in always:
+        if number in outcome.always:
             note = "expected on the port, unflagged"
-        elif number in sometimes:
+        elif number in outcome.sometimes:
             note = "on the port, unflagged, for some capture write positions at the loss of lock"
         else:
             found = [item for item in sequence if item[0] == number]
-            note = "on the port, flagged" if found and found[0][1] else "not on the port"
+            if not found:
+                note = "not on the port"
+            else:
+                note = "on the port, flagged" if found[0][1] else "on the port, unflagged, bytes wrong"
         lines.append(f"  frame {number}: marker at sample {marker}, {note}")
     if case.insertions:
         lines.append("")
         lines.append(f"the write position at the loss of lock was varied from {REACQUIRE_DELAYS.start} to "
                      f"{REACQUIRE_DELAYS.stop - 1} samples after the end of the last pass window:")
         groups = {}
-        for delay, numbers in outputs.items():
+        for delay, numbers in outcome.outputs.items():
             groups.setdefault(tuple(sorted(numbers)), []).append(delay)
         for numbers, delays in sorted(groups.items()):
             lines.append(f"  frames {', '.join(map(str, numbers))} unflagged for {len(delays)} positions")
+    if old is not None:
+        lines.append("")
+        lines.append(f"the model's rules of {OLD_RULES} give:")
+        for number, flagged, matches, frame in old.sequence:
+            state = frame_state(number, flagged, matches, frame, old.truth)
+            text = {"ok": "ok", "flagged": "flagged", "complement": "unflagged, the complement of the frame sent",
+                    "wrong": "unflagged, bytes wrong"}[state]
+            repair = f", slip byte {frame.slip_byte}" if frame.slip_en else ""
+            lines.append(f"  frame {number}: {text}, {frame.corrected} bytes corrected{repair}")
     if case.notes:
         lines.append("")
         lines.extend(case.notes)
-    with open(base + ".expect.txt", "w") as handle:
+    return lines
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return run, sequence, markers, always
 
 
-def check_case(case, run, sequence, markers, always):
-    """The properties each case was made for; returns a list of failures."""
+def write_case(case, directory):
+    """Writes the case's files; returns its outcomes under the old rules and under the mended ones."""
+    stream, samples_i, samples_q, markers = make_stream(case)
+    truth = stream.info
+    old = simulate(samples_i, samples_q, markers, truth, mended=False)
+    mended = simulate(samples_i, samples_q, markers, truth, mended=True)
+
+    base = os.path.join(directory, case.name)
+    with open(base + ".samples.hex", "w") as handle:
+        for word in channel.sample_words(samples_i, samples_q):
+            handle.write(f"{word:03x}\n")
+    with open(base + ".bytes.hex", "w") as handle:
+        for info in truth:
+            for value in info:
+                handle.write(f"{value:02x}\n")
+
+    # a case of the old rules gets mended expectation files where the mended rules change what the bench reads
+    if case.mended:
+        write_lines(base + ".frames.hex", frame_lines(mended))
+        write_lines(base + ".expect.txt", expect_lines(case, mended, len(samples_i), True, old))
+    else:
+        write_lines(base + ".frames.hex", frame_lines(old))
+        write_lines(base + ".expect.txt", expect_lines(case, old, len(samples_i), False))
+        variant = [base + ".mended.frames.hex", base + ".mended.expect.txt"]
+        if bench_view(mended) != bench_view(old):
+            write_lines(variant[0], frame_lines(mended))
+            write_lines(variant[1], expect_lines(case, mended, len(samples_i), True))
+        else:
+            for path in variant:
+                if os.path.exists(path):
+                    os.remove(path)
+    return old, mended
+
+
+def check_case(case, outcome, mended):
+    """The properties each case was made for under one set of rules; returns a list of failures."""
     failures = []
-    wrong = [number for number, flagged, matches, _ in sequence if number and not flagged and not matches]
-    if wrong:
+    run, sequence, markers, always = outcome.run, outcome.sequence, outcome.markers, outcome.always
+    states = {number: frame_state(number, flagged, matches, frame, outcome.truth)
+              for number, flagged, matches, frame in sequence if number}
+    wrong = [number for number, state in states.items() if state in ("complement", "wrong")]
+    fault_expected = case.mended and not mended
+    if wrong and not fault_expected:
         failures.append(f"unflagged frames with wrong bytes: {wrong}")
     by_number = {number: frame for number, _, _, frame in sequence if number}
     last = len(markers)
@@ -236,6 +376,15 @@ def check_case(case, run, sequence, markers, always):
             return None
         return by_number[number]
 
+    def expect_states(wanted):
+        for number, state in wanted.items():
+            if number not in states:
+                failures.append(f"frame {number} not decoded")
+            elif states[number] not in state.split("|"):
+                failures.append(f"frame {number} {states[number]}, expected {state}")
+
+    if case.mended and (run.lock_losses or len(states) != case.frames - 1):
+        failures.append(f"frames decoded {sorted(states)} with {len(run.lock_losses)} losses of lock")
     if case.name == "nominal":
         if always != set(range(2, last + 1)):
             failures.append(f"frames out {sorted(always)}")
@@ -260,7 +409,7 @@ def check_case(case, run, sequence, markers, always):
         second = frame(2)
         if second and (second.slip_en or second.start_inv[0] != second.end_inv[0]):
             failures.append("markers of frame 2 disagree")
-        if always != {2, 3}:
+        if always != ({3} if mended else {2, 3}):
             failures.append(f"frames out {sorted(always)}")
     elif case.name == "burst":
         second = frame(2)
@@ -280,6 +429,38 @@ def check_case(case, run, sequence, markers, always):
                  if number and not flagged and not all(frame.cw_ok[0])]
         if not saved:
             failures.append("no frame saved by pass two")
+    elif case.name == "turn_markers":
+        expect_states({2: "flagged", 3: "ok", 4: "flagged"} if mended else {2: "complement", 4: "complement"})
+    elif case.name == "turn_ends":
+        for number in (2, 3):
+            result = frame(number)
+            if result and not (result.start_ok[0] and result.end_ok[0] and result.slip_en):
+                failures.append(f"pass one of frame {number} did not find both markers apart")
+        expect_states({2: "ok|flagged", 3: "ok|flagged", 4: "ok"} if mended else {2: "complement", 3: "complement"})
+    elif case.name == "lowsnr_polarity":
+        if mended:
+            expect_states({2: "ok", 3: "ok|flagged", 4: "ok"})
+        else:
+            # The model's old rules take a start marker that is not found as upright, where the release 2.0
+            # decoder takes the polarity of most of its bits. So only the decoder inverts frame 3.
+            third = frame(3)
+            if third:
+                distance = viterbi.marker_distance(third.pass_one_bits[:32])[0]
+                if third.start_ok[0] or distance <= 16 or not third.end_ok[0] or third.end_inv[0]:
+                    failures.append(f"pass one of frame 3: start marker {distance} bits from upright, end marker "
+                                    f"{'found' if third.end_ok[0] else 'missed'}")
+    elif case.name == "edge_bytes":
+        expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
+                      else {2: "complement", 3: "flagged", 4: "flagged"})
+    elif case.name == "slip_clean":
+        if mended:
+            expect_states({number: "ok" for number in range(2, last + 1)})
+        else:
+            far = [number for number, byte in enumerate(SLIP_BYTES, 2)
+                   if number in by_number and by_number[number].flagged
+                   and abs(by_number[number].slip_byte - 4 - byte) > 8]
+            if len(far) < 3:
+                failures.append(f"slips placed far away and flagged only in frames {far}")
     return failures
 
 
@@ -293,11 +474,13 @@ def main(argv=None):
     for case in case_list():
         if args.only and case.name not in args.only:
             continue
-        run, sequence, markers, always = write_case(case, args.directory)
-        failures = check_case(case, run, sequence, markers, always)
-        status = "ok" if not failures else "FAIL " + "; ".join(failures)
-        print(f"{case.name:11s} frames out {sorted(always)} port frames {len(sequence)} {status}")
-        failed |= bool(failures)
+        old, mended = write_case(case, args.directory)
+        for rules, outcome, is_mended in ((OLD_RULES, old, False), (MENDED_RULES, mended, True)):
+            failures = check_case(case, outcome, is_mended)
+            status = "ok" if not failures else "FAIL " + "; ".join(failures)
+            print(f"{case.name:15s} {rules} frames out {sorted(outcome.always)} port frames "
+                  f"{len(outcome.sequence)} {status}")
+            failed |= bool(failures)
     return 1 if failed else 0
 
 

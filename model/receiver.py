@@ -114,6 +114,9 @@ class FrameResult:
     known_pairs: int = 0
     state: tuple = (0, 0)
     pass_one_bits: list = field(default_factory=list)
+    decided: tuple = (True, True)
+    slips: tuple = (False, False)
+    slip_bytes: tuple = (4, 4)
 
 
 @dataclass
@@ -123,9 +126,62 @@ class Run:
     lock_losses: list = field(default_factory=list)
 
 
+NEAR_ERRORS = 8
+
+
+def marker_evidence(distance, max_errors):
+    """(found, inverted, tied, near) for a marker at Hamming distance distance from the upright marker."""
+    found = distance <= max_errors or distance >= 32 - max_errors
+    near = distance <= NEAR_ERRORS or distance >= 32 - NEAR_ERRORS
+    return found, distance > 16, distance == 16, near
+
+
+def mended_pass(decoded, max_errors):
+    """A pass under the rules of release 2.1: polarity from both markers, slip repair, complement rule.
+
+    Returns the stored region, the pass's report and the decode with codewords taken only where the
+    polarity is decided and the complement rule holds."""
+    start_ok, start_inv, start_tie, _ = marker_evidence(decoded["start_distance"], max_errors)
+    end_ok, end_inv, _, end_near = marker_evidence(decoded["end_distance"], max_errors)
+    slip = start_ok and end_ok and start_inv != end_inv
+    decided = ((start_ok and end_ok)
+               or (start_ok and not end_ok and not (end_near and end_inv != start_inv))
+               or (not start_ok and end_ok and not start_tie and start_inv == end_inv))
+    region = [byte ^ 0xFF if start_inv else byte for byte in decoded["bytes"][4:514]]
+    if slip:
+        for index in range(max(decoded["slip_byte"] - 4, 0), FRAME_DATA_BYTES):
+            region[index] ^= 0xFF
+
+    codewords = split_codewords(region)
+    decodable = [False, False]
+    counts = [0, 0]
+    edges = [[False, False], [False, False]]
+    for index in range(2):
+        ok, corrected, errors = rs_decode(codewords[index])
+        if ok:
+            codewords[index] = corrected
+            decodable[index] = True
+            counts[index] = len(errors)
+            edges[index] = [bool(errors.get(0)), bool(errors.get(254))]
+    (a_start, a_end), (b_start, b_end) = edges
+    if slip:
+        fired = a_start or a_end or b_start or b_end
+    else:
+        fired = (a_start and (b_end or a_end)) or (b_start and b_end)
+    taken = decided and not fired
+    result = Decode(ok=[ok and taken for ok in decodable], errors=[count if taken else 0 for count in counts],
+                    conflict=fired)
+    report = {"start_ok": start_ok, "start_inv": start_inv, "end_ok": end_ok, "end_inv": end_inv,
+              "slip": slip, "decided": decided, "decodable": decodable}
+    return join_codewords(codewords), report, result
+
+
 def process_frame(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok,
-                  marker_errors=MARKER_ERRORS):
+                  marker_errors=MARKER_ERRORS, mended=False):
     """Both passes of the frame at boundary; returns the result, the next slot and the next tail."""
+    if mended:
+        return process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok,
+                                    marker_errors)
     window_i = samples_i[boundary:boundary + PASS_SYMBOLS]
     window_q = samples_q[boundary:boundary + PASS_SYMBOLS]
 
@@ -182,6 +238,71 @@ def process_frame(samples_i, samples_q, boundary, state, gains, tail_bits, tail_
     return result, next_state, next_tail, next_tail_ok
 
 
+def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok, marker_errors):
+    """process_frame under the rules of release 2.1."""
+    window_i = samples_i[boundary:boundary + PASS_SYMBOLS]
+    window_q = samples_q[boundary:boundary + PASS_SYMBOLS]
+
+    # pass one
+    soft1, _, next_state = carrier.run_loop(window_i, window_q, carrier.MODE_PASS_ONE, state[0], state[1],
+                                            gains.kp1, gains.ki1, gains.soft_shift, save_index=FRAME_SYMBOLS)
+    pass1 = viterbi.decode_pass(soft1, marker_errors, mended=True)
+    region0, report1, decode1 = mended_pass(pass1, marker_errors)
+
+    # re-encode and pass two
+    symbols, enable = known_symbols(region0, decode1.ok, tail_bits, tail_ok)
+    theta = (state[0] + (32768 if report1["start_inv"] else 0)) & 0xFFFF
+    soft2, _, _ = carrier.run_loop(window_i, window_q, carrier.MODE_PASS_TWO, theta, state[1],
+                                   gains.kp2, gains.ki2, gains.soft_shift,
+                                   known_enable=enable, known_bits=symbols)
+    pass2 = viterbi.decode_pass(soft2, marker_errors, mended=True)
+    region1, report2, decode2 = mended_pass(pass2, marker_errors)
+
+    # output choice: a codeword taken by both passes, once as the other's complement, is taken from neither
+    complement = [all(region0[index + offset] ^ region1[index + offset] == 0xFF for offset in (0, 2))
+                  for index in range(2)]
+    pick_two = [decode2.ok[index] and not (decode1.ok[index] and complement[index]) for index in range(2)]
+    pick_one = [decode1.ok[index] and not (decode2.ok[index] and complement[index]) for index in range(2)]
+    codewords1 = split_codewords(region0)
+    codewords2 = split_codewords(region1)
+    chosen = []
+    source = []
+    for index in range(2):
+        if pick_two[index]:
+            chosen.append(codewords2[index])
+            source.append(2)
+        elif pick_one[index]:
+            chosen.append(codewords1[index])
+            source.append(1)
+        else:
+            chosen.append(codewords2[index])
+            source.append(0)
+    data = join_codewords(chosen)
+    flagged = 0 in source
+
+    # CORRECTED_COUNT takes each pass's total of the codewords it took, both totals for a mixed choice
+    regions = tuple(2 if item != 1 else 1 for item in source)
+    totals = {1: sum(decode1.errors), 2: sum(decode2.errors)}
+    corrected = totals[regions[0]] if regions[0] == regions[1] else min(totals[1] + totals[2], 63)
+    bad = not (report1["start_ok"] or report2["start_ok"] or any(report1["decodable"])
+               or any(report2["decodable"]))
+    next_tail = bytes_to_bits([data[FRAME_DATA_BYTES - 1]])[2:]
+    next_tail_ok = (decode2.ok if regions[1] == 2 else decode1.ok)[1]
+    slip_en = report1["slip"] or report2["slip"]
+    slip_byte = pass1["slip_byte"] if report1["slip"] else pass2["slip_byte"]
+
+    result = FrameResult(
+        boundary=boundary, info=data[:INFO_BYTES], flagged=flagged,
+        start_ok=(report1["start_ok"], report2["start_ok"]), start_inv=(report1["start_inv"], report2["start_inv"]),
+        end_ok=(report1["end_ok"], report2["end_ok"]), end_inv=(report1["end_inv"], report2["end_inv"]),
+        cw_ok=(tuple(decode1.ok), tuple(decode2.ok)), errors=(tuple(decode1.errors), tuple(decode2.errors)),
+        slip_en=slip_en, slip_byte=slip_byte, source=tuple(source), corrected=corrected, bad=bad,
+        conflict=(decode1.conflict, decode2.conflict), known_pairs=sum(enable) // 2, state=tuple(state),
+        pass_one_bits=pass1["bits"], decided=(report1["decided"], report2["decided"]),
+        slips=(report1["slip"], report2["slip"]), slip_bytes=(pass1["slip_byte"], pass2["slip_byte"]))
+    return result, next_state, next_tail, next_tail_ok
+
+
 def acquire(samples_i, samples_q, start, gains, marker_errors=MARKER_ERRORS):
     """Acquisition from sample start; returns (marker sample M, inverted, state at M + 8,224) or None."""
     available = len(samples_i) - start
@@ -204,7 +325,7 @@ def acquire(samples_i, samples_q, start, gains, marker_errors=MARKER_ERRORS):
 
 
 def receive(samples_i, samples_q, gains=None, lose_frames=LOSE_FRAMES, marker_errors=MARKER_ERRORS,
-            reacquire_delay=7000, start=0):
+            reacquire_delay=7000, start=0, mended=False):
     """Whole receiver over a sample stream.
 
     After a loss of lock, acquisition restarts reacquire_delay samples after the end of the last
@@ -225,7 +346,7 @@ def receive(samples_i, samples_q, gains=None, lose_frames=LOSE_FRAMES, marker_er
         bad_count = 0
         while boundary + PASS_SYMBOLS <= len(samples_i):
             result, state, tail_bits, tail_ok = process_frame(samples_i, samples_q, boundary, state, gains,
-                                                              tail_bits, tail_ok, marker_errors)
+                                                              tail_bits, tail_ok, marker_errors, mended)
             run.frames.append(result)
             bad_count = bad_count + 1 if result.bad else 0
             if bad_count >= max(lose_frames, 1):

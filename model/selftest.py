@@ -199,6 +199,31 @@ def check_receiver():
         assert frame.start_inv == (inverted, False), f"marker polarities {frame.start_inv}"
 
 
+def check_stream_errors():
+    clean = channel.build_stream(2, 200, 64, np.random.default_rng(10))
+    damaged = channel.build_stream(2, 200, 64, np.random.default_rng(10), byte_errors={2: {0: 0xFF, 509: 0x81}},
+                                   marker_errors={2: [0, 31], 3: [5]})
+    assert clean.info == damaged.info, "byte errors changed the information bytes"
+    first = damaged.markers[1]
+    results = []
+    for stream in (clean, damaged):
+        soft = [7 * int(symbol) for symbol in stream.symbols[first:first + ccsds.PASS_SYMBOLS]]
+        results.append(viterbi.decode_pass(soft, 2))
+    distances = [viterbi.marker_distance(result["bits"][:32])[0] for result in results]
+    end_distances = [viterbi.marker_distance(result["bits"][-32:])[0] for result in results]
+    assert distances == [0, 2] and end_distances == [0, 1], f"marker distances {distances} {end_distances}"
+    changed = {index: a ^ b for index, (a, b) in enumerate(zip(results[0]["bytes"][4:514], results[1]["bytes"][4:514]))
+               if a != b}
+    assert changed == {0: 0xFF, 509: 0x81}, f"data bytes changed {changed}"
+
+
+def check_noiseless_channel():
+    link = channel.Channel(amplitude=16.0, noise=0.0)
+    samples, _ = channel.apply_channel([0, 1, 1, 0], link, np.random.default_rng(11))
+    assert list(samples) == [16, -16, -16, 16], f"noiseless samples {list(samples)}"
+    assert channel.channel_sigma(channel.Channel(amplitude=16.0, esn0_db=3.0)) == channel.sigma(16.0, 3.0)
+
+
 def check_quantiser():
     samples = np.array([31.49 + 31.5j, -32.5 - 40.0j, 0.5 - 0.5j, -0.51 + 2.0j])
     samples_i, samples_q = channel.quantise(samples)
@@ -208,7 +233,7 @@ def check_quantiser():
 
 CHECKS = [check_field, check_dual_basis, check_generator, check_codewords, check_decoder, check_complement_rule,
           check_slip_repair, check_encoder, check_viterbi, check_table, check_loop_steps, check_loop_golden,
-          check_quantiser, check_receiver]
+          check_quantiser, check_stream_errors, check_noiseless_channel, check_receiver]
 
 
 def main():

@@ -71,8 +71,10 @@ def match_marker(bits, max_errors):
     return False, False
 
 
-def decode_pass(soft, max_errors):
-    """Pass decode of 8,288 soft symbols: frame bytes 0 to 517 and the marker and slip reports."""
+def decode_pass(soft, max_errors, mended=False):
+    """Pass decode of 8,288 soft symbols: frame bytes 0 to 517 and the marker and slip reports.
+
+    mended selects the rules of release 2.1: the slip score and marker reports that its decoder uses."""
     decisions, metrics, best = forward(soft)
     if metrics[MARKER_END_STATE_INVERTED] < metrics[MARKER_END_STATE]:
         end_state = MARKER_END_STATE_INVERTED
@@ -83,12 +85,20 @@ def decode_pass(soft, max_errors):
     start_ok, start_inv = match_marker(bits[:32], max_errors)
     end_ok, end_inv = match_marker(bits[-32:], max_errors)
 
-    # score of the bytes count-4 to count-1: the best metric's growth plus its excess over the sum of each
-    # step's smallest branch metric, which noise alone sets; counts 7 to 516, reported at the second byte
+    # score of the bytes count-4 to count-1, counts 7 to 516, reported at the second byte; the excess of the best
+    # metric's growth over the floor, the sum of each step's smallest branch metric, comes from noise and slips
     floor = np.cumsum(branch_metrics(soft).min(axis=1))
     byte_best = np.concatenate([[0], best[7::8]])
     byte_floor = np.concatenate([[0], floor[7::8]])
-    score = 2 * byte_best - byte_floor
+    if mended:
+        # five times the excess, plus 0, 3, 4 or 8 for each soft value by its own floor min(s, 7 - s). Floors 1
+        # and 2 weigh nearly alike, because without noise the quantiser swaps them over long stretches.
+        pairs = np.asarray(soft, dtype=np.int64).reshape(-1, 2)
+        weight = np.cumsum(np.array([0, 3, 4, 8])[np.minimum(pairs, 7 - pairs)].sum(axis=1))
+        score = 5 * (byte_best - byte_floor) + np.concatenate([[0], weight[7::8]])
+    else:
+        # the growth plus its excess
+        score = 2 * byte_best - byte_floor
     counts = np.arange(7, 517)
     growth = score[counts] - score[counts - SLIP_WINDOW_BYTES]
     peak = int(np.argmax(growth))
@@ -101,6 +111,8 @@ def decode_pass(soft, max_errors):
         "end_ok": end_ok,
         "end_inv": end_inv if end_ok else False,
         "slip_byte": slip_byte,
+        "start_distance": marker_distance(bits[:32])[0],
+        "end_distance": marker_distance(bits[-32:])[0],
     }
 
 
