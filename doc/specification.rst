@@ -88,17 +88,21 @@ end up to 2.8% faster than 5 Msym/s.
      - 66,304
    * - Viterbi tail and RS decode again
      - 3,000
+   * - one slip repair and RS retry in pass two, when needed
+     - 2,600
+   * - comparison of both passes' codewords
+     - 4
    * - output copy of 446 bytes, scheduling
      - 1,000
    * - total
-     - 142,808
+     - 145,412
 
-The total stays 17,192 cycles under the bound. Each pass runs 64 samples
+The total stays 14,588 cycles under the bound. Each pass runs 64 samples
 into the next frame's marker, which are already captured, so a window is
 8,224 + 64 = 8,288 samples. A pass starts only when all 8,288 samples of its
 window are in the sample buffer, so the carrier loop never waits for capture
 inside a pass. With 32 add-compare-select units each of the two Viterbi
-tails doubles from 400 to 800 cycles, and the total of 143,608 stays under
+tails doubles from 400 to 800 cycles, and the total of 146,212 stays under
 the bound, so ``NUM_ACS`` may be 32 or 64.
 
 The byte port sends a frame's 446 bytes in 446 ``out_clk`` cycles, which
@@ -549,41 +553,86 @@ frame that follows it is the first frame decoded after lock. In a pass the
 alignment is fixed by the frame boundary.
 
 In a pass the decoder emits frame bytes 0 to 517 (4 marker bytes, 510 data
-bytes, the next frame's 4 marker bytes). It reports the polarity of the start
-marker before byte 4 leaves, and at the end the polarity of the next marker
-and the data byte at which a pi slip most likely happened. A byte's score is
-the growth of the best path metric over the byte plus that growth's excess
-over the sum of each step's smallest branch metric. The excess comes only
-from symbols that the best path decodes against their sign, so an abrupt
-slip stands out of it, while a slow one raises the growth. The decoder
-reports the second byte of the four-byte window whose score peaked.
+bytes, the next frame's 4 marker bytes). It reports the start marker before
+byte 4 leaves, and at the end the next marker and the data byte at which a pi
+slip most likely happened. For each marker it reports whether it was found,
+the polarity that its 32 bits lie nearer (upright at a distance of 16), whether
+they lie at exactly 16 bits from both, and whether they lie within 8 bits of
+the nearer one. Random bits come that near in about one trial of a thousand. A byte's score is
+five times the excess of the best path metric's growth over the byte above
+the sum of each step's smallest branch metric, plus a weight for each of the
+byte's 16 soft values: 0, 3, 4 or 8 as ``min(s, 7 - s)`` is 0, 1, 2 or 3. The
+excess comes only from symbols that the best path decodes against their
+sign, so an abrupt slip stands out of it, and a slow one, which pulls the soft
+values toward the middle, raises the weights. Without noise the weights of a
+four-byte window change by at most 64 as the soft values of one polarity move
+between 1 and 2, while an abrupt slip costs the best path at least six
+symbols against their sign, an excess of 18 and a score of 90. The decoder
+reports the second byte of the first four-byte window with the highest score,
+and byte 4 when no window scores above zero.
 
 RS decoder
 ----------
 
 Bytes from the Viterbi decoder enter the codeword memory through port A,
-inverted when the start marker was inverted, and the 32 syndromes of each
-codeword are computed as they are written. A decode runs Berlekamp-Massey,
-Chien search and Forney for each codeword and corrects up to 16 byte errors
-in place through port B.
+inverted when the start marker's bits lie nearer the inverted marker, whether
+it was found or not, and the 32 syndromes of each codeword are computed as
+they are written. A decode runs Berlekamp-Massey, Chien search and Forney for
+each codeword and corrects up to 16 byte errors in place through port B. A
+decode that fails leaves the codeword as received.
 
-When the start and end markers were both found and their polarities differ,
-a pi slip happened inside the frame. The bytes from the slip byte onward are
-then inverted, the syndromes are computed again from the memory, and both
-codewords are decoded again.
+The complement of a codeword is also a codeword, so a successful decode says
+nothing about polarity. Each pass takes its polarity from its two markers
+alone. Its polarity is decided in these cases, and open in every other:
 
-After every successful decode the decoder checks the two bytes of each
-codeword next to each marker. Where both were corrected by ``0xFF``, the
-codeword was decoded to its complement. When this holds at both ends, the
-codeword is inverted in place and counts as corrected. When it holds at one
-end only, the codeword counts as uncorrectable.
+.. list-table::
+   :header-rows: 1
 
-The re-encoder encodes the frame, marker included, from pass one's corrected
-codewords and the previous frame's last six bits into the known-symbol
-memory. The output copy takes each codeword from pass two where pass two
-corrected it, else from pass one where pass one did, else from pass two, and
-writes the 446 information bytes to a free output slot. The frame is flagged
-uncorrectable when a codeword was corrected by neither pass.
+   * - start marker
+     - end marker
+     - polarity of the pass
+   * - found
+     - found, same polarity
+     - that polarity
+   * - found
+     - found, other polarity
+     - a pi slip inside the frame, repaired
+   * - found
+     - not found, and not within 8 bits of the other polarity
+     - the start marker's
+   * - not found, nearer the end marker's polarity
+     - found
+     - the end marker's
+
+When a slip is repaired, in either pass, the bytes from the slip byte onward
+are inverted and the syndromes are computed from the memory before both
+codewords are decoded. A start marker that is not found must lean to the end
+marker's polarity, since the bytes were written in the polarity that it
+leans to. A start marker at 16 bits from both leaves the polarity open.
+
+A frame decoded to its complement between a slip and a return, or after a
+slip repair placed at the wrong end, has corrections next to the markers.
+The complement rule reads whether symbol 0 and symbol 254 of each codeword
+were corrected, by any value: A0 is frame byte 0, B0 byte 1, A254 byte 508
+and B254 byte 509. Without a slip repair the rule fires when A0 and B254,
+A0 and A254, or B0 and B254 were corrected. After a slip repair it fires
+when any of the four was. When the rule fires, or the polarity is open,
+neither codeword of the pass is taken. No codeword is inverted in place, so
+a frame with a slip and a return inside it, like one with genuine errors in
+both of those places, is flagged. A slip inside the last two bits of a marker
+or exactly on a byte boundary next to one leaves no trace and is not caught.
+
+The re-encoder encodes the frame, marker included, from the codewords that
+pass one took and the previous frame's last six bits into the known-symbol
+memory. After pass two's decode, word 0 of both regions is read, which holds
+symbols 0 and 1 of each codeword. The output copy takes each codeword from
+pass two where pass two took it, else from pass one where pass one took it,
+else from pass two, and writes the 446 information bytes to a free output
+slot. A codeword that both passes took, with both of its symbols 0 and 1
+differing by ``0xFF`` between the regions, is taken from neither. The frame
+is flagged uncorrectable when a codeword was taken from neither pass.
+``CORRECTED_COUNT`` adds the corrections of the codewords that the passes
+took.
 
 Frame scheduler
 ---------------
@@ -608,9 +657,10 @@ Frame scheduler
      - known symbols from region 0
    * - pass two
      - carrier loop from B again, data-aided, plus pi when pass one's start
-       marker was inverted; Viterbi to region 1
+       marker lay nearer the inverted marker; Viterbi to region 1
    * - decode two
-     - RS on region 1
+     - RS on region 1, with slip repair when the markers differ, and the
+       comparison of both regions
    * - output
      - wait for a free output slot, copy 446 bytes, count ``frame_cycles``
    * - next
@@ -618,7 +668,7 @@ Frame scheduler
 
 Lock is lost, and the scheduler returns to acquisition, after
 ``LOCK_CONFIG.lose_frames`` consecutive frames in which neither pass found
-the start marker and no codeword was corrected, and at once on a capture
+the start marker and no codeword was decoded, and at once on a capture
 overflow or a soft reset. The frame that completes the count is still
 written and sent.
 
@@ -1074,8 +1124,11 @@ group's edge. At the fast corner such a path can be shorter than the clock
 skew between its ends plus the hold time.
 
 The chains are stitched after the first placement in a serpentine order
-over bands of rows, so that neighbours in a chain are neighbours on the
-die. The repair stage after the clock trees pads hold with a
+over bands of rows 60 um high, so that neighbours in a chain are neighbours
+on the die. Release 1.0's placement, which releases 1.1 and 1.2 keep, was
+stitched with the position along the band deciding and the band breaking
+ties only, so its links span the height of their group's placement. The
+repair stage after the clock trees pads hold with a
 margin of 0.25 ns, and the ECO stage on the routed layout times both
 corners with sign-off's extraction and pads every remaining miss to a
 margin of 0.10 ns. In signoff-3 the scan inputs missed hold by 1.05 ns in

@@ -158,11 +158,12 @@ eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
 	fi; \
 	exit $$status
 
-# release 2.0: the copy with the three patches applied in order
+# release 2.1, the compact part: the copy with the four patches applied in order
 
 COMPACT := $(BUILD)/compact
 COMPACT_SOURCES := $(COMPACT)/src
-COMPACT_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch
+RELEASE20_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch
+COMPACT_PATCHES := $(RELEASE20_PATCHES) eco/release-2.1.patch
 COMPACT_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(COMPACT_PATCHES))
 
 $(COMPACT)/sources.stamp: FORCE
@@ -175,3 +176,16 @@ $(COMPACT)/design.json: $(COMPACT)/sources.done
 $(COMPACT_SOURCES)/%: $(COMPACT)/sources.done ;
 
 compact-sources: $(COMPACT)/design.json
+
+# release 2.0's sources, whose decoder the decoder cases judge
+RELEASE20 := $(BUILD)/release-2.0
+RELEASE20_SOURCES := $(RELEASE20)/src
+RELEASE20_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE20_PATCHES))
+
+$(RELEASE20)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(shell $(RELEASE20_COPY) --inputs) scripts/eco_sources.py
+$(RELEASE20)/sources.done: $(RELEASE20)/sources.stamp
+	$(RELEASE20_COPY) $(RELEASE20_SOURCES)
+	touch $@
+$(RELEASE20)/design.json: $(RELEASE20)/sources.done
+	@test -s $@ || $(RELEASE20_COPY) $(RELEASE20_SOURCES)

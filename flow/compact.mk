@@ -57,7 +57,7 @@ COMPACT_CHECK_VARIABLES := LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" SCAN_HOLD_CHECK
   RESET_OUT=$(COMPACT)/reset_check RESET_RTL="$(COMPACT_RTL)"
 compact-checks: $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final_slow.spef $(COMPACT_PNR)/final_fast.spef $(COMPACT)/design.json
 	status=0; \
-	for check in compact-check-floorplan compact-spares compact-scan-case compact-prove; do \
+	for check in compact-check-floorplan compact-spares compact-scan-case compact-decoder-case compact-unit compact-prove; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING_LAYOUT=$(COMPACT_PNR) FILL_TIMING_OUT=$(COMPACT)/fill_timing \

@@ -50,6 +50,8 @@ lane_compact() {
   step compact compact-place make compact-place
   step compact compact-early make compact-early
   step compact compact-floorplan make compact-check-floorplan COMPACT_PLACED_DEF=build/compact/pnr/6_spares.def COMPACT_PLACED_STAGE=placed
+  step compact decoder-case make compact-decoder-case
+  step compact compact-unit make compact-unit
 }
 
 lanes=(bench eco1 eco2 release2 layout compact)
@@ -65,7 +67,7 @@ for lane in "${lanes[@]}"; do
 done
 
 # every step must have written its line: a lane that died part way fails
-expected=16
+expected=18
 passed=0
 failed=0
 failures=()
