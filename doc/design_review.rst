@@ -204,10 +204,14 @@ Second review
        inverted frame leaves as good. A second slip near the end makes the
        markers agree.
      - serious
-     - After every successful decode the bytes next to each marker are
-       checked. Where both were corrected by 0xFF at both ends the codeword
-       is inverted; at one end only it counts as uncorrectable.
-     - ``slip`` (case slip_edges)
+     - Each pass takes its polarity from both markers, and a pass whose
+       codewords were corrected next to both markers, or next to either
+       after a slip repair, takes neither codeword, so the frame is flagged
+       (specification, RS decoder). Releases 1.0 to 2.0 inverted a codeword
+       corrected by 0xFF in both bytes next to each marker, which F21 and
+       F22 found wanting.
+     - ``slip`` (case slip_edges, flagged in release 2.1),
+       ``make compact-decoder-case``
    * - R2
      - Lock is never dropped, so a moved frame boundary or an overflow
        flags every frame until a host reset.
@@ -348,10 +352,13 @@ row gives the failing case, its severity, the fix and the run that covers it.
    * - F8
      - The slip locator missed abrupt pi slips (W1), a failing unit test.
      - serious
-     - Each byte is scored by its growth plus the growth's excess over the
-       steps' smallest branch metrics, with the peak over four bytes.
+     - Each byte is scored by five times the excess of its growth over the
+       steps' smallest branch metrics plus a weight for each soft value by
+       its distance from the nearer end, with the peak over four bytes
+       (release 2.1; releases 1.0 to 2.0 scored the growth plus its excess,
+       which F23 found wanting).
      - unit_viterbi_tb and make unit-slip-seeds (30 of 30), bench runs slip
-       and slip_edges
+       and slip_edges, ``make compact-unit`` and case slip_clean
    * - F9
      - A marker up to about 148 symbols after the decoder's one-symbol skip
        was missed in acquisition (W2), while the specification promises the
@@ -809,3 +816,60 @@ gives the failing case, its severity, the fix and the run that covers it.
        procedure).
      - ``make compact-scan-case``, the gate-level runs of signoff-16 and release-8, the scan
        shift simulation's select checks, ``make compact-prove``
+
+Review of release 2.0's decoder and chains
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F21
+     - Frames left unflagged as the complement of their data: a pi turn
+       inside data byte 1 or 2 with the end marker 5 bits from the other
+       polarity, a turn inside data byte 0 or 508 with both markers intact,
+       and low-SNR frames whose start marker was not found. The bytes took
+       the start marker's polarity alone, pass two never repaired, the
+       output choice took pass two's codeword whatever its markers, and the
+       complement check read only exact 0xFF corrections in two bytes at
+       each end.
+     - serious
+     - Release 2.1 decides each pass's polarity from both markers and leaves
+       it open where they disagree without both being found, repairs slips
+       in both passes, fires the complement rule on any correction of
+       symbols 0 and 254, and takes no codeword that the two passes hold as
+       complements (specification, RS decoder).
+     - ``make compact-decoder-case`` (cases turn_markers, turn_ends,
+       lowsnr_polarity: unflagged complements on release 2.0's RTL, exact
+       or flagged on 2.1's), rs_tb
+   * - F22
+     - Genuine 0xFF errors in the two bytes of each codeword next to both
+       markers sent the frame inverted and unflagged, and next to one marker
+       only flagged a frame with two correctable errors a codeword.
+     - serious
+     - Nothing is inverted in place. Corrections next to both markers leave
+       the polarity open and flag the frame; those next to one marker are
+       corrected.
+     - ``make compact-decoder-case`` (case edge_bytes), rs_tb
+   * - F23
+     - Without noise, quantisation with a frequency offset moved the growth
+       of the best path metric by up to 16 a byte, more than an abrupt slip
+       adds, so 5 of 11 clean slips were placed far away and flagged.
+     - moderate
+     - The slip score of F8 as release 2.1 has it.
+     - ``make compact-unit`` (viterbi_tb, 11 turns without noise), case
+       slip_clean in ``make compact-decoder-case``
+   * - F24
+     - The scan stitch sorted by the position along the band with the band
+       breaking ties only, so a chain's links spanned its group's height,
+       198 um a link on the compact layout.
+     - moderate
+     - The compact part stitches band by band in serpentine order, 39 um a
+       link; release 1.0's placement, which 1.1 and 1.2 keep, stays as
+       stitched (compact record, Serpentine chains).
+     - ``make scan-order-test``, the floorplan check's scan_order item
