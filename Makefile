@@ -161,7 +161,7 @@ SIGNOFF_CORES ?= 7
 SIGNOFF_LEVELS := compact 1.2 1.0 1.1
 SIGNOFF_LOGS := $(BUILD)/signoff/levels
 SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
-# the shift runs of releases 1.2 and 2.0 have configurations of their own with the specification's shift power
+# the shift runs of release 1.2 and the compact part have configurations of their own with the specification's shift power
 # bounds, and also run the checks whose figures the goals read
 SHIFT_CHECKS := bench,frozen,placement,routing,power,ir,goals
 COMPACT_SHIFT_CHECKS := bench,placement,routing,power,ir,goals

@@ -9,8 +9,11 @@ margins used here. A figure that comes from a run names the run.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.2 that chip assembly takes
-into ``build/handoff/``, and ``make signoff`` builds them before it runs the
+The part offered is release 2.1, the compact part, whose views ``make
+handoff-compact`` writes (Compact derivative, Hand-off views of release
+2.1). Release 1.2 is withdrawn, and its views below serve the records of the
+earlier releases. ``make handoff`` writes the views of release 1.2 into
+``build/handoff/``, and ``make signoff`` builds them before it runs the
 sign-off. They all come from the finished layout of the release 1.2 ECO that
 the sign-off run judges. ``make handoff-1.1`` and ``make handoff-1.0`` write
 the same views of the earlier releases into ``build/handoff-1.1/`` and
@@ -947,15 +950,16 @@ What a test program sees of the memories differs between the parts. In
 releases 1.0 to 1.2 the macros' selects and each port's ``BIST_EN`` follow
 the chain data in shift, so a port can be selected around a change of
 ``BIST_EN`` on any shift, which the macro's rules forbid. The contents of
-every macro are then undefined after a shift. In release 2.0 every port is
-deselected while ``scan_en`` is 1 and the contents survive a shift, but the
-capture cycles run the function from the loaded state, so a pattern that
-loads a BIST engine or a unit that writes its memory can change a macro's
-contents, or select it around a change of ``BIST_EN`` at the first capture
-edge (specification, Macro selects in shift). In both parts, read nothing
-from a memory after scan, and run BIST only after leaving test mode through
-a reset (step 8), since BIST's result is judged against the march's own
-writes and its engines must start from their reset state.
+every macro are then undefined after a shift. In release 2.1, as in
+release 2.0, every port is deselected while ``scan_en`` is 1 and the
+contents survive a shift, but the capture cycles run the function from the
+loaded state, so a pattern that loads a BIST engine or a unit that writes
+its memory can change a macro's contents, or select it around a change of
+``BIST_EN`` at the first capture edge (specification, Macro selects in
+shift). In both parts, read nothing from a memory after scan, and run BIST
+only after leaving test mode through a reset (step 8), since BIST's result
+is judged against the march's own writes and its engines must start from
+their reset state.
 
 Memory BIST
 -----------
@@ -1158,22 +1162,24 @@ estimate from average power, not a transient analysis.
 One 40 ns cycle draws 16.95 mW x 40 ns / 1.2 V = 565 pC, against 772 pC
 before release 1.2. With the stagger each edge draws about a quarter of it.
 
-Compact derivative (release 2.0)
+Compact derivative (release 2.1)
 --------------------------------
 
-Release 2.0 is a second part with release 1.2's function while ``scan_en``
-is 0, laid out anew on a smaller die (specification, Compact derivative).
-While ``scan_en`` is 1 it also deselects every macro port (Scan procedure).
-It has release 1.2's pins, pad cells and supply pads, with every pad on the
-same edge and in the same place in its edge's order. Its modes, clocks,
-reset sequence, scan procedure and memory BIST are those of release 1.2,
-and the sections above apply to it except for the positions, views and
-power figures given here. The figures come from run signoff-16 (``make signoff`` from a clean
-checkout of commit ``a78d691``): its run of the compact part's
-configuration and of its shift configuration. Power and IR
-drop are taken at the typical corner (typ_1p20V_25C).
+Release 2.1, the compact part, is a second part laid out anew on a
+smaller die (specification, Compact derivative). While ``scan_en`` is 0 it has release
+1.2's function except in its decoder, which takes each frame's polarity
+from both markers (Release 2.1 at the board). While ``scan_en`` is 1 it
+also deselects every macro port (Scan procedure). It has release 1.2's
+pins, pad cells and supply pads, with every pad on the same edge and in the
+same place in its edge's order. Its modes, clocks, reset sequence, scan
+procedure and memory BIST are those of release 1.2, and the sections above
+apply to it except for the positions, views and power figures given here.
+The figures come from run signoff-17 (``make signoff`` from a clean
+checkout of commit ``ec02b73``): its run of the compact part's configuration
+and of its shift configuration. Power and IR drop are taken at the typical
+corner (typ_1p20V_25C).
 
-Hand-off views of release 2.0
+Hand-off views of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-compact`` writes the views listed under Hand-off views into
@@ -1201,8 +1207,8 @@ ring), which gives these pitches.
    * - edge
      - pads
      - pitch in release 1.2 (um)
-     - pitch in release 2.0 (um)
-     - first and last bond-pad centre in release 2.0 (um)
+     - pitch in release 2.1 (um)
+     - first and last bond-pad centre in release 2.1 (um)
    * - west
      - 20
      - 106
@@ -1231,7 +1237,7 @@ routing blockages. The stripe centre lines that Keep-out gives are release
 1.2's and do not apply to this part. ``pm_0`` and ``pm_1`` stay at places 17
 and 18 of the north edge.
 
-Bond pads of release 2.0
+Bond pads of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives every pad's bond-pad centre, edge by edge, west and east
@@ -1242,7 +1248,7 @@ is regenerated with
 Run on release 1.2's DEF, the script gives the 79 centres of the Pinout
 tables.
 
-Generated by ``scripts/bondpad_table.py`` from ``build/compact/pnr/final.def`` (SHA-256 d4ddf957f29f, the layout of run signoff-16).
+Generated by ``scripts/bondpad_table.py`` from ``build/compact/pnr/final.def`` (SHA-256 e397bbb5261b, the layout of run signoff-17).
 
 =====  =====  ================  ===========================  =======================  ======  ======
 edge   place  pin               instance                     cell                     x (um)  y (um)
@@ -1328,7 +1334,7 @@ north     19  ``IOVDD``         ``u_pad_north_iovdd_0``      ``sg13g2_IOPadIOVdd
 north     20  ``VDD``           ``u_pad_north_vdd_0``        ``sg13g2_IOPadVdd``       2,180   2,465
 =====  =====  ================  ===========================  =======================  ======  ======
 
-Power and IR drop of release 2.0
+Power and IR drop of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The limits are release 1.2's (Power and IR drop), and the grid is fed in
@@ -1346,37 +1352,38 @@ the same way, at one point on the strap of each of the six ``VDD`` and six
      - rise on ``VSS``
      - run
    * - functional, pass two at 5 Msym/s
-     - 26.47 mW
-     - 34.80 mW
-     - 61.27 mW
-     - 2.27 mV (0.189%)
-     - 2.62 mV (0.219%)
-     - signoff-16
+     - 26.39 mW
+     - 34.79 mW
+     - 61.18 mW
+     - 1.98 mV (0.165%)
+     - 2.18 mV (0.182%)
+     - signoff-17
    * - shift, all chains at 100 MHz ``scan_clk``
-     - 18.14 mW
+     - 16.70 mW
      - 25.42 mW
-     - 43.56 mW
-     - 1.31 mV (0.109%)
-     - 1.31 mV (0.110%)
-     - signoff-16, shift variant
+     - 42.12 mW
+     - 1.18 mV (0.098%)
+     - 1.14 mV (0.095%)
+     - signoff-17, shift variant
 
-In the shift workload the macros draw 0.933 mW and the pads 25.415 mW,
-within release 1.2's bounds of 1.0 mW and 25.42 mW (specification, Release
-1.2 ECO), which the compact part's shift configuration holds. The maps are
+In the shift workload the macros draw 0.917 mW, within release 1.2's bound
+of 1.0 mW, and the pads 25.424 mW, 4.1 uW over its bound of 25.42 mW
+(specification, Release 1.2 ECO), which the compact part's shift
+configuration holds and which stays open. The maps are
 ``runs/compact_ir_func_VDD.png`` and ``runs/compact_ir_func_VSS.png`` from
-signoff-16, and ``runs/compact_ir_shift_VDD.png`` and
+signoff-17, and ``runs/compact_ir_shift_VDD.png`` and
 ``runs/compact_ir_shift_VSS.png`` from its shift variant, each drawn on
 the 2,570 um die with red at its own worst drop (``make ir-maps`` with
 ``DIE_UM=2570``).
 
-Shift current per edge of release 2.0
+Shift current per edge of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact layout's chains hold release 1.2's counts, 555, 554, 537, 536,
-543, 542, 541 and 541 flops (scan shift simulation of ``make compact-checks``
-in signoff-16). The estimate follows Shift current per edge. It spreads the
-shift workload's core power in signoff-16's shift variant (18.14 mW) over one
-40 ns shift cycle and shares each cycle's charge among
+The compact layout's chains hold 566, 566, 537, 536, 563, 562, 541 and 541
+flops (scan shift simulation of ``make compact-checks`` in signoff-17). The
+estimate follows Shift current per edge. It spreads the shift workload's
+core power in signoff-17's shift variant (16.70 mW) over one 40 ns shift
+cycle and shares each cycle's charge among
 the groups by their flop counts. It is an estimate from average power, not
 a transient analysis.
 
@@ -1388,95 +1395,105 @@ a transient analysis.
      - charge per edge (pC)
      - mean current over its 10 ns (mA)
    * - ``shift_clk0``
-     - 1,109
-     - 154
-     - 15.4
+     - 1,132
+     - 143
+     - 14.3
    * - ``shift_clk1``
      - 1,073
-     - 149
-     - 14.9
+     - 135
+     - 13.5
    * - ``shift_clk2``
-     - 1,085
-     - 151
-     - 15.1
+     - 1,125
+     - 142
+     - 14.2
    * - ``shift_clk3``
      - 1,082
-     - 151
-     - 15.1
+     - 136
+     - 13.6
    * - all four on one edge, unstaggered
-     - 4,349
-     - 605
-     - 60.5
+     - 4,412
+     - 557
+     - 55.7
 
-One 40 ns cycle draws 18.14 mW x 40 ns / 1.2 V = 605 pC, against 565 pC in
+One 40 ns cycle draws 16.70 mW x 40 ns / 1.2 V = 557 pC, against 565 pC in
 release 1.2.
 
-Release 2.0 at the board
+Release 2.1 at the board
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bond pads move, because the die is smaller. Each bond pad stays 105 um
 from its die edge, but the east and north rows move 220 um inwards with the
 edge, and every pad moves along its edge as the pitches fall from between
 101 um and 117 um to between 91 um and 105 um. A package, substrate or bond
-diagram drawn for release 1.2 therefore does not fit release 2.0 and is
+diagram drawn for release 1.2 therefore does not fit release 2.1 and is
 drawn anew from the bond-pad table above.
 
 The pad order on each edge, the edges, the pad cells and the supply pads are
 release 1.2's. A board therefore keeps its pin assignment, its supply
 connections (Supply pads), its loads and drives (Board loads and drives) and
 its clocks (Clocks at the board), and a tester keeps the scan and BIST
-procedures. Board timing takes the timing models of release 2.0 from
+procedures. Board timing takes the timing models of release 2.1 from
 ``build/handoff-compact/lib/``, since the part is routed anew. The timing
 figures quoted in the sections above come from release 1.0's layout and
 were not measured on the compact layout here.
+
+With release 2.1's decoder a frame leaves the byte port exact or flagged
+on ``status[1]`` (interface, Output port), but for the slips that the
+specification lists as not caught, and it is flagged when
+neither pass can take one of its codewords. A pass takes none when RS
+corrected the bytes next to both markers (next to either after a slip
+repair), as a slip and a return inside the frame or genuine errors there
+leave them, or when the markers disagree without both being found, or
+neither is found (specification, RS decoder).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2 (signoff-13)
-     - release 2.0
+     - release 2.1 (signoff-17)
    * - functional power, core
      - 25.70 mW
-     - 26.47 mW (signoff-16)
+     - 26.39 mW
    * - functional power, pads
      - 34.96 mW
-     - 34.80 mW (signoff-16)
+     - 34.79 mW
    * - functional power, total
      - 60.66 mW
-     - 61.27 mW (signoff-16)
+     - 61.18 mW
    * - shift power, core
      - 16.95 mW
-     - 18.14 mW (signoff-16)
+     - 16.70 mW
    * - shift power, pads
      - 25.41 mW
-     - 25.42 mW (signoff-16)
+     - 25.424 mW
    * - shift power, macros
      - 0.965 mW
-     - 0.933 mW (signoff-16)
+     - 0.917 mW
    * - functional drop on ``VDD`` and rise on ``VSS``
      - 2.09 mV and 1.95 mV
-     - 2.27 mV and 2.62 mV (signoff-16)
+     - 1.98 mV and 2.18 mV
    * - shift drop on ``VDD`` and rise on ``VSS``
      - 1.34 mV and 1.20 mV
-     - 1.31 mV and 1.31 mV (signoff-16)
+     - 1.18 mV and 1.14 mV
 
-The functional workload draws 0.61 mW (1.0%) more than in release 1.2, at
-the top of the specification's 60.05 to 61.27 mW. The wire draws 0.49 mW
-of it, since the working Viterbi fence raised the routed wire from 2.42 to
-2.99 m, and the clock tree 0.27 mW, while every scan-out pad holds still in
-functional operation and the pads draw 0.16 mW less (closure record,
-Release 2.0's closure). The shift workload draws 1.19 mW more than in
-release 1.2, and every drop stays below 0.25% of the supply.
+The functional workload draws 0.52 mW (0.9%) more than in release 1.2,
+86 uW under the top of the specification's 60.05 to 61.27 mW: the core
+0.69 mW more, and the pads 0.17 mW less, since every scan-out pad holds
+still in functional operation. The closure record (Release 2.0's closure)
+splits release 2.0's difference by group. The shift workload draws 0.25 mW
+less than in release 1.2, and every drop stays below 0.2% of the supply.
 
 Open items
 ----------
 
 Run signoff-7 (``make signoff`` at commit ``1c18762``) signed off release
 1.0, run signoff-10 (commit ``7d1c505``) release 1.1, and runs signoff-12
-and release-3 (commit ``357dbbe``) release 1.2. Runs signoff-16 and
-release-8 (commit ``a78d691``) signed off release 2.0, the compact
-derivative, whose own figures are in its section above. The figures of these notes
+and release-3 (commit ``357dbbe``) release 1.2, which is withdrawn. Runs
+signoff-16 and release-8 (commit ``a78d691``) signed off release 2.0, and
+run signoff-17 (commit ``ec02b73``) release 2.1, the compact part offered,
+whose own figures are in its section above; its shift pad power stands
+4.1 uW over its bound, on the pending list. The figures of these notes
 come from the release 1.0 layout, and the ECOs leave them as they are
 except where the README's ECO tables say otherwise and for the shift
 workload's power above, which is release 1.2's. The release runs are

@@ -193,6 +193,16 @@ with the byte pins. It shows the flag of the frame whose byte is on
 ``out_data`` while ``out_valid`` is high, and it is 0 while ``out_valid`` is
 low.
 
+A frame is flagged when one of its two codewords is taken from neither
+pass. In release 2.1 a pass takes the codewords that RS decoded only when
+its markers decide its polarity and RS made none of the corrections next to
+the markers that a complement leaves, and a codeword that the two passes
+hold as complements is taken from neither (specification, RS decoder). A
+frame therefore leaves exact or flagged, except after a slip inside the
+last two bits of a marker or exactly on a byte boundary next to one. In
+releases 1.0 to 2.0 a pass takes every codeword that RS decoded, whatever
+its markers (unit interfaces, RS decoder).
+
 Register ring
 -------------
 
@@ -275,7 +285,7 @@ reaches the core.
      - ``FLAGGED_COUNT``
      - RO
      - 0
-     - frames flagged uncorrectable
+     - frames written with the uncorrectable flag (Output port)
    * - 0x07
      - ``FRAME_CYCLES_MAX``
      - RO
@@ -290,13 +300,16 @@ reaches the core.
      - ``CORRECTED_COUNT``
      - RO
      - 0
-     - byte errors corrected by RS in the chosen codewords
+     - byte errors that RS corrected in the codewords that the passes
+       took: for each frame the total of the pass that gave both
+       codewords, else of both passes, at most 63, with a codeword taken
+       from neither counted as pass two's
    * - 0x0A
      - ``SLIP_COUNT``
      - RO
      - 0
-     - frames written for which a slip repair was tried in either pass,
-       whether or not it corrected them
+     - frames written in which either pass repaired a slip, whether or
+       not the repair corrected them
    * - 0x0B
      - ``OVERFLOW_COUNT``
      - RO
@@ -328,7 +341,9 @@ model's nominal gains, KP 5 and KI 13 for pass one, KP 4 and KI 12 for pass
 two, and a soft shift of 11. ``LOCK_CONFIG`` reads back as written, and a
 ``lose_frames`` of 0 acts as 1. ``OVERFLOW_COUNT`` counts every overflow
 event that raises ``status[2]``, also one that meets a datapath reset. An
-overflow during a capture reset raises neither.
+overflow during a capture reset raises neither. In releases 1.0 to 2.0 only
+pass one repairs a slip, and a pass's total in ``CORRECTED_COUNT`` covers
+every codeword that it decoded.
 
 Status pins
 -----------
@@ -442,10 +457,12 @@ capture cycle sees them as release 1.1 did.
 
 In releases 1.2 and earlier the macros' selects ``MEN`` and ``BIST_MEN``
 and their ``BIST_EN`` still follow the chain data in shift, so their
-contents are undefined after a shift. Release 2.0 also holds ``MEN`` and
-``BIST_MEN`` of every port at 0 while ``scan_en`` is 1, and the macros keep
-their contents through a shift (specification, Macro selects in shift).
-Nothing else differs between the two parts at the pins.
+contents are undefined after a shift. Release 2.1, the compact part, also
+holds ``MEN`` and ``BIST_MEN`` of every port at 0 while ``scan_en`` is 1,
+as release 2.0 did, and the macros keep their contents through a shift
+(specification, Macro selects in shift). Apart from this, release 2.1
+differs from release 1.2 at the pins only in its decoder's rules (Output
+port, Register ring).
 
 Where requests meet
 -------------------

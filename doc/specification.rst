@@ -1423,11 +1423,20 @@ shift simulation of the netlist checks them through every shift cycle.
 Compact derivative
 ------------------
 
-Release 2.0 is a second part with release 1.2's function while ``scan_en``
-is 0, and with every port of the ten macros deselected while ``scan_en`` is
-1 (Macro selects in shift, below). Its sources are the 1.0 sources with the
-patches of releases 1.1, 1.2 and 2.0 (``eco/release-2.0.patch``), and its
-chip testbench is release 1.2's with one more scan case. It is laid out anew
+The compact part is a second part with release 1.2's function while
+``scan_en`` is 0 but for the decoder, and with every port of the ten macros
+deselected while ``scan_en`` is 1 (Macro selects in shift, below). Release
+2.0 brought the deselect. Release 2.1, the part offered, adds the decoder's
+rules of the Viterbi decoder and RS decoder sections above, where releases
+1.0 to 2.0 took the bytes' polarity from the start marker alone, repaired
+slips in pass one only, inverted in place a codeword corrected by ``0xFF``
+in both bytes next to each marker, took pass two's codeword wherever pass
+two corrected it, and scored a slip byte by the best path metric's growth
+plus its excess. Release 2.1's sources are the 1.0 sources with the patches
+of releases 1.1, 1.2, 2.0 and 2.1 (``eco/release-2.1.patch``), and its chip
+testbench is release 1.2's with one more scan case and six decoder cases.
+Release 1.2 is withdrawn, since its decoder cannot be mended in metal. The
+part is laid out anew
 on a smaller die, and it carries a field of spare cells so that its next
 logic ECO can be made in metal alone. Clocks, modes, pads and their edges,
 the north-east keep-out, the routing layers, clock uncertainty, OCV and
@@ -1452,9 +1461,9 @@ contents and then zeros, so whether it sees a fault depends on the chain
 order. Release 1.2's layout passes it, and the compact layout of release
 1.2's function failed it with 18 faults (run signoff-14).
 
-Release 2.0 holds ``MEN`` and ``BIST_MEN`` of every port at 0 while
-``scan_en`` is 1, beside the enables and data that release 1.2 holds, with
-a gate in each SRAM wrapper (22 pins in all). The two ``scan_en`` edges need
+Release 2.0, and release 2.1 with it, holds ``MEN`` and ``BIST_MEN`` of
+every port at 0 while ``scan_en`` is 1, beside the enables and data that
+release 1.2 holds, with a gate in each SRAM wrapper (22 pins in all). The two ``scan_en`` edges need
 the following, from the model's rule.
 
 * Rising edge. ``scan_en`` reaches the selects before the first shift edge

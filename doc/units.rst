@@ -187,17 +187,22 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
      - out
      - pass: frame bytes 0 to 517 in order, at most one a cycle, raw
        polarity, no back-pressure
-   * - ``start_ok``, ``start_inv``
+   * - ``start_ok``, ``start_inv``, ``start_tie``
      - out
-     - start marker (bytes 0 to 3) matched, and its polarity; valid from
-       the cycle byte 3 is emitted until the next ``start``
-   * - ``done``, ``end_ok``, ``end_inv``, ``slip_byte[9:0]``
+     - start marker (bytes 0 to 3) matched, the polarity that its bits lie
+       nearer (upright at a distance of 16), and its bits at exactly 16
+       from both (``start_tie``, release 2.1); valid from the cycle byte 3
+       is emitted until the next ``start``
+   * - ``done``, ``end_ok``, ``end_inv``, ``end_near``
      - out
-     - pass finished (byte 517 emitted); next marker matched and its
-       polarity; frame byte index (4 to 513) where the slip score over four
-       bytes peaked, reported at the window's second byte. A byte's score is
-       the best metric's growth plus that growth's excess over the sum of
-       each step's smallest branch metric.
+     - pass finished (byte 517 emitted); next marker matched, its polarity
+       as for the start marker, and its bits within 8 of that polarity
+       (``end_near``, release 2.1)
+   * - ``slip_byte[9:0]``
+     - out
+     - with ``done``: frame byte index (4 to 513) where the slip score over
+       four bytes peaked, reported at the window's second byte, the first
+       such window when several tie, and 4 when no window scores above 0
    * - ``busy``
      - out
      - running
@@ -208,6 +213,15 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
        ``surv1_bist_fail``
      - out
      - BIST results of ``u_surv0`` and ``u_surv1``
+
+In release 2.1 a byte's slip score is five times the excess of the best
+metric's growth over the sum of each step's smallest branch metric, plus a
+weight for each of the byte's 16 soft values s: 0, 3, 4 or 8 as
+``min(s, 7 - s)`` is 0, 1, 2 or 3. ``viterbi_slip`` keeps both terms in one
+accumulator, which adds five times the growth at each byte and subtracts 0,
+2, 6 or 7 for each soft value. In releases 1.0 to 2.0 the score is the
+growth plus its excess over the same sum, and the marker ports
+``start_tie`` and ``end_near`` are absent.
 
 RS decoder (``rs_unit``)
 ------------------------
@@ -230,9 +244,13 @@ Files: ``rs_*.sv``. Holds ``u_cw`` and ``u_known``.
        ``start_inv``; syndromes computed on the fly
    * - ``decode``, ``slip_en``, ``slip_byte[9:0]``
      - in
-     - pulse: decode ``region``; with ``slip_en``, when the first decode
-       fails or succeeds, repair from ``slip_byte`` and decode again as the
-       specification says
+     - pulse: decode both codewords of ``region``; with ``slip_en`` the
+       bytes from frame byte ``slip_byte`` onward are first inverted in the
+       memory and the syndromes computed again from it
+   * - ``trust``
+     - in
+     - with ``decode``: the pass's polarity is decided, without which no
+       codeword is taken (release 2.1)
    * - ``reencode``
      - in
      - pulse: known symbols from region 0 into ``u_known``
@@ -247,13 +265,21 @@ Files: ``rs_*.sv``. Holds ``u_cw`` and ``u_known``.
    * - ``done``
      - out
      - pulse: the command finished
-   * - ``cw_ok[1:0]``, ``conflict``, ``repaired``, ``errors[5:0]``
+   * - ``cw_ok[1:0]``, ``cw_decoded[1:0]``, ``conflict``, ``repaired``,
+       ``errors[5:0]``
      - out
-     - last decode: codewords corrected, complement check disagreed at the
-       two ends, slip repair used, byte errors corrected in both
+     - last decode, valid at its ``done``: codewords taken, codewords that
+       RS decoded (release 2.1), complement rule fired, slip repair used,
+       byte errors corrected in the codewords taken
+   * - ``complement[1:0]``
+     - out
+     - set at the ``done`` of a region 1 decode: symbols 0 and 1 of
+       codeword c both differ by ``0xFF`` between regions 0 and 1
+       (release 2.1)
    * - ``known_cw_ok[1:0]``, ``known_tail_ok``
      - out
-     - what the last re-encode could trust
+     - what the last re-encode could trust: the codewords that region 0's
+       decode took, and the previous frame's last six bits
    * - ``ob_valid``, ``ob_data[7:0]``, ``ob_index[8:0]``
      - out
      - output copy stream, bytes 0 to 445 in order
@@ -270,6 +296,31 @@ Files: ``rs_*.sv``. Holds ``u_cw`` and ``u_known``.
        ``cw_b_bist_fail``, ``known_bist_done``, ``known_bist_fail``
      - out
      - BIST results of the same ports
+
+``rs_decoder`` corrects one codeword in place and reports ``ok`` and
+``corrected[4:0]``. A decode whose count of roots differs from the
+locator's degree is undone by a second sweep that writes the same masks
+again.
+
+In release 2.1 ``rs_decoder`` also reports, from ``rs_chien``'s sweep,
+``start_corrected`` and ``end_corrected`` of a codeword that decoded:
+symbol 0 or symbol 254 was corrected by any nonzero value. No codeword is
+inverted in place. ``cw_ok`` holds the codewords that RS decoded when
+``trust`` was high and the complement rule did not fire, and is 0
+otherwise, and ``errors`` counts the corrections of the same codewords.
+The rule reads these for A0, A254, B0 and B254. Without a slip repair it fires when
+A0 and B254, A0 and A254, or B0 and B254 were corrected, and after a
+repair when any of the four was. ``conflict`` shows the rule and is left
+unconnected in ``helston_core``. A decode of region 1 ends with the
+``COMPARE`` step, which reads word 0 of both regions (symbols 0 and 1 of
+each codeword) in three cycles before ``done``.
+
+In releases 1.0 to 2.0 ``trust``, ``cw_decoded`` and ``complement`` are
+absent, and ``cw_ok`` and ``errors`` cover every codeword that RS decoded.
+``rs_decoder`` looks instead for ``0xFF`` corrections in symbols 0 and 1
+and in symbols 253 and 254. It inverts a codeword that has them at both
+ends in place (its ``INVERT`` state) and undoes one that has them at one
+end only, which then counts as not decoded and sets ``conflict``.
 
 Output (``output_buffer``, ``output_port``)
 -------------------------------------------
@@ -378,20 +429,21 @@ frame count, ``frame_cycles`` and the status counters.
      - out
      - commands to the Viterbi decoder
    * - ``viterbi_found``, ``viterbi_found_sym[15:0]``,
-       ``viterbi_start_ok``, ``viterbi_start_inv``, ``viterbi_done``,
-       ``viterbi_end_ok``, ``viterbi_end_inv``, ``viterbi_slip_byte[9:0]``,
-       ``viterbi_busy``
+       ``viterbi_start_ok``, ``viterbi_start_inv``, ``viterbi_start_tie``,
+       ``viterbi_done``, ``viterbi_end_ok``, ``viterbi_end_inv``,
+       ``viterbi_end_near``, ``viterbi_slip_byte[9:0]``, ``viterbi_busy``
      - in
      - from the Viterbi decoder
    * - ``rs_region``, ``rs_decode``, ``rs_slip_en``, ``rs_slip_byte[9:0]``,
-       ``rs_reencode``, ``rs_output``, ``rs_src_region[1:0]``,
+       ``rs_trust``, ``rs_reencode``, ``rs_output``, ``rs_src_region[1:0]``,
        ``rs_tail_update``
      - out
      - commands to the RS decoder, with ``rs_output`` on ``output_copy``
    * - ``rs_active``
      - out
      - an RS command is in progress, which enables the RS clock gate
-   * - ``rs_done``, ``rs_cw_ok[1:0]``, ``rs_repaired``, ``rs_errors[5:0]``
+   * - ``rs_done``, ``rs_cw_ok[1:0]``, ``rs_cw_decoded[1:0]``,
+       ``rs_complement[1:0]``, ``rs_repaired``, ``rs_errors[5:0]``
      - in
      - from the RS decoder
    * - ``slot_free``, ``written``
@@ -399,7 +451,8 @@ frame count, ``frame_cycles`` and the status counters.
      - from ``output_buffer``
    * - ``frame_flag``
      - out
-     - to ``output_buffer``
+     - to ``output_buffer``: a codeword of the frame is taken from neither
+       pass
    * - ``unit_abort``
      - out
      - pulse when a capture reset or an overflow abandons the frame, which
@@ -411,13 +464,35 @@ frame count, ``frame_cycles`` and the status counters.
    * - ``lock_event``, ``overflow_event``, ``frame_written``,
        ``frame_flagged``, ``slip_repaired``
      - out
-     - pulses for the register file's counters
+     - pulses for the register file's counters, ``slip_repaired`` when
+       either pass of the written frame repaired a slip
    * - ``frame_cycles_valid``, ``frame_cycles[23:0]``
      - out
      - ``frame_cycles`` of a frame, valid for one cycle
    * - ``corrected_valid``, ``corrected[5:0]``
      - out
-     - byte errors corrected in a frame's chosen codewords
+     - byte errors of a written frame: ``rs_errors`` of the pass that gave
+       both codewords, else the sum of both passes' up to 63, with a
+       codeword taken from neither counted as pass two's
+
+In release 2.1 each pass's polarity is decided from its two markers
+(specification, RS decoder). It is decided when both markers are found,
+when only the start marker is found and the end marker does not lie near
+the other polarity (``end_near`` with an ``end_inv`` other than
+``start_inv``), and when only the end marker is found and the start marker
+is not tied and leans to the end marker's polarity. Either
+pass repairs a slip (``rs_slip_en``) when both markers are found with
+different polarities, and ``rs_trust`` carries the decision. Codeword c is
+taken from pass two where pass two took it, else from pass one where pass
+one took it, and is taken from neither when both passes took it and
+``rs_complement[c]`` is set. ``rs_src_region[c]`` is 0 only for a codeword
+taken from pass one. The lock count reads ``rs_cw_decoded``, so a frame
+is bad, as in the earlier releases, when neither pass found its start
+marker and neither decoded a codeword.
+
+In releases 1.0 to 2.0 only pass one repairs a slip, every pass is
+trusted, and codeword c comes from pass two where pass two decoded it, else
+from pass one where it did, else from pass two.
 
 Register file and ring (``ring_port``, ``register_file``)
 ---------------------------------------------------------

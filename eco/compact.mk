@@ -1,4 +1,4 @@
-# release 2.0: the synthesis of its sources, the chip bench's scan case on both functions, and its equivalence
+# release 2.1, the compact part: the synthesis of its sources, the chip bench's scan and decoder cases, and its equivalence
 
 .PHONY: compact-synth compact-bench compact-scan-case compact-prove compact-decoder-case compact-unit
 
@@ -16,9 +16,9 @@ COMPACT_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 compact-bench: $(COMPACT)/design.json
 	signoff run signoff/helston_compact.toml --only $(COMPACT_BENCH_CHECKS) --out $(BUILD)/signoff/compact_bench
 
-# The chip bench's scan case of release 2.0, which ends the test-mode part of its scan_clock run, on netlists: it
-# must fail on release 1.2's function, whose macro selects follow the chain data, and pass on release 2.0's. Each
-# netlist is simulated with the chip bench of the 2.0 sources, the macros' models and the kit's cell and pad models.
+# The chip bench's scan case, which ends the test-mode part of its scan_clock run, on netlists: it must fail on
+# release 1.2's function, whose macro selects follow the chain data, and pass on the compact part's. Each netlist is
+# simulated with the chip bench of the compact sources, the macros' models and the kit's cell and pad models.
 SCAN_CASE_FAILING ?= $(ECO2_PNR)/final.v
 SCAN_CASE_PASSING ?= $(COMPACT)/pnr/final.v
 SCAN_CASE_OUT ?= $(COMPACT)/scan_case
@@ -43,7 +43,7 @@ define scan_case_run
 endef
 
 compact-scan-case: $(COMPACT)/design.json
-	@test -n "$(SCAN_CASE_SEED)" || { echo "compact scan case: FAIL, the 2.0 design lists no scan_clock run"; exit 1; }
+	@test -n "$(SCAN_CASE_SEED)" || { echo "compact scan case: FAIL, the compact design lists no scan_clock run"; exit 1; }
 	@mkdir -p $(SCAN_CASE_OUT)
 	$(call scan_case_run,failing,$(SCAN_CASE_FAILING))
 	$(call scan_case_run,passing,$(SCAN_CASE_PASSING))
@@ -56,7 +56,7 @@ compact-scan-case: $(COMPACT)/design.json
 	if [ $$code -eq 124 ]; then \
 	  echo "$$title: FAIL, time-out after $(SCAN_CASE_SECONDS) s"; status=1; \
 	elif grep -qx 'BENCH PASS' $$log; then \
-	  echo "$$title: FAIL, the run passed, so it does not tell release 1.2's function from 2.0's"; status=1; \
+	  echo "$$title: FAIL, the run passed, so it does not tell release 1.2's function from the compact part's"; status=1; \
 	elif ! line=$$(grep -Em1 '^BENCH FAIL [0-9.]+ ns: $(SCAN_CASE_MESSAGE)$$' $$log); then \
 	  echo "$$title: FAIL, the run failed without the scan case's message, see $$log"; status=1; \
 	elif [ -n "$$failures" ]; then \

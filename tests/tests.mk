@@ -163,7 +163,7 @@ endef
 # scan shift with random data in every chain and alternating bits in chain 0; SCAN_HOLD_CHECKS=1 adds the checks
 # of the pins that release 1.2 holds at 0 while shifting
 SCAN_HOLD_CHECKS ?=
-# SCAN_DESELECT_CHECKS=1 adds those of the macro selects that release 2.0 holds at 0
+# SCAN_DESELECT_CHECKS=1 adds those of the macro selects that the compact part holds at 0
 SCAN_DESELECT_CHECKS ?=
 SCAN_CHECKS = $(if $(SCAN_HOLD_CHECKS),+hold_checks) $(if $(SCAN_DESELECT_CHECKS),+deselect_checks)
 # spare flops left off the chains, by name
