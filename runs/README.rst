@@ -461,3 +461,33 @@ own record.
      - 0 (router)
      - 597,052 (cells)
      - `Compact derivative <compact.rst>`__
+   * - compact-16
+     - 55bad95 (RTL), bc24b92 (flow)
+     - GDS in a development build; slack and power checks, 61.184 mW, and every project check of the compact part; release 2.1's sources
+     - +0.190 (sign-off)
+     - 0
+     - +0.109
+     - none
+     - 0 (router)
+     - 604,992 (cells)
+     - `Compact derivative <compact.rst>`__
+   * - signoff-17
+     - ec02b73
+     - make signoff of the four levels from a clean checkout; SIGNOFF PASS for 1.0, 1.1, 1.2 and the compact part (release 2.1), whose shift variant fails its pad power goal by 4.1 uW
+     - +0.190 (compact, sign-off)
+     - 0
+     - +0.109 (compact)
+     - none
+     - 0 (sign-off DRC)
+     - 604,992 (compact cells)
+     - `Sign-off runs <signoff.rst>`__, `Decoder polarity and slips <decoder.rst>`__
+   * - release-9
+     - ec02b73 on signoff-17's build
+     - the compact part (release 2.1) under the release bars; SIGNOFF PASS, 30 passed
+     - as signoff-17
+     - 0
+     - as signoff-17
+     - as signoff-17
+     - 0 (sign-off DRC)
+     - as signoff-17
+     - `Sign-off runs <signoff.rst>`__

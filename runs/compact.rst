@@ -607,3 +607,49 @@ to its RTL and to release 1.2's patched RTL, with ``scan_en`` and
 overflow count differs, the second proof ended without a verdict (exit 2)
 and the target failed, as it must. Against the 1.1 RTL it passed, since
 releases 1.1 and 1.2 differ only while ``scan_en`` is 1.
+
+Release 2.1's layout
+--------------------
+
+compact-16 is the compact part built from release 2.1's sources (the RTL of
+commit ``55bad95``) by the flow of commit ``bc24b92`` with eight threads, in
+a development build folder, with the chains in serpentine order. The decoder
+adds 150 logic cells and 50 registers to the synthesis (28,651 cells without
+buffers and ties, 4,422 registers, against 28,501 and 4,372 for release
+2.0's sources). The sign-off command's slack and power checks on it
+(``--only slack,power``, both passed) and ``make compact-checks`` (every
+check passed) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact-15 (2.0 sources)
+     - compact-16 (2.1 sources)
+   * - utilisation at the floorplan
+     - not read
+     - 65.11%
+   * - setup, func and bist, slow
+     - +0.192 ns
+     - +0.190 ns
+   * - hold, fast
+     - +0.108 ns
+     - +0.109 ns
+   * - shift setup, slow
+     - +1.641 ns
+     - +2.063 ns
+   * - functional power
+     - 61.035 mW
+     - 61.184 mW
+   * - hold buffers
+     - 2.90% (1,647 cells)
+     - 2.84% (1,625 cells)
+   * - held macro pins with a spare within 100 um
+     - 491 of 572
+     - 487 of 572
+   * - edges over capacity before detailed routing
+     - 0
+     - 0
+
+Its final DEF has the MD5 ``f146a515b0bf``. The figures of release 2.1 are
+those of the clean sign-off run (sign-off record).

@@ -550,3 +550,51 @@ one repeater renamed in every input                        pass, one cell counte
 ``make power-groups`` with a run folder that is not there  fail, missing power.tcl, make stops with
                                                            status 2
 =========================================================  ===============================================
+
+Release 2.1
+-----------
+
+The shift variant of signoff-17 (commit ``ec02b73``) reads 25.4241 mW of
+pad power for release 2.1, 4.1 uW over the bound of 25.42 mW, where
+signoff-16 read 25.4152 mW for release 2.0. The table below was written by
+``scripts/power_groups.py`` on signoff-17's build with::
+
+    make power-groups POWER_RUN=build/signoff/compact_shift POWER_DEF=build/compact/pnr/final.def \
+      POWER_NAME=2.1 POWER_BEFORE=build/signoff/eco2_shift POWER_BEFORE_DEF=build/eco2/pnr/final.def \
+      POWER_BEFORE_NAME=1.2
+
+The pads add up to the power check's 25.4241 mW and, for release 1.2 in the
+same build, 25.4144 mW. Every pad whose power differs between the two:
+
+======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+pad                     change uW  internal uW  switching into pins uW  wire uW  leakage uW  Mtr/s, 1.2  Mtr/s, 2.1
+======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+u_pad_north_scan_clk       -2.215       +0.030                  -0.000   -2.245      +0.000     200.000     200.000
+u_pad_north_scan_in_0      +0.357       -0.002                  -0.173   +0.533      +0.000      12.750      12.750
+u_pad_north_scan_in_1      +0.232       -0.000                  -0.003   +0.235      +0.000      11.250      11.250
+u_pad_north_scan_in_2      +0.349       +0.001                  -0.028   +0.377      +0.000      12.250      12.250
+u_pad_north_scan_in_3      -0.914       +0.001                  -0.003   -0.912      +0.000      12.438      12.438
+u_pad_north_scan_in_4      +0.273       +0.001                  -0.011   +0.284      +0.000      11.562      11.562
+u_pad_north_scan_in_5      -0.243       -0.001                  -0.010   -0.232      +0.000      12.750      12.750
+u_pad_north_scan_in_6      +0.078       +0.000                  -0.006   +0.084      +0.000      11.625      11.625
+u_pad_north_scan_in_7      +0.929       +0.002                  -0.006   +0.933      +0.000      12.375      12.375
+u_pad_south_scan_out_0     +3.826       +0.423                  +3.403   +0.000      -0.000      11.500      11.562
+u_pad_south_scan_out_1     +7.781       +0.975                  +6.806   +0.000      +0.000      11.438      11.562
+u_pad_south_scan_out_2     -0.196       -0.196                  +0.000   +0.000      +0.000      12.562      12.562
+u_pad_south_scan_out_3     +0.034       +0.034                  +0.000   +0.000      +0.000      11.938      11.938
+u_pad_south_scan_out_4     -3.878       -0.475                  -3.403   +0.000      -0.000      12.062      12.000
+u_pad_south_scan_out_5     +3.885       +0.482                  +3.403   +0.000      +0.000      11.438      11.500
+u_pad_south_scan_out_7     +0.228       +0.228                  +0.000   +0.000      +0.000      12.562      12.562
+u_pad_south_status_0       -0.805       -0.805                  +0.000   +0.000      +0.000      50.000      50.000
+======================  =========  ===========  ======================  =======  ==========  ==========  ==========
+
+The scan-out pads carry the difference. Each drives its 10 pF board load,
+so one more toggle in the 16 us that the workload counts is 3.4 uW, and
+``scan_out[1]`` toggles 11.562 million times a second against 11.438, two
+toggles more, 7.8 uW with the pad's own internal power. The workload shifts the same random data in both releases, but
+release 2.1's chains hold 566, 566, 537, 536, 563, 562, 541 and 541 flops
+against release 1.2's 555, 554, 537, 536, 543, 542, 541 and 541, so other
+bits reach the scan-out pins inside the window. The scan-in pads' core-side
+wire, which the serpentine order moved, changes by 1.2 uW in all, and the
+``scan_clk`` pad draws 2.2 uW less. The bound stays, and the item stands on
+the pending list.

@@ -692,3 +692,72 @@ signoff-16's build as it stood, ``signoff run signoff/helston_compact.toml
 
 Every check passes under the release bars, and the figures equal those
 that signoff-16 recorded. Release 2.0 is signed off on commit ``a78d691``.
+
+signoff-17: make signoff of the four levels from a clean checkout
+-----------------------------------------------------------------
+
+Commit ``ec02b73``, a clean checkout with an empty build folder and the
+lock folder beside it, ``make signoff SIGNOFF_FLAGS=--record`` (124
+minutes: 13 of builds, then 111 with the levels two at a time, the compact
+part and release 1.2 first). The machine's used memory peaked at 31.6 GiB
+without swap. The final DEFs of releases 1.0, 1.1 and 1.2 equal
+signoff-16's byte for byte (``165621b9dd80``, ``ecf51daa7c00``,
+``f55960007c08``, MD5), and the compact part's equals the development build
+compact-16 (``f146a515b0bf``; ``e397bbb5261b`` by SHA-256)::
+
+    SIGNOFF PASS helston_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL helston_compact-shift (not signed off): 5 passed; failed: goals; not run: ...
+    SIGNOFF PASS helston_eco2-func: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS helston_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    == sign-off levels: 111 minutes, peak memory 31.6 GiB
+
+The compact part is release 2.1: release 2.0's plan and flow with the
+chains in serpentine order, on the synthesis of the 2.1 sources. Its
+gate-level runs passed 24 of 24, DRC 3 of 3 and LVS 29 of 29, mutants 26 of
+30 and 16 of 20, coverage 99.1% of lines and 98.3% of branches. Its shift
+variant passed bench, placement, routing, power and IR, and failed one goal::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail pad_power_margin_mw: -0.0040953 (at least 0)
+
+Shift pad power reads 25.4241 mW against the bound of 25.42 mW, with macros
+at 0.917 mW (42.12 mW in all, IR drop 0.098%). ``make power-groups`` on the
+shift variants of release 1.2 and 2.1 puts the difference in the scan-out
+pads, which toggle a few times more in the workload's window with the
+longer chains (shift power record, Release 2.1). The compact level
+therefore ended with exit status 2, and release 1.2's level with exit
+status 2 on its listed ECO slack table, as in signoff-16; releases 1.0 and
+1.1 ended with 0.
+
+The project's checks passed on the compact layout: the floorplan check (4
+of 4 after the scan swap, 39 of 39 routed, ``scan_order`` and
+``fence_leaves`` among them), the spare report (13 of 16 pad pins, 487 of
+572 macro pins), the scan case, the decoder cases (fail on release 2.0's
+RTL on their six cases alone, pass on 2.1's), the changed unit benches,
+the proof, fill timing (setup +0.122 ns, hold +0.110 ns with fill), IR feed
+points, the scan shift simulation 39 of 39, the BIST simulation 14 of 14,
+the reset check, the clock check and the hold-buffer check (2.84%).
+Functional power is 61.18 mW (61.184), 86 uW inside 60.05 to 61.27 mW. The
+figures of 1.0, 1.1 and 1.2 that ``--record`` wrote equal the committed
+ones, and the compact part's rows moved with the new layout (setup 0.252 to
+0.190 ns, hold 0.128 to 0.109 ns, power 61.267 to 61.184 mW, wire 2.99 to
+2.31 m, excepted endpoints 10,310 to 10,104).
+
+release-9: release bars of the compact part on signoff-17's build
+-----------------------------------------------------------------
+
+signoff-17's build as it stood, ``signoff run signoff/helston_compact.toml
+--release -j 14`` (31 minutes)::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  gatesim      24 of 24 items passed, 1112 s
+    PASS  mutants      2 of 2 items passed, 1448 s
+    PASS  lvs          29 of 29 items passed, 1694 s
+    PASS  drc          3 of 3 items passed, 1834 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS helston_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passes under the release bars, and the figures equal those
+that signoff-17 recorded. Release 2.1 is signed off on commit ``ec02b73``;
+its shift variant's pad power goal stays open on the pending list.

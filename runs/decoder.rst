@@ -1,0 +1,187 @@
+Decoder polarity and slips
+==========================
+
+Release 2.0's decoder, which it shares with releases 1.0 to 1.2, sent some
+frames unflagged as the complement of their data. The complement of an RS
+codeword is also a codeword, so a decode that succeeds says nothing about
+polarity, and four places of the design trusted it:
+
+- the bytes took the start marker's polarity alone, and the majority of its
+  bits when it was not found;
+- the end marker was used only when both markers were found, and only pass
+  one repaired a slip;
+- the output choice took pass two's codeword whenever pass two corrected it,
+  whatever pass two's markers said and whatever pass one held;
+- the complement check fired only on corrections of exactly ``0xFF`` in both
+  bytes of a codeword next to each marker, so a complement that started one
+  or two bytes from a marker passed, and genuine ``0xFF`` errors there
+  inverted or flagged a correctable frame.
+
+The slip locator scored a byte by the best path metric's growth plus its
+excess over the steps' smallest branch metrics. Without noise, quantisation
+with a frequency offset moves the soft values of one polarity between 1 and
+2 (5 and 6) over a frame, which moves the growth by up to 16 a byte, more
+than an abrupt slip adds, so the peak landed far from the slip.
+
+Release 2.1 (``eco/release-2.1.patch``) takes each pass's polarity from both
+markers, repairs slips in both passes, fires the complement rule on any
+correction of symbols 0 and 254, takes no codeword from a pass whose
+polarity is open or whose rule fired, and takes no codeword that the two
+passes hold as complements. Nothing is inverted in place. The slip score is
+five times the excess plus a weight for each soft value by its distance from
+the nearer end (specification, Viterbi decoder and RS decoder).
+
+Cases
+-----
+
+The reference model writes five new cases and a second expectation of
+``slip_edges`` (``python3 model/make_cases.py tests/cases``). The chip bench
+of the 2.1 sources runs them inside its ``polarity``, ``slip`` and
+``flagged`` runs. ``make compact-decoder-case`` runs those three on release
+2.0's RTL and on release 2.1's, each with the 2.1 bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it holds
+     - release 2.0's RTL
+     - release 2.1's RTL
+   * - ``turn_markers``
+     - no noise; pi turns inside data byte 1 and, two frames later, byte 2,
+       each with the next marker sent with 5 bit errors
+     - frames 2 and 4 unflagged as their complement
+     - 2 and 4 flagged, 3 exact
+   * - ``turn_ends``
+     - no noise, 5e-5 rad a symbol; turns inside data byte 0 of one frame
+       and byte 508 of the next, both markers intact
+     - frames 2 and 3 unflagged as their complement
+     - 2 and 3 flagged, 4 exact
+   * - ``lowsnr_polarity``
+     - amplitude 17.3 LSB, noise 14 LSB; start markers not found
+     - frames 3 and 4 unflagged as their complement
+     - 3 flagged, 2 and 4 exact
+   * - ``edge_bytes``
+     - no noise; ``0xFF`` errors in A0, A1, A253, A254, B0, B1, B253 and
+       B254, then next to the end marker only, then in A0 and A1 alone
+     - frame 2 unflagged as its complement, 3 and 4 flagged
+     - 2 flagged, 3 and 4 exact
+   * - ``slip_clean``
+     - no noise, 5e-5 rad a symbol; abrupt turns in data bytes 138, 212,
+       323, 434 and 471 of five frames
+     - four of the five flagged
+     - all five exact
+   * - ``slip_edges``
+     - Es/N0 3 dB; jumps after data byte 10 and before byte 500
+     - frame 2 exact, inverted in place
+     - frame 2 flagged
+
+The target's output on the build of commit ``55bad95``::
+
+    decoder case, 2.0 rtl, polarity: fails as expected, on turn_ends turn_markers (12 lines)
+    decoder case, 2.1 rtl, polarity: passes as expected
+    decoder case, 2.0 rtl, slip: fails as expected, on slip_clean slip_edges (13 lines)
+    decoder case, 2.1 rtl, slip: passes as expected
+    decoder case, 2.0 rtl, flagged: fails as expected, on edge_bytes lowsnr_polarity (12 lines)
+    decoder case, 2.1 rtl, flagged: passes as expected
+
+With release 2.1's RTL on both sides it fails, as it must. The unit benches
+``rs_tb`` (127 checks, the complement rule, genuine edge errors, an open
+polarity and complements between the regions among them) and
+``viterbi_tb`` (11 turns without noise) pass on the 2.1 sources (``make
+compact-unit``); the new ``viterbi_tb`` case fails on release 2.0's
+``viterbi_slip`` with turns at data bytes 12, 138, 212, 434 and 471 placed
+at bytes 47, 4, 7, 25 and 4 (seed 1), and catches it on 29 of 30 seeds.
+
+The turn of ``turn_markers`` is placed inside a data byte and the five
+marker bit errors stay out of the marker's last six bits, since errors there
+change how the decoder ends the pass. ``turn_ends`` needs the frequency
+offset: without it both the model and the RTL placed the turn in byte 508
+right. The slip of ``turn_ends``' first frame lands at data byte 18 on
+release 2.0, not at the far end of the frame.
+
+Slip score
+----------
+
+The score was chosen from about 500 weightings on two sets of seeds and
+measured on a third (seeds 2001 to 2060), 660 slips a channel, one abrupt
+turn a frame at random bytes. Each cell gives the slips placed within four
+bytes, then the frames exact after the repair. The study ran the model's
+bit-true carrier loop and Viterbi decoder in Python, outside the project's
+scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - growth plus excess (release 2.0)
+     - excess alone
+     - release 2.1
+   * - no noise, 5e-5 rad a symbol
+     - 508 / 517
+     - 660 / 660
+     - 660 / 660
+   * - no noise, 3.1e-4 and 6.3e-4 rad a symbol
+     - 531 / 533, 571 / 579
+     - 660 / 660
+     - 660 / 660
+   * - noise 0.6 to 4 LSB
+     - 660 / 660
+     - 660 / 660
+     - 660 / 660
+   * - Es/N0 3 dB
+     - 622 / 627
+     - 658 / 658
+     - 615 / 622
+   * - Es/N0 -0.5 dB
+     - 82 / 138
+     - 254 / 291
+     - 75 / 135
+   * - slip over 128 symbols, -0.5 dB
+     - 651 / 651
+     - 30 / 77
+     - 643 / 644
+   * - slip over 64 symbols, -0.5 dB
+     - 391 / 421
+     - 48 / 100
+     - 386 / 413
+
+The excess alone places abrupt slips best but loses slow ones, so it was
+not taken. At 8.5 LSB, where soft values 2 and 3 alternate, release 2.1
+places 166 of 660 against 187, far below the 16 LSB that the loop holds.
+
+Low SNR
+-------
+
+With the 2.1 rules the model sent no unflagged frame with wrong bytes in 35
+streams of 12 frames at amplitudes 16.7 to 17.3 LSB and noise 13.7 to 14.6
+LSB (seeds 180 to 199 and 1795 to 1809), where about a third of the frames
+are flagged. This is a model run outside the project's scripts. Under the
+earlier rules the model takes an unfound start marker as upright, where the
+RTL takes the majority of its bits, so the earlier model never showed the
+low-SNR complements that the RTL sent. The earlier rules stay in the model
+for the cases of releases 1.0 to 2.0, which they write byte for byte.
+
+Not covered
+-----------
+
+- A slip inside the last two bits of a marker, or exactly on the byte
+  boundary next to one, leaves no correction next to the marker and is not
+  caught.
+- Genuine errors in symbol 0 and symbol 254 of a frame's codewords flag the
+  frame. At the edge of correction, with about one byte in sixteen wrong,
+  that is of the order of one frame in a hundred (an estimate from the byte
+  error rate, not a run).
+- A frame whose start marker is not found and whose bits lie nearer the
+  other polarity than the end marker's is flagged, though its bytes could be
+  inverted and decoded.
+- The mutant of the slip window's bit 9 held at 1 survives the chip bench.
+  It adds 512 to every window whose bit 9 is clear, so it matters only where
+  a window scores 512 or more; no run of the chip bench shows it at the pins.
+- Genuine errors next to both markers are flagged rather than corrected,
+  like a slip and a return, since the markers and the decode cannot tell
+  the two apart.
+- A codeword B that both passes took as each other's complement is flagged,
+  but pass two's copy still counts as a known tail for the next frame's
+  first six bits, since the tail follows the region that the copy reads.
+  Found by reading the RTL; no case exercises it.

@@ -10,31 +10,50 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 79-pad ring, and scan shifts in four groups on staggered clocks.
 
 ![routed layout of release 1.0, which releases 1.1 and 1.2 keep but for their ECOs](runs/layout.png)
-![routed layout of release 2.0, the compact derivative, drawn at half the width](runs/compact_layout.png)
+![routed layout of release 2.1, the compact part, drawn at half the width](runs/compact_layout.png)
 
-The chip comes as two parts with the same pins:
+The part offered is **release 2.1, the compact part** (right; `make
+compact`, drawn by `make compact-picture`; specification, Compact
+derivative): the function of release 1.2 with every macro port deselected
+while `scan_en` is 1, as in release 2.0, and with the decoder mended, laid
+out anew on a 2,570 um die at 65% utilisation with a field of spare cells
+for a metal-only ECO and its scan chains in serpentine order.
 
-- **Release 1.2** on the 2,790 um die, an ECO of release 1.1, which is an
-  ECO of release 1.0 (left; `make gds eco1 eco2`).
-- **Release 2.0, the compact derivative**, release 1.2's function with every
-  macro port deselected while `scan_en` is 1, laid out anew on a 2,570 um
-  die at 65% utilisation, 15% less area, with a field of spare cells for a
-  metal-only ECO (right, drawn by `make compact-picture`; `make compact`;
-  specification, Compact derivative).
+Release 1.2, an ECO of releases 1.1 and 1.0 on the 2,790 um die (left;
+`make gds eco1 eco2`), is withdrawn. Its decoder, which every release up to
+2.0 shares, can send a frame unflagged as the complement of its data and
+misses clean abrupt slips (design review, F21 to F23), and that logic
+cannot be mended in metal. Release 2.0 is superseded by release 2.1.
+Release 1.2's layout, with those of 1.0 and 1.1, is still built and signed
+off by `make signoff`, because release 2.1's spare report and scan case
+read it. The records of the earlier releases stand below, under Superseded
+releases.
 
-## Release 2.0, the compact derivative
+## Release 2.1, the compact part
 
-Release 2.0's sources are release 1.2's patched sources with one more patch,
-`eco/release-2.0.patch`. While `scan_en` is 1 it holds `MEN` and `BIST_MEN`
-of all ten macros at 0, beside the enables and data that release 1.2 holds,
-so no port is selected around a change of `BIST_EN` in shift; nothing
-changes while `scan_en` is 0 (specification, Macro selects in shift). The
-routed core is proved equal to release 1.2's patched RTL with `scan_en` and
-`test_mode` at 0, and to its own RTL (`make compact-prove`). The chip
-testbench is release 1.2's with one scan case more, at the end of the
-test-mode part of its `scan_clock` run: random data through every chain
-with the macro models' counts judged, which fails on release 1.2's function
-on any chain order and passes on release 2.0's (`make compact-scan-case`).
+Release 2.1's sources are release 2.0's with one more patch,
+`eco/release-2.1.patch`, which changes the decoder alone. Each pass takes
+its polarity from both markers and leaves it open where they disagree
+without both being found; both passes repair slips; a complement rule on
+the corrections next to the markers, and a comparison of both passes'
+codewords, keep a frame decoded to its complement from leaving unflagged;
+nothing is inverted in place; and the slip score finds abrupt slips without
+noise (specification, Viterbi decoder and RS decoder). A frame leaves exact
+or flagged but for the slips that the specification lists as not caught,
+and frames with corrections next to both markers, such as a slip and a
+return, are flagged. The rules add 3 core cycles to a frame
+(`frame_cycles` 136,864 against release 2.0's 136,861 in the workload
+run). Release 2.0's change is kept: while `scan_en` is 1 every macro port
+is deselected, so no port is selected around a change of `BIST_EN` in
+shift (specification, Macro selects in shift).
+
+The chip testbench is release 2.0's, reading the 2.1 expectation of case
+`slip_edges` and five more cases inside its `polarity`, `slip` and
+`flagged` runs, which fail on release 2.0's RTL and pass on 2.1's (`make
+compact-decoder-case`; decoder record). The routed core is proved equal to
+its RTL with `scan_en` and `test_mode` at 0 (`make compact-prove`). The
+scan case at the end of the `scan_clock` run fails on release 1.2's
+function and passes on 2.1's (`make compact-scan-case`).
 
 Its synthesis is placed on a 2,570 um die: a core of 491 rows (1,855.98 um),
 release 1.0's west block centred in height, and east of it the RS band, the
@@ -42,117 +61,126 @@ Viterbi block with a survivor bank on either side of its fence, and the
 carrier loop. The fence holds every Viterbi register and the logic that
 feeds them, taken after the scan swap, and the tree's leaf buffers of those
 registers, moved into it after the tree, and it keeps 40 um clear of the
-banks' halos. The clock tree's leaves aim at 100 ps, and each scan chain ends on a
-memory BIST engine's step or address register, which holds still in
-functional operation. Clocks, modes, pads and their edges, the keep-out,
-layers, uncertainty, OCV and every target are release 1.2's. A field of 588
-spare gates in 49 groups, at the macros' pin edges and facing the held
-output pads, lets its next logic ECO be made in metal. The plans tried on
-the way, judged at global route, are in [runs/compact.rst](runs/compact.rst).
+banks' halos. The clock tree's leaves aim at 100 ps. The chains are
+stitched band by band in serpentine order, and each ends on a memory BIST
+engine's step or address register, which holds still in functional
+operation. Clocks, modes, pads and their edges, the keep-out, layers,
+uncertainty, OCV and every target are release 1.2's. A field of 588 spare
+gates in 49 groups, at the macros' pin edges and facing the held output
+pads, lets its next logic ECO be made in metal. The plans tried on the way,
+judged at global route, are in [runs/compact.rst](runs/compact.rst).
 `make compact` builds it into `build/compact/` and `make handoff-compact`
 its views (integration notes, Compact derivative).
 
-Release 2.0's figures come from run signoff-16, `make signoff` of all four
-levels from a clean checkout of commit `a78d691` with an empty build folder,
+Release 2.1's figures come from run signoff-17, `make signoff` of all four
+levels from a clean checkout of commit `ec02b73` with an empty build folder,
 which rebuilt release 1.0's, 1.1's and 1.2's final DEFs byte for byte and
-gave **SIGNOFF PASS for `helston`, `helston_eco1`, `helston_eco2` and
-`helston_compact`**, with every shift variant passing power and IR and every
-project check passing on each layout but release 1.2's ECO slack table,
-whose listed 1 ps setup loss makes `make signoff` end with exit status 2
-(Closed and open, release 1.2). The release run release-8 (`signoff
-run signoff/helston_compact.toml --release`) on signoff-16's build ends in
-**SIGNOFF PASS, 30 passed**, with DRC, LVS, mutants, record and the
-gate-level bench among them. Release 2.0 is signed off; what stays open is
-listed below.
+gave **SIGNOFF PASS for `helston_compact`** (29 passed), with every project
+check passing on its netlist and layout, and SIGNOFF PASS again for
+`helston`, `helston_eco1` and `helston_eco2`. Its shift variant fails one goal:
+shift pad power reads 25.424 mW against the bound of 25.42 mW, 4.1 uW over,
+which stays open in `signoff/pending` (Closed and open, release 2.1).
+The release run release-9 (`signoff run signoff/helston_compact.toml
+--release`) on signoff-17's build ends in **SIGNOFF PASS, 30 passed**, with
+DRC, LVS, mutants, record and the gate-level bench among them. Release 2.1
+is signed off; its shift pad power and what else stays open are listed
+below.
 
-### Targets of release 2.0
+### Targets of release 2.1
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,861 | bench check, signoff-16 |
-| cells | about 31,000 (ceiling 62,000) | 28,503 logic cells in the synthesis of the 2.0 sources, buffers and ties aside; 600,253 um² of cells in the layout | size check, signoff-16 |
-| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-16 |
-| utilisation at the floorplan | 65%, within 1 point | 64.92% | floorplan check, signoff-16 |
-| spare gates | 1% to 2% of the logic cells | 588 (1.93% of the layout's 30,408 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-16 |
-| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-16 |
-| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 497 of 572 (86.9%), median of all 55.2 um | spare report, signoff-16 |
-| Viterbi fence | every member inside, the registers' tree leaves too | 1,272 of 1,272 registers and 12,293 members in all inside; 168 of 168 leaf nets of the fenced registers driven from inside | floorplan check, signoff-16 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-16 |
-| setup, three modes, slow and fast | met | +0.252 ns (func and bist, slow) | slack check, signoff-16 |
-| hold, three modes, slow and fast | met | +0.128 ns (func, bist and shift, fast) | slack check, signoff-16 |
-| setup and hold with the metal fill | setup positive | +0.190 ns setup (func and bist, slow), +0.129 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-16 |
-| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.27 mW (61.267), 3 uW inside | power check, signoff-16 |
-| static IR drop, functional workload | 1.6% at its own power | 0.219% at 61.27 mW (2.62 mV on `VSS`, 2.27 mV on `VDD`) | ir check, signoff-16 |
-| static IR drop, shift workload | 1.6% at its own power | 0.110% at 43.56 mW | ir check, shift variant of signoff-16 |
-| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.933 mW, pads 25.415 mW | power check and goals, shift variant of signoff-16 |
-| clock skew, `core_clk` | 0.6 ns | 0.276 ns (slow), 4,052 sinks, latency 2.283 to 2.559 ns | clock check, signoff-16 |
-| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.029 and 0.010 ns (slow) | clock check, signoff-16 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.239, 0.205, 0.163 and 0.421 ns (all slow) | clock check, signoff-16 |
-| shift-edge offset | within 1 ns of 10 ns | 9.876 to 10.149 ns (slow), 9.942 to 10.049 ns (fast) | clock check, signoff-16 |
-| hold buffers | under 8% of cell area | 2.67% (1,513 cells) | hold-buffer check, signoff-16 |
-| global route | no overflow before detailed routing | 2 gcell edges 2 tracks over the adjusted capacity, with free tracks on each (open) | router log of signoff-16's build |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-16 |
-| scan chains | every chain shifts, the selects held | 8 of 8 (555, 554, 537, 536, 543, 542, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-16 |
-| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-16 |
-| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case among them | gatesim check, signoff-16 and release-8 |
-| equivalence with release 1.2, `scan_en` at 0 | equal | equal, and equal to the 2.0 RTL | `make compact-prove`, signoff-16 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.2% branches | coverage check, signoff-16 |
-| mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | mutants check, signoff-16 |
+| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-17 |
+| frames exact or flagged | as the specification's RS decoder section gives it | the six decoder cases fail on release 2.0's RTL and pass on 2.1's | `make compact-decoder-case`, signoff-17 |
+| cells | about 31,000 (ceiling 62,000) | 28,847 logic cells in the synthesis of the 2.1 sources; 604,992 um² of cells in the layout | size check, signoff-17 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-17 |
+| utilisation at the floorplan | 65%, within 1 point | 65.11% | floorplan check, signoff-17 |
+| spare gates | 1% to 2% of the logic cells | 588 (1.92% of the layout's 30,558 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-17 |
+| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-17 |
+| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 487 of 572 (85.1%), median of all 55.9 um | spare report, signoff-17 |
+| Viterbi fence | every member inside, the registers' tree leaves too | 1,287 of 1,287 registers and 12,397 members in all inside; 172 of 172 leaf nets of the fenced registers driven from inside | floorplan check, signoff-17 |
+| chain order | serpentine (specification, Hold on short scan connections) | 40.7 um a link on average | floorplan check, signoff-17 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-17 |
+| setup, three modes, slow and fast | met | +0.190 ns (func and bist, slow) | slack check, signoff-17 |
+| hold, three modes, slow and fast | met | +0.109 ns (func, bist and shift, fast) | slack check, signoff-17 |
+| setup and hold with the metal fill | setup positive | +0.122 ns setup (func and bist, slow), +0.110 ns hold (shift, fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-17 |
+| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.18 mW (61.184), 86 uW inside | power check, signoff-17 |
+| static IR drop, functional workload | 1.6% at its own power | 0.182% at 61.18 mW (2.18 mV on `VSS`, 1.98 mV on `VDD`) | ir check, signoff-17 |
+| static IR drop, shift workload | 1.6% at its own power | 0.098% at 42.12 mW | ir check, shift variant of signoff-17 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.917 mW; pads 25.424 mW, 4.1 uW over (open) | power check and goals, shift variant of signoff-17 |
+| clock skew, `core_clk` | 0.6 ns | 0.397 ns (slow), 4,115 sinks, latency 2.098 to 2.495 ns | clock check, signoff-17 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.011 and 0.012 ns (slow) | clock check, signoff-17 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.397, 0.191, 0.161 and 0.414 ns (all slow) | clock check, signoff-17 |
+| shift-edge offset | within 1 ns of 10 ns | 9.869 to 10.217 ns (slow), 9.955 to 10.105 ns (fast) | clock check, signoff-17 |
+| hold buffers | under 8% of cell area | 2.84% (1,625 cells) | hold-buffer check, signoff-17 |
+| global route | no overflow before detailed routing | none | router log of signoff-17's build |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-17 |
+| scan chains | every chain shifts, the selects held | 8 of 8 (566, 566, 537, 536, 563, 562, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-17 |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-17 |
+| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-17 |
+| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-17 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | coverage check, signoff-17 |
+| mutants | 85% of all, 70% of control | 26 of 30, 16 of 20 | mutants check, signoff-17 |
 
-### The two parts
+### Release 2.1 against release 2.0
 
-| figure | release 1.2 | release 2.0 | run |
+| figure | release 2.0 | release 2.1 | run |
 |---|---|---|---|
-| function while `scan_en` is 1 | write and read enables, BIST write data and functional outputs held; `MEN`, `BIST_MEN` and `BIST_EN` follow the chain data | every port deselected as well (`MEN`, `BIST_MEN` at 0) | specification, Macro selects in shift |
-| memory contents after a shift | undefined | kept | scan case, `make compact-scan-case` |
-| die | 2,790 um, 7,784,100 um² | 2,570 um, 6,604,900 um² (-15.2%) | goals, signoff-16 |
-| utilisation at the floorplan | 51.8% | 64.9% | floorplan checks, signoff-16 |
-| cells | 582,843 um², no spares | 600,253 um², 588 spare gates | recorded figures and spare report, signoff-16 |
-| worst setup | +0.276 ns | +0.252 ns | slack check, signoff-16 |
-| worst hold | +0.135 ns | +0.128 ns | slack check, signoff-16 |
-| power, functional workload | 60.66 mW | 61.27 mW | power check, signoff-16 |
-| power, shift workload | 42.37 mW | 43.56 mW | power check, shift variants of signoff-16 |
-| IR drop, functional and shift | 0.174%, 0.112% | 0.219%, 0.110% | ir checks, signoff-16 |
-| signal wire | 2.41 m | 2.99 m | routing check, signoff-16 |
+| decoder | frames can leave unflagged as their complement; clean abrupt slips placed far away | frames exact or flagged but for the slips listed as not caught; clean slips placed | decoder record, `make compact-decoder-case` |
+| chain order | along the bands, 198 um a link | serpentine, 40.7 um a link | floorplan checks, compact-14 and signoff-17 |
+| logic cells, synthesis | 28,503 | 28,847 | size checks, signoff-16 and signoff-17 |
+| cells in the layout | 600,253 um² | 604,992 um² | recorded figures, signoff-16 and signoff-17 |
+| signal wire | 2.99 m | 2.31 m | routing checks, signoff-16 and signoff-17 |
+| global route before detailed routing | 2 edges over the adjusted capacity | none | router logs |
+| worst setup | +0.252 ns | +0.190 ns | slack checks, signoff-16 and signoff-17 |
+| worst hold | +0.128 ns | +0.109 ns | slack checks, signoff-16 and signoff-17 |
+| power, functional workload | 61.27 mW | 61.18 mW | power checks, signoff-16 and signoff-17 |
+| power, shift workload | 43.56 mW | 42.12 mW | shift variants of signoff-16 and signoff-17 |
+| shift pad power | 25.415 mW | 25.424 mW | shift variants of signoff-16 and signoff-17 |
 
-The working Viterbi fence takes the logic of the decoder into the region
-between the banks, and the wire from it to the rest rose by a quarter against
-signoff-14's layout of the same plan, where the fence had lost its members.
-With the tree's leaves of the fenced registers moved into the fence, the
-tree's wire draws 0.15 mW less than in signoff-15, and functional power ends
-0.61 mW above release 1.2's, at the top of the specification's range
-(design review, F15 and F17). The worst setup is a sample macro's read path
-as in release 1.2, and the worst hold a scan input inside the Viterbi
-decoder at the fast corner. The closure record (Compact derivative, Release
-2.0's closure) gives every mode and corner.
+The serpentine chains take 0.68 m of wire out of the layout, which clears
+the global route and gives about 0.23 mW of functional power back (compact
+record, Serpentine chains), while the decoder's added logic draws about
+0.15 mW (compact record, Release 2.1's layout). Shift pad power rose by 9 uW to 4.1 uW over
+its bound, as the scan-out pads toggle a few times more in the workload's
+window with the longer chains.
 
-### Closed and open, release 2.0
+### Closed and open, release 2.1
 
-Closed in signoff-16 and release-8 (commit `a78d691`): every check of the
-sign-off command on `helston_compact` (29 passed in signoff-16, 30 under
-the release bars in release-8), the shift variant's bench, placement,
-routing, power, IR and goals (macros 0.933 mW, pads 25.415 mW), and the
-project's checks on the compact netlist and layout: the floorplan check (4
-of 4 after the scan swap, 38 of 38 routed, the fence's members and leaves
-among them), the spare report, the scan case on both functions, both
-proofs, fill timing, IR feed points, the scan shift simulation 39 of 39
-with the hold and select checks, the memory BIST simulation 14 of 14, the
-four-state reset check, clock skew and shift-edge offsets, and hold
-buffers. Functional power, 61.27 mW, is inside the specification's 60.05 to
-61.27 mW, and its row has left `signoff/pending`.
+Closed in signoff-17 and release-9 (commit `ec02b73`): every check of the
+sign-off command on `helston_compact` (29 passed in signoff-17, 30 under
+the release bars in release-9), the shift variant's
+bench, placement, routing, power and IR, and the project's checks on the
+compact netlist and layout: the floorplan check (4 of 4 after the scan swap,
+39 of 39 routed, the fence's members and leaves and the chain order among
+them), the spare report, the scan case on both functions, the decoder cases
+on both decoders, the changed unit benches on the 2.1 sources, the proof,
+fill timing, IR feed points, the scan shift simulation 39 of 39 with the
+hold and select checks, the memory BIST simulation 14 of 14, the four-state
+reset check, clock skew and shift-edge offsets, and hold buffers. The global
+route has no edge over capacity, and functional power stands 86 uW inside
+its range.
 
 Open:
 
-- Functional power stands 3 uW under the top of its range. Any layout
-  change that adds wire near the fence or the tree can take it over.
-- The global route before detailed routing has 2 gcell edges 2 tracks over
-  the router's adjusted capacity, each with free tracks, against the
-  target of no overflow: one at the mouth of the sample channel, one
-  between `u_cw` and `u_out` at the core's east edge. The detailed route
-  ends with no violation.
-- Shift pad power is 25.415 mW against its bound of 25.42 mW, 4.9 uW of
-  margin. The scan-in pads' core-side wire is the cause; a repeater beside
-  each gave 6.3 uW back in a trial and was not taken (shift power record).
+- Shift pad power is 25.424 mW against its bound of 25.42 mW, 4.1 uW over,
+  so the shift variant's goals fail and the item stands in `signoff/pending`.
+  The scan-out pads, each with its 10 pF load, toggle a few times more in
+  the workload's 16 us window, since the decoder's added registers lengthen
+  four chains and other bits of the same random data reach the pins
+  (`scan_out[1]` two toggles, 7.8 uW); the scan-in pads' wire changes by
+  1.2 uW in all (shift power record, Release 2.1).
+- Genuine errors in symbols 0 and 254 next to both markers, and a slip with
+  a return inside a frame, flag the frame, since neither markers nor decode
+  tell them apart; a slip in a marker's last two bits or on a byte boundary
+  next to one is not caught; a codeword B excluded because the passes hold
+  complements still counts as the next frame's known tail (decoder record).
+- Four mutants of the whole draw survive (a best-state bit, a bit of the
+  traceback's start state, bit 9 of the slip window held at 1, and the known
+  memory's BIST read enable held at 1), and four of the control draw (the RS
+  writer's clear, the sample fetch's read request, the scheduler's
+  bad-frame count, and its hold or overflow term before a carrier start);
+  no bench run shows them at the pins. Both bars are met.
 - 3 of the 16 held pad pins have no spare within 100 um, since no row
   reaches the core edge facing `ring_sdo`, `bist_done` and `bist_fail`; a
   fourth miss would fail the 80% bar.
@@ -162,11 +190,15 @@ Open:
 - The capture cycles run the function from the loaded state, so a pattern
   can still select a macro around a change of `BIST_EN` at the first
   capture edge (integration notes, Scan procedure).
-- Shift setup at the slow corner is +1.08 ns against release 1.2's
-  +2.16 ns, on a Viterbi path between two shift groups inside the fence,
-  not traced further.
 
-## Release 1.2
+## Superseded releases
+
+Release 2.0 was signed off in runs signoff-16 and release-8 at commit
+`a78d691`; its figures are in the sign-off record and the closure record
+(Compact derivative, Release 2.0's closure). The sections below are the
+records of release 1.2, withdrawn, and of the ECOs that made it.
+
+### Release 1.2
 
 Release 1.2 is an ECO of release 1.1. While
 `scan_en` is 1 the SRAM macros do no access and their BIST write data holds
@@ -183,7 +215,7 @@ SIGNOFF PASS for releases 1.0, 1.1 and 1.2, and the release run release-5
 (`signoff run signoff/helston_eco2.toml --release`) on the same build
 ends in SIGNOFF PASS, 31 passed. Runs signoff-12, release-3 and release-4
 on an earlier build of the same layouts read the same figures, and runs
-signoff-14 at commit `45e76cb`, signoff-15 at commit `ff8529d` and signoff-16 at commit `a78d691` rebuilt
+signoff-14 at commit `45e76cb`, signoff-15 at commit `ff8529d`, signoff-16 at commit `a78d691` and signoff-17 at commit `ec02b73` rebuilt
 all three layouts byte for byte and gave SIGNOFF PASS for each again.
 `make handoff` builds the 1.2 views, and `make handoff-1.1` and
 `make handoff-1.0` those of the earlier releases (integration notes,
@@ -200,7 +232,7 @@ applies to a copy of them. The outline is fixed at the RTL freeze's
 2,071.44 um core (548 rows) and 2,790 um die (specification, Floorplan, Core
 and die).
 
-## Release 1.2 ECO
+### Release 1.2 ECO
 
 ![the 87 added gates (red) with lines to the cells that they drive, macros grey, pads blue](runs/eco2_cells.png)
 
@@ -223,7 +255,7 @@ The slack of every mode and corner before and after, and the lowest slack
 through the added gates, are in the closure record (Release 1.2 ECO). The
 macro and pad power breakdown is in the shift power record.
 
-## Release 1.1 ECO
+### Release 1.1 ECO
 
 | figure | release 1.0 | release 1.1 | run |
 |---|---|---|---|
@@ -241,7 +273,7 @@ macro and pad power breakdown is in the shift power record.
 The slack through the edited gate and through the drivers of both nets, per
 mode and corner, is in the closure record (Release 1.1 ECO).
 
-## Targets of release 1.2
+### Targets of release 1.2
 
 Figures come from release 1.2's layout, built by commit `357dbbe` and
 measured by the sign-off command in run signoff-12 (configuration
@@ -280,7 +312,7 @@ is flat, so no hierarchical timing script applies.
 | coverage | 90% of lines and branches | 98.8% lines, 98.1% branches, of the 1.2 patched sources | coverage check, release-3 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | mutants check, release-3 |
 
-## Closed and open, release 1.2
+### Closed and open, release 1.2
 
 Closed for release 1.2 in runs signoff-13 and release-5 (commit
 `b255891`; the same figures in signoff-12 and release-4 at `357dbbe`):
@@ -356,7 +388,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `488068b` took 453 s beside other simulation and layout runs on the machine, the compact sources' checks its longest step at 450 s): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources and the 1.1 and 1.2 patched sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check |
+| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `55bad95` took 402 s with 18 of 18 steps passing and no other run on the machine, the compact sources' checks its longest step at 399 s): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources and the 1.1 and 1.2 patched sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.0's and 2.1's RTL, and its changed unit benches |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
@@ -367,13 +399,13 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 | `make eco2-timing`, `make eco2-hold-case`, `make eco2-scan-case`, `make eco2-checks`, `make eco2-picture` | every mode and corner before and after the ECO, overall and through each added gate; the RTL case that shift holds the macros and outputs, on the 1.1 and 1.2 RTL; the scan shift simulation with hold checks on the 1.1 and 1.2 netlists; all the project's checks on the 1.2 netlist and layout; the picture of the added gates |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/`, or of release 1.1 or 1.0 in `build/handoff-1.1/` or `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels two at a time, the compact part and 1.2 first, each with 7 cores (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-16 took 113 minutes, 13 of them building, and the machine's used memory peaked at 32.3 GiB without swap, a CI run beside its builds included (`build/signoff/levels/memory.txt`) |
+| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels two at a time, the compact part and 1.2 first, each with 7 cores (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-17 took 124 minutes, 13 of them building, and the machine's used memory peaked at 31.6 GiB without swap (`build/signoff/levels/memory.txt`) |
 | `make unit`, `make unit-slip-seeds`, `make reset-check`, `make scan-order-test` | unit testbenches, the slip locator over 30 seeds, the four-state reset simulation of the chip, and the scan stitch's chain order on six flops |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
-| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture`, `make handoff-compact` | release 2.0: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report, its picture in `runs/`, and its hand-off views in `build/handoff-compact/` |
-| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-prove` | release 2.0's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.2's and the compact netlist, and the routed compact core proved equal to release 2.0's and release 1.2's RTL with `scan_en` at 0 |
+| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture`, `make handoff-compact` | release 2.1, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report, its picture in `runs/`, and its hand-off views in `build/handoff-compact/` |
+| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.1's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.2's and the compact netlist, the decoder cases of the chip bench on release 2.0's and 2.1's RTL, the unit benches that release 2.1 changes on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
 | `make power-groups` | a sign-off run's power by cell group and wire, and its pads by pin (`POWER_RUN`, `POWER_DEF`, and `POWER_BEFORE` for a second run beside it) |
 | `make picture` | the layout picture in `runs/` |
 
