@@ -535,9 +535,11 @@ symbols (s1, s2) is ``m(c1, s1) + m(c2, s2)``, with ``m(0, s) = s`` and
 ``m(1, s) = 7 - s``, so a smaller metric is a better path.
 
 Decisions (one bit per state and step) go to the survivor banks, 512 steps in
-all. Traceback starts from the best state, or at the end of a pass from the
-better of the two states that the next marker's last six bits give in its two
-polarities. Decoded bits leave in order as bytes.
+all. Traceback starts from the best state. At the end of a pass it starts
+from the better of the two states that the next marker's last six bits give
+in its two polarities, unless another state's metric is smaller still, as
+after a bit error among those six bits, and then from the best state.
+Decoded bits leave in order as bytes.
 
 In acquisition the decoder searches the bit stream for the marker in both
 polarities with at most ``LOCK_CONFIG.marker_errors`` bit errors. A trial
@@ -557,8 +559,8 @@ bytes, the next frame's 4 marker bytes). It reports the start marker before
 byte 4 leaves, and at the end the next marker and the data byte at which a pi
 slip most likely happened. For each marker it reports whether it was found,
 the polarity that its 32 bits lie nearer (upright at a distance of 16), whether
-they lie at exactly 16 bits from both, and whether they lie within 8 bits of
-the nearer one. Random bits come that near in about one trial of a thousand. A byte's score is
+they lie at exactly 16 bits from both, and, for the start marker, whether they
+differ from one polarity in exactly their last six bits. A byte's score is
 five times the excess of the best path metric's growth over the byte above
 the sum of each step's smallest branch metric, plus a weight for each of the
 byte's 16 soft values: 0, 3, 4 or 8 as ``min(s, 7 - s)`` is 0, 1, 2 or 3. The
@@ -598,7 +600,7 @@ alone. Its polarity is decided in these cases, and open in every other:
      - found, other polarity
      - a pi slip inside the frame, repaired
    * - found
-     - not found, and not within 8 bits of the other polarity
+     - not found, nearer the start marker's polarity
      - the start marker's
    * - not found, nearer the end marker's polarity
      - found
@@ -608,19 +610,25 @@ When a slip is repaired, in either pass, the bytes from the slip byte onward
 are inverted and the syndromes are computed from the memory before both
 codewords are decoded. A start marker that is not found must lean to the end
 marker's polarity, since the bytes were written in the polarity that it
-leans to. A start marker at 16 bits from both leaves the polarity open.
+leans to. An end marker that is not found must lean to the start marker's,
+since a slip may lie anywhere in the frame. A marker at 16 bits from both
+leaves the polarity open.
 
 A frame decoded to its complement between a slip and a return, or after a
-slip repair placed at the wrong end, has corrections next to the markers.
-The complement rule reads whether symbol 0 and symbol 254 of each codeword
-were corrected, by any value: A0 is frame byte 0, B0 byte 1, A254 byte 508
-and B254 byte 509. Without a slip repair the rule fires when A0 and B254,
-A0 and A254, or B0 and B254 were corrected. After a slip repair it fires
-when any of the four was. When the rule fires, or the polarity is open,
-neither codeword of the pass is taken. No codeword is inverted in place, so
-a frame with a slip and a return inside it, like one with genuine errors in
-both of those places, is flagged. A slip inside the last two bits of a marker
-or exactly on a byte boundary next to one leaves no trace and is not caught.
+slip repair placed at the wrong end, has corrections next to the markers,
+next to one of them only where the slip or the return lies exactly at the
+other. The complement rule reads whether symbol 0 and symbol 254 of each
+codeword were corrected, by any value: A0 is frame byte 0, B0 byte 1, A254
+byte 508 and B254 byte 509. The rule fires when any of the four was. When
+it fires, or the polarity is open, neither codeword of the pass is taken.
+No codeword is inverted in place. Genuine errors in those four bytes cannot
+be told from such a complement, so they flag the frame too.
+
+A pi turn right after the start marker leaves the decoder in the state of
+the complement, so the marker's last six bits are decoded turned. A start
+marker whose bits differ from one polarity in exactly their last six leaves
+the polarity of the pass open, since the frame's bytes may be turned from
+its end on.
 
 The re-encoder encodes the frame, marker included, from the codewords that
 pass one took and the previous frame's last six bits into the known-symbol
@@ -629,8 +637,11 @@ symbols 0 and 1 of each codeword. The output copy takes each codeword from
 pass two where pass two took it, else from pass one where pass one took it,
 else from pass two, and writes the 446 information bytes to a free output
 slot. A codeword that both passes took, with both of its symbols 0 and 1
-differing by ``0xFF`` between the regions, is taken from neither. The frame
-is flagged uncorrectable when a codeword was taken from neither pass.
+differing by ``0xFF`` between the regions, is taken from neither. When the
+complement rule fired in either pass, no codeword is taken from either, since
+the other pass's decode can place the same turn inside a marker, where the
+rule does not see it. The frame is flagged
+uncorrectable when a codeword was taken from neither pass.
 ``CORRECTED_COUNT`` adds the corrections of the codewords that the passes
 took.
 

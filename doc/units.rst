@@ -187,17 +187,17 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
      - out
      - pass: frame bytes 0 to 517 in order, at most one a cycle, raw
        polarity, no back-pressure
-   * - ``start_ok``, ``start_inv``, ``start_tie``
+   * - ``start_ok``, ``start_inv``, ``start_tie``, ``start_turned``
      - out
      - start marker (bytes 0 to 3) matched, the polarity that its bits lie
-       nearer (upright at a distance of 16), and its bits at exactly 16
-       from both (``start_tie``, release 2.1); valid from the cycle byte 3
-       is emitted until the next ``start``
-   * - ``done``, ``end_ok``, ``end_inv``, ``end_near``
+       nearer (upright at a distance of 16), its bits at exactly 16 from
+       both (``start_tie``), and its bits differing from one polarity in
+       exactly their last six (``start_turned``, release 2.2); valid from
+       the cycle byte 3 is emitted until the next ``start``
+   * - ``done``, ``end_ok``, ``end_inv``, ``end_tie``
      - out
      - pass finished (byte 517 emitted); next marker matched, its polarity
-       as for the start marker, and its bits within 8 of that polarity
-       (``end_near``, release 2.1)
+       and its tie as for the start marker (``end_tie``, release 2.2)
    * - ``slip_byte[9:0]``
      - out
      - with ``done``: frame byte index (4 to 513) where the slip score over
@@ -214,14 +214,21 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
      - out
      - BIST results of ``u_surv0`` and ``u_surv1``
 
-In release 2.1 a byte's slip score is five times the excess of the best
+In releases 2.1 and 2.2 a byte's slip score is five times the excess of the best
 metric's growth over the sum of each step's smallest branch metric, plus a
 weight for each of the byte's 16 soft values s: 0, 3, 4 or 8 as
 ``min(s, 7 - s)`` is 0, 1, 2 or 3. ``viterbi_slip`` keeps both terms in one
 accumulator, which adds five times the growth at each byte and subtracts 0,
 2, 6 or 7 for each soft value. In releases 1.0 to 2.0 the score is the
 growth plus its excess over the same sum, and the marker ports
-``start_tie`` and ``end_near`` are absent.
+``start_tie``, ``start_turned`` and ``end_tie`` are absent. Release 2.1
+reports ``end_near`` (the end marker's bits within 8 of the polarity that
+they lie nearer) in place of ``start_turned`` and ``end_tie``.
+
+In release 2.2 the traceback at the end of a pass starts from
+``best_state`` when ``best_metric`` is smaller than the metric of the
+better marker state, and from that marker state otherwise. In the earlier
+releases it always starts from the marker state.
 
 RS decoder (``rs_unit``)
 ------------------------
@@ -302,16 +309,17 @@ Files: ``rs_*.sv``. Holds ``u_cw`` and ``u_known``.
 locator's degree is undone by a second sweep that writes the same masks
 again.
 
-In release 2.1 ``rs_decoder`` also reports, from ``rs_chien``'s sweep,
-``start_corrected`` and ``end_corrected`` of a codeword that decoded:
-symbol 0 or symbol 254 was corrected by any nonzero value. No codeword is
-inverted in place. ``cw_ok`` holds the codewords that RS decoded when
-``trust`` was high and the complement rule did not fire, and is 0
-otherwise, and ``errors`` counts the corrections of the same codewords.
-The rule reads these for A0, A254, B0 and B254. Without a slip repair it fires when
-A0 and B254, A0 and A254, or B0 and B254 were corrected, and after a
-repair when any of the four was. ``conflict`` shows the rule and is left
-unconnected in ``helston_core``. A decode of region 1 ends with the
+In releases 2.1 and 2.2 ``rs_decoder`` also reports, from ``rs_chien``'s
+sweep, ``start_corrected`` and ``end_corrected`` of a codeword that
+decoded: symbol 0 or symbol 254 was corrected by any nonzero value. No
+codeword is inverted in place. ``cw_ok`` holds the codewords that RS
+decoded when ``trust`` was high and the complement rule did not fire, and
+is 0 otherwise, and ``errors`` counts the corrections of the same
+codewords. The rule reads these for A0, A254, B0 and B254. In release 2.2
+it fires when any of the four was corrected, and ``conflict`` shows it to
+the frame scheduler. In release 2.1 it fires without a slip repair only
+when A0 and B254, A0 and A254, or B0 and B254 were corrected, and
+``conflict`` is left unconnected. A decode of region 1 ends with the
 ``COMPARE`` step, which reads word 0 of both regions (symbols 0 and 1 of
 each codeword) in three cycles before ``done``.
 
@@ -430,8 +438,9 @@ frame count, ``frame_cycles`` and the status counters.
      - commands to the Viterbi decoder
    * - ``viterbi_found``, ``viterbi_found_sym[15:0]``,
        ``viterbi_start_ok``, ``viterbi_start_inv``, ``viterbi_start_tie``,
-       ``viterbi_done``, ``viterbi_end_ok``, ``viterbi_end_inv``,
-       ``viterbi_end_near``, ``viterbi_slip_byte[9:0]``, ``viterbi_busy``
+       ``viterbi_start_turned``, ``viterbi_done``, ``viterbi_end_ok``,
+       ``viterbi_end_inv``, ``viterbi_end_tie``, ``viterbi_slip_byte[9:0]``,
+       ``viterbi_busy``
      - in
      - from the Viterbi decoder
    * - ``rs_region``, ``rs_decode``, ``rs_slip_en``, ``rs_slip_byte[9:0]``,
@@ -443,7 +452,8 @@ frame count, ``frame_cycles`` and the status counters.
      - out
      - an RS command is in progress, which enables the RS clock gate
    * - ``rs_done``, ``rs_cw_ok[1:0]``, ``rs_cw_decoded[1:0]``,
-       ``rs_complement[1:0]``, ``rs_repaired``, ``rs_errors[5:0]``
+       ``rs_complement[1:0]``, ``rs_conflict``, ``rs_repaired``,
+       ``rs_errors[5:0]``
      - in
      - from the RS decoder
    * - ``slot_free``, ``written``
@@ -475,17 +485,21 @@ frame count, ``frame_cycles`` and the status counters.
        both codewords, else the sum of both passes' up to 63, with a
        codeword taken from neither counted as pass two's
 
-In release 2.1 each pass's polarity is decided from its two markers
+In release 2.2 each pass's polarity is decided from its two markers
 (specification, RS decoder). It is decided when both markers are found,
-when only the start marker is found and the end marker does not lie near
-the other polarity (``end_near`` with an ``end_inv`` other than
-``start_inv``), and when only the end marker is found and the start marker
-is not tied and leans to the end marker's polarity. Either
-pass repairs a slip (``rs_slip_en``) when both markers are found with
-different polarities, and ``rs_trust`` carries the decision. Codeword c is
-taken from pass two where pass two took it, else from pass one where pass
-one took it, and is taken from neither when both passes took it and
-``rs_complement[c]`` is set. ``rs_src_region[c]`` is 0 only for a codeword
+when only the start marker is found and the end marker is not tied and
+leans to the start marker's polarity, and when only the end marker is found
+and the start marker is not tied and leans to the end marker's polarity,
+but never when the start marker reads turned (``viterbi_start_turned``).
+Either pass repairs a slip (``rs_slip_en``) when both markers are found with
+different polarities, and ``rs_trust`` carries the decision. ``rs_conflict``
+is kept for each pass, and when it was set in either, no codeword is taken
+from either pass. Otherwise codeword c is taken from pass two where pass two
+took it, else from pass one where pass one took it, and is taken from
+neither when both passes took it and ``rs_complement[c]`` is set. Release
+2.1 counts an end marker that is not found against the start marker only
+within 8 bits of the other polarity (``viterbi_end_near``), has no turned
+start marker, and ignores ``rs_conflict``. ``rs_src_region[c]`` is 0 only for a codeword
 taken from pass one. The lock count reads ``rs_cw_decoded``, so a frame
 is bad, as in the earlier releases, when neither pass found its start
 marker and neither decoded a codeword.
