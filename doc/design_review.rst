@@ -204,14 +204,15 @@ Second review
        inverted frame leaves as good. A second slip near the end makes the
        markers agree.
      - serious
-     - Each pass takes its polarity from both markers, and a pass whose
-       codewords were corrected next to both markers, or next to either
-       after a slip repair, takes neither codeword, so the frame is flagged
-       (specification, RS decoder). Releases 1.0 to 2.0 inverted a codeword
-       corrected by 0xFF in both bytes next to each marker, which F21 and
-       F22 found wanting.
-     - ``slip`` (case slip_edges, flagged in release 2.1),
-       ``make compact-decoder-case``
+     - Each pass takes its polarity from both markers. A pass whose
+       codewords were corrected next to either marker takes neither
+       codeword, and then neither does the other pass, so the frame is
+       flagged (specification, RS decoder). Releases 1.0 to 2.0 inverted a
+       codeword corrected by 0xFF in both bytes next to each marker, and
+       release 2.1 needed corrections next to both markers where no slip
+       was repaired, which F21, F22, F25 and F26 found wanting.
+     - ``slip`` (cases slip_edges, turn_return and turn_both, flagged
+       since release 2.2), ``make compact-decoder-case``
    * - R2
      - Lock is never dropped, so a moved frame boundary or an overflow
        flags every frame until a host reset.
@@ -841,9 +842,12 @@ Review of release 2.0's decoder and chains
      - serious
      - Release 2.1 decides each pass's polarity from both markers and leaves
        it open where they disagree without both being found, repairs slips
-       in both passes, fires the complement rule on any correction of
-       symbols 0 and 254, and takes no codeword that the two passes hold as
-       complements (specification, RS decoder).
+       in both passes, fires the complement rule on corrections of symbols
+       0 and 254, and takes no codeword that the two passes hold as
+       complements. This mended the frames shown, but not an end marker
+       decoded more than 8 bits from the other polarity, nor a turn exactly
+       at a marker (F25, F26), which release 2.2 mends (specification, RS
+       decoder).
      - ``make compact-decoder-case`` (cases turn_markers, turn_ends,
        lowsnr_polarity: unflagged complements on release 2.0's RTL, exact
        or flagged on 2.1's), rs_tb
@@ -852,9 +856,11 @@ Review of release 2.0's decoder and chains
        markers sent the frame inverted and unflagged, and next to one marker
        only flagged a frame with two correctable errors a codeword.
      - serious
-     - Nothing is inverted in place. Corrections next to both markers leave
-       the polarity open and flag the frame; those next to one marker are
-       corrected.
+     - Nothing is inverted in place. Release 2.1 flagged the frame for
+       corrections next to both markers and corrected those next to one.
+       Release 2.2 flags it for a correction next to either marker, since
+       such errors cannot be told from a complement that starts or ends at
+       the other marker (F26).
      - ``make compact-decoder-case`` (case edge_bytes), rs_tb
    * - F23
      - Without noise, quantisation with a frequency offset moved the growth
@@ -873,3 +879,60 @@ Review of release 2.0's decoder and chains
        link; release 1.0's placement, which 1.1 and 1.2 keep, stays as
        stitched (compact record, Serpentine chains).
      - ``make scan-order-test``, the floorplan check's scan_order item
+
+Review of release 2.1's decoder and shift power
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F25
+     - A pi turn that stays, inside data byte 1 or 2, with the end marker
+       sent with 5 bit errors, one of them among its last six bits. The
+       traceback at the end of the pass started from a marker state, which
+       that error makes wrong, so the end marker decoded 10 or 11 bits from
+       the other polarity, beyond the 8 bits within which an end marker
+       that is not found counted against the start marker. The pass took
+       the start marker's polarity and the frame left as its complement.
+     - serious
+     - Release 2.2 starts the pass-end traceback from the best state where
+       its metric is smaller than the better marker state's, and an end
+       marker that is not found must lean to the start marker's polarity
+       (specification, Viterbi decoder and RS decoder).
+     - ``make compact-decoder-case`` (cases turn_end_errors and
+       end_markers), viterbi_tb
+   * - F26
+     - A turn and a return, one of them exactly at a marker. The decode
+       has corrections next to the other marker only, or, with the loop
+       locked upright, both markers exact and corrections next to one
+       (case turn_return, frames 3, 7 and 9), or, for a turn right after the
+       start marker and a return right at the end marker, no correction
+       and the start marker's last six bits turned (case turn_both,
+       frame 8). The output copy took the codewords of a pass whose rule
+       did not fire, whatever the other pass's rule did.
+     - serious
+     - Release 2.2 fires the complement rule on a correction of symbol 0 or
+       254 of either codeword, takes no codeword from either pass when it
+       fired in one, and leaves a pass open when its start marker reads
+       turned. Genuine errors next to a marker now flag the frame, which
+       the model puts at 8 and 17 flagged frames in 199 at -0.5 and -1 dB,
+       against 0 and 1 under release 2.1's rules (model notes).
+     - ``make compact-decoder-case`` (cases turn_return, turn_both and
+       edge_bytes), rs_tb
+   * - F27
+     - Release 2.1's layout read 25.4241 mW of pad power in the shift
+       workload, 4.1 uW over the bound. The scan-out pads toggle with the
+       random data that the chain lengths bring into the window, and each
+       scan-in pad drove 60 to 146 fF of wire to its chain.
+     - moderate
+     - Each scan-in pad of the compact part drives a repeater in the top
+       row about 50 um away, and the scan clock's root buffer is a buf_4,
+       which puts less input capacitance on its pad (shift power record,
+       Release 2.2).
+     - the shift configuration's pad power goal

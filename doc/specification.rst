@@ -1437,22 +1437,26 @@ Compact derivative
 The compact part is a second part with release 1.2's function while
 ``scan_en`` is 0 but for the decoder, and with every port of the ten macros
 deselected while ``scan_en`` is 1 (Macro selects in shift, below). Release
-2.0 brought the deselect. Release 2.1, the part offered, adds the decoder's
-rules of the Viterbi decoder and RS decoder sections above, where releases
-1.0 to 2.0 took the bytes' polarity from the start marker alone, repaired
-slips in pass one only, inverted in place a codeword corrected by ``0xFF``
-in both bytes next to each marker, took pass two's codeword wherever pass
-two corrected it, and scored a slip byte by the best path metric's growth
-plus its excess. Release 2.1's sources are the 1.0 sources with the patches
-of releases 1.1, 1.2, 2.0 and 2.1 (``eco/release-2.1.patch``), and its chip
-testbench is release 1.2's with one more scan case and six decoder cases.
+2.0 brought the deselect. Release 2.1 brought the decoder's rules of the
+Viterbi decoder and RS decoder sections above, and release 2.2, the part
+offered, completes them. Releases 1.0 to 2.0 took the bytes' polarity from
+the start marker alone, repaired slips in pass one only, inverted in place a
+codeword corrected by ``0xFF`` in both bytes next to each marker, took pass
+two's codeword wherever pass two corrected it, and scored a slip byte by the
+best path metric's growth plus its excess. Release 2.1 started the pass-end
+traceback from a marker state always, counted an end marker that is not
+found against the start marker only within 8 bits of the other polarity,
+fired the complement rule without a slip repair only on corrections next to
+both markers, and took a pass's codewords whatever the other pass's rule
+did. Release 2.2's sources are the 1.0 sources with the patches of releases
+1.1, 1.2, 2.0, 2.1 and 2.2 (``eco/release-2.2.patch``), and its chip
+testbench is release 1.2's with one more scan case and ten decoder cases.
 Release 1.2 is withdrawn, since its decoder cannot be mended in metal. The
-part is laid out anew
-on a smaller die, and it carries a field of spare cells so that its next
-logic ECO can be made in metal alone. Clocks, modes, pads and their edges,
-the north-east keep-out, the routing layers, clock uncertainty, OCV and
-every target of this specification apply to it unchanged, apart from the
-outline.
+part is laid out anew on a smaller die, and it carries a field of spare
+cells so that its next logic ECO can be made in metal alone. Clocks, modes,
+pads and their edges, the north-east keep-out, the routing layers, clock
+uncertainty, OCV and every target of this specification apply to it
+unchanged, apart from the outline.
 
 Macro selects in shift
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1472,7 +1476,7 @@ contents and then zeros, so whether it sees a fault depends on the chain
 order. Release 1.2's layout passes it, and the compact layout of release
 1.2's function failed it with 18 faults (run signoff-14).
 
-Release 2.0, and release 2.1 with it, holds ``MEN`` and ``BIST_MEN`` of
+Release 2.0, and releases 2.1 and 2.2 with it, hold ``MEN`` and ``BIST_MEN`` of
 every port at 0 while ``scan_en`` is 1, beside the enables and data that
 release 1.2 holds, with a gate in each SRAM wrapper (22 pins in all). The two ``scan_en`` edges need
 the following, from the model's rule.
@@ -1497,8 +1501,8 @@ the following, from the model's rule.
 While ``scan_en`` is 1 the macros keep their contents. After a capture of
 pattern data their contents are undefined, and a BIST run after scan needs
 a reset first (integration notes, Scan procedure). The routed compact core
-is proved equal to release 1.2's patched RTL with ``scan_en`` and
-``test_mode`` held at 0 (``make compact-prove``).
+is proved equal to release 2.2's own RTL with ``scan_en`` and ``test_mode``
+held at 0 (``make compact-prove``).
 
 The chip testbench's scan case closes the test-mode part of its
 ``scan_clock`` run, after the BIST run in test mode, since the
@@ -1508,9 +1512,10 @@ random bits enter every ``scan_in`` pin for 1,200 shifts, longer than the
 longest chain, and zeros flush the chains for 700 more before ``scan_en``
 falls. The macro models' counts of accesses around a change of ``BIST_EN``
 and of write collisions must not grow from the reset to the end. The RTL has no chains, so the case
-fails only on netlists of release 1.2's function, and ``make
-compact-scan-case`` shows it failing there and passing on the compact
-netlist. The scan shift simulation also checks that ``MEN`` and
+fails only on netlists whose macro selects follow the chain data, and
+``make compact-scan-case`` shows it failing on release 1.0's routed netlist
+(which also has write collisions, since release 1.0 holds no write enable
+in shift) and passing on the compact netlist. The scan shift simulation also checks that ``MEN`` and
 ``BIST_MEN`` of every port stay at 0 through the shift.
 
 Core and die
