@@ -770,7 +770,9 @@ gives the failing case, its severity, the fix and the run that covers it.
        the same loads (+0.91 mW), and four scan-out pads followed busier
        chain ends into their board loads (+0.55 mW).
      - moderate
-     - The compact part's tree leaves aim at 100 ps, and every chain ends on
+     - The compact part's tree leaves aim at 100 ps (120 ps since release
+       2.2, whose tree at 100 ps took buf_16 leaves and drew 61.33 mW), and
+       every chain ends on
        a memory BIST engine's step or address register, which holds still
        in functional operation. Once the fence held its members (F15), the
        leaves of the fenced registers stood at its edges with 162 um of

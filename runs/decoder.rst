@@ -24,8 +24,9 @@ with a frequency offset moves the soft values of one polarity between 1 and
 than an abrupt slip adds, so the peak landed far from the slip.
 
 Release 2.1 (``eco/release-2.1.patch``) takes each pass's polarity from both
-markers, repairs slips in both passes, fires the complement rule on any
-correction of symbols 0 and 254, takes no codeword from a pass whose
+markers, repairs slips in both passes, fires the complement rule on
+corrections of symbols 0 and 254 next to both markers, or next to either
+after a repair, takes no codeword from a pass whose
 polarity is open or whose rule fired, and takes no codeword that the two
 passes hold as complements. Nothing is inverted in place. The slip score is
 five times the excess plus a weight for each soft value by its distance from
@@ -162,26 +163,143 @@ RTL takes the majority of its bits, so the earlier model never showed the
 low-SNR complements that the RTL sent. The earlier rules stay in the model
 for the cases of releases 1.0 to 2.0, which they write byte for byte.
 
+Release 2.2
+-----------
+
+Release 2.1 still sent frames unflagged as their complement in two kinds of
+case, each at a marker.
+
+- A turn that stays, inside data byte 1 or 2, with the end marker sent with
+  5 bit errors, one of them among its last six bits. The pass-end traceback
+  started from a marker state, which that error makes wrong, so the decoded
+  end marker lay 10 or 11 bits from the other polarity, beyond the 8 bits
+  within which an unfound end marker counted against the start marker.
+- A turn and a return, one of them exactly at a marker. The decode has
+  corrections next to the other marker only, and the rule without a repair
+  needed both. The output copy took a codeword from a pass whose rule did
+  not fire, whatever the other pass's rule did.
+
+The first draft of release 2.2 fired the rule on corrections next to one
+marker only where the other marker was not decoded exactly. The model's
+search then found that with the loop locked upright a turn inside data byte
+8 and a return at the end marker leave both markers exact and corrections
+next to the start marker only (``turn_return`` frames 3, 7 and 9 at 0 rad),
+and that a turn right after the start marker with a return right at the end
+marker can leave no correction at all, only the start marker's last six
+bits decoded turned (``turn_both`` frame 8). Release 2.2
+(``eco/release-2.2.patch``) therefore:
+
+- starts the pass-end traceback from the best state where its metric is
+  smaller than the better marker state's;
+- counts an unfound end marker against the start marker unless it leans to
+  the start marker's polarity;
+- leaves a pass open when its start marker differs from one polarity in
+  exactly its last six bits;
+- fires the complement rule on a correction of symbol 0 or 254 of either
+  codeword, with or without a repair;
+- takes no codeword from either pass when the rule fired in one.
+
+``frame_cycles`` stays 136,864. Genuine errors in those four bytes now flag
+the frame. Model runs of 199 frames (``measure.py --frames 200``, 1e-4 cycles
+a symbol) flag these frames, with no frame wrong and unflagged under either
+set of rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0 (dB)
+     - release 2.1's rules
+     - release 2.2's rules
+   * - 3
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 1
+   * - -0.5
+     - 0
+     - 8
+   * - -1
+     - 1
+     - 17
+   * - -1.25
+     - 10
+     - 33
+
+Three cases are new, and ``edge_bytes`` now expects frames 3 and 4
+flagged. The chip bench of the 2.2 sources runs ``turn_end_errors`` in its
+``polarity`` run, ``turn_return`` and ``turn_both`` in its ``slip`` run, and
+``end_markers`` in its ``flagged`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it holds
+     - release 2.1's RTL
+     - release 2.2's RTL
+   * - ``turn_end_errors``
+     - no noise; turns that stay inside data byte 1 or 2 of five frames,
+       each followed by an end marker with 5 bit errors, one or more among
+       its last six bits
+     - frames 2, 4 and 6 unflagged as their complement
+     - every turned frame flagged, the others exact
+   * - ``turn_return``
+     - no noise, 0 rad; a turn at data bit 0 and a return inside data byte
+       502 (even frames), or a turn inside data byte 8 and a return at the
+       end marker (odd frames)
+     - frames 2, 3, 7 and 9 unflagged as their complement
+     - all ten flagged
+   * - ``turn_both``
+     - no noise, 0 rad; a turn at data bit 0 and a return at the end marker
+       in each of frames 2 to 9
+     - frames 3, 4, 5 and 8 unflagged as their complement
+     - all eight flagged
+   * - ``end_markers``
+     - no noise; a repaired turn before an end marker with bit 26 in error,
+       and end markers with 16 and 20 bit errors
+     - frame 2 flagged, frames 3 and 5 exact
+     - frame 2 exact, 3 to 6 flagged
+   * - ``edge_bytes``
+     - as above
+     - frames 3 and 4 exact
+     - frames 2 to 4 flagged
+
+The target's output on the build of commit ``15a9891``::
+
+    decoder case, 2.1 rtl, polarity: fails as expected, on turn_end_errors (8 lines)
+    decoder case, 2.2 rtl, polarity: passes as expected
+    decoder case, 2.1 rtl, slip: fails as expected, on turn_both turn_return (20 lines)
+    decoder case, 2.2 rtl, slip: passes as expected
+    decoder case, 2.1 rtl, flagged: fails as expected, on edge_bytes end_markers (10 lines)
+    decoder case, 2.2 rtl, flagged: passes as expected
+
+The model run with the first draft's rule sends ``turn_return`` frames 3, 7
+and 9 and ``edge_bytes`` frames 3 and 4 unflagged, and without the turned
+start marker rule it sends ``turn_both`` frame 8 unflagged as its
+complement. ``rs_tb`` (136 checks) checks the rule at each of the four bytes
+and that A1, B1 and A253 do not fire it; ``viterbi_tb`` decodes end markers
+with errors at bits 1, 9, 14, 24 and 26, upright and inverted, and at bit 29
+with exactly the errors sent, where release 2.1's decoder adds 7, 5 and 1
+bits.
+
 Not covered
 -----------
 
-- A slip inside the last two bits of a marker, or exactly on the byte
-  boundary next to one, leaves no correction next to the marker and is not
-  caught.
-- Genuine errors in symbol 0 and symbol 254 of a frame's codewords flag the
-  frame. At the edge of correction, with about one byte in sixteen wrong,
-  that is of the order of one frame in a hundred (an estimate from the byte
-  error rate, not a run).
+- Genuine errors in symbol 0 or symbol 254 of either codeword flag the
+  frame (table above).
 - A frame whose start marker is not found and whose bits lie nearer the
   other polarity than the end marker's is flagged, though its bytes could be
   inverted and decoded.
+- A start marker with exactly its last six bits in error leaves the pass
+  open, though noise alone could put them there. No model run has shown it.
 - The mutant of the slip window's bit 9 held at 1 survives the chip bench.
   It adds 512 to every window whose bit 9 is clear, so it matters only where
   a window scores 512 or more; no run of the chip bench shows it at the pins.
-- Genuine errors next to both markers are flagged rather than corrected,
-  like a slip and a return, since the markers and the decode cannot tell
-  the two apart.
 - A codeword B that both passes took as each other's complement is flagged,
   but pass two's copy still counts as a known tail for the next frame's
   first six bits, since the tail follows the region that the copy reads.
   Found by reading the RTL; no case exercises it.
+- The cases place turns at symbol boundaries without noise. Turns with noise
+  at the markers were run only in the model's low-SNR streams of release
+  2.1 above.

@@ -61,7 +61,7 @@ Viterbi block with a survivor bank on either side of its fence, and the
 carrier loop. The fence holds every Viterbi register and the logic that
 feeds them, taken after the scan swap, and the tree's leaf buffers of those
 registers, moved into it after the tree, and it keeps 40 um clear of the
-banks' halos. The clock tree's leaves aim at 100 ps. The chains are
+banks' halos. The clock tree's leaves aim at 120 ps. The chains are
 stitched band by band in serpentine order, and each ends on a memory BIST
 engine's step or address register, which holds still in functional
 operation. Clocks, modes, pads and their edges, the keep-out, layers,
