@@ -25,12 +25,13 @@ $(COMPACT_PNR)/6_spares.odb: $(COMPACT_PNR)/6_place.odb $(COMPACT_PNR)/spares.st
 	grep -E '^spares: [0-9]' $(COMPACT_PNR)/6_spares.log
 $(COMPACT_PNR)/6_spares.def $(COMPACT_PNR)/6_spares.v: $(COMPACT_PNR)/6_spares.odb ;
 
-# The spares of a compact layout, and their distance to the pins that release 1.2's ECO held. Release 1.2's DEF
-# is read as it stands and never remade here, and the report fails without it.
+# The spares of a compact layout, and their distance to the pins that release 1.2's ECO held. The build no longer
+# makes release 1.2's layout, so its held pins are read from the list that scripts/eco_held_pins.py wrote of it.
 SPARES_DEF ?= $(COMPACT_PNR)/final.def
+SPARES_HELD_PINS ?= tests/cases/release_1.2_held_pins.txt
 compact-spares: $(SPARES_DEF)
 	@mkdir -p $(COMPACT)/checks
-	DEF=$(SPARES_DEF) HELD_DEF=$(ECO2_PNR)/final.def LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" \
+	DEF=$(SPARES_DEF) HELD_PINS=$(SPARES_HELD_PINS) LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" \
 	  $(LAYOUT_CHECK) scripts/spare_report.tcl > $(COMPACT)/checks/spares.log 2>&1; \
 	  status=$$?; grep -E '^(spares|check spares)' $(COMPACT)/checks/spares.log; exit $$status
 

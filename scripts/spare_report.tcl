@@ -1,5 +1,6 @@
 # spare cells of a compact layout, and how near the unused ones stand to the pins that release 1.2's ECO held
-# environment: DEF (the layout), HELD_DEF (release 1.2's routed layout), LAYOUT_SETTINGS (the compact settings)
+# environment: DEF (the layout), HELD_PINS (release 1.2's held pins as scripts/eco_held_pins.py lists them),
+# LAYOUT_SETTINGS (the compact settings)
 source flow/settings.tcl
 source flow/procs.tcl
 
@@ -8,7 +9,7 @@ proc report_fail {message} {
   exit 1
 }
 
-foreach variable {DEF HELD_DEF} {
+foreach variable {DEF HELD_PINS} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
     report_fail "no readable $variable"
   }
@@ -17,19 +18,27 @@ if {![info exists spare_pattern]} {
   report_fail "the settings have no spare_pattern; LAYOUT_SETTINGS must name the compact settings"
 }
 
-# held pins by the names that the compact layout keeps
-if {[catch {exec python3 scripts/eco_held_pins.py $::env(HELD_DEF)} listing]} {
-  report_fail "the held pins of $::env(HELD_DEF) could not be read: $listing"
-}
-if {[string trim $listing] eq ""} {
-  report_fail "no held pins in $::env(HELD_DEF)"
-}
+# held pins by the names that the compact layout keeps: pin, function of its gate, gate
+set file [open $::env(HELD_PINS)]
+set listing [read $file]
+close $file
 set held {}
+set listed [dict create]
 foreach line [split $listing \n] {
-  if {[llength $line] != 3} {
-    report_fail "unread held pin line: $line"
+  if {[string trim $line] eq "" || [string match #* $line]} {
+    continue
   }
-  lappend held $line
+  if {![regexp {^(\S+/\S+) (nor2b|or2) (\S+)$} $line -> pin function gate]} {
+    report_fail "unread held pin line in $::env(HELD_PINS): $line"
+  }
+  if {[dict exists $listed $pin]} {
+    report_fail "$pin twice in $::env(HELD_PINS)"
+  }
+  dict set listed $pin 1
+  lappend held [list $pin $function $gate]
+}
+if {[llength $held] == 0} {
+  report_fail "no held pins in $::env(HELD_PINS)"
 }
 
 read_views
