@@ -17,9 +17,12 @@ compact-bench: $(COMPACT)/design.json
 	signoff run signoff/helston_compact.toml --only $(COMPACT_BENCH_CHECKS) --out $(BUILD)/signoff/compact_bench
 
 # The chip bench's scan case, which ends the test-mode part of its scan_clock run, on netlists: it must fail on
-# release 1.2's function, whose macro selects follow the chain data, and pass on the compact part's. Each netlist is
-# simulated with the chip bench of the compact sources, the macros' models and the kit's cell and pad models.
-SCAN_CASE_FAILING ?= $(ECO2_PNR)/final.v
+# release 1.0's routed netlist, whose macro selects follow the chain data, and pass on the compact part's. Release
+# 1.0's netlist also shows write collisions on u_cw's two ports in the window, where release 1.2's showed none, so
+# the run's closing lines that count the same accesses and collisions again are the only other failures allowed, and
+# the case's line must count at least one access. Each netlist is simulated with the chip bench of the compact
+# sources, the macros' models and the kit's cell and pad models.
+SCAN_CASE_FAILING ?= $(PNR)/final.v
 SCAN_CASE_PASSING ?= $(COMPACT)/pnr/final.v
 SCAN_CASE_OUT ?= $(COMPACT)/scan_case
 SCAN_CASE_SECONDS ?= 1200
@@ -51,14 +54,20 @@ compact-scan-case: $(COMPACT)/design.json
 	read code seconds < $(SCAN_CASE_OUT)/failing.run; \
 	log=$(SCAN_CASE_OUT)/failing.log; \
 	title="compact scan case, $(SCAN_CASE_FAILING)"; \
-	failures=$$(grep -E '^BENCH FAIL [0-9.]+ ns: ' $$log | grep -Ev ': $(SCAN_CASE_MESSAGE)$$' | \
-	  grep -Ev ': [0-9]+ macro accesses around a change of BIST_EN$$'); \
+	line=$$(grep -Em1 '^BENCH FAIL [0-9.]+ ns: $(SCAN_CASE_MESSAGE)$$' $$log); \
+	accesses=$$(echo "$$line" | sed -nE 's/.*: scan macros: ([0-9]+) macro accesses .*/\1/p'); \
+	collisions=$$(echo "$$line" | sed -nE 's/.* ([0-9]+) write collisions$$/\1/p'); \
+	failures=$$(grep -E '^BENCH FAIL [0-9.]+ ns: ' $$log | grep -Ev ': $(SCAN_CASE_MESSAGE)$$' | grep -Evx \
+	  "BENCH FAIL [0-9.]+ ns: ($$accesses macro accesses around a change of BIST_EN|$$collisions write collisions on the two ports of u_cw)"); \
 	if [ $$code -eq 124 ]; then \
 	  echo "$$title: FAIL, time-out after $(SCAN_CASE_SECONDS) s"; status=1; \
 	elif grep -qx 'BENCH PASS' $$log; then \
-	  echo "$$title: FAIL, the run passed, so it does not tell release 1.2's function from the compact part's"; status=1; \
-	elif ! line=$$(grep -Em1 '^BENCH FAIL [0-9.]+ ns: $(SCAN_CASE_MESSAGE)$$' $$log); then \
+	  echo "$$title: FAIL, the run passed, so it does not tell release 1.0's function from the compact part's"; status=1; \
+	elif [ -z "$$line" ]; then \
 	  echo "$$title: FAIL, the run failed without the scan case's message, see $$log"; status=1; \
+	elif [ "$${accesses:-0}" -eq 0 ]; then \
+	  echo "$$title: FAIL, the scan case's line counts no macro access, so the selects do not follow the chain data" \
+	    "($${line#*ns: })"; status=1; \
 	elif [ -n "$$failures" ]; then \
 	  echo "$$title: FAIL, other checks failed too: $$(echo "$$failures" | head -1)"; status=1; \
 	else \
