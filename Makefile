@@ -148,17 +148,16 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/helston.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
-# The whole chip from a clean checkout: the layouts of releases 1.0, 1.1 and 1.2 and of the compact derivative,
-# and for each of the four levels the sign-off command on its main configuration and on the shift workload, both
-# workloads' IR maps and the project's own checks of what the command does not measure. Two levels run side by
-# side, the compact part and release 1.2 first, each with half the cores and a log of its own; four at once held
-# 44 GB of the machine's 47 GB. The peak of the machine's used memory goes to memory.txt beside the logs. Every
-# step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the main runs' figures to
-# runs/signoff.csv.
+# The whole chip from a clean checkout: the layouts of release 1.0 and of the compact part, the compact part's
+# hand-off views, and for both levels the sign-off command on its main configuration and on the shift workload, both
+# workloads' IR maps and the project's own checks of what the command does not measure. The two levels run side by
+# side, each with half the cores and a log of its own. The peak of the machine's used memory goes to memory.txt
+# beside the logs. Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
+# main runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= 7
-SIGNOFF_LEVELS := compact 1.2 1.0 1.1
+SIGNOFF_LEVELS := compact 1.0
 SIGNOFF_LOGS := $(BUILD)/signoff/levels
 SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
 # the shift runs of release 1.2 and the compact part have configurations of their own with the specification's shift power
@@ -166,7 +165,7 @@ SHIFT_WORKLOAD := -D workload=shift -D workload_run="+test=shift +seed=13"
 SHIFT_CHECKS := bench,frozen,placement,routing,power,ir,goals
 COMPACT_SHIFT_CHECKS := bench,placement,routing,power,ir,goals
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
-signoff: gds eco1 eco2 handoff compact handoff-compact
+signoff: gds compact handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/memory.txt
 	@scripts/memory_peak.sh $(SIGNOFF_LOGS)/memory.txt & sampler=$$!; \
@@ -197,6 +196,20 @@ signoff-1.0:
 	done; \
 	exit $$status
 
+signoff-compact:
+	status=0; \
+	signoff run signoff/helston_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_compact || \
+	  status=1; \
+	signoff run signoff/helston_compact_shift.toml -j $(SIGNOFF_CORES) --only $(COMPACT_SHIFT_CHECKS) \
+	  --out $(BUILD)/signoff/compact_shift || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_compact DIE_UM=2570 || status=1; \
+	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/compact_shift DIE_UM=2570 || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	exit $$status
+
+# The levels of releases 1.1 and 1.2, withdrawn, which make signoff no longer runs. Each reads its ECO layout, so
+# make eco1 or make eco2 comes first.
+.PHONY: signoff-1.1 signoff-1.2
 signoff-1.1:
 	status=0; \
 	signoff run signoff/helston_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_eco1 || \
@@ -219,17 +232,6 @@ signoff-1.2:
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
-signoff-compact:
-	status=0; \
-	signoff run signoff/helston_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/helston_compact || \
-	  status=1; \
-	signoff run signoff/helston_compact_shift.toml -j $(SIGNOFF_CORES) --only $(COMPACT_SHIFT_CHECKS) \
-	  --out $(BUILD)/signoff/compact_shift || status=1; \
-	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston_compact DIE_UM=2570 || status=1; \
-	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/compact_shift DIE_UM=2570 || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	exit $$status
-
 # continuous integration: sources, the flow through placement, equivalence and the layout targets
 ci:
 	scripts/ci.sh
@@ -245,9 +247,11 @@ clean:
 include tests/tests.mk
 include tests/targets.mk
 include eco/sources.mk
-include eco/eco1.mk
-include eco/eco2.mk
 include eco/compact.mk
+include flow/compact.mk
 include flow/handoff.mk
 include flow/fill_timing.mk
-include flow/compact.mk
+
+# the ECO layouts of releases 1.1 and 1.2, run by hand only
+include eco/eco1.mk
+include eco/eco2.mk

@@ -72,11 +72,6 @@ compact-checks: $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final_slow.spef $(COMPAC
 compact-early: $(COMPACT_PNR)/6_spares.def
 	signoff run signoff/helston_compact.toml --early $< --out $(BUILD)/signoff/compact_early
 
-# the compact part's hand-off views in build/handoff-compact/
-.PHONY: handoff-compact
-handoff-compact:
-	$(MAKE) --no-print-directory handoff HANDOFF_PNR=$(COMPACT_PNR) HANDOFF=$(BUILD)/handoff-compact
-
 # the compact layout's picture in runs/, half the width of release 1.0's
 compact-picture: runs/compact_layout.png
 runs/compact_layout.png: $(COMPACT_PNR)/final.def

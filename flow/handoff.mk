@@ -1,10 +1,10 @@
-# views of the finished chip for chip assembly, written from the final database: make handoff gives release
-# 1.2's from its ECO's database, make handoff-1.1 and handoff-1.0 those of the earlier releases
+# views of the finished chip for chip assembly, written from the final database: make handoff gives the compact
+# part's, make handoff-1.0 those of release 1.0 and make handoff-1.1 those of the withdrawn release 1.1
 
 .PHONY: handoff handoff-1.1 handoff-1.0
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_PNR := $(ECO2_PNR)
+HANDOFF_PNR := $(COMPACT_PNR)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func bist shift
