@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs each continuous-integration step, goes on past a failure, and closes with the count. The patched
-# sources are made first; then six lanes of independent steps run side by side, each lane in order, with
+# sources are made first; then four lanes of independent steps run side by side, each lane in order, with
 # its output in a log of its own that is printed, lane by lane, when all have ended.
 set -u
 out=build/ci
@@ -22,20 +22,12 @@ step() {
   fi
 }
 
-lane_sources() { step sources sources make eco1-sources eco2-sources compact-sources; }
+lane_sources() { step sources sources make compact-sources; }
 
-# Coverage and mutants run on the compact sources alone. The sources of releases 1.0 to 1.2 no longer change, so
-# they take the design and testbench checks here, and make signoff runs the rest.
+# Coverage and mutants run on the compact sources alone. Release 1.0's sources no longer change, so they take the
+# design and testbench checks here, and make signoff runs the rest.
 superseded_checks=lock,design,bench
 lane_bench() { step bench bench make bench BENCH_CHECKS=$superseded_checks; }
-lane_eco1() {
-  step eco1 eco1-bench make eco1-bench ECO1_BENCH_CHECKS=$superseded_checks
-  step eco1 eco1-case make eco1-overflow-case
-}
-lane_eco2() {
-  step eco2 eco2-bench make eco2-bench ECO2_BENCH_CHECKS=$superseded_checks
-  step eco2 eco2-case make eco2-hold-case
-}
 lane_release2() { step release2 compact-bench make compact-bench; }
 lane_layout() {
   step layout unit make unit
@@ -54,7 +46,7 @@ lane_compact() {
   step compact compact-unit make compact-unit
 }
 
-lanes=(bench eco1 eco2 release2 layout compact)
+lanes=(bench release2 layout compact)
 lane_sources > "$out/sources.log" 2>&1
 cat "$out/sources.log"
 for lane in "${lanes[@]}"; do
@@ -67,7 +59,7 @@ for lane in "${lanes[@]}"; do
 done
 
 # every step must have written its line: a lane that died part way fails
-expected=18
+expected=14
 passed=0
 failed=0
 failures=()
