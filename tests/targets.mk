@@ -72,7 +72,7 @@ power-sources:
 
 # A sign-off run's power by cell group and wire, and its pads by pin. POWER_BEFORE and POWER_BEFORE_DEF set
 # another run beside it, as in
-#   make power-groups POWER_BEFORE=build/signoff/helston_eco2 POWER_BEFORE_DEF=build/eco2/pnr/final.def
+#   make power-groups POWER_BEFORE=build/signoff/helston POWER_BEFORE_DEF=build/pnr/final.def
 .PHONY: power-groups
 POWER_RUN ?= $(BUILD)/signoff/helston_compact
 POWER_DEF ?= $(COMPACT_PNR)/final.def
