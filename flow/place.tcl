@@ -89,6 +89,61 @@ if {$tie_separation ne ""} {
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# A repeater in the core's top row under each scan-in pad, where a part names its cell, so that the pad drives a
+# short stub and the wire to its chain moves into the core. It goes in after legalisation with every other cell
+# locked, so the placement that the clock trees start from stays as it was, and the repairs leave it alone.
+if {$scan_in_repeater ne ""} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_in_repeater]
+  set held {}
+  foreach inst [$block getInsts] {
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  set repeaters {}
+  foreach number {0 1 2 3 4 5 6 7} {
+    set pin [[$block findInst u_pad_north_scan_in_$number] findITerm p2c]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set top {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$x >= [$row_box xMin] && $x + [$master getWidth] <= [$row_box xMax] &&
+          ($top eq "" || [$row_box yMin] > [[$top getBBox] yMin])} {
+        set top $row
+      }
+    }
+    set row_box [$top getBBox]
+    set site [[$top getSite] getWidth]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+
+    set net [$pin getNet]
+    set stub [odb::dbNet_create $block scan_in_stub_$number]
+    set repeater [odb::dbInst_create $block $master scan_in_repeater_$number]
+    $pin disconnect
+    $pin connect $stub
+    [$repeater findITerm A] connect $stub
+    [$repeater findITerm X] connect $net
+    $repeater setOrient [$top getOrient]
+    $repeater setLocation $x [$row_box yMin]
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+    $stub setDoNotTouch 1
+    lappend repeaters $repeater
+  }
+  global_connect
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  foreach repeater $repeaters {
+    $repeater setPlacementStatus LOCKED
+    lassign [$repeater getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "scan-in repeater %s at (%.2f, %.2f)" [$repeater getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
 check_placement -verbose
 
 # a placed design must have every endpoint constrained and every supply joined

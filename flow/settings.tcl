@@ -102,6 +102,9 @@ set scan_quiet_pattern {}
 # Release 1.0's chains, kept by releases 1.1 and 1.2, were stitched along the bands, the band breaking ties only.
 set scan_serpentine 0
 
+# cell of a repeater beside each scan-in pad, placed after legalisation; empty leaves the pads on their chains
+set scan_in_repeater {}
+
 # pads by side, in placement order (west and east bottom to top, north and south left to right)
 set pad_order(west) {
   vss_0 vdd_0 iovss_0 sample_q_0 sample_q_1 sample_q_2 sample_q_3 sample_q_4 sample_q_5 sample_clk
