@@ -12,6 +12,20 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size 8 \
   -max_skew $clock_max_skew {*}[hook_tree_options]
 set_propagated_clock [all_clocks]
+
+# The scan clock's pad drives its root buffer at 200 Mtr/s in shift, and that buffer drives one buffer of the
+# next level. Where a part names a smaller cell, the root takes it, so the pad's load falls by the difference.
+if {$scan_clock_root_buffer ne ""} {
+  set master [[ord::get_db] findMaster $scan_clock_root_buffer]
+  set pad_net [[[[ord::get_db_block] findInst u_pad_north_scan_clk] findITerm p2c] getNet]
+  foreach iterm [$pad_net getITerms] {
+    set root [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$root getMaster] getName]]} {
+      puts "scan clock root: [$root getName] from [[$root getMaster] getName] to $scan_clock_root_buffer"
+      $root swapMaster $master
+    }
+  }
+}
 fence_drivers 1
 
 write_db $out/7_cts.odb

@@ -133,6 +133,8 @@ set analog_ports {pm_0 pm_1 out_clk}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.3
+# cell of the scan clock's root buffer, in place of the root buffer above; empty leaves it
+set scan_clock_root_buffer {}
 
 # slew that the tree's leaves aim at on the register clock pins, in ns; empty keeps the router's own aim
 set clock_leaf_slew {}
