@@ -17,7 +17,7 @@ SPARE_PREFIX = "spare_"
 # clock-network gates clone_N_, and the repairs of these layouts clone none.
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload\d|clone_\d+_)")
 HOLD = re.compile(r"^hold\d+$")
-REPEATER = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|input|output)\d+$")
+REPEATER = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|input|output)\d+$|^scan_in_repeater_\d+$")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 PAD = re.compile(r"^sg13g2_IOPad")
 MACRO = re.compile(r"^RM_IHPSG13_")
