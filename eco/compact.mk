@@ -1,4 +1,4 @@
-# release 2.1, the compact part: the synthesis of its sources, the chip bench's scan and decoder cases, and its equivalence
+# release 2.2, the compact part: the synthesis of its sources, the chip bench's scan and decoder cases, and its equivalence
 
 .PHONY: compact-synth compact-bench compact-scan-case compact-prove compact-decoder-case compact-unit
 
@@ -85,7 +85,7 @@ COMPACT_PROVE := $(COMPACT)/prove
 compact-prove: $(COMPACT)/pnr/final.v $(COMPACT_SYNTH)/helston_chip.v
 	@mkdir -p $(COMPACT_PROVE)
 	python3 scripts/core_netlist.py $(COMPACT_PNR)/final.v $(COMPACT_PROVE)/core.v --top helston_core --drop scan_out
-	$(call prove_core,$(COMPACT_PROVE)/release_2.1,$(COMPACT_PROVE)/core.v,$(filter-out %/helston_chip.sv,$(COMPACT_RTL)),$(realpath $(COMPACT_SYNTH))/stages)
+	$(call prove_core,$(COMPACT_PROVE)/release_2.2,$(COMPACT_PROVE)/core.v,$(filter-out %/helston_chip.sv,$(COMPACT_RTL)),$(realpath $(COMPACT_SYNTH))/stages)
 
 # The chip bench's decoder cases of release 2.1, inside its polarity, slip and flagged runs, on release 2.0's RTL,
 # where each run must fail on those cases alone, and on release 2.1's, where each must pass. Both take the bench
@@ -152,7 +152,7 @@ compact-decoder-case: $(COMPACT)/design.json $(RELEASE20)/design.json
 	done; \
 	exit $$status
 
-# the unit benches that release 2.1 changes, on its own sources
+# the unit benches that releases 2.1 and 2.2 change, on the compact sources
 COMPACT_UNIT_OUT := $(COMPACT)/unit
 COMPACT_UNIT_BENCHES := rs_tb viterbi_tb
 compact-unit: $(COMPACT)/design.json

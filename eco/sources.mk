@@ -158,12 +158,12 @@ eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
 	fi; \
 	exit $$status
 
-# release 2.1, the compact part: the copy with the four patches applied in order
+# release 2.2, the compact part: the copy with the five patches applied in order
 
 COMPACT := $(BUILD)/compact
 COMPACT_SOURCES := $(COMPACT)/src
 RELEASE20_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch
-COMPACT_PATCHES := $(RELEASE20_PATCHES) eco/release-2.1.patch
+COMPACT_PATCHES := $(RELEASE20_PATCHES) eco/release-2.1.patch eco/release-2.2.patch
 COMPACT_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(COMPACT_PATCHES))
 
 $(COMPACT)/sources.stamp: FORCE
