@@ -27,8 +27,8 @@ SMALL_OFFSET = 5e-5 / (2 * np.pi)
 POLARITY_NOTE = ("The decoder of release 2.0 sends {frames} unflagged as their complements. It takes a start marker "
                  "that is not found in the polarity of most of its bits, where the model's rules of release 2.0 take "
                  "it as upright, so these rules send {start}.")
-MENDED_RULES = "release 2.1"
-OLD_RULES = "release 2.0"
+# rules that each case's expect file ends with, by the release the case was made for
+PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1"}
 
 
 @dataclass
@@ -50,7 +50,7 @@ class Case:
     insertions: list = field(default_factory=list)
     byte_errors: dict = field(default_factory=dict)
     marker_errors: dict = field(default_factory=dict)
-    mended: bool = False
+    release: str = "2.0"
     notes: list = field(default_factory=list)
 
 
@@ -107,25 +107,25 @@ def case_list():
         Case("turn_markers", "pi turns in data byte 1 of frame 2 and data byte 2 of frame 4, each followed by a "
              "marker with 5 bit errors", frames=4, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=21,
              jumps=[data_bit_symbol(2, 1, 4, 200), data_bit_symbol(4, 2, 4, 200)],
-             marker_errors={3: MARKER_FLIPS, 5: MARKER_FLIPS}, mended=True,
+             marker_errors={3: MARKER_FLIPS, 5: MARKER_FLIPS}, release="2.1",
              notes=[POLARITY_NOTE.format(frames="frames 2 and 4", start="frame 3 correct")]),
         Case("turn_ends", "pi turns in data byte 0 of frame 2 and data byte 508 of frame 3, both markers of each "
              "frame intact", frames=4, lead=200, noise=0.0, phase=1.7, frequency=SMALL_OFFSET, seed=22,
-             jumps=[data_bit_symbol(2, 0, 6, 200), data_bit_symbol(3, 508, 4, 200)], mended=True),
+             jumps=[data_bit_symbol(2, 0, 6, 200), data_bit_symbol(3, 508, 4, 200)], release="2.1"),
         Case("lowsnr_polarity", "three frames at amplitude 17.3 with 14 LSB of noise, where start markers that "
              "are not found lie nearer the inverted marker", frames=4, lead=200, amplitude=17.3, noise=14.0,
-             seed=7111, mended=True,
+             seed=7111, release="2.1",
              notes=[POLARITY_NOTE.format(frames="frames 3 and 4", start="all three correct"),
                     "In that decoder the inverted last six bits of frame 3 are known symbols at the start of "
                     "pass two of frame 4, which then does not find its start marker either."]),
         Case("edge_bytes", "0xFF byte errors next to both markers of frame 2, next to the end marker of frame 3 "
              "and in A0 and A1 of frame 4", frames=4, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=23,
              byte_errors={2: {byte: 0xFF for byte in EDGE_BYTES}, 3: {byte: 0xFF for byte in EDGE_BYTES[4:]},
-                          4: {0: 0xFF, 2: 0xFF}}, mended=True),
+                          4: {0: 0xFF, 2: 0xFF}}, release="2.1"),
         Case("slip_clean", "abrupt pi turns in data bytes 138, 212, 323, 434 and 471 of frames 2 to 6",
              frames=6, lead=200, noise=0.0, phase=0.8, frequency=SMALL_OFFSET, seed=24,
              jumps=[data_bit_symbol(number, byte, 4, 200) for number, byte in enumerate(SLIP_BYTES, 2)],
-             mended=True),
+             release="2.1"),
     ]
 
 
@@ -162,10 +162,11 @@ def frame_state(number, flagged, matches, frame, truth):
     return "wrong"
 
 
-def describe_frame(frame, mended=False):
+def describe_frame(frame, rules="2.0"):
     def marker(ok, inverted):
         return "inv" if ok and inverted else "ok" if ok else "miss"
 
+    mended = rules != "2.0"
     text = []
     for index in range(2):
         text.append(f"pass {index + 1}: start {marker(frame.start_ok[index], frame.start_inv[index])} "
@@ -184,8 +185,8 @@ def describe_frame(frame, mended=False):
             f"loop state at the boundary theta {frame.state[0]} F {frame.state[1]}")
 
 
-def simulate(samples_i, samples_q, markers, truth, mended):
-    run = receiver.receive(samples_i, samples_q, reacquire_delay=NOMINAL_REACQUIRE_DELAY, mended=mended)
+def simulate(samples_i, samples_q, markers, truth, rules):
+    run = receiver.receive(samples_i, samples_q, reacquire_delay=NOMINAL_REACQUIRE_DELAY, rules=rules)
     sequence = port_sequence(run, markers, truth)
 
     def unflagged(frames):
@@ -198,7 +199,7 @@ def simulate(samples_i, samples_q, markers, truth, mended):
         before = [item for item in sequence if item[3].boundary <= loss]
         for delay in REACQUIRE_DELAYS:
             position = (loss + PASS_SYMBOLS + delay) // 5 * 5
-            after = receiver.receive(samples_i, samples_q, start=position, mended=mended)
+            after = receiver.receive(samples_i, samples_q, start=position, rules=rules)
             outputs[delay] = unflagged(before + port_sequence(after, markers, truth))
     always = set.intersection(*outputs.values())
     sometimes = set.union(*outputs.values()) - always
@@ -230,7 +231,7 @@ def channel_text(case):
             f"phase {case.phase:.4f} rad, seed {case.seed}")
 
 
-def expect_lines(case, outcome, sample_count, mended, old=None):
+def expect_lines(case, outcome, sample_count, rules, old=None):
     run, sequence, markers = outcome.run, outcome.sequence, outcome.markers
     lines = [
         f"case {case.name}: {case.summary}",
@@ -255,8 +256,8 @@ def expect_lines(case, outcome, sample_count, mended, old=None):
     lines.append(f"receiver: LOOP_GAIN 0x{carrier.loop_gain_value():06x} (kp1 {gains.kp1} ki1 {gains.ki1} "
                  f"kp2 {gains.kp2} ki2 {gains.ki2} soft_shift {gains.soft_shift}), lose_frames "
                  f"{receiver.LOSE_FRAMES}, marker_errors {receiver.MARKER_ERRORS}")
-    if mended:
-        lines.append(f"rules: {MENDED_RULES}")
+    if rules != "2.0":
+        lines.append(f"rules: release {rules}")
     lines.append("")
     for index, (start, marker, inverted) in enumerate(run.acquisitions):
         if index > 0:
@@ -272,7 +273,7 @@ def expect_lines(case, outcome, sample_count, mended, old=None):
         name = f"frame {number}" if number is not None else f"window at sample {frame.boundary} (no frame)"
         state = "flagged" if flagged else "ok" if matches else "WRONG BYTES"
         lines.append(f"  port {index}: {name} {state}, {frame.corrected} bytes corrected")
-        lines.append(f"    {describe_frame(frame, mended)}")
+        lines.append(f"    {describe_frame(frame, rules)}")
         corrected += frame.corrected
     lines.append("")
     flagged_count = sum(1 for item in sequence if item[1])
@@ -305,7 +306,7 @@ def expect_lines(case, outcome, sample_count, mended, old=None):
             lines.append(f"  frames {', '.join(map(str, numbers))} unflagged for {len(delays)} positions")
     if old is not None:
         lines.append("")
-        lines.append(f"the model's rules of {OLD_RULES} give:")
+        lines.append(f"the model's rules of release {PREVIOUS_RULES[case.release]} give:")
         for number, flagged, matches, frame in old.sequence:
             state = frame_state(number, flagged, matches, frame, old.truth)
             text = {"ok": "ok", "flagged": "flagged", "complement": "unflagged, the complement of the frame sent",
@@ -324,11 +325,11 @@ def write_lines(path, lines):
 
 
 def write_case(case, directory):
-    """Writes the case's files; returns its outcomes under the old rules and under the mended ones."""
+    """Writes the case's files; returns its outcomes by the rules of each release."""
     stream, samples_i, samples_q, markers = make_stream(case)
     truth = stream.info
-    old = simulate(samples_i, samples_q, markers, truth, mended=False)
-    mended = simulate(samples_i, samples_q, markers, truth, mended=True)
+    outcomes = {rules: simulate(samples_i, samples_q, markers, truth, rules) for rules in receiver.RULES}
+    current = receiver.CURRENT_RULES
 
     base = os.path.join(directory, case.name)
     with open(base + ".samples.hex", "w") as handle:
@@ -339,32 +340,35 @@ def write_case(case, directory):
             for value in info:
                 handle.write(f"{value:02x}\n")
 
-    # a case of the old rules gets mended expectation files where the mended rules change what the bench reads
-    if case.mended:
-        write_lines(base + ".frames.hex", frame_lines(mended))
-        write_lines(base + ".expect.txt", expect_lines(case, mended, len(samples_i), True, old))
+    # a case of release 2.0 gets mended expectation files where the current rules change what the bench reads
+    if case.release != "2.0":
+        old = outcomes[PREVIOUS_RULES[case.release]]
+        write_lines(base + ".frames.hex", frame_lines(outcomes[current]))
+        write_lines(base + ".expect.txt", expect_lines(case, outcomes[current], len(samples_i), current, old))
     else:
+        old = outcomes["2.0"]
         write_lines(base + ".frames.hex", frame_lines(old))
-        write_lines(base + ".expect.txt", expect_lines(case, old, len(samples_i), False))
+        write_lines(base + ".expect.txt", expect_lines(case, old, len(samples_i), "2.0"))
         variant = [base + ".mended.frames.hex", base + ".mended.expect.txt"]
-        if bench_view(mended) != bench_view(old):
-            write_lines(variant[0], frame_lines(mended))
-            write_lines(variant[1], expect_lines(case, mended, len(samples_i), True))
+        if bench_view(outcomes[current]) != bench_view(old):
+            write_lines(variant[0], frame_lines(outcomes[current]))
+            write_lines(variant[1], expect_lines(case, outcomes[current], len(samples_i), current))
         else:
             for path in variant:
                 if os.path.exists(path):
                     os.remove(path)
-    return old, mended
+    return outcomes
 
 
-def check_case(case, outcome, mended):
-    """The properties each case was made for under one set of rules; returns a list of failures."""
+def check_case(case, outcome, rules):
+    """The properties each case was made for under one release's rules; returns a list of failures."""
+    mended = rules != "2.0"
     failures = []
     run, sequence, markers, always = outcome.run, outcome.sequence, outcome.markers, outcome.always
     states = {number: frame_state(number, flagged, matches, frame, outcome.truth)
               for number, flagged, matches, frame in sequence if number}
     wrong = [number for number, state in states.items() if state in ("complement", "wrong")]
-    fault_expected = case.mended and not mended
+    fault_expected = receiver.RULES.index(rules) < receiver.RULES.index(case.release)
     if wrong and not fault_expected:
         failures.append(f"unflagged frames with wrong bytes: {wrong}")
     by_number = {number: frame for number, _, _, frame in sequence if number}
@@ -383,7 +387,7 @@ def check_case(case, outcome, mended):
             elif states[number] not in state.split("|"):
                 failures.append(f"frame {number} {states[number]}, expected {state}")
 
-    if case.mended and (run.lock_losses or len(states) != case.frames - 1):
+    if case.release != "2.0" and (run.lock_losses or len(states) != case.frames - 1):
         failures.append(f"frames decoded {sorted(states)} with {len(run.lock_losses)} losses of lock")
     if case.name == "nominal":
         if always != set(range(2, last + 1)):
@@ -474,11 +478,11 @@ def main(argv=None):
     for case in case_list():
         if args.only and case.name not in args.only:
             continue
-        old, mended = write_case(case, args.directory)
-        for rules, outcome, is_mended in ((OLD_RULES, old, False), (MENDED_RULES, mended, True)):
-            failures = check_case(case, outcome, is_mended)
+        outcomes = write_case(case, args.directory)
+        for rules, outcome in outcomes.items():
+            failures = check_case(case, outcome, rules)
             status = "ok" if not failures else "FAIL " + "; ".join(failures)
-            print(f"{case.name:15s} {rules} frames out {sorted(outcome.always)} port frames "
+            print(f"{case.name:15s} release {rules} frames out {sorted(outcome.always)} port frames "
                   f"{len(outcome.sequence)} {status}")
             failed |= bool(failures)
     return 1 if failed else 0

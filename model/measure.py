@@ -14,7 +14,7 @@ import viterbi
 from ccsds import PASS_SYMBOLS, bytes_to_bits, frame_data
 
 
-def measure(frames, esn0_db, frequency, phase, gains, seed):
+def measure(frames, esn0_db, frequency, phase, gains, seed, rules="2.0"):
     rng = np.random.default_rng(seed)
     stream = channel.build_stream(frames, 1000, 128, rng)
     link = channel.Channel(phase=phase, frequency=frequency, esn0_db=esn0_db)
@@ -22,7 +22,7 @@ def measure(frames, esn0_db, frequency, phase, gains, seed):
     samples_i, samples_q = channel.quantise(samples)
     samples_i = [int(value) for value in samples_i]
     samples_q = [int(value) for value in samples_q]
-    run = receiver.receive(samples_i, samples_q, gains)
+    run = receiver.receive(samples_i, samples_q, gains, rules=rules)
 
     marker_index = {marker: index for index, marker in enumerate(stream.markers)}
     totals = {"frames": 0, "flagged": 0, "wrong": 0, "slips": 0, "bit_errors": 0,
@@ -126,6 +126,7 @@ def main(argv=None):
     parser.add_argument("--frequency", type=float, default=1e-4)
     parser.add_argument("--phase", type=float, default=0.4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rules", choices=receiver.RULES, default="2.0", help="decoder rules of this release")
     parser.add_argument("--kp1", type=int, default=carrier.KP1)
     parser.add_argument("--ki1", type=int, default=carrier.KI1)
     parser.add_argument("--kp2", type=int, default=carrier.KP2)
@@ -143,7 +144,8 @@ def main(argv=None):
     gains = receiver.Gains(args.kp1, args.ki1, args.kp2, args.ki2, args.soft_shift)
 
     print(f"gains kp1 {gains.kp1} ki1 {gains.ki1} kp2 {gains.kp2} ki2 {gains.ki2} soft {gains.soft_shift}, "
-          f"frequency {args.frequency}, phase {args.phase}, frames {args.frames}, seed {args.seed}")
+          f"frequency {args.frequency}, phase {args.phase}, frames {args.frames}, seed {args.seed}, "
+          f"rules of release {args.rules}")
     if args.acquire_trials:
         print("Es/N0 dB  acquisitions  first marker found")
         for esn0_db in args.esn0:
@@ -172,7 +174,7 @@ def main(argv=None):
           "pass-one fails  saved by pass two  flagged  wrong")
     print("(bytes per codeword over the codewords that pass one corrected)")
     for esn0_db in args.esn0:
-        totals, _ = measure(args.frames, esn0_db, args.frequency, args.phase, gains, args.seed)
+        totals, _ = measure(args.frames, esn0_db, args.frequency, args.phase, gains, args.seed, args.rules)
         errors = np.array(totals["byte_errors"] or [0])
         ber = totals["bit_errors"] / max(totals["bits"], 1)
         print(f"{esn0_db:8.2f}  {totals['frames']:6d}  {ber:12.2e}  {errors.mean():13.2f}  {errors.max():12d}  "

@@ -126,26 +126,35 @@ class Run:
     lock_losses: list = field(default_factory=list)
 
 
+RULES = ("2.0", "2.1", "2.2")
+CURRENT_RULES = "2.1"
 NEAR_ERRORS = 8
 
 
 def marker_evidence(distance, max_errors):
-    """(found, inverted, tied, near) for a marker at Hamming distance distance from the upright marker."""
+    """(found, inverted, tied, near, exact) for a marker at Hamming distance distance from the upright marker."""
     found = distance <= max_errors or distance >= 32 - max_errors
     near = distance <= NEAR_ERRORS or distance >= 32 - NEAR_ERRORS
-    return found, distance > 16, distance == 16, near
+    return found, distance > 16, distance == 16, near, distance in (0, 32)
 
 
-def mended_pass(decoded, max_errors):
-    """A pass under the rules of release 2.1: polarity from both markers, slip repair, complement rule.
+def mended_pass(decoded, max_errors, rules):
+    """A pass under the rules of release 2.1 or 2.2: polarity from both markers, slip repair, complement rule.
 
     Returns the stored region, the pass's report and the decode with codewords taken only where the
     polarity is decided and the complement rule holds."""
-    start_ok, start_inv, start_tie, _ = marker_evidence(decoded["start_distance"], max_errors)
-    end_ok, end_inv, _, end_near = marker_evidence(decoded["end_distance"], max_errors)
+    start_ok, start_inv, start_tie, _, start_exact = marker_evidence(decoded["start_distance"], max_errors)
+    end_ok, end_inv, end_tie, end_near, end_exact = marker_evidence(decoded["end_distance"], max_errors)
     slip = start_ok and end_ok and start_inv != end_inv
+
+    # an end marker that is not found counts against the start marker: in 2.1 only near the other polarity,
+    # in 2.2 unless it leans to the start marker's
+    if rules == "2.1":
+        end_against = end_near and end_inv != start_inv
+    else:
+        end_against = end_tie or end_inv != start_inv
     decided = ((start_ok and end_ok)
-               or (start_ok and not end_ok and not (end_near and end_inv != start_inv))
+               or (start_ok and not end_ok and not end_against)
                or (not start_ok and end_ok and not start_tie and start_inv == end_inv))
     region = [byte ^ 0xFF if start_inv else byte for byte in decoded["bytes"][4:514]]
     if slip:
@@ -168,20 +177,28 @@ def mended_pass(decoded, max_errors):
         fired = a_start or a_end or b_start or b_end
     else:
         fired = (a_start and (b_end or a_end)) or (b_start and b_end)
+        if rules == "2.2":
+            # a correction next to one marker fires where the other marker was not read exactly
+            fired |= (((a_start or b_start) and not end_exact)
+                      or ((a_end or b_end) and not start_exact))
     taken = decided and not fired
     result = Decode(ok=[ok and taken for ok in decodable], errors=[count if taken else 0 for count in counts],
                     conflict=fired)
     report = {"start_ok": start_ok, "start_inv": start_inv, "end_ok": end_ok, "end_inv": end_inv,
-              "slip": slip, "decided": decided, "decodable": decodable}
+              "start_exact": start_exact, "end_exact": end_exact, "slip": slip, "decided": decided,
+              "decodable": decodable}
     return join_codewords(codewords), report, result
 
 
 def process_frame(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok,
-                  marker_errors=MARKER_ERRORS, mended=False):
-    """Both passes of the frame at boundary; returns the result, the next slot and the next tail."""
-    if mended:
+                  marker_errors=MARKER_ERRORS, rules="2.0"):
+    """Both passes of the frame at boundary under the decoder rules of a release (RULES); returns the
+    result, the next slot and the next tail."""
+    if rules not in RULES:
+        raise ValueError(f"no decoder rules of release {rules}")
+    if rules != "2.0":
         return process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok,
-                                    marker_errors)
+                                    marker_errors, rules)
     window_i = samples_i[boundary:boundary + PASS_SYMBOLS]
     window_q = samples_q[boundary:boundary + PASS_SYMBOLS]
 
@@ -238,16 +255,16 @@ def process_frame(samples_i, samples_q, boundary, state, gains, tail_bits, tail_
     return result, next_state, next_tail, next_tail_ok
 
 
-def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok, marker_errors):
-    """process_frame under the rules of release 2.1."""
+def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok, marker_errors, rules):
+    """process_frame under the rules of release 2.1 or 2.2."""
     window_i = samples_i[boundary:boundary + PASS_SYMBOLS]
     window_q = samples_q[boundary:boundary + PASS_SYMBOLS]
 
     # pass one
     soft1, _, next_state = carrier.run_loop(window_i, window_q, carrier.MODE_PASS_ONE, state[0], state[1],
                                             gains.kp1, gains.ki1, gains.soft_shift, save_index=FRAME_SYMBOLS)
-    pass1 = viterbi.decode_pass(soft1, marker_errors, mended=True)
-    region0, report1, decode1 = mended_pass(pass1, marker_errors)
+    pass1 = viterbi.decode_pass(soft1, marker_errors, rules)
+    region0, report1, decode1 = mended_pass(pass1, marker_errors, rules)
 
     # re-encode and pass two
     symbols, enable = known_symbols(region0, decode1.ok, tail_bits, tail_ok)
@@ -255,14 +272,18 @@ def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits
     soft2, _, _ = carrier.run_loop(window_i, window_q, carrier.MODE_PASS_TWO, theta, state[1],
                                    gains.kp2, gains.ki2, gains.soft_shift,
                                    known_enable=enable, known_bits=symbols)
-    pass2 = viterbi.decode_pass(soft2, marker_errors, mended=True)
-    region1, report2, decode2 = mended_pass(pass2, marker_errors)
+    pass2 = viterbi.decode_pass(soft2, marker_errors, rules)
+    region1, report2, decode2 = mended_pass(pass2, marker_errors, rules)
 
-    # output choice: a codeword taken by both passes, once as the other's complement, is taken from neither
+    # output choice: a codeword taken by both passes, once as the other's complement, is taken from neither,
+    # and in 2.2 a complement rule that fired in either pass takes both codewords from neither
     complement = [all(region0[index + offset] ^ region1[index + offset] == 0xFF for offset in (0, 2))
                   for index in range(2)]
-    pick_two = [decode2.ok[index] and not (decode1.ok[index] and complement[index]) for index in range(2)]
-    pick_one = [decode1.ok[index] and not (decode2.ok[index] and complement[index]) for index in range(2)]
+    vetoed = rules == "2.2" and (decode1.conflict or decode2.conflict)
+    pick_two = [decode2.ok[index] and not (decode1.ok[index] and complement[index]) and not vetoed
+                for index in range(2)]
+    pick_one = [decode1.ok[index] and not (decode2.ok[index] and complement[index]) and not vetoed
+                for index in range(2)]
     codewords1 = split_codewords(region0)
     codewords2 = split_codewords(region1)
     chosen = []
@@ -325,7 +346,7 @@ def acquire(samples_i, samples_q, start, gains, marker_errors=MARKER_ERRORS):
 
 
 def receive(samples_i, samples_q, gains=None, lose_frames=LOSE_FRAMES, marker_errors=MARKER_ERRORS,
-            reacquire_delay=7000, start=0, mended=False):
+            reacquire_delay=7000, start=0, rules="2.0"):
     """Whole receiver over a sample stream.
 
     After a loss of lock, acquisition restarts reacquire_delay samples after the end of the last
@@ -346,7 +367,7 @@ def receive(samples_i, samples_q, gains=None, lose_frames=LOSE_FRAMES, marker_er
         bad_count = 0
         while boundary + PASS_SYMBOLS <= len(samples_i):
             result, state, tail_bits, tail_ok = process_frame(samples_i, samples_q, boundary, state, gains,
-                                                              tail_bits, tail_ok, marker_errors, mended)
+                                                              tail_bits, tail_ok, marker_errors, rules)
             run.frames.append(result)
             bad_count = bad_count + 1 if result.bad else 0
             if bad_count >= max(lose_frames, 1):

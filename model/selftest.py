@@ -144,6 +144,58 @@ def check_viterbi():
     assert inverted["start_inv"] and inverted["end_inv"], "inverted markers not seen"
 
 
+def marker_flip_soft(flips, inverted):
+    """Noiseless soft symbols of a pass whose end marker is sent with the given bits flipped."""
+    rng = np.random.default_rng(12)
+    marker = list(ccsds.MARKER_BIT_LIST)
+    for position in flips:
+        marker[position] ^= 1
+    bits = ccsds.MARKER_BIT_LIST + [int(value) for value in rng.integers(0, 2, 8 * 510)] + marker
+    symbols, _ = ccsds.conv_encode(bits, 0x15)
+    return [7 * (symbol ^ inverted) for symbol in symbols]
+
+
+def check_pass_end_state():
+    # an end marker bit error in the last six bits moves the path's end away from both marker states
+    for inverted, distances in ((0, (6, 1)), (1, (25, 31))):
+        soft = marker_flip_soft([26], inverted)
+        found = tuple(viterbi.decode_pass(soft, 2, rules)["end_distance"] for rules in ("2.1", "2.2"))
+        assert found == distances, f"end marker distances {found} under 2.1 and 2.2, expected {distances}"
+    soft = marker_flip_soft([3], 0)
+    results = [viterbi.decode_pass(soft, 2, rules) for rules in ("2.1", "2.2")]
+    assert results[0]["bits"] == results[1]["bits"], "2.2 changed a pass whose marker state is the best"
+    assert results[1]["end_state"] == ccsds.MARKER_END_STATE, "traceback left the marker state"
+
+
+def edge_pass(start_distance, end_distance, edges=()):
+    """A decoded pass of a random frame with the given marker distances and data bytes XOR 0xFF."""
+    rng = np.random.default_rng(13)
+    data = ccsds.frame_data([int(value) for value in rng.integers(0, 256, ccsds.INFO_BYTES)])
+    for index in edges:
+        data[index] ^= 0xFF
+    return {"bytes": [0] * 4 + data + [0] * 4, "start_distance": start_distance, "end_distance": end_distance,
+            "slip_byte": 4}
+
+
+def check_polarity_rules():
+    # start distance, end distance, decided under 2.1 and under 2.2
+    table = [(0, 10, True, True), (0, 16, True, False), (0, 20, True, False), (0, 26, False, False),
+             (32, 20, True, True), (5, 0, True, True), (16, 0, False, False), (27, 32, True, True)]
+    for start, end, *decided in table:
+        found = [receiver.mended_pass(edge_pass(start, end), 2, rules)[1]["decided"] for rules in ("2.1", "2.2")]
+        assert found == decided, f"markers {start} and {end}: decided {found}, expected {decided}"
+
+
+def check_complement_rules():
+    # data bytes XOR 0xFF, marker distances, fired under 2.1 and under 2.2
+    table = [((0,), 0, 0, False, False), ((0,), 0, 1, False, True), ((508,), 0, 0, False, False),
+             ((508,), 2, 0, False, True), ((509,), 31, 32, False, True), ((0, 509), 0, 0, True, True),
+             ((1,), 32, 32, False, False)]
+    for edges, start, end, *fired in table:
+        found = [receiver.mended_pass(edge_pass(start, end, edges), 2, rules)[2].conflict for rules in ("2.1", "2.2")]
+        assert found == fired, f"bytes {edges}, markers {start} and {end}: fired {found}, expected {fired}"
+
+
 def check_table():
     for index in range(1024):
         angle = 2 * math.pi * index / 1024
@@ -232,7 +284,8 @@ def check_quantiser():
 
 
 CHECKS = [check_field, check_dual_basis, check_generator, check_codewords, check_decoder, check_complement_rule,
-          check_slip_repair, check_encoder, check_viterbi, check_table, check_loop_steps, check_loop_golden,
+          check_slip_repair, check_encoder, check_viterbi, check_pass_end_state, check_polarity_rules,
+          check_complement_rules, check_table, check_loop_steps, check_loop_golden,
           check_quantiser, check_stream_errors, check_noiseless_channel, check_receiver]
 
 

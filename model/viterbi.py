@@ -71,15 +71,21 @@ def match_marker(bits, max_errors):
     return False, False
 
 
-def decode_pass(soft, max_errors, mended=False):
+def decode_pass(soft, max_errors, rules="2.0"):
     """Pass decode of 8,288 soft symbols: frame bytes 0 to 517 and the marker and slip reports.
 
-    mended selects the rules of release 2.1: the slip score and marker reports that its decoder uses."""
+    rules names the decoder release: 2.1 and 2.2 score slips as their decoders do, and 2.2 starts the
+    traceback from the best state where it beats both marker states."""
     decisions, metrics, best = forward(soft)
     if metrics[MARKER_END_STATE_INVERTED] < metrics[MARKER_END_STATE]:
         end_state = MARKER_END_STATE_INVERTED
     else:
         end_state = MARKER_END_STATE
+    if rules == "2.2":
+        # a marker sent with a bit error in its last six bits ends the path away from both marker states
+        best_state = int(np.argmin(metrics))
+        if metrics[best_state] < metrics[end_state]:
+            end_state = best_state
     bits = traceback(decisions, end_state)
     frame = bits_to_bytes(bits)
     start_ok, start_inv = match_marker(bits[:32], max_errors)
@@ -90,7 +96,7 @@ def decode_pass(soft, max_errors, mended=False):
     floor = np.cumsum(branch_metrics(soft).min(axis=1))
     byte_best = np.concatenate([[0], best[7::8]])
     byte_floor = np.concatenate([[0], floor[7::8]])
-    if mended:
+    if rules != "2.0":
         # five times the excess, plus 0, 3, 4 or 8 for each soft value by its own floor min(s, 7 - s). Floors 1
         # and 2 weigh nearly alike, because without noise the quantiser swaps them over long stretches.
         pairs = np.asarray(soft, dtype=np.int64).reshape(-1, 2)
@@ -113,6 +119,7 @@ def decode_pass(soft, max_errors, mended=False):
         "slip_byte": slip_byte,
         "start_distance": marker_distance(bits[:32])[0],
         "end_distance": marker_distance(bits[-32:])[0],
+        "end_state": end_state,
     }
 
 
