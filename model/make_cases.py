@@ -22,6 +22,12 @@ NOMINAL_REACQUIRE_DELAY = 7000
 MARKER_FLIPS = [3, 8, 13, 18, 23]
 EDGE_BYTES = [0, 1, 2, 3, 506, 507, 508, 509]
 SLIP_BYTES = [138, 212, 323, 434, 471]
+END_FLIPS = [1, 9, 14, 24, 26]
+# turn_end_errors: frame, data byte of the turn, end marker errors (None: drawn)
+TURN_END_FRAMES = [(2, 1, END_FLIPS), (4, 1, END_FLIPS), (6, 2, END_FLIPS), (8, 2, None), (10, 1, None)]
+# turn_return: frame, variant, bit of data byte 502 (a) or 8 (b) where the carrier turns
+RETURN_FRAMES = [(2, "a", 1), (3, "b", 2), (4, "a", 3), (5, "b", 4), (6, "a", 5), (7, "b", 6), (8, "a", 7),
+                 (9, "b", 1), (10, "a", 4), (11, "b", 5)]
 # 5e-5 rad a symbol
 SMALL_OFFSET = 5e-5 / (2 * np.pi)
 POLARITY_NOTE = ("The decoder of release 2.0 sends {frames} unflagged as their complements. It takes a start marker "
@@ -75,6 +81,30 @@ def data_bit_symbol(frame, data_byte, bit, lead):
     return frame_symbol(frame, 2 * (32 + 8 * data_byte + bit), lead)
 
 
+def drawn_flips(rng):
+    """5 marker bit numbers, one or more in the marker's last six bits."""
+    while True:
+        flips = sorted(int(bit) for bit in rng.choice(32, 5, replace=False))
+        if flips[-1] >= 26:
+            return flips
+
+
+def turn_end_errors_case():
+    rng = np.random.default_rng(25)
+    jumps = [data_bit_symbol(number, byte, 4, 200) for number, byte, _ in TURN_END_FRAMES]
+    flips = {number + 1: list(bits) if bits else drawn_flips(rng) for number, _, bits in TURN_END_FRAMES}
+    return Case("turn_end_errors", "pi turns in data byte 1 or 2 of frames 2, 4, 6, 8 and 10 that stay, each "
+                "frame's end marker sent with 5 bit errors, one or more in its last six bits", frames=11, lead=200,
+                noise=0.0, phase=0.0, frequency=0.0, seed=25, jumps=jumps, marker_errors=flips, release="2.2")
+
+
+def return_jumps(number, variant, bit):
+    """A pi turn and a return: from data bit 0 to data byte 502 (a), or from data byte 8 to the end marker (b)."""
+    if variant == "a":
+        return [data_bit_symbol(number, 0, 0, 200), data_bit_symbol(number, 502, bit, 200)]
+    return [data_bit_symbol(number, 8, bit, 200), data_bit_symbol(number, 510, 0, 200)]
+
+
 def case_list():
     middle = FRAME_SYMBOLS // 2
     return [
@@ -126,6 +156,16 @@ def case_list():
              frames=6, lead=200, noise=0.0, phase=0.8, frequency=SMALL_OFFSET, seed=24,
              jumps=[data_bit_symbol(number, byte, 4, 200) for number, byte in enumerate(SLIP_BYTES, 2)],
              release="2.1"),
+        turn_end_errors_case(),
+        Case("turn_return", "a pi turn and a return inside each of frames 2 to 11, at the start marker's end "
+             "in even frames and at the end marker's start in odd ones, both markers intact", frames=11, lead=200,
+             noise=0.0, phase=2.5, frequency=SMALL_OFFSET, seed=26,
+             jumps=[symbol for frame in RETURN_FRAMES for symbol in return_jumps(*frame)], release="2.2"),
+        Case("end_markers", "a pi turn that stays in data byte 250 of frame 2, whose end marker is sent with bit 26 "
+             "inverted, and end markers sent with 16 and 20 bit errors after frames 3 and 5",
+             frames=6, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=27,
+             jumps=[data_bit_symbol(2, 250, 4, 200)],
+             marker_errors={3: [26], 4: list(range(0, 32, 2)), 6: list(range(20))}, release="2.2"),
     ]
 
 
@@ -465,6 +505,25 @@ def check_case(case, outcome, rules):
                    and abs(by_number[number].slip_byte - 4 - byte) > 8]
             if len(far) < 3:
                 failures.append(f"slips placed far away and flagged only in frames {far}")
+    elif case.name == "turn_end_errors":
+        turned = [number for number, _, _ in TURN_END_FRAMES]
+        if rules == "2.1" and not any(states.get(number) == "complement" for number in turned):
+            failures.append(f"no frame of {turned} sent as its complement")
+        expect_states({number + 1: "ok" for number in turned} if mended else {})
+    elif case.name == "turn_return":
+        if rules == "2.1":
+            for variant in "ab":
+                numbers = [number for number, kind, _ in RETURN_FRAMES if kind == variant]
+                if not any(states.get(number) == "complement" for number in numbers):
+                    failures.append(f"no frame of variant {variant} sent as its complement")
+    elif case.name == "end_markers":
+        if rules == "2.1":
+            expect_states({2: "flagged", 3: "ok", 4: "flagged", 5: "ok", 6: "flagged"})
+        elif rules == "2.2":
+            expect_states({2: "ok", 3: "flagged", 4: "flagged", 5: "flagged", 6: "flagged"})
+            second = frame(2)
+            if second and not second.slip_en:
+                failures.append("slip of frame 2 not repaired")
     return failures
 
 

@@ -127,7 +127,7 @@ class Run:
 
 
 RULES = ("2.0", "2.1", "2.2")
-CURRENT_RULES = "2.1"
+CURRENT_RULES = "2.2"
 NEAR_ERRORS = 8
 
 
