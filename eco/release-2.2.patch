@@ -475,6 +475,125 @@ index 817f5ec..7a64fd3 100644
        end
      end
    end
+diff --git a/tb/helston_tb.sv b/tb/helston_tb.sv
+index 868ab7a..0ae0d71 100644
+--- a/tb/helston_tb.sv
++++ b/tb/helston_tb.sv
+@@ -12,7 +12,7 @@ module helston_tb;
+   localparam int FRAME_CYCLES_BOUND = 160000;
+   localparam int MAX_SAMPLES = 98304;
+   localparam int MAX_FRAMES = 12;
+-  localparam int MAX_CASES = 4;
++  localparam int MAX_CASES = 5;
+   localparam int MAX_PORT_LINES = 16;
+   localparam int MAX_SESSIONS = 8;
+   localparam int MAX_OUTPUTS = 24;
+@@ -304,6 +304,10 @@ module helston_tb;
+       end
+     end
+     slot = case_count;
++    if (slot >= MAX_CASES) begin
++      fail($sformatf("case %s: more than %0d cases in one run", name, MAX_CASES));
++      finish_run();
++    end
+     case_count++;
+     case_name[slot] = name;
+     base = {case_directory, "/", name};
+@@ -316,7 +320,7 @@ module helston_tb;
+       finish_run();
+     end
+ 
+-    // the mended files give the outcome under the rules of release 2.1 where it differs
++    // the mended files give the outcome under the compact part's decoder rules where it differs
+     frames_file = {base, ".frames.hex"};
+     expect_file = {base, ".expect.txt"};
+     if (file_exists({base, ".mended.frames.hex"}) != file_exists({base, ".mended.expect.txt"})) begin
+@@ -1689,8 +1693,9 @@ module helston_tb;
+   endtask
+ 
+   // inverted lock decoded upright in pass two, then the clean case after a datapath reset, then the inverted case
+-  // turned upright in the middle of frame 2, then pi turns next to markers with 5 bit errors and next to intact
+-  // markers in the first and last data bytes, whose frames must leave exact or flagged, never inverted
++  // turned upright in the middle of frame 2, then pi turns next to markers with 5 bit errors, next to intact
++  // markers in the first and last data bytes, and in the first data bytes with an end marker in error in its last
++  // six bits, whose frames must leave exact or flagged, never inverted
+   task automatic test_polarity();
+     int session_inverted;
+     int session_clean;
+@@ -1699,7 +1704,7 @@ module helston_tb;
+     int clear_load;
+     logic [23:0] values [$];
+     string names [$];
+-    watchdog_ns = 20.0e6;
++    watchdog_ns = 38.0e6;
+     chip_reset(300.0 + $urandom_range(0, 300));
+     decode_case("inverted", 2, 1'b0, session_inverted);
+     expect_port_frames(session_inverted, 1);
+@@ -1740,7 +1745,7 @@ module helston_tb;
+     expect_register_range(ADDRESS_FLAGGED_COUNT, 0, 0, "FLAGGED_COUNT");
+     expect_register_range(ADDRESS_SLIP_COUNT, 1, 1, "SLIP_COUNT");
+     expect_register_range(ADDRESS_LOCK_COUNT, 3, 3, "LOCK_COUNT");
+-    names = '{"turn_markers", "turn_ends"};
++    names = '{"turn_markers", "turn_ends", "turn_end_errors"};
+     decode_cases(names, session_turned);
+   endtask
+ 
+@@ -1894,14 +1899,15 @@ module helston_tb;
+     end
+   endtask
+ 
+-  // pi slip in frame 2 repaired, then jumps near both ends of frame 2, then abrupt slips without noise in five frames
++  // pi slip in frame 2 repaired, then jumps near both ends of frame 2, then abrupt slips without noise in five frames,
++  // then turns that return inside a frame, one of them at a marker
+   task automatic test_slip();
+     int session;
+     int slot;
+     int set_load;
+     int clear_load;
+     string names [$];
+-    watchdog_ns = 20.0e6;
++    watchdog_ns = 36.0e6;
+     chip_reset(300.0 + $urandom_range(0, 300));
+     decode_case("slip", 2, 1'b0, session);
+     slot = session_case[session];
+@@ -1916,14 +1922,15 @@ module helston_tb;
+     expect_port_frames(session, case_port_count[session_case[session]]);
+     expect_counters(session_case[session], case_port_count[session_case[session]], slot, case_port_count[slot]);
+     expect_register_range(ADDRESS_LOCK_COUNT, 2, 2, "LOCK_COUNT");
+-    names = '{"slip_clean"};
++    names = '{"slip_clean", "turn_return"};
+     decode_cases(names, session);
+   endtask
+ 
+   // burst case: frame 2 flagged, frame 3 correct, with random stalls on the port; then the lowsnr case, where only
+-  // pass two corrects codeword A of frame 3; then 0xFF byte errors next to the markers, which RS corrects, and low
+-  // SNR frames whose start markers are not found. Samples come at random gaps from a front end 0.04% slow, so that
+-  // capture writes meet carrier reads on one sample macro in every phase.
++  // pass two corrects codeword A of frame 3; then 0xFF byte errors next to the markers, which RS corrects, low SNR
++  // frames whose start markers are not found, and end markers 16 and 20 bits off after a slip repaired before an end
++  // marker in error in its last six bits. Samples come at random gaps from a front end 0.04% slow, so that capture
++  // writes meet carrier reads on one sample macro in every phase.
+   task automatic test_flagged();
+     int session;
+     int slot;
+@@ -1931,7 +1938,7 @@ module helston_tb;
+     int set_load;
+     int clear_load;
+     string names [$];
+-    watchdog_ns = 24.0e6;
++    watchdog_ns = 32.0e6;
+     sample_half_period = 10.004;
+     chip_reset(300.0 + $urandom_range(0, 300));
+     ready_mode = READY_STALLS;
+@@ -1958,7 +1965,7 @@ module helston_tb;
+     slot = session_case[session];
+     expect_port_frames(session, case_port_count[slot]);
+     expect_counters(slot, case_port_count[slot], burst_slot, case_port_count[burst_slot]);
+-    names = '{"edge_bytes", "lowsnr_polarity"};
++    names = '{"edge_bytes", "lowsnr_polarity", "end_markers"};
+     decode_cases(names, session);
+   endtask
+ 
 diff --git a/tb/unit/rs_tb.sv b/tb/unit/rs_tb.sv
 index 7fc81ba..a303992 100644
 --- a/tb/unit/rs_tb.sv

@@ -162,8 +162,8 @@ eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
 
 COMPACT := $(BUILD)/compact
 COMPACT_SOURCES := $(COMPACT)/src
-RELEASE20_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch
-COMPACT_PATCHES := $(RELEASE20_PATCHES) eco/release-2.1.patch eco/release-2.2.patch
+RELEASE21_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch eco/release-2.1.patch
+COMPACT_PATCHES := $(RELEASE21_PATCHES) eco/release-2.2.patch
 COMPACT_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(COMPACT_PATCHES))
 
 $(COMPACT)/sources.stamp: FORCE
@@ -177,15 +177,15 @@ $(COMPACT_SOURCES)/%: $(COMPACT)/sources.done ;
 
 compact-sources: $(COMPACT)/design.json
 
-# release 2.0's sources, whose decoder the decoder cases judge
-RELEASE20 := $(BUILD)/release-2.0
-RELEASE20_SOURCES := $(RELEASE20)/src
-RELEASE20_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE20_PATCHES))
+# release 2.1's sources, whose decoder the decoder case judges
+RELEASE21 := $(BUILD)/release-2.1
+RELEASE21_SOURCES := $(RELEASE21)/src
+RELEASE21_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE21_PATCHES))
 
-$(RELEASE20)/sources.stamp: FORCE
-	@scripts/stamp.sh $@ $(shell $(RELEASE20_COPY) --inputs) scripts/eco_sources.py
-$(RELEASE20)/sources.done: $(RELEASE20)/sources.stamp
-	$(RELEASE20_COPY) $(RELEASE20_SOURCES)
+$(RELEASE21)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(shell $(RELEASE21_COPY) --inputs) scripts/eco_sources.py
+$(RELEASE21)/sources.done: $(RELEASE21)/sources.stamp
+	$(RELEASE21_COPY) $(RELEASE21_SOURCES)
 	touch $@
-$(RELEASE20)/design.json: $(RELEASE20)/sources.done
-	@test -s $@ || $(RELEASE20_COPY) $(RELEASE20_SOURCES)
+$(RELEASE21)/design.json: $(RELEASE21)/sources.done
+	@test -s $@ || $(RELEASE21_COPY) $(RELEASE21_SOURCES)
