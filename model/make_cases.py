@@ -99,10 +99,13 @@ def turn_end_errors_case():
 
 
 def return_jumps(number, variant, bit):
-    """A pi turn and a return: from data bit 0 to data byte 502 (a), or from data byte 8 to the end marker (b)."""
+    """A pi turn and a return: from data bit 0 to data byte 502 (a), from data byte 8 to the end marker (b), or from
+    data bit 0 to the end marker (c)."""
     if variant == "a":
         return [data_bit_symbol(number, 0, 0, 200), data_bit_symbol(number, 502, bit, 200)]
-    return [data_bit_symbol(number, 8, bit, 200), data_bit_symbol(number, 510, 0, 200)]
+    if variant == "b":
+        return [data_bit_symbol(number, 8, bit, 200), data_bit_symbol(number, 510, 0, 200)]
+    return [data_bit_symbol(number, 0, 0, 200), data_bit_symbol(number, 510, 0, 200)]
 
 
 def case_list():
@@ -159,8 +162,11 @@ def case_list():
         turn_end_errors_case(),
         Case("turn_return", "a pi turn and a return inside each of frames 2 to 11, at the start marker's end "
              "in even frames and at the end marker's start in odd ones, both markers intact", frames=11, lead=200,
-             noise=0.0, phase=2.5, frequency=SMALL_OFFSET, seed=26,
+             noise=0.0, phase=0.0, frequency=0.0, seed=26,
              jumps=[symbol for frame in RETURN_FRAMES for symbol in return_jumps(*frame)], release="2.2"),
+        Case("turn_both", "a pi turn right after the start marker and a return right at the end marker in each of "
+             "frames 2 to 9, both markers intact", frames=9, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=28,
+             jumps=[symbol for number in range(2, 10) for symbol in return_jumps(number, "c", 0)], release="2.2"),
         Case("end_markers", "a pi turn that stays in data byte 250 of frame 2, whose end marker is sent with bit 26 "
              "inverted, and end markers sent with 16 and 20 bit errors after frames 3 and 5",
              frames=6, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=27,
@@ -494,8 +500,11 @@ def check_case(case, outcome, rules):
                     failures.append(f"pass one of frame 3: start marker {distance} bits from upright, end marker "
                                     f"{'found' if third.end_ok[0] else 'missed'}")
     elif case.name == "edge_bytes":
-        expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
-                      else {2: "complement", 3: "flagged", 4: "flagged"})
+        if rules == "2.2":
+            expect_states({2: "flagged", 3: "flagged", 4: "flagged"})
+        else:
+            expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
+                          else {2: "complement", 3: "flagged", 4: "flagged"})
     elif case.name == "slip_clean":
         if mended:
             expect_states({number: "ok" for number in range(2, last + 1)})
@@ -516,6 +525,9 @@ def check_case(case, outcome, rules):
                 numbers = [number for number, kind, _ in RETURN_FRAMES if kind == variant]
                 if not any(states.get(number) == "complement" for number in numbers):
                     failures.append(f"no frame of variant {variant} sent as its complement")
+    elif case.name == "turn_both":
+        if rules == "2.1" and not any(state == "complement" for state in states.values()):
+            failures.append("no frame sent as its complement")
     elif case.name == "end_markers":
         if rules == "2.1":
             expect_states({2: "flagged", 3: "ok", 4: "flagged", 5: "ok", 6: "flagged"})

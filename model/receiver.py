@@ -156,6 +156,10 @@ def mended_pass(decoded, max_errors, rules):
     decided = ((start_ok and end_ok)
                or (start_ok and not end_ok and not end_against)
                or (not start_ok and end_ok and not start_tie and start_inv == end_inv))
+    # in 2.2 a start marker read with its last six bits turned leaves the polarity open, since the frame's
+    # bytes may be turned from its end on
+    if rules == "2.2" and decoded["start_turned"]:
+        decided = False
     region = [byte ^ 0xFF if start_inv else byte for byte in decoded["bytes"][4:514]]
     if slip:
         for index in range(max(decoded["slip_byte"] - 4, 0), FRAME_DATA_BYTES):
@@ -173,14 +177,12 @@ def mended_pass(decoded, max_errors, rules):
             counts[index] = len(errors)
             edges[index] = [bool(errors.get(0)), bool(errors.get(254))]
     (a_start, a_end), (b_start, b_end) = edges
-    if slip:
+    # in 2.2 a correction next to either marker fires, since a complement that starts or ends at the other
+    # marker leaves the same corrections as genuine errors
+    if slip or rules == "2.2":
         fired = a_start or a_end or b_start or b_end
     else:
         fired = (a_start and (b_end or a_end)) or (b_start and b_end)
-        if rules == "2.2":
-            # a correction next to one marker fires where the other marker was not read exactly
-            fired |= (((a_start or b_start) and not end_exact)
-                      or ((a_end or b_end) and not start_exact))
     taken = decided and not fired
     result = Decode(ok=[ok and taken for ok in decodable], errors=[count if taken else 0 for count in counts],
                     conflict=fired)

@@ -167,14 +167,23 @@ def check_pass_end_state():
     assert results[1]["end_state"] == ccsds.MARKER_END_STATE, "traceback left the marker state"
 
 
-def edge_pass(start_distance, end_distance, edges=()):
+def check_marker_turned():
+    marker = list(ccsds.MARKER_BIT_LIST)
+    turned = marker[:26] + [bit ^ 1 for bit in marker[26:]]
+    assert viterbi.marker_turned(turned), "last six bits turned"
+    assert viterbi.marker_turned([bit ^ 1 for bit in turned]), "inverted marker, last six bits turned"
+    assert not viterbi.marker_turned(turned[:26] + [turned[26] ^ 1] + turned[27:]), "five of the last six turned"
+    assert not viterbi.marker_turned(marker), "upright marker"
+
+
+def edge_pass(start_distance, end_distance, edges=(), start_turned=False):
     """A decoded pass of a random frame with the given marker distances and data bytes XOR 0xFF."""
     rng = np.random.default_rng(13)
     data = ccsds.frame_data([int(value) for value in rng.integers(0, 256, ccsds.INFO_BYTES)])
     for index in edges:
         data[index] ^= 0xFF
     return {"bytes": [0] * 4 + data + [0] * 4, "start_distance": start_distance, "end_distance": end_distance,
-            "slip_byte": 4}
+            "start_turned": start_turned, "slip_byte": 4}
 
 
 def check_polarity_rules():
@@ -184,13 +193,16 @@ def check_polarity_rules():
     for start, end, *decided in table:
         found = [receiver.mended_pass(edge_pass(start, end), 2, rules)[1]["decided"] for rules in ("2.1", "2.2")]
         assert found == decided, f"markers {start} and {end}: decided {found}, expected {decided}"
+    # a start marker with its last six bits turned
+    found = [receiver.mended_pass(edge_pass(6, 0, start_turned=True), 2, rules)[1]["decided"] for rules in ("2.1", "2.2")]
+    assert found == [True, False], f"turned start marker: decided {found}, expected [True, False]"
 
 
 def check_complement_rules():
     # data bytes XOR 0xFF, marker distances, fired under 2.1 and under 2.2
-    table = [((0,), 0, 0, False, False), ((0,), 0, 1, False, True), ((508,), 0, 0, False, False),
+    table = [((0,), 0, 0, False, True), ((0,), 0, 1, False, True), ((508,), 0, 0, False, True),
              ((508,), 2, 0, False, True), ((509,), 31, 32, False, True), ((0, 509), 0, 0, True, True),
-             ((1,), 32, 32, False, False)]
+             ((1,), 32, 32, False, True), ((2,), 0, 0, False, False), ((507,), 0, 0, False, False)]
     for edges, start, end, *fired in table:
         found = [receiver.mended_pass(edge_pass(start, end, edges), 2, rules)[2].conflict for rules in ("2.1", "2.2")]
         assert found == fired, f"bytes {edges}, markers {start} and {end}: fired {found}, expected {fired}"
@@ -284,7 +296,7 @@ def check_quantiser():
 
 
 CHECKS = [check_field, check_dual_basis, check_generator, check_codewords, check_decoder, check_complement_rule,
-          check_slip_repair, check_encoder, check_viterbi, check_pass_end_state, check_polarity_rules,
+          check_slip_repair, check_encoder, check_viterbi, check_pass_end_state, check_marker_turned, check_polarity_rules,
           check_complement_rules, check_table, check_loop_steps, check_loop_golden,
           check_quantiser, check_stream_errors, check_noiseless_channel, check_receiver]
 

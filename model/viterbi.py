@@ -61,6 +61,13 @@ def marker_distance(bits):
     return distance, 32 - distance
 
 
+def marker_turned(bits):
+    """Whether 32 bits differ from one polarity of the marker in exactly their last six, as a pi turn right
+    after the marker leaves them: the state that those bits form is then the complement's."""
+    differ = [a != b for a, b in zip(bits, MARKER_BIT_LIST)]
+    return differ == [False] * 26 + [True] * 6 or differ == [True] * 26 + [False] * 6
+
+
 def match_marker(bits, max_errors):
     """(found, inverted) for 32 decoded bits."""
     distance, inverted_distance = marker_distance(bits)
@@ -118,6 +125,7 @@ def decode_pass(soft, max_errors, rules="2.0"):
         "end_inv": end_inv if end_ok else False,
         "slip_byte": slip_byte,
         "start_distance": marker_distance(bits[:32])[0],
+        "start_turned": marker_turned(bits[:32]),
         "end_distance": marker_distance(bits[-32:])[0],
         "end_state": end_state,
     }
