@@ -93,7 +93,7 @@ compact-prove: $(COMPACT)/pnr/final.v $(COMPACT_SYNTH)/helston_chip.v
 DECODER_CASE_OUT ?= $(COMPACT)/decoder_case
 DECODER_CASE_SECONDS ?= 300
 DECODER_CASE_TESTS := polarity slip flagged
-DECODER_CASES := turn_end_errors turn_return end_markers
+DECODER_CASES := turn_end_errors turn_return turn_both end_markers edge_bytes
 DECODER_CASE_PATTERN := $(shell echo $(DECODER_CASES) | tr ' ' '|')
 DECODER_CASE_FILES = $(COMPACT_SOURCES)/tb/models/sram_fault_pkg.sv $(COMPACT_SOURCES)/tb/helston_tb.sv \
   $(wildcard $(COMPACT_SOURCES)/tb/models/*.v)

@@ -1,31 +1,21 @@
 diff --git a/rtl/frame_scheduler.sv b/rtl/frame_scheduler.sv
-index 960d64c..d5fc65f 100644
+index 960d64c..628a271 100644
 --- a/rtl/frame_scheduler.sv
 +++ b/rtl/frame_scheduler.sv
-@@ -33,10 +33,12 @@ module frame_scheduler (
+@@ -33,10 +33,11 @@ module frame_scheduler (
    input  logic        viterbi_start_ok,
    input  logic        viterbi_start_inv,
    input  logic        viterbi_start_tie,
-+  input  logic        viterbi_start_exact,
++  input  logic        viterbi_start_turned,
    input  logic        viterbi_done,
    input  logic        viterbi_end_ok,
    input  logic        viterbi_end_inv,
 -  input  logic        viterbi_end_near,
 +  input  logic        viterbi_end_tie,
-+  input  logic        viterbi_end_exact,
    input  logic [9:0]  viterbi_slip_byte,
    input  logic        viterbi_busy,
  
-@@ -46,6 +48,8 @@ module frame_scheduler (
-   output logic        rs_slip_en,
-   output logic [9:0]  rs_slip_byte,
-   output logic        rs_trust,
-+  output logic        rs_start_exact,
-+  output logic        rs_end_exact,
-   output logic        rs_reencode,
-   output logic        rs_output,
-   output logic [1:0]  rs_src_region,
-@@ -54,6 +58,7 @@ module frame_scheduler (
+@@ -54,6 +55,7 @@ module frame_scheduler (
    input  logic [1:0]  rs_cw_ok,
    input  logic [1:0]  rs_cw_decoded,
    input  logic [1:0]  rs_complement,
@@ -33,20 +23,19 @@ index 960d64c..d5fc65f 100644
    input  logic        rs_repaired,
    input  logic [5:0]  rs_errors,
  
-@@ -124,9 +129,11 @@ module frame_scheduler (
+@@ -124,9 +126,10 @@ module frame_scheduler (
    logic        pass_start_ok;
    logic        pass_start_inv;
    logic        pass_start_tie;
-+  logic        pass_start_exact;
++  logic        pass_start_turned;
    logic        pass_end_ok;
    logic        pass_end_inv;
 -  logic        pass_end_near;
 +  logic        pass_end_tie;
-+  logic        pass_end_exact;
    logic        pass_slip;
    logic        pass_decided;
    logic        one_start_ok;
-@@ -134,11 +141,13 @@ module frame_scheduler (
+@@ -134,11 +137,13 @@ module frame_scheduler (
    logic [1:0]  one_cw_ok;
    logic [1:0]  one_cw_decoded;
    logic        one_repaired;
@@ -60,7 +49,7 @@ index 960d64c..d5fc65f 100644
    logic [5:0]  two_errors;
    logic [1:0]  pick_one;
    logic [1:0]  pick_two;
-@@ -176,17 +185,17 @@ module frame_scheduler (
+@@ -176,17 +181,19 @@ module frame_scheduler (
    assign bad_frame = !one_start_ok && !two_start_ok && (one_cw_decoded == 2'b00) && (two_cw_decoded == 2'b00);
    assign errors_sum = {1'b0, one_errors} + {1'b0, two_errors};
  
@@ -68,12 +57,16 @@ index 960d64c..d5fc65f 100644
 -  // polarity, and a start marker that is not found must lean to the end marker's, since the bytes were
 -  // written in its polarity
 +  // polarity of a pass from its markers: a marker that is not found must lean to the found one's polarity,
-+  // since the bytes were written in the start marker's
++  // since the bytes were written in the start marker's. A pi turn right after the start marker leaves its
++  // last six bits turned, and the bytes after it may all be turned, so such a marker leaves it open.
    assign pass_slip = pass_start_ok && pass_end_ok && (pass_start_inv != pass_end_inv);
-   assign pass_decided = (pass_start_ok && pass_end_ok)
+-  assign pass_decided = (pass_start_ok && pass_end_ok)
 -                     || (pass_start_ok && !pass_end_ok && !(pass_end_near && (pass_end_inv != pass_start_inv)))
-+                     || (pass_start_ok && !pass_end_ok && !pass_end_tie && (pass_end_inv == pass_start_inv))
-                      || (!pass_start_ok && pass_end_ok && !pass_start_tie && (pass_start_inv == pass_end_inv));
+-                     || (!pass_start_ok && pass_end_ok && !pass_start_tie && (pass_start_inv == pass_end_inv));
++  assign pass_decided = !pass_start_turned
++                     && ((pass_start_ok && pass_end_ok)
++                         || (pass_start_ok && !pass_end_ok && !pass_end_tie && (pass_end_inv == pass_start_inv))
++                         || (!pass_start_ok && pass_end_ok && !pass_start_tie && (pass_start_inv == pass_end_inv)));
  
 -  // a codeword that both passes took, once as the complement of the other, is taken from neither
 -  assign pick_two = two_cw_ok & ~(one_cw_ok & rs_complement);
@@ -85,51 +78,39 @@ index 960d64c..d5fc65f 100644
  
    // one soft symbol per sample in acquisition, so sample_seen is the sample of symbol count_seen
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -221,25 +230,31 @@ module frame_scheduler (
+@@ -221,25 +228,28 @@ module frame_scheduler (
        pass_start_ok <= 1'b0;
        pass_start_inv <= 1'b0;
        pass_start_tie <= 1'b0;
-+      pass_start_exact <= 1'b0;
++      pass_start_turned <= 1'b0;
        pass_end_ok <= 1'b0;
        pass_end_inv <= 1'b0;
 -      pass_end_near <= 1'b0;
 +      pass_end_tie <= 1'b0;
-+      pass_end_exact <= 1'b0;
        rs_slip_byte <= '0;
      end else if (hold) begin
        pass_start_ok <= 1'b0;
        pass_start_inv <= 1'b0;
        pass_start_tie <= 1'b0;
-+      pass_start_exact <= 1'b0;
++      pass_start_turned <= 1'b0;
        pass_end_ok <= 1'b0;
        pass_end_inv <= 1'b0;
 -      pass_end_near <= 1'b0;
 +      pass_end_tie <= 1'b0;
-+      pass_end_exact <= 1'b0;
        rs_slip_byte <= '0;
      end else if (viterbi_done) begin
        pass_start_ok <= viterbi_start_ok;
        pass_start_inv <= viterbi_start_inv;
        pass_start_tie <= viterbi_start_tie;
-+      pass_start_exact <= viterbi_start_exact;
++      pass_start_turned <= viterbi_start_turned;
        pass_end_ok <= viterbi_end_ok;
        pass_end_inv <= viterbi_end_inv;
 -      pass_end_near <= viterbi_end_near;
 +      pass_end_tie <= viterbi_end_tie;
-+      pass_end_exact <= viterbi_end_exact;
        rs_slip_byte <= viterbi_slip_byte;
      end
    end
-@@ -271,6 +286,8 @@ module frame_scheduler (
-       rs_decode <= 1'b0;
-       rs_slip_en <= 1'b0;
-       rs_trust <= 1'b0;
-+      rs_start_exact <= 1'b0;
-+      rs_end_exact <= 1'b0;
-       rs_reencode <= 1'b0;
-       rs_output <= 1'b0;
-       rs_src_region <= '0;
-@@ -282,11 +299,13 @@ module frame_scheduler (
+@@ -282,11 +292,13 @@ module frame_scheduler (
        one_cw_ok <= '0;
        one_cw_decoded <= '0;
        one_repaired <= 1'b0;
@@ -143,16 +124,7 @@ index 960d64c..d5fc65f 100644
        two_errors <= '0;
        output_written <= 1'b0;
        output_done <= 1'b0;
-@@ -446,6 +465,8 @@ module frame_scheduler (
- 
-               rs_slip_en <= pass_slip;
-               rs_trust <= pass_decided;
-+              rs_start_exact <= pass_start_exact;
-+              rs_end_exact <= pass_end_exact;
-               if (state == PASS_ONE) begin
-                 one_start_ok <= pass_start_ok;
-                 one_start_inv <= pass_start_inv;
-@@ -462,6 +483,7 @@ module frame_scheduler (
+@@ -462,6 +474,7 @@ module frame_scheduler (
                one_cw_ok <= rs_cw_ok;
                one_cw_decoded <= rs_cw_decoded;
                one_repaired <= rs_repaired;
@@ -160,7 +132,7 @@ index 960d64c..d5fc65f 100644
                one_errors <= rs_errors;
                rs_reencode <= 1'b1;
                state <= REENCODE;
-@@ -488,6 +510,7 @@ module frame_scheduler (
+@@ -488,6 +501,7 @@ module frame_scheduler (
                two_cw_ok <= rs_cw_ok;
                two_cw_decoded <= rs_cw_decoded;
                two_repaired <= rs_repaired;
@@ -169,33 +141,23 @@ index 960d64c..d5fc65f 100644
                state <= CHOOSE;
              end
 diff --git a/rtl/helston_core.sv b/rtl/helston_core.sv
-index 8b9ee15..d107c05 100644
+index 8b9ee15..38de976 100644
 --- a/rtl/helston_core.sv
 +++ b/rtl/helston_core.sv
-@@ -125,10 +125,12 @@ module helston_core (
+@@ -125,10 +125,11 @@ module helston_core (
    logic        viterbi_start_ok;
    logic        viterbi_start_inv;
    logic        viterbi_start_tie;
-+  logic        viterbi_start_exact;
++  logic        viterbi_start_turned;
    logic        viterbi_done;
    logic        viterbi_end_ok;
    logic        viterbi_end_inv;
 -  logic        viterbi_end_near;
 +  logic        viterbi_end_tie;
-+  logic        viterbi_end_exact;
    logic [9:0]  viterbi_slip_byte;
    logic        viterbi_busy;
  
-@@ -139,6 +141,8 @@ module helston_core (
-   logic        rs_slip_en;
-   logic [9:0]  rs_slip_byte;
-   logic        rs_trust;
-+  logic        rs_start_exact;
-+  logic        rs_end_exact;
-   logic        rs_reencode;
-   logic        rs_output;
-   logic [1:0]  rs_src_region;
-@@ -147,6 +151,7 @@ module helston_core (
+@@ -147,6 +148,7 @@ module helston_core (
    logic [1:0]  rs_cw_ok;
    logic [1:0]  rs_cw_decoded;
    logic [1:0]  rs_complement;
@@ -203,30 +165,20 @@ index 8b9ee15..d107c05 100644
    logic        rs_repaired;
    logic [5:0]  rs_errors;
    logic        ob_valid;
-@@ -475,10 +480,12 @@ module helston_core (
+@@ -475,10 +477,11 @@ module helston_core (
      .start_ok         (viterbi_start_ok),
      .start_inv        (viterbi_start_inv),
      .start_tie        (viterbi_start_tie),
-+    .start_exact      (viterbi_start_exact),
++    .start_turned     (viterbi_start_turned),
      .done             (viterbi_done),
      .end_ok           (viterbi_end_ok),
      .end_inv          (viterbi_end_inv),
 -    .end_near         (viterbi_end_near),
 +    .end_tie          (viterbi_end_tie),
-+    .end_exact        (viterbi_end_exact),
      .slip_byte        (viterbi_slip_byte),
      .busy             (viterbi_busy),
      .surv0_bist_start (bist_port_start[5]),
-@@ -504,6 +511,8 @@ module helston_core (
-     .slip_en          (rs_slip_en),
-     .slip_byte        (rs_slip_byte),
-     .trust            (rs_trust),
-+    .start_exact      (rs_start_exact),
-+    .end_exact        (rs_end_exact),
-     .reencode         (rs_reencode),
-     .output_copy      (rs_output),
-     .src_region       (rs_src_region),
-@@ -512,7 +521,7 @@ module helston_core (
+@@ -512,7 +515,7 @@ module helston_core (
      .cw_ok            (rs_cw_ok),
      .cw_decoded       (rs_cw_decoded),
      .complement       (rs_complement),
@@ -235,30 +187,20 @@ index 8b9ee15..d107c05 100644
      .repaired         (rs_repaired),
      .errors           (rs_errors),
      .known_cw_ok      (known_cw_ok),
-@@ -566,10 +575,12 @@ module helston_core (
+@@ -566,10 +569,11 @@ module helston_core (
      .viterbi_start_ok   (viterbi_start_ok),
      .viterbi_start_inv  (viterbi_start_inv),
      .viterbi_start_tie  (viterbi_start_tie),
-+    .viterbi_start_exact (viterbi_start_exact),
++    .viterbi_start_turned (viterbi_start_turned),
      .viterbi_done       (viterbi_done),
      .viterbi_end_ok     (viterbi_end_ok),
      .viterbi_end_inv    (viterbi_end_inv),
 -    .viterbi_end_near   (viterbi_end_near),
 +    .viterbi_end_tie    (viterbi_end_tie),
-+    .viterbi_end_exact  (viterbi_end_exact),
      .viterbi_slip_byte  (viterbi_slip_byte),
      .viterbi_busy       (viterbi_busy),
      .rs_active          (rs_active),
-@@ -578,6 +589,8 @@ module helston_core (
-     .rs_slip_en         (rs_slip_en),
-     .rs_slip_byte       (rs_slip_byte),
-     .rs_trust           (rs_trust),
-+    .rs_start_exact     (rs_start_exact),
-+    .rs_end_exact       (rs_end_exact),
-     .rs_reencode        (rs_reencode),
-     .rs_output          (rs_output),
-     .rs_src_region      (rs_src_region),
-@@ -586,6 +599,7 @@ module helston_core (
+@@ -586,6 +590,7 @@ module helston_core (
      .rs_cw_ok           (rs_cw_ok),
      .rs_cw_decoded      (rs_cw_decoded),
      .rs_complement      (rs_complement),
@@ -267,28 +209,10 @@ index 8b9ee15..d107c05 100644
      .rs_errors          (rs_errors),
      .slot_free          (slot_free),
 diff --git a/rtl/rs_unit.sv b/rtl/rs_unit.sv
-index d662dd4..82f2d84 100644
+index d662dd4..2b03edc 100644
 --- a/rtl/rs_unit.sv
 +++ b/rtl/rs_unit.sv
-@@ -13,6 +13,8 @@ module rs_unit (
-   input  logic        slip_en,
-   input  logic [9:0]  slip_byte,
-   input  logic        trust,
-+  input  logic        start_exact,
-+  input  logic        end_exact,
-   input  logic        reencode,
-   input  logic        output_copy,
-   input  logic [1:0]  src_region,
-@@ -57,6 +59,8 @@ module rs_unit (
-   logic        command_region;
-   logic        slip_used;
-   logic        trust_used;
-+  logic        start_exact_used;
-+  logic        end_exact_used;
-   logic [9:0]  slip_from;
-   logic        codeword;
-   logic        decode_start;
-@@ -71,6 +75,8 @@ module rs_unit (
+@@ -71,6 +71,8 @@ module rs_unit (
    logic [4:0]  first_corrected;
    logic        second_start;
    logic        second_end;
@@ -297,63 +221,43 @@ index d662dd4..82f2d84 100644
    logic        edges_fired;
    logic        taken;
    logic [1:0]  compare_step;
-@@ -311,12 +317,16 @@ module rs_unit (
+@@ -310,13 +312,13 @@ module rs_unit (
+     .bist_fail  (known_bist_fail)
    );
  
-   // corrections next to the markers: a codeword decoded to its complement has them at both ends, and after
+-  // corrections next to the markers: a codeword decoded to its complement has them at both ends, and after
 -  // a slip repair placed at the wrong end at either
-+  // a slip repair placed at the wrong end at either. A pi turn that stays may leave them next to one marker
-+  // only, so one end is enough where the other marker was not read exact.
++  // corrections next to the markers: a codeword decoded to its complement has them next to one marker or
++  // both, as do genuine errors there, which cannot be told apart
    assign second_start = decoder_ok && decoder_start_corrected;
    assign second_end = decoder_ok && decoder_end_corrected;
-+  assign start_side = (first_ok && first_start) || second_start;
-+  assign end_side = (first_ok && first_end) || second_end;
-   assign edges_fired = slip_used
+-  assign edges_fired = slip_used
 -                     ? ((first_ok && (first_start || first_end)) || second_start || second_end)
 -                     : ((first_ok && first_start && (second_end || first_end)) || (second_start && second_end));
-+                     ? (start_side || end_side)
-+                     : ((first_ok && first_start && (second_end || first_end)) || (second_start && second_end)
-+                        || (start_side && !end_exact_used) || (end_side && !start_exact_used));
++  assign start_side = (first_ok && first_start) || second_start;
++  assign end_side = (first_ok && first_end) || second_end;
++  assign edges_fired = start_side || end_side;
    assign taken = trust_used && !edges_fired;
  
    // command sequence
-@@ -326,6 +336,8 @@ module rs_unit (
-       command_region <= 1'b0;
-       slip_used <= 1'b0;
-       trust_used <= 1'b0;
-+      start_exact_used <= 1'b0;
-+      end_exact_used <= 1'b0;
-       slip_from <= '0;
-       codeword <= 1'b0;
-       decode_start <= 1'b0;
-@@ -384,6 +396,8 @@ module rs_unit (
-             command_region <= region;
-             slip_used <= slip_en;
-             trust_used <= trust;
-+            start_exact_used <= start_exact;
-+            end_exact_used <= end_exact;
-             slip_from <= slip_byte;
-             codeword <= 1'b0;
-             if (slip_en) begin
 diff --git a/rtl/viterbi_decoder.sv b/rtl/viterbi_decoder.sv
-index d2c1cb4..21b2f95 100644
+index d2c1cb4..abdfb6e 100644
 --- a/rtl/viterbi_decoder.sv
 +++ b/rtl/viterbi_decoder.sv
-@@ -25,10 +25,12 @@ module viterbi_decoder #(
+@@ -25,10 +25,11 @@ module viterbi_decoder #(
    output logic        start_ok,
    output logic        start_inv,
    output logic        start_tie,
-+  output logic        start_exact,
++  output logic        start_turned,
    output logic        done,
    output logic        end_ok,
    output logic        end_inv,
 -  output logic        end_near,
 +  output logic        end_tie,
-+  output logic        end_exact,
    output logic [9:0]  slip_byte,
    output logic        busy,
    input  logic        surv0_bist_start,
-@@ -102,6 +104,9 @@ module viterbi_decoder #(
+@@ -102,6 +103,9 @@ module viterbi_decoder #(
  
    logic           realign;
    logic [METRIC_WIDTH-1:0] end_difference;
@@ -363,7 +267,7 @@ index d2c1cb4..21b2f95 100644
    logic [5:0]     end_state;
    logic [1:0]     bank_write;
    logic [1:0]     bank_read;
-@@ -222,9 +227,13 @@ module viterbi_decoder #(
+@@ -222,9 +226,13 @@ module viterbi_decoder #(
      end
    end
  
@@ -379,39 +283,37 @@ index d2c1cb4..21b2f95 100644
  
    always_comb begin
      trace_start = 1'b0;
-@@ -359,10 +368,12 @@ module viterbi_decoder #(
+@@ -359,10 +367,11 @@ module viterbi_decoder #(
      .start_ok      (start_ok),
      .start_inv     (start_inv),
      .start_tie     (start_tie),
-+    .start_exact   (start_exact),
++    .start_turned  (start_turned),
      .done          (done),
      .end_ok        (end_ok),
      .end_inv       (end_inv),
 -    .end_near      (end_near),
 +    .end_tie       (end_tie),
-+    .end_exact     (end_exact),
      .found         (found),
      .found_sym     (found_sym),
      .found_inv     (found_inv),
 diff --git a/rtl/viterbi_marker.sv b/rtl/viterbi_marker.sv
-index 817f5ec..7a64fd3 100644
+index 817f5ec..7f02638 100644
 --- a/rtl/viterbi_marker.sv
 +++ b/rtl/viterbi_marker.sv
-@@ -16,10 +16,12 @@ module viterbi_marker (
+@@ -16,10 +16,11 @@ module viterbi_marker (
    output logic        start_ok,
    output logic        start_inv,
    output logic        start_tie,
-+  output logic        start_exact,
++  output logic        start_turned,
    output logic        done,
    output logic        end_ok,
    output logic        end_inv,
 -  output logic        end_near,
 +  output logic        end_tie,
-+  output logic        end_exact,
    output logic        found,
    output logic [15:0] found_sym,
    output logic        found_inv,
-@@ -29,9 +31,6 @@ module viterbi_marker (
+@@ -29,9 +30,6 @@ module viterbi_marker (
    localparam logic [31:0] MARKER = 32'h1ACF_FC1D;
    localparam logic [12:0] SEARCH_BITS = 13'd4160;
  
@@ -421,62 +323,82 @@ index 817f5ec..7a64fd3 100644
    logic [31:0] window;
    logic [15:0] next_symbol;
    logic [2:0]  bit_position;
-@@ -53,7 +52,7 @@ module viterbi_marker (
+@@ -53,7 +51,7 @@ module viterbi_marker (
    logic        matched;
    logic        inverted;
    logic        tied;
 -  logic        near;
-+  logic        exact;
++  logic        turned;
    logic        search_hit;
    logic [12:0] trial_bits;
  
-@@ -68,7 +67,7 @@ module viterbi_marker (
+@@ -68,7 +66,6 @@ module viterbi_marker (
    assign matched = (distance <= {2'b00, marker_errors}) | (distance >= 6'd32 - {2'b00, marker_errors});
    assign inverted = distance > 6'd16;
    assign tied = distance == 6'd16;
 -  assign near = (distance <= NEAR_ERRORS) | (distance >= 6'd32 - NEAR_ERRORS);
-+  assign exact = (distance == 6'd0) | (distance == 6'd32);
    assign search_hit = check_full & matched;
  
    // bit window, symbol of the pair behind each bit, distance, acquisition search
-@@ -184,26 +183,32 @@ module viterbi_marker (
+@@ -130,6 +127,7 @@ module viterbi_marker (
+       check_full <= 1'b0;
+       check_byte <= '0;
+       distance <= '0;
++      turned <= 1'b0;
+     end else if (data_clear) begin
+       window <= '0;
+       shift_byte_end <= 1'b0;
+@@ -142,6 +140,7 @@ module viterbi_marker (
+       check_full <= 1'b0;
+       check_byte <= '0;
+       distance <= '0;
++      turned <= 1'b0;
+     end else begin
+       if (bit_valid) begin
+         window <= {window[30:0], bit_value};
+@@ -152,6 +151,7 @@ module viterbi_marker (
+       end
+       if (shift_valid) begin
+         distance <= distance_sum;
++        turned <= ((window ^ MARKER) == 32'h0000_003F) | ((window ^ MARKER) == 32'hFFFF_FFC0);
+         check_byte_end <= shift_byte_end;
+         check_index <= shift_index;
+         check_symbol <= shift_symbol;
+@@ -184,26 +184,29 @@ module viterbi_marker (
        start_ok <= 1'b0;
        start_inv <= 1'b0;
        start_tie <= 1'b0;
-+      start_exact <= 1'b0;
++      start_turned <= 1'b0;
        end_ok <= 1'b0;
        end_inv <= 1'b0;
 -      end_near <= 1'b0;
 +      end_tie <= 1'b0;
-+      end_exact <= 1'b0;
      end else if (clear | start) begin
        start_ok <= 1'b0;
        start_inv <= 1'b0;
        start_tie <= 1'b0;
-+      start_exact <= 1'b0;
++      start_turned <= 1'b0;
        end_ok <= 1'b0;
        end_inv <= 1'b0;
 -      end_near <= 1'b0;
 +      end_tie <= 1'b0;
-+      end_exact <= 1'b0;
      end else if (check_valid & check_byte_end & pass_mode) begin
        if (check_index == 10'd3) begin
          start_ok <= matched;
          start_inv <= inverted;
          start_tie <= tied;
-+        start_exact <= exact;
++        start_turned <= turned;
        end
        if (check_index == 10'd517) begin
          end_ok <= matched;
          end_inv <= inverted;
 -        end_near <= near;
 +        end_tie <= tied;
-+        end_exact <= exact;
        end
      end
    end
 diff --git a/tb/helston_tb.sv b/tb/helston_tb.sv
-index 868ab7a..0ae0d71 100644
+index 868ab7a..cfbc335 100644
 --- a/tb/helston_tb.sv
 +++ b/tb/helston_tb.sv
 @@ -12,7 +12,7 @@ module helston_tb;
@@ -544,7 +466,7 @@ index 868ab7a..0ae0d71 100644
  
 -  // pi slip in frame 2 repaired, then jumps near both ends of frame 2, then abrupt slips without noise in five frames
 +  // pi slip in frame 2 repaired, then jumps near both ends of frame 2, then abrupt slips without noise in five frames,
-+  // then turns that return inside a frame, one of them at a marker
++  // then turns that return inside a frame, one of them at a marker or both
    task automatic test_slip();
      int session;
      int slot;
@@ -552,7 +474,7 @@ index 868ab7a..0ae0d71 100644
      int clear_load;
      string names [$];
 -    watchdog_ns = 20.0e6;
-+    watchdog_ns = 36.0e6;
++    watchdog_ns = 52.0e6;
      chip_reset(300.0 + $urandom_range(0, 300));
      decode_case("slip", 2, 1'b0, session);
      slot = session_case[session];
@@ -561,7 +483,7 @@ index 868ab7a..0ae0d71 100644
      expect_counters(session_case[session], case_port_count[session_case[session]], slot, case_port_count[slot]);
      expect_register_range(ADDRESS_LOCK_COUNT, 2, 2, "LOCK_COUNT");
 -    names = '{"slip_clean"};
-+    names = '{"slip_clean", "turn_return"};
++    names = '{"slip_clean", "turn_return", "turn_both"};
      decode_cases(names, session);
    endtask
  
@@ -595,73 +517,76 @@ index 868ab7a..0ae0d71 100644
    endtask
  
 diff --git a/tb/unit/rs_tb.sv b/tb/unit/rs_tb.sv
-index 7fc81ba..a303992 100644
+index 7fc81ba..8516011 100644
 --- a/tb/unit/rs_tb.sv
 +++ b/tb/unit/rs_tb.sv
-@@ -12,6 +12,8 @@ module rs_tb;
-   logic        slip_en;
-   logic [9:0]  slip_byte;
-   logic        trust;
-+  logic        start_exact;
-+  logic        end_exact;
-   logic        reencode;
-   logic        output_copy;
-   logic [1:0]  src_region;
-@@ -53,6 +55,8 @@ module rs_tb;
-     .slip_en          (slip_en),
-     .slip_byte        (slip_byte),
-     .trust            (trust),
-+    .start_exact      (start_exact),
-+    .end_exact        (end_exact),
-     .reencode         (reencode),
-     .output_copy      (output_copy),
-     .src_region       (src_region),
-@@ -360,6 +364,8 @@ module rs_tb;
-     slip_en = 1'b0;
-     slip_byte = 10'd0;
-     trust = 1'b1;
-+    start_exact = 1'b1;
-+    end_exact = 1'b1;
-     reencode = 1'b0;
-     output_copy = 1'b0;
-     src_region = 2'b00;
-@@ -559,6 +565,42 @@ module rs_tb;
+@@ -523,13 +523,13 @@ module rs_tb;
+     check_memory(1'b0, "0xff at both ends");
+     note_decode();
+ 
+-    // the same next to the start marker only, then in a0 and a1 alone
++    // the same next to the start marker only, then in a0 and a1 alone, then in a1 and b1 alone
+     new_frame();
+     expected[0] = sent;
+     for (int j = 0; j < 4; j++) sent[j] ^= 8'hFF;
+     stream_fast(1'b0, 1'b0);
+     decode_region(1'b0, 1'b0, 0, "0xff errors next to the start marker");
+-    check((cw_ok == 2'b11) && !conflict && (errors == 6'd4), "0xff at the start: status");
++    check((cw_decoded == 2'b11) && (cw_ok == 2'b00) && conflict && (errors == 6'd0), "0xff at the start: status");
+     check_memory(1'b0, "0xff at the start");
+     new_frame();
+     expected[0] = sent;
+@@ -537,8 +537,17 @@ module rs_tb;
+     sent[2] ^= 8'hFF;
+     stream_fast(1'b0, 1'b0);
+     decode_region(1'b0, 1'b0, 0, "0xff errors in a0 and a1");
+-    check((cw_ok == 2'b11) && !conflict && (errors == 6'd2), "0xff in a0 and a1: status");
++    check((cw_decoded == 2'b11) && (cw_ok == 2'b00) && conflict && (errors == 6'd0), "0xff in a0 and a1: status");
+     check_memory(1'b0, "0xff in a0 and a1");
++    new_frame();
++    expected[0] = sent;
++    sent[2] ^= 8'hFF;
++    sent[3] ^= 8'hFF;
++    sent[506] ^= 8'h5A;
++    stream_fast(1'b0, 1'b0);
++    decode_region(1'b0, 1'b0, 0, "errors in a1, b1 and a253");
++    check((cw_ok == 2'b11) && !conflict && (errors == 6'd3), "a1, b1 and a253: status");
++    check_memory(1'b0, "a1, b1 and a253");
+ 
+     // after a slip repair a correction next to either marker is enough
+     new_frame();
+@@ -549,16 +558,35 @@ module rs_tb;
+     check((cw_decoded == 2'b11) && (cw_ok == 2'b00) && conflict && repaired, "repair with an end correction: status");
+     check_memory(1'b0, "repair with an end correction");
+ 
+-    // complement at the start only passes without a repair
++    // a complement that ends at the end marker leaves corrections next to the start marker only
+     new_frame();
+     for (int i = 2; i < 255; i++) sent[2 * i] = ~sent[2 * i];
+     for (int j = 0; j < 510; j++) expected[0][j] = (j % 2) ? code[1][j / 2] : ~code[0][j / 2];
+     stream_fast(1'b0, 1'b0);
+     decode_region(1'b0, 1'b0, 0, "complement at the start only");
+-    check((cw_ok == 2'b11) && !conflict && (errors == 6'd2), "complement start: status");
++    check((cw_decoded == 2'b11) && (cw_ok == 2'b00) && conflict && (errors == 6'd0), "complement start: status");
      check_memory(1'b0, "complement start");
      note_decode();
  
-+    // corrections next to one marker are enough where the other marker was not read exact
-+    new_frame();
-+    expected[0] = sent;
-+    for (int j = 0; j < 4; j++) sent[j] ^= 8'hFF;
-+    stream_fast(1'b0, 1'b0);
-+    end_exact = 1'b0;
-+    decode_region(1'b0, 1'b0, 0, "0xff errors next to the start marker, end marker not exact");
-+    end_exact = 1'b1;
-+    check((cw_decoded == 2'b11) && (cw_ok == 2'b00) && conflict && (errors == 6'd0), "start side, end not exact: status");
-+    check_memory(1'b0, "start side, end not exact");
++    // a correction of b254 alone, and a0 of a codeword a that did not decode
 +    new_frame();
 +    expected[0] = sent;
 +    sent[509] ^= 8'h5A;
 +    add_errors(0, 3);
 +    stream_fast(1'b0, 1'b0);
-+    decode_region(1'b0, 1'b0, 0, "b254 corrected, start marker exact");
-+    check((cw_ok == 2'b11) && !conflict && (errors == 6'd4), "end side, start exact: status");
-+    check_memory(1'b0, "end side, start exact");
-+    stream_fast(1'b0, 1'b0);
-+    start_exact = 1'b0;
-+    decode_region(1'b0, 1'b0, 0, "b254 corrected, start marker not exact");
-+    start_exact = 1'b1;
-+    check((cw_decoded == 2'b11) && (cw_ok == 2'b00) && conflict && (errors == 6'd0), "end side, start not exact: status");
-+    check_memory(1'b0, "end side, start not exact");
++    decode_region(1'b0, 1'b0, 0, "b254 corrected");
++    check((cw_decoded == 2'b11) && (cw_ok == 2'b00) && conflict && (errors == 6'd0), "end side: status");
++    check_memory(1'b0, "end side");
 +    new_frame();
 +    expected[0] = sent;
 +    sent[0] ^= 8'h33;
 +    add_errors(0, 16);
 +    for (int j = 0; j < 510; j += 2) expected[0][j] = sent[j];
 +    stream_fast(1'b0, 1'b0);
-+    end_exact = 1'b0;
-+    decode_region(1'b0, 1'b0, 0, "a0 among 17 errors, end marker not exact");
-+    end_exact = 1'b1;
++    decode_region(1'b0, 1'b0, 0, "a0 among 17 errors");
 +    check((cw_ok == 2'b10) && !conflict && (errors == 6'd0), "a0 of an undecoded a: status");
 +    check_memory(1'b0, "a0 of an undecoded a");
 +
