@@ -22,13 +22,19 @@ NOMINAL_REACQUIRE_DELAY = 7000
 MARKER_FLIPS = [3, 8, 13, 18, 23]
 EDGE_BYTES = [0, 1, 2, 3, 506, 507, 508, 509]
 SLIP_BYTES = [138, 212, 323, 434, 471]
+END_FLIPS = [1, 9, 14, 24, 26]
+# turn_end_errors: frame, data byte of the turn, end marker errors (None: drawn)
+TURN_END_FRAMES = [(2, 1, END_FLIPS), (4, 1, END_FLIPS), (6, 2, END_FLIPS), (8, 2, None), (10, 1, None)]
+# turn_return: frame, variant, bit of data byte 502 (a) or 8 (b) where the carrier turns
+RETURN_FRAMES = [(2, "a", 1), (3, "b", 2), (4, "a", 3), (5, "b", 4), (6, "a", 5), (7, "b", 6), (8, "a", 7),
+                 (9, "b", 1), (10, "a", 4), (11, "b", 5)]
 # 5e-5 rad a symbol
 SMALL_OFFSET = 5e-5 / (2 * np.pi)
 POLARITY_NOTE = ("The decoder of release 2.0 sends {frames} unflagged as their complements. It takes a start marker "
                  "that is not found in the polarity of most of its bits, where the model's rules of release 2.0 take "
                  "it as upright, so these rules send {start}.")
-MENDED_RULES = "release 2.1"
-OLD_RULES = "release 2.0"
+# rules that each case's expect file ends with, by the release the case was made for
+PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1"}
 
 
 @dataclass
@@ -50,7 +56,7 @@ class Case:
     insertions: list = field(default_factory=list)
     byte_errors: dict = field(default_factory=dict)
     marker_errors: dict = field(default_factory=dict)
-    mended: bool = False
+    release: str = "2.0"
     notes: list = field(default_factory=list)
 
 
@@ -73,6 +79,33 @@ def frame_symbol(frame, offset, lead):
 def data_bit_symbol(frame, data_byte, bit, lead):
     """Stream symbol index of the first symbol of a bit of a frame data byte (bit 0 the first sent)."""
     return frame_symbol(frame, 2 * (32 + 8 * data_byte + bit), lead)
+
+
+def drawn_flips(rng):
+    """5 marker bit numbers, one or more in the marker's last six bits."""
+    while True:
+        flips = sorted(int(bit) for bit in rng.choice(32, 5, replace=False))
+        if flips[-1] >= 26:
+            return flips
+
+
+def turn_end_errors_case():
+    rng = np.random.default_rng(25)
+    jumps = [data_bit_symbol(number, byte, 4, 200) for number, byte, _ in TURN_END_FRAMES]
+    flips = {number + 1: list(bits) if bits else drawn_flips(rng) for number, _, bits in TURN_END_FRAMES}
+    return Case("turn_end_errors", "pi turns in data byte 1 or 2 of frames 2, 4, 6, 8 and 10 that stay, each "
+                "frame's end marker sent with 5 bit errors, one or more in its last six bits", frames=11, lead=200,
+                noise=0.0, phase=0.0, frequency=0.0, seed=25, jumps=jumps, marker_errors=flips, release="2.2")
+
+
+def return_jumps(number, variant, bit):
+    """A pi turn and a return: from data bit 0 to data byte 502 (a), from data byte 8 to the end marker (b), or from
+    data bit 0 to the end marker (c)."""
+    if variant == "a":
+        return [data_bit_symbol(number, 0, 0, 200), data_bit_symbol(number, 502, bit, 200)]
+    if variant == "b":
+        return [data_bit_symbol(number, 8, bit, 200), data_bit_symbol(number, 510, 0, 200)]
+    return [data_bit_symbol(number, 0, 0, 200), data_bit_symbol(number, 510, 0, 200)]
 
 
 def case_list():
@@ -107,25 +140,38 @@ def case_list():
         Case("turn_markers", "pi turns in data byte 1 of frame 2 and data byte 2 of frame 4, each followed by a "
              "marker with 5 bit errors", frames=4, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=21,
              jumps=[data_bit_symbol(2, 1, 4, 200), data_bit_symbol(4, 2, 4, 200)],
-             marker_errors={3: MARKER_FLIPS, 5: MARKER_FLIPS}, mended=True,
+             marker_errors={3: MARKER_FLIPS, 5: MARKER_FLIPS}, release="2.1",
              notes=[POLARITY_NOTE.format(frames="frames 2 and 4", start="frame 3 correct")]),
         Case("turn_ends", "pi turns in data byte 0 of frame 2 and data byte 508 of frame 3, both markers of each "
              "frame intact", frames=4, lead=200, noise=0.0, phase=1.7, frequency=SMALL_OFFSET, seed=22,
-             jumps=[data_bit_symbol(2, 0, 6, 200), data_bit_symbol(3, 508, 4, 200)], mended=True),
+             jumps=[data_bit_symbol(2, 0, 6, 200), data_bit_symbol(3, 508, 4, 200)], release="2.1"),
         Case("lowsnr_polarity", "three frames at amplitude 17.3 with 14 LSB of noise, where start markers that "
              "are not found lie nearer the inverted marker", frames=4, lead=200, amplitude=17.3, noise=14.0,
-             seed=7111, mended=True,
+             seed=7111, release="2.1",
              notes=[POLARITY_NOTE.format(frames="frames 3 and 4", start="all three correct"),
                     "In that decoder the inverted last six bits of frame 3 are known symbols at the start of "
                     "pass two of frame 4, which then does not find its start marker either."]),
         Case("edge_bytes", "0xFF byte errors next to both markers of frame 2, next to the end marker of frame 3 "
              "and in A0 and A1 of frame 4", frames=4, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=23,
              byte_errors={2: {byte: 0xFF for byte in EDGE_BYTES}, 3: {byte: 0xFF for byte in EDGE_BYTES[4:]},
-                          4: {0: 0xFF, 2: 0xFF}}, mended=True),
+                          4: {0: 0xFF, 2: 0xFF}}, release="2.1"),
         Case("slip_clean", "abrupt pi turns in data bytes 138, 212, 323, 434 and 471 of frames 2 to 6",
              frames=6, lead=200, noise=0.0, phase=0.8, frequency=SMALL_OFFSET, seed=24,
              jumps=[data_bit_symbol(number, byte, 4, 200) for number, byte in enumerate(SLIP_BYTES, 2)],
-             mended=True),
+             release="2.1"),
+        turn_end_errors_case(),
+        Case("turn_return", "a pi turn and a return inside each of frames 2 to 11, at the start marker's end "
+             "in even frames and at the end marker's start in odd ones, both markers intact", frames=11, lead=200,
+             noise=0.0, phase=0.0, frequency=0.0, seed=26,
+             jumps=[symbol for frame in RETURN_FRAMES for symbol in return_jumps(*frame)], release="2.2"),
+        Case("turn_both", "a pi turn right after the start marker and a return right at the end marker in each of "
+             "frames 2 to 9, both markers intact", frames=9, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=28,
+             jumps=[symbol for number in range(2, 10) for symbol in return_jumps(number, "c", 0)], release="2.2"),
+        Case("end_markers", "a pi turn that stays in data byte 250 of frame 2, whose end marker is sent with bit 26 "
+             "inverted, and end markers sent with 16 and 20 bit errors after frames 3 and 5",
+             frames=6, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=27,
+             jumps=[data_bit_symbol(2, 250, 4, 200)],
+             marker_errors={3: [26], 4: list(range(0, 32, 2)), 6: list(range(20))}, release="2.2"),
     ]
 
 
@@ -162,10 +208,11 @@ def frame_state(number, flagged, matches, frame, truth):
     return "wrong"
 
 
-def describe_frame(frame, mended=False):
+def describe_frame(frame, rules="2.0"):
     def marker(ok, inverted):
         return "inv" if ok and inverted else "ok" if ok else "miss"
 
+    mended = rules != "2.0"
     text = []
     for index in range(2):
         text.append(f"pass {index + 1}: start {marker(frame.start_ok[index], frame.start_inv[index])} "
@@ -184,8 +231,8 @@ def describe_frame(frame, mended=False):
             f"loop state at the boundary theta {frame.state[0]} F {frame.state[1]}")
 
 
-def simulate(samples_i, samples_q, markers, truth, mended):
-    run = receiver.receive(samples_i, samples_q, reacquire_delay=NOMINAL_REACQUIRE_DELAY, mended=mended)
+def simulate(samples_i, samples_q, markers, truth, rules):
+    run = receiver.receive(samples_i, samples_q, reacquire_delay=NOMINAL_REACQUIRE_DELAY, rules=rules)
     sequence = port_sequence(run, markers, truth)
 
     def unflagged(frames):
@@ -198,7 +245,7 @@ def simulate(samples_i, samples_q, markers, truth, mended):
         before = [item for item in sequence if item[3].boundary <= loss]
         for delay in REACQUIRE_DELAYS:
             position = (loss + PASS_SYMBOLS + delay) // 5 * 5
-            after = receiver.receive(samples_i, samples_q, start=position, mended=mended)
+            after = receiver.receive(samples_i, samples_q, start=position, rules=rules)
             outputs[delay] = unflagged(before + port_sequence(after, markers, truth))
     always = set.intersection(*outputs.values())
     sometimes = set.union(*outputs.values()) - always
@@ -230,7 +277,7 @@ def channel_text(case):
             f"phase {case.phase:.4f} rad, seed {case.seed}")
 
 
-def expect_lines(case, outcome, sample_count, mended, old=None):
+def expect_lines(case, outcome, sample_count, rules, old=None):
     run, sequence, markers = outcome.run, outcome.sequence, outcome.markers
     lines = [
         f"case {case.name}: {case.summary}",
@@ -255,8 +302,8 @@ def expect_lines(case, outcome, sample_count, mended, old=None):
     lines.append(f"receiver: LOOP_GAIN 0x{carrier.loop_gain_value():06x} (kp1 {gains.kp1} ki1 {gains.ki1} "
                  f"kp2 {gains.kp2} ki2 {gains.ki2} soft_shift {gains.soft_shift}), lose_frames "
                  f"{receiver.LOSE_FRAMES}, marker_errors {receiver.MARKER_ERRORS}")
-    if mended:
-        lines.append(f"rules: {MENDED_RULES}")
+    if rules != "2.0":
+        lines.append(f"rules: release {rules}")
     lines.append("")
     for index, (start, marker, inverted) in enumerate(run.acquisitions):
         if index > 0:
@@ -272,7 +319,7 @@ def expect_lines(case, outcome, sample_count, mended, old=None):
         name = f"frame {number}" if number is not None else f"window at sample {frame.boundary} (no frame)"
         state = "flagged" if flagged else "ok" if matches else "WRONG BYTES"
         lines.append(f"  port {index}: {name} {state}, {frame.corrected} bytes corrected")
-        lines.append(f"    {describe_frame(frame, mended)}")
+        lines.append(f"    {describe_frame(frame, rules)}")
         corrected += frame.corrected
     lines.append("")
     flagged_count = sum(1 for item in sequence if item[1])
@@ -305,7 +352,7 @@ def expect_lines(case, outcome, sample_count, mended, old=None):
             lines.append(f"  frames {', '.join(map(str, numbers))} unflagged for {len(delays)} positions")
     if old is not None:
         lines.append("")
-        lines.append(f"the model's rules of {OLD_RULES} give:")
+        lines.append(f"the model's rules of release {PREVIOUS_RULES[case.release]} give:")
         for number, flagged, matches, frame in old.sequence:
             state = frame_state(number, flagged, matches, frame, old.truth)
             text = {"ok": "ok", "flagged": "flagged", "complement": "unflagged, the complement of the frame sent",
@@ -324,11 +371,11 @@ def write_lines(path, lines):
 
 
 def write_case(case, directory):
-    """Writes the case's files; returns its outcomes under the old rules and under the mended ones."""
+    """Writes the case's files; returns its outcomes by the rules of each release."""
     stream, samples_i, samples_q, markers = make_stream(case)
     truth = stream.info
-    old = simulate(samples_i, samples_q, markers, truth, mended=False)
-    mended = simulate(samples_i, samples_q, markers, truth, mended=True)
+    outcomes = {rules: simulate(samples_i, samples_q, markers, truth, rules) for rules in receiver.RULES}
+    current = receiver.CURRENT_RULES
 
     base = os.path.join(directory, case.name)
     with open(base + ".samples.hex", "w") as handle:
@@ -339,32 +386,35 @@ def write_case(case, directory):
             for value in info:
                 handle.write(f"{value:02x}\n")
 
-    # a case of the old rules gets mended expectation files where the mended rules change what the bench reads
-    if case.mended:
-        write_lines(base + ".frames.hex", frame_lines(mended))
-        write_lines(base + ".expect.txt", expect_lines(case, mended, len(samples_i), True, old))
+    # a case of release 2.0 gets mended expectation files where the current rules change what the bench reads
+    if case.release != "2.0":
+        old = outcomes[PREVIOUS_RULES[case.release]]
+        write_lines(base + ".frames.hex", frame_lines(outcomes[current]))
+        write_lines(base + ".expect.txt", expect_lines(case, outcomes[current], len(samples_i), current, old))
     else:
+        old = outcomes["2.0"]
         write_lines(base + ".frames.hex", frame_lines(old))
-        write_lines(base + ".expect.txt", expect_lines(case, old, len(samples_i), False))
+        write_lines(base + ".expect.txt", expect_lines(case, old, len(samples_i), "2.0"))
         variant = [base + ".mended.frames.hex", base + ".mended.expect.txt"]
-        if bench_view(mended) != bench_view(old):
-            write_lines(variant[0], frame_lines(mended))
-            write_lines(variant[1], expect_lines(case, mended, len(samples_i), True))
+        if bench_view(outcomes[current]) != bench_view(old):
+            write_lines(variant[0], frame_lines(outcomes[current]))
+            write_lines(variant[1], expect_lines(case, outcomes[current], len(samples_i), current))
         else:
             for path in variant:
                 if os.path.exists(path):
                     os.remove(path)
-    return old, mended
+    return outcomes
 
 
-def check_case(case, outcome, mended):
-    """The properties each case was made for under one set of rules; returns a list of failures."""
+def check_case(case, outcome, rules):
+    """The properties each case was made for under one release's rules; returns a list of failures."""
+    mended = rules != "2.0"
     failures = []
     run, sequence, markers, always = outcome.run, outcome.sequence, outcome.markers, outcome.always
     states = {number: frame_state(number, flagged, matches, frame, outcome.truth)
               for number, flagged, matches, frame in sequence if number}
     wrong = [number for number, state in states.items() if state in ("complement", "wrong")]
-    fault_expected = case.mended and not mended
+    fault_expected = receiver.RULES.index(rules) < receiver.RULES.index(case.release)
     if wrong and not fault_expected:
         failures.append(f"unflagged frames with wrong bytes: {wrong}")
     by_number = {number: frame for number, _, _, frame in sequence if number}
@@ -383,7 +433,7 @@ def check_case(case, outcome, mended):
             elif states[number] not in state.split("|"):
                 failures.append(f"frame {number} {states[number]}, expected {state}")
 
-    if case.mended and (run.lock_losses or len(states) != case.frames - 1):
+    if case.release != "2.0" and (run.lock_losses or len(states) != case.frames - 1):
         failures.append(f"frames decoded {sorted(states)} with {len(run.lock_losses)} losses of lock")
     if case.name == "nominal":
         if always != set(range(2, last + 1)):
@@ -450,8 +500,11 @@ def check_case(case, outcome, mended):
                     failures.append(f"pass one of frame 3: start marker {distance} bits from upright, end marker "
                                     f"{'found' if third.end_ok[0] else 'missed'}")
     elif case.name == "edge_bytes":
-        expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
-                      else {2: "complement", 3: "flagged", 4: "flagged"})
+        if rules == "2.2":
+            expect_states({2: "flagged", 3: "flagged", 4: "flagged"})
+        else:
+            expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
+                          else {2: "complement", 3: "flagged", 4: "flagged"})
     elif case.name == "slip_clean":
         if mended:
             expect_states({number: "ok" for number in range(2, last + 1)})
@@ -461,6 +514,28 @@ def check_case(case, outcome, mended):
                    and abs(by_number[number].slip_byte - 4 - byte) > 8]
             if len(far) < 3:
                 failures.append(f"slips placed far away and flagged only in frames {far}")
+    elif case.name == "turn_end_errors":
+        turned = [number for number, _, _ in TURN_END_FRAMES]
+        if rules == "2.1" and not any(states.get(number) == "complement" for number in turned):
+            failures.append(f"no frame of {turned} sent as its complement")
+        expect_states({number + 1: "ok" for number in turned} if mended else {})
+    elif case.name == "turn_return":
+        if rules == "2.1":
+            for variant in "ab":
+                numbers = [number for number, kind, _ in RETURN_FRAMES if kind == variant]
+                if not any(states.get(number) == "complement" for number in numbers):
+                    failures.append(f"no frame of variant {variant} sent as its complement")
+    elif case.name == "turn_both":
+        if rules == "2.1" and not any(state == "complement" for state in states.values()):
+            failures.append("no frame sent as its complement")
+    elif case.name == "end_markers":
+        if rules == "2.1":
+            expect_states({2: "flagged", 3: "ok", 4: "flagged", 5: "ok", 6: "flagged"})
+        elif rules == "2.2":
+            expect_states({2: "ok", 3: "flagged", 4: "flagged", 5: "flagged", 6: "flagged"})
+            second = frame(2)
+            if second and not second.slip_en:
+                failures.append("slip of frame 2 not repaired")
     return failures
 
 
@@ -474,11 +549,11 @@ def main(argv=None):
     for case in case_list():
         if args.only and case.name not in args.only:
             continue
-        old, mended = write_case(case, args.directory)
-        for rules, outcome, is_mended in ((OLD_RULES, old, False), (MENDED_RULES, mended, True)):
-            failures = check_case(case, outcome, is_mended)
+        outcomes = write_case(case, args.directory)
+        for rules, outcome in outcomes.items():
+            failures = check_case(case, outcome, rules)
             status = "ok" if not failures else "FAIL " + "; ".join(failures)
-            print(f"{case.name:15s} {rules} frames out {sorted(outcome.always)} port frames "
+            print(f"{case.name:15s} release {rules} frames out {sorted(outcome.always)} port frames "
                   f"{len(outcome.sequence)} {status}")
             failed |= bool(failures)
     return 1 if failed else 0
