@@ -15,9 +15,11 @@ set_propagated_clock [all_clocks]
 
 # The scan clock's pad drives its root buffer at 200 Mtr/s in shift, and that buffer drives one buffer of the
 # next level. Where a part names a smaller cell, the root takes it, so the pad's load falls by the difference.
+# The pad's net to the root is a stub of some 40 um, which the tree's wide spacing rule would only load more.
 if {$scan_clock_root_buffer ne ""} {
   set master [[ord::get_db] findMaster $scan_clock_root_buffer]
   set pad_net [[[[ord::get_db_block] findInst u_pad_north_scan_clk] findITerm p2c] getNet]
+  $pad_net setNonDefaultRule NULL
   foreach iterm [$pad_net getITerms] {
     set root [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$root getMaster] getName]]} {

@@ -2,5 +2,5 @@
 # leaf buffers than release 1.2's at the same loads (Closure of the first full pass, Compact derivative,
 # Functional power of the compact part).
 set clock_leaf_slew 0.1
-# The scan clock's root drives 44 fF, where a buf_16 puts about 18 fF of input on its pad against 3.5 fF for a buf_4.
-set scan_clock_root_buffer sg13g2_buf_4
+# The scan clock's root drives 44 fF, where a buf_16 puts 17 fF of input on its pad against 2.6 fF for a buf_2.
+set scan_clock_root_buffer sg13g2_buf_2
