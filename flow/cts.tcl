@@ -14,17 +14,23 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 set_propagated_clock [all_clocks]
 
 # The scan clock's pad drives its root buffer at 200 Mtr/s in shift, and that buffer drives one buffer of the
-# next level. Where a part names a smaller cell, the root takes it, so the pad's load falls by the difference.
-# The pad's net to the root is a stub of some 40 um, which the tree's wide spacing rule would only load more.
+# next level. Where a part names a smaller cell, the root takes it, stands in the top row under the pad, and
+# keeps the default rule on the stub from the pad, so the pad's load is the cell's input and some 40 um of wire.
 if {$scan_clock_root_buffer ne ""} {
   set master [[ord::get_db] findMaster $scan_clock_root_buffer]
-  set pad_net [[[[ord::get_db_block] findInst u_pad_north_scan_clk] findITerm p2c] getNet]
+  set pad_pin [[[ord::get_db_block] findInst u_pad_north_scan_clk] findITerm p2c]
+  set pad_net [$pad_pin getNet]
   $pad_net setNonDefaultRule NULL
   foreach iterm [$pad_net getITerms] {
     set root [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$root getMaster] getName]]} {
       puts "scan clock root: [$root getName] from [[$root getMaster] getName] to $scan_clock_root_buffer"
       $root swapMaster $master
+      place_under_pad $root $pad_pin
+      legalize_alone [list $root]
+      lassign [$root getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      puts [format "scan clock root at (%.2f, %.2f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
   }
 }

@@ -96,28 +96,9 @@ detailed_placement
 if {$scan_in_repeater ne ""} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $scan_in_repeater]
-  set held {}
-  foreach inst [$block getInsts] {
-    lappend held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
   set repeaters {}
   foreach number {0 1 2 3 4 5 6 7} {
     set pin [[$block findInst u_pad_north_scan_in_$number] findITerm p2c]
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
-    set top {}
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {$x >= [$row_box xMin] && $x + [$master getWidth] <= [$row_box xMax] &&
-          ($top eq "" || [$row_box yMin] > [[$top getBBox] yMin])} {
-        set top $row
-      }
-    }
-    set row_box [$top getBBox]
-    set site [[$top getSite] getWidth]
-    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
-
     set net [$pin getNet]
     set stub [odb::dbNet_create $block scan_in_stub_$number]
     set repeater [odb::dbInst_create $block $master scan_in_repeater_$number]
@@ -125,18 +106,13 @@ if {$scan_in_repeater ne ""} {
     $pin connect $stub
     [$repeater findITerm A] connect $stub
     [$repeater findITerm X] connect $net
-    $repeater setOrient [$top getOrient]
-    $repeater setLocation $x [$row_box yMin]
-    $repeater setPlacementStatus PLACED
+    place_under_pad $repeater $pin
     $repeater setDoNotTouch 1
     $stub setDoNotTouch 1
     lappend repeaters $repeater
   }
   global_connect
-  detailed_placement
-  foreach {inst status} $held {
-    $inst setPlacementStatus $status
-  }
+  legalize_alone $repeaters
   foreach repeater $repeaters {
     $repeater setPlacementStatus LOCKED
     lassign [$repeater getLocation] x y

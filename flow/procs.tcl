@@ -350,3 +350,39 @@ proc bounded {endpoint} {
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
+
+# a cell in the core's top row, centred under a pad's core pin and on the row's sites
+proc place_under_pad {inst pin} {
+  set master [$inst getMaster]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set top {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {$x >= [$row_box xMin] && $x + [$master getWidth] <= [$row_box xMax] &&
+        ($top eq "" || [$row_box yMin] > [[$top getBBox] yMin])} {
+      set top $row
+    }
+  }
+  set row_box [$top getBBox]
+  set site [[$top getSite] getWidth]
+  set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+  $inst setOrient [$top getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# legalises the given cells with every other cell locked where it stands
+proc legalize_alone {insts} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+}
