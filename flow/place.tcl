@@ -89,6 +89,37 @@ if {$tie_separation ne ""} {
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# A repeater in the core's top row under each scan-in pad, where a part names its cell, so that the pad drives a
+# short stub and the wire to its chain moves into the core. It goes in after legalisation with every other cell
+# locked, so the placement that the clock trees start from stays as it was, and the repairs leave it alone.
+if {$scan_in_repeater ne ""} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_in_repeater]
+  set repeaters {}
+  foreach number {0 1 2 3 4 5 6 7} {
+    set pin [[$block findInst u_pad_north_scan_in_$number] findITerm p2c]
+    set net [$pin getNet]
+    set stub [odb::dbNet_create $block scan_in_stub_$number]
+    set repeater [odb::dbInst_create $block $master scan_in_repeater_$number]
+    $pin disconnect
+    $pin connect $stub
+    [$repeater findITerm A] connect $stub
+    [$repeater findITerm X] connect $net
+    place_under_pad $repeater $pin
+    $repeater setDoNotTouch 1
+    $stub setDoNotTouch 1
+    lappend repeaters $repeater
+  }
+  global_connect
+  legalize_alone $repeaters
+  foreach repeater $repeaters {
+    $repeater setPlacementStatus LOCKED
+    lassign [$repeater getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "scan-in repeater %s at (%.2f, %.2f)" [$repeater getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
 check_placement -verbose
 
 # a placed design must have every endpoint constrained and every supply joined
