@@ -9,21 +9,15 @@ margins used here. A figure that comes from a run names the run.
 Hand-off views
 --------------
 
-The part offered is release 2.1, the compact part, whose views ``make
-handoff-compact`` writes (Compact derivative, Hand-off views of release
-2.1). Release 1.2 is withdrawn, and its views below serve the records of the
-earlier releases. ``make handoff`` writes the views of release 1.2 into
-``build/handoff/``, and ``make signoff`` builds them before it runs the
-sign-off. They all come from the finished layout of the release 1.2 ECO that
-the sign-off run judges. ``make handoff-1.1`` and ``make handoff-1.0`` write
-the same views of the earlier releases into ``build/handoff-1.1/`` and
-``build/handoff-1.0/``. The releases share their pins and outline. Release
-1.1 differs from 1.0 in two routed nets and in the count of
-``OVERFLOW_COUNT`` (interface, Register ring), and release 1.2 from 1.1 in 87
-added gates that hold the macros and the functional outputs still during
-scan shift (interface, Outputs during scan shift). The parasitics use
-sign-off's extraction, and the constraints are the files of sign-off's
-modes. File names below are relative to
+The part offered is release 2.2, the compact part (Compact derivative).
+``make handoff`` writes its views into ``build/handoff/`` from the finished
+compact layout that the sign-off run judges, and ``make signoff`` builds
+them before it runs the sign-off. Release 1.2 is withdrawn. ``make
+handoff-1.0`` writes the same views of release 1.0 into
+``build/handoff-1.0/``. The views of releases 1.1 and 1.2 come from their
+ECO flows, which are outside ``make signoff`` and run at commit
+``a5e9f56``. The parasitics use sign-off's extraction, and the constraints
+are the files of sign-off's modes. File names below are relative to
 ``build/handoff/``.
 
 .. list-table::

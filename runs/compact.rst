@@ -653,3 +653,87 @@ check passed) read:
 
 Its final DEF has the MD5 ``f146a515b0bf``. The figures of release 2.1 are
 those of the clean sign-off run (sign-off record).
+
+Release 2.2's layout
+--------------------
+
+The layouts below were built in development build folders with eight
+threads. compact-17 and compact-18 take release 2.1's sources, the others
+release 2.2's (commit ``15a9891``), whose synthesis holds 11 more registers.
+Each row adds one change to the row above. Pad power is the shift
+configuration's (``--only bench,power,goals``), functional power and slack
+the compact configuration's (``--only bench,power,slack,electrical``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - shift pad power
+     - functional power
+     - setup, slow
+     - hold, fast
+   * - compact-16
+     - release 2.1 (signoff-17)
+     - 25.4241 mW
+     - 61.184 mW
+     - +0.190 ns
+     - +0.109 ns
+   * - compact-17
+     - a buf_2 repeater in the top row under each scan-in pad
+     - 25.4172 mW
+     - not run
+     - +0.207 ns
+     - +0.103 ns
+   * - compact-18
+     - the scan clock's root a buf_4 in place of a buf_16
+     - 25.4155 mW
+     - not run
+     - +0.150 ns
+     - +0.114 ns
+   * - compact-19
+     - release 2.2's sources
+     - 25.42009 mW
+     - not run
+     - +0.158 ns
+     - +0.111 ns
+   * - compact-20
+     - the root a buf_2, and its stub from the pad on the default rule
+     - 25.41973 mW
+     - 61.332 mW
+     - +0.169 ns
+     - +0.104 ns
+   * - compact-21
+     - tree leaves aimed at 120 ps in place of 100 ps
+     - 25.42169 mW
+     - 61.076 mW
+     - +0.281 ns
+     - +0.110 ns
+   * - compact-22
+     - the root moved under the scan clock's pad after the tree
+     - 25.41983 mW
+     - 61.077 mW
+     - +0.306 ns
+     - +0.101 ns
+
+The repeaters go in after the placement stage has legalised, with every
+other cell locked, so the placement that the trees start from stays as it
+was. An earlier trial put them in before legalisation, and the scan clock
+divider's hold at the fast corner fell to +0.033 ns, since the tree hangs the
+divider's two phase flops on two chained leaves about 60 ps apart and which
+flop gets the later leaf follows the placement. In compact-17 the divider
+holds at +0.146 and +0.219 ns, as before.
+
+compact-19 differs from compact-18 in one more toggle of ``scan_out[0]``
+inside the workload's window (3.4 uW), which the chains of release 2.2
+bring, and the pads read 0.09 uW over the bound. A toggle of the random
+data is not a thing to tune, so the rows after it take what the pads
+themselves drive: the root's input and the stub to it. In compact-20 the
+tree took 58 buf_16 cells against 39 in compact-16, 12 of them leaves of
+shift group 0, and the tree drew 0.136 mW more in the functional workload
+(``make power-groups`` against signoff-17). At a leaf aim of 120 ps the tree
+holds 49 buf_16 cells and 229 buf_2, but the tree builder put the scan
+clock's root 140 um east of its pad, which cost the pad 1.6 uW in shift, so
+in compact-22 the root moves under the pad after the tree. The floorplan
+check passed 39 of 39 on compact-22. The figures of release 2.2 are those
+of the clean sign-off run (sign-off record).

@@ -193,10 +193,18 @@ Open:
 
 ## Superseded releases
 
-Release 2.0 was signed off in runs signoff-16 and release-8 at commit
-`a78d691`; its figures are in the sign-off record and the closure record
-(Compact derivative, Release 2.0's closure). The sections below are the
-records of release 1.2, withdrawn, and of the ECOs that made it.
+Release 2.1 (eco/release-2.1.patch) was not signed off. In run signoff-17
+(`make signoff` from a clean checkout of commit `ec02b73`) its compact
+configuration passed (29 passed, and 30 under the release bars in
+release-9), but its shift configuration failed one goal: shift pad power
+read 25.4241 mW against the bound of 25.42 mW, 4.1 uW over. Its decoder
+still sent some frames unflagged as their complement, with a turn at a
+marker (design review, F25 and F26). Its figures are in the sign-off record
+and the compact record (Release 2.1's layout). Release 2.0 was signed off
+in runs signoff-16 and release-8 at commit `a78d691`; its figures are in
+the sign-off record and the closure record (Compact derivative, Release
+2.0's closure). The sections below are the records of release 1.2,
+withdrawn, and of the ECOs that made it.
 
 ### Release 1.2
 
@@ -217,8 +225,9 @@ ends in SIGNOFF PASS, 31 passed. Runs signoff-12, release-3 and release-4
 on an earlier build of the same layouts read the same figures, and runs
 signoff-14 at commit `45e76cb`, signoff-15 at commit `ff8529d`, signoff-16 at commit `a78d691` and signoff-17 at commit `ec02b73` rebuilt
 all three layouts byte for byte and gave SIGNOFF PASS for each again.
-`make handoff` builds the 1.2 views, and `make handoff-1.1` and
-`make handoff-1.0` those of the earlier releases (integration notes,
+At commit `a5e9f56`, `make handoff` builds the 1.2 views, and `make
+handoff-1.1` and `make handoff-1.0` those of the earlier releases; since
+then `make handoff-1.0` alone remains in the build (integration notes,
 Hand-off views).
 
 Release 1.1 (runs signoff-10 and release-2, commit `7d1c505`) counts in
@@ -339,8 +348,9 @@ Open:
   and bist at the slow corner reads +0.27641 ns against release 1.1's
   +0.27738 ns, on `u_smem1`'s read path, whose clock leaf and read net gain
   crossing capacitance from the wires that reach the macro's held pins.
-  Four ECO layouts lost 1 to 2 ps; it stays listed in `signoff/pending` as a
-  project row, and `make eco2-checks` fails on the ECO slack table for it.
+  Four ECO layouts lost 1 to 2 ps. It stood in `signoff/pending` as a
+  project row while the ECO flows were in the build, and `make eco2-checks`
+  fails on the ECO slack table for it.
 
 Open, not on the pending list but known:
 
@@ -388,26 +398,23 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in six lanes side by side after the patched sources are made (a clean run of commit `55bad95` took 402 s with 18 of 18 steps passing and no other run on the machine, the compact sources' checks its longest step at 399 s): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources and the 1.1 and 1.2 patched sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the overflow case and the scan hold case on the RTL of both sides of each ECO, the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.0's and 2.1's RTL, and its changed unit benches |
+| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (@@CI@@): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.1's and 2.2's RTL, and its changed unit benches |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
 | `make timing` | the finished layout timed per mode at the slow and fast corners with sign-off's extraction |
-| `make eco1` | release 1.1: the patched sources and their synthesis, the ECO on the 1.0 database into `build/eco1/pnr/`, and its GDS |
-| `make eco1-timing`, `make eco1-overflow-case`, `make eco1-checks` | every mode and corner before and after the ECO, overall and through the edit; the overflow case on the 1.0 and 1.1 RTL; all the project's checks on the 1.1 netlist and layout |
-| `make eco2` | release 1.2: the patched sources and their synthesis, the hold gates placed on the 1.1 database and the changed nets routed with every other net held into `build/eco2/pnr/`, and its GDS |
-| `make eco2-timing`, `make eco2-hold-case`, `make eco2-scan-case`, `make eco2-checks`, `make eco2-picture` | every mode and corner before and after the ECO, overall and through each added gate; the RTL case that shift holds the macros and outputs, on the 1.1 and 1.2 RTL; the scan shift simulation with hold checks on the 1.1 and 1.2 netlists; all the project's checks on the 1.2 netlist and layout; the picture of the added gates |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
-| `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2 in `build/handoff/`, or of release 1.1 or 1.0 in `build/handoff-1.1/` or `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | the three releases and the compact part from a clean checkout to GDS with the 1.2 and compact hand-off views, then the four levels two at a time, the compact part and 1.2 first, each with 7 cores (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston`, `helston_eco1`, `helston_eco2` and `helston_compact` and on each one's shift workload (power and IR; for 1.2 and the compact part through the shift configurations, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-17 took 124 minutes, 13 of them building, and the machine's used memory peaked at 31.6 GiB without swap (`build/signoff/levels/memory.txt`) |
+| `make handoff`, `make handoff-1.0` | the hand-off views of release 2.2, the compact part, in `build/handoff/`, or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
+| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. @@SIGNOFFTIME@@ |
 | `make unit`, `make unit-slip-seeds`, `make reset-check`, `make scan-order-test` | unit testbenches, the slip locator over 30 seeds, the four-state reset simulation of the chip, and the scan stitch's chain order on six flops |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
-| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture`, `make handoff-compact` | release 2.1, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report, its picture in `runs/`, and its hand-off views in `build/handoff-compact/` |
-| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.1's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.2's and the compact netlist, the decoder cases of the chip bench on release 2.0's and 2.1's RTL, the unit benches that release 2.1 changes on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
+| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture` | release 2.2, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report (from the held-pin list of release 1.2 in `tests/cases/`), and its picture in `runs/` |
+| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.2's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.0's and the compact netlist, the decoder cases of the chip bench on release 2.1's and 2.2's RTL, the unit benches that releases 2.1 and 2.2 change on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
 | `make power-groups` | a sign-off run's power by cell group and wire, and its pads by pin (`POWER_RUN`, `POWER_DEF`, and `POWER_BEFORE` for a second run beside it) |
 | `make picture` | the layout picture in `runs/` |
+| `make eco1`, `make eco2` and their `-timing`, `-checks`, `-overflow-case`, `-hold-case`, `-scan-case` and `-picture` targets, `make handoff-1.1`, `make signoff-1.1`, `make signoff-1.2` | the ECO flows of releases 1.1 and 1.2 and their checks, run by hand only; they run as part of `make signoff` at commit `a5e9f56` |
 
 `build/` may be a link to a folder elsewhere; each stage is redone when the
 content of its inputs changes. The documents are in `doc/`: the
