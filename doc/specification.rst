@@ -1437,18 +1437,10 @@ Compact derivative
 The compact part is a second part with release 1.2's function while
 ``scan_en`` is 0 but for the decoder, and with every port of the ten macros
 deselected while ``scan_en`` is 1 (Macro selects in shift, below). Release
-2.0 brought the deselect. Release 2.1 brought the decoder's rules of the
-Viterbi decoder and RS decoder sections above, and release 2.2, the part
-offered, completes them. Releases 1.0 to 2.0 took the bytes' polarity from
-the start marker alone, repaired slips in pass one only, inverted in place a
-codeword corrected by ``0xFF`` in both bytes next to each marker, took pass
-two's codeword wherever pass two corrected it, and scored a slip byte by the
-best path metric's growth plus its excess. Release 2.1 started the pass-end
-traceback from a marker state always, counted an end marker that is not
-found against the start marker only within 8 bits of the other polarity,
-fired the complement rule without a slip repair only on corrections next to
-both markers, and took a pass's codewords whatever the other pass's rule
-did. Release 2.2's sources are the 1.0 sources with the patches of releases
+2.0 brought the deselect, and release 2.2, the part offered, the decoder's
+rules of the Viterbi decoder and RS decoder sections above. The decoders of
+the earlier releases differ from it as the unit interfaces give.
+Release 2.2's sources are the 1.0 sources with the patches of releases
 1.1, 1.2, 2.0, 2.1 and 2.2 (``eco/release-2.2.patch``), and its chip
 testbench is release 1.2's with one more scan case and ten decoder cases.
 Release 1.2 is withdrawn, since its decoder cannot be mended in metal. The
