@@ -1431,14 +1431,16 @@ procedures. Board timing takes the timing models of release 2.1 from
 figures quoted in the sections above come from release 1.0's layout and
 were not measured on the compact layout here.
 
-With release 2.1's decoder a frame leaves the byte port exact or flagged
-on ``status[1]`` (interface, Output port), but for the slips that the
-specification lists as not caught, and it is flagged when
-neither pass can take one of its codewords. A pass takes none when RS
-corrected the bytes next to both markers (next to either after a slip
-repair), as a slip and a return inside the frame or genuine errors there
-leave them, or when the markers disagree without both being found, or
-neither is found (specification, RS decoder).
+With release 2.2's decoder a frame with a pi slip, or a slip and a
+return, of the carrier leaves the byte port exact or flagged on
+``status[1]`` (interface, Output port). It is flagged when neither pass can
+take one of its codewords. No codeword is taken when RS corrected one of
+the four bytes next to the markers in either pass, as a slip or a return at
+a marker or genuine errors there leave them, and a pass takes none when its
+markers leave its polarity open (specification, RS decoder). A receiver
+near the edge of correction therefore sees more flagged frames than with
+release 2.1, which the decoder record puts at 8 and 17 frames in 199 at
+-0.5 and -1 dB in the reference model, against 0 and 1.
 
 .. list-table::
    :header-rows: 1
