@@ -491,3 +491,63 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-17
      - `Sign-off runs <signoff.rst>`__
+   * - compact-17
+     - a5e9f56 (RTL), 0df9af9 (flow)
+     - final layout in a development build; shift pad power 25.4172 mW with a repeater under each scan-in pad; release 2.1's sources
+     - +0.207 (sign-off)
+     - 0
+     - +0.103
+     - not read
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-18
+     - a5e9f56 (RTL), 15b5583 (flow)
+     - as compact-17 with a buf_4 scan clock root; shift pad power 25.4155 mW
+     - +0.150 (sign-off)
+     - 0
+     - +0.114
+     - not read
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-19
+     - 15a9891 (RTL), 15b5583 (flow)
+     - as compact-18 on release 2.2's sources; shift pad power 25.42009 mW, 0.09 uW over
+     - +0.158 (sign-off)
+     - 0
+     - +0.111
+     - not read
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-20
+     - 9de9bfc
+     - a buf_2 scan clock root on the default rule; shift pad power 25.41973 mW, functional power 61.332 mW, over its range
+     - +0.169 (sign-off)
+     - 0
+     - +0.104
+     - not read
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-21
+     - 9de9bfc and a leaf aim of 120 ps
+     - functional power 61.076 mW; shift pad power 25.42169 mW, the root 140 um from its pad
+     - +0.281 (sign-off)
+     - 0
+     - +0.110
+     - not read
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-22
+     - 1bb9a71
+     - the scan clock's root under its pad; shift pad power 25.41983 mW, functional power 61.077 mW
+     - +0.306 (sign-off)
+     - 0
+     - +0.101
+     - not read
+     - 0 (router)
+     - not read
+     - `Compact derivative <compact.rst>`__

@@ -758,6 +758,7 @@ signoff-17's build as it stood, ``signoff run signoff/helston_compact.toml
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS helston_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check passes under the release bars, and the figures equal those
-that signoff-17 recorded. Release 2.1 is signed off on commit ``ec02b73``;
-its shift variant's pad power goal stays open on the pending list.
+Every check of the compact configuration passes under the release bars,
+and the figures equal those that signoff-17 recorded. Release 2.1 is not
+signed off, since its shift configuration failed the pad power goal in
+signoff-17.
