@@ -498,7 +498,7 @@ own record.
      - 0
      - +0.103
      - not read
-     - 0 (router)
+     - not read
      - not read
      - `Compact derivative <compact.rst>`__
    * - compact-18
@@ -508,7 +508,7 @@ own record.
      - 0
      - +0.114
      - not read
-     - 0 (router)
+     - not read
      - not read
      - `Compact derivative <compact.rst>`__
    * - compact-19
@@ -518,7 +518,7 @@ own record.
      - 0
      - +0.111
      - not read
-     - 0 (router)
+     - not read
      - not read
      - `Compact derivative <compact.rst>`__
    * - compact-20
@@ -528,7 +528,7 @@ own record.
      - 0
      - +0.104
      - not read
-     - 0 (router)
+     - not read
      - not read
      - `Compact derivative <compact.rst>`__
    * - compact-21
@@ -538,7 +538,7 @@ own record.
      - 0
      - +0.110
      - not read
-     - 0 (router)
+     - not read
      - not read
      - `Compact derivative <compact.rst>`__
    * - compact-22
@@ -548,6 +548,6 @@ own record.
      - 0
      - +0.101
      - not read
-     - 0 (router)
+     - not read
      - not read
      - `Compact derivative <compact.rst>`__
