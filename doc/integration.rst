@@ -944,8 +944,8 @@ What a test program sees of the memories differs between the parts. In
 releases 1.0 to 1.2 the macros' selects and each port's ``BIST_EN`` follow
 the chain data in shift, so a port can be selected around a change of
 ``BIST_EN`` on any shift, which the macro's rules forbid. The contents of
-every macro are then undefined after a shift. In release 2.1, as in
-release 2.0, every port is deselected while ``scan_en`` is 1 and the
+every macro are then undefined after a shift. In release 2.2, as in
+releases 2.0 and 2.1, every port is deselected while ``scan_en`` is 1 and the
 contents survive a shift, but the capture cycles run the function from the
 loaded state, so a pattern that loads a BIST engine or a unit that writes
 its memory can change a macro's contents, or select it around a change of
@@ -1156,29 +1156,28 @@ estimate from average power, not a transient analysis.
 One 40 ns cycle draws 16.95 mW x 40 ns / 1.2 V = 565 pC, against 772 pC
 before release 1.2. With the stagger each edge draws about a quarter of it.
 
-Compact derivative (release 2.1)
+Compact derivative (release 2.2)
 --------------------------------
 
-Release 2.1, the compact part, is a second part laid out anew on a
+Release 2.2, the compact part, is a second part laid out anew on a
 smaller die (specification, Compact derivative). While ``scan_en`` is 0 it has release
 1.2's function except in its decoder, which takes each frame's polarity
-from both markers (Release 2.1 at the board). While ``scan_en`` is 1 it
+from both markers (Release 2.2 at the board). While ``scan_en`` is 1 it
 also deselects every macro port (Scan procedure). It has release 1.2's
 pins, pad cells and supply pads, with every pad on the same edge and in the
 same place in its edge's order. Its modes, clocks, reset sequence, scan
 procedure and memory BIST are those of release 1.2, and the sections above
 apply to it except for the positions, views and power figures given here.
-The figures come from run signoff-17 (``make signoff`` from a clean
-checkout of commit ``ec02b73``): its run of the compact part's configuration
+The figures come from run signoff-18 (``make signoff`` from a clean
+checkout of commit ``eb4b379``): its run of the compact part's configuration
 and of its shift configuration. Power and IR drop are taken at the typical
 corner (typ_1p20V_25C).
 
-Hand-off views of release 2.1
+Hand-off views of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-compact`` writes the views listed under Hand-off views into
-``build/handoff-compact/``, with the same file names, from the finished
-compact layout. The abstract is 2,570 um square and has the same 63 pins.
+``make handoff`` writes the views listed under Hand-off views into
+``build/handoff/`` from the finished compact layout. The abstract is 2,570 um square and has the same 63 pins.
 The timing models and the SPEF come from the compact layout's own
 extraction. The constraint files equal release 1.2's, since the modes are
 the same.
@@ -1201,8 +1200,8 @@ ring), which gives these pitches.
    * - edge
      - pads
      - pitch in release 1.2 (um)
-     - pitch in release 2.1 (um)
-     - first and last bond-pad centre in release 2.1 (um)
+     - pitch in release 2.2 (um)
+     - first and last bond-pad centre in release 2.2 (um)
    * - west
      - 20
      - 106
@@ -1231,7 +1230,7 @@ routing blockages. The stripe centre lines that Keep-out gives are release
 1.2's and do not apply to this part. ``pm_0`` and ``pm_1`` stay at places 17
 and 18 of the north edge.
 
-Bond pads of release 2.1
+Bond pads of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives every pad's bond-pad centre, edge by edge, west and east
@@ -1328,7 +1327,7 @@ north     19  ``IOVDD``         ``u_pad_north_iovdd_0``      ``sg13g2_IOPadIOVdd
 north     20  ``VDD``           ``u_pad_north_vdd_0``        ``sg13g2_IOPadVdd``       2,180   2,465
 =====  =====  ================  ===========================  =======================  ======  ======
 
-Power and IR drop of release 2.1
+Power and IR drop of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The limits are release 1.2's (Power and IR drop), and the grid is fed in
@@ -1346,37 +1345,37 @@ the same way, at one point on the strap of each of the six ``VDD`` and six
      - rise on ``VSS``
      - run
    * - functional, pass two at 5 Msym/s
-     - 26.39 mW
-     - 34.79 mW
-     - 61.18 mW
-     - 1.98 mV (0.165%)
-     - 2.18 mV (0.182%)
-     - signoff-17
+     - 26.28 mW
+     - 34.80 mW
+     - 61.08 mW
+     - 1.94 mV (0.162%)
+     - 1.91 mV (0.159%)
+     - signoff-18
    * - shift, all chains at 100 MHz ``scan_clk``
-     - 16.70 mW
+     - 16.66 mW
      - 25.42 mW
-     - 42.12 mW
-     - 1.18 mV (0.098%)
-     - 1.14 mV (0.095%)
-     - signoff-17, shift variant
+     - 42.08 mW
+     - 1.29 mV (0.108%)
+     - 1.13 mV (0.094%)
+     - signoff-18, shift configuration
 
-In the shift workload the macros draw 0.917 mW, within release 1.2's bound
-of 1.0 mW, and the pads 25.424 mW, 4.1 uW over its bound of 25.42 mW
+In the shift workload the macros draw 0.913 mW, within release 1.2's bound
+of 1.0 mW, and the pads 25.41983 mW, 0.17 uW within its bound of 25.42 mW
 (specification, Release 1.2 ECO), which the compact part's shift
-configuration holds and which stays open. The maps are
+configuration holds. The maps are
 ``runs/compact_ir_func_VDD.png`` and ``runs/compact_ir_func_VSS.png`` from
-signoff-17, and ``runs/compact_ir_shift_VDD.png`` and
-``runs/compact_ir_shift_VSS.png`` from its shift variant, each drawn on
+signoff-18, and ``runs/compact_ir_shift_VDD.png`` and
+``runs/compact_ir_shift_VSS.png`` from its shift configuration, each drawn on
 the 2,570 um die with red at its own worst drop (``make ir-maps`` with
 ``DIE_UM=2570``).
 
-Shift current per edge of release 2.1
+Shift current per edge of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact layout's chains hold 566, 566, 537, 536, 563, 562, 541 and 541
-flops (scan shift simulation of ``make compact-checks`` in signoff-17). The
+The compact layout's chains hold 569, 568, 537, 536, 563, 563, 541 and 541
+flops (scan shift simulation of ``make compact-checks`` in signoff-18). The
 estimate follows Shift current per edge. It spreads the shift workload's
-core power in signoff-17's shift variant (16.70 mW) over one 40 ns shift
+core power in signoff-18's shift configuration (16.66 mW) over one 40 ns shift
 cycle and shares each cycle's charge among
 the groups by their flop counts. It is an estimate from average power, not
 a transient analysis.
@@ -1389,7 +1388,7 @@ a transient analysis.
      - charge per edge (pC)
      - mean current over its 10 ns (mA)
    * - ``shift_clk0``
-     - 1,132
+     - 1,137
      - 143
      - 14.3
    * - ``shift_clk1``
@@ -1397,7 +1396,7 @@ a transient analysis.
      - 135
      - 13.5
    * - ``shift_clk2``
-     - 1,125
+     - 1,126
      - 142
      - 14.2
    * - ``shift_clk3``
@@ -1405,29 +1404,29 @@ a transient analysis.
      - 136
      - 13.6
    * - all four on one edge, unstaggered
-     - 4,412
-     - 557
-     - 55.7
+     - 4,418
+     - 555
+     - 55.5
 
-One 40 ns cycle draws 16.70 mW x 40 ns / 1.2 V = 557 pC, against 565 pC in
+One 40 ns cycle draws 16.66 mW x 40 ns / 1.2 V = 555 pC, against 565 pC in
 release 1.2.
 
-Release 2.1 at the board
+Release 2.2 at the board
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bond pads move, because the die is smaller. Each bond pad stays 105 um
 from its die edge, but the east and north rows move 220 um inwards with the
 edge, and every pad moves along its edge as the pitches fall from between
 101 um and 117 um to between 91 um and 105 um. A package, substrate or bond
-diagram drawn for release 1.2 therefore does not fit release 2.1 and is
+diagram drawn for release 1.2 therefore does not fit release 2.2 and is
 drawn anew from the bond-pad table above.
 
 The pad order on each edge, the edges, the pad cells and the supply pads are
 release 1.2's. A board therefore keeps its pin assignment, its supply
 connections (Supply pads), its loads and drives (Board loads and drives) and
 its clocks (Clocks at the board), and a tester keeps the scan and BIST
-procedures. Board timing takes the timing models of release 2.1 from
-``build/handoff-compact/lib/``, since the part is routed anew. The timing
+procedures. Board timing takes the timing models of release 2.2 from
+``build/handoff/lib/``, since the part is routed anew. The timing
 figures quoted in the sections above come from release 1.0's layout and
 were not measured on the compact layout here.
 
@@ -1447,37 +1446,37 @@ release 2.1, which the decoder record puts at 8 and 17 frames in 199 at
 
    * - figure
      - release 1.2 (signoff-13)
-     - release 2.1 (signoff-17)
+     - release 2.2 (signoff-18)
    * - functional power, core
      - 25.70 mW
-     - 26.39 mW
+     - 26.28 mW
    * - functional power, pads
      - 34.96 mW
-     - 34.79 mW
+     - 34.80 mW
    * - functional power, total
      - 60.66 mW
-     - 61.18 mW
+     - 61.08 mW
    * - shift power, core
      - 16.95 mW
-     - 16.70 mW
+     - 16.66 mW
    * - shift power, pads
      - 25.41 mW
-     - 25.424 mW
+     - 25.420 mW
    * - shift power, macros
      - 0.965 mW
-     - 0.917 mW
+     - 0.913 mW
    * - functional drop on ``VDD`` and rise on ``VSS``
      - 2.09 mV and 1.95 mV
-     - 1.98 mV and 2.18 mV
+     - 1.94 mV and 1.91 mV
    * - shift drop on ``VDD`` and rise on ``VSS``
      - 1.34 mV and 1.20 mV
-     - 1.18 mV and 1.14 mV
+     - 1.29 mV and 1.13 mV
 
-The functional workload draws 0.52 mW (0.9%) more than in release 1.2,
-86 uW under the top of the specification's 60.05 to 61.27 mW: the core
-0.69 mW more, and the pads 0.17 mW less, since every scan-out pad holds
+The functional workload draws 0.42 mW (0.7%) more than in release 1.2,
+193 uW under the top of the specification's 60.05 to 61.27 mW: the core
+0.58 mW more, and the pads 0.16 mW less, since every scan-out pad holds
 still in functional operation. The closure record (Release 2.0's closure)
-splits release 2.0's difference by group. The shift workload draws 0.25 mW
+splits release 2.0's difference by group. The shift workload draws 0.29 mW
 less than in release 1.2, and every drop stays below 0.2% of the supply.
 
 Open items
@@ -1486,14 +1485,14 @@ Open items
 Run signoff-7 (``make signoff`` at commit ``1c18762``) signed off release
 1.0, run signoff-10 (commit ``7d1c505``) release 1.1, and runs signoff-12
 and release-3 (commit ``357dbbe``) release 1.2, which is withdrawn. Runs
-signoff-16 and release-8 (commit ``a78d691``) signed off release 2.0, and
-run signoff-17 (commit ``ec02b73``) release 2.1, the compact part offered,
-whose own figures are in its section above; its shift pad power stands
-4.1 uW over its bound, on the pending list. The figures of these notes
-come from the release 1.0 layout, and the ECOs leave them as they are
+signoff-16 and release-8 (commit ``a78d691``) signed off release 2.0.
+Release 2.1 (run signoff-17, commit ``ec02b73``) was not signed off, since
+its shift pad power stood 4.1 uW over its bound. Runs signoff-18 and
+release-10 (commit ``eb4b379``) signed off release 2.2, the compact part
+offered, whose own figures are in its section above. The figures of these
+notes come from the release 1.0 layout, and the ECOs leave them as they are
 except where the README's ECO tables say otherwise and for the shift
 workload's power above, which is release 1.2's. The release runs are
-recorded in the README and in the sign-off runs record, and the pending list
-of the sign-off configuration names what release 1.2 leaves open: about
-1 ps of setup at the slow corner. Weaknesses that stand open are listed in the design
+recorded in the README and in the sign-off runs record. Weaknesses that
+stand open are listed in the design
 review (Review of the first full pass) and in the README.

@@ -10,50 +10,60 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 79-pad ring, and scan shifts in four groups on staggered clocks.
 
 ![routed layout of release 1.0, which releases 1.1 and 1.2 keep but for their ECOs](runs/layout.png)
-![routed layout of release 2.1, the compact part, drawn at half the width](runs/compact_layout.png)
+![routed layout of release 2.2, the compact part, drawn at half the width](runs/compact_layout.png)
 
-The part offered is **release 2.1, the compact part** (right; `make
+The part offered is **release 2.2, the compact part** (right; `make
 compact`, drawn by `make compact-picture`; specification, Compact
 derivative): the function of release 1.2 with every macro port deselected
 while `scan_en` is 1, as in release 2.0, and with the decoder mended, laid
 out anew on a 2,570 um die at 65% utilisation with a field of spare cells
 for a metal-only ECO and its scan chains in serpentine order.
 
-Release 1.2, an ECO of releases 1.1 and 1.0 on the 2,790 um die (left;
-`make gds eco1 eco2`), is withdrawn. Its decoder, which every release up to
-2.0 shares, can send a frame unflagged as the complement of its data and
-misses clean abrupt slips (design review, F21 to F23), and that logic
-cannot be mended in metal. Release 2.0 is superseded by release 2.1.
-Release 1.2's layout, with those of 1.0 and 1.1, is still built and signed
-off by `make signoff`, because release 2.1's spare report and scan case
-read it. The records of the earlier releases stand below, under Superseded
-releases.
+@@SIGNED@@
 
-## Release 2.1, the compact part
+Release 1.2, an ECO of releases 1.1 and 1.0 on the 2,790 um die (left), is
+withdrawn. Its decoder, which every release up to 2.0 shares, can send a
+frame unflagged as the complement of its data and misses clean abrupt slips
+(design review, F21 to F23), and that logic cannot be mended in metal.
+Releases 2.0 and 2.1 are superseded by release 2.2. `make signoff` builds
+and signs off release 1.0's layout (`make gds`) and the compact part. The
+ECO flows of releases 1.1 and 1.2 (`eco/eco1.mk`, `eco/eco2.mk`,
+`flow/eco*.tcl` and the `scripts/eco_*` that they call) stay in the tree
+but are outside `make signoff` and CI: they run, as part of `make
+signoff`, at commit `a5e9f56`, and last ran in signoff-17 at commit
+`ec02b73`. Their RTL patches (`eco/release-1.1.patch`,
+`eco/release-1.2.patch`) stay in use, since the compact part's sources
+stack on them. The records of the earlier releases stand below, under
+Superseded releases.
 
-Release 2.1's sources are release 2.0's with one more patch,
-`eco/release-2.1.patch`, which changes the decoder alone. Each pass takes
-its polarity from both markers and leaves it open where they disagree
-without both being found; both passes repair slips; a complement rule on
-the corrections next to the markers, and a comparison of both passes'
-codewords, keep a frame decoded to its complement from leaving unflagged;
-nothing is inverted in place; and the slip score finds abrupt slips without
-noise (specification, Viterbi decoder and RS decoder). A frame leaves exact
-or flagged but for the slips that the specification lists as not caught,
-and frames with corrections next to both markers, such as a slip and a
-return, are flagged. The rules add 3 core cycles to a frame
-(`frame_cycles` 136,864 against release 2.0's 136,861 in the workload
-run). Release 2.0's change is kept: while `scan_en` is 1 every macro port
-is deselected, so no port is selected around a change of `BIST_EN` in
-shift (specification, Macro selects in shift).
+## Release 2.2, the compact part
 
-The chip testbench is release 2.0's, reading the 2.1 expectation of case
-`slip_edges` and five more cases inside its `polarity`, `slip` and
-`flagged` runs, which fail on release 2.0's RTL and pass on 2.1's (`make
+Release 2.2's sources are release 2.1's with one more patch,
+`eco/release-2.2.patch`, which changes the decoder alone (specification,
+Viterbi decoder and RS decoder). Each pass takes its polarity from both
+markers, and an end marker that is not found must lean to the start
+marker's polarity. The traceback at the end of a pass starts from the best
+state where a bit error in the end marker's last six bits leaves it better
+than either marker state. A start marker whose last six bits alone are
+turned, as a pi turn right after it leaves them, leaves the pass open. A
+correction of symbol 0 or 254 of either codeword, which a complement that
+starts or ends at a marker leaves, fires the complement rule, and then
+neither pass's codewords are taken. So a pi slip, or a slip and a return,
+leaves a frame exact or flagged in every decoder case, and genuine errors in
+the four bytes next to the markers flag the frame too (decoder record,
+Release 2.2). `frame_cycles` stays 136,864. Release 2.0's change is kept:
+while `scan_en` is 1 every macro port is deselected, so no port is selected
+around a change of `BIST_EN` in shift (specification, Macro selects in
+shift).
+
+The chip testbench is release 2.1's, reading three more cases and the 2.2
+expectations of the earlier ones inside its `polarity`, `slip` and
+`flagged` runs, which fail on release 2.1's RTL and pass on 2.2's (`make
 compact-decoder-case`; decoder record). The routed core is proved equal to
-its RTL with `scan_en` and `test_mode` at 0 (`make compact-prove`). The
-scan case at the end of the `scan_clock` run fails on release 1.2's
-function and passes on 2.1's (`make compact-scan-case`).
+its own RTL with `scan_en` and `test_mode` at 0 (`make compact-prove`). The
+scan case at the end of the `scan_clock` run fails on release 1.0's netlist,
+whose macro selects follow the chain data, and passes on the compact
+netlist (`make compact-scan-case`).
 
 Its synthesis is placed on a 2,570 um die: a core of 491 rows (1,855.98 um),
 release 1.0's west block centred in height, and east of it the RS band, the
@@ -64,123 +74,122 @@ registers, moved into it after the tree, and it keeps 40 um clear of the
 banks' halos. The clock tree's leaves aim at 120 ps. The chains are
 stitched band by band in serpentine order, and each ends on a memory BIST
 engine's step or address register, which holds still in functional
-operation. Clocks, modes, pads and their edges, the keep-out, layers,
+operation. Each scan-in pad drives a repeater in the core's top row under
+it, and the scan clock's root, a buf_2, stands there under its pad, so that
+the pads that toggle in shift drive short stubs (shift power record,
+Release 2.2). Clocks, modes, pads and their edges, the keep-out, layers,
 uncertainty, OCV and every target are release 1.2's. A field of 588 spare
 gates in 49 groups, at the macros' pin edges and facing the held output
 pads, lets its next logic ECO be made in metal. The plans tried on the way,
 judged at global route, are in [runs/compact.rst](runs/compact.rst).
-`make compact` builds it into `build/compact/` and `make handoff-compact`
-its views (integration notes, Compact derivative).
+`make compact` builds it into `build/compact/` and `make handoff` its
+views into `build/handoff/` (integration notes, Compact derivative).
 
-Release 2.1's figures come from run signoff-17, `make signoff` of all four
-levels from a clean checkout of commit `ec02b73` with an empty build folder,
-which rebuilt release 1.0's, 1.1's and 1.2's final DEFs byte for byte and
-gave **SIGNOFF PASS for `helston_compact`** (29 passed), with every project
-check passing on its netlist and layout, and SIGNOFF PASS again for
-`helston`, `helston_eco1` and `helston_eco2`. Its shift variant fails one goal:
-shift pad power reads 25.424 mW against the bound of 25.42 mW, 4.1 uW over,
-which stays open in `signoff/pending` (Closed and open, release 2.1).
-The release run release-9 (`signoff run signoff/helston_compact.toml
---release`) on signoff-17's build ends in **SIGNOFF PASS, 30 passed**, with
-DRC, LVS, mutants, record and the gate-level bench among them. Release 2.1
-is signed off; its shift pad power and what else stays open are listed
-below.
+Release 2.2's figures come from run signoff-18, `make signoff` of both
+levels from a clean checkout of commit `eb4b379` with an empty build folder,
+which rebuilt release 1.0's final DEF byte for byte and gave **SIGNOFF PASS
+for `helston_compact`** (29 passed) and for its shift configuration's
+checks (bench, placement, routing, power, IR and goals, 6 passed), with
+every project check passing on its netlist and layout, and SIGNOFF PASS
+again for `helston`. @@RELEASE@@
 
-### Targets of release 2.1
+### Targets of release 2.2
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-17 |
-| frames exact or flagged | as the specification's RS decoder section gives it | the six decoder cases fail on release 2.0's RTL and pass on 2.1's | `make compact-decoder-case`, signoff-17 |
-| cells | about 31,000 (ceiling 62,000) | 28,847 logic cells in the synthesis of the 2.1 sources; 604,992 um² of cells in the layout | size check, signoff-17 |
-| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-17 |
-| utilisation at the floorplan | 65%, within 1 point | 65.11% | floorplan check, signoff-17 |
-| spare gates | 1% to 2% of the logic cells | 588 (1.92% of the layout's 30,558 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-17 |
-| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-17 |
-| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 487 of 572 (85.1%), median of all 55.9 um | spare report, signoff-17 |
-| Viterbi fence | every member inside, the registers' tree leaves too | 1,287 of 1,287 registers and 12,397 members in all inside; 172 of 172 leaf nets of the fenced registers driven from inside | floorplan check, signoff-17 |
-| chain order | serpentine (specification, Hold on short scan connections) | 40.7 um a link on average | floorplan check, signoff-17 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-17 |
-| setup, three modes, slow and fast | met | +0.190 ns (func and bist, slow) | slack check, signoff-17 |
-| hold, three modes, slow and fast | met | +0.109 ns (func, bist and shift, fast) | slack check, signoff-17 |
-| setup and hold with the metal fill | setup positive | +0.122 ns setup (func and bist, slow), +0.110 ns hold (shift, fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-17 |
-| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.18 mW (61.184), 86 uW inside | power check, signoff-17 |
-| static IR drop, functional workload | 1.6% at its own power | 0.182% at 61.18 mW (2.18 mV on `VSS`, 1.98 mV on `VDD`) | ir check, signoff-17 |
-| static IR drop, shift workload | 1.6% at its own power | 0.098% at 42.12 mW | ir check, shift variant of signoff-17 |
-| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.917 mW; pads 25.424 mW, 4.1 uW over (open) | power check and goals, shift variant of signoff-17 |
-| clock skew, `core_clk` | 0.6 ns | 0.397 ns (slow), 4,115 sinks, latency 2.098 to 2.495 ns | clock check, signoff-17 |
-| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.011 and 0.012 ns (slow) | clock check, signoff-17 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.397, 0.191, 0.161 and 0.414 ns (all slow) | clock check, signoff-17 |
-| shift-edge offset | within 1 ns of 10 ns | 9.869 to 10.217 ns (slow), 9.955 to 10.105 ns (fast) | clock check, signoff-17 |
-| hold buffers | under 8% of cell area | 2.84% (1,625 cells) | hold-buffer check, signoff-17 |
-| global route | no overflow before detailed routing | none | router log of signoff-17's build |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-17 |
-| scan chains | every chain shifts, the selects held | 8 of 8 (566, 566, 537, 536, 563, 562, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-17 |
-| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-17 |
-| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-17 |
-| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-17 |
-| coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | coverage check, signoff-17 |
-| mutants | 85% of all, 70% of control | 26 of 30, 16 of 20 | mutants check, signoff-17 |
+| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-18 |
+| frames exact or flagged | as the specification's RS decoder section gives it | the decoder cases fail on release 2.1's RTL and pass on 2.2's | `make compact-decoder-case`, signoff-18 |
+| cells | about 31,000 (ceiling 62,000) | 28,862 logic cells in the synthesis of the 2.2 sources; 605,402 um² of cells in the layout | size check, signoff-18 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-18 |
+| utilisation at the floorplan | 65%, within 1 point | 65.15% | floorplan check, signoff-18 |
+| spare gates | 1% to 2% of the logic cells | 588 (1.92% of the layout's 30,655 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-18 |
+| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-18 |
+| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 496 of 572 (86.7%), median of all 54.3 um | spare report, signoff-18 |
+| Viterbi fence | every member inside, the registers' tree leaves too | 1,289 of 1,289 registers and 12,422 members in all inside; 183 of 183 leaf nets of the fenced registers driven from inside | floorplan check, signoff-18 |
+| chain order | serpentine (specification, Hold on short scan connections) | 38.6 um a link on average | floorplan check, signoff-18 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-18 |
+| setup, three modes, slow and fast | met | +0.306 ns (func and bist, slow) | slack check, signoff-18 |
+| hold, three modes, slow and fast | met | +0.101 ns (func and bist, fast) | slack check, signoff-18 |
+| setup and hold with the metal fill | setup positive | +0.238 ns setup (func and bist, slow), +0.108 ns hold (shift, fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-18 |
+| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.08 mW (61.077), 193 uW inside | power check, signoff-18 |
+| static IR drop, functional workload | 1.6% at its own power | 0.162% at 61.08 mW (1.94 mV on `VDD`, 1.91 mV on `VSS`) | ir check, signoff-18 |
+| static IR drop, shift workload | 1.6% at its own power | 0.108% at 42.08 mW | ir check, shift configuration of signoff-18 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.913 mW; pads 25.41983 mW, 0.17 uW inside | power check and goals, shift configuration of signoff-18 |
+| clock skew, `core_clk` | 0.6 ns | 0.420 ns (slow), 4,121 sinks, latency 2.169 to 2.590 ns | clock check, signoff-18 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.008 and 0.025 ns (slow) | clock check, signoff-18 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.392, 0.268, 0.210 and 0.260 ns (all slow) | clock check, signoff-18 |
+| shift-edge offset | within 1 ns of 10 ns | 9.796 to 10.226 ns (slow), 9.950 to 10.066 ns (fast) | clock check, signoff-18 |
+| hold buffers | under 8% of cell area | 2.79% (1,587 cells) | hold-buffer check, signoff-18 |
+| global route | no overflow before detailed routing | none (the router wrote no congestion report) | router of signoff-18's build |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-18 |
+| scan chains | every chain shifts, the selects held | 8 of 8 (569, 568, 537, 536, 563, 563, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-18 |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-18 |
+| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-18 |
+| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-18 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | coverage check, signoff-18 |
+| mutants | 85% of all, 70% of control | 27 of 30, 16 of 20 | mutants check, signoff-18 |
 
-### Release 2.1 against release 2.0
+### Release 2.2 against release 2.1
 
-| figure | release 2.0 | release 2.1 | run |
+| figure | release 2.1 | release 2.2 | run |
 |---|---|---|---|
-| decoder | frames can leave unflagged as their complement; clean abrupt slips placed far away | frames exact or flagged but for the slips listed as not caught; clean slips placed | decoder record, `make compact-decoder-case` |
-| chain order | along the bands, 198 um a link | serpentine, 40.7 um a link | floorplan checks, compact-14 and signoff-17 |
-| logic cells, synthesis | 28,503 | 28,847 | size checks, signoff-16 and signoff-17 |
-| cells in the layout | 600,253 um² | 604,992 um² | recorded figures, signoff-16 and signoff-17 |
-| signal wire | 2.99 m | 2.31 m | routing checks, signoff-16 and signoff-17 |
-| global route before detailed routing | 2 edges over the adjusted capacity | none | router logs |
-| worst setup | +0.252 ns | +0.190 ns | slack checks, signoff-16 and signoff-17 |
-| worst hold | +0.128 ns | +0.109 ns | slack checks, signoff-16 and signoff-17 |
-| power, functional workload | 61.27 mW | 61.18 mW | power checks, signoff-16 and signoff-17 |
-| power, shift workload | 43.56 mW | 42.12 mW | shift variants of signoff-16 and signoff-17 |
-| shift pad power | 25.415 mW | 25.424 mW | shift variants of signoff-16 and signoff-17 |
+| decoder | frames can leave unflagged as their complement after a turn at a marker | frames exact or flagged in every decoder case; genuine errors next to a marker flag the frame | decoder record, `make compact-decoder-case` |
+| logic cells, synthesis | 28,847 | 28,862 | size checks, signoff-17 and signoff-18 |
+| cells in the layout | 604,992 um² | 605,402 um² | recorded figures, signoff-17 and signoff-18 |
+| signal wire | 2.31 m | 2.31 m | routing checks, signoff-17 and signoff-18 |
+| clock tree's leaf aim | 100 ps | 120 ps | compact record, Release 2.2's layout |
+| worst setup | +0.190 ns | +0.306 ns | slack checks, signoff-17 and signoff-18 |
+| worst hold | +0.109 ns | +0.101 ns | slack checks, signoff-17 and signoff-18 |
+| power, functional workload | 61.18 mW | 61.08 mW | power checks, signoff-17 and signoff-18 |
+| power, shift workload | 42.12 mW | 42.08 mW | shift configurations of signoff-17 and signoff-18 |
+| shift pad power | 25.4241 mW, 4.1 uW over | 25.41983 mW, 0.17 uW inside | shift configurations of signoff-17 and signoff-18 |
 
-The serpentine chains take 0.68 m of wire out of the layout, which clears
-the global route and gives about 0.23 mW of functional power back (compact
-record, Serpentine chains), while the decoder's added logic draws about
-0.15 mW (compact record, Release 2.1's layout). Shift pad power rose by 9 uW to 4.1 uW over
-its bound, as the scan-out pads toggle a few times more in the workload's
-window with the longer chains.
+The scan-in pads' repeaters and a smaller scan clock root take
+8.6 uW off the pads in shift on release 2.1's sources (compact-16 to
+compact-18), and release 2.2's chains bring one more toggle of
+`scan_out[0]` into the workload's window, 3.4 uW. The leaf aim of 120 ps
+takes 0.26 mW off the functional workload against 100 ps on the same
+placement (compact record, Release 2.2's layout).
 
-### Closed and open, release 2.1
+### Closed and open, release 2.2
 
-Closed in signoff-17 and release-9 (commit `ec02b73`): every check of the
-sign-off command on `helston_compact` (29 passed in signoff-17, 30 under
-the release bars in release-9), the shift variant's
-bench, placement, routing, power and IR, and the project's checks on the
-compact netlist and layout: the floorplan check (4 of 4 after the scan swap,
-39 of 39 routed, the fence's members and leaves and the chain order among
-them), the spare report, the scan case on both functions, the decoder cases
-on both decoders, the changed unit benches on the 2.1 sources, the proof,
-fill timing, IR feed points, the scan shift simulation 39 of 39 with the
-hold and select checks, the memory BIST simulation 14 of 14, the four-state
-reset check, clock skew and shift-edge offsets, and hold buffers. The global
-route has no edge over capacity, and functional power stands 86 uW inside
-its range.
+Closed in signoff-18 and release-10 (commit `eb4b379`): every check of the
+sign-off command on `helston_compact` (29 passed in signoff-18, @@RELCOUNT@@
+under the release bars in release-10), every check of its shift
+configuration, the pad and macro power bounds among them, and the project's
+checks on the compact netlist and layout: the floorplan check (4 of 4 after
+the scan swap, 39 of 39 routed, the fence's members and leaves and the chain
+order among them), the spare report, the scan case on both functions, the
+decoder cases on both decoders, the changed unit benches on the 2.2
+sources, the proof, fill timing, IR feed points, the scan shift simulation
+39 of 39 with the hold and select checks, the memory BIST simulation 14 of
+14, the four-state reset check, clock skew and shift-edge offsets, and hold
+buffers. The global route has no edge over capacity. `signoff/pending` is
+empty.
 
-Open:
+Open, not on the pending list but known:
 
-- Shift pad power is 25.424 mW against its bound of 25.42 mW, 4.1 uW over,
-  so the shift variant's goals fail and the item stands in `signoff/pending`.
-  The scan-out pads, each with its 10 pF load, toggle a few times more in
-  the workload's 16 us window, since the decoder's added registers lengthen
-  four chains and other bits of the same random data reach the pins
-  (`scan_out[1]` two toggles, 7.8 uW); the scan-in pads' wire changes by
-  1.2 uW in all (shift power record, Release 2.1).
-- Genuine errors in symbols 0 and 254 next to both markers, and a slip with
-  a return inside a frame, flag the frame, since neither markers nor decode
-  tell them apart; a slip in a marker's last two bits or on a byte boundary
-  next to one is not caught; a codeword B excluded because the passes hold
-  complements still counts as the next frame's known tail (decoder record).
-- Four mutants of the whole draw survive (a best-state bit, a bit of the
-  traceback's start state, bit 9 of the slip window held at 1, and the known
-  memory's BIST read enable held at 1), and four of the control draw (the RS
-  writer's clear, the sample fetch's read request, the scheduler's
-  bad-frame count, and its hold or overflow term before a carrier start);
-  no bench run shows them at the pins. Both bars are met.
+- Shift pad power stands 0.17 uW inside its bound, less than the 3.4 uW of
+  one scan-out toggle. Any change of the chains' lengths moves other bits of
+  the workload's random data into its window, so a later layout can miss
+  the bound by a toggle or two (shift power record, Release 2.2).
+- Genuine errors in symbol 0 or symbol 254 of either codeword flag the
+  frame, since they cannot be told from a complement that starts or ends at
+  a marker. The reference model flags 8 and 17 frames in 199 at -0.5 and
+  -1 dB, against 0 and 1 under release 2.1's rules (decoder record).
+- A start marker with exactly its last six bits in error leaves the pass
+  open; a codeword B excluded because the passes hold complements still
+  counts as the next frame's known tail (decoder record).
+- Three mutants of the whole draw survive (a bit of the traceback's start
+  state, bit 9 of the slip window held at 1, and the known memory's BIST
+  read enable held at 1), and four of the control draw (the RS writer's
+  clear, the sample fetch's read request, the scheduler's bad-frame count,
+  and its hold or overflow term before a carrier start); no bench run shows
+  them at the pins. Both bars are met.
+- The chip testbench's twelve runs take about 80 to 100 s in the sign-off
+  command's bench check, over its guidance of 40 s, since the decoder cases
+  of releases 2.1 and 2.2 run inside three of them; gate-level runs and
+  mutants take longer for it.
 - 3 of the 16 held pad pins have no spare within 100 um, since no row
   reaches the core edge facing `ring_sdo`, `bist_done` and `bist_fail`; a
   fourth miss would fail the 80% bar.
@@ -188,8 +197,8 @@ Open:
   is not exercised, and a simulation without delays can join an access
   before such a rise to the first shift's change of `BIST_EN`.
 - The capture cycles run the function from the loaded state, so a pattern
-  can still select a macro around a change of `BIST_EN` at the first
-  capture edge (integration notes, Scan procedure).
+  can still select a macro at the first capture edge (integration notes,
+  Scan procedure).
 
 ## Superseded releases
 
@@ -405,7 +414,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 | `make timing` | the finished layout timed per mode at the slow and fast corners with sign-off's extraction |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
 | `make handoff`, `make handoff-1.0` | the hand-off views of release 2.2, the compact part, in `build/handoff/`, or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. @@SIGNOFFTIME@@ |
+| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-18 took 104 minutes, 11 of them building, and the machine's used memory peaked at 26.1 GiB without swap (`build/signoff/levels/memory.txt`) |
 | `make unit`, `make unit-slip-seeds`, `make reset-check`, `make scan-order-test` | unit testbenches, the slip locator over 30 seeds, the four-state reset simulation of the chip, and the scan stitch's chain order on six flops |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
