@@ -762,3 +762,51 @@ Every check of the compact configuration passes under the release bars,
 and the figures equal those that signoff-17 recorded. Release 2.1 is not
 signed off, since its shift configuration failed the pad power goal in
 signoff-17.
+
+signoff-18: make signoff of both levels from a clean checkout
+-------------------------------------------------------------
+
+Commit ``eb4b379``, a clean checkout with an empty build folder and the
+lock folder beside it, ``make signoff SIGNOFF_FLAGS=--record`` (104
+minutes: 11 of builds, then 93 with both levels side by side). The ECO
+flows of releases 1.1 and 1.2 are no longer part of it. The machine's used
+memory peaked at 26.1 GiB without swap. Release 1.0's final DEF equals
+signoff-17's byte for byte (``165621b9dd80``, MD5), and the compact part's
+equals the development build compact-22 (``197a66f7ae82``;
+``4a27dba092c5`` by SHA-256)::
+
+    SIGNOFF PASS helston_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL helston_compact-shift (not signed off): 6 passed; not run: ...
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    == sign-off levels: 93 minutes, peak memory 26.1 GiB
+
+The compact part is release 2.2: release 2.1's plan and flow with a
+repeater under each scan-in pad, the scan clock's root a buf_2 under its
+pad and the tree's leaves at 120 ps, on the synthesis of the 2.2 sources.
+Its gate-level runs passed 24 of 24, DRC 3 of 3 and LVS 29 of 29, mutants
+27 of 30 and 16 of 20, coverage 99.1% of lines and 98.3% of branches. Its
+shift configuration passed every check it runs (placement, bench, power,
+routing, IR and goals), the partial status naming the checks that it does
+not run::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... power_mw=42.083 macro_power_margin_mw=0.086863 pad_power_margin_mw=0.00016658
+
+Shift pad power reads 25.41983 mW against the bound of 25.42 mW, with
+macros at 0.913 mW (42.08 mW in all, IR drop 0.108%). Both levels ended
+with exit status 0, and ``make signoff`` with 0.
+
+The project's checks passed on the compact layout: the floorplan check (4
+of 4 after the scan swap, 39 of 39 routed), the spare report (13 of 16 pad
+pins, 496 of 572 macro pins), the scan case (fails on release 1.0's
+netlist with 1,494 accesses and 3 write collisions, passes on the compact
+netlist), the decoder cases (fail on release 2.1's RTL on their cases
+alone, pass on 2.2's), the changed unit benches, the proof, fill timing
+(setup +0.238 ns, hold +0.108 ns with fill), IR feed points, the scan shift
+simulation 39 of 39, the BIST simulation 14 of 14, the reset check, the
+clock check and the hold-buffer check (2.79%). Functional power is 61.08 mW
+(61.077), 193 uW inside 60.05 to 61.27 mW. The figures of 1.0 that
+``--record`` wrote equal the committed ones, and the compact part's rows
+moved with the new layout (setup 0.190 to 0.306 ns, hold 0.109 to 0.101
+ns, power 61.184 to 61.077 mW, cells 30,441 to 30,429 in the synthesis,
+excepted endpoints 10,104 to 10,090).
