@@ -937,4 +937,4 @@ Review of release 2.1's decoder and shift power
        row about 50 um away, and the scan clock's root buffer is a buf_4,
        which puts less input capacitance on its pad (shift power record,
        Release 2.2).
-     - the shift configuration's pad power goal
+     - the shift configuration's pad power goal, signoff-18 (25.41983 mW)
