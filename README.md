@@ -28,7 +28,7 @@ frame unflagged as the complement of its data and misses clean abrupt slips
 Releases 2.0 and 2.1 are superseded by release 2.2. `make signoff` builds
 and signs off release 1.0's layout (`make gds`) and the compact part. The
 ECO flows of releases 1.1 and 1.2 (`eco/eco1.mk`, `eco/eco2.mk`,
-`flow/eco*.tcl` and the `scripts/eco_*` that they call) stay in the tree
+`flow/eco*.tcl` and the scripts that only they call) stay in the tree
 but are outside `make signoff` and CI: they run, as part of `make
 signoff`, at commit `a5e9f56`, and last ran in signoff-17 at commit
 `ec02b73`. Their RTL patches (`eco/release-1.1.patch`,
@@ -88,10 +88,11 @@ views into `build/handoff/` (integration notes, Compact derivative).
 Release 2.2's figures come from run signoff-18, `make signoff` of both
 levels from a clean checkout of commit `eb4b379` with an empty build folder,
 which rebuilt release 1.0's final DEF byte for byte and gave **SIGNOFF PASS
-for `helston_compact`** (29 passed) and for its shift configuration's
-checks (bench, placement, routing, power, IR and goals, 6 passed), with
-every project check passing on its netlist and layout, and SIGNOFF PASS
-again for `helston`. @@RELEASE@@
+for `helston_compact`** (29 passed), with every check that its shift
+configuration runs passing (placement, bench, power, routing, IR and goals,
+the shift power bounds among them; SIGNOFF PARTIAL, since that
+configuration runs only these), every project check passing on its netlist
+and layout, and SIGNOFF PASS again for `helston`. @@RELEASE@@
 
 ### Targets of release 2.2
 
