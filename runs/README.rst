@@ -551,3 +551,23 @@ own record.
      - not read
      - not read
      - `Compact derivative <compact.rst>`__
+   * - signoff-18
+     - eb4b379
+     - make signoff of both levels from a clean checkout; SIGNOFF PASS for 1.0 and the compact part (release 2.2), whose shift configuration meets its pad power bound by 0.17 uW
+     - +0.306 (compact, sign-off)
+     - 0
+     - +0.101 (compact)
+     - none
+     - 0 (sign-off DRC)
+     - 605,402 (compact cells)
+     - `Sign-off runs <signoff.rst>`__, `Decoder polarity and slips <decoder.rst>`__
+   * - release-10
+     - eb4b379 on signoff-18's build
+     - the compact part (release 2.2) under the release bars; SIGNOFF PASS, 30 passed
+     - as signoff-18
+     - 0
+     - as signoff-18
+     - as signoff-18
+     - 0 (sign-off DRC)
+     - as signoff-18
+     - `Sign-off runs <signoff.rst>`__

@@ -810,3 +810,22 @@ clock check and the hold-buffer check (2.79%). Functional power is 61.08 mW
 moved with the new layout (setup 0.190 to 0.306 ns, hold 0.109 to 0.101
 ns, power 61.184 to 61.077 mW, cells 30,441 to 30,429 in the synthesis,
 excepted endpoints 10,104 to 10,090).
+
+release-10: release bars of the compact part on signoff-18's build
+------------------------------------------------------------------
+
+signoff-18's build as it stood, ``signoff run signoff/helston_compact.toml
+--release -j 14`` (43 minutes)::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  gatesim      24 of 24 items passed, 1847 s
+    PASS  drc          3 of 3 items passed, 1849 s
+    PASS  mutants      2 of 2 items passed, 2216 s
+    PASS  lvs          29 of 29 items passed, 2564 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS helston_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the compact configuration passes under the release bars, and
+the figures equal those that signoff-18 recorded. With the shift
+configuration's goals met in signoff-18, release 2.2 is signed off on commit
+``eb4b379``.

@@ -19,7 +19,12 @@ while `scan_en` is 1, as in release 2.0, and with the decoder mended, laid
 out anew on a 2,570 um die at 65% utilisation with a field of spare cells
 for a metal-only ECO and its scan chains in serpentine order.
 
-@@SIGNED@@
+Release 2.2 is signed off: runs signoff-18 (`make signoff` from a clean
+checkout) and release-10 (the release bars) at commit `eb4b379` give SIGNOFF
+PASS for the compact part, its shift configuration meets both shift power
+bounds, every project check passes, and `signoff/pending` is empty (Closed
+and open, release 2.2). Later commits change only documents, records and
+pictures.
 
 Release 1.2, an ECO of releases 1.1 and 1.0 on the 2,790 um die (left), is
 withdrawn. Its decoder, which every release up to 2.0 shares, can send a
@@ -92,7 +97,10 @@ for `helston_compact`** (29 passed), with every check that its shift
 configuration runs passing (placement, bench, power, routing, IR and goals,
 the shift power bounds among them; SIGNOFF PARTIAL, since that
 configuration runs only these), every project check passing on its netlist
-and layout, and SIGNOFF PASS again for `helston`. @@RELEASE@@
+and layout, and SIGNOFF PASS again for `helston`.
+The release run release-10 (`signoff run signoff/helston_compact.toml
+--release`) on signoff-18's build ends in **SIGNOFF PASS, 30 passed**, with
+DRC, LVS, mutants, record and the gate-level bench among them.
 
 ### Targets of release 2.2
 
@@ -155,7 +163,7 @@ placement (compact record, Release 2.2's layout).
 ### Closed and open, release 2.2
 
 Closed in signoff-18 and release-10 (commit `eb4b379`): every check of the
-sign-off command on `helston_compact` (29 passed in signoff-18, @@RELCOUNT@@
+sign-off command on `helston_compact` (29 passed in signoff-18, 30
 under the release bars in release-10), every check of its shift
 configuration, the pad and macro power bounds among them, and the project's
 checks on the compact netlist and layout: the floorplan check (4 of 4 after
