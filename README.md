@@ -211,7 +211,7 @@ Open, not on the pending list but known:
 
 ## Superseded releases
 
-Release 2.1 (eco/release-2.1.patch) was not signed off. In run signoff-17
+Release 2.1 (`eco/release-2.1.patch`) was not signed off. In run signoff-17
 (`make signoff` from a clean checkout of commit `ec02b73`) its compact
 configuration passed (29 passed, and 30 under the release bars in
 release-9), but its shift configuration failed one goal: shift pad power
