@@ -13,7 +13,7 @@ import carrier
 import channel
 import receiver
 import viterbi
-from ccsds import FRAME_SYMBOLS, PASS_SYMBOLS
+from ccsds import FRAME_SYMBOLS, MARKER_BIT_LIST, PASS_SYMBOLS, bytes_to_bits, frame_data
 
 COMMAND = "python3 model/make_cases.py tests/cases"
 WORKLOAD_ESN0 = -0.5
@@ -28,13 +28,15 @@ TURN_END_FRAMES = [(2, 1, END_FLIPS), (4, 1, END_FLIPS), (6, 2, END_FLIPS), (8, 
 # turn_return: frame, variant, bit of data byte 502 (a) or 8 (b) where the carrier turns
 RETURN_FRAMES = [(2, "a", 1), (3, "b", 2), (4, "a", 3), (5, "b", 4), (6, "a", 5), (7, "b", 6), (8, "a", 7),
                  (9, "b", 1), (10, "a", 4), (11, "b", 5)]
+# turn_near: data bit of the turn and end marker bit of the return in frames 2, 3, 4 and 5, repeated
+NEAR_PLACES = [(0, 0), (0, 6), (6, 0), (6, 6)]
 # 5e-5 rad a symbol
 SMALL_OFFSET = 5e-5 / (2 * np.pi)
 POLARITY_NOTE = ("The decoder of release 2.0 sends {frames} unflagged as their complements. It takes a start marker "
                  "that is not found in the polarity of most of its bits, where the model's rules of release 2.0 take "
                  "it as upright, so these rules send {start}.")
 # rules that each case's expect file ends with, by the release the case was made for
-PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1"}
+PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1", "2.3": "2.2"}
 
 
 @dataclass
@@ -108,6 +110,26 @@ def return_jumps(number, variant, bit):
     return [data_bit_symbol(number, 0, 0, 200), data_bit_symbol(number, 510, 0, 200)]
 
 
+def near_jumps(number):
+    """A pi turn at a data bit of frame number and a return at a bit of its end marker, by NEAR_PLACES."""
+    turn, back = NEAR_PLACES[(number - 2) % len(NEAR_PLACES)]
+    return [data_bit_symbol(number, 0, turn, 200), data_bit_symbol(number, 510, back, 200)]
+
+
+def inversion_edges(bits, sent):
+    """First and last bit of the longest run of decoded bits that differ from the bits sent."""
+    best = (0, -1)
+    first = None
+    for index, differs in enumerate([a != b for a, b in zip(bits, sent)] + [False]):
+        if differs and first is None:
+            first = index
+        elif not differs and first is not None:
+            if index - first > best[1] - best[0] + 1:
+                best = (first, index - 1)
+            first = None
+    return best
+
+
 def case_list():
     middle = FRAME_SYMBOLS // 2
     return [
@@ -167,6 +189,10 @@ def case_list():
         Case("turn_both", "a pi turn right after the start marker and a return right at the end marker in each of "
              "frames 2 to 9, both markers intact", frames=9, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=28,
              jumps=[symbol for number in range(2, 10) for symbol in return_jumps(number, "c", 0)], release="2.2"),
+        Case("turn_near", "a pi turn at data bit 0 or 6 and a return at bit 0 or 6 of the end marker in each of "
+             "frames 2 to 11, both markers intact, with light noise so that the decoder's path through each turn "
+             "changes from frame to frame", frames=11, lead=200, noise=1.5, phase=0.0, frequency=0.0, seed=320,
+             jumps=[symbol for number in range(2, 12) for symbol in near_jumps(number)], release="2.3"),
         Case("end_markers", "a pi turn that stays in data byte 250 of frame 2, whose end marker is sent with bit 26 "
              "inverted, and end markers sent with 16 and 20 bit errors after frames 3 and 5",
              frames=6, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=27,
@@ -500,7 +526,7 @@ def check_case(case, outcome, rules):
                     failures.append(f"pass one of frame 3: start marker {distance} bits from upright, end marker "
                                     f"{'found' if third.end_ok[0] else 'missed'}")
     elif case.name == "edge_bytes":
-        if rules == "2.2":
+        if rules in ("2.2", "2.3"):
             expect_states({2: "flagged", 3: "flagged", 4: "flagged"})
         else:
             expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
@@ -528,10 +554,25 @@ def check_case(case, outcome, rules):
     elif case.name == "turn_both":
         if rules == "2.1" and not any(state == "complement" for state in states.values()):
             failures.append("no frame sent as its complement")
+    elif case.name == "turn_near":
+        if rules == "2.2" and not any(state == "complement" for state in states.values()):
+            failures.append("no frame sent as its complement")
+        # the decoder's two paths through a turn start its inversion there or six bits before it: each place must
+        # see both, read from pass one's bits against the bits sent
+        paths = {}
+        for number, result in by_number.items():
+            turn, back = NEAR_PLACES[(number - 2) % len(NEAR_PLACES)]
+            sent = MARKER_BIT_LIST + bytes_to_bits(frame_data(outcome.truth[number - 1])) + MARKER_BIT_LIST
+            first, last = inversion_edges(result.pass_one_bits, sent)
+            paths.setdefault(("turn", turn), set()).add(first <= 32 + turn - 4)
+            paths.setdefault(("return", back), set()).add(last <= 4111 + back - 4)
+        single = sorted(f"{kind} at bit {bit}" for (kind, bit), seen in paths.items() if len(seen) < 2)
+        if single:
+            failures.append(f"one path only: {', '.join(single)}")
     elif case.name == "end_markers":
         if rules == "2.1":
             expect_states({2: "flagged", 3: "ok", 4: "flagged", 5: "ok", 6: "flagged"})
-        elif rules == "2.2":
+        elif rules in ("2.2", "2.3"):
             expect_states({2: "ok", 3: "flagged", 4: "flagged", 5: "flagged", 6: "flagged"})
             second = frame(2)
             if second and not second.slip_en:

@@ -126,9 +126,13 @@ class Run:
     lock_losses: list = field(default_factory=list)
 
 
-RULES = ("2.0", "2.1", "2.2")
-CURRENT_RULES = "2.2"
+RULES = ("2.0", "2.1", "2.2", "2.3")
+CURRENT_RULES = "2.3"
 NEAR_ERRORS = 8
+# excess of an abrupt pi turn without noise, six symbols against their sign at soft values 2 and 5, and what of it
+# the pass's end leaves of a turn late in an end marker with errors
+TURN_EXCESS = 18
+SHORT_EXCESS = 9
 
 
 def marker_evidence(distance, max_errors):
@@ -138,8 +142,21 @@ def marker_evidence(distance, max_errors):
     return found, distance > 16, distance == 16, near, distance in (0, 32)
 
 
+def turn_traces(decoded, start_exact, end_exact):
+    """Whether the excess of the best metric over the floor shows a turn next to the start and the end marker.
+
+    A turn's excess comes within 20 bits of it. After an exact start marker it lies in data bytes 0 to 3 (frame
+    bytes 4 to 7); after one with errors the turn can lie inside it, so frame bytes 2 and 3 count too. An end
+    marker's turn lies in its own bytes 514 to 517, and the pass ends with them, so after an end marker with errors
+    the excess of a late turn is partly cut off."""
+    excess = decoded["excess"]
+    start = excess[8] - excess[4 if start_exact else 2]
+    end = excess[518] - excess[514]
+    return start >= TURN_EXCESS, end >= (TURN_EXCESS if end_exact else SHORT_EXCESS)
+
+
 def mended_pass(decoded, max_errors, rules):
-    """A pass under the rules of release 2.1 or 2.2: polarity from both markers, slip repair, complement rule.
+    """A pass under the rules of release 2.1, 2.2 or 2.3: polarity from both markers, slip repair, complement rule.
 
     Returns the stored region, the pass's report and the decode with codewords taken only where the
     polarity is decided and the complement rule holds."""
@@ -160,6 +177,13 @@ def mended_pass(decoded, max_errors, rules):
     # bytes may be turned from its end on
     if rules == "2.2" and decoded["start_turned"]:
         decided = False
+    # in 2.3 the decode's trace of a turn next to each marker leaves the polarity open, as does one next to the end
+    # marker after a slip repaired from data byte 0, since either can turn every data byte and leave RS nothing
+    turns = False
+    if rules == "2.3":
+        start_trace, end_trace = turn_traces(decoded, start_exact, end_exact)
+        turns = end_trace and (start_trace or (slip and decoded["slip_byte"] == 4))
+        decided = decided and not turns
     region = [byte ^ 0xFF if start_inv else byte for byte in decoded["bytes"][4:514]]
     if slip:
         for index in range(max(decoded["slip_byte"] - 4, 0), FRAME_DATA_BYTES):
@@ -177,9 +201,9 @@ def mended_pass(decoded, max_errors, rules):
             counts[index] = len(errors)
             edges[index] = [bool(errors.get(0)), bool(errors.get(254))]
     (a_start, a_end), (b_start, b_end) = edges
-    # in 2.2 a correction next to either marker fires, since a complement that starts or ends at the other
+    # from 2.2 a correction next to either marker fires, since a complement that starts or ends at the other
     # marker leaves the same corrections as genuine errors
-    if slip or rules == "2.2":
+    if slip or rules in ("2.2", "2.3"):
         fired = a_start or a_end or b_start or b_end
     else:
         fired = (a_start and (b_end or a_end)) or (b_start and b_end)
@@ -188,7 +212,7 @@ def mended_pass(decoded, max_errors, rules):
                     conflict=fired)
     report = {"start_ok": start_ok, "start_inv": start_inv, "end_ok": end_ok, "end_inv": end_inv,
               "start_exact": start_exact, "end_exact": end_exact, "slip": slip, "decided": decided,
-              "decodable": decodable}
+              "decodable": decodable, "turns": turns}
     return join_codewords(codewords), report, result
 
 
@@ -258,7 +282,7 @@ def process_frame(samples_i, samples_q, boundary, state, gains, tail_bits, tail_
 
 
 def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok, marker_errors, rules):
-    """process_frame under the rules of release 2.1 or 2.2."""
+    """process_frame under the rules of release 2.1, 2.2 or 2.3."""
     window_i = samples_i[boundary:boundary + PASS_SYMBOLS]
     window_q = samples_q[boundary:boundary + PASS_SYMBOLS]
 
@@ -278,10 +302,12 @@ def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits
     region1, report2, decode2 = mended_pass(pass2, marker_errors, rules)
 
     # output choice: a codeword taken by both passes, once as the other's complement, is taken from neither,
-    # and in 2.2 a complement rule that fired in either pass takes both codewords from neither
+    # from 2.2 a complement rule that fired in either pass takes both codewords from neither, and in 2.3 so do
+    # turns next to the markers in either pass
     complement = [all(region0[index + offset] ^ region1[index + offset] == 0xFF for offset in (0, 2))
                   for index in range(2)]
-    vetoed = rules == "2.2" and (decode1.conflict or decode2.conflict)
+    vetoed = rules in ("2.2", "2.3") and (decode1.conflict or decode2.conflict)
+    vetoed |= report1["turns"] or report2["turns"]
     pick_two = [decode2.ok[index] and not (decode1.ok[index] and complement[index]) and not vetoed
                 for index in range(2)]
     pick_one = [decode1.ok[index] and not (decode2.ok[index] and complement[index]) and not vetoed

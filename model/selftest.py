@@ -176,14 +176,18 @@ def check_marker_turned():
     assert not viterbi.marker_turned(marker), "upright marker"
 
 
-def edge_pass(start_distance, end_distance, edges=(), start_turned=False):
-    """A decoded pass of a random frame with the given marker distances and data bytes XOR 0xFF."""
+def edge_pass(start_distance, end_distance, edges=(), start_turned=False, byte_excess=None, slip_byte=4):
+    """A decoded pass of a random frame with the given marker distances, data bytes XOR 0xFF and excess of the best
+    metric in frame bytes {byte: excess}."""
     rng = np.random.default_rng(13)
     data = ccsds.frame_data([int(value) for value in rng.integers(0, 256, ccsds.INFO_BYTES)])
     for index in edges:
         data[index] ^= 0xFF
+    steps = [0] * 519
+    for index, value in (byte_excess or {}).items():
+        steps[index + 1] = value
     return {"bytes": [0] * 4 + data + [0] * 4, "start_distance": start_distance, "end_distance": end_distance,
-            "start_turned": start_turned, "slip_byte": 4}
+            "start_turned": start_turned, "slip_byte": slip_byte, "excess": list(np.cumsum(steps))}
 
 
 def check_polarity_rules():
@@ -196,6 +200,28 @@ def check_polarity_rules():
     # a start marker with its last six bits turned
     found = [receiver.mended_pass(edge_pass(6, 0, start_turned=True), 2, rules)[1]["decided"] for rules in ("2.1", "2.2")]
     assert found == [True, False], f"turned start marker: decided {found}, expected [True, False]"
+
+
+def check_turn_rules():
+    # start distance, end distance, excess by frame byte, slip byte, decided under 2.2 and under 2.3
+    table = [(0, 0, {}, 4, True, True), (0, 0, {4: 9, 7: 9, 515: 18}, 4, True, False),
+             (0, 0, {5: 18}, 4, True, True), (0, 0, {515: 18}, 4, True, True),
+             (0, 0, {3: 18, 515: 18}, 4, True, True), (2, 0, {3: 18, 515: 18}, 4, True, False),
+             (0, 2, {5: 18, 517: 9}, 4, True, False), (0, 0, {5: 18, 517: 9}, 4, True, True),
+             (0, 32, {515: 18}, 4, True, False), (0, 32, {515: 18}, 5, True, True), (0, 32, {5: 18}, 4, True, True)]
+    for start, end, excess, slip_byte, *decided in table:
+        decoded = edge_pass(start, end, byte_excess=excess, slip_byte=slip_byte)
+        found = [receiver.mended_pass(decoded, 2, rules)[1]["decided"] for rules in ("2.2", "2.3")]
+        assert found == decided, f"markers {start} and {end}, excess {excess}, slip byte {slip_byte}: decided {found}"
+
+    # a turn at data bit 6 and a return at end marker bit 6 without noise leave 18 in each window
+    rng = np.random.default_rng(17)
+    bits = ccsds.MARKER_BIT_LIST + [int(value) for value in rng.integers(0, 2, 8 * 510)] + ccsds.MARKER_BIT_LIST
+    symbols, _ = ccsds.conv_encode(bits, 0x15)
+    soft = [5 if symbol ^ (38 <= index // 2 < 4118) else 2 for index, symbol in enumerate(symbols)]
+    excess = viterbi.decode_pass(soft, 2, "2.3")["excess"]
+    windows = (excess[8] - excess[4], excess[518] - excess[514], excess[-1])
+    assert windows == (18, 18, 36), f"excess after the turn, at the end marker and in all {windows}"
 
 
 def check_complement_rules():
@@ -297,7 +323,7 @@ def check_quantiser():
 
 CHECKS = [check_field, check_dual_basis, check_generator, check_codewords, check_decoder, check_complement_rule,
           check_slip_repair, check_encoder, check_viterbi, check_pass_end_state, check_marker_turned, check_polarity_rules,
-          check_complement_rules, check_table, check_loop_steps, check_loop_golden,
+          check_turn_rules, check_complement_rules, check_table, check_loop_steps, check_loop_golden,
           check_quantiser, check_stream_errors, check_noiseless_channel, check_receiver]
 
 

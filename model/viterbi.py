@@ -81,14 +81,15 @@ def match_marker(bits, max_errors):
 def decode_pass(soft, max_errors, rules="2.0"):
     """Pass decode of 8,288 soft symbols: frame bytes 0 to 517 and the marker and slip reports.
 
-    rules names the decoder release: 2.1 and 2.2 score slips as their decoders do, and 2.2 starts the
-    traceback from the best state where it beats both marker states."""
+    rules names the decoder release: 2.1 and later score slips as their decoders do, and 2.2 and later start the
+    traceback from the best state where it beats both marker states. "excess" is the excess of the best metric
+    over the floor at the end of each frame byte, after byte count - 1 at index count."""
     decisions, metrics, best = forward(soft)
     if metrics[MARKER_END_STATE_INVERTED] < metrics[MARKER_END_STATE]:
         end_state = MARKER_END_STATE_INVERTED
     else:
         end_state = MARKER_END_STATE
-    if rules == "2.2":
+    if rules in ("2.2", "2.3"):
         # a marker sent with a bit error in its last six bits ends the path away from both marker states
         best_state = int(np.argmin(metrics))
         if metrics[best_state] < metrics[end_state]:
@@ -117,6 +118,7 @@ def decode_pass(soft, max_errors, rules="2.0"):
     peak = int(np.argmax(growth))
     slip_byte = int(counts[peak]) - SLIP_OFFSET if growth[peak] > 0 else 4
     return {
+        "excess": [int(value) for value in byte_best - byte_floor],
         "bytes": frame,
         "bits": bits,
         "start_ok": start_ok,
