@@ -158,12 +158,12 @@ eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
 	fi; \
 	exit $$status
 
-# release 2.2, the compact part: the copy with the five patches applied in order
+# release 2.3, the compact part: the copy with the six patches applied in order
 
 COMPACT := $(BUILD)/compact
 COMPACT_SOURCES := $(COMPACT)/src
-RELEASE21_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch eco/release-2.1.patch
-COMPACT_PATCHES := $(RELEASE21_PATCHES) eco/release-2.2.patch
+RELEASE22_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch eco/release-2.1.patch eco/release-2.2.patch
+COMPACT_PATCHES := $(RELEASE22_PATCHES) eco/release-2.3.patch
 COMPACT_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(COMPACT_PATCHES))
 
 $(COMPACT)/sources.stamp: FORCE
@@ -177,15 +177,15 @@ $(COMPACT_SOURCES)/%: $(COMPACT)/sources.done ;
 
 compact-sources: $(COMPACT)/design.json
 
-# release 2.1's sources, whose decoder the decoder case judges
-RELEASE21 := $(BUILD)/release-2.1
-RELEASE21_SOURCES := $(RELEASE21)/src
-RELEASE21_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE21_PATCHES))
+# release 2.2's sources, whose decoder the decoder case judges
+RELEASE22 := $(BUILD)/release-2.2
+RELEASE22_SOURCES := $(RELEASE22)/src
+RELEASE22_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE22_PATCHES))
 
-$(RELEASE21)/sources.stamp: FORCE
-	@scripts/stamp.sh $@ $(shell $(RELEASE21_COPY) --inputs) scripts/eco_sources.py
-$(RELEASE21)/sources.done: $(RELEASE21)/sources.stamp
-	$(RELEASE21_COPY) $(RELEASE21_SOURCES)
+$(RELEASE22)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(shell $(RELEASE22_COPY) --inputs) scripts/eco_sources.py
+$(RELEASE22)/sources.done: $(RELEASE22)/sources.stamp
+	$(RELEASE22_COPY) $(RELEASE22_SOURCES)
 	touch $@
-$(RELEASE21)/design.json: $(RELEASE21)/sources.done
-	@test -s $@ || $(RELEASE21_COPY) $(RELEASE21_SOURCES)
+$(RELEASE22)/design.json: $(RELEASE22)/sources.done
+	@test -s $@ || $(RELEASE22_COPY) $(RELEASE22_SOURCES)
