@@ -116,6 +116,14 @@ def near_jumps(number):
     return [data_bit_symbol(number, 0, turn, 200), data_bit_symbol(number, 510, back, 200)]
 
 
+def return_turn_jumps(number):
+    """A turn that stays from data byte 250 of frame number and a return at its end marker's last bit, then in the next
+    frame a turn at data bit 1 and a return at bit 1 of its end marker."""
+    following = number + 1
+    return [data_bit_symbol(number, 250, 4, 200), frame_symbol(following, 2 * 31, 200),
+            data_bit_symbol(following, 0, 1, 200), data_bit_symbol(following, 510, 1, 200)]
+
+
 def inversion_edges(bits, sent):
     """First and last bit of the longest run of decoded bits that differ from the bits sent."""
     best = (0, -1)
@@ -193,6 +201,10 @@ def case_list():
              "frames 2 to 11, both markers intact, with light noise so that the decoder's path through each turn "
              "changes from frame to frame", frames=11, lead=200, noise=1.5, phase=0.0, frequency=0.0, seed=320,
              jumps=[symbol for number in range(2, 12) for symbol in near_jumps(number)], release="2.3"),
+        Case("return_turn", "a turn that stays in data byte 250 of frames 2, 4 and 6 and a return at the last bit of "
+             "their end markers, then in frames 3, 5 and 7 a turn at data bit 1 and a return at bit 1 of the end marker",
+             frames=7, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=29,
+             jumps=[symbol for number in (2, 4, 6) for symbol in return_turn_jumps(number)], release="2.3"),
         Case("end_markers", "a pi turn that stays in data byte 250 of frame 2, whose end marker is sent with bit 26 "
              "inverted, and end markers sent with 16 and 20 bit errors after frames 3 and 5",
              frames=6, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=27,
@@ -569,6 +581,15 @@ def check_case(case, outcome, rules):
         single = sorted(f"{kind} at bit {bit}" for (kind, bit), seen in paths.items() if len(seen) < 2)
         if single:
             failures.append(f"one path only: {', '.join(single)}")
+    elif case.name == "return_turn":
+        if rules == "2.2" and not any(state == "complement" for state in states.values()):
+            failures.append("no frame sent as its complement")
+        if rules == "2.3":
+            expect_states({2: "ok", 3: "flagged", 4: "ok", 5: "flagged", 6: "ok", 7: "flagged"})
+            for number in (3, 5, 7):
+                result = frame(number)
+                if result and not (result.slips[0] and result.slip_bytes[0] == 4):
+                    failures.append(f"pass one of frame {number} did not repair a slip from byte 4")
     elif case.name == "end_markers":
         if rules == "2.1":
             expect_states({2: "flagged", 3: "ok", 4: "flagged", 5: "ok", 6: "flagged"})
