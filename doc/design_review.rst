@@ -207,12 +207,15 @@ Second review
      - Each pass takes its polarity from both markers. A pass whose
        codewords were corrected next to either marker takes neither
        codeword, and then neither does the other pass, so the frame is
-       flagged (specification, RS decoder). Releases 1.0 to 2.0 inverted a
-       codeword corrected by 0xFF in both bytes next to each marker, and
-       release 2.1 needed corrections next to both markers where no slip
-       was repaired, which F21, F22, F25 and F26 found wanting.
+       flagged (specification, RS decoder). A pass whose decode shows a
+       turn next to both markers is left open in the same way (release
+       2.3). Releases 1.0 to 2.0 inverted a codeword corrected by 0xFF in
+       both bytes next to each marker, release 2.1 needed corrections next
+       to both markers where no slip was repaired, and release 2.2 read no
+       trace of a turn, which F21, F22, F25, F26 and F28 found wanting.
      - ``slip`` (cases slip_edges, turn_return and turn_both, flagged
-       since release 2.2), ``make compact-decoder-case``
+       since release 2.2), ``polarity`` (case turn_near, flagged since
+       release 2.3), ``make compact-decoder-case``
    * - R2
      - Lock is never dropped, so a moved frame boundary or an overflow
        flags every frame until a host reset.
@@ -934,7 +937,53 @@ Review of release 2.1's decoder and shift power
        scan-in pad drove 60 to 146 fF of wire to its chain.
      - moderate
      - Each scan-in pad of the compact part drives a repeater in the top
-       row about 50 um away, and the scan clock's root buffer is a buf_4,
+       row about 50 um away, and the scan clock's root buffer is a buf_2,
        which puts less input capacitance on its pad (shift power record,
        Release 2.2).
      - the shift configuration's pad power goal, signoff-18 (25.41983 mW)
+
+Review of release 2.2's decoder
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F28
+     - A pi turn at data bit 0 or 6 and a return at bit 0 or 6 of the end
+       marker, both markers sent intact, without noise. Across an abrupt
+       turn the decode keeps one of two paths of equal metric, inverted
+       from the turn or from six bits before it. Where both paths end the
+       inversion at a marker's edge, the markers decode exact, within
+       ``marker_errors`` or leaning to the start marker's polarity, RS
+       decodes both codewords to their complements without a correction,
+       and the frame leaves unflagged. The start marker rule of F26 saw
+       only the one pattern in which exactly its last six bits are turned.
+     - serious
+     - Release 2.3 sums the excess of the best metric next to each marker,
+       where a turn leaves 18 within 20 bits, and leaves a pass open, and
+       takes no codeword from either pass, when both markers show a turn
+       (specification, Viterbi decoder and RS decoder). The rule for the
+       turned start marker is removed, since the traces cover it.
+     - ``make compact-decoder-case`` (case turn_near, which release 2.2's
+       RTL sends as complements in 5 of 10 frames), viterbi_tb
+   * - F29
+     - A return that the previous frame places at its end marker's last bit
+       and a turn at this frame's data bit 1 leave two upright bits between
+       an inverted start marker and inverted data, and a return at the end
+       marker. The start shows less excess than one turn, the slip score
+       places the slip at data byte 0, and the repair inverts every data
+       byte, which RS takes without a correction (found by the model over
+       1,024 frames with a turn and a return drawn near the markers).
+     - serious
+     - A pass with a slip repaired from data byte 0 (slip byte 4) whose end
+       marker shows a turn is left open.
+     - ``make compact-decoder-case`` (case return_turn, which release 2.2's
+       RTL sends as complements in frames 3, 5 and 7), the model's selftest
+       (turn rules)
+

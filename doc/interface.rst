@@ -194,16 +194,17 @@ with the byte pins. It shows the flag of the frame whose byte is on
 low.
 
 A frame is flagged when one of its two codewords is taken from neither
-pass. In release 2.2 a pass takes the codewords that RS decoded only when
-its markers decide its polarity and RS corrected none of the four bytes next
-to the markers (A0, B0, A254 and B254). No codeword is taken when either
-pass corrected one of them, and a codeword that the two passes hold as
-complements is taken from neither (specification, RS decoder). A frame with a
-pi slip, or a slip and a return, of the carrier therefore leaves exact or
-flagged in every decoder case of the chip testbench. Genuine errors in those four bytes flag the frame, since
-they cannot be told from such a complement. In releases 1.0 to 2.0 a pass
-takes every codeword that RS decoded, whatever its markers (unit
-interfaces, RS decoder).
+pass. In release 2.3 a frame leaves unflagged only when each of its
+codewords comes from a pass that RS decoded it in, whose markers decided its
+polarity and whose decode showed no turn at both markers, and when neither
+pass corrected any of the four bytes next to the markers (A0, B0, A254 and
+B254) or showed turns at its markers. A codeword that the two passes hold as
+complements is taken from neither (specification, RS decoder). Genuine
+errors in those four bytes flag the frame, since they cannot be told from a
+complement. A turn of the carrier whose trace noise hides, or turns less
+than 20 bits apart, can still leave a frame unflagged as its complement. In
+releases 1.0 to 2.0 a pass takes every codeword that RS decoded, whatever its
+markers (unit interfaces, RS decoder).
 
 Register ring
 -------------

@@ -559,8 +559,8 @@ bytes, the next frame's 4 marker bytes). It reports the start marker before
 byte 4 leaves, and at the end the next marker and the data byte at which a pi
 slip most likely happened. For each marker it reports whether it was found,
 the polarity that its 32 bits lie nearer (upright at a distance of 16), whether
-they lie at exactly 16 bits from both, and, for the start marker, whether they
-differ from one polarity in exactly their last six bits. A byte's score is
+they lie at exactly 16 bits from both, and whether the decode shows a turn
+next to it (below). A byte's score is
 five times the excess of the best path metric's growth over the byte above
 the sum of each step's smallest branch metric, plus a weight for each of the
 byte's 16 soft values: 0, 3, 4 or 8 as ``min(s, 7 - s)`` is 0, 1, 2 or 3. The
@@ -572,6 +572,18 @@ between 1 and 2, while an abrupt slip costs the best path at least six
 symbols against their sign, an excess of 18 and a score of 90. The decoder
 reports the second byte of the first four-byte window with the highest score,
 and byte 4 when no window scores above zero.
+
+Without noise an abrupt pi turn at bit t raises the excess by exactly 18, in
+steps of 3 at bits t + 1, t + 7, t + 9, t + 11, t + 16 and t + 20, whichever
+of its two paths of equal metric the decoder keeps. One path inverts the bits
+from the turn on and the other from six bits before it. The excess of frame
+bytes 4 to 7 is the start marker's trace when the marker is exact (its 32 bits
+equal one polarity), and that of bytes 2 to 7 when it has errors, since a turn
+inside the marker then starts earlier. The excess of the end marker's own
+bytes 514 to 517 is its trace, and the pass ends with its last bit, so a turn
+late in the marker leaves only part of it there. A marker shows a turn when
+its trace reaches 18, or 9 for an end marker with errors. The sums run as the
+trellis advances and stop at 31, so the traces add no cycle to a pass.
 
 RS decoder
 ----------
@@ -614,21 +626,23 @@ leans to. An end marker that is not found must lean to the start marker's,
 since a slip may lie anywhere in the frame. A marker at 16 bits from both
 leaves the polarity open.
 
-A frame decoded to its complement between a slip and a return, or after a
-slip repair placed at the wrong end, has corrections next to the markers,
-next to one of them only where the slip or the return lies exactly at the
-other. The complement rule reads whether symbol 0 and symbol 254 of each
-codeword were corrected, by any value: A0 is frame byte 0, B0 byte 1, A254
-byte 508 and B254 byte 509. The rule fires when any of the four was. When
-it fires, or the polarity is open, neither codeword of the pass is taken.
-No codeword is inverted in place. Genuine errors in those four bytes cannot
-be told from such a complement, so they flag the frame too.
+A turn and a return next to the two markers can invert every data byte and
+leave both markers exact, within ``marker_errors`` or leaning to the same
+polarity, with nothing for RS to correct. The pass then shows a turn at both
+markers (Viterbi decoder), and its polarity is open. A slip repaired from
+frame byte 4 inverts every data byte, which a return at the end marker alone
+mimics, so such a pass whose end marker shows a turn is open too.
 
-A pi turn right after the start marker leaves the decoder in the state of
-the complement, so the marker's last six bits are decoded turned. A start
-marker whose bits differ from one polarity in exactly their last six leaves
-the polarity of the pass open, since the frame's bytes may be turned from
-its end on.
+A turn or return that lies in the data, away from the markers, leaves the
+bytes between it and the nearer marker in the other polarity. A complement
+decode then corrects symbol 0 or symbol 254 of a codeword, or fails where
+those bytes hold more than 16 symbols of it. The complement rule reads
+whether symbol 0 and symbol 254 of each codeword were corrected, by any
+value: A0 is frame byte 0, B0 byte 1, A254 byte 508 and B254 byte 509. The
+rule fires when any of the four was. When it fires, or the polarity is open,
+neither codeword of the pass is taken. No codeword is inverted in place.
+Genuine errors in those four bytes cannot be told from such a complement,
+so they flag the frame too.
 
 The re-encoder encodes the frame, marker included, from the codewords that
 pass one took and the previous frame's last six bits into the known-symbol
@@ -638,10 +652,17 @@ pass two where pass two took it, else from pass one where pass one took it,
 else from pass two, and writes the 446 information bytes to a free output
 slot. A codeword that both passes took, with both of its symbols 0 and 1
 differing by ``0xFF`` between the regions, is taken from neither. When the
-complement rule fired in either pass, no codeword is taken from either, since
-the other pass's decode can place the same turn inside a marker, where the
-rule does not see it. The frame is flagged
+complement rule fired, or a pass showed turns at its markers as above, in
+either pass, no codeword is taken from either, since the other pass's decode
+can place the same turn where it shows neither. The frame is flagged
 uncorrectable when a codeword was taken from neither pass.
+
+A frame therefore leaves unflagged only when each codeword comes from a pass
+whose polarity its markers decided, with at most 16 corrections, and neither
+pass corrected symbol 0 or 254 of either codeword or showed turns at its
+markers. A turn whose trace noise hides, or turns less than 20 bits apart,
+which leave less excess than one turn, can still leave a complement
+unflagged.
 ``CORRECTED_COUNT`` adds the corrections of the codewords that the passes
 took.
 
@@ -1437,12 +1458,12 @@ Compact derivative
 The compact part is a second part with release 1.2's function while
 ``scan_en`` is 0 but for the decoder, and with every port of the ten macros
 deselected while ``scan_en`` is 1 (Macro selects in shift, below). Release
-2.0 brought the deselect, and release 2.2, the part offered, the decoder's
+2.0 brought the deselect, and release 2.3, the part offered, the decoder's
 rules of the Viterbi decoder and RS decoder sections above. The decoders of
 the earlier releases differ from it as the unit interfaces give.
-Release 2.2's sources are the 1.0 sources with the patches of releases
-1.1, 1.2, 2.0, 2.1 and 2.2 (``eco/release-2.2.patch``), and its chip
-testbench is release 1.2's with one more scan case and ten decoder cases.
+Release 2.3's sources are the 1.0 sources with the patches of releases
+1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 (``eco/release-2.3.patch``), and its chip
+testbench is release 1.2's with one more scan case and twelve decoder cases.
 Release 1.2 is withdrawn, since its decoder cannot be mended in metal. The
 part is laid out anew on a smaller die, and it carries a field of spare
 cells so that its next logic ECO can be made in metal alone. Clocks, modes,
@@ -1468,7 +1489,7 @@ contents and then zeros, so whether it sees a fault depends on the chain
 order. Release 1.2's layout passes it, and the compact layout of release
 1.2's function failed it with 18 faults (run signoff-14).
 
-Release 2.0, and releases 2.1 and 2.2 with it, hold ``MEN`` and ``BIST_MEN`` of
+Release 2.0, and releases 2.1 to 2.3 with it, hold ``MEN`` and ``BIST_MEN`` of
 every port at 0 while ``scan_en`` is 1, beside the enables and data that
 release 1.2 holds, with a gate in each SRAM wrapper (22 pins in all). The two ``scan_en`` edges need
 the following, from the model's rule.
@@ -1493,7 +1514,7 @@ the following, from the model's rule.
 While ``scan_en`` is 1 the macros keep their contents. After a capture of
 pattern data their contents are undefined, and a BIST run after scan needs
 a reset first (integration notes, Scan procedure). The routed compact core
-is proved equal to release 2.2's own RTL with ``scan_en`` and ``test_mode``
+is proved equal to release 2.3's own RTL with ``scan_en`` and ``test_mode``
 held at 0 (``make compact-prove``).
 
 The chip testbench's scan case closes the test-mode part of its

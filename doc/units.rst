@@ -187,22 +187,25 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
      - out
      - pass: frame bytes 0 to 517 in order, at most one a cycle, raw
        polarity, no back-pressure
-   * - ``start_ok``, ``start_inv``, ``start_tie``, ``start_turned``
+   * - ``start_ok``, ``start_inv``, ``start_tie``
      - out
      - start marker (bytes 0 to 3) matched, the polarity that its bits lie
-       nearer (upright at a distance of 16), its bits at exactly 16 from
-       both (``start_tie``), and its bits differing from one polarity in
-       exactly their last six (``start_turned``, release 2.2); valid from
-       the cycle byte 3 is emitted until the next ``start``
+       nearer (upright at a distance of 16), and its bits at exactly 16
+       from both (``start_tie``); valid from the cycle byte 3 is emitted
+       until the next ``start``
    * - ``done``, ``end_ok``, ``end_inv``, ``end_tie``
      - out
      - pass finished (byte 517 emitted); next marker matched, its polarity
-       and its tie as for the start marker (``end_tie``, release 2.2)
+       and its tie as for the start marker (``end_tie``, from release 2.2)
    * - ``slip_byte[9:0]``
      - out
      - with ``done``: frame byte index (4 to 513) where the slip score over
        four bytes peaked, reported at the window's second byte, the first
        such window when several tie, and 4 when no window scores above 0
+   * - ``start_trace``, ``end_trace``
+     - out
+     - with ``done``: the decode shows a turn next to the start marker and
+       next to the end marker (release 2.3)
    * - ``busy``
      - out
      - running
@@ -214,18 +217,28 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
      - out
      - BIST results of ``u_surv0`` and ``u_surv1``
 
-In releases 2.1 and 2.2 a byte's slip score is five times the excess of the best
+From release 2.1 a byte's slip score is five times the excess of the best
 metric's growth over the sum of each step's smallest branch metric, plus a
 weight for each of the byte's 16 soft values s: 0, 3, 4 or 8 as
 ``min(s, 7 - s)`` is 0, 1, 2 or 3. ``viterbi_slip`` keeps both terms in one
 accumulator, which adds five times the growth at each byte and subtracts 0,
 2, 6 or 7 for each soft value. In releases 1.0 to 2.0 the score is the
 growth plus its excess over the same sum, and the marker ports
-``start_tie``, ``start_turned`` and ``end_tie`` are absent. Release 2.1
-reports ``end_near`` (the end marker's bits within 8 of the polarity that
-they lie nearer) in place of ``start_turned`` and ``end_tie``.
+``start_tie`` and ``end_tie`` are absent. Release 2.1 reports ``end_near``
+(the end marker's bits within 8 of the polarity that they lie nearer) in
+place of ``end_tie``. Release 2.2 reports ``start_turned`` (the start
+marker's bits differing from one polarity in exactly their last six) in
+place of ``start_trace`` and ``end_trace``.
 
-In release 2.2 the traceback at the end of a pass starts from
+In release 2.3 ``viterbi_slip`` also sums the excess alone, without the
+weights, over frame bytes 2 and 3, 4 to 7 and 514 to 517, each sum stopping
+at 31. ``viterbi_marker`` reports whether each marker is exact (its bits at
+0 or 32 from the upright marker). ``start_trace`` is the sum of bytes 4 to 7
+at 18 or more after an exact start marker, else that of bytes 2 to 7, and
+``end_trace`` the sum of bytes 514 to 517 at 18 or more after an exact end
+marker, else at 9 or more (specification, Viterbi decoder).
+
+From release 2.2 the traceback at the end of a pass starts from
 ``best_state`` when ``best_metric`` is smaller than the metric of the
 better marker state, and from that marker state otherwise. In the earlier
 releases it always starts from the marker state.
@@ -309,13 +322,13 @@ Files: ``rs_*.sv``. Holds ``u_cw`` and ``u_known``.
 locator's degree is undone by a second sweep that writes the same masks
 again.
 
-In releases 2.1 and 2.2 ``rs_decoder`` also reports, from ``rs_chien``'s
+From release 2.1 ``rs_decoder`` also reports, from ``rs_chien``'s
 sweep, ``start_corrected`` and ``end_corrected`` of a codeword that
 decoded: symbol 0 or symbol 254 was corrected by any nonzero value. No
 codeword is inverted in place. ``cw_ok`` holds the codewords that RS
 decoded when ``trust`` was high and the complement rule did not fire, and
 is 0 otherwise, and ``errors`` counts the corrections of the same
-codewords. The rule reads these for A0, A254, B0 and B254. In release 2.2
+codewords. The rule reads these for A0, A254, B0 and B254. From release 2.2
 it fires when any of the four was corrected, and ``conflict`` shows it to
 the frame scheduler. In release 2.1 it fires without a slip repair only
 when A0 and B254, A0 and A254, or B0 and B254 were corrected, and
@@ -438,9 +451,9 @@ frame count, ``frame_cycles`` and the status counters.
      - commands to the Viterbi decoder
    * - ``viterbi_found``, ``viterbi_found_sym[15:0]``,
        ``viterbi_start_ok``, ``viterbi_start_inv``, ``viterbi_start_tie``,
-       ``viterbi_start_turned``, ``viterbi_done``, ``viterbi_end_ok``,
-       ``viterbi_end_inv``, ``viterbi_end_tie``, ``viterbi_slip_byte[9:0]``,
-       ``viterbi_busy``
+       ``viterbi_done``, ``viterbi_end_ok``, ``viterbi_end_inv``,
+       ``viterbi_end_tie``, ``viterbi_slip_byte[9:0]``,
+       ``viterbi_start_trace``, ``viterbi_end_trace``, ``viterbi_busy``
      - in
      - from the Viterbi decoder
    * - ``rs_region``, ``rs_decode``, ``rs_slip_en``, ``rs_slip_byte[9:0]``,
@@ -485,21 +498,24 @@ frame count, ``frame_cycles`` and the status counters.
        both codewords, else the sum of both passes' up to 63, with a
        codeword taken from neither counted as pass two's
 
-In release 2.2 each pass's polarity is decided from its two markers
+In release 2.3 each pass's polarity is decided from its two markers
 (specification, RS decoder). It is decided when both markers are found,
 when only the start marker is found and the end marker is not tied and
 leans to the start marker's polarity, and when only the end marker is found
 and the start marker is not tied and leans to the end marker's polarity,
-but never when the start marker reads turned (``viterbi_start_turned``).
-Either pass repairs a slip (``rs_slip_en``) when both markers are found with
-different polarities, and ``rs_trust`` carries the decision. ``rs_conflict``
-is kept for each pass, and when it was set in either, no codeword is taken
-from either pass. Otherwise codeword c is taken from pass two where pass two
+but never when the pass shows turns: ``viterbi_end_trace`` with
+``viterbi_start_trace``, or with a slip repaired from byte 4
+(``viterbi_slip_byte`` 4). Either pass repairs a slip (``rs_slip_en``) when
+both markers are found with different polarities, and ``rs_trust`` carries
+the decision. ``rs_conflict`` or the pass's turns are kept for each pass,
+and when either was set in either pass, no codeword is taken from either
+pass. Release 2.2 has no traces and leaves a pass open when the start
+marker reads turned (``viterbi_start_turned``) instead. Otherwise codeword c is taken from pass two where pass two
 took it, else from pass one where pass one took it, and is taken from
 neither when both passes took it and ``rs_complement[c]`` is set. Release
 2.1 counts an end marker that is not found against the start marker only
-within 8 bits of the other polarity (``viterbi_end_near``), has no turned
-start marker, and ignores ``rs_conflict``. ``rs_src_region[c]`` is 0 only for a codeword
+within 8 bits of the other polarity (``viterbi_end_near``), has neither
+traces nor a turned start marker, and ignores ``rs_conflict``. ``rs_src_region[c]`` is 0 only for a codeword
 taken from pass one. The lock count reads ``rs_cw_decoded``, so a frame
 is bad, as in the earlier releases, when neither pass found its start
 marker and neither decoded a codeword.

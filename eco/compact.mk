@@ -96,12 +96,13 @@ compact-prove: $(COMPACT)/pnr/final.v $(COMPACT_SYNTH)/helston_chip.v
 	python3 scripts/core_netlist.py $(COMPACT_PNR)/final.v $(COMPACT_PROVE)/core.v --top helston_core --drop scan_out
 	$(call prove_core,$(COMPACT_PROVE)/release_2.3,$(COMPACT_PROVE)/core.v,$(filter-out %/helston_chip.sv,$(COMPACT_RTL)),$(realpath $(COMPACT_SYNTH))/stages)
 
-# The chip bench's decoder case of release 2.3, inside its polarity run, on release 2.2's RTL, where the run must
-# fail on that case alone, and on release 2.3's, where it must pass. Both take the bench of the 2.3 sources.
+# The chip bench's decoder cases of release 2.3, inside its polarity and slip runs, on release 2.2's RTL, where each
+# run must fail on those cases alone, and on release 2.3's, where each must pass. Both take the bench of the 2.3
+# sources.
 DECODER_CASE_OUT ?= $(COMPACT)/decoder_case
 DECODER_CASE_SECONDS ?= 300
-DECODER_CASE_TESTS := polarity
-DECODER_CASES := turn_near
+DECODER_CASE_TESTS := polarity slip
+DECODER_CASES := turn_near return_turn
 DECODER_CASE_PATTERN := $(shell echo $(DECODER_CASES) | tr ' ' '|')
 DECODER_CASE_FILES = $(COMPACT_SOURCES)/tb/models/sram_fault_pkg.sv $(COMPACT_SOURCES)/tb/helston_tb.sv \
   $(wildcard $(COMPACT_SOURCES)/tb/models/*.v)
@@ -122,7 +123,9 @@ endef
 compact-decoder-case: $(COMPACT)/design.json $(RELEASE22)/design.json
 	@mkdir -p $(DECODER_CASE_OUT)
 	$(call decoder_case_sim,release_2.2,polarity,$(RELEASE22)/design.json)
+	$(call decoder_case_sim,release_2.2,slip,$(RELEASE22)/design.json)
 	$(call decoder_case_sim,release_2.3,polarity,$(COMPACT)/design.json)
+	$(call decoder_case_sim,release_2.3,slip,$(COMPACT)/design.json)
 	@status=0; seen=""; \
 	for test in $(DECODER_CASE_TESTS); do \
 	  log=$(DECODER_CASE_OUT)/release_2.2.$$test.log; code=$$(cat $(DECODER_CASE_OUT)/release_2.2.$$test.run); \

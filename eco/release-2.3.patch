@@ -459,7 +459,7 @@ index 199951f..9d2374a 100644
 +
  endmodule
 diff --git a/tb/helston_tb.sv b/tb/helston_tb.sv
-index cfbc335..d249197 100644
+index cfbc335..c0cb9c0 100644
 --- a/tb/helston_tb.sv
 +++ b/tb/helston_tb.sv
 @@ -12,7 +12,7 @@ module helston_tb;
@@ -498,6 +498,33 @@ index cfbc335..d249197 100644
 -    names = '{"turn_markers", "turn_ends", "turn_end_errors"};
 +    names = '{"turn_markers", "turn_ends", "turn_end_errors", "turn_near"};
      decode_cases(names, session_turned);
+   endtask
+ 
+@@ -1900,14 +1900,15 @@ module helston_tb;
+   endtask
+ 
+   // pi slip in frame 2 repaired, then jumps near both ends of frame 2, then abrupt slips without noise in five frames,
+-  // then turns that return inside a frame, one of them at a marker or both
++  // then turns that return inside a frame, one of them at a marker or both, then returns at an end marker's last bit
++  // followed by a turn and a return next to the markers of the next frame
+   task automatic test_slip();
+     int session;
+     int slot;
+     int set_load;
+     int clear_load;
+     string names [$];
+-    watchdog_ns = 52.0e6;
++    watchdog_ns = 68.0e6;
+     chip_reset(300.0 + $urandom_range(0, 300));
+     decode_case("slip", 2, 1'b0, session);
+     slot = session_case[session];
+@@ -1922,7 +1923,7 @@ module helston_tb;
+     expect_port_frames(session, case_port_count[session_case[session]]);
+     expect_counters(session_case[session], case_port_count[session_case[session]], slot, case_port_count[slot]);
+     expect_register_range(ADDRESS_LOCK_COUNT, 2, 2, "LOCK_COUNT");
+-    names = '{"slip_clean", "turn_return", "turn_both"};
++    names = '{"slip_clean", "turn_return", "turn_both", "return_turn"};
+     decode_cases(names, session);
    endtask
  
 diff --git a/tb/unit/viterbi_tb.sv b/tb/unit/viterbi_tb.sv

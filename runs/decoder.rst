@@ -303,3 +303,116 @@ Not covered
 - The cases place turns at symbol boundaries without noise. Turns with noise
   at the markers were run only in the model's low-SNR streams of release
   2.1 above.
+
+Release 2.3
+-----------
+
+Release 2.2 still sent frames unflagged as their complement after a pi turn
+at data bit 0 or 6 and a return at bit 0 or 6 of the end marker, both
+markers intact. Across an abrupt turn the decode keeps one of two paths of
+equal metric, inverted from the turn on or from six bits before it, and the
+choice follows the data and the soft values. Where both paths end the
+inversion at a marker's edge, the start marker decodes exact or 1 to 2 bits
+off and the end marker exact or 5 to 8 bits off, both on the start marker's
+side, and RS decodes both codewords to their complements without a single
+correction. Nothing that release 2.2 reads is left: no correction of A0,
+B0, A254 or B254, and a start marker turned in other bits than exactly its
+last six.
+
+The decode does leave a trace. On a clean channel the best metric's excess
+over the floor grows by exactly 18 after an abrupt turn, 3 at a time at bits
+t + 1, t + 7, t + 9, t + 11, t + 16 and t + 20, on either path (the model's
+trellis over 400 random frames, turn at bit 100, soft values 2 and 5: the
+same steps in every frame). Release 2.3 (``eco/release-2.3.patch``):
+
+- sums the excess alone over frame bytes 2 and 3, 4 to 7 and 514 to 517 in
+  ``viterbi_slip``, each sum stopping at 31;
+- shows a turn at the start marker when bytes 4 to 7 reach 18 after an exact
+  start marker, else bytes 2 to 7, and at the end marker when bytes 514 to
+  517 reach 18 after an exact end marker, else 9, since the pass ends with
+  the end marker and cuts a late turn's excess short;
+- leaves a pass open, and takes no codeword from either pass, when both
+  markers show a turn, or the end marker shows one after a slip repaired
+  from data byte 0;
+- drops release 2.2's rule for a start marker turned in exactly its last six
+  bits, which the traces cover.
+
+The rule for a repair from data byte 0 came from the model's sweep of 1,024
+frames, each with a turn drawn from frame bit 8 to 47 and a return from bit
+4,100 to 4,143, without noise: with both markers' traces alone, three frames
+left as complements. In each, the previous frame's return at its end
+marker's last bit and this frame's turn at data bit 1 leave two upright bits
+between an inverted start marker and inverted data, which shows only 12 of
+excess, and the slip score places the slip at data byte 0, so the repair
+inverts every data byte. With the rule, all 1,024 frames leave exact or
+flagged, as do 256 frames each at amplitudes 12 and 21 and at 1.7 rad with
+8e-6 cycles a symbol. The model's rules of release 2.2 send 12 of 128
+frames unflagged as their complement with the turn at bits 26 to 39 and the
+return at bits 4,110 to 4,121.
+
+``frame_cycles`` stays 136,864, since the sums run as the trellis advances.
+The traces flag more frames at low SNR, where noise raises the excess next
+to both markers. Model runs of 199 frames (``measure.py --frames 200``, 1e-4
+cycles a symbol) flag these frames, with no frame wrong and unflagged under
+either set of rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0 (dB)
+     - release 2.2's rules
+     - release 2.3's rules
+   * - 3
+     - 0
+     - 0
+   * - 1
+     - 1
+     - 1
+   * - -0.5
+     - 8
+     - 9
+   * - -1
+     - 17
+     - 20
+   * - -1.25
+     - 33
+     - 43
+
+The start window after an exact marker is bytes 4 to 7, not 2 to 7: with
+bytes 2 to 7 in every case the model flagged 12, 32 and 55 frames at -0.5,
+-1 and -1.25 dB.
+
+Two cases are new. ``turn_near`` holds a turn at data bit 0 or 6 and a return at
+bit 0 or 6 of the end marker in each of frames 2 to 11, the four places in
+turn, with 1.5 LSB of noise (Es/N0 17.5 dB, no bit error). Without any noise
+the soft values around a return inside the end marker are the same in every
+frame, since the bits there are the marker's own, and the decoder keeps the
+same path at bit 6 every time (the model, 40 streams of 10 frames). With the
+noise both paths occur at each of the four places, which the model's case
+check reads from pass one's bits. ``return_turn`` holds the frames of the
+model's sweep that needed the rule on a repair from data byte 0, as three
+pairs of frames without noise. The chip bench of the 2.3 sources runs
+``turn_near`` in its ``polarity`` run and ``return_turn`` in its ``slip``
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it holds
+     - release 2.2's RTL
+     - release 2.3's RTL
+   * - ``turn_near``
+     - turns at data bits 0 and 6, returns at end marker bits 0 and 6, 1.5
+       LSB of noise
+     - frames 2, 3, 7, 8 and 11 unflagged as their complement (model)
+     - all ten flagged
+   * - ``return_turn``
+     - a turn that stays and a return at the end marker's last bit in frames
+       2, 4 and 6, then a turn at data bit 1 and a return at end marker bit
+       1 in frames 3, 5 and 7, no noise
+     - frames 3, 5 and 7 unflagged as their complement (model)
+     - frames 2, 4 and 6 exact, 3, 5 and 7 flagged
+
+The earlier cases keep their frames and expectations. Their expect files
+name release 2.3's rules and mark the passes that 2.3 leaves open.
