@@ -966,7 +966,8 @@ Review of release 2.2's decoder
        only the one pattern in which exactly its last six bits are turned.
      - serious
      - Release 2.3 sums the excess of the best metric next to each marker,
-       where a turn leaves 18 within 20 bits, and leaves a pass open, and
+       where a turn without noise leaves 18 within 20 bits at soft values of
+       2 and 5, and leaves a pass open, and
        takes no codeword from either pass, when both markers show a turn
        (specification, Viterbi decoder and RS decoder). The rule for the
        turned start marker is removed, since the traces cover it.

@@ -573,9 +573,10 @@ symbols against their sign, an excess of 18 and a score of 90. The decoder
 reports the second byte of the first four-byte window with the highest score,
 and byte 4 when no window scores above zero.
 
-Without noise an abrupt pi turn at bit t raises the excess by exactly 18, in
-steps of 3 at bits t + 1, t + 7, t + 9, t + 11, t + 16 and t + 20, whichever
-of its two paths of equal metric the decoder keeps. One path inverts the bits
+Without noise, at soft values of 2 and 5, an abrupt pi turn at bit t raises
+the excess by exactly 18, in steps of 3 at bits t + 1, t + 7, t + 9, t + 11,
+t + 16 and t + 20, whichever of its two paths of equal metric the decoder
+keeps. More confident soft values raise it further. One path inverts the bits
 from the turn on and the other from six bits before it. The excess of frame
 bytes 4 to 7 is the start marker's trace when the marker is exact (its 32 bits
 equal one polarity), and that of bytes 2 to 7 when it has errors, since a turn

@@ -571,3 +571,53 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-18
      - `Sign-off runs <signoff.rst>`__
+   * - compact-23
+     - 99e5846 with window sums of 8 bits
+     - release 2.3's first draft; shift pad power 25.43864 mW, 18.6 uW over; functional power 60.988 mW
+     - +0.340 (sign-off)
+     - 0
+     - +0.110
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-24
+     - 99e5846
+     - window sums of 5 bits; shift pad power 25.43500 mW, 15.0 uW over; functional power 60.854 mW
+     - +0.344 (sign-off)
+     - 0
+     - +0.106
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-25
+     - 99e5846 with 4 mA scan-out pads (trial only)
+     - shift pad power 24.95841 mW; scan outputs 0.962 ns over their 10 ns budget
+     - -0.962 (sign-off, shift configuration)
+     - -3.738
+     - +0.111
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - signoff-19
+     - 367b531
+     - make signoff of both levels from a clean checkout; SIGNOFF PASS for 1.0 and the compact part (release 2.3), whose shift configuration misses its pad power bound by 15.0 uW, on the pending list
+     - +0.344 (compact, sign-off)
+     - 0
+     - +0.106 (compact)
+     - none
+     - 0 (sign-off DRC)
+     - 608,359 (compact cells)
+     - `Sign-off runs <signoff.rst>`__, `Decoder polarity and slips <decoder.rst>`__
+   * - release-11
+     - 367b531 on signoff-19's build
+     - the compact part (release 2.3) under the release bars; SIGNOFF PASS, 30 passed
+     - as signoff-19
+     - 0
+     - as signoff-19
+     - as signoff-19
+     - 0 (sign-off DRC)
+     - as signoff-19
+     - `Sign-off runs <signoff.rst>`__

@@ -737,3 +737,75 @@ clock's root 140 um east of its pad, which cost the pad 1.6 uW in shift, so
 in compact-22 the root moves under the pad after the tree. The floorplan
 check passed 39 of 39 on compact-22. The figures of release 2.2 are those
 of the clean sign-off run (sign-off record).
+
+Release 2.3's layout
+--------------------
+
+Release 2.3's sources (commit ``367b531``) add the decoder's trace sums to
+release 2.2's, and the layout flow and its settings are release 2.2's
+unchanged. The layouts below were built in development build folders with
+eight threads and judged as in Release 2.2's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - group 0 chains
+     - shift pad power
+     - functional power
+     - setup, slow
+     - hold, fast
+   * - compact-22
+     - release 2.2 (signoff-18)
+     - 569, 568
+     - 25.41983 mW
+     - 61.077 mW
+     - +0.306 ns
+     - +0.101 ns
+   * - compact-23
+     - release 2.3's first draft, window sums of 8 bits
+     - 584, 584
+     - 25.43864 mW
+     - 60.988 mW
+     - +0.340 ns
+     - +0.110 ns
+   * - compact-24
+     - the window sums stop at 31, 5 bits each
+     - 580, 579
+     - 25.43500 mW
+     - 60.854 mW
+     - +0.344 ns
+     - +0.106 ns
+   * - compact-25
+     - ``sg13g2_IOPadOut4mA`` in place of ``sg13g2_IOPadOut16mA`` on the
+       eight scan outputs (trial only)
+     - 580, 579
+     - 24.95841 mW
+     - not run
+     - -0.962 ns
+     - +0.111 ns
+
+The decoder's registers are clocked from shift group 0, so the added sums
+lengthen that group's two chains, and other bits of the workload's random
+data reach ``scan_out[0]`` and ``scan_out[1]`` inside its 16 us window. In
+compact-23 ``scan_out[0]`` toggles 4 times more than in compact-22 (11.625
+to 11.875 Mtr/s, 15.4 uW) and ``scan_out[1]`` once (4.0 uW). The sums need
+only reach 18, so compact-24 stops them at 31, which takes 9 registers off
+the group. ``scan_out[1]`` then toggles as in compact-22, and
+``scan_out[0]`` still 4 times more (15.6 uW), 15.0 uW over the bound in all
+(``make power-groups`` against signoff-18).
+
+Nothing else that the pads draw in shift is left to take. The two
+process-monitor pads read 8.17 mW each, ``status[0]`` carries
+``shift_clk0`` at 50 Mtr/s (3.09 mW) by the specification's rule, and the
+scan-in pads and the scan clock drive short stubs since release 2.2 (5.8 uW
+for ``scan_clk``, 0.35 uW for each scan input). A scan-out pad's internal
+energy moves by less than 1% over its Liberty table's input slews. In
+compact-25 the 4 mA pads draw 56 to 64 uW less each and the pads 24.958 mW,
+but the 4 mA pad takes 9.21 ns into its 10 pF load with a slew of 14.2 ns,
+and the scan outputs miss their 10 ns output budget in the functional and
+BIST modes by up to 0.962 ns (``scan_out[7]``). The output pads and their
+budgets stand as the integration notes give them, so compact-25 is not
+taken. Release 2.3 is compact-24, and
+its shift pad power stays on the pending list.

@@ -323,7 +323,9 @@ The decode does leave a trace. On a clean channel the best metric's excess
 over the floor grows by exactly 18 after an abrupt turn, 3 at a time at bits
 t + 1, t + 7, t + 9, t + 11, t + 16 and t + 20, on either path (the model's
 trellis over 400 random frames, turn at bit 100, soft values 2 and 5: the
-same steps in every frame). Release 2.3 (``eco/release-2.3.patch``):
+same steps in every frame). More confident soft values leave more: in
+``viterbi_tb``'s passes on its quantised channel without noise, the windows
+after a turn read 18 to 30. Release 2.3 (``eco/release-2.3.patch``):
 
 - sums the excess alone over frame bytes 2 and 3, 4 to 7 and 514 to 517 in
   ``viterbi_slip``, each sum stopping at 31;

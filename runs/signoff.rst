@@ -829,3 +829,70 @@ Every check of the compact configuration passes under the release bars, and
 the figures equal those that signoff-18 recorded. With the shift
 configuration's goals met in signoff-18, release 2.2 is signed off on commit
 ``eb4b379``.
+
+signoff-19: make signoff of both levels from a clean checkout
+-------------------------------------------------------------
+
+Commit ``367b531``, a clean checkout with an empty build folder and the
+lock folder beside it, ``make signoff SIGNOFF_FLAGS=--record`` (92
+minutes: 10 of builds, then 82 with both levels side by side). The
+machine's used memory peaked at 28.9 GiB without swap. Release 1.0's final
+DEF equals signoff-18's byte for byte (``165621b9dd80``, MD5), and the
+compact part's equals the development build compact-24 (``7654752e8c1c``;
+``3280e78d6f60`` by SHA-256)::
+
+    SIGNOFF PASS helston_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL helston_compact-shift (not signed off): 5 passed; open: goals; not run: ...
+    SIGNOFF PASS helston: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    == sign-off levels: 82 minutes, peak memory 28.9 GiB
+
+The compact part is release 2.3: release 2.2's plan and flow on the
+synthesis of the 2.3 sources. Its gate-level runs passed 24 of 24, DRC 3 of
+3 and LVS 29 of 29, mutants 27 of 30 and 16 of 20, coverage 99.1% of lines
+and 98.1% of branches. Its shift configuration passed placement, bench,
+power, routing and IR, and 5 of its 6 goals; the pad power goal is open on
+the pending list::
+
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail pad_power_margin_mw: -0.014995 (at least 0) [open: release 2.3's shift pad power reads 25.43500 mW ...]
+    figures: ... power_mw=42.125 macro_power_margin_mw=0.078746 pad_power_margin_mw=-0.014995
+
+Shift pad power reads 25.43500 mW against the bound of 25.42 mW, with
+macros at 0.921 mW (42.13 mW in all, IR drop 0.107%). Both levels ended
+with exit status 0, and ``make signoff`` with 0, since the one miss is on
+the pending list.
+
+The project's checks passed on the compact layout: the floorplan check (4
+of 4 after the scan swap, 39 of 39 routed), the spare report (13 of 16 pad
+pins, 491 of 572 macro pins), the scan case (fails on release 1.0's netlist
+with 1,494 accesses and 3 write collisions, passes on the compact netlist),
+the decoder cases (the ``polarity`` and ``slip`` runs fail on release 2.2's
+RTL on ``turn_near`` and ``return_turn`` alone, and pass on 2.3's), the
+changed unit benches, the proof, fill timing (setup +0.282 ns, hold +0.110
+ns with fill), IR feed points, the scan shift simulation 39 of 39, the BIST
+simulation 14 of 14, the reset check, the clock check and the hold-buffer
+check (2.78%). Functional power is 60.85 mW (60.854), 416 uW inside 60.05
+to 61.27 mW. The figures of 1.0 that ``--record`` wrote equal the committed
+ones, and the compact part's rows moved with the new sources and layout
+(setup 0.306 to 0.344 ns, hold 0.101 to 0.106 ns, power 61.077 to 60.854
+mW, cells 30,429 to 30,623 in the synthesis, excepted endpoints 10,090 to
+10,170).
+
+release-11: release bars of the compact part on signoff-19's build
+------------------------------------------------------------------
+
+signoff-19's build as it stood, ``signoff run signoff/helston_compact.toml
+--release -j 14`` (36 minutes)::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  lvs          29 of 29 items passed, 1757 s
+    PASS  drc          3 of 3 items passed, 2032 s
+    PASS  gatesim      24 of 24 items passed, 2098 s
+    PASS  mutants      2 of 2 items passed, 2139 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS helston_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the compact configuration passes under the release bars, and
+the figures equal those that signoff-19 recorded. The shift configuration's
+pad power goal stays open in signoff-19, so release 2.3 is not signed off.
+
