@@ -196,9 +196,9 @@ low.
 A frame is flagged when one of its two codewords is taken from neither
 pass. In release 2.3 a frame leaves unflagged only when each of its
 codewords comes from a pass that RS decoded it in, whose markers decided its
-polarity and whose decode showed no turn at both markers, and when neither
-pass corrected any of the four bytes next to the markers (A0, B0, A254 and
-B254) or showed turns at its markers. A codeword that the two passes hold as
+polarity, and when neither pass corrected any of the four bytes next to the
+markers (A0, B0, A254 and B254) or showed a turn next to both markers, or
+next to the end marker after a slip repaired from data byte 0. A codeword that the two passes hold as
 complements is taken from neither (specification, RS decoder). Genuine
 errors in those four bytes flag the frame, since they cannot be told from a
 complement. A turn of the carrier whose trace noise hides, or turns less

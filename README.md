@@ -50,9 +50,10 @@ Release 2.3's sources are release 2.2's with one more patch,
 `eco/release-2.3.patch`, which changes the decoder alone (specification,
 Viterbi decoder and RS decoder). The part sends a frame unflagged only when
 each of its codewords comes from a pass that RS decoded it in, whose two
-markers decided its polarity and whose decode showed no turn next to both
-markers, and when neither pass corrected symbol 0 or 254 of either codeword
-or showed such turns (interface, Output port). A pi turn of the carrier
+markers decided its polarity, and when neither pass corrected symbol 0 or
+254 of either codeword or showed a turn next to both markers, or next to
+the end marker after a slip repaired from data byte 0 (interface, Output
+port). A pi turn of the carrier
 without noise leaves an excess of at least 18 in the best path metric
 within 20 bits at the nominal amplitude, which the decoder sums next to
 each marker as the trellis advances, so
