@@ -435,7 +435,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `1bb9a71` took 598 s with 14 of 14 steps passing, beside the builds of a sign-off run, the compact sources' checks its longest step at 596 s): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.2's and 2.3's RTL, and its changed unit benches |
+| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `c74fa91` took 615 s with 14 of 14 steps passing, the compact sources' checks its longest step at 614 s): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.2's and 2.3's RTL, and its changed unit benches |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
