@@ -54,6 +54,7 @@ class Channel:
     noise: float = None
     jumps: list = field(default_factory=list)
     jump_ramp: int = 0
+    jump_ramps: list = None
     bursts: list = field(default_factory=list)
     insertions: list = field(default_factory=list)
 
@@ -73,7 +74,8 @@ def apply_channel(symbols, channel, rng):
     """Complex baseband samples from code symbols.
 
     jumps: symbol indices where pi is added to the carrier phase from then on, abruptly or
-    spread linearly over jump_ramp symbols as in a loop's cycle slip.
+    spread linearly over jump_ramp symbols as in a loop's cycle slip, or over jump_ramps[k] symbols
+    for jump k where that list is given.
     bursts: (first symbol, count, Es/N0 in dB) stretches of stronger noise.
     insertions: (before symbol, count) noise-only samples inserted into the stream.
     Returns (samples, map from symbol index to sample index).
@@ -84,8 +86,9 @@ def apply_channel(symbols, channel, rng):
     for first, length, esn0_db in channel.bursts:
         noise_sigma[first:first + length] = sigma(channel.amplitude, esn0_db)
     jump_phase = np.zeros(count)
-    for index in channel.jumps:
-        ramp = np.clip((np.arange(count) - index + 1) / max(channel.jump_ramp, 1), 0.0, 1.0)
+    ramps = channel.jump_ramps or [channel.jump_ramp] * len(channel.jumps)
+    for index, length in zip(channel.jumps, ramps):
+        ramp = np.clip((np.arange(count) - index + 1) / max(length, 1), 0.0, 1.0)
         jump_phase += np.pi * ramp
 
     signal = channel.amplitude * data * np.exp(1j * jump_phase)

@@ -30,13 +30,17 @@ RETURN_FRAMES = [(2, "a", 1), (3, "b", 2), (4, "a", 3), (5, "b", 4), (6, "a", 5)
                  (9, "b", 1), (10, "a", 4), (11, "b", 5)]
 # turn_near: data bit of the turn and end marker bit of the return in frames 2, 3, 4 and 5, repeated
 NEAR_PLACES = [(0, 0), (0, 6), (6, 0), (6, 6)]
+# turn pairs: the frames that hold a turn and a return, and the frames of each case
+PAIR_FRAMES = (2, 4, 6, 8)
+PAIR_CASE_FRAMES = 9
+NOISY_SEED = 201
 # 5e-5 rad a symbol
 SMALL_OFFSET = 5e-5 / (2 * np.pi)
 POLARITY_NOTE = ("The decoder of release 2.0 sends {frames} unflagged as their complements. It takes a start marker "
                  "that is not found in the polarity of most of its bits, where the model's rules of release 2.0 take "
                  "it as upright, so these rules send {start}.")
 # rules that each case's expect file ends with, by the release the case was made for
-PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1", "2.3": "2.2"}
+PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1", "2.3": "2.2", "2.4": "2.3"}
 
 
 @dataclass
@@ -54,6 +58,8 @@ class Case:
     seed: int = 1
     jumps: list = field(default_factory=list)
     jump_ramp: int = 0
+    jump_ramps: list = None
+    soft_shift: int = carrier.SOFT_SHIFT
     bursts: list = field(default_factory=list)
     insertions: list = field(default_factory=list)
     byte_errors: dict = field(default_factory=dict)
@@ -122,6 +128,36 @@ def return_turn_jumps(number):
     following = number + 1
     return [data_bit_symbol(number, 250, 4, 200), frame_symbol(following, 2 * 31, 200),
             data_bit_symbol(following, 0, 1, 200), data_bit_symbol(following, 510, 1, 200)]
+
+
+def pair_jumps(seed, slow):
+    """Turns and returns drawn for the frames of PAIR_FRAMES: (jumps, ramps, places).
+
+    A slow turn of 8 to 32 symbols passes pi/2 at the first symbol of one of data bits -2 to 2, and its return
+    passes 3 pi/2 at the first symbol of one of end-marker bits 0 to 7. An abrupt turn lies at one of data bits -2
+    to 7 and its return at one of end-marker bits -7 to 7."""
+    rng = np.random.default_rng(seed)
+    jumps, ramps, places = [], [], []
+    for number in PAIR_FRAMES:
+        if slow:
+            turn, back = int(rng.integers(-2, 3)), int(rng.integers(0, 8))
+            turn_ramp, back_ramp = int(rng.integers(8, 33)), int(rng.integers(8, 33))
+        else:
+            turn, back = int(rng.integers(-2, 8)), int(rng.integers(-7, 8))
+            turn_ramp = back_ramp = 0
+        for symbol, ramp in ((data_bit_symbol(number, 0, turn, 200), turn_ramp),
+                             (frame_symbol(number + 1, 2 * back, 200), back_ramp)):
+            jumps.append(symbol + 1 - ramp // 2 if ramp else symbol)
+            ramps.append(ramp)
+        places.append((number, turn, back, turn_ramp, back_ramp))
+    return jumps, ramps, places
+
+
+def pair_case(name, summary, seed, slow, **settings):
+    jumps, ramps, _ = pair_jumps(seed, slow)
+    settings.setdefault("noise", 0.0)
+    return Case(name, summary, frames=PAIR_CASE_FRAMES, lead=200, phase=0.0, frequency=0.0, seed=seed, jumps=jumps,
+                jump_ramps=ramps, release="2.4", **settings)
 
 
 def inversion_edges(bits, sent):
@@ -205,6 +241,15 @@ def case_list():
              "their end markers, then in frames 3, 5 and 7 a turn at data bit 1 and a return at bit 1 of the end marker",
              frames=7, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=29,
              jumps=[symbol for number in (2, 4, 6) for symbol in return_turn_jumps(number)], release="2.3"),
+        pair_case("slow_turns", "in frames 2, 4, 6 and 8 a pi turn over 8 to 32 symbols that passes pi/2 at one of "
+                  "data bits -2 to 2 and a return over 8 to 32 symbols that passes 3 pi/2 at one of end-marker bits 0 "
+                  "to 7, both markers intact, no noise", seed=100, slow=True),
+        pair_case("noisy_turns", "in frames 2, 4, 6 and 8 an abrupt pi turn at one of data bits -2 to 7 and a "
+                  "return at one of end-marker bits -7 to 7, both markers intact, amplitude 13 with 2 LSB of noise",
+                  seed=NOISY_SEED, slow=False, amplitude=13.0, noise=2.0),
+        pair_case("soft_turns", "in frames 2, 4, 6 and 8 an abrupt pi turn at one of data bits -2 to 7 and a "
+                  "return at one of end-marker bits -7 to 7, both markers intact, no noise, with soft_shift 12, so "
+                  "that every soft value is 3 or 4", seed=308, slow=False, soft_shift=12),
         Case("end_markers", "a pi turn that stays in data byte 250 of frame 2, whose end marker is sent with bit 26 "
              "inverted, and end markers sent with 16 and 20 bit errors after frames 3 and 5",
              frames=6, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=27,
@@ -219,6 +264,7 @@ def make_stream(case):
                                   marker_errors=case.marker_errors)
     link = channel.Channel(amplitude=case.amplitude, phase=case.phase, frequency=case.frequency,
                            esn0_db=case.esn0_db, noise=case.noise, jumps=case.jumps, jump_ramp=case.jump_ramp,
+                           jump_ramps=case.jump_ramps,
                            bursts=case.bursts, insertions=case.insertions)
     samples, sample_of_symbol = channel.apply_channel(stream.symbols, link, rng)
     samples_i, samples_q = channel.quantise(samples)
@@ -269,8 +315,8 @@ def describe_frame(frame, rules="2.0"):
             f"loop state at the boundary theta {frame.state[0]} F {frame.state[1]}")
 
 
-def simulate(samples_i, samples_q, markers, truth, rules):
-    run = receiver.receive(samples_i, samples_q, reacquire_delay=NOMINAL_REACQUIRE_DELAY, rules=rules)
+def simulate(samples_i, samples_q, markers, truth, rules, gains=None):
+    run = receiver.receive(samples_i, samples_q, gains, reacquire_delay=NOMINAL_REACQUIRE_DELAY, rules=rules)
     sequence = port_sequence(run, markers, truth)
 
     def unflagged(frames):
@@ -283,7 +329,7 @@ def simulate(samples_i, samples_q, markers, truth, rules):
         before = [item for item in sequence if item[3].boundary <= loss]
         for delay in REACQUIRE_DELAYS:
             position = (loss + PASS_SYMBOLS + delay) // 5 * 5
-            after = receiver.receive(samples_i, samples_q, start=position, rules=rules)
+            after = receiver.receive(samples_i, samples_q, gains, start=position, rules=rules)
             outputs[delay] = unflagged(before + port_sequence(after, markers, truth))
     always = set.intersection(*outputs.values())
     sometimes = set.union(*outputs.values()) - always
@@ -324,8 +370,8 @@ def expect_lines(case, outcome, sample_count, rules, old=None):
         f"stream: {sample_count} samples, {case.frames} frames, first marker at sample {markers[0]}",
         channel_text(case),
     ]
-    for index in case.jumps:
-        shape = f"spread over {case.jump_ramp} symbols" if case.jump_ramp else "abrupt"
+    for index, ramp in zip(case.jumps, case.jump_ramps or [case.jump_ramp] * len(case.jumps)):
+        shape = f"spread over {ramp} symbols" if ramp else "abrupt"
         lines.append(f"pi jump at symbol {index}, {shape}")
     for first, length, esn0_db in case.bursts:
         lines.append(f"noise burst at symbols {first} to {first + length - 1}, Es/N0 {esn0_db:g} dB")
@@ -336,8 +382,9 @@ def expect_lines(case, outcome, sample_count, rules, old=None):
     for number, errors in sorted(case.byte_errors.items()):
         values = ", ".join(f"{position} ^ {value:02x}" for position, value in sorted(errors.items()))
         lines.append(f"frame {number} sent with data bytes {values}")
-    gains = receiver.Gains()
-    lines.append(f"receiver: LOOP_GAIN 0x{carrier.loop_gain_value():06x} (kp1 {gains.kp1} ki1 {gains.ki1} "
+    gains = receiver.Gains(soft_shift=case.soft_shift)
+    lines.append(f"receiver: LOOP_GAIN 0x{carrier.loop_gain_value(soft_shift=case.soft_shift):06x} "
+                 f"(kp1 {gains.kp1} ki1 {gains.ki1} "
                  f"kp2 {gains.kp2} ki2 {gains.ki2} soft_shift {gains.soft_shift}), lose_frames "
                  f"{receiver.LOSE_FRAMES}, marker_errors {receiver.MARKER_ERRORS}")
     if rules != "2.0":
@@ -412,7 +459,8 @@ def write_case(case, directory):
     """Writes the case's files; returns its outcomes by the rules of each release."""
     stream, samples_i, samples_q, markers = make_stream(case)
     truth = stream.info
-    outcomes = {rules: simulate(samples_i, samples_q, markers, truth, rules) for rules in receiver.RULES}
+    gains = receiver.Gains(soft_shift=case.soft_shift)
+    outcomes = {rules: simulate(samples_i, samples_q, markers, truth, rules, gains) for rules in receiver.RULES}
     current = receiver.CURRENT_RULES
 
     base = os.path.join(directory, case.name)
@@ -538,7 +586,7 @@ def check_case(case, outcome, rules):
                     failures.append(f"pass one of frame 3: start marker {distance} bits from upright, end marker "
                                     f"{'found' if third.end_ok[0] else 'missed'}")
     elif case.name == "edge_bytes":
-        if rules in ("2.2", "2.3"):
+        if rules in ("2.2", "2.3", "2.4"):
             expect_states({2: "flagged", 3: "flagged", 4: "flagged"})
         else:
             expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
@@ -584,16 +632,22 @@ def check_case(case, outcome, rules):
     elif case.name == "return_turn":
         if rules == "2.2" and not any(state == "complement" for state in states.values()):
             failures.append("no frame sent as its complement")
-        if rules == "2.3":
+        if rules in ("2.3", "2.4"):
             expect_states({2: "ok", 3: "flagged", 4: "ok", 5: "flagged", 6: "ok", 7: "flagged"})
             for number in (3, 5, 7):
                 result = frame(number)
                 if result and not (result.slips[0] and result.slip_bytes[0] == 4):
                     failures.append(f"pass one of frame {number} did not repair a slip from byte 4")
+    elif case.name in ("slow_turns", "noisy_turns", "soft_turns"):
+        if rules == "2.3" and not any(state == "complement" for state in states.values()):
+            failures.append("no frame sent as its complement")
+        if rules == "2.4":
+            expect_states({number: "ok" if number not in PAIR_FRAMES else "ok|flagged"
+                           for number in range(2, case.frames + 1)})
     elif case.name == "end_markers":
         if rules == "2.1":
             expect_states({2: "flagged", 3: "ok", 4: "flagged", 5: "ok", 6: "flagged"})
-        elif rules in ("2.2", "2.3"):
+        elif rules in ("2.2", "2.3", "2.4"):
             expect_states({2: "ok", 3: "flagged", 4: "flagged", 5: "flagged", 6: "flagged"})
             second = frame(2)
             if second and not second.slip_en:

@@ -126,13 +126,16 @@ class Run:
     lock_losses: list = field(default_factory=list)
 
 
-RULES = ("2.0", "2.1", "2.2", "2.3")
-CURRENT_RULES = "2.3"
+RULES = ("2.0", "2.1", "2.2", "2.3", "2.4")
+CURRENT_RULES = "2.4"
 NEAR_ERRORS = 8
-# excess of an abrupt pi turn without noise, six symbols against their sign at soft values 2 and 5, and what of it
-# the pass's end leaves of a turn late in an end marker with errors
+# from 2.3: excess of an abrupt pi turn without noise, six symbols against their sign at soft values 2 and 5, and
+# what of it the pass's end leaves of a turn late in an end marker with errors
 TURN_EXCESS = 18
 SHORT_EXCESS = 9
+# from 2.4: the window sums and the pass's sum stop at these
+WINDOW_CEILING = 31
+PASS_CEILING = 1023
 
 
 def marker_evidence(distance, max_errors):
@@ -142,21 +145,34 @@ def marker_evidence(distance, max_errors):
     return found, distance > 16, distance == 16, near, distance in (0, 32)
 
 
-def turn_traces(decoded, start_exact, end_exact):
+def turn_traces(decoded, start_exact, end_exact, rules="2.4"):
     """Whether the excess of the best metric over the floor shows a turn next to the start and the end marker.
 
     A turn's excess comes within 20 bits of it. After an exact start marker it lies in data bytes 0 to 3 (frame
     bytes 4 to 7); after one with errors the turn can lie inside it, so frame bytes 2 and 3 count too. An end
-    marker's turn lies in its own bytes 514 to 517, and the pass ends with them, so after an end marker with errors
-    the excess of a late turn is partly cut off."""
+    marker's turn lies in its own bytes 514 to 517, where the pass ends.
+
+    In 2.3 a window shows a turn at a fixed excess. 2.4 adds a relative rule: a window also shows one when its
+    excess a byte is more than four times that of the pass's 518 bytes, that is when 32 times a four-byte window's
+    sum, or 64 times a six-byte window's over 3, is above the pass's sum. Without a decision error the pass's excess
+    is the turns' own."""
     excess = decoded["excess"]
     start = excess[8] - excess[4 if start_exact else 2]
     end = excess[518] - excess[514]
-    return start >= TURN_EXCESS, end >= (TURN_EXCESS if end_exact else SHORT_EXCESS)
+    start_fixed = start >= TURN_EXCESS
+    end_fixed = end >= (TURN_EXCESS if end_exact else SHORT_EXCESS)
+    if rules == "2.3":
+        return start_fixed, end_fixed
+    head = min(excess[8] - excess[4], WINDOW_CEILING)
+    marker = min(excess[4] - excess[2], WINDOW_CEILING)
+    tail = min(excess[518] - excess[514], WINDOW_CEILING)
+    total = min(excess[518] - excess[0], PASS_CEILING)
+    start_relative = 32 * head > total if start_exact else 64 * (head + marker) > 3 * total
+    return start_fixed or start_relative, end_fixed or 32 * tail > total
 
 
 def mended_pass(decoded, max_errors, rules):
-    """A pass under the rules of release 2.1, 2.2 or 2.3: polarity from both markers, slip repair, complement rule.
+    """A pass under the rules of release 2.1 to 2.4: polarity from both markers, slip repair, complement rule.
 
     Returns the stored region, the pass's report and the decode with codewords taken only where the
     polarity is decided and the complement rule holds."""
@@ -177,11 +193,11 @@ def mended_pass(decoded, max_errors, rules):
     # bytes may be turned from its end on
     if rules == "2.2" and decoded["start_turned"]:
         decided = False
-    # in 2.3 the decode's trace of a turn next to each marker leaves the polarity open, as does one next to the end
-    # marker after a slip repaired from data byte 0, since either can turn every data byte and leave RS nothing
+    # from 2.3 the decode's trace of a turn next to each marker leaves the polarity open, as does one next to the
+    # end marker after a slip repaired from data byte 0, since either can turn every data byte and leave RS nothing
     turns = False
-    if rules == "2.3":
-        start_trace, end_trace = turn_traces(decoded, start_exact, end_exact)
+    if rules in ("2.3", "2.4"):
+        start_trace, end_trace = turn_traces(decoded, start_exact, end_exact, rules)
         turns = end_trace and (start_trace or (slip and decoded["slip_byte"] == 4))
         decided = decided and not turns
     region = [byte ^ 0xFF if start_inv else byte for byte in decoded["bytes"][4:514]]
@@ -203,7 +219,7 @@ def mended_pass(decoded, max_errors, rules):
     (a_start, a_end), (b_start, b_end) = edges
     # from 2.2 a correction next to either marker fires, since a complement that starts or ends at the other
     # marker leaves the same corrections as genuine errors
-    if slip or rules in ("2.2", "2.3"):
+    if slip or rules in ("2.2", "2.3", "2.4"):
         fired = a_start or a_end or b_start or b_end
     else:
         fired = (a_start and (b_end or a_end)) or (b_start and b_end)
@@ -282,7 +298,7 @@ def process_frame(samples_i, samples_q, boundary, state, gains, tail_bits, tail_
 
 
 def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits, tail_ok, marker_errors, rules):
-    """process_frame under the rules of release 2.1, 2.2 or 2.3."""
+    """process_frame under the rules of release 2.1 to 2.4."""
     window_i = samples_i[boundary:boundary + PASS_SYMBOLS]
     window_q = samples_q[boundary:boundary + PASS_SYMBOLS]
 
@@ -302,11 +318,11 @@ def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits
     region1, report2, decode2 = mended_pass(pass2, marker_errors, rules)
 
     # output choice: a codeword taken by both passes, once as the other's complement, is taken from neither,
-    # from 2.2 a complement rule that fired in either pass takes both codewords from neither, and in 2.3 so do
+    # from 2.2 a complement rule that fired in either pass takes both codewords from neither, and from 2.3 so do
     # turns next to the markers in either pass
     complement = [all(region0[index + offset] ^ region1[index + offset] == 0xFF for offset in (0, 2))
                   for index in range(2)]
-    vetoed = rules in ("2.2", "2.3") and (decode1.conflict or decode2.conflict)
+    vetoed = rules in ("2.2", "2.3", "2.4") and (decode1.conflict or decode2.conflict)
     vetoed |= report1["turns"] or report2["turns"]
     pick_two = [decode2.ok[index] and not (decode1.ok[index] and complement[index]) and not vetoed
                 for index in range(2)]

@@ -203,16 +203,33 @@ def check_polarity_rules():
 
 
 def check_turn_rules():
-    # start distance, end distance, excess by frame byte, slip byte, decided under 2.2 and under 2.3
-    table = [(0, 0, {}, 4, True, True), (0, 0, {4: 9, 7: 9, 515: 18}, 4, True, False),
-             (0, 0, {5: 18}, 4, True, True), (0, 0, {515: 18}, 4, True, True),
-             (0, 0, {3: 18, 515: 18}, 4, True, True), (2, 0, {3: 18, 515: 18}, 4, True, False),
-             (0, 2, {5: 18, 517: 9}, 4, True, False), (0, 0, {5: 18, 517: 9}, 4, True, True),
-             (0, 32, {515: 18}, 4, True, False), (0, 32, {515: 18}, 5, True, True), (0, 32, {5: 18}, 4, True, True)]
+    # start distance, end distance, excess by frame byte, slip byte, decided under 2.2, 2.3 and 2.4
+    noise = {index: 4 for index in range(518)}
+    table = [(0, 0, {}, 4, True, True, True), (0, 0, {4: 9, 7: 9, 515: 18}, 4, True, False, False),
+             (0, 0, {5: 18}, 4, True, True, True), (0, 0, {515: 18}, 4, True, True, True),
+             (0, 0, {3: 18, 515: 18}, 4, True, True, True), (2, 0, {3: 18, 515: 18}, 4, True, False, False),
+             (0, 2, {5: 18, 517: 9}, 4, True, False, False), (0, 0, {5: 18, 517: 9}, 4, True, True, False),
+             (0, 32, {515: 18}, 4, True, False, False), (0, 32, {515: 18}, 5, True, True, True),
+             (0, 32, {5: 18}, 4, True, True, True),
+             # soft values 3 and 4: an abrupt turn leaves 6 at each marker
+             (0, 0, {5: 6, 515: 6}, 4, True, True, False), (0, 32, {515: 6}, 4, True, True, False),
+             # the relative rule at its bounds: 32 times a trace of four bytes against the pass's excess
+             (0, 0, {5: 1, 300: 29, 515: 2}, 4, True, True, True), (0, 0, {5: 1, 300: 28, 515: 2}, 4, True, True, False),
+             (0, 0, {5: 2, 300: 29, 515: 1}, 4, True, True, True), (0, 0, {5: 2, 300: 28, 515: 1}, 4, True, True, False),
+             # the pass's excess counts from its first byte
+             (0, 0, {0: 1, 5: 1, 300: 28, 515: 2}, 4, True, True, True),
+             # and 64 times the trace of bytes 2 to 7 against 3 times the pass's excess
+             (2, 0, {3: 1, 5: 1, 300: 39, 515: 2}, 4, True, True, True),
+             (2, 0, {3: 1, 5: 1, 300: 38, 515: 2}, 4, True, True, False),
+             (0, 2, {5: 2, 300: 29, 517: 1}, 4, True, True, True), (0, 2, {5: 2, 300: 28, 517: 1}, 4, True, True, False),
+             # excess of 4 in every byte, as noise spreads it, raises the bar, and the fixed figure stays
+             (0, 0, noise, 4, True, True, True), (0, 0, {**noise, 5: 6, 515: 6}, 4, True, False, False)]
     for start, end, excess, slip_byte, *decided in table:
         decoded = edge_pass(start, end, byte_excess=excess, slip_byte=slip_byte)
-        found = [receiver.mended_pass(decoded, 2, rules)[1]["decided"] for rules in ("2.2", "2.3")]
-        assert found == decided, f"markers {start} and {end}, excess {excess}, slip byte {slip_byte}: decided {found}"
+        found = [receiver.mended_pass(decoded, 2, rules)[1]["decided"] for rules in ("2.2", "2.3", "2.4")]
+        assert found == decided, (f"markers {start} and {end}, excess {sum(excess.values())} in bytes "
+                                  f"{min(excess, default=0)} to {max(excess, default=0)}, slip byte {slip_byte}: "
+                                  f"decided {found}")
 
     # a turn at data bit 6 and a return at end marker bit 6 without noise leave 18 in each window
     rng = np.random.default_rng(17)
@@ -222,6 +239,15 @@ def check_turn_rules():
     excess = viterbi.decode_pass(soft, 2, "2.3")["excess"]
     windows = (excess[8] - excess[4], excess[518] - excess[514], excess[-1])
     assert windows == (18, 18, 36), f"excess after the turn, at the end marker and in all {windows}"
+
+    # the same turns at soft values 3 and 4 leave 6 in each window, which only the relative rule shows
+    soft = [4 if value == 5 else 3 for value in soft]
+    decoded = viterbi.decode_pass(soft, 2, "2.4")
+    excess = decoded["excess"]
+    windows = (excess[8] - excess[4], excess[518] - excess[514], excess[-1])
+    assert windows == (6, 6, 12), f"excess at soft values 3 and 4: {windows}"
+    found = [receiver.mended_pass(decoded, 2, rules)[1]["decided"] for rules in ("2.3", "2.4")]
+    assert found == [True, False], f"turns at soft values 3 and 4: decided {found}, expected [True, False]"
 
 
 def check_complement_rules():

@@ -89,7 +89,7 @@ def decode_pass(soft, max_errors, rules="2.0"):
         end_state = MARKER_END_STATE_INVERTED
     else:
         end_state = MARKER_END_STATE
-    if rules in ("2.2", "2.3"):
+    if rules in ("2.2", "2.3", "2.4"):
         # a marker sent with a bit error in its last six bits ends the path away from both marker states
         best_state = int(np.argmin(metrics))
         if metrics[best_state] < metrics[end_state]:
