@@ -158,12 +158,13 @@ eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
 	fi; \
 	exit $$status
 
-# release 2.3, the compact part: the copy with the six patches applied in order
+# release 2.4, the compact part: the copy with the seven patches applied in order
 
 COMPACT := $(BUILD)/compact
 COMPACT_SOURCES := $(COMPACT)/src
-RELEASE22_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch eco/release-2.1.patch eco/release-2.2.patch
-COMPACT_PATCHES := $(RELEASE22_PATCHES) eco/release-2.3.patch
+RELEASE23_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch eco/release-2.1.patch eco/release-2.2.patch \
+  eco/release-2.3.patch
+COMPACT_PATCHES := $(RELEASE23_PATCHES) eco/release-2.4.patch
 COMPACT_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(COMPACT_PATCHES))
 
 $(COMPACT)/sources.stamp: FORCE
@@ -177,15 +178,15 @@ $(COMPACT_SOURCES)/%: $(COMPACT)/sources.done ;
 
 compact-sources: $(COMPACT)/design.json
 
-# release 2.2's sources, whose decoder the decoder case judges
-RELEASE22 := $(BUILD)/release-2.2
-RELEASE22_SOURCES := $(RELEASE22)/src
-RELEASE22_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE22_PATCHES))
+# release 2.3's sources, whose decoder the decoder case judges
+RELEASE23 := $(BUILD)/release-2.3
+RELEASE23_SOURCES := $(RELEASE23)/src
+RELEASE23_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE23_PATCHES))
 
-$(RELEASE22)/sources.stamp: FORCE
-	@scripts/stamp.sh $@ $(shell $(RELEASE22_COPY) --inputs) scripts/eco_sources.py
-$(RELEASE22)/sources.done: $(RELEASE22)/sources.stamp
-	$(RELEASE22_COPY) $(RELEASE22_SOURCES)
+$(RELEASE23)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(shell $(RELEASE23_COPY) --inputs) scripts/eco_sources.py
+$(RELEASE23)/sources.done: $(RELEASE23)/sources.stamp
+	$(RELEASE23_COPY) $(RELEASE23_SOURCES)
 	touch $@
-$(RELEASE22)/design.json: $(RELEASE22)/sources.done
-	@test -s $@ || $(RELEASE22_COPY) $(RELEASE22_SOURCES)
+$(RELEASE23)/design.json: $(RELEASE23)/sources.done
+	@test -s $@ || $(RELEASE23_COPY) $(RELEASE23_SOURCES)
