@@ -209,13 +209,18 @@ Second review
        codeword, and then neither does the other pass, so the frame is
        flagged (specification, RS decoder). A pass whose decode shows a
        turn next to both markers is left open in the same way (release
-       2.3). Releases 1.0 to 2.0 inverted a codeword corrected by 0xFF in
-       both bytes next to each marker, release 2.1 needed corrections next
-       to both markers where no slip was repaired, and release 2.2 read no
-       trace of a turn, which F21, F22, F25, F26 and F28 found wanting.
+       2.3), where a marker shows a turn at a fixed excess or, from release
+       2.4, at an excess a byte four times that of the whole pass. Releases
+       1.0 to 2.0 inverted a codeword corrected by 0xFF in both bytes next
+       to each marker, release 2.1 needed corrections next to both markers
+       where no slip was repaired, release 2.2 read no trace of a turn, and
+       release 2.3 read it against the fixed figure alone, which F21, F22,
+       F25, F26, F28 and F30 found wanting.
      - ``slip`` (cases slip_edges, turn_return and turn_both, flagged
-       since release 2.2), ``polarity`` (case turn_near, flagged since
-       release 2.3), ``make compact-decoder-case``
+       since release 2.2, and noisy_turns, flagged since release 2.4),
+       ``polarity`` (case turn_near, flagged since release 2.3, and
+       slow_turns and soft_turns, flagged since release 2.4), ``make
+       compact-decoder-case``
    * - R2
      - Lock is never dropped, so a moved frame boundary or an overflow
        flags every frame until a host reset.
@@ -941,6 +946,37 @@ Review of release 2.1's decoder and shift power
        which puts less input capacitance on its pad (shift power record,
        Release 2.2).
      - the shift configuration's pad power goal, signoff-18 (25.41983 mW)
+
+Review of release 2.3's decoder
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F30
+     - A pi turn next to the start marker and a return next to the end
+       marker, both markers sent intact, whose trace stays below 18: a slow
+       turn of 21 to 32 symbols, which passes its quarter turn where the
+       soft values lie near the middle; ``soft_shift`` 12, where every soft
+       value is 3 or 4 and an abrupt turn leaves 6; and light noise (about
+       2 LSB at 12 to 14 LSB), which moves a trace either way. The markers
+       then decide the polarity, and RS takes both codewords as their
+       complements without a correction.
+     - serious
+     - Release 2.4 also sums the excess over the whole pass, which without
+       a decision error is the turns' own, and a marker shows a turn when
+       its trace a byte is more than four times the pass's, besides the
+       fixed figure of release 2.3 (specification, Viterbi decoder).
+     - ``make compact-decoder-case`` (cases slow_turns, noisy_turns and
+       soft_turns, which release 2.3's RTL sends as complements in 2, 1 and
+       2 of their 4 turned frames), viterbi_tb, the model's selftest (turn
+       rules)
 
 Review of release 2.2's decoder
 -------------------------------

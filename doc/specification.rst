@@ -573,18 +573,41 @@ symbols against their sign, an excess of 18 and a score of 90. The decoder
 reports the second byte of the first four-byte window with the highest score,
 and byte 4 when no window scores above zero.
 
-Without noise, at soft values of 2 and 5, an abrupt pi turn at bit t raises
-the excess by exactly 18, in steps of 3 at bits t + 1, t + 7, t + 9, t + 11,
+A pi turn of the carrier that the loop does not follow inverts the decisions
+from the turn on, and the best path must then cross from the path of the data
+to that of its complement. Each symbol that it decodes against its sign adds
+``|7 - 2s|`` to the excess, where s is the symbol's soft value. Without
+noise, at soft values of 2 and 5, an abrupt pi turn at bit t raises the
+excess by exactly 18, in steps of 3 at bits t + 1, t + 7, t + 9, t + 11,
 t + 16 and t + 20, whichever of its two paths of equal metric the decoder
-keeps. More confident soft values raise it further. One path inverts the bits
-from the turn on and the other from six bits before it. The excess of frame
-bytes 4 to 7 is the start marker's trace when the marker is exact (its 32 bits
-equal one polarity), and that of bytes 2 to 7 when it has errors, since a turn
-inside the marker then starts earlier. The excess of the end marker's own
-bytes 514 to 517 is its trace, and the pass ends with its last bit, so a turn
-late in the marker leaves only part of it there. A marker shows a turn when
-its trace reaches 18, or 9 for an end marker with errors. The sums run as the
-trellis advances and stop at 31, so the traces add no cycle to a pass.
+keeps. One path inverts the bits from the turn on and the other from six
+bits before it. Soft values nearer the middle leave less: at 3 and 4, which
+every ``soft_shift`` from 12 gives at the nominal amplitude, the same turn
+leaves 6, and a slow turn passes its quarter turn where the soft values lie
+near the middle. Without a decision error the excess comes only from turns,
+so the excess of a whole pass is then that of its own turns, whatever their
+shape, the amplitude and ``soft_shift``.
+
+The excess of frame bytes 4 to 7 is the start marker's trace when the marker
+is exact (its 32 bits equal one polarity), and that of bytes 2 to 7 when it
+has errors, since a turn inside the marker then starts earlier. The excess
+of the end marker's own bytes 514 to 517 is its trace, and the pass ends
+with its last bit, so a turn late in the marker leaves only part of it
+there. A marker shows a turn when either of these holds:
+
+* its trace reaches 18, or 9 for an end marker with errors;
+* its trace a byte exceeds four times the excess a byte of the whole pass of
+  518 bytes, that is, 32 times a trace of four bytes, or 64 times the trace
+  of six bytes over 3, exceeds the pass's excess.
+
+The second rule shows a turn of any shape, at any amplitude and
+``soft_shift``, wherever the pass's decisions have no error and the turn
+costs the best path at least one symbol in the marker's window. Decision
+errors spread excess over the whole pass and raise that bar with it, and the
+first rule then shows an abrupt turn at the nominal soft values. The traces
+stop at 31 and the pass's excess at 2,047, where no comparison changes. The
+sums run as the trellis advances, so the traces add no step and no cycle to
+a pass.
 
 RS decoder
 ----------
@@ -629,8 +652,8 @@ leaves the polarity open.
 
 A turn and a return next to the two markers can invert every data byte and
 leave both markers exact, within ``marker_errors`` or leaning to the same
-polarity, with nothing for RS to correct. The pass then shows a turn at both
-markers (Viterbi decoder), and its polarity is open. A slip repaired from
+polarity, with nothing for RS to correct. A pass that shows a turn at both
+markers (Viterbi decoder) therefore leaves its polarity open. A slip repaired from
 frame byte 4 inverts every data byte, which a return at the end marker alone
 mimics, so such a pass whose end marker shows a turn is open too.
 
@@ -661,8 +684,12 @@ uncorrectable when a codeword was taken from neither pass.
 A frame therefore leaves unflagged only when each codeword comes from a pass
 whose polarity its markers decided, with at most 16 corrections, and neither
 pass corrected symbol 0 or 254 of either codeword or showed turns at its
-markers. A turn whose trace noise hides, or turns less than 20 bits apart,
-which leave less excess than one turn, can still leave a complement
+markers. Where a pass's decisions have no error, every turn next to both of
+its markers that costs the best path a symbol in each marker's window leaves
+the frame flagged, whatever the turn's shape, the amplitude and
+``soft_shift``. Where decisions err, a turn shows only when its trace reaches
+the first rule's figure or stands four times above the pass's excess a byte,
+so a turn that noise hides from both rules can still leave a complement
 unflagged.
 ``CORRECTED_COUNT`` adds the corrections of the codewords that the passes
 took.
@@ -1459,12 +1486,13 @@ Compact derivative
 The compact part is a second part with release 1.2's function while
 ``scan_en`` is 0 but for the decoder, and with every port of the ten macros
 deselected while ``scan_en`` is 1 (Macro selects in shift, below). Release
-2.0 brought the deselect, and release 2.3, the part offered, the decoder's
+2.0 brought the deselect, and release 2.4, the part offered, the decoder's
 rules of the Viterbi decoder and RS decoder sections above. The decoders of
 the earlier releases differ from it as the unit interfaces give.
-Release 2.3's sources are the 1.0 sources with the patches of releases
-1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 (``eco/release-2.3.patch``), and its chip
-testbench is release 1.2's with one more scan case and twelve decoder cases.
+Release 2.4's sources are the 1.0 sources with the patches of releases
+1.1, 1.2, 2.0, 2.1, 2.2, 2.3 and 2.4 (``eco/release-2.4.patch``), and its
+chip testbench is release 1.2's with one more scan case and fifteen decoder
+cases.
 Release 1.2 is withdrawn, since its decoder cannot be mended in metal. The
 part is laid out anew on a smaller die, and it carries a field of spare
 cells so that its next logic ECO can be made in metal alone. Clocks, modes,
@@ -1490,7 +1518,7 @@ contents and then zeros, so whether it sees a fault depends on the chain
 order. Release 1.2's layout passes it, and the compact layout of release
 1.2's function failed it with 18 faults (run signoff-14).
 
-Release 2.0, and releases 2.1 to 2.3 with it, hold ``MEN`` and ``BIST_MEN`` of
+Release 2.0, and releases 2.1 to 2.4 with it, hold ``MEN`` and ``BIST_MEN`` of
 every port at 0 while ``scan_en`` is 1, beside the enables and data that
 release 1.2 holds, with a gate in each SRAM wrapper (22 pins in all). The two ``scan_en`` edges need
 the following, from the model's rule.
@@ -1515,7 +1543,7 @@ the following, from the model's rule.
 While ``scan_en`` is 1 the macros keep their contents. After a capture of
 pattern data their contents are undefined, and a BIST run after scan needs
 a reset first (integration notes, Scan procedure). The routed compact core
-is proved equal to release 2.3's own RTL with ``scan_en`` and ``test_mode``
+is proved equal to release 2.4's own RTL with ``scan_en`` and ``test_mode``
 held at 0 (``make compact-prove``).
 
 The chip testbench's scan case closes the test-mode part of its

@@ -205,7 +205,7 @@ Files: ``viterbi_*.sv``. Parameter ``NUM_ACS`` (64). Holds ``u_surv0`` and
    * - ``start_trace``, ``end_trace``
      - out
      - with ``done``: the decode shows a turn next to the start marker and
-       next to the end marker (release 2.3)
+       next to the end marker (from release 2.3)
    * - ``busy``
      - out
      - running
@@ -237,6 +237,10 @@ at 31. ``viterbi_marker`` reports whether each marker is exact (its bits at
 at 18 or more after an exact start marker, else that of bytes 2 to 7, and
 ``end_trace`` the sum of bytes 514 to 517 at 18 or more after an exact end
 marker, else at 9 or more (specification, Viterbi decoder).
+
+Release 2.4 also sums the excess over all 518 bytes of the pass, stopping at
+2,047, and each trace also shows a turn when 32 times its four-byte sum, or
+64 times the six-byte sum of bytes 2 to 7 over 3, exceeds that pass sum.
 
 From release 2.2 the traceback at the end of a pass starts from
 ``best_state`` when ``best_metric`` is smaller than the metric of the
@@ -498,7 +502,7 @@ frame count, ``frame_cycles`` and the status counters.
        both codewords, else the sum of both passes' up to 63, with a
        codeword taken from neither counted as pass two's
 
-In release 2.3 each pass's polarity is decided from its two markers
+From release 2.3 each pass's polarity is decided from its two markers
 (specification, RS decoder). It is decided when both markers are found,
 when only the start marker is found and the end marker is not tied and
 leans to the start marker's polarity, and when only the end marker is found

@@ -418,3 +418,117 @@ run:
 
 The earlier cases keep their frames and expectations. Their expect files
 name release 2.3's rules and mark the passes that 2.3 leaves open.
+
+Release 2.4
+-----------
+
+Release 2.3 still sent frames unflagged as their complement after a pi turn
+next to the start marker and a return next to the end marker, both markers
+intact, wherever the turn's trace stayed below 18. Each symbol that the best
+path decodes against its sign adds ``|7 - 2s|`` to the excess, so the figure
+of 18, the excess of an abrupt turn at soft values 2 and 5, misses three
+kinds of turn:
+
+- a slow turn passes its quarter turn where the soft values lie near the
+  middle, and spreads a smaller excess;
+- with ``soft_shift`` 12 every soft value is 3 or 4, and an abrupt turn
+  leaves 6 at each marker;
+- light noise moves a trace either way, and the veto needs a turn at both
+  markers.
+
+In each such frame the markers decide the polarity, and RS takes both
+codewords as their complements without a correction. Without a decision
+error, though, the excess comes only from turns, so the excess of the whole
+pass is the turns' own. Release 2.4 (``eco/release-2.4.patch``):
+
+- sums the excess over all 518 bytes of the pass in ``viterbi_slip``,
+  stopping at 1,023 (10 flops);
+- shows a turn at a marker also when its trace a byte exceeds four times the
+  pass's excess a byte, that is, when 32 times a four-byte trace, or 64
+  times the six-byte trace over 3, exceeds the pass's sum;
+- keeps release 2.3's fixed figures, 18 and 9, and every other rule.
+
+The model's sweeps follow the recipe of the fault: streams of 20 frames of
+random data, frames 3, 5, ... 17 each with a turn near the start marker and
+a return near the end marker and the frames between without a turn, one
+turned frame in three with both at data bit and end-marker bit 0 or 6.
+Streams are drawn from seeds 5,000 to 5,095 (``sweep`` of the model's
+``receiver.receive`` with each set of rules; the script is not part of the
+repository). Frames sent unflagged with wrong bytes, all of them complements,
+of 768 turned frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - turns
+     - release 2.3's rules
+     - release 2.4's rules
+   * - slow, 8 to 32 symbols each, data bit -2 to 7, end-marker bit -7 to 7,
+       16 LSB, no noise
+     - 65
+     - 0
+   * - abrupt, 12 to 20 LSB, 1 to 2.5 LSB of noise
+     - 2
+     - 0
+   * - abrupt, ``soft_shift`` 12, 16 LSB, no noise
+     - 20
+     - 0
+   * - abrupt or 2 to 32 symbols, ``soft_shift`` 0 to 15, 6 to 30 LSB, noise
+       up to a fifth of the amplitude in 7 streams of 10, frequency offsets
+       up to 2e-4 cycles a symbol, random phase
+     - 17
+     - 0
+   * - slow, 8 to 32 symbols each, 16 LSB, Es/N0 3 to 10 dB
+     - 58
+     - 1
+   * - abrupt, 16 LSB, Es/N0 -1.25 to 2 dB
+     - 8
+     - 7
+
+No frame without a turn was flagged in the first four rows under either
+set of rules. In the last two rows, where decisions err, release 2.4
+flagged 9 and 34 of the 1,056 frames without a turn, and release 2.3 0 and
+34. The one frame of the fifth row lay at Es/N0 3.2 dB (7.9 LSB of noise),
+with a turn over 20 symbols at data bit 0 and a return over 24 at
+end-marker bit 0. A relative rule alone, without the fixed figures, was
+tried first: on the streams of the last row drawn from seeds 1,000 to 1,095
+it left 42 frames unflagged as complements, against 12 under release 2.3's
+rules and 10 under release 2.4's, since noise there raises the pass's excess
+and with it the bar. So the fixed figures stay.
+
+``frame_cycles`` stays 136,864, since the sum runs as the trellis advances.
+Model runs of 199 frames (``measure.py --frames 200 --rules 2.4``, 1e-4
+cycles a symbol) flag 0, 1, 9, 20 and 43 frames at 3, 1, -0.5, -1 and -1.25
+dB, the same as release 2.3's rules, with no frame wrong and unflagged.
+
+Three cases are new, each of 9 frames with a turned frame in frames 2, 4, 6
+and 8 and drawn from its seed as in the sweeps. The chip bench of the 2.4
+sources reads ``LOOP_GAIN`` from each case's expect file, runs
+``slow_turns`` in its ``polarity`` run and ``noisy_turns`` and
+``soft_turns`` in its ``slip`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it holds
+     - release 2.3's RTL
+     - release 2.4's RTL
+   * - ``slow_turns``
+     - turns over 11 to 31 symbols at data bits -2 to 1, returns over 9 to
+       30 symbols at end-marker bits 2 to 7, no noise
+     - frames 6 and 8 unflagged as their complement
+     - all four flagged
+   * - ``noisy_turns``
+     - abrupt turns at data bits -1 to 6 and returns at end-marker bits 0
+       to 7, amplitude 13 with 2 LSB of noise
+     - frame 8 unflagged as its complement
+     - all four flagged
+   * - ``soft_turns``
+     - abrupt turns at data bits -1 to 4 and returns at end-marker bits 0
+       to 5, ``soft_shift`` 12, no noise
+     - frames 4 and 6 unflagged as their complement
+     - all four flagged
+
+The earlier cases keep their frames and expectations, which release 2.4's
+rules do not change. Their expect files name release 2.4's rules.
