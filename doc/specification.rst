@@ -605,9 +605,9 @@ The second rule shows a turn of any shape, at any amplitude and
 costs the best path at least one symbol in the marker's window. Decision
 errors spread excess over the whole pass and raise that bar with it, and the
 first rule then shows an abrupt turn at the nominal soft values. The traces
-stop at 31 and the pass's excess at 2,047, where no comparison changes. The
-sums run as the trellis advances, so the traces add no step and no cycle to
-a pass.
+stop at 31 and the pass's excess at 1,023, where neither stop changes
+whether a marker shows a turn. The sums run as the trellis advances, so the
+traces add no step and no cycle to a pass.
 
 RS decoder
 ----------

@@ -239,7 +239,7 @@ at 18 or more after an exact start marker, else that of bytes 2 to 7, and
 marker, else at 9 or more (specification, Viterbi decoder).
 
 Release 2.4 also sums the excess over all 518 bytes of the pass, stopping at
-2,047, and each trace also shows a turn when 32 times its four-byte sum, or
+1,023, and each trace also shows a turn when 32 times its four-byte sum, or
 64 times the six-byte sum of bytes 2 to 7 over 3, exceeds that pass sum.
 
 From release 2.2 the traceback at the end of a pass starts from

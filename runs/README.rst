@@ -621,3 +621,53 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-19
      - `Sign-off runs <signoff.rst>`__
+   * - compact-26
+     - 514fa03 with a draft patch, not committed: the relative rule alone and an 11-bit pass sum
+     - release 2.4's first draft; shift pad power 25.43474 mW, 14.7 uW over
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-27
+     - the RTL of 1f61e08, built before the commit
+     - release 2.4; shift pad power 25.43890 mW, 18.9 uW over; functional power 60.998 mW
+     - +0.243 (sign-off)
+     - 0
+     - +0.106
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - signoff-20
+     - 562de1b
+     - make signoff of both levels from a clean checkout; SIGNOFF PASS for 1.0 and the compact part (release 2.4), the lock check not applicable for want of the lock folder, and the compact shift configuration misses its pad power bound by 18.9 uW, on the pending list
+     - +0.243 (compact, sign-off)
+     - 0
+     - +0.106 (compact)
+     - none
+     - 0 (sign-off DRC)
+     - 608,659 (compact cells)
+     - `Sign-off runs <signoff.rst>`__, `Decoder polarity and slips <decoder.rst>`__
+   * - lock-20
+     - 562de1b on signoff-20's checkout
+     - the lock check of both levels with the lock folder beside the checkout; 3 of 3 each
+     - as signoff-20
+     - 0
+     - as signoff-20
+     - as signoff-20
+     - as signoff-20
+     - as signoff-20
+     - `Sign-off runs <signoff.rst>`__
+   * - release-12
+     - 562de1b on signoff-20's build
+     - the compact part (release 2.4) under the release bars, the lock folder beside the checkout; SIGNOFF PASS, 30 passed
+     - as signoff-20
+     - 0
+     - as signoff-20
+     - as signoff-20
+     - 0 (sign-off DRC)
+     - as signoff-20
+     - `Sign-off runs <signoff.rst>`__

@@ -809,3 +809,56 @@ BIST modes by up to 0.962 ns (``scan_out[7]``). The output pads and their
 budgets stand as the integration notes give them, so compact-25 is not
 taken. Release 2.3 is compact-24, and
 its shift pad power stays on the pending list.
+
+Release 2.4's layout
+--------------------
+
+Release 2.4's sources add the decoder's pass sum to release 2.3's, and the
+layout flow and its settings are release 2.2's unchanged. The layouts below
+were built in development build folders with eight threads and judged as in
+Release 2.2's layout, with sign-off's power check on the functional and the
+shift configurations and its slack check on the functional one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - group 0 chains
+     - shift pad power
+     - functional power
+     - setup, slow
+     - hold, fast
+   * - compact-24
+     - release 2.3 (signoff-19), rebuilt byte for byte on this machine
+     - 580, 579
+     - 25.43500 mW
+     - 60.854 mW
+     - +0.344 ns
+     - +0.106 ns
+   * - compact-26
+     - a first draft: the relative rule alone, the pass sum of 11 bits
+     - 585, 585
+     - 25.43474 mW
+     - not run
+     - not run
+     - not run
+   * - compact-27
+     - release 2.4: both rules, the pass sum of 10 bits
+     - 585, 584
+     - 25.43890 mW
+     - 60.998 mW
+     - +0.243 ns
+     - +0.106 ns
+
+The pass sum's 10 registers are clocked from shift group 0, like the rest of
+the decoder, and lengthen its chains by 5 flops each over release 2.3's. In
+compact-27 ``scan_out[1]`` toggles once more in the shift workload's 16 us
+window than in compact-24 (11.5625 to 11.625 Mtr/s), and ``scan_out[0]`` as
+in compact-24, 4 times more than in release 2.2. The pads read 25.43890 mW,
+18.9 uW over the bound, and the shift pad power stays on the pending list
+(shift power record, Release 2.4). signoff-20 rebuilt compact-27 byte for
+byte and read the same figures. Setup at the slow corner reads +0.243 ns
+against compact-24's +0.344 ns, from a sample macro's read data to its BIST
+engine's read comparator (``u_smem3``, ``group_mismatch[3]``), away from the
+decoder, since the whole placement moves with the netlist.

@@ -10,30 +10,31 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 79-pad ring, and scan shifts in four groups on staggered clocks.
 
 ![routed layout of release 1.0, which releases 1.1 and 1.2 keep but for their ECOs](runs/layout.png)
-![routed layout of release 2.3, the compact part, drawn at half the width](runs/compact_layout.png)
+![routed layout of release 2.4, the compact part, drawn at half the width](runs/compact_layout.png)
 
-The part offered is **release 2.3, the compact part** (right; `make
+The part offered is **release 2.4, the compact part** (right; `make
 compact`, drawn by `make compact-picture`; specification, Compact
 derivative): the function of release 1.2 with every macro port deselected
 while `scan_en` is 1, as in release 2.0, and with the decoder mended, laid
 out anew on a 2,570 um die at 65% utilisation with a field of spare cells
 for a metal-only ECO and its scan chains in serpentine order.
 
-**Release 2.3 is not signed off.** Run signoff-19 (`make signoff` from a
-clean checkout of commit `367b531`) gives SIGNOFF PASS for the compact part
+**Release 2.4 is not signed off.** Run signoff-20 (`make signoff` from a
+clean checkout of commit `562de1b`) gives SIGNOFF PASS for the compact part
 and for release 1.0, and every project check passes, but the compact part's
-shift configuration misses one goal: its pads draw 25.43500 mW in the
-shift workload against the specification's bound of 25.42 mW, 15.0 uW over.
-The miss stands in `signoff/pending`, and three attempts at it are in the
-compact record (Release 2.3's layout). The release run release-11 on the
-same build gives SIGNOFF PASS (Closed and open, release 2.3). Later commits
-change only documents, records and pictures.
+shift configuration misses one goal: its pads draw 25.43890 mW in the
+shift workload against the specification's bound of 25.42 mW, 18.9 uW over.
+The miss stands in `signoff/pending` with its cause (Closed and open,
+release 2.4). The release run release-12 on the same build gives SIGNOFF
+PASS, 30 passed, the lock check among them.
+Later commits change only documents, records, pictures and the pending
+row's reason text.
 
 Release 1.2, an ECO of releases 1.1 and 1.0 on the 2,790 um die (left), is
 withdrawn. Its decoder, which every release up to 2.0 shares, can send a
 frame unflagged as the complement of its data and misses clean abrupt slips
 (design review, F21 to F23), and that logic cannot be mended in metal.
-Releases 2.0 to 2.2 are superseded by release 2.3. `make signoff` builds
+Releases 2.0 to 2.3 are superseded by release 2.4. `make signoff` builds
 and signs off release 1.0's layout (`make gds`) and the compact part. The
 ECO flows of releases 1.1 and 1.2 (`eco/eco1.mk`, `eco/eco2.mk`,
 `flow/eco*.tcl` and the scripts that only they call) stay in the tree
@@ -44,33 +45,39 @@ signoff`, at commit `a5e9f56`, and last ran in signoff-17 at commit
 stack on them. The records of the earlier releases stand below, under
 Superseded releases.
 
-## Release 2.3, the compact part
+## Release 2.4, the compact part
 
-Release 2.3's sources are release 2.2's with one more patch,
-`eco/release-2.3.patch`, which changes the decoder alone (specification,
+Release 2.4's sources are release 2.3's with one more patch,
+`eco/release-2.4.patch`, which changes the decoder alone (specification,
 Viterbi decoder and RS decoder). The part sends a frame unflagged only when
 each of its codewords comes from a pass that RS decoded it in, whose two
 markers decided its polarity, and when neither pass corrected symbol 0 or
 254 of either codeword or showed a turn next to both markers, or next to
 the end marker after a slip repaired from data byte 0 (interface, Output
-port). A pi turn of the carrier
-without noise leaves an excess of at least 18 in the best path metric
-within 20 bits at the nominal amplitude, which the decoder sums next to
-each marker as the trellis advances, so
-`frame_cycles` stays 136,864. A turn whose trace noise hides, or two turns
-less than 20 bits apart, can still leave a frame unflagged as its
-complement, and genuine errors in the four bytes next to the markers flag
-the frame. Release 2.0's change is kept: while `scan_en` is 1 every macro
-port is deselected, so no port is selected around a change of `BIST_EN` in
-shift (specification, Macro selects in shift).
+port). A marker shows a turn when the excess of the best path metric in
+the bytes next to it reaches 18 (9 for an end marker with errors), the
+excess of an abrupt pi turn at soft values 2 and 5 without noise, or when
+that excess a byte is more than four times the excess a byte of the whole
+pass. Without a decision error the pass's excess is the turns' own, so
+wherever a pass's decisions have no error, every turn next to both of its
+markers that costs the best path a symbol in each marker's window flags the
+frame, whatever the turn's shape, the amplitude and `soft_shift`. Where
+decisions err, a turn that noise hides from both rules can still leave a
+frame unflagged as its complement, and genuine errors in the four bytes
+next to the markers flag the frame. The decoder sums the excess as the
+trellis advances, so `frame_cycles` stays 136,864. Release 2.0's change is
+kept: while `scan_en` is 1 every macro port is deselected, so no port is
+selected around a change of `BIST_EN` in shift (specification, Macro
+selects in shift).
 
-The chip testbench is release 2.2's, reading two more cases in its
-`polarity` and `slip` runs, which fail on release 2.2's RTL and pass on
-2.3's (`make compact-decoder-case`; decoder record, Release 2.3). The routed
-core is proved equal to its own RTL with `scan_en` and `test_mode` at 0
-(`make compact-prove`). The scan case at the end of the `scan_clock` run
-fails on release 1.0's netlist, whose macro selects follow the chain data,
-and passes on the compact netlist (`make compact-scan-case`).
+The chip testbench is release 2.3's, reading three more cases in its
+`polarity` and `slip` runs and each case's `LOOP_GAIN` from its expect
+file. The cases fail on release 2.3's RTL and pass on 2.4's (`make
+compact-decoder-case`; decoder record, Release 2.4). The routed core is
+proved equal to its own RTL with `scan_en` and `test_mode` at 0 (`make
+compact-prove`). The scan case at the end of the `scan_clock` run fails on
+release 1.0's netlist, whose macro selects follow the chain data, and
+passes on the compact netlist (`make compact-scan-case`).
 
 The layout flow and its settings are release 2.2's: a core of 491 rows
 (1,855.98 um), release 1.0's west block centred in height, and east of it
@@ -89,127 +96,143 @@ and facing the held output pads, lets its next logic ECO be made in metal.
 `make compact` builds it into `build/compact/` and `make handoff` its views
 into `build/handoff/` (integration notes, Compact derivative).
 
-Release 2.3's figures come from run signoff-19, `make signoff` of both
-levels from a clean checkout of commit `367b531` with an empty build
+Release 2.4's figures come from run signoff-20, `make signoff` of both
+levels from a clean checkout of commit `562de1b` with an empty build
 folder, which rebuilt release 1.0's final DEF byte for byte and the compact
-layout of the development build compact-24 byte for byte, and gave
-**SIGNOFF PASS for `helston_compact`** (29 passed), every project check
-passing on its netlist and layout, and SIGNOFF PASS again for `helston`.
-Its shift configuration passed placement, bench, power, routing and IR and
-5 of its 6 goals, the pad power goal open on the pending list (SIGNOFF
-PARTIAL). The release run release-11 (`signoff run
-signoff/helston_compact.toml --release`) on signoff-19's build ends in
-**SIGNOFF PASS, 30 passed**, with DRC, LVS, mutants, record and the
-gate-level bench among them.
+layout of the development build compact-27 byte for byte, and gave
+**SIGNOFF PASS for `helston_compact`** (28 passed), every project check
+passing on its netlist and layout, and SIGNOFF PASS again for `helston` (28
+passed). The run's checkout had no lock folder beside it, so the lock check
+was not applicable in it; run lock-20 on the same checkout with the lock
+folder beside it passed the lock check of both levels (3 of 3 each). The
+shift configuration passed placement, bench, power, routing and IR and 5 of
+its 6 goals, the pad power goal open on the pending list (SIGNOFF PARTIAL).
+The release run release-12 (`signoff run signoff/helston_compact.toml
+--release`) on signoff-20's build, with the lock folder beside it, ends in
+**SIGNOFF PASS, 30 passed**, with the lock, DRC, LVS, mutants, record and
+the gate-level bench among them.
 
-### Targets of release 2.3
+### Targets of release 2.4
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-19 |
-| frames exact or flagged | as the specification's RS decoder section gives it | the decoder cases fail on release 2.2's RTL and pass on 2.3's | `make compact-decoder-case`, signoff-19 |
-| cells | about 31,000 (ceiling 62,000) | 29,038 logic cells in the synthesis of the 2.3 sources; 608,359 um² of cells in the layout | size check, signoff-19 |
-| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-19 |
-| utilisation at the floorplan | 65%, within 1 point | 65.23% | floorplan check, signoff-19 |
-| spare gates | 1% to 2% of the logic cells | 588 (1.90% of the layout's 30,883 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-19 |
-| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-19 |
-| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 491 of 572 (85.8%), median of all 55.4 um | spare report, signoff-19 |
-| Viterbi fence | every member inside, the registers' tree leaves too | 1,310 of 1,310 registers and 12,631 members in all inside; 228 of 228 leaf nets of the fenced registers driven from inside | floorplan check, signoff-19 |
-| chain order | serpentine (specification, Hold on short scan connections) | 38.4 um a link on average | floorplan check, signoff-19 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-19 |
-| setup, three modes, slow and fast | met | +0.344 ns (func and bist, slow) | slack check, signoff-19 |
-| hold, three modes, slow and fast | met | +0.106 ns (func and bist, fast) | slack check, signoff-19 |
-| setup and hold with the metal fill | setup positive | +0.282 ns setup (func and bist, slow), +0.110 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-19 |
-| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 60.85 mW (60.854), 416 uW inside | power check, signoff-19 |
-| static IR drop, functional workload | 1.6% at its own power | 0.177% at 60.85 mW (2.12 mV on `VDD`, 1.78 mV on `VSS`) | ir check, signoff-19 |
-| static IR drop, shift workload | 1.6% at its own power | 0.107% at 42.13 mW | ir check, shift configuration of signoff-19 |
-| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.921 mW; **pads 25.43500 mW, 15.0 uW over, open** | power check and goals, shift configuration of signoff-19 |
-| clock skew, `core_clk` | 0.6 ns | 0.334 ns (slow), 4,143 sinks, latency 2.300 to 2.634 ns | clock check, signoff-19 |
-| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.009 and 0.033 ns (slow) | clock check, signoff-19 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.334, 0.269, 0.155 and 0.298 ns (all slow) | clock check, signoff-19 |
-| shift-edge offset | within 1 ns of 10 ns | 9.810 to 10.190 ns (slow), 9.935 to 10.075 ns (fast) | clock check, signoff-19 |
-| hold buffers | under 8% of cell area | 2.78% (1,578 cells) | hold-buffer check, signoff-19 |
-| global route | no overflow before detailed routing | none (the router wrote no congestion report) | router of signoff-19's build |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-19 |
-| scan chains | every chain shifts, the selects held | 8 of 8 (580, 579, 537, 536, 563, 563, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-19 |
-| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-19 |
-| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-19 |
-| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-19 |
-| coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | coverage check, signoff-19 |
-| mutants | 85% of all, 70% of control | 27 of 30, 16 of 20 | mutants check, signoff-19 |
+| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-20 |
+| frames exact or flagged | as the specification's RS decoder section gives it | the decoder cases fail on release 2.3's RTL and pass on 2.4's | `make compact-decoder-case`, signoff-20 |
+| cells | about 31,000 (ceiling 62,000) | 29,203 logic cells in the synthesis of the 2.4 sources; 608,659 um² of cells in the layout | size check, signoff-20 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-20 |
+| utilisation at the floorplan | 65%, within 1 point | 65.29% | floorplan check, signoff-20 |
+| spare gates | 1% to 2% of the logic cells | 588 (1.90% of the layout's 30,916 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-20 |
+| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-20 |
+| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 483 of 572 (84.4%), median of all 55.4 um | spare report, signoff-20 |
+| Viterbi fence | every member inside, the registers' tree leaves too | 1,320 of 1,320 registers and 12,762 members in all inside; 228 of 228 leaf nets of the fenced registers driven from inside | floorplan check, signoff-20 |
+| chain order | serpentine (specification, Hold on short scan connections) | 39.8 um a link on average | floorplan check, signoff-20 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-20 |
+| setup, three modes, slow and fast | met | +0.243 ns (func and bist, slow) | slack check, signoff-20 |
+| hold, three modes, slow and fast | met | +0.106 ns (func and bist, fast) | slack check, signoff-20 |
+| setup and hold with the metal fill | setup positive | +0.160 ns setup (func and bist, slow), +0.114 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-20 |
+| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.00 mW (60.998), 272 uW inside | power check, signoff-20 |
+| static IR drop, functional workload | 1.6% at its own power | 0.179% at 61.00 mW (1.97 mV on `VDD`, 2.15 mV on `VSS`) | ir check, signoff-20 |
+| static IR drop, shift workload | 1.6% at its own power | 0.099% at 42.16 mW | ir check, shift configuration of signoff-20 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.902 mW; **pads 25.43890 mW, 18.9 uW over, open** | power check and goals, shift configuration of signoff-20 |
+| clock skew, `core_clk` | 0.6 ns | 0.443 ns (slow), 4,153 sinks, latency 2.057 to 2.500 ns | clock check, signoff-20 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.013 and 0.013 ns (slow) | clock check, signoff-20 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.430, 0.297, 0.133 and 0.362 ns (all slow) | clock check, signoff-20 |
+| shift-edge offset | within 1 ns of 10 ns | 9.812 to 10.203 ns (slow), 9.902 to 10.080 ns (fast) | clock check, signoff-20 |
+| hold buffers | under 8% of cell area | 2.67% (1,525 cells) | hold-buffer check, signoff-20 |
+| global route | no overflow before detailed routing | none (the router wrote no congestion report) | router of signoff-20's build |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-20 |
+| scan chains | every chain shifts, the selects held | 8 of 8 (585, 584, 537, 536, 563, 563, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-20 |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-20 |
+| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-20 |
+| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-20 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | coverage check, signoff-20 |
+| mutants | 85% of all, 70% of control | 27 of 30, 16 of 20 | mutants check, signoff-20 |
 
-### Release 2.3 against release 2.2
+### Release 2.4 against release 2.3
 
-| figure | release 2.2 | release 2.3 | run |
+| figure | release 2.3 | release 2.4 | run |
 |---|---|---|---|
-| decoder | frames can leave unflagged as their complement after a turn and a return next to both markers | a pass whose decode shows a turn next to both markers takes no codeword, and then neither does the other pass | decoder record, `make compact-decoder-case` |
-| flagged frames of 199 in the model at -0.5, -1 and -1.25 dB | 8, 17 and 33 | 9, 20 and 43 | decoder record |
-| logic cells, synthesis | 28,862 | 29,038 | size checks, signoff-18 and signoff-19 |
-| registers | 4,441 | 4,463 | size checks, signoff-18 and signoff-19 |
-| cells in the layout | 605,402 um² | 608,359 um² | recorded figures, signoff-18 and signoff-19 |
-| signal wire | 2.31 m | 2.28 m | routing checks, signoff-18 and signoff-19 |
-| shift group 0 chains | 569 and 568 flops | 580 and 579 flops | floorplan checks, signoff-18 and signoff-19 |
-| worst setup | +0.306 ns | +0.344 ns | slack checks, signoff-18 and signoff-19 |
-| worst hold | +0.101 ns | +0.106 ns | slack checks, signoff-18 and signoff-19 |
-| power, functional workload | 61.08 mW | 60.85 mW | power checks, signoff-18 and signoff-19 |
-| power, shift workload | 42.08 mW | 42.13 mW | shift configurations of signoff-18 and signoff-19 |
-| shift pad power | 25.41983 mW, 0.17 uW inside | 25.43500 mW, 15.0 uW over | shift configurations of signoff-18 and signoff-19 |
+| decoder | a marker shows a turn when its trace reaches 18, or 9 for an end marker with errors | also when its trace a byte is more than four times the pass's excess a byte | decoder record, `make compact-decoder-case` |
+| turned frames unflagged as complements in the model's sweeps without decision errors (slow turns, light noise, `soft_shift` 12, all drawn together) | 65, 2, 20 and 17 of 768 each | 0 of 768 each | decoder record |
+| flagged frames of 199 in the model at -0.5, -1 and -1.25 dB | 9, 20 and 43 | 9, 20 and 43 | decoder record |
+| logic cells, synthesis | 29,038 | 29,203 | size checks, signoff-19 and signoff-20 |
+| registers | 4,463 | 4,473 | size checks, signoff-19 and signoff-20 |
+| cells in the layout | 608,359 um² | 608,659 um² | recorded figures, signoff-19 and signoff-20 |
+| signal wire | 2.28 m | 2.29 m | routing checks, signoff-19 and signoff-20 |
+| shift group 0 chains | 580 and 579 flops | 585 and 584 flops | floorplan checks, signoff-19 and signoff-20 |
+| worst setup | +0.344 ns | +0.243 ns | slack checks, signoff-19 and signoff-20 |
+| worst hold | +0.106 ns | +0.106 ns | slack checks, signoff-19 and signoff-20 |
+| power, functional workload | 60.85 mW | 61.00 mW | power checks, signoff-19 and signoff-20 |
+| power, shift workload | 42.13 mW | 42.16 mW | shift configurations of signoff-19 and signoff-20 |
+| shift pad power | 25.43500 mW, 15.0 uW over | 25.43890 mW, 18.9 uW over | shift configurations of signoff-19 and signoff-20 |
 
-The decoder's registers are clocked from shift group 0, and its added sums
-lengthen that group's two chains by 11 flops each, so other bits of the
-workload's random data reach `scan_out[0]` inside the 16 us window, 4
-toggles more of its 10 pF load (shift power record, Release 2.3).
+The decoder's pass sum adds 10 registers to shift group 0, so its two
+chains grow by 5 flops each, and `scan_out[1]` toggles once more in the
+shift workload's 16 us window. In the workload's data every group 0 chain
+longer than release 2.2's brings that group's two scan-out pads more
+toggles (shift power record, Release 2.4). Setup moved to a sample macro's
+BIST read comparator, away from the decoder, with the placement.
 
-### Closed and open, release 2.3
+### Closed and open, release 2.4
 
-Closed in signoff-19 and release-11 (commit `367b531`): every check of the
-sign-off command on `helston_compact` (29 passed in signoff-19, 30 under
-the release bars in release-11), 5 of the 6 goals of its shift
-configuration and its other checks, and the project's checks on the
-compact netlist and layout: the floorplan check (4 of 4 after the scan
-swap, 39 of 39 routed, the fence's members and leaves and the chain order
-among them), the spare report, the scan case on both functions, the
-decoder cases on both decoders, the changed unit benches on the 2.3
-sources, the proof, fill timing, IR feed points, the scan shift simulation
-39 of 39 with the hold and select checks, the memory BIST simulation 14 of
-14, the four-state reset check, clock skew and shift-edge offsets, and hold
-buffers. The global route has no edge over capacity.
+Closed in signoff-20 and release-12 (commit `562de1b`): every check of the
+sign-off command on `helston_compact` (28 passed in signoff-20, with the
+lock check, which that run could not reach, passed in a run of its own on
+the same checkout; 30 under the release bars in release-12), 5 of the 6
+goals of its shift configuration and its other checks, and the project's
+checks on the compact netlist and layout: the floorplan check (4 of 4 after
+the scan swap, 39 of 39 routed, the fence's members and leaves and the
+chain order among them), the spare report, the scan case on both
+functions, the decoder cases on both decoders, the changed unit benches on
+the 2.4 sources, the proof, fill timing, IR feed points, the scan shift
+simulation 39 of 39 with the hold and select checks, the memory BIST
+simulation 14 of 14, the four-state reset check, clock skew and shift-edge
+offsets, and hold buffers. The global route has no edge over capacity.
 
 Open, on the pending list:
 
-- Shift pad power reads 25.43500 mW against its bound of 25.42 mW, 15.0 uW
+- Shift pad power reads 25.43890 mW against its bound of 25.42 mW, 18.9 uW
   over. Everything else that the pads draw in shift is fixed by the
   specification's pads and their rules (the process-monitor pads, `status[0]`
   carrying `shift_clk0`) or was taken to short stubs in release 2.2, and the
   scan-out toggles follow the chain lengths and the workload's random data.
-  Window sums of 5 bits in place of 8 took 3.6 uW off, and 4 mA scan-out
-  pads, which would leave 0.46 mW of margin, miss the scan outputs' 10 ns
-  budget by 0.962 ns (compact record, Release 2.3's layout). Release 2.3 is
-  therefore not signed off.
+  Group 0's chains would have to stay at release 2.2's length or shorter in
+  this workload, and no chain length was chosen to suit its draw (shift
+  power record, Release 2.4). Release 2.4 is therefore not signed off.
 
 Open, not on the pending list but known:
 
-- A turn whose trace noise hides, or two turns less than 20 bits apart,
-  which leave less excess than one turn, can leave a frame unflagged as its
-  complement; the model found the second kind next to a slip repaired from
-  data byte 0, which release 2.3 covers, and no other in 1,024 drawn frames
-  (decoder record, Release 2.3).
-- The traces flag more frames at low SNR: the reference model flags 9, 20
-  and 43 frames in 199 at -0.5, -1 and -1.25 dB, against 8, 17 and 33 under
-  release 2.2's rules, and genuine errors in symbol 0 or symbol 254 of
-  either codeword flag the frame (decoder record).
+- Where a pass's decisions err, a turn that noise hides from both rules can
+  leave a frame unflagged as its complement: in the model's sweep at Es/N0
+  -1.25 to 2 dB, 7 of 768 frames with a turn next to each marker, against 8
+  under release 2.3's rules, and 1 of 768 at 3 to 10 dB, against 58
+  (decoder record, Release 2.4). A turn whose decisions happen to form a
+  path of the code would leave no trace, which no turn in the sweeps did.
+- More frames are flagged at low SNR than under release 2.2's rules: the
+  reference model flags 9, 20 and 43 frames in 199 at -0.5, -1 and -1.25 dB,
+  as under release 2.3's, against 8, 17 and 33, and genuine errors in
+  symbol 0 or symbol 254 of either codeword flag the frame (decoder
+  record).
 - A codeword B excluded because the passes hold complements still counts as
   the next frame's known tail (decoder record).
-- Three mutants of the whole draw survive (a bit of the traceback's start
-  state, bit 9 of the slip window held at 1, and the known memory's BIST
-  read enable held at 1), and four of the control draw (the RS writer's
+- Three mutants of the whole draw survive: the rule on a slip repaired from
+  data byte 0 held off, a bit of the traceback's start state, and the known
+  memory's BIST read enable held at 1. The first is new: the relative rule
+  now shows the start trace of every frame of the case made for that rule,
+  so the rule decides only where noise keeps the start trace below both
+  rules while the slip score places the slip at data byte 0, and no case
+  holds such a frame. Four of the control draw survive (the RS writer's
   clear, the sample fetch's read request, the scheduler's bad-frame count,
   and its hold or overflow term before a carrier start); no bench run shows
   them at the pins. Both bars are met.
-- The chip testbench's twelve runs take about 80 to 100 s in the sign-off
-  command's bench check, over its guidance of 40 s, since the decoder cases
-  of releases 2.1 to 2.3 run inside three of them; gate-level runs and
-  mutants take longer for it.
+- viterbi_tb does not drive the sum of bytes 2 and 3 past 31 with the start
+  marker still found, so a sum there that wraps instead of stopping at 31
+  survives it.
+- The chip testbench's twelve runs take 233 s in all in the sign-off
+  command's bench check (signoff-20), over its guidance of 40 s, since the
+  decoder cases of releases 2.1 to 2.4 run inside three of them; gate-level
+  runs and mutants take longer for it, and the test command's mutants take
+  about 21 minutes.
 - 3 of the 16 held pad pins have no spare within 100 um, since no row
   reaches the core edge facing `ring_sdo`, `bist_done` and `bist_fail`; a
   fourth miss would fail the 80% bar.
@@ -222,7 +245,15 @@ Open, not on the pending list but known:
 
 ## Superseded releases
 
-Release 2.2 (`eco/release-2.2.patch`) was signed off in runs signoff-18
+Release 2.3 (`eco/release-2.3.patch`) was not signed off. In runs
+signoff-19 (`make signoff` from a clean checkout of commit `367b531`) and
+release-11 its compact configuration passed (29 passed, and 30 under the
+release bars), but its shift configuration's pads drew 25.43500 mW, 15.0 uW
+over their bound. Its decoder read a turn next to the markers against the
+fixed figure alone, so slow turns, `soft_shift` 12 and light noise could
+still leave a frame unflagged as its complement (design review, F30). Its
+figures are in the sign-off record and the compact record (Release 2.3's
+layout). Release 2.2 (`eco/release-2.2.patch`) was signed off in runs signoff-18
 (`make signoff` from a clean checkout of commit `eb4b379`) and release-10:
 SIGNOFF PASS for its compact configuration (29 passed, and 30 under the
 release bars), and its shift configuration met both shift power bounds,
@@ -435,20 +466,20 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `c74fa91` took 615 s with 14 of 14 steps passing, the compact sources' checks its longest step at 614 s): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.2's and 2.3's RTL, and its changed unit benches |
+| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `562de1b` took 1,271 s with 14 of 14 steps passing, the compact sources' checks its longest step at 1,269 s, 1,267 s of it the mutants): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.3's and 2.4's RTL, and its changed unit benches |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
 | `make timing` | the finished layout timed per mode at the slow and fast corners with sign-off's extraction |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
-| `make handoff`, `make handoff-1.0` | the hand-off views of release 2.3, the compact part, in `build/handoff/`, or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-19 took 92 minutes, 10 of them building, and the machine's used memory peaked at 28.9 GiB without swap (`build/signoff/levels/memory.txt`) |
+| `make handoff`, `make handoff-1.0` | the hand-off views of release 2.4, the compact part, in `build/handoff/`, or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
+| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-20 took 147 minutes, 20 of them building, and the machine's used memory peaked at 32.3 GiB without swap (`build/signoff/levels/memory.txt`) |
 | `make unit`, `make unit-slip-seeds`, `make reset-check`, `make scan-order-test` | unit testbenches, the slip locator over 30 seeds, the four-state reset simulation of the chip, and the scan stitch's chain order on six flops |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
-| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture` | release 2.3, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report (from the held-pin list of release 1.2 in `tests/cases/`), and its picture in `runs/` |
-| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.3's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.0's and the compact netlist, the decoder cases of the chip bench on release 2.2's and 2.3's RTL, the unit benches that releases 2.1 to 2.3 change on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
+| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture` | release 2.4, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report (from the held-pin list of release 1.2 in `tests/cases/`), and its picture in `runs/` |
+| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.4's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.0's and the compact netlist, the decoder cases of the chip bench on release 2.3's and 2.4's RTL, the unit benches that releases 2.1 to 2.4 change on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
 | `make power-groups` | a sign-off run's power by cell group and wire, and its pads by pin (`POWER_RUN`, `POWER_DEF`, and `POWER_BEFORE` for a second run beside it) |
 | `make picture` | the layout picture in `runs/` |
 | `make eco1`, `make eco2` and their `-timing`, `-checks`, `-overflow-case`, `-hold-case`, `-scan-case` and `-picture` targets, `make handoff-1.1`, `make signoff-1.1`, `make signoff-1.2` | the ECO flows of releases 1.1 and 1.2 and their checks, run by hand only; they run as part of `make signoff` at commit `a5e9f56` |
