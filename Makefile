@@ -191,7 +191,7 @@ signoff-1.0:
 	  status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/helston || status=1; \
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(BUILD)/signoff/shift || status=1; \
-	for check in check-floorplan power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
+	for check in check-floorplan check-wide-space power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

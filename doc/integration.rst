@@ -683,8 +683,10 @@ Supply pads
      - four, one on each edge
 
 ``VDD`` and ``VSS`` feed the core grid. The core ring of two 10 um rings on
-TopMetal1 and TopMetal2 lies 8 um outside the core, and each ``VDD`` and
-``VSS`` pad has a strap of its own to its net's ring. The pad ring carries
+TopMetal1 and TopMetal2 lies 8 um outside the core, 4 um apart on TopMetal1
+and 5 um apart on TopMetal2, and each ``VDD`` and ``VSS`` pad is joined to
+its net's ring by straps of its own, or on the east and west edges, where
+those find no room, by the ring's own pad connection. The pad ring carries
 rails of all four supplies through the pads, pad fillers and corner cells by
 abutment, and ``IOVDD`` and ``IOVSS`` reach nothing beyond it. The SRAM
 macros' array supply ``VDDARRAY!`` joins ``VDD`` inside the core.

@@ -884,8 +884,12 @@ spread evenly along it, 106 um apart on the west and north edges, 117 um on the 
 close the gaps. Each pad has a 70 um bond pad directly outside it and
 centred on it, so the bond pads take 70 um of the 140 um offset and leave
 70 um for the seal ring at the die edge. The 35 um core margin holds the
-core supply ring, which reaches 32 um outside the core (8 um offset and two
-10 um rings 4 um apart).
+core supply ring, which reaches 33 um outside the core on the south and
+north edges (8 um offset and two 10 um rings on TopMetal2 5 um apart) and
+32 um on the east and west edges (two 10 um rings on TopMetal1 4 um apart).
+The kit's recommended rule TM2.bR asks 5 um between TopMetal2 lines where
+one is wider than 5 um and they run side by side for more than 50 um;
+TopMetal1 has no such rule.
 
 Macro plan
 ~~~~~~~~~~
@@ -1089,9 +1093,15 @@ The core ring joins the pad ring on the east and west edges, and in
 addition each of the six ``VDD`` and six ``VSS`` pads has straps of its own
 from its core-side pins to its ring, on TopMetal2 or, where a ``VSS`` strap
 crosses the ``VDD`` ring, on TopMetal1. Each strap is at most 20 um wide,
-since wider top metal needs slits, and keeps 4 um from other shapes. The IR
-analysis is fed at one point on each pad's widest strap, inside the pad's
-outline.
+since wider top metal needs slits, and keeps 5 um from other shapes on
+TopMetal2 (rule TM2.bR, Floorplan) and 4 um on TopMetal1. On the east and
+west edges the core ring's own pad connections join the core-side supply
+pins of every pad to the ring; where they leave no room for a strap of 5 um
+between them, the supply pad is joined to its ring by that connection
+alone. That is ``u_pad_west_vss_0`` in release 1.0's layout and
+``u_pad_east_vss_0`` and ``u_pad_east_vss_1`` in the compact part's. The IR
+analysis is fed at one point on each pad's widest strap, the ring's own
+connection included, inside the pad's outline.
 
 Known risks
 -----------
@@ -1689,9 +1699,10 @@ stripe feeds the same share of a smaller area. The static drop scales with
 the current and with the distance from the ring to the core's centre, which
 is 10% shorter than release 1.0's. Release 1.0 dropped 0.174% at 60.66 mW,
 so the compact part is expected well below the 1.6% limit, and the IR check
-of its sign-off run measures it. The six ``VDD`` and six ``VSS`` pads keep
-their straps to the ring, and the IR analysis is fed at one point on each,
-as the sign-off configuration of the compact part lists them.
+of its sign-off run measures it. The six ``VDD`` and six ``VSS`` pads are
+joined to the ring as in release 1.0 (Supply pads), and the IR analysis is
+fed at one point on each, as the sign-off configuration of the compact part
+lists them.
 
 Spare cells
 ~~~~~~~~~~~

@@ -55,7 +55,7 @@ COMPACT_SPARE_PATTERN := $(shell sed -n 's/^set spare_prefix //p' flow/compact/s
 COMPACT_CHECK_VARIABLES := LAYOUT_SETTINGS="$(COMPACT_SETTINGS)" SCAN_HOLD_CHECKS=1 SCAN_DESELECT_CHECKS=1 SCAN_LEAVE_OUT='$(COMPACT_SPARE_PATTERN)' \
   GATE_NETLIST=$(COMPACT_PNR)/final.v GATE_STITCH_LOG=$(COMPACT_PNR)/5_stitch.log GATE_OUT=$(COMPACT)/gate \
   TARGETS_DEF=$(COMPACT_PNR)/final.def TARGETS_OUT=$(COMPACT)/targets POWER_SOURCES_CONFIG=signoff/helston_compact.common.toml \
-  RESET_OUT=$(COMPACT)/reset_check RESET_RTL="$(COMPACT_RTL)"
+  RESET_OUT=$(COMPACT)/reset_check RESET_RTL="$(COMPACT_RTL)" WIDE_SPACE_GDS=$(COMPACT_PNR)/final.gds
 compact-checks: $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final_slow.spef $(COMPACT_PNR)/final_fast.spef $(COMPACT)/design.json
 	status=0; \
 	for check in compact-check-floorplan compact-spares compact-scan-case compact-decoder-case compact-unit compact-prove; do \
@@ -63,7 +63,7 @@ compact-checks: $(COMPACT_PNR)/final.gds $(COMPACT_PNR)/final_slow.spef $(COMPAC
 	done; \
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING_LAYOUT=$(COMPACT_PNR) FILL_TIMING_OUT=$(COMPACT)/fill_timing \
 	  FILL_TIMING_CONFIG=signoff/helston_compact.toml || status=1; \
-	for check in power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
+	for check in check-wide-space power-sources scan-sim bist-sim reset-check check-clocks check-hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check $(COMPACT_CHECK_VARIABLES) || status=1; \
 	done; \
 	exit $$status

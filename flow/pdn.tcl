@@ -17,9 +17,11 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core ring on the top two layers, fed by the supply pads
+# core ring on the top two layers, fed by the supply pads. Its pairs of 10 um lines run the core's length, so the
+# pair on TopMetal2 keeps 5 um apart, the kit's recommended space beside a line wider than 5 um over a run of more
+# than 50 um (TM2.bR); TopMetal1 has no such rule, and its pair keeps 4 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {4.0} -core_offsets {8.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {4.0 5.0} -core_offsets {8.0} \
   -connect_to_pads
 
 # rails and the top-metal mesh
@@ -45,11 +47,12 @@ pdngen
 
 # straps from each core supply pad to its ring
 # the ring's own pad connections reach only east and west pads, and never a supply pad's own pins, so each
-# supply pad gets straps here. They keep 4 um from other shapes and are at most 20 um wide, since top metal
-# wider than 30 um needs slits.
+# supply pad gets straps here. They are at most 20 um wide, since top metal wider than 30 um needs slits, and
+# keep from other shapes 4 um on TopMetal1 and 5 um on TopMetal2, where a strap wider than 5 um beside another
+# shape over more than 50 um needs 5 um (TM2.bR).
 set pad_supplies {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
 set pad_strap_layers {TopMetal2 TopMetal1}
-set pad_strap_spacing 4.0
+set pad_strap_spacing {TopMetal2 5.0 TopMetal1 4.0}
 set pad_strap_max_width 20.0
 set pad_strap_margin 5.0
 set pad_strap_min_width 5.0
@@ -161,7 +164,6 @@ proc connect_supply_pads {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-  set spacing [microns_to_dbu $::pad_strap_spacing]
   set margin [microns_to_dbu $::pad_strap_margin]
   set min_width [microns_to_dbu $::pad_strap_min_width]
   set max_width [microns_to_dbu $::pad_strap_max_width]
@@ -337,6 +339,7 @@ proc connect_supply_pads {} {
     }
     lassign $chosen layer landing by_via
     lassign $landing pin_layer pin_depth pin_box
+    set spacing [microns_to_dbu [dict get $::pad_strap_spacing $layer]]
 
     # the strap spans the pin's outer edge to the ring's inner edge, across the pin's width less the margin
     set outer [expr {$pad_face - $inward * [lindex $pin_depth 1]}]
@@ -416,7 +419,21 @@ proc connect_supply_pads {} {
       }
     }
     if {$made == 0} {
-      error "pad [$inst getName]: no room for a strap to the $net_name ring"
+      # where the grid's own pad connections leave no room at the spacing, a pad that one of them already joins
+      # to its ring keeps that connection alone
+      odb::dbSWire_destroy $wire
+      set joined 0
+      foreach entry $shapes {
+        lassign $entry owner other_layer type box
+        if {$owner eq $net_name && $type eq "STRIPE" && [boxes_overlap $box $pad] && [boxes_overlap $box $ring_box]} {
+          set joined 1
+        }
+      }
+      if {!$joined} {
+        error "pad [$inst getName]: no room for a strap to the $net_name ring"
+      }
+      puts "pad strap: [$inst getName] $edge, none, joined to the $net_name ring on $ring_layer by the grid's own connection"
+      continue
     }
     incr straps $made
     puts "pad strap: [$inst getName] $edge, $made on $layer to the $net_name ring on $ring_layer"

@@ -32,6 +32,7 @@ lane_release2() { step release2 compact-bench make compact-bench; }
 lane_layout() {
   step layout unit make unit
   step layout scan-order make scan-order-test
+  step layout wide-space make wide-space-test
   step layout place make place
   step layout prove make prove
   step layout early make early

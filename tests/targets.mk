@@ -1,6 +1,6 @@
 # layout targets beyond the sign-off command
 
-.PHONY: check-clocks check-hold-buffers ir-maps power-sources
+.PHONY: check-clocks check-hold-buffers ir-maps power-sources check-wide-space wide-space-test
 
 TARGETS_DEF ?= $(PNR)/final.def
 # sign-off's extraction of that layout, made beside it
@@ -69,6 +69,14 @@ power-sources:
 	  cat $(TARGETS_OUT)/power_sources.toml; exit 1; \
 	fi
 
+
+# the kit's recommended space beside a wide TopMetal2 line (TM2.bR), which the sign-off's DRC leaves out, on the
+# finished GDS; the test draws each case of tests/cases/wide_space.txt and runs the check on it
+WIDE_SPACE_GDS ?= $(PNR)/final.gds
+check-wide-space: $(WIDE_SPACE_GDS)
+	python3 scripts/check_wide_space.py $(WIDE_SPACE_GDS)
+wide-space-test:
+	python3 tests/flow/wide_space_test.py $(BUILD)/tests/wide_space
 
 # A sign-off run's power by cell group and wire, and its pads by pin. POWER_BEFORE and POWER_BEFORE_DEF set
 # another run beside it, as in
