@@ -1024,3 +1024,35 @@ Review of release 2.2's decoder
        RTL sends as complements in frames 3, 5 and 7), the model's selftest
        (turn rules)
 
+
+Review of the supply ring on TopMetal2
+--------------------------------------
+
+The kit's recommended rule TM2.bR, which the sign-off command's DRC does
+not run, was measured on the GDS of release 1.0's layout and of the compact
+part's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F31
+     - The core ring's pair of 10 um lines on TopMetal2 stood 4 um apart
+       along the south and north edges, and on the east and west edges pad
+       straps stood 4 um from the ring's own 13 um pad connections over
+       51 um. Rule TM2.bR asks 5 um between TopMetal2 lines where one is
+       wider than 5 um and they run side by side for more than 50 um: 6
+       markers on release 1.0's GDS and 2 on the compact part's.
+     - moderate
+     - The ring's TopMetal2 pair keeps 5 um, and pad straps keep 5 um on
+       TopMetal2. A pad that finds no room for a strap at that spacing is
+       joined to its ring by the ring's own pad connection alone
+       (specification, Floorplan and Supply pads). Nothing below TopMetal1
+       moves.
+     - ``make check-wide-space`` on both finished layouts in ``make
+       signoff``, ``make wide-space-test``

@@ -671,3 +671,23 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-20
      - `Sign-off runs <signoff.rst>`__
+   * - signoff-21
+     - 0344241
+     - make signoff of both levels from a clean checkout with the lock folder beside it; the TopMetal2 ring pair and pad straps 5 um from wide lines, 0 markers of TM2.bR on both layouts; SIGNOFF PASS for 1.0 and the compact part (release 2.4), whose shift configuration misses its pad power bound by 18.9 uW, on the pending list
+     - +0.243 (compact, sign-off)
+     - 0
+     - +0.106 (compact)
+     - none (1 gcell edge 1 track over the adjusted capacity, 19 of 20 tracks)
+     - 0 (sign-off DRC), 0 TM2.bR
+     - 608,659 (compact cells)
+     - `Sign-off runs <signoff.rst>`__
+   * - release-13
+     - 0344241 on signoff-21's build
+     - the compact part (release 2.4) under the release bars, the lock folder beside the checkout; SIGNOFF PASS, 30 passed
+     - as signoff-21
+     - 0
+     - as signoff-21
+     - as signoff-21
+     - 0 (sign-off DRC)
+     - as signoff-21
+     - `Sign-off runs <signoff.rst>`__

@@ -12,7 +12,7 @@ helston,max_delays_ns,50
 helston,multicycles,3
 helston,period_ns,10
 helston,power_mw,60.659
-helston,setup_slack_ns,0.277382
+helston,setup_slack_ns,0.277381
 helston,synth_cells,29969
 helston,timed_endpoints,43317
 helston,wire_length_um,2.40203e+06

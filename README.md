@@ -19,14 +19,15 @@ while `scan_en` is 1, as in release 2.0, and with the decoder mended, laid
 out anew on a 2,570 um die at 65% utilisation with a field of spare cells
 for a metal-only ECO and its scan chains in serpentine order.
 
-**Release 2.4 is not signed off.** Run signoff-20 (`make signoff` from a
-clean checkout of commit `562de1b`) gives SIGNOFF PASS for the compact part
-and for release 1.0, and every project check passes, but the compact part's
-shift configuration misses one goal: its pads draw 25.43890 mW in the
-shift workload against the specification's bound of 25.42 mW, 18.9 uW over.
-The miss stands in `signoff/pending` with its cause (Closed and open,
-release 2.4). The release run release-12 on the same build gives SIGNOFF
-PASS, 30 passed, the lock check among them.
+**Release 2.4 is not signed off.** Run signoff-21 (`make signoff` from a
+clean checkout of commit `0344241`) gives SIGNOFF PASS for the compact part
+and for release 1.0, and every project check passes, the kit's recommended
+TopMetal2 space beside a wide line (TM2.bR, `make check-wide-space`) among
+them, but the compact part's shift configuration misses one goal: its pads
+draw 25.43890 mW in the shift workload against the specification's bound of
+25.42 mW, 18.9 uW over. The miss stands in `signoff/pending` with its cause
+(Closed and open, release 2.4). The release run release-13 on the same
+build gives SIGNOFF PASS, 30 passed, the lock check among them.
 Later commits change only documents, records, pictures and the pending
 row's reason text.
 
@@ -96,57 +97,59 @@ and facing the held output pads, lets its next logic ECO be made in metal.
 `make compact` builds it into `build/compact/` and `make handoff` its views
 into `build/handoff/` (integration notes, Compact derivative).
 
-Release 2.4's figures come from run signoff-20, `make signoff` of both
-levels from a clean checkout of commit `562de1b` with an empty build
-folder, which rebuilt release 1.0's final DEF byte for byte and the compact
-layout of the development build compact-27 byte for byte, and gave
-**SIGNOFF PASS for `helston_compact`** (28 passed), every project check
-passing on its netlist and layout, and SIGNOFF PASS again for `helston` (28
-passed). The run's checkout had no lock folder beside it, so the lock check
-was not applicable in it; run lock-20 on the same checkout with the lock
-folder beside it passed the lock check of both levels (3 of 3 each). The
-shift configuration passed placement, bench, power, routing and IR and 5 of
-its 6 goals, the pad power goal open on the pending list (SIGNOFF PARTIAL).
-The release run release-12 (`signoff run signoff/helston_compact.toml
---release`) on signoff-20's build, with the lock folder beside it, ends in
-**SIGNOFF PASS, 30 passed**, with the lock, DRC, LVS, mutants, record and
-the gate-level bench among them.
+Release 2.4's figures come from run signoff-21, `make signoff` of both
+levels from a clean checkout of commit `0344241` with an empty build folder
+and the lock folder beside it, which gave **SIGNOFF PASS for
+`helston_compact`** (29 passed, the lock check among them), every project
+check passing on its netlist and layout, and SIGNOFF PASS again for
+`helston` (29 passed). Its layouts differ from signoff-20's (commit
+`562de1b`) only in TopMetal1, TopVia2 and TopMetal2, where the core ring's
+TopMetal2 pair and the pad straps keep 5 um from wide lines (specification,
+Floorplan and Supply pads), and in the names of two hold buffers of each:
+every figure that `--record` writes for the compact part equals
+signoff-20's, and only the IR drop moved, by 0.01 mV. The shift
+configuration passed placement, bench, power, routing and IR and 5 of its 6
+goals, the pad power goal open on the pending list (SIGNOFF PARTIAL). The
+release run release-13 (`signoff run signoff/helston_compact.toml
+--release`) on signoff-21's build ends in **SIGNOFF PASS, 30 passed**, with
+the lock, DRC, LVS, mutants, record and the gate-level bench among them.
 
 ### Targets of release 2.4
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-20 |
-| frames exact or flagged | as the specification's RS decoder section gives it | the decoder cases fail on release 2.3's RTL and pass on 2.4's | `make compact-decoder-case`, signoff-20 |
-| cells | about 31,000 (ceiling 62,000) | 29,203 logic cells in the synthesis of the 2.4 sources; 608,659 um² of cells in the layout | size check, signoff-20 |
-| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-20 |
-| utilisation at the floorplan | 65%, within 1 point | 65.29% | floorplan check, signoff-20 |
-| spare gates | 1% to 2% of the logic cells | 588 (1.90% of the layout's 30,916 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-20 |
-| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-20 |
-| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 483 of 572 (84.4%), median of all 55.4 um | spare report, signoff-20 |
-| Viterbi fence | every member inside, the registers' tree leaves too | 1,320 of 1,320 registers and 12,762 members in all inside; 228 of 228 leaf nets of the fenced registers driven from inside | floorplan check, signoff-20 |
-| chain order | serpentine (specification, Hold on short scan connections) | 39.8 um a link on average | floorplan check, signoff-20 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-20 |
-| setup, three modes, slow and fast | met | +0.243 ns (func and bist, slow) | slack check, signoff-20 |
-| hold, three modes, slow and fast | met | +0.106 ns (func and bist, fast) | slack check, signoff-20 |
-| setup and hold with the metal fill | setup positive | +0.160 ns setup (func and bist, slow), +0.114 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-20 |
-| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.00 mW (60.998), 272 uW inside | power check, signoff-20 |
-| static IR drop, functional workload | 1.6% at its own power | 0.179% at 61.00 mW (1.97 mV on `VDD`, 2.15 mV on `VSS`) | ir check, signoff-20 |
-| static IR drop, shift workload | 1.6% at its own power | 0.099% at 42.16 mW | ir check, shift configuration of signoff-20 |
-| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.902 mW; **pads 25.43890 mW, 18.9 uW over, open** | power check and goals, shift configuration of signoff-20 |
-| clock skew, `core_clk` | 0.6 ns | 0.443 ns (slow), 4,153 sinks, latency 2.057 to 2.500 ns | clock check, signoff-20 |
-| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.013 and 0.013 ns (slow) | clock check, signoff-20 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.430, 0.297, 0.133 and 0.362 ns (all slow) | clock check, signoff-20 |
-| shift-edge offset | within 1 ns of 10 ns | 9.812 to 10.203 ns (slow), 9.902 to 10.080 ns (fast) | clock check, signoff-20 |
-| hold buffers | under 8% of cell area | 2.67% (1,525 cells) | hold-buffer check, signoff-20 |
-| global route | no overflow before detailed routing | none (the router wrote no congestion report) | router of signoff-20's build |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-20 |
-| scan chains | every chain shifts, the selects held | 8 of 8 (585, 584, 537, 536, 563, 563, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-20 |
-| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-20 |
-| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-20 |
-| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-20 |
-| coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | coverage check, signoff-20 |
-| mutants | 85% of all, 70% of control | 27 of 30, 16 of 20 | mutants check, signoff-20 |
+| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-21 |
+| frames exact or flagged | as the specification's RS decoder section gives it | the decoder cases fail on release 2.3's RTL and pass on 2.4's | `make compact-decoder-case`, signoff-21 |
+| cells | about 31,000 (ceiling 62,000) | 29,203 logic cells in the synthesis of the 2.4 sources; 608,659 um² of cells in the layout | size check, signoff-21 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-21 |
+| utilisation at the floorplan | 65%, within 1 point | 65.29% | floorplan check, signoff-21 |
+| spare gates | 1% to 2% of the logic cells | 588 (1.90% of the layout's 30,916 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-21 |
+| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-21 |
+| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 483 of 572 (84.4%), median of all 55.4 um | spare report, signoff-21 |
+| Viterbi fence | every member inside, the registers' tree leaves too | 1,320 of 1,320 registers and 12,762 members in all inside; 228 of 228 leaf nets of the fenced registers driven from inside | floorplan check, signoff-21 |
+| chain order | serpentine (specification, Hold on short scan connections) | 39.8 um a link on average | floorplan check, signoff-21 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-21 |
+| setup, three modes, slow and fast | met | +0.243 ns (func and bist, slow) | slack check, signoff-21 |
+| hold, three modes, slow and fast | met | +0.106 ns (func and bist, fast) | slack check, signoff-21 |
+| setup and hold with the metal fill | setup positive | +0.160 ns setup (func and bist, slow), +0.114 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-21 |
+| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.00 mW (60.998), 272 uW inside | power check, signoff-21 |
+| static IR drop, functional workload | 1.6% at its own power | 0.180% at 61.00 mW (1.98 mV on `VDD`, 2.16 mV on `VSS`) | ir check, signoff-21 |
+| static IR drop, shift workload | 1.6% at its own power | 0.100% at 42.16 mW | ir check, shift configuration of signoff-21 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.902 mW; **pads 25.43890 mW, 18.9 uW over, open** | power check and goals, shift configuration of signoff-21 |
+| clock skew, `core_clk` | 0.6 ns | 0.443 ns (slow), 4,153 sinks, latency 2.057 to 2.500 ns | clock check, signoff-21 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.013 and 0.013 ns (slow) | clock check, signoff-21 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.430, 0.297, 0.133 and 0.362 ns (all slow) | clock check, signoff-21 |
+| shift-edge offset | within 1 ns of 10 ns | 9.812 to 10.203 ns (slow), 9.902 to 10.080 ns (fast) | clock check, signoff-21 |
+| hold buffers | under 8% of cell area | 2.67% (1,525 cells) | hold-buffer check, signoff-21 |
+| global route | no overflow before detailed routing | none: 1 gcell edge, at (2167, 605) um, uses 19 of its 20 tracks, 1 over the router's adjusted capacity, which its congestion report lists | router of signoff-21's build |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-21 |
+| TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR, which the sign-off command's DRC does not run) | 5 um beside a line wider than 5 um over more than 50 um | 0 markers (6 on release 1.0's GDS and 2 on the compact part's at `562de1b`) | `make check-wide-space`, signoff-21 |
+| scan chains | every chain shifts, the selects held | 8 of 8 (585, 584, 537, 536, 563, 563, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-21 |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-21 |
+| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-21 |
+| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-21 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | coverage check, signoff-21 |
+| mutants | 85% of all, 70% of control | 27 of 30, 16 of 20 | mutants check, signoff-21 |
 
 ### Release 2.4 against release 2.3
 
@@ -175,19 +178,21 @@ BIST read comparator, away from the decoder, with the placement.
 
 ### Closed and open, release 2.4
 
-Closed in signoff-20 and release-12 (commit `562de1b`): every check of the
-sign-off command on `helston_compact` (28 passed in signoff-20, with the
-lock check, which that run could not reach, passed in a run of its own on
-the same checkout; 30 under the release bars in release-12), 5 of the 6
+Closed in signoff-21 and release-13 (commit `0344241`): every check of the
+sign-off command on `helston_compact` (29 passed in signoff-21, the lock
+check among them; 30 under the release bars in release-13), 5 of the 6
 goals of its shift configuration and its other checks, and the project's
 checks on the compact netlist and layout: the floorplan check (4 of 4 after
 the scan swap, 39 of 39 routed, the fence's members and leaves and the
-chain order among them), the spare report, the scan case on both
-functions, the decoder cases on both decoders, the changed unit benches on
-the 2.4 sources, the proof, fill timing, IR feed points, the scan shift
-simulation 39 of 39 with the hold and select checks, the memory BIST
-simulation 14 of 14, the four-state reset check, clock skew and shift-edge
-offsets, and hold buffers. The global route has no edge over capacity.
+chain order among them), the kit's recommended TopMetal2 space beside a
+wide line (`helston:drc:rule/TM2.bR` and the same rule on the compact
+part's GDS: 0 markers on each, `make check-wide-space`), the spare report,
+the scan case on both functions, the decoder cases on both decoders, the
+changed unit benches on the 2.4 sources, the proof, fill timing, IR feed
+points, the scan shift simulation 39 of 39 with the hold and select checks,
+the memory BIST simulation 14 of 14, the four-state reset check, clock skew
+and shift-edge offsets, and hold buffers. The global route has no edge over
+its track capacity.
 
 Open, on the pending list:
 
@@ -228,9 +233,9 @@ Open, not on the pending list but known:
 - viterbi_tb does not drive the sum of bytes 2 and 3 past 31 with the start
   marker still found, so a sum there that wraps instead of stopping at 31
   survives it.
-- The chip testbench's twelve runs take 233 s in all in the sign-off
-  command's bench check (signoff-20), over its guidance of 40 s, since the
-  decoder cases of releases 2.1 to 2.4 run inside three of them; gate-level
+- The chip testbench's twelve runs take 146 s in all in the sign-off
+  command's bench check (signoff-21; 233 s in signoff-20), over its
+  guidance of 40 s, since the decoder cases of releases 2.1 to 2.4 run inside three of them; gate-level
   runs and mutants take longer for it, and the test command's mutants take
   about 21 minutes.
 - 3 of the 16 held pad pins have no spare within 100 um, since no row
@@ -244,6 +249,17 @@ Open, not on the pending list but known:
   Scan procedure).
 
 ## Superseded releases
+
+Every layout built before commit `0344241` has the core ring's TopMetal2
+pair 4 um apart and pad straps 4 um from the ring's own pad connections,
+which breaks the kit's recommended rule TM2.bR (5 um beside a TopMetal2
+line wider than 5 um over more than 50 um; design review, F31): the GDS of
+release 1.0's layout as rebuilt at commit `0afee24` (final DEF
+`165621b9dd80` by MD5, which runs signoff-13 to signoff-20 rebuilt byte for
+byte) holds 6 markers (`helston:drc:rule/TM2.bR`), and release 2.4's at that
+commit 2 (`make check-wide-space` on both). The ECO layouts of releases 1.1
+and 1.2 keep release 1.0's supply grid, and releases 2.0 to 2.3 were drawn
+by the same grid script; their GDS were not measured.
 
 Release 2.3 (`eco/release-2.3.patch`) was not signed off. In runs
 signoff-19 (`make signoff` from a clean checkout of commit `367b531`) and
@@ -466,17 +482,18 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `562de1b` took 1,271 s with 14 of 14 steps passing, the compact sources' checks its longest step at 1,269 s, 1,267 s of it the mutants): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.3's and 2.4's RTL, and its changed unit benches |
+| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `562de1b` took 1,271 s with 14 of 14 steps passing, the compact sources' checks its longest step at 1,269 s, 1,267 s of it the mutants): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the TopMetal2 wide-space check's cases, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.3's and 2.4's RTL, and its changed unit benches |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
 | `make timing` | the finished layout timed per mode at the slow and fast corners with sign-off's extraction |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
 | `make handoff`, `make handoff-1.0` | the hand-off views of release 2.4, the compact part, in `build/handoff/`, or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-20 took 147 minutes, 20 of them building, and the machine's used memory peaked at 32.3 GiB without swap (`build/signoff/levels/memory.txt`) |
+| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-21 took 112 minutes, 11 of them building, and the machine's used memory peaked at 25.6 GiB without swap (`build/signoff/levels/memory.txt`) |
 | `make unit`, `make unit-slip-seeds`, `make reset-check`, `make scan-order-test` | unit testbenches, the slip locator over 30 seeds, the four-state reset simulation of the chip, and the scan stitch's chain order on six flops |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
+| `make check-wide-space`, `make wide-space-test` | the kit's recommended space beside a wide TopMetal2 line (TM2.bR), which the sign-off command's DRC does not run, on a finished GDS (`WIDE_SPACE_GDS`, release 1.0's by default), and the check on the cases of `tests/cases/wide_space.txt` |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
 | `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture` | release 2.4, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report (from the held-pin list of release 1.2 in `tests/cases/`), and its picture in `runs/` |
 | `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.4's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.0's and the compact netlist, the decoder cases of the chip bench on release 2.3's and 2.4's RTL, the unit benches that releases 2.1 to 2.4 change on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
