@@ -60,7 +60,7 @@ for lane in "${lanes[@]}"; do
 done
 
 # every step must have written its line: a lane that died part way fails
-expected=14
+expected=15
 passed=0
 failed=0
 failures=()

@@ -28,8 +28,8 @@ draw 25.43890 mW in the shift workload against the specification's bound of
 25.42 mW, 18.9 uW over. The miss stands in `signoff/pending` with its cause
 (Closed and open, release 2.4). The release run release-13 on the same
 build gives SIGNOFF PASS, 30 passed, the lock check among them.
-Later commits change only documents, records, pictures and the pending
-row's reason text.
+Later commits change only documents, records, pictures, the pending
+row's reason text and the test command's count of its steps.
 
 Release 1.2, an ECO of releases 1.1 and 1.0 on the 2,790 um die (left), is
 withdrawn. Its decoder, which every release up to 2.0 shares, can send a
