@@ -1091,7 +1091,8 @@ Supply pads
 
 The core ring joins the pad ring on the east and west edges, and in
 addition each of the six ``VDD`` and six ``VSS`` pads has straps of its own
-from its core-side pins to its ring, on TopMetal2 or, where a ``VSS`` strap
+where they fit (below) from its core-side pins to its ring, on TopMetal2 or,
+where a ``VSS`` strap
 crosses the ``VDD`` ring, on TopMetal1. Each strap is at most 20 um wide,
 since wider top metal needs slits, and keeps 5 um from other shapes on
 TopMetal2 (rule TM2.bR, Floorplan) and 4 um on TopMetal1. On the east and
