@@ -1,4 +1,4 @@
-# release 2.4, the compact part: the synthesis of its sources, the chip bench's scan and decoder cases, and its equivalence
+# release 2.5, the compact part: the synthesis of its sources, the chip bench's scan and decoder cases, and its equivalence
 
 .PHONY: compact-synth compact-bench compact-scan-case compact-prove compact-decoder-case compact-unit
 
@@ -94,15 +94,14 @@ COMPACT_PROVE := $(COMPACT)/prove
 compact-prove: $(COMPACT)/pnr/final.v $(COMPACT_SYNTH)/helston_chip.v
 	@mkdir -p $(COMPACT_PROVE)
 	python3 scripts/core_netlist.py $(COMPACT_PNR)/final.v $(COMPACT_PROVE)/core.v --top helston_core --drop scan_out
-	$(call prove_core,$(COMPACT_PROVE)/release_2.4,$(COMPACT_PROVE)/core.v,$(filter-out %/helston_chip.sv,$(COMPACT_RTL)),$(realpath $(COMPACT_SYNTH))/stages)
+	$(call prove_core,$(COMPACT_PROVE)/release_2.5,$(COMPACT_PROVE)/core.v,$(filter-out %/helston_chip.sv,$(COMPACT_RTL)),$(realpath $(COMPACT_SYNTH))/stages)
 
-# The chip bench's decoder cases of release 2.4, inside its polarity and slip runs, on release 2.3's RTL, where each
-# run must fail on those cases alone, and on release 2.4's, where each must pass. Both take the bench of the 2.4
-# sources.
+# The chip bench's decoder case of release 2.5, inside its polarity run, on release 2.4's RTL, where the run must fail
+# on that case alone, and on release 2.5's, where it must pass. Both take the bench of the 2.5 sources.
 DECODER_CASE_OUT ?= $(COMPACT)/decoder_case
 DECODER_CASE_SECONDS ?= 300
-DECODER_CASE_TESTS := polarity slip
-DECODER_CASES := slow_turns noisy_turns soft_turns
+DECODER_CASE_TESTS := polarity
+DECODER_CASES := channel_errors
 DECODER_CASE_PATTERN := $(shell echo $(DECODER_CASES) | tr ' ' '|')
 DECODER_CASE_FILES = $(COMPACT_SOURCES)/tb/models/sram_fault_pkg.sv $(COMPACT_SOURCES)/tb/helston_tb.sv \
   $(wildcard $(COMPACT_SOURCES)/tb/models/*.v)
@@ -115,51 +114,49 @@ define decoder_case_sim
 	@printf '%s\n' $(DECODER_CASE_FILES) $(call DESIGN_FILES,$(3)) $(PAD_MODELS) > $(DECODER_CASE_OUT)/$(1).$(2).f
 	@rm -f $(DECODER_CASE_OUT)/$(1).$(2).log
 	@run='$(call decoder_case_run,$(2))'; seed=$${run##*+seed=}; \
-	test -n "$$run" || { echo "decoder case: FAIL, the 2.4 design lists no $(2) run" > $(DECODER_CASE_OUT)/$(1).$(2).log; }; \
+	test -n "$$run" || { echo "decoder case: FAIL, the 2.5 design lists no $(2) run" > $(DECODER_CASE_OUT)/$(1).$(2).log; }; \
 	timeout $(DECODER_CASE_SECONDS) $(call simulate,$(DECODER_CASE_OUT)/$(1).$(2).f,helston_tb,$$seed,$(DECODER_CASE_OUT)/$(1).$(2).log,$$run); \
 	echo $$? > $(DECODER_CASE_OUT)/$(1).$(2).run
 endef
 
-compact-decoder-case: $(COMPACT)/design.json $(RELEASE23)/design.json
+compact-decoder-case: $(COMPACT)/design.json $(RELEASE24)/design.json
 	@mkdir -p $(DECODER_CASE_OUT)
-	$(call decoder_case_sim,release_2.3,polarity,$(RELEASE23)/design.json)
-	$(call decoder_case_sim,release_2.3,slip,$(RELEASE23)/design.json)
-	$(call decoder_case_sim,release_2.4,polarity,$(COMPACT)/design.json)
-	$(call decoder_case_sim,release_2.4,slip,$(COMPACT)/design.json)
+	$(call decoder_case_sim,release_2.4,polarity,$(RELEASE24)/design.json)
+	$(call decoder_case_sim,release_2.5,polarity,$(COMPACT)/design.json)
 	@status=0; seen=""; \
 	for test in $(DECODER_CASE_TESTS); do \
-	  log=$(DECODER_CASE_OUT)/release_2.3.$$test.log; code=$$(cat $(DECODER_CASE_OUT)/release_2.3.$$test.run); \
+	  log=$(DECODER_CASE_OUT)/release_2.4.$$test.log; code=$$(cat $(DECODER_CASE_OUT)/release_2.4.$$test.run); \
 	  lines=$$(grep -E '^BENCH FAIL [0-9.]+ ns: ' $$log); \
 	  other=$$(echo "$$lines" | grep -Ev ': case ($(DECODER_CASE_PATTERN)) |: (FLAGGED|CORRECTED|SLIP)_COUNT reads ' | grep .); \
 	  if [ $$code -eq 124 ]; then \
-	    echo "decoder case, 2.3 rtl, $$test: FAIL, time-out after $(DECODER_CASE_SECONDS) s"; status=1; \
+	    echo "decoder case, 2.4 rtl, $$test: FAIL, time-out after $(DECODER_CASE_SECONDS) s"; status=1; \
 	  elif grep -qx 'BENCH PASS' $$log; then \
-	    echo "decoder case, 2.3 rtl, $$test: FAIL, the run passed, so it does not tell 2.3's decoder from 2.4's"; status=1; \
+	    echo "decoder case, 2.4 rtl, $$test: FAIL, the run passed, so it does not tell 2.4's decoder from 2.5's"; status=1; \
 	  elif ! grep -Eq "^BENCH FAIL [0-9]+ errors in test $$test\$$" $$log; then \
-	    echo "decoder case, 2.3 rtl, $$test: FAIL, the run ended without a verdict (exit $$code), see $$log"; status=1; \
+	    echo "decoder case, 2.4 rtl, $$test: FAIL, the run ended without a verdict (exit $$code), see $$log"; status=1; \
 	  elif [ -n "$$other" ]; then \
-	    echo "decoder case, 2.3 rtl, $$test: FAIL, other checks failed too: $$(echo "$$other" | head -1)"; status=1; \
+	    echo "decoder case, 2.4 rtl, $$test: FAIL, other checks failed too: $$(echo "$$other" | head -1)"; status=1; \
 	  else \
 	    cases=$$(echo "$$lines" | grep -Eo ': case [a-z_]+ ' | cut -d' ' -f3 | sort -u | tr '\n' ' '); seen="$$seen $$cases"; \
-	    echo "decoder case, 2.3 rtl, $$test: fails as expected, on $$cases($$(echo "$$lines" | wc -l) lines)"; \
+	    echo "decoder case, 2.4 rtl, $$test: fails as expected, on $$cases($$(echo "$$lines" | wc -l) lines)"; \
 	  fi; \
-	  log=$(DECODER_CASE_OUT)/release_2.4.$$test.log; code=$$(cat $(DECODER_CASE_OUT)/release_2.4.$$test.run); \
+	  log=$(DECODER_CASE_OUT)/release_2.5.$$test.log; code=$$(cat $(DECODER_CASE_OUT)/release_2.5.$$test.run); \
 	  if [ $$code -eq 124 ]; then \
-	    echo "decoder case, 2.4 rtl, $$test: FAIL, time-out after $(DECODER_CASE_SECONDS) s"; status=1; \
+	    echo "decoder case, 2.5 rtl, $$test: FAIL, time-out after $(DECODER_CASE_SECONDS) s"; status=1; \
 	  elif grep -q '^BENCH FAIL' $$log; then \
-	    echo "decoder case, 2.4 rtl, $$test: FAIL, $$(grep -m1 '^BENCH FAIL' $$log)"; status=1; \
+	    echo "decoder case, 2.5 rtl, $$test: FAIL, $$(grep -m1 '^BENCH FAIL' $$log)"; status=1; \
 	  elif [ $$code -ne 0 ] || ! grep -qx 'BENCH PASS' $$log; then \
-	    echo "decoder case, 2.4 rtl, $$test: FAIL, exit $$code without BENCH PASS, see $$log"; status=1; \
+	    echo "decoder case, 2.5 rtl, $$test: FAIL, exit $$code without BENCH PASS, see $$log"; status=1; \
 	  else \
-	    echo "decoder case, 2.4 rtl, $$test: passes as expected"; \
+	    echo "decoder case, 2.5 rtl, $$test: passes as expected"; \
 	  fi; \
 	done; \
 	for name in $(DECODER_CASES); do \
-	  echo " $$seen " | grep -q " $$name " || { echo "decoder case, 2.3 rtl: FAIL, case $$name did not fail"; status=1; }; \
+	  echo " $$seen " | grep -q " $$name " || { echo "decoder case, 2.4 rtl: FAIL, case $$name did not fail"; status=1; }; \
 	done; \
 	exit $$status
 
-# the unit benches that releases 2.1 to 2.4 change, on the compact sources
+# the unit benches that releases 2.1 to 2.5 change, on the compact sources
 COMPACT_UNIT_OUT := $(COMPACT)/unit
 COMPACT_UNIT_BENCHES := rs_tb viterbi_tb
 compact-unit: $(COMPACT)/design.json

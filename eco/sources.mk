@@ -158,13 +158,13 @@ eco2-hold-case: $(ECO1)/design.json $(ECO2)/design.json
 	fi; \
 	exit $$status
 
-# release 2.4, the compact part: the copy with the seven patches applied in order
+# release 2.5, the compact part: the copy with the eight patches applied in order
 
 COMPACT := $(BUILD)/compact
 COMPACT_SOURCES := $(COMPACT)/src
-RELEASE23_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch eco/release-2.1.patch eco/release-2.2.patch \
-  eco/release-2.3.patch
-COMPACT_PATCHES := $(RELEASE23_PATCHES) eco/release-2.4.patch
+RELEASE24_PATCHES := $(ECO2_PATCHES) eco/release-2.0.patch eco/release-2.1.patch eco/release-2.2.patch \
+  eco/release-2.3.patch eco/release-2.4.patch
+COMPACT_PATCHES := $(RELEASE24_PATCHES) eco/release-2.5.patch
 COMPACT_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(COMPACT_PATCHES))
 
 $(COMPACT)/sources.stamp: FORCE
@@ -178,15 +178,15 @@ $(COMPACT_SOURCES)/%: $(COMPACT)/sources.done ;
 
 compact-sources: $(COMPACT)/design.json
 
-# release 2.3's sources, whose decoder the decoder case judges
-RELEASE23 := $(BUILD)/release-2.3
-RELEASE23_SOURCES := $(RELEASE23)/src
-RELEASE23_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE23_PATCHES))
+# release 2.4's sources, whose decoder the decoder case judges
+RELEASE24 := $(BUILD)/release-2.4
+RELEASE24_SOURCES := $(RELEASE24)/src
+RELEASE24_COPY := python3 scripts/eco_sources.py $(patsubst %,--patch %,$(RELEASE24_PATCHES))
 
-$(RELEASE23)/sources.stamp: FORCE
-	@scripts/stamp.sh $@ $(shell $(RELEASE23_COPY) --inputs) scripts/eco_sources.py
-$(RELEASE23)/sources.done: $(RELEASE23)/sources.stamp
-	$(RELEASE23_COPY) $(RELEASE23_SOURCES)
+$(RELEASE24)/sources.stamp: FORCE
+	@scripts/stamp.sh $@ $(shell $(RELEASE24_COPY) --inputs) scripts/eco_sources.py
+$(RELEASE24)/sources.done: $(RELEASE24)/sources.stamp
+	$(RELEASE24_COPY) $(RELEASE24_SOURCES)
 	touch $@
-$(RELEASE23)/design.json: $(RELEASE23)/sources.done
-	@test -s $@ || $(RELEASE23_COPY) $(RELEASE23_SOURCES)
+$(RELEASE24)/design.json: $(RELEASE24)/sources.done
+	@test -s $@ || $(RELEASE24_COPY) $(RELEASE24_SOURCES)

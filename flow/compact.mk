@@ -1,4 +1,4 @@
-# the compact part: release 2.4's sources and their synthesis, laid out anew on the smaller die
+# the compact part: release 2.5's sources and their synthesis, laid out anew on the smaller die
 
 .PHONY: compact compact-place compact-congestion compact-early compact-picture
 

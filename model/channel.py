@@ -57,6 +57,7 @@ class Channel:
     jump_ramps: list = None
     bursts: list = field(default_factory=list)
     insertions: list = field(default_factory=list)
+    flips: list = field(default_factory=list)
 
 
 def sigma(amplitude, esn0_db):
@@ -78,6 +79,7 @@ def apply_channel(symbols, channel, rng):
     for jump k where that list is given.
     bursts: (first symbol, count, Es/N0 in dB) stretches of stronger noise.
     insertions: (before symbol, count) noise-only samples inserted into the stream.
+    flips: symbol indices whose samples are sent against their sign, I and Q negated.
     Returns (samples, map from symbol index to sample index).
     """
     data = 1.0 - 2.0 * np.asarray(symbols, dtype=np.float64)
@@ -92,6 +94,8 @@ def apply_channel(symbols, channel, rng):
         jump_phase += np.pi * ramp
 
     signal = channel.amplitude * data * np.exp(1j * jump_phase)
+    for index in channel.flips:
+        signal[index] = -signal[index]
     position = np.arange(count)
     inserted = sorted(channel.insertions)
     pieces_signal = []

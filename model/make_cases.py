@@ -40,7 +40,10 @@ POLARITY_NOTE = ("The decoder of release 2.0 sends {frames} unflagged as their c
                  "that is not found in the polarity of most of its bits, where the model's rules of release 2.0 take "
                  "it as upright, so these rules send {start}.")
 # rules that each case's expect file ends with, by the release the case was made for
-PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1", "2.3": "2.2", "2.4": "2.3"}
+PREVIOUS_RULES = {"2.1": "2.0", "2.2": "2.1", "2.3": "2.2", "2.4": "2.3", "2.5": "2.4"}
+# channel_errors: the frames with a sample against its sign next to both markers, and those with one next to one
+ERROR_PAIR_FRAMES = (2, 4, 6)
+ERROR_CASE_FRAMES = 7
 
 
 @dataclass
@@ -62,6 +65,7 @@ class Case:
     soft_shift: int = carrier.SOFT_SHIFT
     bursts: list = field(default_factory=list)
     insertions: list = field(default_factory=list)
+    flips: list = field(default_factory=list)
     byte_errors: dict = field(default_factory=dict)
     marker_errors: dict = field(default_factory=dict)
     release: str = "2.0"
@@ -160,6 +164,21 @@ def pair_case(name, summary, seed, slow, **settings):
                 jump_ramps=ramps, release="2.4", **settings)
 
 
+def error_flips(seed):
+    """Stream symbols sent against their sign: in each frame of ERROR_PAIR_FRAMES one code symbol of data bits 8 to 23
+    and one of end-marker bits 4 to 18, and in each frame between them one such symbol next to one marker."""
+    rng = np.random.default_rng(seed)
+    flips = []
+    for number in range(ERROR_PAIR_FRAMES[0], ERROR_PAIR_FRAMES[-1] + 1):
+        data_symbol = data_bit_symbol(number, 1, 0, 200) + int(rng.integers(0, 32))
+        end_symbol = frame_symbol(number + 1, 8, 200) + int(rng.integers(0, 30))
+        if number in ERROR_PAIR_FRAMES:
+            flips += [data_symbol, end_symbol]
+        else:
+            flips.append(data_symbol if rng.integers(0, 2) else end_symbol)
+    return flips
+
+
 def inversion_edges(bits, sent):
     """First and last bit of the longest run of decoded bits that differ from the bits sent."""
     best = (0, -1)
@@ -250,6 +269,10 @@ def case_list():
         pair_case("soft_turns", "in frames 2, 4, 6 and 8 an abrupt pi turn at one of data bits -2 to 7 and a "
                   "return at one of end-marker bits -7 to 7, both markers intact, no noise, with soft_shift 12, so "
                   "that every soft value is 3 or 4", seed=308, slow=False, soft_shift=12),
+        Case("channel_errors", "in frames 2, 4 and 6 one sample sent against its sign in data bits 8 to 23 and one in "
+             "end-marker bits 4 to 18, and in frames 3 and 5 one such sample next to one marker, no noise",
+             frames=ERROR_CASE_FRAMES, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=501,
+             flips=error_flips(501), release="2.5"),
         Case("end_markers", "a pi turn that stays in data byte 250 of frame 2, whose end marker is sent with bit 26 "
              "inverted, and end markers sent with 16 and 20 bit errors after frames 3 and 5",
              frames=6, lead=200, noise=0.0, phase=0.0, frequency=0.0, seed=27,
@@ -265,7 +288,7 @@ def make_stream(case):
     link = channel.Channel(amplitude=case.amplitude, phase=case.phase, frequency=case.frequency,
                            esn0_db=case.esn0_db, noise=case.noise, jumps=case.jumps, jump_ramp=case.jump_ramp,
                            jump_ramps=case.jump_ramps,
-                           bursts=case.bursts, insertions=case.insertions)
+                           bursts=case.bursts, insertions=case.insertions, flips=case.flips)
     samples, sample_of_symbol = channel.apply_channel(stream.symbols, link, rng)
     samples_i, samples_q = channel.quantise(samples)
     markers = [int(sample_of_symbol[marker]) for marker in stream.markers]
@@ -377,6 +400,8 @@ def expect_lines(case, outcome, sample_count, rules, old=None):
         lines.append(f"noise burst at symbols {first} to {first + length - 1}, Es/N0 {esn0_db:g} dB")
     for before, length in case.insertions:
         lines.append(f"{length} noise-only samples inserted before symbol {before}")
+    for index in case.flips:
+        lines.append(f"sample of symbol {index} sent against its sign")
     for number, bits in sorted(case.marker_errors.items()):
         lines.append(f"marker of frame {number} sent with bits {', '.join(map(str, bits))} inverted")
     for number, errors in sorted(case.byte_errors.items()):
@@ -586,7 +611,7 @@ def check_case(case, outcome, rules):
                     failures.append(f"pass one of frame 3: start marker {distance} bits from upright, end marker "
                                     f"{'found' if third.end_ok[0] else 'missed'}")
     elif case.name == "edge_bytes":
-        if rules in ("2.2", "2.3", "2.4"):
+        if rules in ("2.2", "2.3", "2.4", "2.5"):
             expect_states({2: "flagged", 3: "flagged", 4: "flagged"})
         else:
             expect_states({2: "ok|flagged", 3: "ok", 4: "ok"} if mended
@@ -632,7 +657,7 @@ def check_case(case, outcome, rules):
     elif case.name == "return_turn":
         if rules == "2.2" and not any(state == "complement" for state in states.values()):
             failures.append("no frame sent as its complement")
-        if rules in ("2.3", "2.4"):
+        if rules in ("2.3", "2.4", "2.5"):
             expect_states({2: "ok", 3: "flagged", 4: "ok", 5: "flagged", 6: "ok", 7: "flagged"})
             for number in (3, 5, 7):
                 result = frame(number)
@@ -641,13 +666,18 @@ def check_case(case, outcome, rules):
     elif case.name in ("slow_turns", "noisy_turns", "soft_turns"):
         if rules == "2.3" and not any(state == "complement" for state in states.values()):
             failures.append("no frame sent as its complement")
-        if rules == "2.4":
+        if rules in ("2.4", "2.5"):
             expect_states({number: "ok" if number not in PAIR_FRAMES else "ok|flagged"
                            for number in range(2, case.frames + 1)})
+    elif case.name == "channel_errors":
+        if rules == "2.4" and not any(states.get(number) == "flagged" for number in ERROR_PAIR_FRAMES):
+            failures.append("no frame flagged")
+        if rules == "2.5":
+            expect_states({number: "ok" for number in range(2, case.frames + 1)})
     elif case.name == "end_markers":
         if rules == "2.1":
             expect_states({2: "flagged", 3: "ok", 4: "flagged", 5: "ok", 6: "flagged"})
-        elif rules in ("2.2", "2.3", "2.4"):
+        elif rules in ("2.2", "2.3", "2.4", "2.5"):
             expect_states({2: "ok", 3: "flagged", 4: "flagged", 5: "flagged", 6: "flagged"})
             second = frame(2)
             if second and not second.slip_en:

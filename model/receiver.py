@@ -126,8 +126,8 @@ class Run:
     lock_losses: list = field(default_factory=list)
 
 
-RULES = ("2.0", "2.1", "2.2", "2.3", "2.4")
-CURRENT_RULES = "2.4"
+RULES = ("2.0", "2.1", "2.2", "2.3", "2.4", "2.5")
+CURRENT_RULES = "2.5"
 NEAR_ERRORS = 8
 # from 2.3: excess of an abrupt pi turn without noise, six symbols against their sign at soft values 2 and 5, and
 # what of it the pass's end leaves of a turn late in an end marker with errors
@@ -136,6 +136,11 @@ SHORT_EXCESS = 9
 # from 2.4: the window sums and the pass's sum stop at these
 WINDOW_CEILING = 31
 PASS_CEILING = 1023
+# from 2.5: bits whose symbols the count of symbols against their sign covers at each marker, and the count
+# that the relative rule needs
+START_COUNT_BITS = (8, 64)
+END_COUNT_BITS = (4088, 4144)
+CROSSING_SYMBOLS = 4
 
 
 def marker_evidence(distance, max_errors):
@@ -168,7 +173,12 @@ def turn_traces(decoded, start_exact, end_exact, rules="2.4"):
     tail = min(excess[518] - excess[514], WINDOW_CEILING)
     total = min(excess[518] - excess[0], PASS_CEILING)
     start_relative = 32 * head > total if start_exact else 64 * (head + marker) > 3 * total
-    return start_fixed or start_relative, end_fixed or 32 * tail > total
+    end_relative = 32 * tail > total
+    if rules == "2.5":
+        against = decoded["against"]
+        start_relative &= sum(against[slice(*START_COUNT_BITS)]) >= CROSSING_SYMBOLS
+        end_relative &= sum(against[slice(*END_COUNT_BITS)]) >= CROSSING_SYMBOLS
+    return start_fixed or start_relative, end_fixed or end_relative
 
 
 def mended_pass(decoded, max_errors, rules):
@@ -196,7 +206,7 @@ def mended_pass(decoded, max_errors, rules):
     # from 2.3 the decode's trace of a turn next to each marker leaves the polarity open, as does one next to the
     # end marker after a slip repaired from data byte 0, since either can turn every data byte and leave RS nothing
     turns = False
-    if rules in ("2.3", "2.4"):
+    if rules in ("2.3", "2.4", "2.5"):
         start_trace, end_trace = turn_traces(decoded, start_exact, end_exact, rules)
         turns = end_trace and (start_trace or (slip and decoded["slip_byte"] == 4))
         decided = decided and not turns
@@ -219,7 +229,7 @@ def mended_pass(decoded, max_errors, rules):
     (a_start, a_end), (b_start, b_end) = edges
     # from 2.2 a correction next to either marker fires, since a complement that starts or ends at the other
     # marker leaves the same corrections as genuine errors
-    if slip or rules in ("2.2", "2.3", "2.4"):
+    if slip or rules in ("2.2", "2.3", "2.4", "2.5"):
         fired = a_start or a_end or b_start or b_end
     else:
         fired = (a_start and (b_end or a_end)) or (b_start and b_end)
@@ -322,7 +332,7 @@ def process_frame_mended(samples_i, samples_q, boundary, state, gains, tail_bits
     # turns next to the markers in either pass
     complement = [all(region0[index + offset] ^ region1[index + offset] == 0xFF for offset in (0, 2))
                   for index in range(2)]
-    vetoed = rules in ("2.2", "2.3", "2.4") and (decode1.conflict or decode2.conflict)
+    vetoed = rules in ("2.2", "2.3", "2.4", "2.5") and (decode1.conflict or decode2.conflict)
     vetoed |= report1["turns"] or report2["turns"]
     pick_two = [decode2.ok[index] and not (decode1.ok[index] and complement[index]) and not vetoed
                 for index in range(2)]

@@ -176,9 +176,10 @@ def check_marker_turned():
     assert not viterbi.marker_turned(marker), "upright marker"
 
 
-def edge_pass(start_distance, end_distance, edges=(), start_turned=False, byte_excess=None, slip_byte=4):
-    """A decoded pass of a random frame with the given marker distances, data bytes XOR 0xFF and excess of the best
-    metric in frame bytes {byte: excess}."""
+def edge_pass(start_distance, end_distance, edges=(), start_turned=False, byte_excess=None, slip_byte=4,
+              against=None):
+    """A decoded pass of a random frame with the given marker distances, data bytes XOR 0xFF, excess of the best
+    metric in frame bytes {byte: excess} and symbols against their sign in frame bits {bit: count}."""
     rng = np.random.default_rng(13)
     data = ccsds.frame_data([int(value) for value in rng.integers(0, 256, ccsds.INFO_BYTES)])
     for index in edges:
@@ -186,8 +187,11 @@ def edge_pass(start_distance, end_distance, edges=(), start_turned=False, byte_e
     steps = [0] * 519
     for index, value in (byte_excess or {}).items():
         steps[index + 1] = value
+    counts = [0] * 4144
+    for index, value in (against or {}).items():
+        counts[index] = value
     return {"bytes": [0] * 4 + data + [0] * 4, "start_distance": start_distance, "end_distance": end_distance,
-            "start_turned": start_turned, "slip_byte": slip_byte, "excess": list(np.cumsum(steps))}
+            "start_turned": start_turned, "slip_byte": slip_byte, "excess": list(np.cumsum(steps)), "against": counts}
 
 
 def check_polarity_rules():
@@ -231,6 +235,25 @@ def check_turn_rules():
                                   f"{min(excess, default=0)} to {max(excess, default=0)}, slip byte {slip_byte}: "
                                   f"decided {found}")
 
+        # Under 2.5 the relative rule needs four symbols against their sign in frame bits 8 to 63 at the start
+        # marker and 4088 to 4143 at the end marker. Each window's trace is 2.4's with four there, else 2.3's.
+        exact = (start in (0, 32), end in (0, 32))
+        old = receiver.turn_traces(decoded, *exact, "2.3")
+        new = receiver.turn_traces(decoded, *exact, "2.4")
+        for against, counts in (({8: 2, 63: 2, 4088: 2, 4143: 2}, (4, 4)), ({8: 2, 63: 1, 4088: 2, 4143: 2}, (3, 4)),
+                                ({8: 2, 63: 2, 4088: 2, 4143: 1}, (4, 3)), ({7: 2, 63: 2, 4088: 2, 4143: 2}, (2, 4)),
+                                ({8: 2, 64: 2, 4088: 2, 4143: 2}, (2, 4)), ({8: 2, 63: 2, 4087: 2, 4143: 2}, (4, 2))):
+            counted = edge_pass(start, end, byte_excess=excess, slip_byte=slip_byte, against=against)
+            found = receiver.turn_traces(counted, *exact, "2.5")
+            wanted = tuple(new[side] if counts[side] >= 4 else old[side] for side in (0, 1))
+            assert found == wanted, (f"markers {start} and {end}, excess in bytes {min(excess, default=0)} to "
+                                     f"{max(excess, default=0)}, symbols against their sign {against}: traces {found}, "
+                                     f"expected {wanted}")
+            if counts == (4, 4):
+                decided_now = receiver.mended_pass(counted, 2, "2.5")[1]["decided"]
+                assert decided_now == decided[2], (f"markers {start} and {end}, four symbols against their sign in "
+                                                   f"each window: decided {decided_now}, expected {decided[2]}")
+
     # a turn at data bit 6 and a return at end marker bit 6 without noise leave 18 in each window
     rng = np.random.default_rng(17)
     bits = ccsds.MARKER_BIT_LIST + [int(value) for value in rng.integers(0, 2, 8 * 510)] + ccsds.MARKER_BIT_LIST
@@ -246,8 +269,23 @@ def check_turn_rules():
     excess = decoded["excess"]
     windows = (excess[8] - excess[4], excess[518] - excess[514], excess[-1])
     assert windows == (6, 6, 12), f"excess at soft values 3 and 4: {windows}"
-    found = [receiver.mended_pass(decoded, 2, rules)[1]["decided"] for rules in ("2.3", "2.4")]
-    assert found == [True, False], f"turns at soft values 3 and 4: decided {found}, expected [True, False]"
+    found = [receiver.mended_pass(decoded, 2, rules)[1]["decided"] for rules in ("2.3", "2.4", "2.5")]
+    assert found == [True, False, False], f"turns at soft values 3 and 4: decided {found}, expected [True, False, False]"
+    counts = (sum(decoded["against"][8:64]), sum(decoded["against"][4088:4144]))
+    assert counts == (6, 6), f"symbols against their sign at the turns: {counts}"
+
+    # one symbol against its sign in data bits 8 to 23 and one in end-marker bits 4 to 18, no turn, soft values 2
+    # and 5: 2.4 reads them as turns, 2.5 counts one in each window
+    soft = [5 if symbol else 2 for symbol in symbols]
+    for index in (2 * 32 + 37, 2 * 4112 + 31):
+        soft[index] = 7 - soft[index]
+    decoded = viterbi.decode_pass(soft, 2, "2.5")
+    excess = decoded["excess"]
+    windows = (excess[8] - excess[4], excess[518] - excess[514], excess[-1])
+    counts = (sum(decoded["against"][8:64]), sum(decoded["against"][4088:4144]))
+    assert windows == (3, 3, 6) and counts == (1, 1), f"channel errors: excess {windows}, counts {counts}"
+    found = [receiver.mended_pass(decoded, 2, rules)[1]["decided"] for rules in ("2.3", "2.4", "2.5")]
+    assert found == [True, False, True], f"channel errors: decided {found}, expected [True, False, True]"
 
 
 def check_complement_rules():

@@ -1,7 +1,7 @@
 import numpy as np
 
 from ccsds import (ENCODER_TABLE, MARKER_BIT_LIST, MARKER_END_STATE, MARKER_END_STATE_INVERTED,
-                   bits_to_bytes)
+                   bits_to_bytes, conv_encode)
 
 STATES = 64
 ACQUIRE_TRIAL_BITS = 4160
@@ -89,7 +89,7 @@ def decode_pass(soft, max_errors, rules="2.0"):
         end_state = MARKER_END_STATE_INVERTED
     else:
         end_state = MARKER_END_STATE
-    if rules in ("2.2", "2.3", "2.4"):
+    if rules in ("2.2", "2.3", "2.4", "2.5"):
         # a marker sent with a bit error in its last six bits ends the path away from both marker states
         best_state = int(np.argmin(metrics))
         if metrics[best_state] < metrics[end_state]:
@@ -113,12 +113,20 @@ def decode_pass(soft, max_errors, rules="2.0"):
     else:
         # the growth plus its excess
         score = 2 * byte_best - byte_floor
+    # symbols that the decoded bits put against their received sign, by bit; the six bits before the pass are
+    # not decoded, so bits 0 to 5 count none
+    coded, _ = conv_encode(bits, 0)
+    hard = [int(value >= 4) for value in soft]
+    against = [0] * 6 + [int(coded[2 * n] != hard[2 * n]) + int(coded[2 * n + 1] != hard[2 * n + 1])
+                         for n in range(6, len(bits))]
+
     counts = np.arange(7, 517)
     growth = score[counts] - score[counts - SLIP_WINDOW_BYTES]
     peak = int(np.argmax(growth))
     slip_byte = int(counts[peak]) - SLIP_OFFSET if growth[peak] > 0 else 4
     return {
         "excess": [int(value) for value in byte_best - byte_floor],
+        "against": against,
         "bytes": frame,
         "bits": bits,
         "start_ok": start_ok,
