@@ -1,8 +1,78 @@
+diff --git a/rtl/helston_core.sv b/rtl/helston_core.sv
+index 09e2ba7..c9c6bce 100644
+--- a/rtl/helston_core.sv
++++ b/rtl/helston_core.sv
+@@ -35,6 +35,7 @@ module helston_core (
+   logic        ring_domain_clk;
+   logic        viterbi_clk;
+   logic        acs_clk;
++  logic        search_clk;
+   logic        rs_clk;
+   logic        syndrome_clk;
+   logic        viterbi_enable;
+@@ -240,7 +241,8 @@ module helston_core (
+     .clk_gated   (viterbi_clk)
+   );
+ 
+-  // the add-compare-select array shifts with group 1, so that the groups hold equal register counts
++  // the add-compare-select array and the symbol fetch that feeds it shift with group 1, and the best-state search
++  // with group 3, so that the groups hold equal register counts
+   clock_gate u_acs_clock_gate (
+     .clk         (group_clk[1]),
+     .enable      (viterbi_enable),
+@@ -248,6 +250,13 @@ module helston_core (
+     .clk_gated   (acs_clk)
+   );
+ 
++  clock_gate u_search_clock_gate (
++    .clk         (group_clk[3]),
++    .enable      (viterbi_enable),
++    .test_enable (scan_en),
++    .clk_gated   (search_clk)
++  );
++
+   clock_gate u_rs_clock_gate (
+     .clk         (group_clk[2]),
+     .enable      (rs_enable),
+@@ -456,6 +465,7 @@ module helston_core (
+   viterbi_decoder u_viterbi (
+     .clk              (viterbi_clk),
+     .clk_acs          (acs_clk),
++    .clk_search       (search_clk),
+     .rst_n            (core_rst_n),
+     .scan_en          (scan_en),
+     .clear            (unit_clear),
 diff --git a/rtl/viterbi_decoder.sv b/rtl/viterbi_decoder.sv
-index eb7684f..4167361 100644
+index eb7684f..6df4c8f 100644
 --- a/rtl/viterbi_decoder.sv
 +++ b/rtl/viterbi_decoder.sv
-@@ -332,6 +332,8 @@ module viterbi_decoder #(
+@@ -3,6 +3,7 @@ module viterbi_decoder #(
+ ) (
+   input  logic        clk,
+   input  logic        clk_acs,
++  input  logic        clk_search,
+   input  logic        rst_n,
+   input  logic        scan_en,
+   input  logic        clear,
+@@ -267,7 +268,7 @@ module viterbi_decoder #(
+   end
+ 
+   viterbi_symbol_fetch u_fetch (
+-    .clk            (clk),
++    .clk            (clk_acs),
+     .rst_n          (rst_n),
+     .clear          (clear),
+     .data_clear     (data_clear),
+@@ -309,7 +310,7 @@ module viterbi_decoder #(
+   viterbi_best_search #(
+     .METRIC_WIDTH (METRIC_WIDTH)
+   ) u_search (
+-    .clk         (clk),
++    .clk         (clk_search),
+     .rst_n       (rst_n),
+     .clear       (clear),
+     .data_clear  (data_clear),
+@@ -332,6 +333,8 @@ module viterbi_decoder #(
      .sample         (search_done & pass_mode),
      .best_metric    (best_metric),
      .byte_count     (steps_done[12:3]),
@@ -12,7 +82,7 @@ index eb7684f..4167361 100644
      .head_trace     (head_trace),
      .wide_trace     (wide_trace),
 diff --git a/rtl/viterbi_slip.sv b/rtl/viterbi_slip.sv
-index 79305ff..2ce67ef 100644
+index 79305ff..9af8d00 100644
 --- a/rtl/viterbi_slip.sv
 +++ b/rtl/viterbi_slip.sv
 @@ -9,6 +9,8 @@ module viterbi_slip #(
@@ -93,17 +163,15 @@ index 79305ff..2ce67ef 100644
  
    // score of the window that ends with this byte
    assign score = window_score + 11'(byte_score);
-@@ -168,6 +210,41 @@ module viterbi_slip #(
+@@ -168,6 +210,39 @@ module viterbi_slip #(
      end
    end
  
 +  // Symbols against their sign in the count windows. The signs of a window's 56 steps are all in before its first
 +  // decoded bit leaves, and every bit of the start window leaves before the end window's first step, so each
-+  // window refills the signs whole and they need no clear.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      count_signs <= '0;
-+    end else if (step && step_counted) begin
++  // window refills the signs whole and they need neither a reset nor a clear.
++  always_ff @(posedge clk) begin
++    if (step && step_counted) begin
 +      count_signs <= {count_signs[COUNT_STEPS-2:0], step_signs};
 +    end else if (bit_valid && bit_counted) begin
 +      count_signs <= {count_signs[COUNT_STEPS-2:0], 2'b00};
@@ -177,7 +245,7 @@ index cb85b0a..fb7836f 100644
    endtask
  
 diff --git a/tb/unit/viterbi_tb.sv b/tb/unit/viterbi_tb.sv
-index 629883d..b06dfbd 100644
+index 629883d..725a1df 100644
 --- a/tb/unit/viterbi_tb.sv
 +++ b/tb/unit/viterbi_tb.sv
 @@ -12,6 +12,7 @@ module viterbi_tb;
@@ -188,7 +256,15 @@ index 629883d..b06dfbd 100644
    localparam real PI = 3.14159265358979;
  
    logic        clk;
-@@ -545,7 +546,32 @@ module viterbi_tb;
+@@ -52,6 +53,7 @@ module viterbi_tb;
+   ) dut (
+     .clk              (clk),
+     .clk_acs          (clk),
++    .clk_search       (clk),
+     .rst_n            (rst_n),
+     .scan_en          (1'b0),
+     .clear            (clear),
+@@ -545,7 +547,32 @@ module viterbi_tb;
      return end_window(excess) >= (marker_exact(514) ? TRACE_THRESHOLD : INEXACT_TRACE_THRESHOLD);
    endfunction
  
@@ -222,7 +298,7 @@ index 629883d..b06dfbd 100644
    function automatic int start_margin(input int excess[519]);
      if (marker_exact(0)) begin
        return 32 * start_window(excess) - pass_excess(excess);
-@@ -558,11 +584,11 @@ module viterbi_tb;
+@@ -558,11 +585,11 @@ module viterbi_tb;
    endfunction
  
    function automatic bit reference_start_trace(input int excess[519]);
@@ -236,7 +312,7 @@ index 629883d..b06dfbd 100644
    endfunction
  
    // pass: one frame with its markers, optional inversion and a slip at a symbol
-@@ -642,6 +668,8 @@ module viterbi_tb;
+@@ -642,6 +669,8 @@ module viterbi_tb;
    bit trace_end_fixed;
    int trace_start_margin;
    int trace_end_margin;
@@ -245,7 +321,7 @@ index 629883d..b06dfbd 100644
  
    // trace pass: turns or wrong symbols near the markers, bytes left unchecked
    task automatic run_trace_pass(input string name, input bit invert, input int turn_symbol, input int return_symbol,
-@@ -671,6 +699,8 @@ module viterbi_tb;
+@@ -671,6 +700,8 @@ module viterbi_tb;
      trace_end_fixed = end_fixed(excess);
      trace_start_margin = start_margin(excess);
      trace_end_margin = end_margin(excess);
@@ -254,7 +330,7 @@ index 629883d..b06dfbd 100644
  
      bit_errors = 0;
      for (int i = 0; i < 518; i++) begin
-@@ -683,11 +713,11 @@ module viterbi_tb;
+@@ -683,11 +714,11 @@ module viterbi_tb;
      end
      tail = done_cycle - last_write_cycle;
  
@@ -269,7 +345,7 @@ index 629883d..b06dfbd 100644
      check(done_count == 1, {name, ": one done pulse"});
      check(captured_count == 518, {name, ": 518 bytes"});
      check(order_errors == 0, {name, ": bytes in order, start flags by byte 3"});
-@@ -709,6 +739,17 @@ module viterbi_tb;
+@@ -709,6 +740,17 @@ module viterbi_tb;
      check(trace_end_margin == wanted_end_margin, {name, ": end margin"});
    endtask
  
@@ -287,7 +363,7 @@ index 629883d..b06dfbd 100644
    // wrong symbols only, chosen window sums and margins, the relative rule off
    task automatic run_fixed_pass(input string name, input bit invert, input int wanted_start_window,
                                  input int wanted_end_window, input int wanted_start_margin,
-@@ -862,26 +903,48 @@ module viterbi_tb;
+@@ -862,26 +904,48 @@ module viterbi_tb;
      // Relative boundaries, at each and one past it, with windows under the fixed figures, so that only the pass
      // sum decides. The wrong symbols sit next to the edges of the windows.
      late_wrong_bytes = '{0: 7};
@@ -346,7 +422,7 @@ index 629883d..b06dfbd 100644
      // Fixed boundaries, at each figure and one under it. The pass sums keep the relative rule at or under its
      // boundary, so the traces that show do so by the fixed figures alone.
      start_marker_flips = '0;
-@@ -908,22 +971,26 @@ module viterbi_tb;
+@@ -908,22 +972,26 @@ module viterbi_tb;
      // would show both traces.
      start_marker_flips = '0;
      end_marker_flips = '0;

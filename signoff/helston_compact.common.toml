@@ -1,4 +1,4 @@
-# Release 2.4's sources (release 1.2's with every macro port deselected in shift and the decoder mended) and their synthesis
+# Release 2.5's sources (release 1.2's with every macro port deselected in shift and the decoder mended) and their synthesis
 design = "$build/compact/design.json"
 
 [files]
