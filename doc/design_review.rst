@@ -210,17 +210,21 @@ Second review
        flagged (specification, RS decoder). A pass whose decode shows a
        turn next to both markers is left open in the same way (release
        2.3), where a marker shows a turn at a fixed excess or, from release
-       2.4, at an excess a byte four times that of the whole pass. Releases
+       2.4, at an excess a byte four times that of the whole pass, which
+       from release 2.5 also needs four symbols against their sign next to
+       the marker. Releases
        1.0 to 2.0 inverted a codeword corrected by 0xFF in both bytes next
        to each marker, release 2.1 needed corrections next to both markers
        where no slip was repaired, release 2.2 read no trace of a turn, and
        release 2.3 read it against the fixed figure alone, which F21, F22,
-       F25, F26, F28 and F30 found wanting.
+       F25, F26, F28 and F30 found wanting, and release 2.4 read channel
+       errors as turns (F32).
      - ``slip`` (cases slip_edges, turn_return and turn_both, flagged
        since release 2.2, and noisy_turns, flagged since release 2.4),
        ``polarity`` (case turn_near, flagged since release 2.3, and
        slow_turns and soft_turns, flagged since release 2.4), ``make
-       compact-decoder-case``
+       compact-decoder-case`` (case channel_errors, exact since release
+       2.5)
    * - R2
      - Lock is never dropped, so a moved frame boundary or an overflow
        flags every frame until a host reset.
@@ -1056,3 +1060,31 @@ part's.
        moves.
      - ``make check-wide-space`` on both finished layouts in ``make
        signoff``, ``make wide-space-test``
+
+Review of release 2.4's decoder
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F32
+     - One channel symbol received against its sign in data bits 8 to 23
+       and one in end-marker bits 4 to 18, on a clean channel at 16 LSB.
+       Each adds ``|7 - 2s|`` to the excess as a turn's symbols do, and
+       with nothing else in the pass both traces stand above four times its
+       excess a byte, so both markers show a turn and the frame is flagged
+       though RS has nothing to correct.
+     - serious
+     - Release 2.5 counts the symbols that the decoded bits put against
+       their sign next to each marker, and the relative rule needs four of
+       them, where a turn's crossing puts six and a corrected channel error
+       one (specification, Viterbi decoder).
+     - ``make compact-decoder-case`` (case channel_errors, whose frames 2,
+       4 and 6 release 2.4's RTL sends flagged), viterbi_tb (count passes),
+       the model's selftest (turn rules)

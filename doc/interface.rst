@@ -194,22 +194,25 @@ with the byte pins. It shows the flag of the frame whose byte is on
 low.
 
 A frame is flagged when one of its two codewords is taken from neither
-pass. In release 2.4 a frame leaves unflagged only when each of its
+pass. In release 2.5 a frame leaves unflagged only when each of its
 codewords comes from a pass that RS decoded it in, whose markers decided its
 polarity, and when neither pass corrected any of the four bytes next to the
 markers (A0, B0, A254 and B254) or showed a turn next to both markers, or
 next to the end marker after a slip repaired from data byte 0. A marker
 shows a turn when the excess of the best path metric in the bytes next to it
 reaches a fixed figure, or stands more than four times above the excess a
-byte of the whole pass (specification, Viterbi decoder). A codeword that the
+byte of the whole pass where the decoded bits put at least four symbols
+against their sign next to the marker (specification, Viterbi decoder). A codeword that the
 two passes hold as complements is taken from neither (specification, RS
 decoder). Genuine errors in those four bytes flag the frame, since they
 cannot be told from a complement. Where a pass's decisions have no error,
 every pi turn of the carrier next to both markers that costs the best path a
-symbol in each marker's window flags the frame, whatever the turn's shape,
-the amplitude and ``LOOP_GAIN.soft_shift``. Where decisions err, a turn that
-noise hides from both rules can still leave a frame unflagged as its
-complement. In
+symbol in each marker's window, with at least four of its crossing's symbols
+against their sign, flags the frame, whatever the turn's shape, the
+amplitude and ``LOOP_GAIN.soft_shift``, and one channel symbol against its
+sign next to each marker leaves the frame exact. Where decisions err, a turn
+that noise hides from both rules can still leave a frame unflagged as its
+complement, and channel errors that reach a fixed figure flag a frame. In
 releases 1.0 to 2.0 a pass takes every codeword that RS decoded, whatever its
 markers (unit interfaces, RS decoder).
 

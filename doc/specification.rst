@@ -584,9 +584,23 @@ keeps. One path inverts the bits from the turn on and the other from six
 bits before it. Soft values nearer the middle leave less: at 3 and 4, which
 every ``soft_shift`` from 12 gives at the nominal amplitude, the same turn
 leaves 6, and a slow turn passes its quarter turn where the soft values lie
-near the middle. Without a decision error the excess comes only from turns,
-so the excess of a whole pass is then that of its own turns, whatever their
-shape, the amplitude and ``soft_shift``.
+near the middle. A channel symbol received against its sign adds
+``|7 - 2s|`` to the excess in the same way, so without a decision error the
+excess of a pass comes from its turns and its channel errors together.
+
+The two differ in how many symbols the decoded bits put against their sign.
+Across a turn the best path must take the symbols of neither path, and
+without noise it puts at least six of its symbols against their received
+sign within a few bits of the crossing, whatever the turn's shape, the
+amplitude and ``soft_shift`` (exactly six for an abrupt turn, in bits t + 1
+to t + 5 of the path that it keeps). A channel error that the code corrects
+leaves the decoded bits those of the data, and so puts one symbol against its
+sign. The decoder keeps the received signs of frame bytes 1 to 7 and 511 to
+517, re-encodes the decoded bits as they leave, and counts in each of these
+count windows the symbols against their sign, stopping at 7. The windows
+hold every symbol of a crossing whose excess the traces below read, which
+can lag its symbols by up to 20 bits. Byte 0 is left out, since the six bits
+before the pass are not decoded.
 
 The excess of frame bytes 4 to 7 is the start marker's trace when the marker
 is exact (its 32 bits equal one polarity), and that of bytes 2 to 7 when it
@@ -598,16 +612,23 @@ there. A marker shows a turn when either of these holds:
 * its trace reaches 18, or 9 for an end marker with errors;
 * its trace a byte exceeds four times the excess a byte of the whole pass of
   518 bytes, that is, 32 times a trace of four bytes, or 64 times the trace
-  of six bytes over 3, exceeds the pass's excess.
+  of six bytes over 3, exceeds the pass's excess, and its count window holds
+  at least four symbols against their sign.
 
-The second rule shows a turn of any shape, at any amplitude and
-``soft_shift``, wherever the pass's decisions have no error and the turn
-costs the best path at least one symbol in the marker's window. Decision
-errors spread excess over the whole pass and raise that bar with it, and the
-first rule then shows an abrupt turn at the nominal soft values. The traces
-stop at 31 and the pass's excess at 1,023, where neither stop changes
-whether a marker shows a turn. The sums run as the trellis advances, so the
-traces add no step and no cycle to a pass.
+Four is a crossing's six less two that channel errors may turn back to their
+sign, and three channel errors in a count window never reach it. One symbol
+against its sign adds at most 7 to the excess, under both figures of the
+first rule, so one channel error in each marker's window never shows a turn,
+at any amplitude and ``soft_shift``. The second rule shows a turn of any
+shape, at any amplitude and ``soft_shift``, wherever the pass's decisions
+have no error, the turn costs the best path at least one symbol in the
+marker's trace window, and channel errors leave at least four of its
+crossing's symbols against their sign. Decision errors spread excess over
+the whole pass and raise that bar with it, and the first rule then shows an
+abrupt turn at the nominal soft values. The traces stop at 31, the pass's
+excess at 1,023 and the counts at 7, where no stop changes whether a marker
+shows a turn. The sums run as the trellis advances and the counts as the
+decoded bits leave, so the traces add no step and no cycle to a pass.
 
 RS decoder
 ----------
@@ -685,12 +706,15 @@ A frame therefore leaves unflagged only when each codeword comes from a pass
 whose polarity its markers decided, with at most 16 corrections, and neither
 pass corrected symbol 0 or 254 of either codeword or showed turns at its
 markers. Where a pass's decisions have no error, every turn next to both of
-its markers that costs the best path a symbol in each marker's window leaves
-the frame flagged, whatever the turn's shape, the amplitude and
-``soft_shift``. Where decisions err, a turn shows only when its trace reaches
-the first rule's figure or stands four times above the pass's excess a byte,
-so a turn that noise hides from both rules can still leave a complement
-unflagged.
+its markers that costs the best path a symbol in each marker's window, with
+at least four of its crossing's symbols against their sign, leaves the frame
+flagged, whatever the turn's shape, the amplitude and ``soft_shift``, while
+one channel error next to each marker, which the code corrects, leaves it
+exact. Where decisions err, a turn shows only when its trace reaches the
+first rule's figure or stands four times above the pass's excess a byte with
+four symbols against their sign in its count window, so a turn that noise
+hides from both rules can still leave a complement unflagged, and channel
+errors that reach a fixed figure flag a frame that RS could correct.
 ``CORRECTED_COUNT`` adds the corrections of the codewords that the passes
 took.
 
@@ -1497,13 +1521,13 @@ Compact derivative
 The compact part is a second part with release 1.2's function while
 ``scan_en`` is 0 but for the decoder, and with every port of the ten macros
 deselected while ``scan_en`` is 1 (Macro selects in shift, below). Release
-2.0 brought the deselect, and release 2.4, the part offered, the decoder's
+2.0 brought the deselect, and release 2.5, the part offered, the decoder's
 rules of the Viterbi decoder and RS decoder sections above. The decoders of
 the earlier releases differ from it as the unit interfaces give.
-Release 2.4's sources are the 1.0 sources with the patches of releases
-1.1, 1.2, 2.0, 2.1, 2.2, 2.3 and 2.4 (``eco/release-2.4.patch``), and its
-chip testbench is release 1.2's with one more scan case and fifteen decoder
-cases.
+Release 2.5's sources are the 1.0 sources with the patches of releases
+1.1, 1.2, 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5 (``eco/release-2.5.patch``), and
+its chip testbench is release 1.2's with one more scan case and sixteen
+decoder cases.
 Release 1.2 is withdrawn, since its decoder cannot be mended in metal. The
 part is laid out anew on a smaller die, and it carries a field of spare
 cells so that its next logic ECO can be made in metal alone. Clocks, modes,
@@ -1529,7 +1553,7 @@ contents and then zeros, so whether it sees a fault depends on the chain
 order. Release 1.2's layout passes it, and the compact layout of release
 1.2's function failed it with 18 faults (run signoff-14).
 
-Release 2.0, and releases 2.1 to 2.4 with it, hold ``MEN`` and ``BIST_MEN`` of
+Release 2.0, and releases 2.1 to 2.5 with it, hold ``MEN`` and ``BIST_MEN`` of
 every port at 0 while ``scan_en`` is 1, beside the enables and data that
 release 1.2 holds, with a gate in each SRAM wrapper (22 pins in all). The two ``scan_en`` edges need
 the following, from the model's rule.
@@ -1554,7 +1578,7 @@ the following, from the model's rule.
 While ``scan_en`` is 1 the macros keep their contents. After a capture of
 pattern data their contents are undefined, and a BIST run after scan needs
 a reset first (integration notes, Scan procedure). The routed compact core
-is proved equal to release 2.4's own RTL with ``scan_en`` and ``test_mode``
+is proved equal to release 2.5's own RTL with ``scan_en`` and ``test_mode``
 held at 0 (``make compact-prove``).
 
 The chip testbench's scan case closes the test-mode part of its

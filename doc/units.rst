@@ -242,6 +242,15 @@ Release 2.4 also sums the excess over all 518 bytes of the pass, stopping at
 1,023, and each trace also shows a turn when 32 times its four-byte sum, or
 64 times the six-byte sum of bytes 2 to 7 over 3, exceeds that pass sum.
 
+Release 2.5 keeps the received signs of frame bytes 1 to 7 and 511 to 517 in
+``viterbi_slip``, taken from each step's branch metrics, re-encodes the
+decoded bits as they leave the traceback and counts the symbols against
+their sign in each of the two windows, stopping at 7. The relative rule of
+each trace shows a turn only where its window's count is 4 or more. The
+symbol fetch shifts with group 1 on ``clk_acs`` and the best-state search
+with group 3 on ``clk_search``, each from its own clock gate with the
+decoder's enable.
+
 From release 2.2 the traceback at the end of a pass starts from
 ``best_state`` when ``best_metric`` is smaller than the metric of the
 better marker state, and from that marker state otherwise. In the earlier

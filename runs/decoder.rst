@@ -532,3 +532,153 @@ sources reads ``LOOP_GAIN`` from each case's expect file, runs
 
 The earlier cases keep their frames and expectations, which release 2.4's
 rules do not change. Their expect files name release 2.4's rules.
+
+Release 2.5
+-----------
+
+Release 2.4 flagged frames that decode exact. On a clean channel at 16 LSB,
+one sample sent against its sign in data bits 8 to 23 and one in end-marker
+bits 4 to 18 leave the whole pass an excess of 6 to 8, the excess of those
+two symbols. With nothing else in the pass, 32 times the three or five of
+each trace stands above it, so both markers show a turn, the pass is left
+open and the frame is flagged, though RS has nothing to correct. Each
+channel symbol against its sign adds ``|7 - 2s|`` to the excess as a turn's
+symbols do, so release 2.4's premise that the excess of a pass without a
+decision error is its turns' own did not hold.
+
+What tells them apart is how many symbols the decoded bits put against their
+sign. A turn's crossing puts six on a clean channel: in the model's sweeps
+below, every turned pass of the first three rows counts six or more in each
+window, and the slow turns six to nine. A channel error that the code
+corrects puts one. Release 2.5 (``eco/release-2.5.patch``):
+
+- keeps the received signs of frame bytes 1 to 7 and 511 to 517 in one
+  shift register of 56 steps that both windows share, re-encodes the
+  decoded bits as they leave the traceback and counts the symbols against
+  their sign in each window, stopping at 7 (137 flops in all);
+- lets the relative rule of every trace show a turn only where its window
+  counts at least four, a crossing's six less two, and keeps the fixed
+  figures 18 and 9;
+- moves the symbol fetch to shift group 1, with the add-compare-select
+  array that it feeds, and the best-state search to group 3, so that the
+  four groups again hold equal register counts within 10%.
+
+The counts run as the decoded bits leave, so ``frame_cycles`` stays
+136,864. The count windows reach two or three bytes further from the data
+than the traces, since the excess of a crossing's symbols shows in the best
+metric up to 20 bits after them: in the sweeps a return's first symbol
+against its sign lay as early as end-marker bit -17.
+
+The sweeps follow release 2.4's recipe, with streams drawn from seeds 5,000
+to 5,095 by ``python3 model/sweep.py --jobs 6`` (the model of commit
+``17e231d``), and two rows of channel errors: in each of frames 3, 5, ...
+17 one symbol against its sign in data bits 8 to 23 and one in end-marker
+bits 4 to 18, and in each frame between one such symbol next to one marker.
+Turned frames sent unflagged with wrong bytes, and frames without a turn
+flagged, of 768 turned frames and 1,056 others (1,824 frames without a turn
+in the channel-error rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - 2.3: wrong
+     - 2.3: flagged
+     - 2.4: wrong
+     - 2.4: flagged
+     - 2.5: wrong
+     - 2.5: flagged
+   * - slow turns, 8 to 32 symbols, data bit -2 to 7, end-marker bit -7 to
+       7, 16 LSB, no noise
+     - 78
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+   * - abrupt, 12 to 20 LSB, 1 to 2.5 LSB of noise
+     - 5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - abrupt, ``soft_shift`` 12, 16 LSB, no noise
+     - 86
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - abrupt or 2 to 32 symbols, ``soft_shift`` 0 to 15, 6 to 30 LSB,
+       noise up to a fifth of the amplitude in 7 streams of 10, frequency
+       offsets up to 2e-4 cycles a symbol, random phase
+     - 4
+     - 0
+     - 0
+     - 2
+     - 0
+     - 0
+   * - slow turns, 8 to 32 symbols, 16 LSB, Es/N0 3 to 10 dB
+     - 82
+     - 0
+     - 1
+     - 13
+     - 1
+     - 0
+   * - abrupt, 16 LSB, Es/N0 -1.25 to 2 dB (765 turned frames and 1,052
+       others, since lock was lost in some streams)
+     - 15
+     - 55
+     - 15
+     - 55
+     - 15
+     - 55
+   * - channel errors, 16 LSB, no noise
+     - 0
+     - 0
+     - 0
+     - 768
+     - 0
+     - 0
+   * - channel errors, ``soft_shift`` 0 to 15, 6 to 30 LSB, no noise
+     - 0
+     - 0
+     - 0
+     - 768
+     - 0
+     - 0
+
+No frame without a turn was sent with wrong bytes under any of the rules.
+Release 2.4 flagged every frame that held a pair of channel errors and 16
+frames without a turn in the turn rows; release 2.5 flags none of them and
+leaves as many turned frames wrong as release 2.4, the one in the fifth row
+at Es/N0 3.1 dB (seed 5,059). The figures differ from those under Release 2.4 above,
+whose streams came from a script outside the repository with other draws
+from the same seeds. In the last turn row the fixed figures decide, as
+under release 2.3's rules.
+
+One case is new. ``channel_errors`` holds 7 frames on a clean channel with
+samples against their sign next to the markers (case notes). The chip bench
+of the 2.5 sources runs it at the end of its ``polarity`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it holds
+     - release 2.4's RTL
+     - release 2.5's RTL
+   * - ``channel_errors``
+     - a sample against its sign in data bits 8 to 23 and one in end-marker
+       bits 4 to 18 in frames 2, 4 and 6, one next to one marker in frames 3
+       and 5, no noise
+     - frames 2, 4 and 6 flagged
+     - all six exact
+
+``viterbi_tb`` counts the symbols against their sign of the decoded bytes
+in its reference and checks each trace against it. Its new passes with one
+wrong symbol next to each marker and with counts of 3, 4 and 8 in both
+windows, after exact markers and after markers with errors, fail on release
+2.4's RTL in 6 checks and pass on release 2.5's, and the earlier margin and
+ceiling passes now hold four wrong symbols in each count window.
