@@ -281,9 +281,10 @@ module scan_shift_tb;
     end
   endfunction
 
-  // chain table from the stitch log
+  // chain table from the stitch log, and each chain's registers without a reset from the netlist
   int lengths [CHAINS];
   int falling [CHAINS];
+  int unreset [CHAINS];
   int delays [CHAINS];
   int longest;
 
@@ -322,10 +323,10 @@ module scan_shift_tb;
     return count;
   endfunction
 
-  function automatic int unknowns(input int chain, input int shifts);
+  function automatic int unknowns(input int chain, input int first, input int last);
     int count;
     count = 0;
-    for (int index = 1; index <= shifts + 1; index++) begin
+    for (int index = first; index <= last; index++) begin
       if ($isunknown(seen[chain][index])) begin
         count++;
       end
@@ -350,24 +351,29 @@ module scan_shift_tb;
     return -1;
   endfunction
 
+  // The first delay bits out are the chain's state before the shift. A register without a reset can leave an
+  // unknown bit there, so that part may hold as many as the chain has such registers, and the bits shifted in
+  // none.
   function automatic void check_chain(input int chain, input int shifts);
     int    delay;
     int    wrong;
     int    unknown;
+    int    start_unknown;
     int    measured;
     int    first;
     delay = delays[chain];
     first = first_compared(chain, first_random[chain]);
-    unknown = unknowns(chain, shifts);
+    start_unknown = unknowns(chain, 1, delay);
+    unknown = unknowns(chain, delay + 1, shifts + 1);
     wrong = mismatches(chain, delay, first, shifts + 1 - delay);
-    if (unknown == 0 && wrong == 0) begin
-      result(1'b1, $sformatf("chain %0d: %0d random bits out after %0d shifts, %0d flops", chain,
-                             shifts + 2 - delay - first, delay, lengths[chain]));
+    if (unknown == 0 && wrong == 0 && start_unknown <= unreset[chain]) begin
+      result(1'b1, $sformatf("chain %0d: %0d random bits out after %0d shifts, %0d flops, %0d unknown bits of the start state from %0d registers without a reset",
+                             chain, shifts + 2 - delay - first, delay, lengths[chain], start_unknown, unreset[chain]));
       return;
     end
     measured = measured_delay(chain, shifts);
-    result(1'b0, $sformatf("chain %0d: %0d unknown and %0d wrong bits at %0d shifts for %0d flops, %s", chain, unknown,
-                           wrong, delay, lengths[chain],
+    result(1'b0, $sformatf("chain %0d: %0d unknown and %0d wrong bits at %0d shifts for %0d flops, %0d unknown bits of the start state from %0d registers without a reset, %s",
+                           chain, unknown, wrong, delay, lengths[chain], start_unknown, unreset[chain],
                            measured < 0 ? "no delay fits" : $sformatf("the bits come out after %0d shifts", measured)));
   endfunction
 
@@ -393,8 +399,9 @@ module scan_shift_tb;
     // chain table
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain%0d_length=%%d", chain), lengths[chain]) ||
-          !$value$plusargs($sformatf("chain%0d_falling=%%d", chain), falling[chain])) begin
-        result(1'b0, $sformatf("chain %0d: no length from the stitch log", chain));
+          !$value$plusargs($sformatf("chain%0d_falling=%%d", chain), falling[chain]) ||
+          !$value$plusargs($sformatf("chain%0d_unreset=%%d", chain), unreset[chain])) begin
+        result(1'b0, $sformatf("chain %0d: no length, falling-edge count or count of registers without a reset in the chain table", chain));
         finish_run();
       end
     end
