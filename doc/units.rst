@@ -247,9 +247,9 @@ Release 2.5 keeps the received signs of frame bytes 1 to 7 and 511 to 517 in
 decoded bits as they leave the traceback and counts the symbols against
 their sign in each of the two windows, stopping at 7. The relative rule of
 each trace shows a turn only where its window's count is 4 or more. The
-symbol fetch shifts with group 1 on ``clk_acs`` and the best-state search
-with group 3 on ``clk_search``, each from its own clock gate with the
-decoder's enable.
+symbol fetch shifts with group 1 on ``clk_acs``, the add-compare-select
+array's gated clock, and the best-state search with group 3 on a new input
+``clk_search``, from a clock gate of its own with the decoder's enable.
 
 From release 2.2 the traceback at the end of a pass starts from
 ``best_state`` when ``best_metric`` is smaller than the metric of the

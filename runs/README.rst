@@ -691,3 +691,33 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-21
      - `Sign-off runs <signoff.rst>`__
+   * - compact-28
+     - 17e231d
+     - release 2.5's count in the decoder on shift group 0; the floorplan check fails on the group balance (1,306 against 1,073 registers)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-29
+     - the RTL of c85b254 with the signs reset
+     - the symbol fetch on group 1, the best-state search on group 3; shift pad power 25.41878 mW; recovery to the output registers 0.080 ns short
+     - -0.080 (sign-off)
+     - -0.210
+     - not read
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__
+   * - compact-30
+     - c85b254
+     - release 2.5; shift pad power 25.41869 mW, 1.3 uW inside
+     - +0.222 (sign-off)
+     - 0
+     - +0.097
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__

@@ -862,3 +862,51 @@ byte and read the same figures. Setup at the slow corner reads +0.243 ns
 against compact-24's +0.344 ns, from a sample macro's read data to its BIST
 engine's read comparator (``u_smem3``, ``group_mismatch[3]``), away from the
 decoder, since the whole placement moves with the netlist.
+
+Release 2.5's layout
+--------------------
+
+Release 2.5's sources add the decoder's count of symbols against their sign
+to release 2.4's, 137 registers, and the layout flow and its settings are
+release 2.2's unchanged. The layouts below were built in a development
+build folder with eight threads and judged with sign-off's slack check on
+the functional configuration and its power check on the shift one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - shift groups (registers)
+     - shift pad power
+     - setup, slow
+     - hold, fast
+   * - compact-28
+     - the count in the decoder, clocked from group 0 (commit ``17e231d``)
+     - 1,306, 1,073, 1,126, 1,082; the floorplan check fails, 21.7% apart
+     - not run
+     - not run
+     - not run
+   * - compact-29
+     - the symbol fetch on group 1 and the best-state search on group 3,
+       the signs with a reset
+     - 1,130, 1,173, 1,126, 1,158
+     - 25.41878 mW
+     - -0.080 ns
+     - not read
+   * - compact-30
+     - release 2.5, the signs without a reset (commit ``c85b254``)
+     - 1,130, 1,173, 1,126, 1,158
+     - 25.41869 mW
+     - +0.222 ns
+     - +0.097 ns
+
+In compact-29 the core reset's buffer tree reached the falling-edge output
+registers of ``u_output_port`` through 25 stages and missed recovery at the
+slow corner by 0.080 ns in the functional and BIST modes (3 endpoints),
+where release 2.4's tree took 16 and left 1.23 ns. The count's 112 signs
+need no reset, since each window refills them before it reads them.
+Without their resets the layout's reset tree leaves 2.10 ns of recovery
+slack there, and setup moves to a core path at +0.222 ns. signoff-22
+rebuilt compact-30 byte for byte (final DEF ``c4d8d60027a8`` by MD5).
+Utilisation after the scan swap is 65.64%, against 65.29% in release 2.4.

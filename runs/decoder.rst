@@ -682,3 +682,8 @@ wrong symbol next to each marker and with counts of 3, 4 and 8 in both
 windows, after exact markers and after markers with errors, fail on release
 2.4's RTL in 6 checks and pass on release 2.5's, and the earlier margin and
 ceiling passes now hold four wrong symbols in each count window.
+
+Model runs of 199 frames (``measure.py --frames 200 --rules 2.5``, 1e-4
+cycles a symbol, one run for each figure) flag 0, 1, 9, 20 and 43 frames at
+3, 1, -0.5, -1 and -1.25 dB, the same as release 2.4's rules, with no frame
+wrong and unflagged.

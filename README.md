@@ -10,32 +10,34 @@ buffered samples. The core runs at 100 MHz with ten SRAM macros inside a
 79-pad ring, and scan shifts in four groups on staggered clocks.
 
 ![routed layout of release 1.0, which releases 1.1 and 1.2 keep but for their ECOs](runs/layout.png)
-![routed layout of release 2.4, the compact part, drawn at half the width](runs/compact_layout.png)
+![routed layout of release 2.5, the compact part, drawn at half the width](runs/compact_layout.png)
 
-The part offered is **release 2.4, the compact part** (right; `make
+The part offered is **release 2.5, the compact part** (right; `make
 compact`, drawn by `make compact-picture`; specification, Compact
 derivative): the function of release 1.2 with every macro port deselected
 while `scan_en` is 1, as in release 2.0, and with the decoder mended, laid
 out anew on a 2,570 um die at 65% utilisation with a field of spare cells
 for a metal-only ECO and its scan chains in serpentine order.
 
-**Release 2.4 is not signed off.** Run signoff-21 (`make signoff` from a
-clean checkout of commit `0344241`) gives SIGNOFF PASS for the compact part
-and for release 1.0, and every project check passes, the kit's recommended
-TopMetal2 space beside a wide line (TM2.bR, `make check-wide-space`) among
-them, but the compact part's shift configuration misses one goal: its pads
-draw 25.43890 mW in the shift workload against the specification's bound of
-25.42 mW, 18.9 uW over. The miss stands in `signoff/pending` with its cause
-(Closed and open, release 2.4). The release run release-13 on the same
-build gives SIGNOFF PASS, 30 passed, the lock check among them.
-Later commits change only documents, records, pictures, the pending
-row's reason text and the test command's count of its steps.
+**Release 2.5 is not signed off.** Run signoff-22 (`make signoff` from a
+clean checkout of commit `b4fb3ba`) gives SIGNOFF PASS for the compact part
+and for release 1.0, and the compact part's shift configuration meets all 6
+of its goals, its pads now 1.3 uW inside their bound. The release run
+release-14 on the same build gives SIGNOFF PASS, 30 passed, the lock check
+among them. But the compact part's functional workload draws 61.67 mW
+against the specification's 60.05 to 61.27 mW, 397 uW over, since the
+decoder's 137 new registers take their clock whenever the decoder runs, and
+no sign-off goal judges that range (Closed and open, release 2.5). The
+project's scan shift simulation, which at `b4fb3ba` failed on the start
+state of the count's registers without a reset, passes 39 of 39 on
+signoff-22's build with the check of commit `ad70814`. Later commits change
+only that check, documents, records and pictures.
 
 Release 1.2, an ECO of releases 1.1 and 1.0 on the 2,790 um die (left), is
 withdrawn. Its decoder, which every release up to 2.0 shares, can send a
 frame unflagged as the complement of its data and misses clean abrupt slips
 (design review, F21 to F23), and that logic cannot be mended in metal.
-Releases 2.0 to 2.3 are superseded by release 2.4. `make signoff` builds
+Releases 2.0 to 2.4 are superseded by release 2.5. `make signoff` builds
 and signs off release 1.0's layout (`make gds`) and the compact part. The
 ECO flows of releases 1.1 and 1.2 (`eco/eco1.mk`, `eco/eco2.mk`,
 `flow/eco*.tcl` and the scripts that only they call) stay in the tree
@@ -46,39 +48,47 @@ signoff`, at commit `a5e9f56`, and last ran in signoff-17 at commit
 stack on them. The records of the earlier releases stand below, under
 Superseded releases.
 
-## Release 2.4, the compact part
+## Release 2.5, the compact part
 
-Release 2.4's sources are release 2.3's with one more patch,
-`eco/release-2.4.patch`, which changes the decoder alone (specification,
-Viterbi decoder and RS decoder). The part sends a frame unflagged only when
-each of its codewords comes from a pass that RS decoded it in, whose two
-markers decided its polarity, and when neither pass corrected symbol 0 or
-254 of either codeword or showed a turn next to both markers, or next to
-the end marker after a slip repaired from data byte 0 (interface, Output
-port). A marker shows a turn when the excess of the best path metric in
-the bytes next to it reaches 18 (9 for an end marker with errors), the
-excess of an abrupt pi turn at soft values 2 and 5 without noise, or when
-that excess a byte is more than four times the excess a byte of the whole
-pass. Without a decision error the pass's excess is the turns' own, so
-wherever a pass's decisions have no error, every turn next to both of its
-markers that costs the best path a symbol in each marker's window flags the
-frame, whatever the turn's shape, the amplitude and `soft_shift`. Where
-decisions err, a turn that noise hides from both rules can still leave a
-frame unflagged as its complement, and genuine errors in the four bytes
-next to the markers flag the frame. The decoder sums the excess as the
-trellis advances, so `frame_cycles` stays 136,864. Release 2.0's change is
-kept: while `scan_en` is 1 every macro port is deselected, so no port is
-selected around a change of `BIST_EN` in shift (specification, Macro
-selects in shift).
+Release 2.5's sources are release 2.4's with one more patch,
+`eco/release-2.5.patch`, which changes the decoder and the clocks of two of
+its units (specification, Viterbi decoder and RS decoder). The part sends a
+frame unflagged only when each of its codewords comes from a pass that RS
+decoded it in, whose two markers decided its polarity, and when neither
+pass corrected symbol 0 or 254 of either codeword or showed a turn next to
+both markers, or next to the end marker after a slip repaired from data
+byte 0 (interface, Output port). A marker shows a turn when the excess of
+the best path metric in the bytes next to it reaches 18 (9 for an end
+marker with errors), the excess of an abrupt pi turn at soft values 2 and 5
+without noise, or when that excess a byte is more than four times the
+excess a byte of the whole pass and the decoded bits put at least four
+symbols against their sign next to the marker. A turn makes the best path
+cross from the data's path to its complement's, which puts six of its
+symbols against their sign without noise, and a channel error that the
+code corrects puts one, so one channel error next to each marker leaves the
+frame exact at any amplitude and `soft_shift`, and wherever a pass's
+decisions have no error, every turn next to both of its markers that costs
+the best path a symbol in each marker's window, with at least four of its
+crossing's symbols against their sign, flags the frame. Where decisions
+err, a turn that noise hides from both rules can still leave a frame
+unflagged as its complement, and genuine errors in the four bytes next to
+the markers, or channel errors that reach a fixed figure, flag the frame.
+The decoder counts the symbols as the decoded bits leave, so
+`frame_cycles` stays 136,864. The symbol fetch shifts with group 1 and the
+best-state search with group 3, so that the four shift groups hold equal
+register counts within 10%. Release 2.0's change is kept: while `scan_en`
+is 1 every macro port is deselected, so no port is selected around a change
+of `BIST_EN` in shift (specification, Macro selects in shift).
 
-The chip testbench is release 2.3's, reading three more cases in its
-`polarity` and `slip` runs and each case's `LOOP_GAIN` from its expect
-file. The cases fail on release 2.3's RTL and pass on 2.4's (`make
-compact-decoder-case`; decoder record, Release 2.4). The routed core is
-proved equal to its own RTL with `scan_en` and `test_mode` at 0 (`make
-compact-prove`). The scan case at the end of the `scan_clock` run fails on
-release 1.0's netlist, whose macro selects follow the chain data, and
-passes on the compact netlist (`make compact-scan-case`).
+The chip testbench is release 2.4's, reading one more case,
+`channel_errors`, at the end of its `polarity` run. The case fails on
+release 2.4's RTL and passes on 2.5's (`make compact-decoder-case`; decoder
+record, Release 2.5), and the decoder cases of releases 2.1 to 2.4 pass on
+2.5's RTL in the bench's runs. The routed core is proved equal to its own
+RTL with `scan_en` and `test_mode` at 0 (`make compact-prove`). The scan
+case at the end of the `scan_clock` run fails on release 1.0's netlist,
+whose macro selects follow the chain data, and passes on the compact
+netlist (`make compact-scan-case`).
 
 The layout flow and its settings are release 2.2's: a core of 491 rows
 (1,855.98 um), release 1.0's west block centred in height, and east of it
@@ -97,148 +107,156 @@ and facing the held output pads, lets its next logic ECO be made in metal.
 `make compact` builds it into `build/compact/` and `make handoff` its views
 into `build/handoff/` (integration notes, Compact derivative).
 
-Release 2.4's figures come from run signoff-21, `make signoff` of both
-levels from a clean checkout of commit `0344241` with an empty build folder
+Release 2.5's figures come from run signoff-22, `make signoff` of both
+levels from a clean checkout of commit `b4fb3ba` with an empty build folder
 and the lock folder beside it, which gave **SIGNOFF PASS for
-`helston_compact`** (29 passed, the lock check among them), every project
-check passing on its netlist and layout, and SIGNOFF PASS again for
-`helston` (29 passed). Its layouts differ from signoff-20's (commit
-`562de1b`) only in TopMetal1, TopVia2 and TopMetal2, where the core ring's
-TopMetal2 pair and the pad straps keep 5 um from wide lines (specification,
-Floorplan and Supply pads), and in the names of two hold buffers of each:
-every figure that `--record` writes for the compact part equals
-signoff-20's, and only the IR drop moved, by 0.01 mV. The shift
-configuration passed placement, bench, power, routing and IR and 5 of its 6
-goals, the pad power goal open on the pending list (SIGNOFF PARTIAL). The
-release run release-13 (`signoff run signoff/helston_compact.toml
---release`) on signoff-21's build ends in **SIGNOFF PASS, 30 passed**, with
+`helston_compact`** (29 passed, the lock check among them) and SIGNOFF PASS
+again for `helston` (29 passed). Release 1.0's final DEF is unchanged
+(`f9d972f754fe` by MD5). The compact part's (`c4d8d60027a8`) equals the
+development build compact-30 byte for byte. The shift configuration passed
+placement, bench, power, routing, IR and all 6 goals (SIGNOFF PARTIAL, with
+nothing open, since it runs only those checks). The project's checks passed
+on the compact netlist and layout, but for the scan shift simulation, whose
+check read the unknown start state of the count's registers without a reset
+as a fault (chain 0, 79 unknown bits in its first 564 shifts). Commit
+`ad70814` lets the start state hold unknown bits at registers without a
+reset alone, and the simulation then passes 39 of 39 on signoff-22's build.
+The release run release-14 (`signoff run signoff/helston_compact.toml
+--release`) on signoff-22's build ends in **SIGNOFF PASS, 30 passed**, with
 the lock, DRC, LVS, mutants, record and the gate-level bench among them.
 
-### Targets of release 2.4
+### Targets of release 2.5
 
 | target | specification | measured | run |
 |---|---|---|---|
-| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-21 |
-| frames exact or flagged | as the specification's RS decoder section gives it | the decoder cases fail on release 2.3's RTL and pass on 2.4's | `make compact-decoder-case`, signoff-21 |
-| cells | about 31,000 (ceiling 62,000) | 29,203 logic cells in the synthesis of the 2.4 sources; 608,659 um² of cells in the layout | size check, signoff-21 |
-| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-21 |
-| utilisation at the floorplan | 65%, within 1 point | 65.29% | floorplan check, signoff-21 |
-| spare gates | 1% to 2% of the logic cells | 588 (1.90% of the layout's 30,916 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-21 |
-| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-21 |
-| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 483 of 572 (84.4%), median of all 55.4 um | spare report, signoff-21 |
-| Viterbi fence | every member inside, the registers' tree leaves too | 1,320 of 1,320 registers and 12,762 members in all inside; 228 of 228 leaf nets of the fenced registers driven from inside | floorplan check, signoff-21 |
-| chain order | serpentine (specification, Hold on short scan connections) | 39.8 um a link on average | floorplan check, signoff-21 |
-| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-21 |
-| setup, three modes, slow and fast | met | +0.243 ns (func and bist, slow) | slack check, signoff-21 |
-| hold, three modes, slow and fast | met | +0.106 ns (func and bist, fast) | slack check, signoff-21 |
-| setup and hold with the metal fill | setup positive | +0.160 ns setup (func and bist, slow), +0.114 ns hold (fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-21 |
-| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | 61.00 mW (60.998), 272 uW inside | power check, signoff-21 |
-| static IR drop, functional workload | 1.6% at its own power | 0.180% at 61.00 mW (1.98 mV on `VDD`, 2.16 mV on `VSS`) | ir check, signoff-21 |
-| static IR drop, shift workload | 1.6% at its own power | 0.100% at 42.16 mW | ir check, shift configuration of signoff-21 |
-| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.902 mW; **pads 25.43890 mW, 18.9 uW over, open** | power check and goals, shift configuration of signoff-21 |
-| clock skew, `core_clk` | 0.6 ns | 0.443 ns (slow), 4,153 sinks, latency 2.057 to 2.500 ns | clock check, signoff-21 |
-| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.013 and 0.013 ns (slow) | clock check, signoff-21 |
-| clock skew, shift groups 0 to 3 | 0.6 ns | 0.430, 0.297, 0.133 and 0.362 ns (all slow) | clock check, signoff-21 |
-| shift-edge offset | within 1 ns of 10 ns | 9.812 to 10.203 ns (slow), 9.902 to 10.080 ns (fast) | clock check, signoff-21 |
-| hold buffers | under 8% of cell area | 2.67% (1,525 cells) | hold-buffer check, signoff-21 |
-| global route | no overflow before detailed routing | none: 1 gcell edge, at (2167, 605) um, uses 19 of its 20 tracks, 1 over the router's adjusted capacity, which its congestion report lists | router of signoff-21's build |
-| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-21 |
-| TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR, which the sign-off command's DRC does not run) | 5 um beside a line wider than 5 um over more than 50 um | 0 markers (6 on release 1.0's GDS and 2 on the compact part's at `562de1b`) | `make check-wide-space`, signoff-21 |
-| scan chains | every chain shifts, the selects held | 8 of 8 (585, 584, 537, 536, 563, 563, 541, 541 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-21 |
-| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-21 |
-| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-21 |
-| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-21 |
-| coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | coverage check, signoff-21 |
-| mutants | 85% of all, 70% of control | 27 of 30, 16 of 20 | mutants check, signoff-21 |
+| frame processing time | at most 160,000 core cycles | 136,864 | bench check, signoff-22 |
+| frames exact or flagged | as the specification's RS decoder section gives it | the decoder case fails on release 2.4's RTL and passes on 2.5's, and the cases of releases 2.1 to 2.4 pass | `make compact-decoder-case` and bench check, signoff-22 |
+| cells | about 31,000 (ceiling 62,000) | 29,707 logic cells in the synthesis of the 2.5 sources; 622,183 um² of cells in the layout | size check, signoff-22 |
+| die | 2,570 um square, at most 6,604,900 um² | 6,604,900 um² | goals, signoff-22 |
+| utilisation at the floorplan | 65%, within 1 point | 65.64% | floorplan check, signoff-22 |
+| spare gates | 1% to 2% of the logic cells | 588 (1.87% of the layout's 31,432 logic cells), 49 flops among them off the chains | spare report and floorplan check, signoff-22 |
+| held pad pins of release 1.2 with a suitable spare within 100 um | at least 80% | 13 of 16 (81.2%) | spare report, signoff-22 |
+| held macro pins of release 1.2 with a suitable spare within 100 um | at least 80% | 491 of 572 (85.8%), median of all 55.5 um | spare report, signoff-22 |
+| Viterbi fence | every member inside, the registers' tree leaves too | 1,457 of 1,457 registers and 13,441 members in all inside; 250 of 250 leaf nets of the fenced registers driven from inside | floorplan check, signoff-22 |
+| shift groups | equal register counts within 10% | 1,130, 1,173, 1,126 and 1,158 | floorplan check, signoff-22 |
+| chain order | serpentine (specification, Hold on short scan connections) | 39.3 um a link on average | floorplan check, signoff-22 |
+| signal layers | Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 | routing check, signoff-22 |
+| setup, three modes, slow and fast | met | +0.222 ns (func and bist, slow) | slack check, signoff-22 |
+| hold, three modes, slow and fast | met | +0.097 ns (shift, fast) | slack check, signoff-22 |
+| setup and hold with the metal fill | setup positive | +0.182 ns setup (func and bist, slow), +0.099 ns hold (shift, fast); estimate, fill counted as grounded | `make fill-timing` on the compact layout, signoff-22 |
+| power, functional workload | 60.05 to 61.27 mW, as release 1.2 | **61.67 mW (61.667), 397 uW over, open** | power check, signoff-22 |
+| static IR drop, functional workload | 1.6% at its own power | 0.174% at 61.67 mW (2.08 mV on `VDD`, 2.04 mV on `VSS`) | ir check, signoff-22 |
+| static IR drop, shift workload | 1.6% at its own power | 0.096% at 42.24 mW | ir check, shift configuration of signoff-22 |
+| shift power | macros at most 1.0 mW, pads at most 25.42 mW | macros 0.925 mW; pads 25.41869 mW, 1.3 uW inside | power check and goals, shift configuration of signoff-22 |
+| clock skew, `core_clk` | 0.6 ns | 0.516 ns (slow), 4,290 sinks, latency 2.176 to 2.692 ns | clock check, signoff-22 |
+| clock skew, `sample_clk` and `ring_clk` | 0.6 ns | 0.008 and 0.023 ns (slow) | clock check, signoff-22 |
+| clock skew, shift groups 0 to 3 | 0.6 ns | 0.459, 0.248, 0.146 and 0.413 ns (all slow) | clock check, signoff-22 |
+| shift-edge offset | within 1 ns of 10 ns | 9.872 to 10.217 ns (slow), 9.948 to 10.089 ns (fast) | clock check, signoff-22 |
+| hold buffers | under 8% of cell area | 2.68% (1,558 cells) | hold-buffer check, signoff-22 |
+| global route | no overflow before detailed routing | none, and no congestion report | router of signoff-22's build |
+| DRC and LVS | clean | 0 markers (density included); LVS 29 of 29 | drc and lvs checks, signoff-22 |
+| TopMetal2 space beside a wide line (the kit's recommended rule TM2.bR, which the sign-off command's DRC does not run) | 5 um beside a line wider than 5 um over more than 50 um | 0 markers | `make check-wide-space`, signoff-22 |
+| scan chains | every chain shifts, the selects held | 8 of 8 (565, 565, 587, 586, 563, 563, 579, 579 flops), 39 of 39 with the hold and select checks | scan shift simulation of the compact netlist, signoff-22's build with the check of `ad70814` |
+| memory BIST on the final netlist | passes, catches a fault | 14 of 14, catches a stuck bit | BIST simulation of the compact netlist, signoff-22 |
+| gate-level bench | passes | 24 of 24 (12 runs on the synthesis and the final netlist), the scan case and the decoder cases among them | gatesim check, signoff-22 |
+| equivalence with its RTL, `scan_en` at 0 | equal | equal | `make compact-prove`, signoff-22 |
+| coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | coverage check, signoff-22 |
+| mutants | 85% of all, 70% of control | 27 of 30, 16 of 20 | mutants check, signoff-22 |
 
-### Release 2.4 against release 2.3
+### Release 2.5 against release 2.4
 
-| figure | release 2.3 | release 2.4 | run |
+| figure | release 2.4 | release 2.5 | run |
 |---|---|---|---|
-| decoder | a marker shows a turn when its trace reaches 18, or 9 for an end marker with errors | also when its trace a byte is more than four times the pass's excess a byte | decoder record, `make compact-decoder-case` |
-| turned frames unflagged as complements in the model's sweeps without decision errors (slow turns, light noise, `soft_shift` 12, all drawn together) | 65, 2, 20 and 17 of 768 each | 0 of 768 each | decoder record |
+| decoder | the relative rule on the excess alone | the relative rule needs four symbols against their sign next to the marker | decoder record, `make compact-decoder-case` |
+| frames without a turn flagged in the model's channel-error sweeps (one symbol against its sign next to each marker) | 768 of 768 pairs, at 16 LSB and at 6 to 30 LSB with `soft_shift` 0 to 15 | 0 | decoder record |
+| turned frames unflagged as complements in the model's sweeps without decision errors | 0 in each row | 0 in each row | decoder record |
+| frames without a turn flagged in the sweep of slow turns at Es/N0 3 to 10 dB | 13 of 1,056 | 0 of 1,056 | decoder record |
 | flagged frames of 199 in the model at -0.5, -1 and -1.25 dB | 9, 20 and 43 | 9, 20 and 43 | decoder record |
-| logic cells, synthesis | 29,038 | 29,203 | size checks, signoff-19 and signoff-20 |
-| registers | 4,463 | 4,473 | size checks, signoff-19 and signoff-20 |
-| cells in the layout | 608,359 um² | 608,659 um² | recorded figures, signoff-19 and signoff-20 |
-| signal wire | 2.28 m | 2.29 m | routing checks, signoff-19 and signoff-20 |
-| shift group 0 chains | 580 and 579 flops | 585 and 584 flops | floorplan checks, signoff-19 and signoff-20 |
-| worst setup | +0.344 ns | +0.243 ns | slack checks, signoff-19 and signoff-20 |
-| worst hold | +0.106 ns | +0.106 ns | slack checks, signoff-19 and signoff-20 |
-| power, functional workload | 60.85 mW | 61.00 mW | power checks, signoff-19 and signoff-20 |
-| power, shift workload | 42.13 mW | 42.16 mW | shift configurations of signoff-19 and signoff-20 |
-| shift pad power | 25.43500 mW, 15.0 uW over | 25.43890 mW, 18.9 uW over | shift configurations of signoff-19 and signoff-20 |
+| logic cells, synthesis | 29,203 | 29,707 | size checks, signoff-21 and signoff-22 |
+| registers | 4,473 | 4,610 | size checks, signoff-21 and signoff-22 |
+| cells in the layout | 608,659 um² | 622,183 um² | recorded figures, signoff-21 and signoff-22 |
+| shift groups | 1,169, 1,073, 1,126, 1,082 | 1,130, 1,173, 1,126, 1,158 | floorplan checks, signoff-21 and signoff-22 |
+| worst setup | +0.243 ns | +0.222 ns | slack checks, signoff-21 and signoff-22 |
+| worst hold | +0.106 ns | +0.097 ns | slack checks, signoff-21 and signoff-22 |
+| power, functional workload | 61.00 mW | 61.67 mW | power checks, signoff-21 and signoff-22 |
+| power, shift workload | 42.16 mW | 42.24 mW | shift configurations of signoff-21 and signoff-22 |
+| shift pad power | 25.43890 mW, 18.9 uW over | 25.41869 mW, 1.3 uW inside | shift configurations of signoff-21 and signoff-22 |
 
-The decoder's pass sum adds 10 registers to shift group 0, so its two
-chains grow by 5 flops each, and `scan_out[1]` toggles once more in the
-shift workload's 16 us window. In the workload's data every group 0 chain
-longer than release 2.2's brings that group's two scan-out pads more
-toggles (shift power record, Release 2.4). Setup moved to a sample macro's
-BIST read comparator, away from the decoder, with the placement.
+In the functional workload the flops draw 0.58 mW more, 17.12 to 17.71 mW,
+since the count's 137 registers sit behind the decoder's clock gate, which
+is open whenever the decoder runs, and the clock tree and the wire 0.09 mW
+more (`make power-groups` on signoff-22 against signoff-21). The shift groups had to be balanced again, and in their new chain
+lengths the workload's random data brings the eight scan-out pads 5
+toggles fewer than release 2.4's, which meets the pad bound by 1.3 uW. That
+margin comes from the draw (shift power record, Release 2.5).
 
-### Closed and open, release 2.4
+### Closed and open, release 2.5
 
-Closed in signoff-21 and release-13 (commit `0344241`): every check of the
-sign-off command on `helston_compact` (29 passed in signoff-21, the lock
-check among them; 30 under the release bars in release-13), 5 of the 6
-goals of its shift configuration and its other checks, and the project's
-checks on the compact netlist and layout: the floorplan check (4 of 4 after
-the scan swap, 39 of 39 routed, the fence's members and leaves and the
-chain order among them), the kit's recommended TopMetal2 space beside a
-wide line (`helston:drc:rule/TM2.bR` and the same rule on the compact
-part's GDS: 0 markers on each, `make check-wide-space`), the spare report,
-the scan case on both functions, the decoder cases on both decoders, the
-changed unit benches on the 2.4 sources, the proof, fill timing, IR feed
-points, the scan shift simulation 39 of 39 with the hold and select checks,
-the memory BIST simulation 14 of 14, the four-state reset check, clock skew
-and shift-edge offsets, and hold buffers. The global route has no edge over
-its track capacity.
+Closed in signoff-22 and release-14 (commit `b4fb3ba`): every check of the
+sign-off command on `helston_compact` (29 passed in signoff-22, the lock
+check among them; 30 under the release bars in release-14), all 6 goals of
+its shift configuration and its other checks, which clears the shift pad
+power miss of releases 2.1, 2.3 and 2.4, and the project's checks on the
+compact netlist and layout: the floorplan check (4 of 4 after the scan
+swap, 39 of 39 routed, the shift groups, the fence's members and leaves and
+the chain order among them), the kit's recommended TopMetal2 space beside a
+wide line (0 markers, `make check-wide-space`), the spare report, the scan
+case on both functions, the decoder case on both decoders, the changed unit
+benches on the 2.5 sources, the proof, fill timing, IR feed points, the
+memory BIST simulation 14 of 14, the four-state reset check, clock skew and
+shift-edge offsets, and hold buffers. The scan shift simulation passes 39 of
+39 on signoff-22's build with the check of commit `ad70814`. The global
+route has no edge over its capacity.
 
-Open, on the pending list:
+Open, not on the pending list, since no sign-off goal judges it:
 
-- Shift pad power reads 25.43890 mW against its bound of 25.42 mW, 18.9 uW
-  over. Everything else that the pads draw in shift is fixed by the
-  specification's pads and their rules (the process-monitor pads, `status[0]`
-  carrying `shift_clk0`) or was taken to short stubs in release 2.2, and the
-  scan-out toggles follow the chain lengths and the workload's random data.
-  Group 0's chains would have to stay at release 2.2's length or shorter in
-  this workload, and no chain length was chosen to suit its draw (shift
-  power record, Release 2.4). Release 2.4 is therefore not signed off.
+- The functional workload draws 61.67 mW against the specification's 60.05
+  to 61.27 mW, 397 uW over. The count's 137 registers take the decoder's
+  gated clock, which runs whenever the decoder does, and their clock pins
+  draw 0.58 mW. A clock gate of their own, open only in the steps and
+  decoded bits of the two count windows, would remove most of it; it was
+  not built, and release 2.5 is therefore not signed off.
 
 Open, not on the pending list but known:
 
+- The shift pad bound is met by 1.3 uW, a third of one scan-out toggle. In
+  this workload random bits reach the scan-out pads, and a set of chain
+  lengths meets the bound with about 3% probability, so any later change to
+  the chains can miss it again (shift power record, Release 2.5).
 - Where a pass's decisions err, a turn that noise hides from both rules can
   leave a frame unflagged as its complement: in the model's sweep at Es/N0
-  -1.25 to 2 dB, 7 of 768 frames with a turn next to each marker, against 8
-  under release 2.3's rules, and 1 of 768 at 3 to 10 dB, against 58
-  (decoder record, Release 2.4). A turn whose decisions happen to form a
-  path of the code would leave no trace, which no turn in the sweeps did.
+  -1.25 to 2 dB, 15 of 765 frames with a turn next to each marker, as under
+  releases 2.3's and 2.4's rules in those streams, and 1 of 768 at 3 to
+  10 dB (decoder record, Release 2.5). A turn whose decisions happen to form
+  a path of the code would leave no trace, which no turn in the sweeps did.
+- Two or more channel errors next to one marker can still reach a fixed
+  figure (9 after an end marker with errors, 18 otherwise) and flag a frame
+  that RS could correct, as under release 2.3's rules, and four or more in a
+  count window can satisfy the relative rule. No frame without a turn was
+  flagged so in the sweeps at 3 dB and above.
 - More frames are flagged at low SNR than under release 2.2's rules: the
   reference model flags 9, 20 and 43 frames in 199 at -0.5, -1 and -1.25 dB,
-  as under release 2.3's, against 8, 17 and 33, and genuine errors in
-  symbol 0 or symbol 254 of either codeword flag the frame (decoder
+  as under releases 2.3's and 2.4's, against 8, 17 and 33, and genuine errors
+  in symbol 0 or symbol 254 of either codeword flag the frame (decoder
   record).
 - A codeword B excluded because the passes hold complements still counts as
   the next frame's known tail (decoder record).
-- Three mutants of the whole draw survive: the rule on a slip repaired from
-  data byte 0 held off, a bit of the traceback's start state, and the known
-  memory's BIST read enable held at 1. The first is new: the relative rule
-  now shows the start trace of every frame of the case made for that rule,
-  so the rule decides only where noise keeps the start trace below both
-  rules while the slip score places the slip at data byte 0, and no case
-  holds such a frame. Four of the control draw survive (the RS writer's
-  clear, the sample fetch's read request, the scheduler's bad-frame count,
-  and its hold or overflow term before a carrier start); no bench run shows
-  them at the pins. Both bars are met.
+- Three mutants of the whole draw survive, as in signoff-21: the rule on a
+  slip repaired from data byte 0 held off, a bit of the traceback's start
+  state, and the known memory's BIST read enable held at 1. The rule on a
+  slip repaired from data byte 0 decides only where noise keeps the start
+  trace below both rules while the slip score places the slip at data byte
+  0, and no case holds such a frame. Four of the control draw survive (the
+  RS writer's clear, the sample fetch's read request, the scheduler's
+  bad-frame count, and its hold or overflow term before a carrier start); no
+  bench run shows them at the pins. Both bars are met.
 - viterbi_tb does not drive the sum of bytes 2 and 3 past 31 with the start
   marker still found, so a sum there that wraps instead of stopping at 31
   survives it.
-- The chip testbench's twelve runs take 146 s in all in the sign-off
-  command's bench check (signoff-21; 233 s in signoff-20), over its
-  guidance of 40 s, since the decoder cases of releases 2.1 to 2.4 run
-  inside three of them; gate-level runs and mutants take longer for it, and
-  the test command's mutants end 670 s into its 671 s run of the compact
-  sources' checks (clean run of commit `71c91eb`).
+- The chip testbench's twelve runs take 127 s in all in the sign-off
+  command's bench check (signoff-22), over its guidance of 40 s, since the
+  decoder cases of releases 2.1 to 2.5 run inside three of them; gate-level
+  runs and mutants take longer for it.
 - 3 of the 16 held pad pins have no spare within 100 um, since no row
   reaches the core edge facing `ring_sdo`, `bist_done` and `bist_fail`; a
   fourth miss would fail the 80% bar.
@@ -248,6 +266,10 @@ Open, not on the pending list but known:
 - The capture cycles run the function from the loaded state, so a pattern
   can still select a macro at the first capture edge (integration notes,
   Scan procedure).
+- The process-monitor pads' `padres` pins are left for chip assembly to
+  wire, and the power analysis gives them its default activity: 8.17 mW
+  each of the 25.42 mW in shift and of the functional pad power. No figure
+  here removes them.
 
 ## Superseded releases
 
@@ -262,7 +284,14 @@ commit 2 (`make check-wide-space` on both). The ECO layouts of releases 1.1
 and 1.2 keep release 1.0's supply grid, and releases 2.0 to 2.3 were drawn
 by the same grid script; their GDS were not measured.
 
-Release 2.3 (`eco/release-2.3.patch`) was not signed off. In runs
+Release 2.4 (`eco/release-2.4.patch`) was not signed off. In runs
+signoff-21 (`make signoff` from a clean checkout of commit `0344241`) and
+release-13 its compact configuration passed (29 passed, and 30 under the
+release bars), but its shift configuration's pads drew 25.43890 mW, 18.9 uW
+over their bound. Its relative rule read one channel symbol against its
+sign next to each marker as turns, so it flagged frames that decode exact
+(design review, F32). Its figures are in the sign-off record and the
+compact record (Release 2.4's layout). Release 2.3 (`eco/release-2.3.patch`) was not signed off. In runs
 signoff-19 (`make signoff` from a clean checkout of commit `367b531`) and
 release-11 its compact configuration passed (29 passed, and 30 under the
 release bars), but its shift configuration's pads drew 25.43500 mW, 15.0 uW
@@ -483,21 +512,21 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `71c91eb` took 673 s with 15 of 15 steps passing, the compact sources' checks its longest step at 671 s, which its mutants ended 670 s into): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the TopMetal2 wide-space check's cases, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder cases on release 2.3's and 2.4's RTL, and its changed unit benches |
+| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `71c91eb` took 673 s with 15 of 15 steps passing, the compact sources' checks its longest step at 671 s, which its mutants ended 670 s into): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the TopMetal2 wide-space check's cases, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder case on release 2.4's and 2.5's RTL, and its changed unit benches |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
 | `make timing` | the finished layout timed per mode at the slow and fast corners with sign-off's extraction |
 | `make fill-timing` | setup and hold with the metal fill's capacitance (`FILL_TIMING_LAYOUT` names the layout folder) |
-| `make handoff`, `make handoff-1.0` | the hand-off views of release 2.4, the compact part, in `build/handoff/`, or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
-| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-21 took 112 minutes, 11 of them building, and the machine's used memory peaked at 25.6 GiB without swap (`build/signoff/levels/memory.txt`) |
+| `make handoff`, `make handoff-1.0` | the hand-off views of release 2.5, the compact part, in `build/handoff/`, or of release 1.0 in `build/handoff-1.0/`: GDS, LEF abstract, Liberty per corner, netlist with and without supply pins, SPEF per corner, SDC per mode |
+| `make signoff` | release 1.0 and the compact part from a clean checkout to GDS with the compact part's hand-off views, then both levels side by side, each with 7 cores (`make signoff-1.0`, `signoff-compact`, each with a log in `build/signoff/levels/`): the sign-off command on `helston` and `helston_compact` and on each one's shift workload (power and IR; for the compact part through its shift configuration, also bench, placement, routing and goals with the specification's shift power bounds), the IR maps, and the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the figures. Run signoff-22 took 100 minutes, 10 of them building, and the machine's used memory peaked at 28.1 GiB without swap (`build/signoff/levels/memory.txt`) |
 | `make unit`, `make unit-slip-seeds`, `make reset-check`, `make scan-order-test` | unit testbenches, the slip locator over 30 seeds, the four-state reset simulation of the chip, and the scan stitch's chain order on six flops |
 | `make scan-sim`, `make bist-sim` | scan shift and memory BIST simulations of the final netlist |
 | `make check-floorplan`, `make power-sources`, `make check-clocks`, `make check-hold-buffers` | floorplan and scan targets, the IR feed points against the configuration, clock skew and shift-edge offsets, hold-buffer share |
 | `make check-wide-space`, `make wide-space-test` | the kit's recommended space beside a wide TopMetal2 line (TM2.bR), which the sign-off command's DRC does not run, on a finished GDS (`WIDE_SPACE_GDS`, release 1.0's by default), and the check on the cases of `tests/cases/wide_space.txt` |
 | `make ir-maps IR_RUN=FOLDER` | IR maps drawn from a sign-off run's voltage tables |
-| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture` | release 2.4, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report (from the held-pin list of release 1.2 in `tests/cases/`), and its picture in `runs/` |
-| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.4's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.0's and the compact netlist, the decoder cases of the chip bench on release 2.3's and 2.4's RTL, the unit benches that releases 2.1 to 2.4 change on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
+| `make compact`, `make compact-place`, `make compact-early`, `make compact-checks`, `make compact-spares`, `make compact-picture` | release 2.5, the compact part: its layout to GDS in `build/compact/`, through the spare field, sign-off's early checks on the placed layout, the project's checks on its netlist and layout, the spare report (from the held-pin list of release 1.2 in `tests/cases/`), and its picture in `runs/` |
+| `make compact-synth`, `make compact-bench`, `make compact-scan-case`, `make compact-decoder-case`, `make compact-unit`, `make compact-prove` | release 2.5's sources and synthesis in `build/compact/`, the sign-off command's design, testbench, coverage and mutant checks of them, the scan case on release 1.0's and the compact netlist, the decoder case of the chip bench on release 2.4's and 2.5's RTL, the unit benches that releases 2.1 to 2.5 change on its sources, and the routed compact core proved equal to its RTL with `scan_en` at 0 |
 | `make power-groups` | a sign-off run's power by cell group and wire, and its pads by pin (`POWER_RUN`, `POWER_DEF`, and `POWER_BEFORE` for a second run beside it) |
 | `make picture` | the layout picture in `runs/` |
 | `make eco1`, `make eco2` and their `-timing`, `-checks`, `-overflow-case`, `-hold-case`, `-scan-case` and `-picture` targets, `make handoff-1.1`, `make signoff-1.1`, `make signoff-1.2` | the ECO flows of releases 1.1 and 1.2 and their checks, run by hand only; they run as part of `make signoff` at commit `a5e9f56` |
