@@ -589,18 +589,19 @@ near the middle. A channel symbol received against its sign adds
 excess of a pass comes from its turns and its channel errors together.
 
 The two differ in how many symbols the decoded bits put against their sign.
-Across a turn the best path must take the symbols of neither path, and
-without noise it puts at least six of its symbols against their received
-sign within a few bits of the crossing, whatever the turn's shape, the
-amplitude and ``soft_shift`` (exactly six for an abrupt turn, in bits t + 1
-to t + 5 of the path that it keeps). A channel error that the code corrects
-leaves the decoded bits those of the data, and so puts one symbol against its
-sign. The decoder keeps the received signs of frame bytes 1 to 7 and 511 to
-517, re-encodes the decoded bits as they leave, and counts in each of these
-count windows the symbols against their sign, stopping at 7. The windows
-hold every symbol of a crossing whose excess the traces below read, which
-can lag its symbols by up to 20 bits. Byte 0 is left out, since the six bits
-before the pass are not decoded.
+Where the best path changes from the data's path to its complement's, the
+bits of its encoder window are partly inverted, and without noise it puts
+at least six of its symbols against their received sign within a few bits
+of the crossing: exactly six for an abrupt turn, in bits t + 1 to t + 5 of
+the path that it keeps, and six to nine for the slow turns of the decoder
+record. A channel error that the code corrects leaves the decoded bits those
+of the data, and so puts one symbol against its sign. The decoder keeps the
+received signs of frame bytes 1 to 7 and 511 to 517, re-encodes the decoded
+bits as they leave, and counts in each of these count windows the symbols
+against their sign, stopping at 7. The windows begin up to three bytes
+before the trace windows below, since a crossing's excess shows in the best
+metric up to 20 bits after its symbols. Byte 0 is left out, since the six
+bits before the pass are not decoded.
 
 The excess of frame bytes 4 to 7 is the start marker's trace when the marker
 is exact (its 32 bits equal one polarity), and that of bytes 2 to 7 when it
