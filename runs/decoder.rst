@@ -547,10 +547,14 @@ symbols do, so release 2.4's premise that the excess of a pass without a
 decision error is its turns' own did not hold.
 
 What tells them apart is how many symbols the decoded bits put against their
-sign. A turn's crossing puts six on a clean channel: in the model's sweeps
-below, every turned pass of the first three rows counts six or more in each
-window, and the slow turns six to nine. A channel error that the code
-corrects puts one. Release 2.5 (``eco/release-2.5.patch``):
+sign. A turn's crossing puts six on a clean channel: in an exploratory run
+of the first three rows' recipes below, 32 streams each with the model's
+count over frame bits 8 to 63 and 4,088 to 4,143 printed by a script
+outside the repository, every turned pass counted six or more in each
+window, the abrupt turns six and the slow turns six to nine, and with noise
+up to a fifth of the amplitude five or more. At Es/N0 3 to 10 dB two passes
+counted three at the start marker. A channel error that the code corrects
+puts one. Release 2.5 (``eco/release-2.5.patch``):
 
 - keeps the received signs of frame bytes 1 to 7 and 511 to 517 in one
   shift register of 56 steps that both windows share, re-encodes the
