@@ -721,3 +721,23 @@ own record.
      - not read
      - not read
      - `Compact derivative <compact.rst>`__
+   * - signoff-22
+     - b4fb3ba
+     - make signoff of both levels from a clean checkout with the lock folder beside it; SIGNOFF PASS for 1.0 and the compact part (release 2.5), whose shift configuration meets all 6 goals (pads 1.3 uW inside); the project's scan shift simulation fails on the start state of registers without a reset and passes with the check of ad70814; functional power 61.67 mW, 0.40 mW over the specification's range
+     - +0.222 (compact, sign-off)
+     - 0
+     - +0.097 (compact)
+     - none
+     - 0 (sign-off DRC), 0 TM2.bR
+     - 622,183 (compact cells)
+     - `Sign-off runs <signoff.rst>`__, `Decoder polarity and slips <decoder.rst>`__
+   * - release-14
+     - b4fb3ba on signoff-22's build
+     - the compact part (release 2.5) under the release bars, the lock folder beside the checkout; SIGNOFF PASS, 30 passed
+     - as signoff-22
+     - 0
+     - as signoff-22
+     - as signoff-22
+     - 0 (sign-off DRC)
+     - as signoff-22
+     - `Sign-off runs <signoff.rst>`__

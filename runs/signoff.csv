@@ -19,20 +19,20 @@ helston,wire_length_um,2.40203e+06
 helston_compact,bench_frame_cycles,136864
 helston_compact,bench_power_from_ns,8.19242e+06
 helston_compact,bench_power_to_ns,8.20134e+06
-helston_compact,cell_area_um2,608659
+helston_compact,cell_area_um2,622183
 helston_compact,core_area_um2,3.4441e+06
 helston_compact,die_area_um2,6.6049e+06
-helston_compact,excepted_endpoints,10160
+helston_compact,excepted_endpoints,10236
 helston_compact,exceptions,36
-helston_compact,hold_slack_ns,0.105707
+helston_compact,hold_slack_ns,0.097272
 helston_compact,max_delays_ns,50
 helston_compact,multicycles,3
 helston_compact,period_ns,10
-helston_compact,power_mw,60.9976
-helston_compact,setup_slack_ns,0.243495
-helston_compact,synth_cells,30799
-helston_compact,timed_endpoints,42890
-helston_compact,wire_length_um,2.28845e+06
+helston_compact,power_mw,61.6673
+helston_compact,setup_slack_ns,0.221864
+helston_compact,synth_cells,31342
+helston_compact,timed_endpoints,43790
+helston_compact,wire_length_um,2.28059e+06
 helston_eco1,bench_frame_cycles,136861
 helston_eco1,bench_power_from_ns,8.19242e+06
 helston_eco1,bench_power_to_ns,8.20134e+06
