@@ -256,7 +256,9 @@ Open, not on the pending list but known:
 - The chip testbench's twelve runs take 127 s in all in the sign-off
   command's bench check (signoff-22), over its guidance of 40 s, since the
   decoder cases of releases 2.1 to 2.5 run inside three of them; gate-level
-  runs and mutants take longer for it.
+  runs and mutants take longer for it, and the test command's mutants end
+  600 s into its 603 s run of the compact sources' checks (clean run of
+  commit `8fa924f`).
 - 3 of the 16 held pad pins have no spare within 100 um, since no row
   reaches the core edge facing `ring_sdo`, `bist_done` and `bist_fail`; a
   fourth miss would fail the 80% bar.
@@ -512,7 +514,7 @@ kit under `$PDK_ROOT` and the flow platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `71c91eb` took 673 s with 15 of 15 steps passing, the compact sources' checks its longest step at 671 s, which its mutants ended 670 s into): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the TopMetal2 wide-space check's cases, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder case on release 2.4's and 2.5's RTL, and its changed unit benches |
+| `make ci` | the test command, in four lanes side by side after the compact part's patched sources are made (a clean run of commit `8fa924f` took 604 s with 15 of 15 steps passing, the compact sources' checks its longest step at 603 s, which its mutants ended 600 s into): the sign-off checks of the compact part's sources (design, testbench, coverage, mutants) and of the 1.0 sources (design and testbench, as these sources no longer change and `make signoff` runs their coverage and mutants), the unit testbenches, the scan stitch's order test, the TopMetal2 wide-space check's cases, the flow through placement, equivalence of the placed core with the RTL, the sign-off command's early checks and the floorplan check, and the compact part's flow through its spare field, its early checks and its floorplan check, its decoder case on release 2.4's and 2.5's RTL, and its changed unit benches |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/pnr/` |
 | `make gds` | clock trees, routing, the ECO stages, finishing, and the GDS with seal ring and fill |
