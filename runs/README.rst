@@ -741,3 +741,13 @@ own record.
      - 0 (sign-off DRC)
      - as signoff-22
      - `Sign-off runs <signoff.rst>`__
+   * - compact-31
+     - bd84df8 with a clock gate on the count's signs, not in the tree
+     - trial after signoff-22; functional power 61.260 mW, shift pad power 25.41942 mW; power and slack checks only
+     - +0.283 (sign-off)
+     - 0
+     - +0.107
+     - not read
+     - not read
+     - not read
+     - `Compact derivative <compact.rst>`__

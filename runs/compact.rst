@@ -910,3 +910,37 @@ Without their resets the layout's reset tree leaves 2.10 ns of recovery
 slack there, and setup moves to a core path at +0.222 ns. signoff-22
 rebuilt compact-30 byte for byte (final DEF ``c4d8d60027a8`` by MD5).
 Utilisation after the scan swap is 65.64%, against 65.29% in release 2.4.
+
+A trial after signoff-22, compact-31, gave the 112 signs a clock gate of
+their own (``sg13g2_slgcp_1`` through the ``clock_gate`` wrapper, enabled in
+the steps and decoded bits of the two count windows, ``scan_en`` as its test
+enable), built from commit ``bd84df8`` with that change to
+``eco/release-2.5.patch`` alone, which is not in the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - functional power
+     - shift pad power
+     - shift macro power
+     - setup, slow
+     - hold, fast
+   * - compact-30 (release 2.5, signoff-22)
+     - 61.667 mW
+     - 25.41869 mW
+     - 0.925 mW
+     - +0.222 ns
+     - +0.097 ns
+   * - compact-31 (trial)
+     - 61.260 mW
+     - 25.41942 mW
+     - 0.918 mW
+     - +0.283 ns
+     - +0.107 ns
+
+The gate takes 0.41 mW of the 0.58 mW and brings the functional workload
+10 uW inside the specification's 61.27 mW, with the pads 0.6 uW inside
+their shift bound. Only sign-off's power and slack checks ran on it, and no
+unit bench, chip bench or project check; it has not been signed off.
+

@@ -214,8 +214,11 @@ Open, not on the pending list, since no sign-off goal judges it:
   to 61.27 mW, 397 uW over. The count's 137 registers take the decoder's
   gated clock, which runs whenever the decoder does, and their clock pins
   draw 0.58 mW. A clock gate of their own, open only in the steps and
-  decoded bits of the two count windows, would remove most of it; it was
-  not built, and release 2.5 is therefore not signed off.
+  decoded bits of the two count windows, took 0.41 mW of it in the trial
+  layout compact-31 (61.260 mW, 10 uW inside, with the shift pads 0.6 uW
+  inside their bound; power and slack checks only, compact record, Release
+  2.5's layout). The change is not in the tree and has not been signed off,
+  and release 2.5 is therefore not signed off.
 
 Open, not on the pending list but known:
 
